@@ -24,7 +24,7 @@ it cannot read, a missing report section or a crash is never a pass.
      - ``sta_check.sh clock_tree``
      - core_clk 4.5 and 0.7 ns, fwd_clk0 to 2 3.5 and 0.5 ns,
        bx_clk 4.0 and 0.6 ns
-     - top, flat
+     - top, flat (quad: its own part)
    * - Flat timing
      - ``sta_check.sh flat_timing``
      - setup and hold slack not negative
@@ -53,6 +53,10 @@ it cannot read, a missing report section or a crash is never a pass.
 Both corners of the specification are used: ss_100C_1v60 and
 ff_n40C_1v95. Timing runs in sta, one session for each corner (and mode),
 because a session that holds several corners mixes their clock latencies.
+The sessions run side by side with one thread each, and a session that has
+not ended after 15 minutes is stopped and fails. On the sign-off run of
+commit f85592c a session at the top took about 30 seconds and up to
+1.8 GB.
 
 Timing across the levels
 ------------------------
@@ -61,12 +65,29 @@ Timing across the levels
 the top it reads the final netlists of both levels, links
 ``pickerel_xmux`` with ``u_quad0`` to ``u_quad2`` as instances of the
 quad's own netlist, reads the top's parasitics and then the quad's
-parasitics once for each copy (``read_spef -path u_quadN``). At the quad
-level it reads the quad alone. The SDC files of the mode are those of the
-level's sign-off configuration (``[[mode]]`` in ``signoff/NAME.toml``),
-read with ``::clock_tree_built`` set, every clock propagated and on-chip
-variation on. The load fails if any driver of a loaded net has no
-parasitics or only part of them.
+parasitics once for each copy (``read_spef -path u_quadN``). The order
+matters: a quad's SPEF adds its part of a net that crosses the quad's pins
+to the top's part, while a top SPEF read later would replace the whole net.
+At the quad level it reads the quad alone. The SDC files of the mode are
+those of the level's sign-off configuration (``[[mode]]`` in
+``signoff/NAME.toml``), read with ``::clock_tree_built`` set, every clock
+propagated and on-chip variation on.
+
+The top's netlist is flat, and synthesis keeps the hierarchy in escaped
+names such as ``\u_seq3/u_valid/g_group[44].flags[12]$_DFF_P_``. The
+extraction therefore divides the top's SPEF with ``|`` and writes this name
+as ``u_seq3/u_valid/g_group\[44\]\.flags\[12\]\$_DFF_P_``, in which ``/`` is
+a plain character. The reader turns the SPEF's divider into the session's
+``/`` and finds the netlist's name through its escaped ``/``, so the
+session's divider must stay ``/``. With ``|`` as the session's divider no
+name that holds ``/`` matches, and most of the top's nets are left without
+parasitics.
+
+The load fails when a SPEF is missing or cannot be parsed, when the reader
+warns that the SPEF names an object that the netlist lacks (the two then
+come from different layouts), and when any driver with loads has no
+parasitics or only part of them. The loads are taken from the flat timing
+graph, so a net whose only loads lie inside a quad counts.
 
 The top's SDC bounds the paths at a quad's pins, but the paths inside a
 quad also need the quad's own exceptions, above all its crossings between
@@ -81,7 +102,8 @@ with a warning.
 
 ``scripts/sta_check.sh CHECK LEVEL`` runs a check at both corners side by
 side (and in both modes for flat timing), keeps each run's log under
-``build/checks/CHECK/``, prints the logs and fails if any run failed.
+``build/checks/CHECK/`` (or ``CHECK_OUT/CHECK/``), prints the logs and fails
+if any run failed.
 
 Per-lane capture skew
 ~~~~~~~~~~~~~~~~~~~~~
@@ -137,7 +159,10 @@ larger reported.
      - the pass-through stages
 
 A clock that the SDC does not define, or that reaches no sink, fails the
-check. The figures are those of the functional mode.
+check. The figures are those of the functional mode. At the quad level the
+check measures the quad's own ``core_clk`` and ``fwd_clk`` from the quad's
+pins against the same limits. These are only the quad's part of the
+insertion, and the figures at the top are the ones that count.
 
 Flat timing
 ~~~~~~~~~~~
@@ -279,10 +304,13 @@ at the flow's own outputs.
      - Inputs (defaults)
    * - capture skew, clock tree, flat timing
      - ``scripts/sta_check.sh CHECK top|quad``
-     - ``TOP_NETLIST``, ``QUAD_NETLIST`` (``build/signoff/NAME/layout/final.v``),
-       ``TOP_SPEF``, ``QUAD_SPEF`` (``build/signoff/NAME/parasitics/%CORNER%.spef``),
+     - ``TOP_SIGNOFF``, ``QUAD_SIGNOFF`` (the sign-off run's folder,
+       ``build/signoff/NAME``), or each file alone: ``TOP_NETLIST``,
+       ``QUAD_NETLIST`` (``layout/final.v`` in that folder), ``TOP_SPEF``,
+       ``QUAD_SPEF`` (``parasitics/%CORNER%.spef`` in that folder);
        ``CHECK_CONFIG`` (``signoff/NAME.toml``) or ``CHECK_SDC``,
-       ``QUAD_CONFIG`` (``signoff/xmux_quad.toml``) or ``QUAD_SDC``
+       ``QUAD_CONFIG`` (``signoff/xmux_quad.toml``) or ``QUAD_SDC``;
+       ``CHECK_OUT`` (``build/checks``), ``CHECK_TIMEOUT`` (900 s)
    * - IR drop sum
      - ``tclsh scripts/ir_drop_sum.tcl [TOP_IR QUAD_IR]``
      - ``build/signoff/NAME/ir``, ``IR_SUPPLY_V`` (1.80)
@@ -313,7 +341,8 @@ Bad cases
 Each check has a small bad case in ``tests/cases/checks/``, and
 ``scripts/check_cases.sh`` runs every check on its case. It passes only
 where each check fails on its limit; a check that passes its bad case, or
-stops without its verdict line, fails it.
+stops without its verdict line, fails it. The load cases pass only where
+the flat load stops with the error that names their fault.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +351,17 @@ stops without its verdict line, fails it.
      - Fault
      - Check that catches it
    * - ``two_levels``
-     - a top and a quad netlist with parasitics; lane bit 5 passes three
-       delay cells, and the top's core_clk registers sit behind five
+     - a top and a quad netlist with parasitics, the top's names escaped
+       and its SPEF divided by ``|`` as the extraction writes them; lane
+       bit 5 passes three delay cells, and the top's core_clk registers sit
+       behind five
      - capture skew (quad and top), clock tree (core_clk insertion and
        skew), flat timing (hold from the quads to the top)
+   * - load cases, made from ``two_levels`` at run time
+     - a missing quad SPEF; a top SPEF of its first four nets; a top SPEF
+       cut inside a net; ``fwd_clk0`` without its one load, which lies in
+       quad 0; a quad SPEF that names an instance the netlist lacks
+     - the flat load of capture skew, clock tree and flat timing
    * - ``ir_drop``
      - 45 mV at ``u_quad1``'s power pins and 14 mV inside the quad
      - IR drop sum (3.28%)

@@ -1,9 +1,11 @@
 #!/bin/sh
 # Runs each check on its bad case under tests/cases/checks and passes only
-# where the check fails on its limit. A crash or a missing input is no catch.
+# where the check fails on its limit. A crash or a missing input is no catch,
+# except in the load cases, where the flat load must stop on parasitics that
+# do not cover the netlist.
 set -u
 cases=tests/cases/checks
-out=build/checks/cases
+out=${CHECK_OUT:-build/checks}/cases
 mkdir -p "$out"
 status=0
 
@@ -25,6 +27,24 @@ expect_failure() {
     fi
 }
 
+# NAME, the load error that must stop it, then the command
+expect_load_error() {
+    name=$1
+    message=$2
+    shift 2
+    "$@" >"$out/$name.log" 2>&1
+    code=$?
+    if [ $code = 0 ]; then
+        echo "$name: PASSED its bad input ($out/$name.log)"
+        status=1
+    elif ! grep -Eq "^Error: .*$message" "$out/$name.log"; then
+        echo "$name: failed on something else than its bad input ($out/$name.log)"
+        status=1
+    else
+        echo "$name: stops as expected: $(grep -E -m1 "^Error: .*$message" "$out/$name.log")"
+    fi
+}
+
 two=$cases/two_levels
 export TOP_NETLIST=$two/pickerel_xmux.v QUAD_NETLIST=$two/xmux_quad.v
 export TOP_SPEF=$two/pickerel_xmux.spef QUAD_SPEF=$two/xmux_quad.spef CHECK_SDC=$two/clocks.sdc QUAD_SDC=$two/clocks.sdc
@@ -33,6 +53,20 @@ CHECK_LANES=1 expect_failure capture_skew_quad '^0 +ss_100C_1v60 .* FAIL$' scrip
 CHECK_LANES=3 expect_failure capture_skew_top '^4 +ss_100C_1v60 .* FAIL$' scripts/sta_check.sh capture_skew top
 expect_failure clock_tree '^core_clk +ss_100C_1v60 .* FAIL$' scripts/sta_check.sh clock_tree top
 expect_failure flat_timing '^top +func +ss_100C_1v60 +hold .* FAIL$' scripts/sta_check.sh flat_timing top
+
+# parasitics that do not cover the netlist, made from the case's own
+spef=$two/pickerel_xmux.spef
+awk '/^\*D_NET/ && ++nets > 4 { exit } { print }' $spef >"$out/first_nets.spef"
+sed '/^\*RES/q' $spef >"$out/cut_in_net.spef"
+# u_quad0's pin (*19) taken off fwd_clk0, whose only load lies in that quad
+sed '/\*19:fwd_clk/d' $spef >"$out/one_load_off.spef"
+sed 's/capture_data1:D/capture_data99:D/' $two/xmux_quad.spef >"$out/other_layout.spef"
+QUAD_SPEF=$two/missing.spef expect_load_error load_missing 'cannot read' scripts/sta_check.sh capture_skew top
+TOP_SPEF=$out/first_nets.spef expect_load_error load_first_nets 'loaded nets have no parasitics' scripts/sta_check.sh clock_tree top
+TOP_SPEF=$out/cut_in_net.spef expect_load_error load_cut_in_net 'syntax error' scripts/sta_check.sh flat_timing top
+TOP_SPEF=$out/one_load_off.spef expect_load_error load_one_load_off 'loaded nets have no parasitics, for example fwd_clk0' scripts/sta_check.sh flat_timing top
+CHECK_LANES=1 QUAD_SPEF=$out/other_layout.spef expect_load_error load_other_layout 'warnings reading' scripts/sta_check.sh capture_skew quad
+
 expect_failure ir_drop_sum '^power .* u_quad1 .* FAIL$' tclsh scripts/ir_drop_sum.tcl $cases/ir_drop/top $cases/ir_drop/quad
 
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef

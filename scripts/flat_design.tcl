@@ -31,20 +31,26 @@ if {$level eq "top"} {
 }
 
 # parasitics
-# A flat layout writes '/' inside names and then divides the SPEF with '|'.
+# A reader warning means that the SPEF names an object that the netlist
+# lacks, so the two come from different layouts.
 proc read_parasitics {file args} {
-    set divider /
-    set stream [open [need $file]]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-        if {[string match "*D_NET*" $line]} break
-    }
-    close $stream
-    sta::set_path_divider $divider
-    read_spef {*}$args $file
-    sta::set_path_divider /
+    set file [need $file]
+    # with_output_to_variable would swallow an error of the reader
+    sta::redirect_string_begin
+    set status [catch { read_spef {*}$args $file } message options]
+    set text [sta::redirect_string_end]
+    set warnings [lsearch -all -inline -regexp [split $text \n] {^Warning}]
+    if {[llength $warnings]} { puts [join [lrange $warnings 0 4] \n] }
+    if {$status} { return -options $options $message }
+    if {[llength $warnings]} { error "[llength $warnings] warnings reading $file" }
 }
 
+# The top's flat netlist holds '/' inside escaped names, so its SPEF is
+# divided by '|'. The reader maps that divider to the session's '/', which
+# then finds each name through its escaped '/'. A session divider of '|'
+# would match none of them.
+# The top goes first: a quad's SPEF adds its part of a net that crosses the
+# quad's pins to the top's part, which a later top SPEF would replace.
 # TOP_SPEF and QUAD_SPEF may name the corner as %CORNER%
 set top_spef [string map [list %CORNER% $corner] [env_or TOP_SPEF $top_out/parasitics/%CORNER%.spef]]
 set quad_spef [string map [list %CORNER% $corner] [env_or QUAD_SPEF $quad_out/parasitics/%CORNER%.spef]]
@@ -85,27 +91,28 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # every loaded net must carry parasitics
+# A net that enters a quad has its loads below the top's net, so the loads
+# of a driver are taken from the flat timing graph.
 proc unannotated_drivers {} {
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-    if {![regexp {Found (\d+) unannotated drivers} $text]} {
+    if {![regexp {Found \d+ unannotated drivers.*Found \d+ partially unannotated drivers} $text]} {
         error "report_parasitic_annotation printed no count"
     }
     set missing {}
+    set section ""
     # drivers are indented by one space, the loads that they miss by two
     foreach line [split $text \n] {
+        if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} continue
         if {![regexp {^ (\S+)$} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {$pin ne ""} {
-            set net [get_nets -quiet -of_objects $pin]
-        } elseif {[get_ports -quiet $name] ne ""} {
-            set net [get_nets -quiet $name]
-        } else {
-            error "report_parasitic_annotation names $name, which is no pin"
+        if {$section eq "partially"} {
+            lappend missing $name
+            continue
         }
-        if {$net eq "" || $net eq "NULL"} continue
-        foreach other [get_pins -quiet -of_objects $net] {
-            if {[$other is_load]} { lappend missing $name; break }
-        }
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} { set driver [get_ports -quiet $name] }
+        if {$driver eq ""} { error "report_parasitic_annotation names $name, which is no pin" }
+        # the fanout holds the driver itself
+        if {[llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} { lappend missing $name }
     }
     return $missing
 }

@@ -17,7 +17,7 @@ script=$(dirname "$0")/$check.tcl
 config=${CHECK_CONFIG:-signoff/$name.toml}
 modes=func
 [ "$check" = flat_timing ] && modes="func shift"
-out=build/checks/$check
+out=${CHECK_OUT:-build/checks}/$check
 mkdir -p "$out"
 
 # SDC files and variables of a mode, from the sign-off configuration
@@ -46,8 +46,10 @@ for corner in ss_100C_1v60 ff_n40C_1v95; do
             [ -n "${CHECK_SDC:-}" ] && vars=""
             # the quad's own exceptions, for the quad copies of the flat top
             quad_sdc=${QUAD_SDC:-$(mode_setting "$mode" sdc "${QUAD_CONFIG:-signoff/xmux_quad.toml}" 2>/dev/null || true)}
+            # One thread a session, since the sessions run side by side. A
+            # session that hangs is stopped and fails.
             CHECK_LEVEL=$level CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc CHECK_VARS=$vars QUAD_SDC=$quad_sdc \
-                sta -no_init -no_splash -exit "$script" >"$log" 2>&1
+                timeout ${CHECK_TIMEOUT:-900} sta -no_init -no_splash -threads 1 -exit "$script" >"$log" 2>&1
             echo $? >"$log.status"
         ) &
     done
