@@ -41,6 +41,11 @@ it cannot read, a missing report section or a crash is never a pass.
      - ``floorplan_policy.tcl``
      - plan's pin edges, SRAM rows, keep-outs, layers; 8 chains within 1%
      - each level, placed
+   * - Scan chains
+     - ``scan_chains.tcl``
+     - 8 chains within 1%, a lockup latch at each change of clock, no
+       chain ending on a synchronizer's first stage
+     - each level, final netlist
    * - Scan shift
      - ``scan_shift.sh``
      - every chain shifts in exactly its length
@@ -236,17 +241,43 @@ macros' views. It is meant for CI, after placement.
      - no cell closer to an SRAM than ``macro_halo``
    * - scan
      - eight chains, every flip-flop a scan flop on a chain, the longest
-       and the shortest within 1% of the longest
+       and the shortest within 1% of the longest, a lockup latch at each
+       change of clock, no chain ending on a synchronizer's first stage
+
+Scan chain trace
+~~~~~~~~~~~~~~~~
 
 The chains are traced in the netlist, apart from the stitching step: from
 ``scan_in[k]`` through the scan data pins (``SCD``) of scan flops, lockup
-latches, buffers and inverters, to ``scan_out[k]``. At the top a chain
-enters a quad at ``scan_in[j]`` and counts the quad's chain j, taken from
-the quad's own trace. Each level's lengths go to
-``build/checks/scan_chains/NAME.txt``, which the top and the shift
-simulation read, so the quad runs first. ``scan_chains.tcl`` (openroad)
-runs the same trace on a netlist alone, such as the final netlist that the
-shift simulation reads.
+latches, buffers and inverters, to ``scan_out[k]``. A chain that stops,
+forks, loops or ends at another port fails and is not counted.
+
+The clock of a flop or latch is the input port at the root of its clock
+net, reached back through the tree's buffers and inverters and through
+clock gates. Where the clock changes between two flops of a chain, a lockup
+latch must lie between them, and every lockup latch must be a
+``sky130_fd_sc_hd__dlxtn_1`` on the clock of the flop before it, so that it
+holds that flop's bit through the low phase. A clock that reaches no port
+fails. The last flop of a chain must not be a synchronizer's first stage
+(the register ``sync_stage1`` of the synchronizer wrappers), whose output
+feeds only the second stage. Every latch must be on a chain.
+
+In a placed layout the quads are blocks. A chain enters a quad at
+``scan_in[j]`` and counts the quad's chain j from the quad's own trace,
+which also gives the clocks of its first and last flops and whether a
+lockup latch ends it, so the quad runs first. ``scan_chains.tcl``
+(openroad) runs the same trace on the final netlists. At the top it links
+the top's netlist flat with the quad's netlist for all three copies, so
+the chains are traced through the quads' own cells, and their clocks are
+named at the top's pins. It reads the kit's LEFs from ``TECH_LEF`` and
+``SC_LEF`` where the Makefile exports them, and otherwise from the
+platform in ``FLOW_HOME``, and the kit's SRAM LEF.
+
+Each run writes its lengths to ``build/checks/scan_chains/NAME.txt``, for
+the level above and the shift simulation, only when every chain runs from
+end to end. It holds one line for each chain::
+
+    chain 1 flops 621 latches 2 inverted 0 first fwd_clk last core_clk held 1
 
 Scan shift simulation
 ---------------------
@@ -262,8 +293,43 @@ latches at the chain ends have opened. A chain passes when the pattern
 comes out after exactly its traced length, and not after one cycle less or
 more. A chain that fails is reported with the delay at which the pattern
 does come out, if any. The lengths must come from a trace newer than the
-netlists, so the trace of the same final netlists runs first. At the top
-the build takes about 11 minutes, and the shift itself under a second.
+netlists, so ``scan_chains.tcl`` on the same final netlists runs first.
+The top is built from its own final netlist with the quad's final netlist
+for the three copies. Because every clock pin gets the same ideal clock, a
+missing lockup latch does not show here, and the trace checks the latches.
+
+Scan results of the layout of commit f85592c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace and the shift simulation were run on the final netlists that the
+sign-off runs of that layout read (``layout/final.v`` of each level). Both
+pass at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain lengths, chains 0 to 7 (flops)
+     - Apart
+     - Lockup latches
+     - Changes of clock
+     - Shift
+   * - quad
+     - 620, 621, 620, 621, 620, 620, 621, 620
+     - 0.16%
+     - 9
+     - 1
+     - 8 of 8 chains in exactly their length
+   * - top, with the quad's netlist three times
+     - 3399, 3403, 3399, 3402, 3399, 3400, 3402, 3399
+     - 0.12%
+     - 36 (9 in the top's own cells)
+     - 9
+     - 8 of 8 chains in exactly their length
+
+Every one of the 27,203 flops at the top is a scan flop on a chain, and no
+chain ends on a synchronizer's first stage. The shift simulation took 19 s
+for the quad and 160 s for the top, almost all of it the build.
 
 Four-state reset simulation
 ---------------------------
@@ -324,13 +390,16 @@ at the flow's own outputs.
      - ``LAYOUT`` (``build/NAME/3_4_detail_place.odb``), ``QUAD_DEF`` at
        the top (``build/xmux_quad/6_final.def``), ``FLOW_SETTINGS``,
        ``CHAINS_FOLDER``
-   * - scan chains of a netlist
+   * - scan chains of the final netlists
      - ``CHECK_LEVEL=quad|top openroad -exit scripts/scan_chains.tcl``
-     - ``NETLIST`` (``build/signoff/NAME/layout/final.v``), ``TECH_LEF``,
-       ``SC_LEF``, ``MACRO_LEFS``, ``FLOW_SETTINGS``, ``CHAINS_FOLDER``
+     - ``TOP_NETLIST``, ``QUAD_NETLIST`` (``build/signoff/NAME/layout/final.v``),
+       ``TECH_LEF``, ``SC_LEF`` (the platform's in ``FLOW_HOME``),
+       ``SRAM_LEF`` (the kit's), ``FLOW_SETTINGS``, ``CHAINS_FOLDER``
+       (``build/checks/scan_chains``)
    * - scan shift
      - ``scripts/scan_shift.sh top|quad``
-     - ``TOP_NETLIST``, ``QUAD_NETLIST``, ``CHAINS_FOLDER``
+     - ``TOP_NETLIST``, ``QUAD_NETLIST``, ``CHAINS_FOLDER``,
+       ``SHIFT_FOLDER`` (``build/checks/scan_shift``)
    * - four-state reset
      - ``tools/xcheck.sh top|quad``
      - ``XCHECK_RTL`` (``rtl``), ``XCHECK_SEED`` (1)
@@ -370,9 +439,17 @@ the flat load stops with the error that names their fault.
        without scan, chains of 3 and 4 flops; a top die too small for its
        SRAMs
      - floorplan and scan policy, utilization
+   * - ``scan_chains``
+     - a quad and a top netlist of three such quads; a scan input tied low,
+       a change of clock without a lockup latch, a lockup latch on the
+       wrong clock, a flop clocked by a tie cell, a chain ending on a
+       synchronizer's first stage, at the top also a quad chain without a
+       lockup latch at its end and a top chain ending on a first stage
+     - scan chains (quad and top)
    * - ``scan_shift``
-     - a chain stopped by a clock gate with its test enable tied low, and a
-       chain one flop longer than its trace
+     - a chain stopped by a clock gate with its test enable tied low, a
+       chain cut by a scan input tied low, and a chain one flop longer than
+       its trace
      - scan shift
    * - ``xcheck``
      - a staging flag that toggles on each pop and has no reset

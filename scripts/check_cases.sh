@@ -27,6 +27,16 @@ expect_failure() {
     fi
 }
 
+# NAME and a further verdict line that the case's log must hold
+expect_line() {
+    if grep -Eq "$2" "$out/$1.log"; then
+        echo "$1: also fails as expected: $(grep -E -m1 "$2" "$out/$1.log" | tr -s ' ')"
+    else
+        echo "$1: no line '$2' ($out/$1.log)"
+        status=1
+    fi
+}
+
 # NAME, the load error that must stop it, then the command
 expect_load_error() {
     name=$1
@@ -78,8 +88,22 @@ MACRO_LEFS="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte
     TOP_LAYOUT=$floor/pickerel_xmux.def QUAD_DEF=$floor/xmux_quad.def \
     expect_failure utilization '^utilization +[0-9.]+ % .* FAIL$' openroad -no_init -no_splash -exit scripts/utilization.tcl
 
-QUAD_NETLIST=$cases/scan_shift/xmux_quad.v CHAINS_FOLDER=$cases/scan_shift \
+chains=$cases/scan_chains
+for level in quad top; do
+    QUAD_NETLIST=$chains/xmux_quad.v TOP_NETLIST=$chains/pickerel_xmux.v CHAINS_FOLDER=$out/scan_chains_case CHECK_LEVEL=$level \
+        expect_failure scan_chains_$level '^scan +FAIL +7 of 8 chains run from scan_in to scan_out: chain 3: 0 scan loads' \
+        openroad -no_init -no_splash -exit scripts/scan_chains.tcl
+done
+expect_line scan_chains_quad '^scan +FAIL +[0-9]+ of [0-9]+ changes of clock behind a lockup latch: chain 1: fwd_clk to core_clk'
+expect_line scan_chains_quad '^scan +FAIL +1 lockup latches .*: chain 4: chain4_change'
+expect_line scan_chains_quad '^scan +FAIL +1 chain elements whose clock reaches no clock port: chain 6: chain6_flop1'
+expect_line scan_chains_quad "^scan +FAIL +1 chains end on a synchronizer's first stage: chain 2: u_fwd_reset.sync_stage1"
+expect_line scan_chains_top '^scan +FAIL +[0-9]+ of [0-9]+ changes of clock behind a lockup latch: chain 0: fwd_clk0 to fwd_clk1 at u_quad1/'
+expect_line scan_chains_top "^scan +FAIL +1 chains end on a synchronizer's first stage: chain 5: u_core_reset"
+
+QUAD_NETLIST=$cases/scan_shift/xmux_quad.v CHAINS_FOLDER=$cases/scan_shift SHIFT_FOLDER=$out/scan_shift \
     expect_failure scan_shift '^chain 6: FAIL, the pattern comes out after 4 cycles' scripts/scan_shift.sh quad
+expect_line scan_shift '^chain 1: FAIL, [0-9]+ of 256 bits wrong after 3 cycles'
 
 XCHECK_RTL=$cases/xcheck expect_failure xcheck '^ERROR: .*stg\*_valid is unknown' tools/xcheck.sh quad
 

@@ -2,7 +2,7 @@
 # usage: scripts/scan_shift.sh LEVEL   (top or quad)
 # Shifts a pattern through each chain of the level's final netlist, with
 # the kit's cell models, and checks that it comes out after exactly the
-# traced chain length (build/checks/scan_chains, from floorplan_policy.tcl).
+# traced chain length (build/checks/scan_chains, from scan_chains.tcl).
 set -u
 level=$1
 quad_netlist=${QUAD_NETLIST:-build/signoff/xmux_quad/layout/final.v}
@@ -13,8 +13,8 @@ case $level in
     *) echo "unknown level $level"; exit 2 ;;
 esac
 chains=${CHAINS_FOLDER:-build/checks/scan_chains}/$design.txt
-kit=$PDK_ROOT/sky130A/libs.ref
-out=build/checks/scan_shift/$level
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
+out=${SHIFT_FOLDER:-build/checks/scan_shift}/$level
 for file in $netlists $chains; do
     [ -r "$file" ] || { echo "scan shift: cannot read $file"; exit 2; }
 done
@@ -26,7 +26,7 @@ if [ -z "${CHAINS_FOLDER:-}" ]; then
 fi
 
 # chain lengths and inversions
-args=$(awk '/^chain [0-9]+ flops [0-9]+ latches [0-9]+ inverted [01]$/ { printf "+length%d=%d +inverted%d=%d ", $2, $4, $2, $8; n++ }
+args=$(awk '/^chain [0-9]+ flops [0-9]+ latches [0-9]+ inverted [01]( |$)/ { printf "+length%d=%d +inverted%d=%d ", $2, $4, $2, $8; n++ }
             END { if (n != 8) exit 1 }' "$chains") || { echo "scan shift: $chains does not list 8 chains"; exit 2; }
 
 # The SRAM's contents play no part in shifting, so a model of its pins serves.

@@ -35,7 +35,8 @@ module xmux_quad (fwd_clk, core_clk, rst_n, core_rst_n, test_mode, scan_en, scan
   sky130_fd_sc_hd__sdfrtp_1 chain0_flop1 (.Q(chain0_q1), .CLK(fwd_clk), .D(low), .SCD(chain0_q0), .SCE(scan_en), .RESET_B(rst_n));
   sky130_fd_sc_hd__sdfrtp_1 chain0_flop2 (.Q(scan_out[0]), .CLK(fwd_clk), .D(low), .SCD(chain0_q1), .SCE(scan_en), .RESET_B(rst_n));
   sky130_fd_sc_hd__sdfrtp_1 chain1_flop0 (.Q(chain1_q0), .CLK(fwd_clk), .D(low), .SCD(scan_in[1]), .SCE(scan_en), .RESET_B(rst_n));
-  sky130_fd_sc_hd__sdfrtp_1 chain1_flop1 (.Q(chain1_q1), .CLK(fwd_clk), .D(low), .SCD(chain1_q0), .SCE(scan_en), .RESET_B(rst_n));
+  // chain 1 is cut by a scan input tied low
+  sky130_fd_sc_hd__sdfrtp_1 chain1_flop1 (.Q(chain1_q1), .CLK(fwd_clk), .D(low), .SCD(low), .SCE(scan_en), .RESET_B(rst_n));
   sky130_fd_sc_hd__sdfrtp_1 chain1_flop2 (.Q(scan_out[1]), .CLK(fwd_clk), .D(low), .SCD(chain1_q1), .SCE(scan_en), .RESET_B(rst_n));
   sky130_fd_sc_hd__sdfrtp_1 chain2_flop0 (.Q(chain2_q0), .CLK(fwd_clk), .D(low), .SCD(scan_in[2]), .SCE(scan_en), .RESET_B(rst_n));
   sky130_fd_sc_hd__sdfrtp_1 chain2_flop1 (.Q(chain2_q1), .CLK(fwd_clk), .D(low), .SCD(chain2_q0), .SCE(scan_en), .RESET_B(rst_n));
