@@ -91,8 +91,9 @@ $(B)/1_synth.v: $(B)/flow.vars $(LEVEL_INPUTS) FORCE
 # STAGE_INPUTS_script.
 STAGE_FILES_floorplan := flow/common/pins.tcl flow/$(LEVEL)/pins.tcl
 STAGE_FILES_global_place := flow/common/place.tcl
+STAGE_FILES_place_repair := flow/common/place.tcl
 STAGE_FILES_cts := flow/common/clock_sinks.tcl
-STAGE_FILES_finish := flow/common/place.tcl
+STAGE_FILES_finish := flow/common/place.tcl flow/common/pins.tcl
 define pnr_stage
 $(B)/$(1).odb: $(3) FORCE
 	$$(call run_if_changed,$(1),$$(COMMON_INPUTS) $(3) flow/common/$(2).tcl $$(wildcard flow/$$(LEVEL)/$(2).tcl) $$(STAGE_FILES_$(2)) $$(STAGE_INPUTS_$(2)),$$(PNR) flow/common/$(2).tcl,$$@)

@@ -26,3 +26,5 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-25,pickerel_xmux,rtl-bab5a77 S flow at commit 43b30d9 with the gate,5_3_eco,-0.046,-0.061,0.138,0,3,787329,67.4,79586
 2026-12-25,pickerel_xmux,rtl-bab5a77 V quads balanced by clkbuf_2 steps,6_final,0.018,0.000,0.146,0,3,783226,67.3,74945
 2026-12-25,pickerel_xmux,rtl-bab5a77 W six builder trials and quad pins off the trunk,6_final,0.106,0.000,0.148,0,3,773693,67.2,75508
+2026-12-25,pickerel_xmux,rtl-bab5a77 X outline 3840 x 2400 um and two ECO rounds,6_final,0.041,0.000,0.138,0,1,783210,59.4,76516
+2026-12-25,pickerel_xmux,rtl-bab5a77 Y quad port diodes and buf_4 outputs and quads off the core edges,6_final,0.077,0.000,0.121,0,0,780972,59.3,77276

@@ -59,3 +59,74 @@ proc spread_edge_pins {ports edge layer low high} {
     set pitch [expr {($high - $low) / $count}]
     place_edge_pins $ports $edge $layer [expr {$low + $pitch / 2}] $pitch
 }
+
+# Routing obstructions in a strip along each edge that holds pins, on the
+# pins' layer, between the pins and a gap away from each. The level above
+# spaces its wires from this level's abstract as from wide metal; a wire of
+# the quad that ran along its east edge 0.37 um past a pin broke that
+# spacing in the top level. With the strip blocked, the level reaches each
+# pin only along the pin's own track.
+proc block_pin_edges {depth gap} {
+    set block [ord::get_db_block]
+    lassign [die_box] x0 y0 x1 y1
+    set spans [dict create]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                set left [ord::dbu_to_microns [$box xMin]]
+                set bottom [ord::dbu_to_microns [$box yMin]]
+                set right [ord::dbu_to_microns [$box xMax]]
+                set top [ord::dbu_to_microns [$box yMax]]
+                if {$left <= $x0} {
+                    dict lappend spans [list west $layer] [list $bottom $top]
+                } elseif {$right >= $x1} {
+                    dict lappend spans [list east $layer] [list $bottom $top]
+                } elseif {$bottom <= $y0} {
+                    dict lappend spans [list south $layer] [list $left $right]
+                } elseif {$top >= $y1} {
+                    dict lappend spans [list north $layer] [list $left $right]
+                }
+            }
+        }
+    }
+    set count 0
+    dict for {key edge_spans} $spans {
+        lassign $key edge layer_name
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$edge in {west east}} {
+            set low $y0
+            set high $y1
+        } else {
+            set low $x0
+            set high $x1
+        }
+        set free_from $low
+        foreach span [concat [lsort -real -index 0 $edge_spans] [list [list [expr {$high + $gap}] $high]]] {
+            set stop [expr {[lindex $span 0] - $gap}]
+            if {$stop - $free_from > 0.1} {
+                switch $edge {
+                    west  { set rect [list $x0 $free_from [expr {$x0 + $depth}] $stop] }
+                    east  { set rect [list [expr {$x1 - $depth}] $free_from $x1 $stop] }
+                    south { set rect [list $free_from $y0 $stop [expr {$y0 + $depth}]] }
+                    north { set rect [list $free_from [expr {$y1 - $depth}] $stop $y1] }
+                }
+                odb::dbObstruction_create $block $layer {*}[lmap value $rect { ord::microns_to_dbu $value }]
+                incr count
+            }
+            set free_from [expr {max($free_from, [lindex $span 1] + $gap)}]
+        }
+    }
+    puts "pin edge obstructions: $count"
+}
+
+# The routed level keeps its edge strips free without the obstructions, which
+# the abstract would otherwise merge with the pins into one blocked strip.
+proc unblock_pin_edges {} {
+    set count 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+        incr count
+    }
+    puts "pin edge obstructions removed: $count"
+}

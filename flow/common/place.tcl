@@ -62,3 +62,27 @@ proc fix_in_row {inst x y} {
     $inst setLocation $left [$row_box yMin]
     $inst setPlacementStatus FIRM
 }
+
+# A diode beside each input pin, on the port's own net. The level above may
+# then run long wires into the pin: the abstract states the diode's area,
+# and the antenna rule allows such wires over a diode. The placer moves each
+# diode from the pin's place in the core to a legal site near it.
+proc place_port_diodes {cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "no cell $cell" }
+    set core [$block getCoreArea]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+        set inst [odb::dbInst_create $block $master port_diode_[incr added]]
+        [$inst findITerm DIODE] connect $net
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts "port diodes: $added"
+}

@@ -7,7 +7,8 @@ if {[file exists flow/$level/place_repair.tcl]} { source flow/$level/place_repai
 # A buffer at every port that switches, as sign-off asks. buffer_ports
 # leaves out the clocks and the ports that a mode holds constant; those
 # held constant get theirs one by one.
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer_cell
 set clock_ports [env_list CLOCK_PORTS]
 set added 0
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -21,6 +22,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         -buffer_name port_buffer_[incr added] -net_name port_net_$added
 }
 puts "ports buffered one by one: $added"
+
+# diodes at the inputs of a partition
+if {[info exists port_diode_cell]} {
+    source flow/common/place.tcl
+    place_port_diodes $port_diode_cell
+}
 
 # placement again with the chains, the lockup latches and the port buffers,
 # then repair of slew, capacitance and fanout

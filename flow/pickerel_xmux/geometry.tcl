@@ -56,11 +56,12 @@ set core_bottom [to_microns [$core_area yMin]]
 set core_right [to_microns [$core_area xMax]]
 set core_top [to_microns [$core_area yMax]]
 
-# quads against the west edge, quad 0 south, flush with the core's bottom and top
+# quads against the west edge, quad 0 south, a few rows inside the core's
+# bottom and top
 lassign [master_size $quad_master] quad_width quad_height
 set quad_x [snap_nearest [expr {$core_left + $port_strip_width}] $macro_x_grid]
-set quad_y(0) [snap_nearest $core_bottom $row_height]
-set quad_y(2) [snap_down [expr {$core_top - $quad_height}] $row_height]
+set quad_y(0) [snap_nearest [expr {$core_bottom + $quad_edge_gap}] $row_height]
+set quad_y(2) [snap_down [expr {$core_top - $quad_edge_gap - $quad_height}] $row_height]
 set quad_y(1) [snap_nearest [expr {($quad_y(0) + $quad_y(2)) / 2.0}] $row_height]
 set logic_left [expr {$quad_x + $quad_width}]
 

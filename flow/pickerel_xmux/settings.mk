@@ -28,7 +28,12 @@ $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef flow/pickerel_xmux/sram_lef.tcl
 $(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib flow/common/sram_view.tcl
 	tclsh flow/common/sram_view.tcl $< $@
 
-MACRO_LEFS := $(SRAM_LEF) $(QUAD_VIEWS)/xmux_quad.lef
+# run-time copy of the quad's abstract, with its gate areas on every layer
+QUAD_LEF := $(B)/macros/xmux_quad.lef
+$(QUAD_LEF): $(QUAD_VIEWS)/xmux_quad.lef flow/pickerel_xmux/quad_lef.tcl
+	tclsh flow/pickerel_xmux/quad_lef.tcl $< $@
+
+MACRO_LEFS := $(SRAM_LEF) $(QUAD_LEF)
 MACRO_GDS := $(SRAM_KIT)/gds/$(SRAM).gds $(QUAD_VIEWS)/xmux_quad.gds
 MACRO_SLOW_LIBS := $(SRAM_LIB) $(QUAD_VIEWS)/xmux_quad.ss_100C_1v60.lib
 MACRO_FAST_LIBS := $(SRAM_LIB) $(QUAD_VIEWS)/xmux_quad.ff_n40C_1v95.lib

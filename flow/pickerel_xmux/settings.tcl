@@ -1,6 +1,6 @@
 # outline
-set die_width 3600.0
-set die_height 2250.0
+set die_width 3840.0
+set die_height 2400.0
 set core_left 10.12
 set core_bottom 10.88
 set site_width 0.46
@@ -12,13 +12,16 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set quad_master xmux_quad
 # room west of the quads for the lane port buffers
 set port_strip_width 36.0
+# rows between the outer quads and the core's south and north edges, for
+# the wires and the tie cells of their outer neighbour pins
+set quad_edge_gap 43.52
 
 # sram array
-set array_left 1050.0
-set column_gap 150.0
-set south_strip_height 84.0
-set read_channel_height 125.0
-set write_channel_height 141.0
+set array_left 1110.0
+set column_gap 210.0
+set south_strip_height 104.0
+set read_channel_height 150.0
+set write_channel_height 171.0
 set macro_halo 10.0
 # the router reached columns of srams whose top edge lay 0.8 um above a
 # multiple of 6.9 um, and overflowed at 2.5 and 3.6 um
@@ -57,10 +60,10 @@ set sequencer_offset 130.0
 # an allocation unit takes about 30,000 um2 of cells
 set allocator_width 240.0
 set allocator_height 200.0
-# A sector's valid rows take about 34,500 um2 of cells: 530 um of a gap's
-# 130 um free width fills to half, and so does 700 um of 110 um in the east
+# A sector's valid rows take about 34,500 um2 of cells: 400 um of a gap's
+# 190 um free width fills to 45%, and so does 700 um of 110 um in the east
 # strip, which keeps the rest of its width for the output registers.
-set valid_rows_height 530.0
+set valid_rows_height 400.0
 set east_rows_height 700.0
 set east_rows_width 110.0
 
@@ -101,6 +104,11 @@ set quad_clock_insertion 2.10
 set cts_trials {{} {-no_timing} {-sink_clustering_size 16 -sink_clustering_max_diameter 80} {-sink_clustering_size 20 -sink_clustering_max_diameter 100} {-sink_clustering_size 24 -sink_clustering_max_diameter 120} {-sink_clustering_size 32 -sink_clustering_max_diameter 160}}
 set setup_margin 0.1
 set hold_margin 0.1
+# rounds of repair and routing in the ECO stage
+set eco_rounds 2
+
+# each output drives the chip's wire from a buffer of its own
+set output_buffer_cell sky130_fd_sc_hd__buf_4
 
 # repair keeps slew and capacitance this many percent under their limits,
 # for the extracted wires to come

@@ -1,4 +1,8 @@
 source flow/common/place.tcl
+source flow/common/pins.tcl
+
+# the pins' edge strips are routed; the abstract shows the wires alone
+unblock_pin_edges
 
 # every capture flop within 50 um of its lane pin
 set farthest 0

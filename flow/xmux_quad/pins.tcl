@@ -63,3 +63,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
 }
 if {[llength $unplaced]} { error "ports without a place: $unplaced" }
+
+# a strip of 2 um along each edge kept free of the quad's own wires, 0.5 um
+# from every pin
+block_pin_edges 2.0 0.5

@@ -39,6 +39,11 @@ set clock_balance_step 0.25
 set setup_margin 0.1
 set hold_margin 0.1
 
+# ports: each output drives a wire of the top level from a buffer of its
+# own, and each input has a diode for the top level's long wires
+set output_buffer_cell sky130_fd_sc_hd__buf_4
+set port_diode_cell sky130_fd_sc_hd__diode_2
+
 # share of each layer's tracks that global routing leaves to the detailed
 # router
 set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
