@@ -50,7 +50,7 @@ FLOW_VARS := LEVEL TOP RTL_FILES BLACKBOXES KEEP_MODULES GROUP_MODULES MACRO_LEF
 
 # LEVEL_INPUTS: files that a level's settings.mk names or makes, such as the
 # views of its macros, which every stage reads
-COMMON_INPUTS = $(B)/flow.vars tools/tools.mk flow/common/load.tcl \
+COMMON_INPUTS = $(B)/flow.vars tools/tools.mk flow/common/load.tcl flow/common/extract.tcl \
 	flow/$(LEVEL)/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_INPUTS)
 
 # A stage runs again only when the content of its inputs changes, whatever

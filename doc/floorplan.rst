@@ -20,11 +20,15 @@ Outline
 -------
 
 The outline follows from the specification's utilization of 55% on an
-outline 1.6 times as wide as it is tall. The cells of all levels come to
-about 0.94 mm2 (estimate) and the twelve banks to 12 x 683.1 x 416.54 um =
-3.414 mm2, together 4.356 mm2. At 55% this needs a core of 7.92 mm2, which
-at 1.6 : 1 is about 3,560 x 2,225 um. The die is set at 3,600 x 2,250 um,
-because the macro columns and rows below need that width and height.
+outline 1.6 times as wide as it is tall, with the cells counted as laid out.
+The cells of the top level grow from 0.51 mm2 at synthesis to about
+0.78 mm2 after scan, repair, the clock tree and the routed ECO (buffers on
+the long wires to the banks and the sector outputs, and hold buffers). With
+the quads' cells and the twelve banks (12 x 683.1 x 416.54 um = 3.414 mm2)
+the outline of 3,600 x 2,250 um read 61.5% over all levels. A core of
+about 9.0 mm2 brings that to 55%, so the die is 3,840 x 2,400 um
+(1.600 : 1). The extra width goes to the logic column and the two column
+gaps, the extra height to the read and write channels and the strips.
 
 .. list-table::
    :header-rows: 1
@@ -34,24 +38,19 @@ because the macro columns and rows below need that width and height.
      - y (um)
      - Size
    * - Die
-     - 0 to 3,600
-     - 0 to 2,250
-     - 8.100 mm2
-   * - Core (7,782 sites of 0.46 um, 819 rows of 2.72 um)
-     - 10.12 to 3,589.84
-     - 10.88 to 2,238.56
-     - 7.975 mm2
+     - 0 to 3,840
+     - 0 to 2,400
+     - 9.216 mm2
+   * - Core (8,303 sites of 0.46 um, 874 rows of 2.72 um)
+     - 10.12 to 3,829.50
+     - 10.88 to 2,388.16
+     - 9.080 mm2
 
 The quads are placed as macros of 529.92 x 704.48 um, the outline that
-their own flow now uses. Measured on the routed layout of the run record
-"pickerel_xmux: first routed layout at full size" (run H), the cells of the
-top level take 0.819 mm2 after scan, repair and the clock tree, against the
-0.39 mm2 that this outline assumed. Over all levels (the quads counted by
-their cells) the project's utilization check reads 61.9% against the
-specification's 55%, and at the top level alone, with the quads counted by
-their outline, 67.8%. At 55% the core would need about 8.97 mm2, a die of
-about 3,780 x 2,360 um at 1.6 : 1. The die is kept at 3,600 x 2,250 um
-here until that is decided.
+their own flow uses: ``u_quad0`` at y = 54.40 um, ``u_quad1`` at 848.64 um
+and ``u_quad2`` at 1,640.16 um. The outer two stand 16 rows (43.52 um)
+inside the core's south and north edges, so that the wires and tie cells of
+their outer neighbour pins have rows beside them.
 
 Width, from west to east:
 
@@ -68,34 +67,32 @@ Width, from west to east:
      - 46.00 to 575.92
      - 529.92
    * - Logic column
-     - 575.92 to 1,049.72
-     - 473.8
+     - 575.92 to 1,110.44
+     - 534.5
    * - Bank column 0
-     - 1,049.72 to 1,732.82
+     - 1,110.44 to 1,793.54
      - 683.1
    * - Gap 0 (readout bus, valid rows of sectors 0 and 3)
-     - 1,732.82 to 1,883.24
-     - 150.4
+     - 1,793.54 to 2,003.76
+     - 210.2
    * - Bank column 1
-     - 1,883.24 to 2,566.34
+     - 2,003.76 to 2,686.86
      - 683.1
    * - Gap 1 (valid rows of sectors 1 and 4)
-     - 2,566.34 to 2,716.76
-     - 150.4
+     - 2,686.86 to 2,897.08
+     - 210.2
    * - Bank column 2
-     - 2,716.76 to 3,399.86
+     - 2,897.08 to 3,580.18
      - 683.1
    * - East strip (valid rows of sectors 2 and 5, sector output
        registers)
-     - 3,399.86 to 3,589.84
-     - 190.0
+     - 3,580.18 to 3,829.50
+     - 249.3
 
-The bank array starts at x = 1,050 um (``array_left``). At 950 um, with the
-quads' first outline of 679.88 um, the logic column was 224 um wide; with
-the narrower quads and the array 100 um further east it is 474 um wide, and
-the east strip gives up the 100 um that the output registers did not use.
-The column pitch is 833.52 um, the smallest multiple of 0.92 um (the met4
-pitch) that leaves 150 um between columns.
+The bank array starts at x = 1,110 um (``array_left``), which leaves a
+logic column of 534 um beside the quads. The column pitch is 893.32 um,
+the smallest multiple of 0.92 um (the met4 pitch) that leaves 210 um
+between columns.
 
 Height, from south to north, in the bank columns:
 
@@ -107,44 +104,44 @@ Height, from south to north, in the bank columns:
      - Height (um)
      - Use
    * - South strip
-     - 10.88 to 94.86
-     - 83.98
+     - 10.88 to 115.56
+     - 104.68
      - Row 0 write ports, readout stage 3, south pins
    * - Bank row 0 (R0)
-     - 94.86 to 511.40
+     - 115.56 to 532.10
      - 416.54
      - Banks 6, 8, 10
    * - Read channel A
-     - 511.40 to 633.06
-     - 121.66
+     - 532.10 to 681.36
+     - 149.26
      - Sequencers 3 to 5
    * - Bank row 1 (MX)
-     - 633.06 to 1,049.60
+     - 681.36 to 1,097.90
      - 416.54
      - Banks 7, 9, 11
    * - Write channel M
-     - 1,049.60 to 1,191.96
-     - 142.36
+     - 1,097.90 to 1,267.86
+     - 169.96
      - Row 1 and row 2 write ports, readout stage 2
    * - Bank row 2 (R0)
-     - 1,191.96 to 1,608.50
+     - 1,267.86 to 1,684.40
      - 416.54
      - Banks 0, 2, 4
    * - Read channel B
-     - 1,608.50 to 1,730.16
-     - 121.66
+     - 1,684.40 to 1,833.66
+     - 149.26
      - Sequencers 0 to 2
    * - Bank row 3 (MX)
-     - 1,730.16 to 2,146.70
+     - 1,833.66 to 2,250.20
      - 416.54
      - Banks 1, 3, 5
    * - North strip
-     - 2,146.70 to 2,238.56
-     - 91.86
+     - 2,250.20 to 2,388.16
+     - 137.96
      - Row 3 write ports, readout stage 1, north pins
 
-The channel heights were chosen as 84 um (south strip), 125 um (read
-channels) and 141 um (write channel), and then each bank row was moved to
+The channel heights were chosen as 104 um (south strip), 150 um (read
+channels) and 171 um (write channel), and then each bank row was moved to
 the nearest position at which its top edge lies 0.8 um above a multiple of
 6.9 um. Columns of these SRAMs routed in that position on this kit, and
 overflowed with the top edge 2.5 um and 3.6 um above the grid line. Each
@@ -422,10 +419,10 @@ Current estimate, at the typical corner (1.80 V):
      - 246, or 137 mA per rail
 
 The supply is fed at both ends of every met5 strap, at the west and east
-die edges. A strap of length L = 3,600 um, width w and sheet resistance
+die edges. A strap of length L = 3,840 um, width w and sheet resistance
 R = 0.0285 ohm/sq (met5), fed at both ends and loaded evenly with its share
 I/N of the current, drops I R L / (8 N w) at its middle. With
-I = 137 mA, N = 22 straps a net and w = 4.0 um this is 20 mV. The
+I = 137 mA, N = 23 straps a net and w = 4.0 um this is 20 mV. The
 specification's limit at the top level is 2.4% of 1.80 V, 43.2 mV a rail,
 the quads' supply pins included. The met4 straps and met1 rails add well
 under 1 mV (a met4 strap carries the current of 54 x 100 um of cells), so

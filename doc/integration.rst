@@ -43,7 +43,7 @@ Hand-off views
 Placement and power
 -------------------
 
-The block is 3,600 um wide and 2,250 um tall. The lanes enter on the west
+The block is 3,840 um wide and 2,400 um tall. The lanes enter on the west
 edge, the sector outputs leave on the east edge, and the readout bus passes
 from the north edge to the south edge. ``core_clk`` enters in the middle of
 the south edge.

@@ -28,3 +28,5 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-25,pickerel_xmux,rtl-bab5a77 W six builder trials and quad pins off the trunk,6_final,0.106,0.000,0.148,0,3,773693,67.2,75508
 2026-12-25,pickerel_xmux,rtl-bab5a77 X outline 3840 x 2400 um and two ECO rounds,6_final,0.041,0.000,0.138,0,1,783210,59.4,76516
 2026-12-25,pickerel_xmux,rtl-bab5a77 Y quad port diodes and buf_4 outputs and quads off the core edges,6_final,0.077,0.000,0.121,0,0,780972,59.3,77276
+2026-12-25,pickerel_xmux,rtl-bab5a77 Z OpenROAD extraction and quad pin buffers,6_final,-0.067,-0.169,0.136,0,0,789063,59.4,76240
+2026-12-25,pickerel_xmux,rtl-bab5a77 AA ECO rounds until no miss (3 of 4),6_final,0.089,0.000,0.136,0,0,789357,59.4,76300

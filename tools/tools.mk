@@ -11,6 +11,9 @@ SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
 # place and route; a stage script is the last word
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# extraction of a routed layout, one corner a process
+export EXTRACT = openroad -no_splash -threads 2 -exit
+
 # equivalence
 EQUIVALENCE = eqcheck --config
 

@@ -2,18 +2,36 @@ source flow/common/load.tcl
 set tree_built 1
 load_stage 5_2_detail_route
 
+# The misses of setup, hold, slew and capacitance on the extracted layout,
+# at every corner
+proc eco_misses {} {
+    set misses 0
+    foreach corner $::corners {
+        if {[worst_slack -max -corner $corner] < 0} { incr misses }
+        if {[worst_slack -min -corner $corner] < 0} { incr misses }
+    }
+    tee -variable electrical {report_check_types -max_slew -max_capacitance -violators}
+    incr misses [regexp -all {VIOLATED} $electrical]
+    return $misses
+}
+
 # The level's changes to the routed layout, as a script on this database,
-# in rounds: the router and the antenna repair of one round can leave slew
-# for the next. Whatever a round touches is routed again here.
+# in rounds until the extracted layout has no miss: the router, the antenna
+# repair and the new wires of one round can leave slew or slack for the
+# next. Whatever a round touches is routed again here.
 set figures {}
 if {[file exists flow/$level/eco.tcl]} {
     if {![info exists eco_rounds]} { set eco_rounds 1 }
     for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+        extract_corners 5_3_eco_round$eco_round
+        set misses [eco_misses]
+        puts "ECO round $eco_round: $misses misses before repair"
+        if {$misses == 0} break
         source flow/$level/eco.tcl
         detailed_route -output_drc $reports/5_3_drc.rpt -droute_end_iter 64
         set antennas [repair_routed_antennas $reports/5_3_antennas.rpt $reports/5_3_drc.rpt]
     }
-    set figures [list drc [drc_count $reports/5_3_drc.rpt] antennas $antennas]
+    set figures [list drc [drc_count $reports/5_3_drc.rpt] antennas $antennas eco_rounds [expr {$eco_round - 1}]]
 }
 extract_corners 5_3_eco
 report_figures 5_3_eco $figures

@@ -115,11 +115,26 @@ proc report_figures {name {more {}}} {
 }
 
 # Parasitics of the routed wires at each corner, by the kit's rules for it:
-# maximum RC with the slow corner, minimum with the fast one.
+# maximum RC with the slow corner, minimum with the fast one. OpenROAD's
+# extractor reads the layout as DEF, with the kit's resistance of each cut,
+# one corner a process, side by side. The router's own extraction read
+# 0.24 ns more setup slack than this on a long sequencer path of the top.
 proc extract_corners {name} {
+    set def $::build/$name.extract.def
+    write_def $def
+    set jobs {}
     foreach corner $::corners {
-        extract_parasitics -ext_model_file $::env([dict get $::corner_rules $corner])
-        write_spef $::build/$name.$corner.spef
+        set spef $::build/$name.$corner.spef
+        file delete $spef
+        lappend jobs "DEF=$def RULES=$::env([dict get $::corner_rules $corner]) SPEF=$spef\
+            $::env(EXTRACT) flow/common/extract.tcl > $::reports/$name.$corner.extract.log 2>&1 &"
+    }
+    exec sh -c "[join $jobs \n]\nwait"
+    file delete $def
+    foreach corner $::corners {
+        if {![file exists $::build/$name.$corner.spef]} {
+            error "no parasitics of $name at $corner, see $::reports/$name.$corner.extract.log"
+        }
     }
     foreach corner $::corners {
         read_spef -corner $corner $::build/$name.$corner.spef

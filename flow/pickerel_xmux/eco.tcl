@@ -3,7 +3,6 @@
 # banks, the sequencers and the quads' inputs, and the antenna repair's
 # diodes and loads slow the edges on some of those wires. The router then
 # routes again only the nets that the repair changed.
-extract_corners 5_3_eco_round$eco_round
 global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin

@@ -85,11 +85,12 @@ set scan_out_port scan_out
 set cts_max_skew 0.5
 # the quads' own branch of core_clk: steps of its trunk from the pin to
 # quad 1, its distance east of the quads' clock pins in um, and whether a
-# buffer stands beside each quad's pin (without, the branch is 0.2 ns
-# faster)
+# buffer stands beside each quad's pin. Without, the branch is 0.2 ns
+# faster, but on the 2,400 um outline the spine left 1.0 ns of slew at the
+# outer quads' pins.
 set quad_trunk_steps 1
 set quad_spine_offset 20.0
-set quad_leaf_buffers 0
+set quad_leaf_buffers 1
 # Clock gates: registers that one drives, at most. The quads and the top
 # level are balanced by buffers of this cell, each about this delay.
 set clock_gate_loads 16
@@ -104,8 +105,8 @@ set quad_clock_insertion 2.10
 set cts_trials {{} {-no_timing} {-sink_clustering_size 16 -sink_clustering_max_diameter 80} {-sink_clustering_size 20 -sink_clustering_max_diameter 100} {-sink_clustering_size 24 -sink_clustering_max_diameter 120} {-sink_clustering_size 32 -sink_clustering_max_diameter 160}}
 set setup_margin 0.1
 set hold_margin 0.1
-# rounds of repair and routing in the ECO stage
-set eco_rounds 2
+# most rounds of repair and routing in the ECO stage
+set eco_rounds 4
 
 # each output drives the chip's wire from a buffer of its own
 set output_buffer_cell sky130_fd_sc_hd__buf_4

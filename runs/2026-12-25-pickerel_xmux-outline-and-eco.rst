@@ -1,0 +1,149 @@
+pickerel_xmux: larger outline, quad pin edges and the routed ECO
+================================================================
+
+The whole sign-off run of commit f85592c left three open items at the top
+level and one own target missed. This record covers the runs that followed
+(X to AA in ``runs/flow_runs.csv``), all at 4 threads from the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item at f85592c
+     - Cause found
+   * - Utilization 61.5% over all levels against 55%
+     - The top's cells grow from 0.51 mm2 at synthesis to 0.78 mm2 after
+       layout, and the outline had not followed.
+   * - 3 met3 spacing markers, one at each quad's east edge
+     - A quad wire ran along its east edge 0.37 um past ``grid_seen_bx[21]``.
+       The top's router spaces its wires from the quad's abstract as from
+       wide metal, which needs more than 0.37 um.
+   * - 7 antenna nets
+     - The abstract states each quad input's gate area for met4 and above.
+       The flow's check therefore ignored the top's met3 wires into quad
+       pins, which sign-off counts. Two more were a gated clock net and a
+       repair buffer's input.
+   * - Data slew over 0.75 ns on 95 pins at ss
+     - Antenna loads, diodes and repair buffers added after the last
+       electrical repair, on long wires.
+
+Changes
+-------
+
+1. The die is 3,840 x 2,400 um. The logic column, the column gaps and the
+   channels are wider (``doc/floorplan.rst``).
+2. The quad's floorplan blocks a 2 um strip along every pin edge on the pin
+   layer, 0.5 um clear of each pin, and removes the blockage after routing.
+3. The quad has a ``diode_2`` beside every input and a ``buf_4`` on every
+   output (the outputs had ``buf_1``, which gave 0.93 ns of slew on the
+   top's wire from ``grid_seen_bx[28]``).
+4. The top reads a run-time copy of the quad's abstract whose gate areas
+   hold on every layer, so that its antenna repair sees what sign-off sees.
+5. The outer quads stand 16 rows inside the core, so that ties and diodes
+   of their outer neighbour pins have rows.
+6. The ECO stage repairs slew and capacitance as well as timing, in rounds.
+
+Run Y (changes 1 to 5, two ECO rounds) ended the flow with no router
+violation, no antenna net and no slew miss. Its whole sign-off run passed
+DRC, LVS, antenna, IR drop, routing and clocks, and left two new misses::
+
+    FAIL  slack       setup/func/ss_100C_1v60: -0.1625 ns, u_seq5/distance[3] to
+          u_seq5/issued[0]; 1 of 26198 endpoints miss
+    OPEN  electrical  slew/func/ss_100C_1v60: 4 pins over; worst u_quad2/core_clk
+          1.015 ns (at most 0.75)
+
+The flow had read +0.077 ns on the same layout. The router's own extraction
+gave 0.24 ns more slack on that path than sign-off's. OpenROAD's extractor
+with the kit's cut resistances, on the flow's DEF, reads -0.1623 ns on it,
+so the flow now extracts that way (``flow/common/extract.tcl``). The slew at
+the quads' clock pins came from the longer spine of the quads' clock
+branch, which now has a buffer beside each quad pin.
+
+Run Z (new extraction, two ECO rounds) ended at -0.067 ns of setup and 11
+slew misses: the last round's new buffers were routed and never judged. The
+ECO stage now extracts before each round, stops when nothing misses, and
+runs four rounds at most. In run AA the rounds found 15, 56, 12 and 0
+misses (setup, hold, slew and capacitance at both corners), so three rounds
+of repair ran. The second round's count shows that one round's routing can
+add misses, which the next round mends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns, ss)
+     - Hold (ns, ff)
+     - Router DRC
+     - Antenna nets
+     - Slew misses
+     - Utilization (top, %)
+   * - f85592c
+     - +0.106
+     - +0.148
+     - 3
+     - 2 (7 at sign-off)
+     - 95 at sign-off
+     - 67.2
+   * - X
+     - +0.041
+     - +0.138
+     - 1
+     - 3
+     - 9
+     - 59.4
+   * - Y
+     - +0.077 (-0.1625 at sign-off)
+     - +0.121
+     - 0
+     - 0
+     - 0 (4 at sign-off)
+     - 59.3
+   * - Z
+     - -0.067
+     - +0.136
+     - 0
+     - 0
+     - 11
+     - 59.4
+   * - AA
+     - +0.089
+     - +0.136
+     - 0
+     - 0
+     - 0
+     - 59.4
+
+The figures of X to AA are the flow's own at ``6_final``; those of Y at
+sign-off come from ``signoff run signoff/pickerel_xmux.toml`` on commit
+a47a173.
+
+The clock tree
+--------------
+
+The project's flat clock check on the sign-off parasitics of f85592c gave
+core_clk an insertion of 4.562 ns at ss against the specification's
+4.5 ns (skew 0.688 ns against 0.7 ns). The latest sink,
+``u_alloc3/table_flags[47]``, is reached through nine buffers of 0.37 to
+0.58 ns each. The tree builder's upper levels zigzag over the die (from the
+pin north to y = 1,254 um, west to x = 763 um and back south-east to the
+register at 992, 775 um) with heavily loaded stages (slew 0.27 to 0.37 ns
+at ss). Three attempts followed, judged by the latest top-level register
+at the tree stage:
+
+1. Further option sets of the builder: sink clusters of 48 and 64 within
+   240 and 320 um, distances between buffers of 300 to 1,000 um, a slew aim
+   of 0.15 and 0.2 ns and a load derate of 0.5. None came under the
+   4.196 ns of the best set already in use; the spread was 4.196 to
+   5.737 ns.
+2. A planned trunk: the sinks split into twelve regions by the bank
+   columns and the read channels, a tap at each region's middle, a binary
+   trunk of ``clkbuf_16`` from the pin, and the builder below each tap and
+   each clock gate (``-clk_nets``). The latest register came at 8.35 ns.
+   The pin's wire to the trunk's root at the middle of the die took 1.96 ns,
+   each trunk stage about 0.8 ns, and the builder's trees behind the clock
+   gates, built apart from the regions' trees, were up to five levels deep.
+3. The larger outline (runs X to AA) with the builder's best set, the quads
+   on their own branch and the balance steps of ``cts.tcl``.
+
+The figure that the last run gives is in the README. The builder's tree is
+kept; a planned trunk needs its own balance of the gated branches, which is
+not written.
