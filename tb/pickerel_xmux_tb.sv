@@ -563,7 +563,78 @@ module pickerel_xmux_tb;
       end
     end
     wait_slot(latency_last + 10);
+    half_traffic(120);
     read_counters(0, 62);
+  endtask
+
+  // up to four delay-0 words a crossing for every sector, all from the lanes of one half, so that a
+  // sector's two picks a cycle come from one half, in every order of its lanes. Partitions 6 to 8
+  // go to the pairs of sectors 0 to 2, and 9 to 11 to those of sectors 3 to 5.
+  task automatic half_traffic(int windows);
+    bit [31:0] words [$];
+    int pairs [6] = '{6'h03, 6'h05, 6'h06, 6'h18, 6'h28, 6'h30};
+    int first;
+    for (int l = 0; l < LANES; l++)
+      for (int p = 0; p < 6; p++)
+        words.push_back(geometry_write(l, 6 + p, pairs[p]));
+    configure(words);
+    first = slot_now() + 2;
+    for (int n = first; n < first + windows; n++) begin
+      int low_group;
+      wait_slot(n - 2);
+      low_group = random.below(2);
+      for (int h = 0; h < 2; h++) begin
+        int order [6];
+        int group;
+        group = h == 0 ? low_group : 1 - low_group;
+        for (int i = 0; i < 6; i++)
+          order[i] = i;
+        for (int i = 5; i > 0; i--) begin
+          int j;
+          int t;
+          j = random.below(i + 1);
+          t = order[i];
+          order[i] = order[j];
+          order[j] = t;
+        end
+        for (int i = 0; i < 6; i++) begin
+          int l;
+          l = 6 * h + order[i];
+          if (random.below(6) == 0)
+            continue;
+          put(l, n, data_word(n, 0, l % 4, 6 + 3 * group + i % 3, random_strips()));
+        end
+      end
+    end
+    wait_slot(first + windows + 10);
+
+    // then every order of two picks in a half: for each head k and each other head h of a half, one
+    // window from the head before k alone sets the rotation so that k goes first, and then k, h and
+    // the two heads after h send in every window for eight windows. Each half serves sectors 0 to
+    // 2 (partition 12) or 3 to 5 (partition 13), four words a crossing from one half without a pause.
+    words.delete();
+    for (int l = 0; l < LANES; l++) begin
+      words.push_back(geometry_write(l, 12, 6'h07));
+      words.push_back(geometry_write(l, 13, 6'h38));
+    end
+    configure(words);
+    first = slot_now() + 2;
+    for (int low_group = 0; low_group < 2; low_group++)
+      for (int k = 0; k < 6; k++)
+        for (int h = 0; h < 6; h++) begin
+          bit [5:0] heads;
+          if (h == k)
+            continue;
+          heads = 6'(1 << k);
+          for (int i = 0; i < 3 && (h + i) % 6 != k; i++)
+            heads[(h + i) % 6] = 1'b1;
+          for (int w = 0; w < 9; w++)
+            for (int l = 0; l < LANES; l++)
+              if (w == 0 ? l % 6 == (k + 5) % 6 : heads[l % 6])
+                put(l, first + w, data_word(first + w, 0, l % 4, 12 + (l < 6 ? low_group : 1 - low_group), random_strips()));
+          first += 9;
+        end
+    wait_slot(first + 10);
   endtask
 
   // Latency of delay-0 words, from the read of the second beat to the sector output register.
@@ -1189,6 +1260,8 @@ module pickerel_xmux_tb;
       end
     bench_geometry[0][5][6] = 1'b1;
     bench_geometry[11][5][7] = 1'b1;
+    bench_geometry[0][0][6] = 1'b1;
+    bench_geometry[11][0][7] = 1'b1;
     bench_geometry[9][7] = 8'h80;
     bench_geometry[10][7] = {2'b01, 6'h04};
     for (int l = 0; l < LANES; l++)
@@ -1239,6 +1312,10 @@ module pickerel_xmux_tb;
     put(5, n + 43, data_word(n + 43, 0, 0, 6, 8'h72));
     put(4, n + 44, data_word(n + 44, 1, 0, 6, 8'h72));
     put(3, n + 45, data_word(n + 45, 2, 0, 6, 8'h72));
+    // the neighbour below lane 0 and above lane 11 holds nothing, not even a key of zero: crossing
+    // 0, partition 0 and no strips, far outside the window and so counted late
+    put(0, n + 46, data_word(-crossing_offset, 0, 0, 0, 0));
+    put(11, n + 47, data_word(-crossing_offset, 0, 0, 0, 0));
     wait_slot(n + 48);
 
     // the matrix around crossing 2048, at slot 300 in this run
@@ -1323,6 +1400,7 @@ module pickerel_xmux_tb;
     wait_slot(n + 70);
     read_counters(0, 62);
     ring_traffic();
+    late_flood();
   endtask
 
   // minimum resets in mid-traffic, swept over a forwarded-clock period
@@ -1367,7 +1445,7 @@ module pickerel_xmux_tb;
   // every lane sends to sector 3 in six windows at once, 72 words against the banks' 30, so that
   // words wait in the staging FIFOs: at most six a lane and four a crossing, so none is lost; the
   // crossings run from 12 behind, so that the last word, granted within 15 windows, is in the window
-  task automatic staging_burst();
+  task automatic staging_burst(bit up_to_reset = 0);
     int used [int];
     int n;
     n = slot_now() + 2;
@@ -1383,7 +1461,10 @@ module pickerel_xmux_tb;
         used[e] = used.exists(e) ? used[e] + 1 : 1;
         put(l, n + k, data_word(e, 0, l % 4, 2, random_strips()));
       end
-    wait_slot(n + 60);
+    if (up_to_reset)
+      wait_slot(n + 5);
+    else
+      wait_slot(n + 60);
   endtask
 
   task automatic run_reset();
@@ -1393,20 +1474,44 @@ module pickerel_xmux_tb;
     pulse_reset(200000);
     await_alignment();
 
-    // a reset must clear the geometry, the delays, the enables, the queued words and the staging FIFOs
+    // a reset in a staging backlog must clear the geometry, the delays, the enables, the queued words,
+    // the head words and the staging FIFOs
     for (int l = 0; l < LANES; l++) begin
       words.push_back(geometry_write(l, 0, 1 << (l % SECTORS)));
       words.push_back(geometry_write(l, 1, 1 << ((l + 1) % SECTORS)));
       words.push_back(geometry_write(l, 2, 1 << 3));
+      for (int p = 3; p < 16; p++)
+        words.push_back(geometry_write(l, p, (p % 2 == 1 ? 8'h80 : 8'h40) | 8'(1 << ((l + p) % SECTORS))));
     end
     for (int s = 3; s < SECTORS; s++)
       words.push_back(delay_write(s, 40));
     words.push_back(config_word(0, 2, 0, 12'hffe));
     configure(words);
     staging_burst();
-    reset_traffic(16, 1, 2);
+    reset_traffic(16, 0, 2);
+    staging_burst(1);
     pulse_reset(100000);
     await_alignment();
+
+    // every geometry entry, delay and enable reads its reset value and every counter zero, and a
+    // word on every lane and partition is filtered
+    words.delete();
+    for (int l = 0; l < LANES; l++)
+      for (int p = 0; p < 16; p++)
+        words.push_back(config_word(1, 0, 16 * l + p, 0));
+    for (int s = 0; s < SECTORS; s++)
+      words.push_back(config_word(1, 1, s, 0));
+    words.push_back(config_word(1, 2, 0, 0));
+    configure(words);
+    read_counters(0, 62);
+    begin
+      int n;
+      n = slot_now() + 2;
+      for (int p = 0; p < 16; p++)
+        for (int l = 0; l < LANES; l++)
+          put(l, n + p, data_word(n + p, 0, 0, p, random_strips()));
+      wait_slot(n + 24);
+    end
     reset_traffic_setup();
     reset_traffic(12, 0, 2);
     words.delete();
@@ -1515,26 +1620,112 @@ module pickerel_xmux_tb;
 
   // large delays with traffic over the whole ring: a crossing more than 33 behind bx_now is emitted
   // from the flags of its retired row, so every row of every sector is written and read, with and
-  // without words
+  // without words. Every partition of a lane goes to one pair of sectors, a different pair on each
+  // partition, so that twelve words a window give each sector four words.
+
+  int ring_used [int];
+
+  function automatic int ring_pair(int lane, int partition, bit second);
+    int q;
+    int a;
+    q = (partition + lane) % 15;
+    // pairs in order: 01 02 03 04 05 12 13 14 15 23 24 25 34 35 45
+    for (a = 0; a < SECTORS - 1; a++) begin
+      if (q < SECTORS - 1 - a)
+        return second ? a + 1 + q : a;
+      q -= SECTORS - 1 - a;
+    end
+    return 0;
+  endfunction
+
+  function automatic int ring_partition(int lane, int a, int b);
+    for (int p = 0; p < 15; p++)
+      if (ring_pair(lane, p, 0) == a && ring_pair(lane, p, 1) == b)
+        return p;
+    return 15;
+  endfunction
+
+  function automatic void ring_take(int sector, int effective);
+    if (ring_used.exists(sector * 100000 + effective))
+      ring_used[sector * 100000 + effective]++;
+    else
+      ring_used[sector * 100000 + effective] = 1;
+  endfunction
+
+  // offsets of a word's crossing from its read window that lie outside the allocation's window;
+  // several are 64 apart from an offset inside it, which six-bit distances alone would confuse
+  int far_offsets [14] = '{4, 5, 10, 40, 64, 66, 1000, -33, -40, -63, -64, -65, -100, -1000};
+
+  // one full sector table: every crossing of the span gets exactly four words in every sector, two
+  // read in its own window and two read lag windows later, so every slot of every row holds a word
+  task automatic ring_fill(int windows);
+    int lag;
+    int first;
+    lag = 20 + random.below(7);
+    first = slot_now() + 2;
+    for (int n = first; n < first + windows; n++) begin
+      int sectors [SECTORS];
+      int edges [$];
+      int order [LANES];
+      wait_slot(n - 2);
+      for (int part = 0; part < 2; part++) begin
+        if (part == 1 && n - lag < first)
+          continue;
+        for (int m = 0; m < 2; m++) begin
+          for (int s = 0; s < SECTORS; s++)
+            sectors[s] = s;
+          for (int i = SECTORS - 1; i > 0; i--) begin
+            int j;
+            int t;
+            j = random.below(i + 1);
+            t = sectors[i];
+            sectors[i] = sectors[j];
+            sectors[j] = t;
+          end
+          for (int i = 0; i < SECTORS; i += 2) begin
+            edges.push_back(part);
+            edges.push_back(sectors[i] < sectors[i + 1] ? sectors[i] : sectors[i + 1]);
+            edges.push_back(sectors[i] < sectors[i + 1] ? sectors[i + 1] : sectors[i]);
+          end
+        end
+      end
+      for (int l = 0; l < LANES; l++)
+        order[l] = l;
+      for (int i = LANES - 1; i > 0; i--) begin
+        int j;
+        int t;
+        j = random.below(i + 1);
+        t = order[i];
+        order[i] = order[j];
+        order[j] = t;
+      end
+      for (int k = 0; k < edges.size() / 3; k++) begin
+        int l;
+        int e;
+        int d;
+        l = order[k];
+        e = edges[3 * k] == 0 ? n : n - lag;
+        d = random.below(4);
+        put(l, n, data_word(e + d, d, l % 4, ring_partition(l, edges[3 * k + 1], edges[3 * k + 2]), random_strips()));
+        ring_take(edges[3 * k + 1], e);
+        ring_take(edges[3 * k + 2], e);
+      end
+    end
+  endtask
 
   task automatic ring_traffic();
     int delays [SECTORS] = '{36, 240, 200, 31, 120, 80};
     int used_window [SECTORS];
-    int used_key [int];
     bit [31:0] words [$];
     int first;
     int last;
     for (int l = 0; l < LANES; l++)
-      for (int p = 0; p < 15; p++) begin
-        bit [5:0] mask;
-        mask = 6'(1 << random.below(SECTORS));
-        if (random.below(2) == 1)
-          mask[random.below(SECTORS)] = 1'b1;
-        words.push_back(geometry_write(l, p, mask));
-      end
+      for (int p = 0; p < 15; p++)
+        words.push_back(geometry_write(l, p, (1 << ring_pair(l, p, 0)) | (1 << ring_pair(l, p, 1))));
     for (int s = 0; s < SECTORS; s++)
       words.push_back(delay_write(s, delays[s]));
     configure(words);
+    ring_fill(290);
     first = slot_now() + 2;
     last = first + 299;
     for (int n = first; n <= last; n++) begin
@@ -1547,8 +1738,12 @@ module pickerel_xmux_tb;
         int lag;
         bit fits;
         bit [7:0] entry;
-        if (random.below(3) != 0)
+        // a lane with nothing to send may send a word outside the window, counted late
+        if (random.below(3) != 0) begin
+          if (random.below(4) == 0)
+            put(l, n, data_word(n + far_offsets[random.below(14)], 0, l % 4, random.below(15), random_strips()));
           continue;
+        end
         p = random.below(15);
         entry = bench_geometry[l][p];
         // half the words lie up to 30 crossings behind, so some are allocated in the last
@@ -1564,7 +1759,7 @@ module pickerel_xmux_tb;
         end
         fits = 1;
         for (int s = 0; s < SECTORS; s++)
-          if (entry[s] && (used_window[s] >= 4 || (used_key.exists(s * 100000 + n - lag - d) && used_key[s * 100000 + n - lag - d] >= 4)))
+          if (entry[s] && (used_window[s] >= 4 || (ring_used.exists(s * 100000 + n - lag - d) && ring_used[s * 100000 + n - lag - d] >= 4)))
             fits = 0;
         if (!fits)
           continue;
@@ -1572,16 +1767,35 @@ module pickerel_xmux_tb;
         for (int s = 0; s < SECTORS; s++)
           if (entry[s]) begin
             used_window[s]++;
-            if (used_key.exists(s * 100000 + n - lag - d))
-              used_key[s * 100000 + n - lag - d]++;
-            else
-              used_key[s * 100000 + n - lag - d] = 1;
+            ring_take(s, n - lag - d);
           end
       end
     end
 
     wait_slot(last + 250);
     read_counters(0, 62);
+  endtask
+
+  // every lane sends, in every window, a word 100 crossings behind for all six sectors, twelve late
+  // drops a window for each sector, until every sector's late counter has stopped at 65535; the
+  // counters are read once on the way, with bit 14 set
+  task automatic late_flood();
+    bit [31:0] words [$];
+    int n;
+    for (int l = 0; l < LANES; l++)
+      words.push_back(geometry_write(l, 15, 6'h3f));
+    configure(words);
+    for (int part = 0; part < 2; part++) begin
+      n = slot_now() + 2;
+      for (int k = 0; k < (part == 0 ? 1400 : 4100); k++)
+        for (int l = 0; l < LANES; l++)
+          put(l, n + k, data_word(n + k - 100, 0, l % 4, 15, random_strips()));
+      wait_slot(n + (part == 0 ? 1400 : 4100) + 4);
+      words.delete();
+      for (int s = 0; s < SECTORS; s++)
+        words.push_back(config_word(1, 3, 48 + 2 * s + 1, 0));
+      configure(words, 1);
+    end
   endtask
 
   // several phase draws, one of them with a dead lane that alignment must leave out
@@ -1717,6 +1931,224 @@ module pickerel_xmux_tb;
         words.push_back(config_word(1, 3, 4 * l, 0));
       configure(words, 1);
     end
+
+    ladder_inside = 0;
+    ladder_outside = 0;
+    for (int step = 0; step < 16; step++)
+      presence_ladder(step);
+    if (ladder_inside == 0 || ladder_outside == 0)
+      error($sformatf("the presence ladder found %0d lanes present and %0d not present", ladder_inside, ladder_outside));
+    figure("presence_ladder_present", ladder_inside);
+    figure("presence_ladder_absent", ladder_outside);
+
+    restart_inside = 0;
+    restart_outside = 0;
+    for (int step = 0; step < 24; step++)
+      restart_ladder(step);
+    if (restart_inside == 0 || restart_outside == 0)
+      error($sformatf("the restart ladder found %0d quads present and %0d not present", restart_inside, restart_outside));
+    figure("restart_ladder_present", restart_inside);
+    figure("restart_ladder_absent", restart_outside);
+  endtask
+
+  // presence at the end of the drain. After a reset, lanes 1 to 11 fall silent (frame and data at 0)
+  // one after another around the end of the drain, while lane 0 goes on, and all send again before
+  // the alignment needs them. The quads' phases spread the lanes' last frame beats over the slot,
+  // and each step moves every lane up the ladder by one place and the reset by an eighth of a slot.
+  // A probe word of each lane after the alignment shows whether it is present. Presence can only
+  // grow with the time of a lane's last frame beat, whatever its lane or quad.
+
+  function automatic bit emitted(bit [31:0] word);
+    foreach (model.observed[i])
+      if (model.observed[i].word == word)
+        return 1;
+    return 0;
+  endfunction
+
+  int ladder_inside;
+  int ladder_outside;
+
+  task automatic presence_ladder(int step);
+    longint start;
+    longint release_ps;
+    longint boundary_ps;
+    longint last_frame [LANES];
+    int resume;
+    int a;
+    int n;
+    bit [11:0] seen;
+    bit changed [3];
+    for (int q = 0; q < 3; q++) begin
+      changed[q] = fwd_phase_ps[q] != 1200 + q * 4100;
+      fwd_phase_ps[q] = 1200 + q * 4100;
+    end
+    start = (now_ps() / slot_ps + 4) * slot_ps + step * core_ps / 4;
+    release_ps = start + 100000;
+    // the end of the drain, 128 cycles after the release, less the lane front end and the
+    // synchronizers, as seen at the lane pins
+    boundary_ps = release_ps + 118 * core_ps + core_ps / 2;
+    for (int l = 1; l < LANES; l++) begin
+      longint wanted;
+      longint m;
+      int q;
+      q = l / 4;
+      wanted = boundary_ps + (2 * ((l + step) % 4) - 3) * core_ps * 9 / 20;
+      m = (wanted - fwd_phase_ps[q] + slot_ps / 2) / slot_ps;
+      last_frame[l] = m * slot_ps + fwd_phase_ps[q];
+      resume = int'((release_ps + 127 * core_ps) / slot_ps) + 1;
+      for (longint j = 2 * m + 2; j < 2 * resume; j++)
+        beat_override[lane_key(l, j)] = 17'h0;
+    end
+    // the reset starts at its planned time, and the quads take their phases while it holds
+    delay_until(start);
+    model.add_event(EV_RESET, now_ps(), 0, 0, 12'h0);
+    rst_n = 1'b0;
+    for (int q = 0; q < 3; q++)
+      phase_changed[q] = changed[q];
+    delay_until(release_ps);
+    rst_n = 1'b1;
+    bench_geometry_reset();
+    a = int'(release_ps / slot_ps) + 72;
+    wait_slot(a);
+
+    // geometry through lane 0, which is always present, then one probe word a lane
+    n = a + 2;
+    for (int l = 0; l < LANES; l++)
+      put(0, n + l, geometry_write(l, 0, 1 << (l % SECTORS)));
+    n = n + LANES + 9;
+    for (int l = 0; l < LANES; l++)
+      put(l, n, data_word(n, 0, 0, 0, 8'h40 + l));
+    wait_slot(n + 8);
+    for (int l = 0; l < LANES; l++)
+      seen[l] = emitted(data_word(n, 0, 0, 0, 8'h40 + l));
+    if (model.debug)
+      for (int l = 1; l < LANES; l++)
+        $display("DEBUG ladder step %0d lane %0d last frame %0d ps after release, present %0d", step, l, last_frame[l] - release_ps, seen[l]);
+    if (!seen[0])
+      error($sformatf("presence step %0d: lane 0 is not present", step));
+    for (int x = 1; x < LANES; x++)
+      for (int y = 1; y < LANES; y++)
+        if (last_frame[x] >= last_frame[y] && seen[y] && !seen[x])
+          error($sformatf("presence step %0d: lane %0d is present with its last frame beat %0d ps after the release, lane %0d is not with %0d ps",
+                          step, y, last_frame[y] - release_ps, x, last_frame[x] - release_ps));
+    for (int l = 1; l < LANES; l++)
+      if (seen[l])
+        ladder_inside++;
+      else
+        ladder_outside++;
+    present_lanes = seen;
+    model.add_event(EV_ALIGN, 0, a, a, present_lanes);
+  endtask
+
+  // presence after a stopped clock. The three quads' clocks stop during a reset and start again one
+  // after another around the end of the drain, so each quad's domain leaves reset late. A quad's
+  // first frame beat that may be taken is the one on the third edge after the clock starts, and
+  // its lanes can only be present if that beat comes early enough. Presence can only grow the
+  // earlier that beat comes, and the four lanes of a quad, driven alike, are present together.
+  // Each lane's presence is read from a counter read that it sends after the alignment.
+
+  function automatic bit replied(bit [31:0] word, int from);
+    for (int i = from; i < model.reply_seen.size(); i++)
+      if (model.reply_seen[i] == word)
+        return 1;
+    return 0;
+  endfunction
+
+  int restart_inside;
+  int restart_outside;
+
+  task automatic restart_ladder(int step);
+    longint start;
+    longint release_ps;
+    longint boundary_ps;
+    longint first_frame [3];
+    int a;
+    int n;
+    int replies_before;
+    bit [11:0] seen;
+    start = (now_ps() / slot_ps + 4) * slot_ps + (step % 4) * core_ps / 4;
+    release_ps = start + 100000;
+    boundary_ps = release_ps + 125 * core_ps;
+    delay_until(start);
+    model.add_event(EV_RESET, now_ps(), 0, 0, 12'h0);
+    rst_n = 1'b0;
+    delay_until(start + 40000);
+    for (int q = 0; q < 3; q++)
+      fwd_stopped[q] = 1;
+
+    // each quad's first frame beat on an even edge of its own phase: one quad well before the end
+    // of the drain, so that the alignment has a lane, and two around it, half a core cycle apart,
+    // moving by a quarter of a cycle over the steps
+    for (int q = 0; q < 3; q++) begin
+      longint wanted;
+      longint phase;
+      bit good;
+      case ((q + step) % 3)
+        0: wanted = boundary_ps - 3 * core_ps;
+        1: wanted = boundary_ps + ((step / 4) - 4) * core_ps / 4;
+        default: wanted = boundary_ps + ((step / 4) - 2) * core_ps / 4;
+      endcase
+      good = 0;
+      while (!good) begin
+        phase = wanted % slot_ps;
+        if (phase >= fwd_ps - 200)
+          wanted = wanted - (phase - fwd_ps + 400);
+        phase = wanted % slot_ps;
+        good = 1;
+        for (int j = 0; j < 4; j++) begin
+          longint offset;
+          offset = ((phase + j * fwd_ps - core_first_ps) % core_ps + core_ps) % core_ps;
+          if (offset < 150 || offset > core_ps - 150)
+            good = 0;
+        end
+        if (!good)
+          wanted = wanted + 300;
+      end
+      fwd_phase_ps[q] = phase;
+      first_frame[q] = wanted;
+    end
+    delay_until(release_ps);
+    rst_n = 1'b1;
+    bench_geometry_reset();
+    fork
+      for (int q = 0; q < 3; q++) begin
+        automatic int k = q;
+        fork
+          begin
+            delay_until(first_frame[k] - 2 * fwd_ps - fwd_ps / 2 - 100);
+            fwd_stopped[k] = 0;
+          end
+        join_none
+      end
+    join
+
+    a = int'(release_ps / slot_ps) + 72;
+    wait_slot(a);
+    n = a + 2;
+    replies_before = model.reply_seen.size();
+    for (int l = 0; l < LANES; l++)
+      put(l, n + l, config_word(1, 3, 4 * l + 1, 0));
+    wait_slot(n + LANES + 10);
+    for (int l = 0; l < LANES; l++)
+      seen[l] = replied(reply_word(3, 4 * l + 1, 0), replies_before);
+    if (model.debug)
+      for (int q = 0; q < 3; q++)
+        $display("DEBUG restart step %0d quad %0d first frame %0d ps after release, present %b", step, q,
+                 first_frame[q] - release_ps, seen[4 * q +: 4]);
+    for (int x = 0; x < LANES; x++)
+      for (int y = 0; y < LANES; y++)
+        if (first_frame[x / 4] <= first_frame[y / 4] && seen[y] && !seen[x])
+          error($sformatf("restart step %0d: lane %0d is present with its first frame beat %0d ps after the release, lane %0d is not with %0d ps",
+                          step, y, first_frame[y / 4] - release_ps, x, first_frame[x / 4] - release_ps));
+    if (seen == 12'h000)
+      error($sformatf("restart step %0d: no lane is present", step));
+    for (int q = 0; q < 3; q++)
+      if (seen[4 * q])
+        restart_inside++;
+      else
+        restart_outside++;
+    present_lanes = seen;
+    model.add_event(EV_ALIGN, 0, a, a, present_lanes);
   endtask
 
   // ------------------------------------------------------------------ main
@@ -1767,7 +2199,7 @@ module pickerel_xmux_tb;
     crossing_offset = test_name == "dup" ? 2048 - 300 : ORBIT - 300;
     model.set_timing(slot_ps, core_ps, fwd_ps, core_first_ps);
     model.debug = $test$plusargs("debug");
-    limit_ps = 120_000_000;
+    limit_ps = 400_000_000;
     $display("BENCH test %s seed %0d core period %0d ps forwarded %0d ps", test_name, seed, core_ps, fwd_ps);
 
     fork
