@@ -1563,8 +1563,45 @@ module pickerel_xmux_tb;
     end
     reset_traffic_setup();
     reset_traffic(10, 0);
+
+    // in test mode the reset synchronizers are bypassed and rst_n acts at once: a reset taken into
+    // test mode and released there, away from every clock edge, then one that leaves it
+    for (int mode = 1; mode >= 0; mode--) begin
+      longint release_ps;
+      model.add_event(EV_RESET, now_ps(), 0, 0, 12'h0);
+      rst_n = 1'b0;
+      delay_until(now_ps() + 20000);
+      test_mode = 1'(mode);
+      release_ps = quiet_time(now_ps() + 80000);
+      delay_until(release_ps);
+      rst_n = 1'b1;
+      await_alignment();
+      reset_traffic_setup();
+      reset_traffic(10, 0);
+    end
     read_counters(0, 62);
   endtask
+
+  // the first time from t on that lies at least 1.5 ns from every rising edge of every clock
+  function automatic longint quiet_time(longint t);
+    bit good;
+    good = 0;
+    while (!good) begin
+      longint offset;
+      good = 1;
+      offset = ((t - core_first_ps) % core_ps + core_ps) % core_ps;
+      if (offset < 1500 || offset > core_ps - 1500)
+        good = 0;
+      for (int q = 0; q < 3; q++) begin
+        offset = ((t - fwd_phase_ps[q]) % fwd_ps + fwd_ps) % fwd_ps;
+        if (offset < 1500 || offset > fwd_ps - 1500)
+          good = 0;
+      end
+      if (!good)
+        t = t + 500;
+    end
+    return t;
+  endfunction
 
   // resync in mid-traffic
 
