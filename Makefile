@@ -5,7 +5,7 @@ B := build/$(LEVEL)
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts route eco finish views gds image flow flow_level equiv test signoff checks handoff \
-	gate gate-case policy
+	gate gate-case policy utilization
 
 include tools/tools.mk
 include flow/$(LEVEL)/settings.mk
@@ -92,7 +92,7 @@ $(B)/1_synth.v: $(B)/flow.vars $(LEVEL_INPUTS) FORCE
 STAGE_FILES_floorplan := flow/common/pins.tcl flow/$(LEVEL)/pins.tcl
 STAGE_FILES_global_place := flow/common/place.tcl
 STAGE_FILES_place_repair := flow/common/place.tcl
-STAGE_FILES_cts := flow/common/clock_sinks.tcl
+STAGE_FILES_cts := flow/common/clock_sinks.tcl flow/common/clock_tree.tcl
 STAGE_FILES_finish := flow/common/place.tcl flow/common/pins.tcl
 define pnr_stage
 $(B)/$(1).odb: $(3) FORCE
@@ -217,9 +217,13 @@ checks:
 	scripts/sta_check.sh capture_skew quad || status=1; \
 	for check in capture_skew clock_tree flat_timing; do scripts/sta_check.sh $$check top || status=1; done; \
 	tclsh scripts/ir_drop_sum.tcl || status=1; \
-	openroad -exit scripts/utilization.tcl || status=1; \
+	$(MAKE) --no-print-directory utilization LEVEL=pickerel_xmux || status=1; \
 	for level in quad top; do tools/xcheck.sh $$level || status=1; done; \
 	exit $$status
+
+# utilization over all levels, with the top level's macro views
+utilization:
+	openroad -exit scripts/utilization.tcl
 
 # hand-off views of the top level: GDS, LEF, Liberty, netlist, SPEF, SDC
 HANDOFF := build/handoff

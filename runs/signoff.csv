@@ -40,19 +40,19 @@ pickerel_xmux,bench_workload_data_words,3462
 pickerel_xmux,bench_workload_duplicate_copies,138
 pickerel_xmux,bench_workload_end_ns,12225
 pickerel_xmux,bench_workload_start_ns,5239
-pickerel_xmux,cell_area_um2,775080
-pickerel_xmux,core_area_um2,7.97447e+06
-pickerel_xmux,die_area_um2,8.1e+06
-pickerel_xmux,excepted_endpoints,670
+pickerel_xmux,cell_area_um2,790746
+pickerel_xmux,core_area_um2,9.07974e+06
+pickerel_xmux,die_area_um2,9.216e+06
+pickerel_xmux,excepted_endpoints,686
 pickerel_xmux,exceptions,21
-pickerel_xmux,hold_slack_ns,0.137983
+pickerel_xmux,hold_slack_ns,0.136314
 pickerel_xmux,max_delays_ns,49.98
 pickerel_xmux,period_ns,9.98
-pickerel_xmux,power_mw,307.771
-pickerel_xmux,setup_slack_ns,0.073653
-pickerel_xmux,synth_cells,46294
-pickerel_xmux,timed_endpoints,55563
-pickerel_xmux,wire_length_um,6.73261e+06
+pickerel_xmux,power_mw,309.981
+pickerel_xmux,setup_slack_ns,0.090234
+pickerel_xmux,synth_cells,46413
+pickerel_xmux,timed_endpoints,55571
+pickerel_xmux,wire_length_um,7.24322e+06
 xmux_quad,bench_checked_replies,63
 xmux_quad,bench_checked_words,5538
 xmux_quad,bench_cycles,1532
@@ -94,16 +94,16 @@ xmux_quad,bench_workload_data_words,3462
 xmux_quad,bench_workload_duplicate_copies,138
 xmux_quad,bench_workload_end_ns,12225
 xmux_quad,bench_workload_start_ns,5239
-xmux_quad,cell_area_um2,214580
+xmux_quad,cell_area_um2,217298
 xmux_quad,core_area_um2,361810
 xmux_quad,die_area_um2,373318
-xmux_quad,excepted_endpoints,1374
+xmux_quad,excepted_endpoints,1520
 xmux_quad,exceptions,26
-xmux_quad,hold_slack_ns,0.099267
+xmux_quad,hold_slack_ns,0.098095
 xmux_quad,max_delays_ns,54.98
 xmux_quad,period_ns,9.98
-xmux_quad,power_mw,14.2078
-xmux_quad,setup_slack_ns,0.372643
+xmux_quad,power_mw,14.0453
+xmux_quad,setup_slack_ns,0.530405
 xmux_quad,synth_cells,13230
-xmux_quad,timed_endpoints,21935
-xmux_quad,wire_length_um,676238
+xmux_quad,timed_endpoints,22008
+xmux_quad,wire_length_um,676219
