@@ -49,7 +49,7 @@ commit changes the flow, constraints, configuration, tests or documents.
 | core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 4.721 ns, 0.525 ns at ss; 1.741 ns, 0.249 ns at ff (flat clock check) | insertion open |
 | Forwarded clocks, insertion from pin and skew in a quad | 3.5 ns, 0.5 ns | 1.927 ns, 0.308 ns at ss (flat clock check) | met |
 | bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.499 ns, 0.088 ns at ss (flat clock check) | met |
-| Per-lane capture skew, both corners | at most 0.8 ns | top: worst 0.183 ns at ss, 0.059 ns at ff; quad: 0.160 ns, 0.052 ns | met |
+| Per-lane capture skew, both corners | at most 0.8 ns | top: worst 0.143 ns at ss, 0.052 ns at ff; quad: 0.137 ns at ss, 0.050 ns at ff | met |
 | Utilization on a 1.6 : 1 outline | 55% | 54.46% over all levels (cells, taps and SRAMs over the top's core); outline 3,840 x 2,400 um (1.600) | met |
 | Signals on met1 to met4, met5 power only | met4 | sign-off routing layer check passes at both levels | met |
 | Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.036%, quad 0.032%; at a quad's pins plus inside it at most 0.347% | met |
