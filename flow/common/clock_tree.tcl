@@ -1,14 +1,18 @@
-# The tree builder put a buffer behind every clock gate and reached the
-# registers through five or six cells, so the quad's clock trees are built
-# here, from the gates out, with the settings of clock_*.
+# Clock trees built from the gates out, with the settings of clock_*, for
+# the ports in clock_tree_ports (every clock port unless a level names
+# them). The tree builder put a buffer behind every clock gate of the quad
+# and reached its registers through five or six cells, and at the top level
+# it zigzagged over the die in stages of about 0.5 ns.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# centre of an instance pin's cell, and the pin
+# centre of an instance pin's cell, or of the pin itself on a macro, and
+# the pin
 proc point {iterm} {
     set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} { set box [$iterm getBBox] }
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
 }
 
@@ -124,9 +128,10 @@ if {$inverting % 2} { error "clock_levels invert the clock" }
 # Taps: {input point, register pins below it, clock port, cells below}. A tap
 # with more cells below it joins the levels that much higher, so that every
 # register has about as many cells before it.
-set tree_cells {}
+if {![info exists tree_cells]} { set tree_cells {} }
+if {![info exists clock_tree_ports]} { set clock_tree_ports [env_list CLOCK_PORTS] }
 set taps {}
-foreach port [env_list CLOCK_PORTS] {
+foreach port $clock_tree_ports {
     set bterm [$block findBTerm $port]
     set port_net [$bterm getNet]
     set free {}

@@ -1,0 +1,2 @@
+# the quad's trees, from its gates out
+source flow/common/clock_tree.tcl
