@@ -422,7 +422,7 @@ The supply is fed at both ends of every met5 strap, at the west and east
 die edges. A strap of length L = 3,840 um, width w and sheet resistance
 R = 0.0285 ohm/sq (met5), fed at both ends and loaded evenly with its share
 I/N of the current, drops I R L / (8 N w) at its middle. With
-I = 137 mA, N = 23 straps a net and w = 4.0 um this is 20 mV. The
+I = 137 mA, N = 24 straps a net and w = 4.0 um this is 20 mV. The
 specification's limit at the top level is 2.4% of 1.80 V, 43.2 mV a rail,
 the quads' supply pins included. The met4 straps and met1 rails add well
 under 1 mV (a met4 strap carries the current of 54 x 100 um of cells), so
@@ -462,8 +462,8 @@ Feed points for sign-off
 
 Sign-off feeds each net at the ends of its met5 straps, 2 um inside the
 west and east die edges. These are the ``[power]`` sources of the top's
-sign-off configuration, written out in
-``signoff/power_draft_pickerel_xmux.toml``:
+sign-off configuration, which ``scripts/feed_points.tcl`` prints from the
+final layout:
 
 .. list-table::
    :header-rows: 1
@@ -474,12 +474,12 @@ sign-off configuration, written out in
      - y (um)
    * - ``VDD``
      - met5
-     - 2.0 and 3,598.0
-     - 85.88, 185.88, ... 2,185.88 (22 straps)
+     - 2.0 and 3,838.0
+     - 85.88, 185.88, ... 2,385.88 (24 straps)
    * - ``VSS``
      - met5
-     - 2.0 and 3,598.0
-     - 35.88, 135.88, ... 2,235.88 (23 straps)
+     - 2.0 and 3,838.0
+     - 35.88, 135.88, ... 2,335.88 (24 straps)
 
 Clock trees
 -----------
