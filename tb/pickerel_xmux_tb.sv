@@ -961,12 +961,16 @@ module pickerel_xmux_tb;
     words.push_back(config_word(0, 2, 0, 12'hfff));
     configure(words);
 
-    // a lane that loses the second beat of crossing n: the frame beat of n + 1 comes second,
-    // counts one error, stays in the FIFO and starts the next window's word
+    // every lane but lane 6 loses the second beat of crossing n: the frame beat of n + 1 comes
+    // second, counts one error, stays in the FIFO and starts the next window's word
     n = slot_now() + 3;
-    shift_from[7] = 2 * longint'(n) + 1;
-    for (int k = 0; k < 8; k++)
-      put(7, n + k, data_word(n + k, 0, 3, 1, 8'h70 + k));
+    for (int l = 0; l < LANES; l++) begin
+      if (l == 6)
+        continue;
+      shift_from[l] = 2 * longint'(n) + 1;
+      for (int k = 0; k < 8; k++)
+        put(l, n + k, data_word(n + k, 0, l % 4, 1, 16 * l + k + 1));
+    end
 
     // a lane that gains a beat: the frame beat of crossing n + 4 comes twice, the copy is a second
     // beat with a frame marker, and the lane then runs one window late
@@ -1969,6 +1973,24 @@ module pickerel_xmux_tb;
       configure(words, 1);
     end
 
+    // each lane in turn as the lowest present lane, the lanes below it dead: its next frame beat
+    // gives the alignment its crossing, and a counter read on every present lane follows
+    for (int k = 1; k < LANES; k++) begin
+      int n;
+      for (int l = 0; l < LANES; l++)
+        dead[l] = l < k;
+      present_lanes = 12'(12'hfff << k);
+      pulse_reset(100000);
+      await_alignment();
+      n = slot_now() + 2;
+      for (int l = k; l < LANES; l++)
+        put(l, n + l - k, config_word(1, 3, 4 * l, 0));
+      wait_slot(n + LANES + 6);
+    end
+    for (int l = 0; l < LANES; l++)
+      dead[l] = 0;
+    present_lanes = 12'hfff;
+
     ladder_inside = 0;
     ladder_outside = 0;
     for (int step = 0; step < 16; step++)
@@ -1991,7 +2013,8 @@ module pickerel_xmux_tb;
   // presence at the end of the drain. After a reset, lanes 1 to 11 fall silent (frame and data at 0)
   // one after another around the end of the drain, while lane 0 goes on, and all send again before
   // the alignment needs them. The quads' phases spread the lanes' last frame beats over the slot,
-  // and each step moves every lane up the ladder by one place and the reset by an eighth of a slot.
+  // and each step moves every lane to the next of four places on the ladder and the reset by a
+  // quarter of a core cycle.
   // A probe word of each lane after the alignment shows whether it is present. Presence can only
   // grow with the time of a lane's last frame beat, whatever its lane or quad.
 
