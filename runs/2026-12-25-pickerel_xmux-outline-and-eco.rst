@@ -119,21 +119,27 @@ a47a173.
 The clock tree
 --------------
 
-The project's flat clock check on the sign-off parasitics of f85592c gave
-core_clk an insertion of 4.562 ns at ss against the specification's
-4.5 ns (skew 0.688 ns against 0.7 ns). The latest sink,
-``u_alloc3/table_flags[47]``, is reached through nine buffers of 0.37 to
-0.58 ns each. The tree builder's upper levels zigzag over the die (from the
-pin north to y = 1,254 um, west to x = 763 um and back south-east to the
-register at 992, 775 um) with heavily loaded stages (slew 0.27 to 0.37 ns
-at ss). Three attempts followed, judged by the latest top-level register
-at the tree stage:
+The project's flat clock check on the sign-off parasitics of the layout of
+72fd374 gives core_clk an insertion of 4.721 ns at ss against the
+specification's 4.5 ns (skew 0.525 ns against 0.7 ns). The latest sink,
+``u_grid/bx_now[3]`` in the logic column, is reached through ten buffers
+of 0.35 to 0.6 ns each. The tree builder's upper levels zigzag over the
+die: from the pin north to y = 1,360 um, back south to y = 764 um and north
+again to the register at y = 1,074 um, with stages loaded to 0.27 to
+0.35 ns of slew at ss. The tree builder's tree stands; its depth (ten
+levels of fanout two or three) is what the tree costs. Three attempts at a
+shorter tree were judged by the latest top-level register at the tree
+stage, where the builder's best set gave 4.196 to 4.288 ns:
 
 1. Further option sets of the builder: sink clusters of 48 and 64 within
    240 and 320 um, distances between buffers of 300 to 1,000 um, a slew aim
-   of 0.15 and 0.2 ns and a load derate of 0.5. None came under the
-   4.196 ns of the best set already in use; the spread was 4.196 to
-   5.737 ns.
+   of 0.15 and 0.2 ns, a load derate of 0.5, clkbuf_16 alone in the list,
+   and clkbuf_16 as the tree's buffer. Only the last came earlier, at
+   4.052 ns (against 4.196 ns on the placement of a47a173); the others gave
+   4.340 to 5.737 ns. The flow now also tries that cell as the tree's
+   buffer, in three of its nine sets. On the placement of 72fd374 those
+   three gave 4.882 to 5.854 ns, and the set already in use 4.288 ns, so
+   the tree and the layout stayed as they were.
 2. A planned trunk: the sinks split into twelve regions by the bank
    columns and the read channels, a tap at each region's middle, a binary
    trunk of ``clkbuf_16`` from the pin, and the builder below each tap and
@@ -141,9 +147,17 @@ at the tree stage:
    The pin's wire to the trunk's root at the middle of the die took 1.96 ns,
    each trunk stage about 0.8 ns, and the builder's trees behind the clock
    gates, built apart from the regions' trees, were up to five levels deep.
-3. The larger outline (runs X to AA) with the builder's best set, the quads
-   on their own branch and the balance steps of ``cts.tcl``.
+3. The quad's own tree builder (leaf buffers under the gates, levels of
+   ``clkbuf_16`` by fanout and span, balance by delay cells) for the top's
+   core_clk and bx_clk. With levels of 16, 8, 8 and 4 loads within 400,
+   1,000, 3,000 and 8,000 um the latest register came at 4.13 ns before the
+   balance, and 4.49 ns once the quads' side was evened out. The driver at
+   the pin took 0.92 ns to the far side of the die, a level of nine loads
+   over 3 mm took 1.06 ns, and gates of the valid rows drove buffers
+   hundreds of um apart (0.8 ns). Copies of such gates, a root beside the
+   pin with the last level amid its loads, and levels of 16, 6, 4 and 3
+   loads within 400, 900, 1,800 and 8,000 um made it worse (5.51 ns): the
+   spans of the middle levels held most clusters to one or two loads, so
+   each level was a stage more without fewer drivers.
 
-The figure that the last run gives is in the README. The builder's tree is
-kept; a planned trunk needs its own balance of the gated branches, which is
-not written.
+The figure of the run that the README names is the best that these gave.

@@ -101,8 +101,10 @@ set clock_balance_step 0.12
 # project's clock check), where its timing view's clock tree path gives
 # 1.67 ns at the smallest input slew.
 set quad_clock_insertion 2.10
-# option sets of the tree builder that are tried, the best kept
-set cts_trials {{} {-no_timing} {-sink_clustering_size 16 -sink_clustering_max_diameter 80} {-sink_clustering_size 20 -sink_clustering_max_diameter 100} {-sink_clustering_size 24 -sink_clustering_max_diameter 120} {-sink_clustering_size 32 -sink_clustering_max_diameter 160}}
+# Option sets of the tree builder that are tried, the best kept. The last
+# three build the tree's middle of clkbuf_16 alone: the latest register's
+# way ran through clkbuf_4 and clkbuf_8 there, 0.35 to 0.5 ns each at ss.
+set cts_trials {{} {-no_timing} {-sink_clustering_size 16 -sink_clustering_max_diameter 80} {-sink_clustering_size 20 -sink_clustering_max_diameter 100} {-sink_clustering_size 24 -sink_clustering_max_diameter 120} {-sink_clustering_size 32 -sink_clustering_max_diameter 160} {-tree_buf sky130_fd_sc_hd__clkbuf_16} {-sink_clustering_size 24 -sink_clustering_max_diameter 120 -tree_buf sky130_fd_sc_hd__clkbuf_16} {-sink_clustering_size 32 -sink_clustering_max_diameter 160 -tree_buf sky130_fd_sc_hd__clkbuf_16}}
 set setup_margin 0.1
 set hold_margin 0.1
 # most rounds of repair and routing in the ECO stage
