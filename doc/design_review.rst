@@ -79,8 +79,11 @@ Flow runs are recorded under ``runs/``.
    * - DR-9
      - The quad outline of 450 x 700 um is too small for its cells (80%).
      - high
-     - Each quad is about 680 x 700 um.
-     - quad floorplan run (``runs/``)
+     - The quad was first laid out at 680 x 700 um, then narrowed to
+       529.92 x 704.48 um, where its cells fill 61.7% of the core after
+       layout.
+     - quad runs "first route" and "narrow outline" (``runs/``); quad
+       sign-off run
    * - DR-10
      - The cycle-2 grant and pop path misses 9.98 ns when the pop reaches
        into the quad in the same cycle.

@@ -490,15 +490,15 @@ registers and clock gates, the clock pins of the twelve banks (``clk0`` and
 the clock 2.10 ns after their own pin at ss_100C_1v60 (flat timing of the
 quad's routed netlist), so the three quad pins leave the tree builder's net
 and take the clock from a branch of their own
-(``flow/pickerel_xmux/cts.tcl``): a ``clkbuf_16`` beside the pin drives
-2.35 mm of wire west along the south edge of the core and north up the
-west side of the logic column to a ``clkbuf_16`` level with quad 1's pin,
-which drives the three quads' pins. Shorter hops with more buffers came
-later at the pins: 2.44 ns with two hops and 2.68 ns with three, against
-2.26 ns with one; without a buffer beside each quad's pin, 2.03 ns.
+(``flow/pickerel_xmux/cts.tcl``): a ``clkbuf_16`` beside the pin drives the
+wire west along the south edge of the core and north up the west side of
+the logic column to a ``clkbuf_16`` level with quad 1's pin, which drives a
+``clkbuf_16`` beside each quad's pin. On the outline of 3,600 x 2,250 um
+the branch went without the last three buffers (0.2 ns faster); on the
+taller outline its spine left 1.0 ns of slew at the outer quads' pins.
 
 The tree builder builds the rest. Its tree changes from one placement and
-netlist to the next, so six option sets (``cts_trials``) are tried from
+netlist to the next, so nine option sets (``cts_trials``) are tried from
 the same placement and the tree whose latest register is clocked earliest
 is built again. Every clock gate is first sized to ``sdlclkp_4``; a gate
 that still drives more than 16 registers itself is then copied, one copy
@@ -512,7 +512,10 @@ each other. The cells of the quads' branch and the delays are dont_touch.
 builder's trees.
 
 The run record "pickerel_xmux: core clock tree" gives the insertion and
-skew of each version against the specification's 4.5 ns and 0.7 ns.
+skew of each version against the specification's 4.5 ns and 0.7 ns, and the
+run record "pickerel_xmux: larger outline, quad pin edges and the routed
+ECO" the three later attempts at a shorter tree. On the present layout the
+flat insertion is 4.721 ns at ss, over the limit.
 
 Checks and what is not verified
 -------------------------------
