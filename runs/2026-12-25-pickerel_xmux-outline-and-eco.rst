@@ -158,6 +158,10 @@ stage, where the builder's best set gave 4.196 to 4.288 ns:
    pin with the last level amid its loads, and levels of 16, 6, 4 and 3
    loads within 400, 900, 1,800 and 8,000 um made it worse (5.51 ns): the
    spans of the middle levels held most clusters to one or two loads, so
-   each level was a stage more without fewer drivers.
+   each level was a stage more without fewer drivers. Two levels (16 loads
+   within 400 um, 8 within 1,000 um) under a binary trunk of ``clkbuf_16``
+   from a root beside the pin gave 5.82 ns: the second level still had 78
+   drivers of the first level's 109, and the trunk over them was seven
+   stages deep.
 
 The figure of the run that the README names is the best that these gave.
