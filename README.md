@@ -15,6 +15,10 @@ staging), hardened once and placed three times.
 
 ![Top-level layout, routed](doc/images/pickerel_xmux.png)
 
+The lane quad, routed (529.92 x 704.48 um):
+
+![Lane quad layout, routed](doc/images/xmux_quad.png)
+
 ## Status
 
 **Both levels give SIGNOFF PASS**: the lane quad `xmux_quad` with 27
