@@ -30,8 +30,12 @@ pickerel_xmux,bench_overload_burst_words,287
 pickerel_xmux,bench_overload_flood_executed,264
 pickerel_xmux,bench_overload_flood_staging_overflows,456
 pickerel_xmux,bench_overload_flood_words,720
+pickerel_xmux,bench_presence_ladder_absent,35
+pickerel_xmux,bench_presence_ladder_present,141
 pickerel_xmux,bench_reply_queue_answered,12
 pickerel_xmux,bench_reply_queue_drops,8
+pickerel_xmux,bench_restart_ladder_absent,28
+pickerel_xmux,bench_restart_ladder_present,44
 pickerel_xmux,bench_stopped_clock_lane4_errors,9
 pickerel_xmux,bench_stopped_clock_lane5_errors,9
 pickerel_xmux,bench_stopped_clock_lane6_errors,9
@@ -48,7 +52,7 @@ pickerel_xmux,exceptions,21
 pickerel_xmux,hold_slack_ns,0.136314
 pickerel_xmux,max_delays_ns,49.98
 pickerel_xmux,period_ns,9.98
-pickerel_xmux,power_mw,309.981
+pickerel_xmux,power_mw,309.88
 pickerel_xmux,setup_slack_ns,0.090234
 pickerel_xmux,synth_cells,46413
 pickerel_xmux,timed_endpoints,55571
@@ -84,8 +88,12 @@ xmux_quad,bench_overload_burst_words,287
 xmux_quad,bench_overload_flood_executed,264
 xmux_quad,bench_overload_flood_staging_overflows,456
 xmux_quad,bench_overload_flood_words,720
+xmux_quad,bench_presence_ladder_absent,35
+xmux_quad,bench_presence_ladder_present,141
 xmux_quad,bench_reply_queue_answered,12
 xmux_quad,bench_reply_queue_drops,8
+xmux_quad,bench_restart_ladder_absent,28
+xmux_quad,bench_restart_ladder_present,44
 xmux_quad,bench_stopped_clock_lane4_errors,9
 xmux_quad,bench_stopped_clock_lane5_errors,9
 xmux_quad,bench_stopped_clock_lane6_errors,9

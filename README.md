@@ -26,15 +26,16 @@ checks and the top level `pickerel_xmux` with 30, timing in both modes at
 both corners, clocks, slew, DRC, LVS, antennas, IR drop, power,
 equivalence, gate-level simulation, coverage and mutants among them. The
 figures below come from the whole sign-off runs (`--record`) on the layout
-of commit 72fd374, built at commit b7f6a44 at 4 threads
-(`runs/signoff.csv`, `runs/signoff/`,
+of commit 72fd374, built again at commit f44b89e (the same layout, with the
+IR feed points of the present outline and the bench of that commit) at
+4 threads (`runs/signoff.csv`, `runs/signoff/`,
 `runs/2026-12-25-pickerel_xmux-outline-and-eco.rst`), and from the
 project's own checks (`make checks`) on those runs.
 
 One target of the specification that the sign-off command does not measure
 stays open: the insertion of core_clk over every sink at every level is
 4.721 ns at ss against 4.5 ns. It stands in `signoff/pending` with the
-three attempts made on it. `make test` on that commit gives 15 passed,
+three attempts made on it. `make test` on commit b7f6a44 gave 15 passed,
 0 failed, no listed miss, in 16 minutes.
 
 RTL freeze: commit bab5a77 is the last change to `rtl/`; its reason (a reset
@@ -56,7 +57,7 @@ commit changes the flow, constraints, configuration, tests or documents.
 | Per-lane capture skew, both corners | at most 0.8 ns | top: worst 0.143 ns at ss, 0.052 ns at ff; quad: 0.137 ns at ss, 0.050 ns at ff | met |
 | Utilization on a 1.6 : 1 outline | 55% | 54.46% over all levels (cells, taps and SRAMs over the top's core); outline 3,840 x 2,400 um (1.600) | met |
 | Signals on met1 to met4, met5 power only | met4 | sign-off routing layer check passes at both levels | met |
-| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.036%, quad 0.032%; at a quad's pins plus inside it at most 0.347% | met |
+| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.139%, quad 0.032%; at a quad's pins plus inside it at most 0.373% | met |
 | DRC, LVS | clean | both levels clean (KLayout deck, Magic and Netgen) | met |
 | Router violations and antennas | none | none at either level | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | clean at both levels | met |
@@ -69,9 +70,9 @@ Known weaknesses, found by the project's own runs:
 
 - core_clk reaches its latest register through about ten tree stages of
   0.35 to 0.6 ns at ss; the tree builder's upper levels zigzag over the die.
-- The mutant check passes on its default draw at the top, but another draw
-  (`--seed 2`) caught 21 of 30, below the bar. Lost resets are the largest
-  group of survivors there.
+- Mutants: the default draw catches 28 of 30 at both levels. The testbench
+  manual gives the results of other draws and the reasons for the
+  survivors that stand.
 - The flow's own extraction is OpenROAD's, as sign-off's is; the router's
   own extraction read up to 0.24 ns more setup slack on long wires.
 
