@@ -11,7 +11,7 @@ as ``dut.u_quad0`` to ``dut.u_quad2``, by the same runs.
 
 The bench runs in Verilator (``--binary --timing``) and in the team's
 four-state simulator. A run is chosen by plusargs and ends with the line
-``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run at 120 us of
+``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run at 400 us of
 simulated time with ``BENCH FAIL``.
 
 .. list-table::
@@ -51,7 +51,9 @@ quad's rising edges lie at its phase plus a multiple of 12.475 ns. The phase
 is drawn from the seed, between 0.2 ns and 12.275 ns, so the three quads
 spread over up to one forwarded-clock period. A draw that puts a forwarded
 edge within 150 ps of a ``core_clk`` rising edge is drawn again, so that no
-run depends on the order of two coincident edges.
+run depends on the order of two coincident edges. The presence and restart
+ladders of the ``phases`` run choose the phases themselves, under the same
+150 ps rule.
 
 A quad's forwarded clock can be stopped after a falling edge. When it runs
 again, its next rising edge keeps the quad's phase, and the beats of the
@@ -208,8 +210,18 @@ The sign-off configuration runs each of these once, with the seed given.
        `Figures`_).
    * - ``latency`` (seed 2)
      - 100 crossings of delay-0 words on all lanes, one to four words per
-       sector per crossing, random phases.
-     - The latency figures (see `Latency`_).
+       sector per crossing, random phases. Then 120 crossings in which the
+       words of sectors 0 to 2 come from one half of the lanes (0 to 5 or 6
+       to 11) and those of sectors 3 to 5 from the other, each word for two
+       sectors, up to four words per sector per crossing. Last, every order
+       of two picks in a half: for each lane k and each other lane h of a
+       half, one crossing from the lane before k alone, then eight crossings
+       in which k, h and the two lanes after h send, each word for three
+       sectors, both halves at once and then with the sectors swapped.
+     - The latency figures (see `Latency`_), from the first 100 crossings.
+       Every word of the later crossings emitted at delay 0, so that a
+       sector takes its four words of a crossing from one half without
+       falling behind.
    * - ``overload`` (seed 3)
      - Six words of one crossing for one sector in one window; three and
        then three more; a 25-crossing burst of twelve lanes into two
@@ -224,16 +236,16 @@ The sign-off configuration runs each of these once, with the seed given.
      - Geometry, delays (250 stored as 240), enables, counters. Reserved
        operations and targets, lane 12 and lane 15, sectors 6 and 7, the lane
        enables at addresses 1 and 3, each written and read. Counter
-       addresses 63 and 200. A lane that loses one beat and a lane that
-       gains one. Reserved word types. Delay writes over queued words, one
+       addresses 63 and 200. Every lane but lane 6 loses one beat, in the
+       same window, and lane 6 gains one. Reserved word types. Delay writes over queued words, one
        of them of the present value. Reads while sector 0 is busy. Last,
        a reserved word type and a zero-mask data word on every lane, then a
        clear of one counter in each quad (the duplicate counters of lanes
        1, 6 and 11).
      - Read-back values. Configuration errors, with no write and no reply
-       for the ignored requests. Lane errors: one each for the lost and the
-       gained beat, the next word of the lost beat delivered, and the words
-       after the gained beat delivered one window late. Filtered counts. The
+       for the ignored requests. Lane errors: one on every lane for its
+       lost or gained beat, the next word after a lost beat delivered, and
+       the words after the gained beat delivered one window late. Filtered counts. The
        queue cleared by both delay writes, and the delay-change count only
        for the changed value. The reply queue full case: answered plus
        counted equals sent, with at least one drop. After the clears,
@@ -242,14 +254,18 @@ The sign-off configuration runs each of these once, with the seed given.
      - Ties in one window, copies 2 to 9 windows apart, either lane first,
        10 apart, different strips, partition or crossing, lane 0 and lane
        11, a candidate with a zero mask, a disabled lane, and lanes 3, 4 and
-       5 in a row. Then a matrix of 418 cases around crossing 2048: every
+       5 in a row. A word of key zero (effective crossing 0, partition 0, no
+       strips) on lane 0 with its lower overlap bit and on lane 11 with its
+       upper one. Then a matrix of 418 cases around crossing 2048: every
        neighbour pair on six overlapped partitions (4, 5, 6, 9, 12 and 13,
        which hold every bit both ways), each lane first, copies 0 to 9
        windows apart on the other board number, each case once before and
        once after crossing 2048, and one case in four a copy that differs in
        one strip or partition bit.
      - The specification's duplicate rule (review cases DR-3 and DR-4),
-       with dropped copies as candidates. Every bit of the effective
+       with dropped copies as candidates. The outer overlap bits of lanes 0
+       and 11 compare with nothing, so the key-zero words are counted late,
+       not as duplicates. Every bit of the effective
        crossing, the partition and the strips is compared both ways, at
        every quad position, in both directions and at every history depth.
    * - ``late`` (seed 6)
@@ -257,29 +273,46 @@ The sign-off configuration runs each of these once, with the seed given.
        ahead of the read window; 30, 32 and 34 behind; three lanes of three
        quads for one sector and crossing; four words then a fifth from a
        lane that goes on sending; a word whose two sectors differ in
-       lateness. Then 300 crossings at sector delays of 36, 240, 200, 31,
-       120 and 80, about four words a window over random geometry, half of
-       them up to 30 crossings behind the read window (26 for the sector of
-       delay 31). The run then waits 250 crossings, so that the sector of
-       delay 240 emits them all.
+       lateness. Then, at sector delays of 36, 240, 200, 31, 120 and 80,
+       with every partition of a lane mapped to its own pair of sectors:
+       290 crossings in which every crossing gets exactly four words in
+       every sector, two read in its own window and two read 20 to 26
+       windows later; then 300 crossings of about four words a window, half
+       of them up to 30 crossings behind the read window (26 for the sector
+       of delay 31), where a lane with nothing to send may send a word 4, 5,
+       10, 40, 64, 66 or 1000 crossings ahead or 33, 40, 63, 64, 65, 100 or
+       1000 behind. The run waits 250 crossings, so that the sector of
+       delay 240 emits them all. Last, 5,500 crossings in which every lane
+       sends a word 100 crossings behind for all six sectors.
      - Late, early, outside-window and full drops and their counts (review
        cases DR-5 and DR-6). Every word of a crossing more than 33 behind
        ``bx_now`` emitted, and no other, over every row of the 256-crossing
-       ring of every sector.
+       ring of every sector, with all four slots of every row filled. Words
+       far outside the window, including those 64 crossings from one inside
+       it, counted late on every lane. The six late counters read after
+       1,400 crossings of the last part (about 17,000, bit 14 set) and
+       stopped at 65535 at the end.
    * - ``reset`` (seed 7)
-     - Minimum resets (100 ns) in mid-traffic: one over words queued at a
-       delay of 40, with two partitions mapped, lane 0 disabled and a
-       staging backlog behind it; eight swept over a forwarded-clock period
-       in eighths; three back to back. A word and a configuration read on
-       each quad's first edge after release. A staging backlog after the
-       first reset. Last, a reset while lane 5 sends crossing numbers five
-       ahead for 80 crossings.
-     - No valid output during reset. The queued words are not emitted.
-       Geometry, delays, enables and counters are back to their reset
-       values, and the staging FIFOs start empty. Nothing of the first-edge
-       accesses appears. Traffic after each alignment. The first alignment
-       after the last reset times out, because lane 5 has passed crossing
-       X + 3, and the next one completes once it agrees.
+     - Minimum resets (100 ns) in mid-traffic: one in a staging burst to
+       sector 3, with every head and staging FIFO holding words, over words
+       queued at a delay of 40, all 192 geometry entries written (with
+       overlap bits), lane 0 disabled; eight swept over a forwarded-clock
+       period in eighths; three back to back. A word and a configuration
+       read on each quad's first edge after release. A staging backlog after
+       the first reset. A reset while lane 5 sends crossing numbers five
+       ahead for 80 crossings. Last, a reset that sets ``test_mode`` and
+       releases ``rst_n`` in test mode, at least 1.5 ns from every clock
+       edge, and one that clears ``test_mode`` again.
+     - No valid output during reset. The queued and staged words are not
+       emitted. After the first reset, a read of every geometry entry, the
+       six delays and the lane enables gives the reset values, a read of
+       all 63 counters gives zero, and a data word on every lane and
+       partition is filtered and counted. The staging FIFOs start empty.
+       Nothing of the first-edge accesses appears. Traffic after each
+       alignment. The first alignment after the last reset times out,
+       because lane 5 has passed crossing X + 3, and the next one completes
+       once it agrees. With the reset synchronizers bypassed in test mode
+       the block aligns and passes words as after any reset.
    * - ``resync`` (seed 8)
      - Two resync commands in mid-traffic, with sector delays of 30 and 2,
        the second with target, address and data fields set. Data words in
@@ -292,16 +325,31 @@ The sign-off configuration runs each of these once, with the seed given.
    * - ``phases`` (seed 10)
      - Four phase draws, each with a reset; lanes 0, 6 and 11 dead in turn,
        then none. Then ``fwd_clk2`` stops during a reset and runs again
-       after the alignment, and a resync follows. Last, ``fwd_clk1`` stops
+       after the alignment, and a resync follows. Then ``fwd_clk1`` stops
        for ten crossings in mid-traffic, the other lanes go on, and a resync
-       follows.
+       follows. Then eleven resets in which lanes 0 to k - 1 are dead, for
+       k = 1 to 11, so that each lane is once the lowest present lane, with
+       a counter read on every present lane after the alignment. Then 16
+       resets in which lanes 1 to 11 fall silent (frame and data at 0) one
+       after another around the end of the drain while lane 0 goes on, and
+       send again before the alignment needs them. Last, 24
+       resets during which all three forwarded clocks stop, to start again
+       one quad well before the end of the drain and two around it. In both,
+       the reset moves by quarters of a core cycle from step to step, and
+       each lane sends a probe after the alignment (a data word, or a
+       counter read).
      - Alignment without the dead lane; latency figures for each draw; no
        error counted on a dead lane; quad 2 left out while its domain is
        held in reset, its later words ignored and not counted until the
        resync, and all twelve lanes read after it. For the stopped clock,
        empty lane FIFOs at grid reads counted as lane errors on lanes 4 to 7
        only, every word of the other lanes emitted, and all twelve lanes
-       read after the resync.
+       read after the resync. Alignment on each lane as the lowest present
+       lane, and the reads answered. In the last two parts, presence as the
+       probes show it: lane 0 always present, a lane whose last frame beat before
+       the end of the drain is later, or whose first frame beat after its
+       clock starts is earlier, never less present than another, the four
+       lanes of a quad present together, and both outcomes seen.
 
 Latency
 -------
@@ -339,8 +387,11 @@ margin.
 Figures
 -------
 
-From the RTL at revision 9fae325 and the bench at revision 2d002ca, in
-Verilator with the sign-off seeds and ``+period_ns=9.98``.
+From the RTL at revision bab5a77 and the bench at revision 0de7c24, in the
+bench check of ``signoff run signoff/pickerel_xmux.toml --only
+bench,coverage,mutants``, which runs the sign-off seeds with
+``+period_ns=9.98``. Another draw of mutants (``--seed N``) gives the same
+bench figures.
 
 .. list-table::
    :header-rows: 1
@@ -359,59 +410,113 @@ Verilator with the sign-off seeds and ``+period_ns=9.98``.
      - 9 (smallest 8, over 1,212 words)
      - ``latency``
    * - ``lane_pin_to_output_cycles``
-     - 16
+     - 15
      - ``latency``
    * - ``min_delay_latency_cycles_draw0`` to ``_draw3``
-     - 9 in each draw (``lane_pin_to_output_cycles`` 16)
+     - 9 in each draw (``lane_pin_to_output_cycles`` 15)
      - ``phases``
    * - ``stopped_clock_lane4_errors`` to ``_lane7_errors``
-     - 10 on each lane, for ten crossings stopped (range 1 to 19)
+     - 9 on each lane, for ten crossings stopped (range 1 to 19)
+     - ``phases``
+   * - ``presence_ladder_present``, ``_absent``
+     - 141 and 35 of the 176 lane steps
+     - ``phases``
+   * - ``restart_ladder_present``, ``_absent``
+     - 44 and 28 of the 72 quad steps
      - ``phases``
    * - ``reply_queue_drops``
-     - 7 of 20 reads
+     - 8 of 20 reads
      - ``config``
    * - ``overload_flood_staging_overflows``
-     - 455 of 720 words (265 executed, within 240 to 276)
+     - 456 of 720 words (264 executed, within 240 to 276)
      - ``overload``
    * - ``overload_burst_staging_overflows``
      - 0 of 287 words, all emitted
      - ``overload``
 
-All ten runs take 2.2 s of wall time together in Verilator, none more than
-0.5 s (``reset``). The sign-off command's bench check gives 2.35 s of RTL
-simulation for the ten. The ``config`` and ``late`` runs of this revision
-also pass in the team's four-state simulator.
+In the ``late`` run the six sector late counters read 16,984 to 17,008
+after the first 1,400 crossings of its last part, and 65535 at the end
+(replies printed with ``+test=late +seed=6 +debug``).
 
-The sign-off command's function checks, run with ``--only
-bench,coverage,mutants`` on the bench at revision 2d002ca and the RTL at
-revision 9fae325, gave the results below. The lane-quad partition is tested
-where it stands, through ``dut.u_quad0`` to ``dut.u_quad2``.
+All ten runs take 5.3 s of RTL simulation together in the bench check,
+none more than 1.8 s (``late``, 172 us simulated; ``phases`` takes 1.6 s
+for 161 us). The ``config`` and
+``late`` runs of revision 2d002ca also passed in the team's four-state
+simulator; the runs of this revision have not been run there.
+
+Mutants
+-------
+
+The sign-off command's function checks, run with ``signoff run CONFIG
+--only bench,coverage,mutants`` on the bench at revision 0de7c24 and the RTL
+at revision bab5a77, gave the results below. The lane-quad partition is
+tested where it stands, through ``dut.u_quad0`` to ``dut.u_quad2``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Configuration
+   * - Configuration and draw
      - Bench
      - Lines
      - Branches
      - Mutants (all, control)
-   * - Lane-quad partition
+   * - Lane-quad partition, default draw
      - 10 of 10 runs pass
      - 100%
-     - 97.0%
+     - 98.5%
      - 28 of 30, 20 of 20
-   * - Top level
+   * - Top level, default draw
      - 10 of 10 runs pass
+     - 99.7%
      - 99.4%
-     - 98.9%
-     - 26 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Top level, ``--seed 2``
+     - 10 of 10 runs pass
+     - 99.7%
+     - 99.4%
+     - 27 of 30, 15 of 20
+   * - Top level, ``--seed 3``
+     - 10 of 10 runs pass
+     - 99.7%
+     - 99.4%
+     - 22 of 30, 18 of 20
+   * - Top level, ``--seed 4``
+     - 10 of 10 runs pass
+     - 99.7%
+     - 99.4%
+     - 27 of 30, 16 of 20
 
-Another draw of the top level's mutants (``--seed 2``) on the same
-revisions catches 21 of 30 and 14 of 20, below the bar of 26 for all
-modules. Six of its 15 survivors are lost resets of registers, two are a
-lane FIFO's full flag stuck at 0 (a FIFO that overflows only while alignment
-holds), and the others lie in the lane reader, the arbiter, a sector's head,
-the duplicate history, a valid row and a 16-bit counter's bit 14.
+On the bench at revision 2d002ca the ``--seed 2`` draw caught 21 of 30 and
+14 of 20, below the bar of 26. The new parts of the runs catch these of its
+survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Caught by
+   * - A sector late counter with bit 14 stuck at 0
+     - ``late``: the late counters read above 16,384 and at 65535
+   * - Geometry entry (11, 11) not reset
+     - ``reset``: every entry read back, and a word on every lane and
+       partition filtered, after a reset over written entries
+   * - A valid-row flag of sector 0 stuck at 0 (row 17, high bank, slot 1)
+     - ``late``: the full sector table over the ring
+   * - The second pick of sector 2 in the low half lost when lane 4 goes
+       first and lane 1 second
+     - ``latency``: every order of two picks; the missing pick leaves one
+       word a cycle behind in every crossing until a word is late
+   * - The alive count of lane 6 read as zero at 2
+     - ``phases``: the presence ladder, where lane 6 is absent while a lane
+       with an earlier last frame beat is present
+   * - Quad 0's forwarded-clock reset synchronizer with its first stage not
+       reset
+     - ``phases``: the restart ladder, where quad 0 leaves reset one edge
+       early after its clock starts and is present while a quad with an
+       earlier first frame beat is not
+   * - The lower neighbour's first history entry of lane 0 seen as valid
+       (control)
+     - ``dup``: the key-zero word of lane 0 counted late, not as a duplicate
 
 The two survivors in the partition change nothing that reaches the block's
 ports:
@@ -425,45 +530,136 @@ ports:
   the grid can start about one cycle earlier, which the alignment's margin
   absorbs.
 
-At the top level the counter clears of the ``config`` run catch a clear
-that reaches another counter of its quad, and the ring traffic of the
-``late`` run catches a valid-row group of a sector that is written at the
-wrong time. Five survivors remain:
+Survivors of the top level's ``--seed 2`` draw that change no output under
+any input that the specification allows:
 
-* a lane FIFO's write pointer in Gray code with bit 0 stuck at 1 (lane 2 of
-  quad 0), and bit 1 of the first stage of a lane FIFO's write-pointer
-  synchronizer inverted into the second (lane 3 of quad 0). The read side
-  then sees the write count one beat (the first) or up to three beats (the
-  second) early or late, by the count modulo 4. A grid read fails only
-  when the lane's next beat arrives within that many beats of the read.
-  The alignment leaves each lane at least one window of margin, and a
-  sweep of quad 0's phase, as the latest quad, over one core period in
-  eighths with every lane busy for 40 crossings did not catch either;
+* the valid bits of lane 1's duplicate history not reset. The history
+  shifts once a window from the first cycles after the reset, since the
+  grid runs from then on, and no word is a candidate before the lanes are
+  read on the grid. The drain lasts 128 cycles, 51 windows, and the history
+  holds nine, so every entry from before the reset has left before the
+  first word is classified. This holds for every input;
+* the reset stage of head 3 stuck released, so head 3 is never reset. While
+  the chip reset holds, the arbiter's grant registers are held at zero but
+  its picks still clear the head's masks and take its configuration words,
+  and no sector is crowded or blocked. Both entries of head 3 are spent
+  within a few cycles, and its registers then hold their reset values. The
+  specification's minimum reset is 100 ns, ten cycles;
+* the first-beat flag of lane 6's reader, and the swap flag of head 11, not
+  reset (control). Each is loaded in every cycle from signals that the
+  reset holds at zero (the grid keeps every lane in drain mode, and the
+  head's valid flags are reset), so each is zero after the first
+  ``core_clk`` edge of any reset of the minimum length.
+
+Survivors of that draw that the bench does not reach:
+
+* the first stage of lane 8's read-pointer synchronizer into the forwarded
+  domain not reset. It is used only for the full flag. While the forwarded
+  clock runs during a reset it samples the read pointer, which the reset
+  holds at zero. Only a clock that is stopped over the whole reset keeps
+  the pointer from before it. For one edge after the release the full flag
+  then compares the write pointer with that old pointer, and a beat is
+  dropped only if the two lie 16 beats apart, one value in 32. The bench
+  would have to stop quad 2's clock before a reset at a read count that it
+  cannot see from the ports;
+* a lane FIFO's full flag stuck at 0 in the write enable of one entry, on
+  two lanes (control). A lane FIFO fills only while alignment holds a lane
+  at its frame beat of crossing X + 3 for 20 cycles or more, waiting for a
+  lane that is eight or more crossings behind. A write into the full FIFO
+  then replaces the held beat instead of being dropped. The specification
+  states no lane FIFO depth and no limit on how far behind a present lane
+  may be, so the bench cannot say what such an alignment must do (see
+  `Readings of the specification`_);
+* the arbiter's turn between the halves while a sector's allocation is
+  crowded stuck at the upper half (control). The lower half then waits
+  whenever both halves request a crowded sector. Within the rated load no
+  word is lost by it, and above it the specification leaves free which
+  words wait, overflow or find the sector full.
+
+The default draw of the top level leaves three survivors:
+
 * the saturation test of the duplicate counter of lane 5 without bit 0, so
   that the counter stops at 65534. A lane counts at most one duplicate a
-  window, so the run would need 65,535 windows (1.635 ms, 163,838 core
-  cycles). At the bench's rate of about 6,500 core cycles a second, that
-  is 25 s for one run, over half the budget of 40 s for all runs;
-* the test-mode select of quad 1's read-side reset inverted (the sign-off
-  command names it after quad 0's forwarded-clock reset). With
-  ``test_mode`` at 0 the read side is then released with the forwarded
-  domain rather than two ``core_clk`` edges later. No beat is written before
-  the forwarded domain's third edge, so this moves the first beat's
-  visibility by at most one ``core_clk`` cycle. The specification fixes no
-  latency through a lane FIFO, so no check of the ports can tell the two
-  apart;
-* the valid rows of sector 2 written in every cycle but the one that
-  follows the retiring crossing's last slot. A row then misses a slot only
-  if that slot joins the crossing in the cycle after the window advances,
-  which takes a word about 32 crossings behind ``bx_now`` at its
-  arbitration. Words 30 behind the read window in bursts of one to four,
-  for sectors of delay 200 and 240, did not catch it. Words 31 behind,
-  whose fate the specification leaves to the arbitration cycle, are not
-  used.
+  window, so a run would need 65,535 windows (1.635 ms) of duplicates on
+  one lane, about 16 s of simulation at the bench's rate of about 100 us a
+  second, for one counter. The sector late counters, which count up to
+  twelve a window, are run to 65535 in the ``late`` run instead;
+* the core reset synchronizer's bypass in test mode stuck at 0 (the
+  sign-off command names the input after the chip reset at the first
+  allocation unit's reset stage). In test mode every unit takes ``rst_n``
+  directly through its own reset stage, and nothing else reads the core
+  synchronizer, so this changes an output only if ``test_mode`` changes
+  while ``rst_n`` is high. The specification makes ``test_mode`` static, and
+  the ``reset`` run changes it only during a reset. No output changes for a
+  static ``test_mode``;
+* the retiring flag of sector 2's sequencer inverted (control), so that its
+  valid rows are written in every cycle of a window but the one after the
+  retiring crossing's last slot. A row then misses a slot only if that slot
+  joins the crossing in the cycle after the window advances, which takes a
+  word about 32 crossings behind ``bx_now`` at its arbitration. Words up to
+  30 behind the read window in the ``late`` run's ring traffic did not
+  catch it. Words 31 behind, whose fate the specification leaves to the
+  arbitration cycle, are not used.
 
-The uncovered branches are the saturation of a 16-bit counter, the timeout
-of the alignment's search for the lowest lane's frame beat, a quad's read of
-a counter address outside its own, and the scan-mode reset bypass.
+The ``--seed 4`` draw caught 25 of 30 and 16 of 20 on the bench at
+revision 804ab96. The lost beat on every lane of the ``config`` run and the
+alignment on each lane as the lowest present lane of the ``phases`` run
+were added for two of its survivors: the frame-error flag of lane 8's
+reader stuck at 0, and the flag of lane 9's first frame beat in the
+alignment's search stuck at 0. Its remaining survivors have no test yet:
+
+* the configuration words' round-robin order between lanes, with one term
+  of its precedence stuck. The specification leaves the order between
+  lanes free beyond round robin, and the model accepts the replies of one
+  window in any order;
+* the address check of the clear of one top-level counter inverted, so
+  that it is cleared by a clear of another counter instead of its own. The
+  bench clears only some top-level counters while they hold a count (see
+  the ``--seed 3`` draw below);
+* the outside flag of head 10's second entry stuck at 0. The bench sends
+  words far outside the window only to lanes with nothing else to send, so
+  such a word never waits behind another in a head;
+* sector 5's output data loaded in cycles without a beat (control). The
+  specification says nothing of ``sec<S>_data`` while ``sec<S>_valid`` is
+  low;
+* sector 0's valid rows written in the wrong cycle of the window (control),
+  as the ``retiring`` survivor of the default draw;
+* sector 2's count of two or more requesters in a half stuck at true
+  (control). It changes the rotation and how often the allocation counts as
+  crowded, and no word within the rated load was lost by it;
+* the saturation of sector 4's full counter stuck off (control). The bench
+  runs only the late counters to 65535.
+
+The ``--seed 3`` draw catches 22 of 30 (one more is proved equivalent and
+one set aside), below the bar of 26, and 18 of 20 in control. Two of its
+survivors change no output under the specification's inputs:
+
+* configuration words taken as requests for sector 0's picks. A
+  configuration word is staged with a mask of zero, so it requests no
+  sector either way;
+* the first-beat error flag of lane 7's reader not reset. It is loaded in
+  every cycle from the lane's run mode, which the reset holds off, as for
+  the first-beat flag above.
+
+The others have no test yet, and are not analysed beyond their place:
+
+* in sector 2's allocation, slot 0 of the low bank never seen as open for
+  the second word of a cycle;
+* the target check of the clear of a top-level counter stuck at 0. The
+  bench clears top-level counters that hold a count only for the full
+  counters of sectors 0 to 3 and the reply-drop counter, so a clear of
+  every top-level counter while it holds a count is the likely test;
+* bit 13 of lane 11's copy into sector 4's second pick stuck at 1;
+* the clock-gate enable of a clear of lane 1's staging-overflow counter in
+  quad 0 stuck at 0 (the bench clears that counter only while it is zero);
+* the allocation's pending distance in sector 0 taken as if the window
+  never advanced, and one case of the second word's full test of a cycle;
+* a lane FIFO's full flag stuck at 0, on two lanes (control), as in the
+  ``--seed 2`` draw.
+
+The uncovered branches of the top level are the timeout of the alignment's
+search for the lowest lane's frame beat and a quad's read of a counter
+address outside its own.
 
 Readings of the specification
 -----------------------------
@@ -494,3 +690,10 @@ below and avoids depending on it where it can.
        cycles implies. The bench does not depend on the beats lost.
    * - Read of a geometry entry within 16 cycles of a write to it
      - Not used.
+   * - The cycle in which the drain ends, and the time from a lane pin to
+       the presence test
+     - Not fixed. The presence and restart ladders of the ``phases`` run
+       place their frame beats around the end of the drain as the block
+       has it (about 117 and 125 cycles after the release of the reset) and
+       check only that presence follows the order of the beats' times,
+       never where the boundary lies.
