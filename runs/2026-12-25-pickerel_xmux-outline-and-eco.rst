@@ -164,4 +164,12 @@ stage, where the builder's best set gave 4.196 to 4.288 ns:
    drivers of the first level's 109, and the trunk over them was seven
    stages deep.
 
+A fourth change was tried on the routed layout: every clock net kept twice
+its layers' spacing from other wires (``create_ndr -spacing *2``,
+``assign_ndr -all_clocks``), to take coupling off the tree's loaded stages.
+The flat insertion at ss fell only from 4.721 to 4.710 ns, while the skew
+rose from 0.525 to 0.744 ns (over 0.7 ns) and setup fell to -0.000 ns, so
+the stages' load is mostly their own pins and wire, and the rule is not
+kept.
+
 The figure of the run that the README names is the best that these gave.

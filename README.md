@@ -70,9 +70,13 @@ Known weaknesses, found by the project's own runs:
 
 - core_clk reaches its latest register through about ten tree stages of
   0.35 to 0.6 ns at ss; the tree builder's upper levels zigzag over the die.
-- Mutants: the default draw catches 28 of 30 at both levels. The testbench
-  manual gives the results of other draws and the reasons for the
-  survivors that stand.
+- Mutants: the default draw catches 28 of 30 at both levels, and the top
+  level's draws with `--seed 2` and `--seed 4` catch 27 of 30. The draw
+  with `--seed 3` catches 22 of 30, below the bar of 26. The testbench
+  manual lists the survivors and the reasons for those that stand.
+- The specification does not say what the block does when a lane FIFO
+  overflows while alignment holds the lane, so the bench does not check
+  it, and mutants of the lane FIFOs' full flags survive there.
 - The flow's own extraction is OpenROAD's, as sign-off's is; the router's
   own extraction read up to 0.24 ns more setup slack on long wires.
 
