@@ -162,7 +162,13 @@ stage, where the builder's best set gave 4.196 to 4.288 ns:
    within 400 um, 8 within 1,000 um) under a binary trunk of ``clkbuf_16``
    from a root beside the pin gave 5.82 ns: the second level still had 78
    drivers of the first level's 109, and the trunk over them was seven
-   stages deep.
+   stages deep. Levels by count alone (8, 8, 6, 4 and 4 loads, no span
+   limit) gave the planned shape, 70, 65, 11, 3 and 1 drivers under a root
+   beside the pin, and 5.75 ns: each upper driver carried four to seven
+   loads over millimetres of wire, 0.9 to 1.05 ns a stage at slews of
+   0.7 ns. A ``clkbuf_16`` at ss keeps a stage near 0.45 ns only with two
+   or three loads, which is the builder's own shape, ten stages deep over
+   this die.
 
 A fourth change was tried on the routed layout: every clock net kept twice
 its layers' spacing from other wires (``create_ndr -spacing *2``,
