@@ -1,23 +1,26 @@
 Test run from an empty build
 ============================
 
-``make test`` was run on a clean checkout of commit 2567020, with an empty
-build folder, an empty HOME and the default thread count (4), as CI runs it.
-It took about 17 minutes.
+``.ci/run`` (which calls ``make test``) was run on a clean checkout of
+commit 286dfea, with an empty build folder, an empty HOME and the default
+thread count (4), as CI runs it. It took 18 minutes 11 seconds.
 
 ::
 
-    PASS lock_quad, lock_top, function_xmux_quad (60 s), function_pickerel_xmux (176 s)
-    PASS flow (526 s), gate_xmux_quad, equiv_xmux_quad, policy_xmux_quad, early_xmux_quad
-    PASS gate_pickerel_xmux (2 pending), equiv_pickerel_xmux, early_pickerel_xmux
-    MISS policy_pickerel_xmux, listed: utilization over all levels against 55%
+    PASS lock_quad, lock_top, function_xmux_quad (149 s), function_pickerel_xmux (272 s)
+    PASS flow, gate_xmux_quad, equiv_xmux_quad, policy_xmux_quad, early_xmux_quad
+    PASS gate_pickerel_xmux (183 s), equiv_pickerel_xmux, policy_pickerel_xmux, early_pickerel_xmux
     PASS gate_case, check_cases
-    14 passed, 0 failed
+    15 passed, 0 failed
 
-The first attempt, on commit cc50f5a, stopped in the top's synthesis: the
-sub-make for the top inherited the quad's exported RTL file list. Commit
-2567020 sets each level's list with ``:=``.
+No step failed and none was a listed miss: the utilization check on the
+placed top level passes since the outline grew to 3,840 x 2,400 um
+(53.86% of the core at placement).
 
-In this build the top's flow gate read a worst setup slack of -0.046 ns at
-ss after the ECO stage and the 3 listed met3 spacing markers, and the
-equivalence tool proved the top's routed netlist equal to its RTL.
+An earlier run on commit b7f6a44 gave the same 15 passes in 15 minutes
+34 seconds; the later commits add three option sets to the top's tree
+builder and a longer bench.
+
+The first run of this kind, on commit 2567020, passed 14 steps with the
+utilization check as a listed miss (61.5% against 55% on the outline of
+3,600 x 2,250 um).

@@ -35,8 +35,9 @@ project's own checks (`make checks`) on those runs.
 One target of the specification that the sign-off command does not measure
 stays open: the insertion of core_clk over every sink at every level is
 4.721 ns at ss against 4.5 ns. It stands in `signoff/pending` with the
-three attempts made on it. `make test` on commit b7f6a44 gave 15 passed,
-0 failed, no listed miss, in 16 minutes.
+attempts made on it and what limits it. `.ci/run` (`make test`) on a clean
+checkout of commit 286dfea gives 15 passed, 0 failed, no listed miss, in
+18 minutes (`runs/2026-12-25-ci-dry-run.rst`).
 
 RTL freeze: commit bab5a77 is the last change to `rtl/`; its reason (a reset
 net across the die missed recovery by 1.19 ns) is in its message. Every later
