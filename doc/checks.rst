@@ -298,12 +298,13 @@ The top is built from its own final netlist with the quad's final netlist
 for the three copies. Because every clock pin gets the same ideal clock, a
 missing lockup latch does not show here, and the trace checks the latches.
 
-Scan results of the layout of commit f85592c
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Scan results of the layouts of commits f85592c and 72fd374
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trace and the shift simulation were run on the final netlists that the
-sign-off runs of that layout read (``layout/final.v`` of each level). Both
-pass at both levels.
+sign-off runs of each layout read (``layout/final.v`` of each level), the
+second time by ``make checks``. Both pass at both levels, with the same
+chains in both layouts.
 
 .. list-table::
    :header-rows: 1
