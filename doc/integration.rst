@@ -68,6 +68,14 @@ The forwarded clocks are the deserializer quads' own. Their data are
 centre-aligned at the pins, valid 3.0 ns before to 3.0 ns after each rising
 edge. The capture flops sit within 50 um of their pins.
 
+The clock trees are inside the block. Measured flat on the signed-off
+layout, the latest register sees ``core_clk`` 4.72 ns after its pin at
+ss_100C_1v60 and 1.74 ns at ff_n40C_1v95, over the specification's 4.5 ns
+at ss; the forwarded clocks reach theirs 1.93 ns and ``bx_clk`` 2.50 ns
+after the pin at ss. The sector output budgets count from the mean arrival
+of ``core_clk`` at the registers, so a chip-level clock plan sees the
+block's outputs that much later than the pin's edge.
+
 Constraints by mode
 -------------------
 
