@@ -62,7 +62,7 @@ commit changes the flow, constraints, configuration, tests or documents.
 | DRC, LVS | clean | both levels clean (KLayout deck, Magic and Netgen) | met |
 | Router violations and antennas | none | none at either level | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | clean at both levels | met |
-| Scan: 8 chains within 1%, lockups, shift | | quad 620 to 621 flops, top 3,399 to 3,403 (0.12%); every chain shifts in exactly its length | met |
+| Scan chains, lockup latches, shift | 8 chains within 1%, a lockup latch at each change of clock | quad 620 to 621 flops, top 3,399 to 3,403 (0.12%); every chain shifts in exactly its length | met |
 
 The SRAM figures (read timing, power, IR drop) rest on the kit's typical-only
 SRAM model and are estimates.
