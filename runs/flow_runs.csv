@@ -30,3 +30,5 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-25,pickerel_xmux,rtl-bab5a77 Y quad port diodes and buf_4 outputs and quads off the core edges,6_final,0.077,0.000,0.121,0,0,780972,59.3,77276
 2026-12-25,pickerel_xmux,rtl-bab5a77 Z OpenROAD extraction and quad pin buffers,6_final,-0.067,-0.169,0.136,0,0,789063,59.4,76240
 2026-12-25,pickerel_xmux,rtl-bab5a77 AA ECO rounds until no miss (3 of 4),6_final,0.089,0.000,0.136,0,0,789357,59.4,76300
+2026-12-25,pickerel_xmux,rtl-bab5a77 AB double spacing on every clock net (not kept),6_final,-0.000,0.000,0.136,0,0,800231,59.5,76580
+2026-12-25,pickerel_xmux,rtl-bab5a77 AC own core_clk tree with levels of 8 8 6 4 4 loads (not kept; latest register 5.75 ns),4_cts,0.218,0.000,0.100,,,772675,59.2,77607
