@@ -75,9 +75,11 @@ Known weaknesses, found by the project's own runs:
   level's draws with `--seed 2` and `--seed 4` catch 27 of 30. The draw
   with `--seed 3` catches 22 of 30, below the bar of 26. The testbench
   manual lists the survivors and the reasons for those that stand.
-- The specification does not say what the block does when a lane FIFO
-  overflows while alignment holds the lane, so the bench does not check
-  it, and mutants of the lane FIFOs' full flags survive there.
+- A beat that finds its lane FIFO full is dropped, but the specification
+  does not say what the ports show when that happens while alignment holds
+  the lane (a lane later than the hold margin of about 4.8 beats). The
+  bench does not check it, and mutants of the lane FIFOs' full flags
+  survive there.
 - The flow's own extraction is OpenROAD's, as sign-off's is; the router's
   own extraction read up to 0.24 ns more setup slack on long wires.
 
