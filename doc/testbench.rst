@@ -217,7 +217,9 @@ The sign-off configuration runs each of these once, with the seed given.
        of two picks in a half: for each lane k and each other lane h of a
        half, one crossing from the lane before k alone, then eight crossings
        in which k, h and the two lanes after h send, each word for three
-       sectors, both halves at once and then with the sectors swapped.
+       sectors, both halves at once and then with the sectors swapped. In
+       this last part the board number of each word is drawn, so every bit
+       of it reaches each pick of each sector as 0 and as 1.
      - The latency figures (see `Latency`_), from the first 100 crossings.
        Every word of the later crossings emitted at delay 0, so that a
        sector takes its four words of a crossing from one half without
@@ -225,13 +227,17 @@ The sign-off configuration runs each of these once, with the seed given.
    * - ``overload`` (seed 3)
      - Six words of one crossing for one sector in one window; three and
        then three more; a 25-crossing burst of twelve lanes into two
-       sectors; a 60-window flood of reserved operations on every lane.
+       sectors; a 60-window flood of reserved operations on every lane,
+       after which every lane's staging-overflow counter and the
+       configuration-error counter are cleared while they hold the flood's
+       counts.
      - Exactly four words kept and the full drops counted. In the burst,
        every word either emitted or counted (staging overflow, full, late).
        In the flood, executed plus overflowed equals sent, with at least
        one overflow, and the executed words lie between 150 + 12 x 8 - 6 and
        150 + 12 x 10 + 6 for a ``STAGE_DEPTH`` of 8 (see `Readings of the
-       specification`_). The block passes words afterwards.
+       specification`_). The block passes words afterwards, and the read of
+       all 63 counters at the end gives zero for every cleared counter.
    * - ``config`` (seed 4)
      - Geometry, delays (250 stored as 240), enables, counters. Reserved
        operations and targets, lane 12 and lane 15, sectors 6 and 7, the lane
@@ -241,7 +247,11 @@ The sign-off configuration runs each of these once, with the seed given.
        of them of the present value. Reads while sector 0 is busy. Last,
        a reserved word type and a zero-mask data word on every lane, then a
        clear of one counter in each quad (the duplicate counters of lanes
-       1, 6 and 11).
+       1, 6 and 11). Then five words of one crossing and a word 100
+       crossings behind for all six sectors, with sector 5 at a delay of 9.
+       Last, a clear of each counter from 0 to 62 in turn, in its own
+       window, with that counter and the next one read in the window after
+       it.
      - Read-back values. Configuration errors, with no write and no reply
        for the ignored requests. Lane errors: one on every lane for its
        lost or gained beat, the next word after a lost beat delivered, and
@@ -249,7 +259,11 @@ The sign-off configuration runs each of these once, with the seed given.
        queue cleared by both delay writes, and the delay-change count only
        for the changed value. The reply queue full case: answered plus
        counted equals sent, with at least one drop. After the clears,
-       every other counter keeps its count in the read of all 63.
+       every other counter keeps its count in the read of all 63. One full
+       and at least one late drop counted for every sector. In the clear
+       sequence, each cleared counter reads zero and the next one still
+       holds its count, which every lane's error and filtered counters and
+       every top-level counter but the reply-drop counter then hold.
    * - ``dup`` (seed 5)
      - Ties in one window, copies 2 to 9 windows apart, either lane first,
        10 apart, different strips, partition or crossing, lane 0 and lane
@@ -283,7 +297,15 @@ The sign-off configuration runs each of these once, with the seed given.
        10, 40, 64, 66 or 1000 crossings ahead or 33, 40, 63, 64, 65, 100 or
        1000 behind. The run waits 250 crossings, so that the sector of
        delay 240 emits them all. Last, 5,500 crossings in which every lane
-       sends a word 100 crossings behind for all six sectors.
+       sends a word 100 crossings behind for all six sectors. Before that
+       last part, with every partition 0 to 5 mapped to the one sector of
+       its number: for each sector, six orders in which a crossing takes
+       its four slots and then one word too many, from lanes 4 to 6 (a pair
+       from one half, a single word, or a word of the crossing before it
+       from the low half together with a word of the crossing from the high
+       half); then 132 windows in which two lanes of one half in each quad
+       send a pair of one crossing 20 to 30 behind the read window (26 for
+       the sector of delay 31) for one sector each.
      - Late, early, outside-window and full drops and their counts (review
        cases DR-5 and DR-6). Every word of a crossing more than 33 behind
        ``bx_now`` emitted, and no other, over every row of the 256-crossing
@@ -291,7 +313,8 @@ The sign-off configuration runs each of these once, with the seed given.
        far outside the window, including those 64 crossings from one inside
        it, counted late on every lane. The six late counters read after
        1,400 crossings of the last part (about 17,000, bit 14 set) and
-       stopped at 65535 at the end.
+       stopped at 65535 at the end. One full drop counted for each order
+       of the fifth word, and every word of the pairs emitted.
    * - ``reset`` (seed 7)
      - Minimum resets (100 ns) in mid-traffic: one in a staging burst to
        sector 3, with every head and staging FIFO holding words, over words
@@ -438,9 +461,12 @@ In the ``late`` run the six sector late counters read 16,984 to 17,008
 after the first 1,400 crossings of its last part, and 65535 at the end
 (replies printed with ``+test=late +seed=6 +debug``).
 
-All ten runs take 5.3 s of RTL simulation together in the bench check,
-none more than 1.8 s (``late``, 172 us simulated; ``phases`` takes 1.6 s
-for 161 us). The ``config`` and
+All ten runs take 4.9 s of RTL simulation together in the bench check of
+``signoff run signoff/pickerel_xmux.toml --only bench,coverage,mutants
+--seed 3``, none more than 1.8 s (``late``, 188 us simulated; ``phases``
+takes 1.4 s for 161 us). The bench figures above are the same with the
+bench of the counter clear sequence, the fifth-word orders and the drawn
+board numbers, in the default draw's bench check. The ``config`` and
 ``late`` runs of revision 2d002ca also passed in the team's four-state
 simulator; the runs of this revision have not been run there.
 
@@ -448,7 +474,8 @@ Mutants
 -------
 
 The sign-off command's function checks, run with ``signoff run CONFIG
---only bench,coverage,mutants`` on the bench at revision 0de7c24 and the RTL
+--only bench,coverage,mutants`` on the bench with the counter clear
+sequence, the fifth-word orders and the drawn board numbers, and the RTL
 at revision bab5a77, gave the results below. The lane-quad partition is
 tested where it stands, through ``dut.u_quad0`` to ``dut.u_quad2``.
 
@@ -479,12 +506,12 @@ tested where it stands, through ``dut.u_quad0`` to ``dut.u_quad2``.
      - 10 of 10 runs pass
      - 99.7%
      - 99.4%
-     - 22 of 30, 18 of 20
+     - 25 of 30, 18 of 20
    * - Top level, ``--seed 4``
      - 10 of 10 runs pass
      - 99.7%
      - 99.4%
-     - 27 of 30, 16 of 20
+     - 28 of 30, 16 of 20
 
 On the bench at revision 2d002ca the ``--seed 2`` draw caught 21 of 30 and
 14 of 20, below the bar of 26. The new parts of the runs catch these of its
@@ -614,8 +641,8 @@ alignment's search stuck at 0. Its remaining survivors have no test yet:
   window in any order;
 * the address check of the clear of one top-level counter inverted, so
   that it is cleared by a clear of another counter instead of its own. The
-  bench clears only some top-level counters while they hold a count (see
-  the ``--seed 3`` draw below);
+  clear sequence at the end of the ``config`` run now catches it, which
+  brings the draw to 28 of 30;
 * the outside flag of head 10's second entry stuck at 0. The bench sends
   words far outside the window only to lanes with nothing else to send, so
   such a word never waits behind another in a head;
@@ -630,9 +657,29 @@ alignment's search stuck at 0. Its remaining survivors have no test yet:
 * the saturation of sector 4's full counter stuck off (control). The bench
   runs only the late counters to 65535.
 
-The ``--seed 3`` draw catches 22 of 30 (one more is proved equivalent and
-one set aside), below the bar of 26, and 18 of 20 in control. Two of its
-survivors change no output under the specification's inputs:
+The ``--seed 3`` draw caught 22 of 30 (one more is proved equivalent and
+one set aside) and 18 of 20 in control on the bench at revision 0de7c24.
+It now catches 25 of 30 and 18 of 20, still below the bar of 26. The new
+parts of the runs catch three of its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Caught by
+   * - The target check of the clear of one top-level counter stuck at 0,
+       so that the counter is never cleared
+     - ``config``: every counter cleared in turn while the top-level
+       counters hold counts, and read back as zero
+   * - Bit 13 of lane 11's copy into sector 4's second pick stuck at 1
+     - ``latency``: the board number drawn for each word of the pick
+       orders. Lane 11 sent only board 3, whose bit 13 is already 1
+   * - The clock-gate enable of lane 1's staging-overflow counter in quad 0
+       without the clear, so that a clear acts only with an event
+     - ``overload``: the staging-overflow counters cleared while they hold
+       the flood's counts, and read back as zero
+
+Two of its survivors change no output under the specification's inputs:
 
 * configuration words taken as requests for sector 0's picks. A
   configuration word is staged with a mask of zero, so it requests no
@@ -641,21 +688,28 @@ survivors change no output under the specification's inputs:
   every cycle from the lane's run mode, which the reset holds off, as for
   the first-beat flag above.
 
-The others have no test yet, and are not analysed beyond their place:
+Three survivors in the allocation have no test that catches them. The
+fifth-word orders and the pairs 20 to 30 behind the read window in the
+``late`` run were added for the last two and do not catch them. Whether a
+port can see them at all is not analysed:
 
-* in sector 2's allocation, slot 0 of the low bank never seen as open for
-  the second word of a cycle;
-* the target check of the clear of a top-level counter stuck at 0. The
-  bench clears top-level counters that hold a count only for the full
-  counters of sectors 0 to 3 and the reply-drop counter, so a clear of
-  every top-level counter while it holds a count is the likely test;
-* bit 13 of lane 11's copy into sector 4's second pick stuck at 1;
-* the clock-gate enable of a clear of lane 1's staging-overflow counter in
-  quad 0 stuck at 0 (the bench clears that counter only while it is zero);
-* the allocation's pending distance in sector 0 taken as if the window
-  never advanced, and one case of the second word's full test of a cycle;
-* a lane FIFO's full flag stuck at 0, on two lanes (control), as in the
-  ``--seed 2`` draw.
+* in sector 2's allocation, ``b_open[0]`` left out of the low bank's room
+  for the second word of a cycle when it is of another crossing than the
+  first, so that only ``b_open[2]`` counts;
+* in sector 2's table, row 30 taking last cycle's second allocation at
+  distance 30 instead of 29 in a cycle in which the window advances;
+* in sector 3's allocation, the full test of the second word of a cycle
+  when both words are of one crossing without the case of the taken slots
+  1011, so that such a drop is counted late instead of full. The six
+  orders reach three taken slots in other patterns (the emitted slots show
+  1101 after a pair, then a word of the crossing as the second pick behind
+  an older crossing), and the bench cannot see the pattern from the ports
+  before the drop.
+
+The two lane FIFO full-flag survivors (control) need a lane FIFO overflow
+while alignment holds, as in the ``--seed 2`` draw. The specification
+states no lane FIFO depth and no limit on how far behind a present lane
+may be, so they are left without a test.
 
 The uncovered branches of the top level are the timeout of the alignment's
 search for the lowest lane's frame beat and a quad's read of a counter

@@ -612,6 +612,7 @@ module pickerel_xmux_tb;
     // window from the head before k alone sets the rotation so that k goes first, and then k, h and
     // the two heads after h send in every window for eight windows. Each half serves sectors 0 to
     // 2 (partition 12) or 3 to 5 (partition 13), four words a crossing from one half without a pause.
+    // The board number is drawn for each word, so that every bit of it reaches each pick as 0 and 1.
     words.delete();
     for (int l = 0; l < LANES; l++) begin
       words.push_back(geometry_write(l, 12, 6'h07));
@@ -631,7 +632,8 @@ module pickerel_xmux_tb;
           for (int w = 0; w < 9; w++)
             for (int l = 0; l < LANES; l++)
               if (w == 0 ? l % 6 == (k + 5) % 6 : heads[l % 6])
-                put(l, first + w, data_word(first + w, 0, l % 4, 12 + (l < 6 ? low_group : 1 - low_group), random_strips()));
+                put(l, first + w, data_word(first + w, 0, random.below(4), 12 + (l < 6 ? low_group : 1 - low_group),
+                                            random_strips()));
           first += 9;
         end
     wait_slot(first + 10);
@@ -819,12 +821,19 @@ module pickerel_xmux_tb;
     words.push_back(config_word(1, 3, CNT_CONFIG_ERRORS, 0));
     configure(words, 1);
 
+    // the flood's counts are cleared while every lane's staging-overflow counter holds one
+    words.delete();
+    for (int l = 0; l < LANES; l++)
+      words.push_back(config_word(0, 3, 4 * l + 3, 0));
+    words.push_back(config_word(0, 3, CNT_CONFIG_ERRORS, 0));
+    configure(words, 1);
+
     // the block still passes words after the flood
     n = slot_now() + 2;
     for (int l = 0; l < LANES; l++)
       put(l, n + l, data_word(n + l, 0, 0, l % 6, 8'hc0 + l));
     wait_slot(n + 60);
-    read_counters(0, 47);
+    read_counters(0, 62);
   endtask
 
   function automatic void overload_checks();
@@ -1057,6 +1066,31 @@ module pickerel_xmux_tb;
       words.push_back(config_word(0, 3, 16 * q + 4 * ((q + 1) % 4) + 2, 0));
     configure(words, 1);
     read_counters(0, 62);
+
+    // every sector's full and late counters take a count: five words of one crossing for all six
+    // sectors, of which one finds each sector full, and a word 100 crossings behind. Sector 5 first
+    // leaves its delay of 240, so that it emits the crossing within the run.
+    words.delete();
+    words.push_back(delay_write(5, 9));
+    configure(words);
+    n = slot_now() + 2;
+    for (int l = 0; l < 5; l++)
+      put(l, n, data_word(n, 0, 0, 3, 8'h01 << l));
+    put(5, n + 1, data_word(n - 100, 0, 0, 3, 8'h7e));
+    wait_slot(n + 20);
+
+    // every counter is cleared in one window and read in the next with the counter after it, so a
+    // clear that misses its own counter or also clears the next one is seen wherever they hold
+    // counts. Lanes 0 and 1 carry them, since lane 6 now runs one window late.
+    n = slot_now() + 2;
+    for (int c = 0; c < 63; c++) begin
+      put(0, n, config_word(0, 3, c, 0));
+      put(0, n + 1, config_word(1, 3, c, 0));
+      if (c < 62)
+        put(1, n + 1, config_word(1, 3, c + 1, 0));
+      n += 2;
+    end
+    wait_slot(n + 9);
   endtask
 
   function automatic void config_checks();
@@ -1404,6 +1438,7 @@ module pickerel_xmux_tb;
     wait_slot(n + 70);
     read_counters(0, 62);
     ring_traffic();
+    allocation_cases();
     late_flood();
   endtask
 
@@ -1815,6 +1850,72 @@ module pickerel_xmux_tb;
 
     wait_slot(last + 250);
     read_counters(0, 62);
+  endtask
+
+  // one letter a window: p a pair of the crossing from one half, 1 a single word of it, o a word of
+  // the crossing before it from the low half with a word of it from the high half
+  string fifth_word_orders [6] = '{"p1p", "pop", "ppo", "pp1", "opp", "1o1p"};
+
+  // a sector's two picks of one cycle in the allocation, at the ring traffic's sector delays. Lanes
+  // of one quad are read in the same cycle; two of one half are picked together when the other
+  // half has none, and one of each half gives the low half's word as the first pick.
+  task automatic allocation_cases();
+    bit [31:0] words [$];
+    int used [int];
+    int n;
+    int first;
+    for (int l = 0; l < LANES; l++)
+      for (int p = 0; p < SECTORS; p++)
+        words.push_back(geometry_write(l, p, 1 << p));
+    configure(words);
+
+    // a fifth word of one crossing after its four slots are taken in different orders: three in
+    // filling order, three with a second word of a cycle whose first word is of an older crossing,
+    // or all four, before it. Each order ends with one word too many, which finds the sector full.
+    n = slot_now() + 2;
+    for (int s = 0; s < SECTORS; s++)
+      for (int pattern = 0; pattern < 6; pattern++) begin
+        string steps;
+        steps = fifth_word_orders[pattern];
+        for (int w = 0; w < steps.len(); w++)
+          case (steps[w])
+            "p": begin
+              put(4, n + w, data_word(n, 0, 0, s, random_strips()));
+              put(5, n + w, data_word(n, 0, 0, s, random_strips()));
+            end
+            "1": put(4, n + w, data_word(n, 0, 0, s, random_strips()));
+            "o": begin
+              put(5, n + w, data_word(n - 1, 0, 0, s, random_strips()));
+              put(6, n + w, data_word(n, 0, 0, s, random_strips()));
+            end
+          endcase
+        n += steps.len() + 1;
+      end
+
+    // pairs of one crossing 20 to 30 behind the read window (26 for the sector of delay 31), from
+    // two lanes of one half in each quad, so that the second word of a cycle is allocated at every
+    // distance the table holds near its end, in each cycle of both window lengths
+    first = n + 34;
+    for (int k = 0; k < 132; k++) begin
+      n = first + k;
+      for (int q = 0; q < 3; q++) begin
+        int s;
+        int lag;
+        int key;
+        s = (k / 22 + 2 * q) % SECTORS;
+        lag = 30 - k % 11;
+        if (bench_delay[s] < 36 && lag > 26)
+          continue;
+        key = s * 100000 + n - lag;
+        if (used.exists(key) && used[key] > 2)
+          continue;
+        used[key] = used.exists(key) ? used[key] + 2 : 2;
+        put(4 * q, n, data_word(n - lag, 0, random.below(4), s, random_strips()));
+        put(4 * q + 1, n, data_word(n - lag, 0, random.below(4), s, random_strips()));
+      end
+    end
+    wait_slot(first + 132 + 250);
+    read_counters(48, 59);
   endtask
 
   // every lane sends, in every window, a word 100 crossings behind for all six sectors, twelve late
