@@ -72,9 +72,10 @@ Known weaknesses, found by the project's own runs:
 - core_clk reaches its latest register through about ten tree stages of
   0.35 to 0.6 ns at ss; the tree builder's upper levels zigzag over the die.
 - Mutants: the default draw catches 28 of 30 at both levels, and the top
-  level's draws with `--seed 2` and `--seed 4` catch 27 of 30. The draw
-  with `--seed 3` catches 22 of 30, below the bar of 26. The testbench
-  manual lists the survivors and the reasons for those that stand.
+  level's draws with `--seed 2` and `--seed 4` catch 27 and 28 of 30. The
+  draw with `--seed 3` catches 25 of 30, below the bar of 26: three
+  survivors in the allocators have no test that sees them. The testbench
+  manual lists every survivor and the reasons for those that stand.
 - A beat that finds its lane FIFO full is dropped, but the specification
   does not say what the ports show when that happens while alignment holds
   the lane (a lane later than the hold margin of about 4.8 beats). The
