@@ -179,3 +179,40 @@ the stages' load is mostly their own pins and wire, and the rule is not
 kept.
 
 The figure of the run that the README names is the best that these gave.
+
+Sign-off of the final layout
+----------------------------
+
+The layout of run AA (commit 72fd374) was signed off whole three times,
+each with ``--record``: at commit b7f6a44, at f44b89e with the IR feed
+points of the present outline, and at be08b6e with the final bench. Each
+gave SIGNOFF PASS at both levels (quad 27 checks, top 30). The last::
+
+    SIGNOFF PASS xmux_quad: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS pickerel_xmux: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - xmux_quad
+     - pickerel_xmux
+   * - Setup slack, worst mode and corner
+     - +0.530 ns
+     - +0.090 ns
+   * - Hold slack, worst mode and corner
+     - +0.098 ns
+     - +0.136 ns
+   * - Static IR drop
+     - 0.032%
+     - 1.139%
+   * - Lines, branches covered
+     - 100%, 98.5%
+     - 99.7%, 99.4%
+   * - Mutants caught (all, control)
+     - 28 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+
+The run at b7f6a44 fed the IR analysis at the old outline's points (x =
+3,598 um, and no feed on the two northmost straps) and read 1.036%; with
+the present points the drop is 1.139%.

@@ -25,19 +25,18 @@ The lane quad, routed (529.92 x 704.48 um):
 checks and the top level `pickerel_xmux` with 30, timing in both modes at
 both corners, clocks, slew, DRC, LVS, antennas, IR drop, power,
 equivalence, gate-level simulation, coverage and mutants among them. The
-figures below come from the whole sign-off runs (`--record`) on the layout
-of commit 72fd374, built again at commit f44b89e (the same layout, with the
-IR feed points of the present outline and the bench of that commit) at
-4 threads (`runs/signoff.csv`, `runs/signoff/`,
+figures below come from the whole sign-off runs (`--record`) at commit
+be08b6e, whose layout is that of commit 72fd374, at 4 threads
+(`runs/signoff.csv`, `runs/signoff/`,
 `runs/2026-12-25-pickerel_xmux-outline-and-eco.rst`), and from the
-project's own checks (`make checks`) on those runs.
+project's own checks (`make checks`) on the same layout.
 
 One target of the specification that the sign-off command does not measure
 stays open: the insertion of core_clk over every sink at every level is
 4.721 ns at ss against 4.5 ns. It stands in `signoff/pending` with the
 attempts made on it and what limits it. `.ci/run` (`make test`) on a clean
-checkout of commit 286dfea gives 15 passed, 0 failed, no listed miss, in
-18 minutes (`runs/2026-12-25-ci-dry-run.rst`).
+checkout of commit be08b6e gives 15 passed, 0 failed, no listed miss, in
+19 minutes (`runs/2026-12-25-ci-dry-run.rst`).
 
 RTL freeze: commit bab5a77 is the last change to `rtl/`; its reason (a reset
 net across the die missed recovery by 1.19 ns) is in its message. Every later
