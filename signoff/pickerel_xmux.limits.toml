@@ -1,5 +1,5 @@
 # Pickerel-XMUX top level (pickerel_xmux): the specification's limits.
-# Periods, uncertainties, port budgets and bars come from the requirements
+# Periods, uncertainties, port budgets and bars come from the specification
 # (sections 3, 4 and 6). Modes: "func" (functional) and "shift" (scan shift).
 kind = "block"
 kit = "sky130hd"
@@ -8,7 +8,7 @@ kit = "sky130hd"
 cells = 70000
 
 [limits]
-# Static IR drop within 3% per rail (requirements 6), split between the
+# Static IR drop within 3% per rail (specification, targets), split between the
 # levels: 2.4% at the top level, the quads' supply pins included, and 0.6%
 # inside a quad (xmux_quad.limits.toml), since the two drops add.
 ir_drop_pct = 2.4
@@ -95,3 +95,12 @@ max = 0
 [[goal]]
 figure = "bench_min_delay_latency_cycles"
 max = 9
+
+# Outline: utilization 55% on an outline 1.6 times as wide as it is tall.
+# Placed area over all levels at RTL freeze (cells, taps and the twelve
+# banks, layout of commit 72fd374): 54.46% of a 9.080 mm2 core, 4.945 mm2.
+# At 55% the core is 8.991 mm2; with the core's 10 um inset on each side
+# the die is at most 9.13 mm2 (about 3,820 x 2,388 um).
+[[goal]]
+figure = "die_area_um2"
+max = 9130000

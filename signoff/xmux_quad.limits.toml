@@ -8,7 +8,7 @@ kit = "sky130hd"
 cells = 33000
 
 [limits]
-# The partition's share of the 3% static drop per rail (requirements 6):
+# The partition's share of the 3% static drop per rail (specification, targets):
 # 0.6% from its own supply pins; the top level's 2.4% at those pins comes
 # on top of this.
 ir_drop_pct = 0.6
