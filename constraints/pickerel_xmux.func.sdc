@@ -74,13 +74,14 @@ set_max_delay 9.98 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # core_rst_n clears the fwd_clk reset synchronizer inside each quad, across
-# the clocks; that synchronizer releases it on fwd_clk. The quad's timing
-# view checks the pin against fwd_clk, so the bound ends at the pin.
+# the clocks; that synchronizer releases it on fwd_clk. Only the crossing is
+# bounded: the quad's core_clk registers keep their recovery and removal
+# checks against core_clk.
 set quad_core_resets [get_pins {u_quad*/core_rst_n}]
-# bounded as a crossing, for the same reason
-set_max_delay 9.98 -ignore_clock_latency -to $quad_core_resets
-# no hold check on the same paths, for the same reason
-set_false_path -hold -to $quad_core_resets
+set forwarded_clocks [get_clocks {fwd_clk0 fwd_clk1 fwd_clk2}]
+set_max_delay 9.98 -ignore_clock_latency -through $quad_core_resets -to $forwarded_clocks
+# no hold check on the same crossing, for the same reason
+set_false_path -hold -through $quad_core_resets -to $forwarded_clocks
 
 set stitched [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
 if {[llength $stitched]} {
@@ -95,14 +96,11 @@ if {[llength $stitched]} {
     # no hold check on the same paths, for the same reason
     set_false_path -hold -to [get_ports {scan_out[*]}]
     # Each quad's chains enter on its scan inputs, which likewise carry
-    # nothing in functional mode.
+    # nothing in functional mode. Hold stays checked: these paths join
+    # core_clk registers, as in shift mode.
     set_max_delay 9.98 -ignore_clock_latency -through [get_pins {u_quad*/scan_in[*]}]
-    # no hold check on the same paths, for the same reason
-    set_false_path -hold -through [get_pins {u_quad*/scan_in[*]}]
     # The last quad's chains go on into the top's own segment.
     set_max_delay 9.98 -ignore_clock_latency -through [get_pins {u_quad2/scan_out[*]}]
-    # no hold check on the same paths, for the same reason
-    set_false_path -hold -through [get_pins {u_quad2/scan_out[*]}]
 }
 
 set lockups [get_cells -quiet -hierarchical -filter "ref_name == sky130_fd_sc_hd__dlxtn_1"]
