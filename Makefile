@@ -225,14 +225,12 @@ checks:
 utilization:
 	openroad -exit scripts/utilization.tcl
 
-# hand-off views of the top level: GDS, LEF, Liberty, netlist, SPEF, SDC
-HANDOFF := build/handoff
+# The hand-off package (doc/integration.rst): both levels' views, the
+# stand-alone SDCs read back in OpenSTA, and the capture-skew report, from
+# the sign-off runs of the same layout. The top's views do not make the quad's.
 handoff: FORCE
+	$(MAKE) --no-print-directory views LEVEL=xmux_quad
 	$(MAKE) --no-print-directory views LEVEL=pickerel_xmux
-	@mkdir -p $(HANDOFF)
-	cp build/pickerel_xmux/views/* build/xmux_quad/views/xmux_quad.v $(HANDOFF)/
-	cp build/xmux_quad/views/xmux_quad.*.spef $(HANDOFF)/
-	cp constraints/pickerel_xmux.func.sdc constraints/pickerel_xmux.shift.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+	scripts/handoff.sh
 
 FORCE:

@@ -5,55 +5,127 @@ Pickerel-XMUX is delivered as a hard block for the chip's top level. This
 document says what the chip needs to place, power, clock, constrain and test
 it. The ports and their behaviour are in the interface manual.
 
-Hand-off views
---------------
+Unless a figure names another run, the figures below come from the sign-off
+runs of commit be08b6e on the layout of commit 72fd374 (both levels SIGNOFF
+PASS, parasitics extracted on 2026-12-25 at 20:20 UTC for the top and 20:16
+UTC for the quad), and from ``make handoff`` on those runs. ``make handoff``
+writes the same figures into the package's note, so they can be regenerated
+on any later layout.
 
-``make views`` builds each level's views into ``build/<level>/views/``, and
-``make handoff`` collects the top level's into ``build/handoff/``.
+Hand-off package
+----------------
+
+``make handoff`` builds both levels' views (``make views``), empties
+``build/handoff/`` and collects the package there. The files are:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - Layout
-     - ``pickerel_xmux.gds``
-     - The quads' and SRAMs' layouts merged in. Pin shapes on datatype 16
-       and 20.
-   * - Abstract
-     - ``pickerel_xmux.lef``
-     - Signal pins on met2 and met3, supply straps on met5.
-   * - Timing
-     - ``pickerel_xmux.<corner>.lib`` for ss_100C_1v60, tt_025C_1v80 and
-       ff_n40C_1v95
-     - Each written in a session with one corner loaded. The SRAM arcs rest
-       on the kit's typical-only model and are estimates.
-   * - Netlist
-     - ``pickerel_xmux.v``
-     - The routed netlist with scan, and the quads as instances of
-       ``xmux_quad`` (their netlist is ``xmux_quad.v``).
-   * - Parasitics
-     - ``pickerel_xmux.<corner>.spef``, ``xmux_quad.<corner>.spef``
-     - Extracted with the kit's max and min rules.
-   * - Constraints
-     - ``pickerel_xmux.func.sdc``, ``pickerel_xmux.shift.sdc``
-     - One file per mode.
+   * - File
+     - Content
+   * - ``pickerel_xmux.gds``
+     - Layout, with the quads' and SRAMs' layouts merged in. Pin shapes on
+       datatype 16 and 20.
+   * - ``pickerel_xmux.lef``
+     - Abstract. Signal pins on met2 and met3, supply straps on met5.
+   * - ``pickerel_xmux.<corner>.lib``
+     - Timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+       written in a session with one corner loaded. The arcs through the
+       SRAMs are estimates.
+   * - ``pickerel_xmux.v``, ``xmux_quad.v``
+     - Routed netlists with scan. The quads are instances ``u_quad0`` to
+       ``u_quad2`` of ``xmux_quad``. Filler, tap and decap instances, which
+       have no connection, are left out. The GDS holds them.
+   * - ``pickerel_xmux.<corner>.spef``, ``xmux_quad.<corner>.spef``
+     - Parasitics at ss_100C_1v60 (the kit's max rules) and ff_n40C_1v95
+       (min rules).
+   * - ``pickerel_xmux.func.sdc``, ``pickerel_xmux.shift.sdc``
+     - Constraints of each mode, which read in plain OpenSTA (see
+       `Stand-alone constraints`_).
+   * - ``pickerel_xmux.capture_skew.txt``
+     - The lane capture-skew report at ss_100C_1v60 and ff_n40C_1v95, at
+       both levels.
+   * - ``pickerel_xmux.sdc_check.txt``
+     - The result of reading each SDC on the package in OpenSTA.
+   * - ``README.txt``
+     - The package's note: the layout and runs it comes from, and the
+       figures of this document for that layout, estimates marked.
 
-Placement and power
--------------------
+``make handoff`` fails if a view is missing or empty, if the sign-off runs
+in ``build/signoff/`` are not of the views' layout (their parasitics must be
+the views' own, and the GDS the one that sign-off read), or if any of its
+checks fails. The scripts are ``scripts/handoff.sh`` (the order of steps),
+``scripts/handoff_sdc.tcl``, ``scripts/handoff_check.tcl`` and
+``scripts/handoff_note.tcl`` (the note, from ``doc/handoff_note.txt``).
+
+The lane quad is not delivered as a block of its own. The chip places only
+``pickerel_xmux``, and the specification hands over the block's layout,
+abstract, constraints and capture-skew report. The quad's netlist and
+parasitics are in the package only so that the top's netlist can be timed
+with the quads' cells, and the quad's own exceptions are applied inside
+each copy by the top's SDC.
+
+Placement and pins
+------------------
 
 The block is 3,840 um wide and 2,400 um tall. The lanes enter on the west
-edge, the sector outputs leave on the east edge, and the readout bus passes
-from the north edge to the south edge. ``core_clk`` enters in the middle of
-the south edge.
+edge in link order from south to north, the sector outputs leave on the
+east edge, and the readout bus passes from the north edge to the south edge.
+Signals use met1 to met4, and met5 carries only the chip's power straps.
 
-Signals use met1 to met4. met5 carries the chip's power straps, which run
-east to west over the whole block, SRAMs included. The block's grid joins
-them with vias. The static drop of the block, fed at the west and east ends
-of the met5 straps, must stay within 2.4% of the supply at the top level and
-0.6% inside a quad, 3% in all. The drop figures count 8 mW per SRAM, which is
-an estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+   * - west
+     - ``lane<L>_data[15:0]``, ``lane<L>_frame`` (204); ``fwd_clk0`` to
+       ``fwd_clk2``, each among its quad's lanes
+     - met3
+     - y = 128.7 to 2,269.3
+   * - east
+     - ``sec<S>_data[63:0]``, ``sec<S>_valid`` (390); sectors 0 to 2 in
+       the north half, 3 to 5 in the south half
+     - met3
+     - y = 332.0 to 2,033.4
+   * - north
+     - ``ro_in_data[71:0]``, ``ro_in_valid``, ``bx_clk``
+     - met2
+     - x = 1,831.3 to 1,965.7
+   * - south
+     - ``ro_out_data[71:0]``, ``ro_out_valid``, ``core_clk``
+     - met2
+     - x = 1,831.3 to 1,965.7
+   * - south
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - met2
+     - x = 739.8 to 905.4
+
+The package's note lists the pins by edge from the abstract of the layout
+it was made from.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 1.8 V. The abstract gives each as
+24 straps on met5 that span the whole width, 4 um wide and 100 um apart:
+VSS centred at y = 35.88 um and every 100 um up to 2,335.88 um, VDD 50 um
+above each. The chip's own met5 straps must run over these, east to west,
+SRAMs included. The block's grid joins them with vias.
+
+The static IR drop was analysed with the block fed at both ends of every
+met5 strap, 2 um inside the west and east edges of the die (x = 2.0 and
+3,838.0 um), 48 feed points on each rail, as ``scripts/feed_points.tcl``
+prints them from the layout into the top's sign-off configuration. The drop
+must stay within 2.4% of the supply at the top level, the quads' supply pins
+included, and 0.6% inside a quad, 3% in all. The top's drop in sign-off is
+1.139% and a quad's own 0.032%, so that at a quad's pins plus inside it the
+drop is at most 0.373%. These figures count 8 mW for each SRAM and are
+estimates. A chip grid that feeds the straps elsewhere, or only at one end,
+changes them.
 
 Clocks
 ------
@@ -68,40 +140,288 @@ The forwarded clocks are the deserializer quads' own. Their data are
 centre-aligned at the pins, valid 3.0 ns before to 3.0 ns after each rising
 edge. The capture flops sit within 50 um of their pins.
 
-The clock trees are inside the block. Measured flat on the signed-off
-layout, the latest register sees ``core_clk`` 4.72 ns after its pin at
-ss_100C_1v60 and 1.74 ns at ff_n40C_1v95, over the specification's 4.5 ns
-at ss; the forwarded clocks reach theirs 1.93 ns and ``bx_clk`` 2.50 ns
-after the pin at ss. The sector output budgets count from the mean arrival
-of ``core_clk`` at the registers, so a chip-level clock plan sees the
-block's outputs that much later than the pin's edge.
+The clock trees are inside the block. The project's flat clock check
+(``scripts/sta_check.sh clock_tree top``) measures each clock from its pin
+to every register and SRAM clock pin of both levels, in functional mode:
 
-Constraints by mode
--------------------
+.. list-table::
+   :header-rows: 1
 
-``func``
-    Functional mode. ``test_mode`` and ``scan_en`` are 0. Each crossing
-    between clocks is bounded by ``set_max_delay -ignore_clock_latency``
-    with its hold check removed. There is no clock group and no blanket
-    false path.
+   * - Clock
+     - Sinks
+     - Insertion at ss_100C_1v60 (ns)
+     - Skew at ss_100C_1v60 (ns)
+     - Insertion at ff_n40C_1v95 (ns)
+     - Skew at ff_n40C_1v95 (ns)
+     - Limit (ns)
+   * - ``core_clk``
+     - 23,323
+     - 4.721
+     - 0.525
+     - 1.741
+     - 0.249
+     - 4.5, 0.7
+   * - ``fwd_clk0`` to ``fwd_clk2``
+     - 1,240 each
+     - 1.926 to 1.927
+     - 0.308
+     - 0.696
+     - 0.100
+     - 3.5, 0.5
+   * - ``bx_clk``
+     - 220
+     - 2.499
+     - 0.088
+     - 0.935
+     - 0.038
+     - 4.0, 0.6
 
-``shift``
-    Scan shift. ``test_mode`` and ``scan_en`` are 1. All five clock pins are
-    driven in phase at 25 MHz and timed as one group at 40 ns.
-
-The constraints and their budgets are derived in the constraints manual.
+``core_clk``'s insertion at ss is over the specification's 4.5 ns and is
+listed as open. The port budgets of ``core_clk`` and ``bx_clk`` count from
+the mean arrival at the top's registers (see `Port budgets`_), so a
+chip-level clock plan sees the block's outputs that much later than the
+pin's edge.
 
 Reset
 -----
 
-``rst_n`` is asynchronous and active low, at least 100 ns long. Each clock
-domain releases it through its own two-flop synchronizer. In ``test_mode``
-the synchronizers are bypassed.
+``rst_n`` is asynchronous and active low. A low pulse must last at least
+100 ns, which covers eight periods of the slowest reset clock (12.475 ns).
+Each clock domain releases the reset through its own two-flop synchronizer,
+two edges of its clock after ``rst_n`` rises, and a domain whose clock is
+stopped stays in reset until its clock runs. In ``test_mode`` the
+synchronizers are bypassed and ``rst_n`` acts directly. The readout
+pass-through has no reset.
+
+Port budgets
+------------
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every port is loaded
+with 10 fF in both modes. The lanes count from their quad's clock pin. The
+other budgets count from the mean arrival of their clock at the top's own
+registers, which the hand-off SDC gives as a reference register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` (ns)
+     - ``shift`` (ns)
+   * - ``lane<L>_data``, ``lane<L>_frame``
+     - ``fwd_clk<q>``, at the pin
+     - input 9.475 max, 3.0 min
+     - bounded at 40 ns, no hold check
+   * - ``sec<S>_data``, ``sec<S>_valid``
+     - ``core_clk``
+     - output 4.5 max, 0.0 min
+     - as ``func``
+   * - ``ro_in_data``, ``ro_in_valid``
+     - ``bx_clk``
+     - input 11.0 max, 0.0 min
+     - as ``func``
+   * - ``ro_out_data``, ``ro_out_valid``
+     - ``bx_clk``
+     - output 10.0 max, 0.0 min
+     - as ``func``
+   * - ``scan_in``
+     - ``core_clk``
+     - bounded at 9.98 ns, no hold check
+     - input 10.0 max, 0.0 min
+   * - ``scan_out``
+     - ``core_clk``
+     - bounded at 9.98 ns, no hold check
+     - output 10.0 max, 0.0 min
+   * - ``rst_n``
+     - none
+     - bounded at 9.98 ns, no hold check
+     - held at 1
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+In ``shift`` the tester drives all five clock pins in phase at 25 MHz, and
+they are timed as one group at 40 ns. The budgets are derived in the
+constraints manual.
+
+The mean arrivals at the top's registers, and the arrival at the reference
+register of the hand-off SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+     - Reference register
+   * - ``core_clk``
+     - 4.277, register 4.275
+     - 2.387, register 2.389
+     - 1.583, register 1.585
+     - ``u_seq2/u_valid/g_group[17].flags[11]$_DFF_P_``
+   * - ``bx_clk``
+     - 2.352, register 2.349
+     - 1.312, register 1.313
+     - 0.878, register 0.880
+     - ``u_ro_stage3/q[54]$_DFF_P_``
+
+A chip-level plan that counts from the pins must subtract the mean arrival
+from the output budgets and add it to the input budgets.
+
+Stand-alone constraints
+-----------------------
+
+The project's SDCs take the mean clock arrival from the sign-off command's
+helper, which the chip does not have. ``scripts/handoff_sdc.tcl`` writes the
+hand-off SDC of each mode from them, in the same order and with the same
+comments:
+
+1. It loads the top's netlist with the quads and SRAMs as macros and the
+   sign-off parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and
+   reads the project's SDC with the clock trees built, as sign-off does.
+2. Each ``at_mean_arrival`` is replaced by ``-clock CLOCK -reference_pin
+   PIN``, where PIN is the register that the helper picks as nearest the
+   mean at all three corners. A comment gives the mean and the register's
+   arrival at each corner.
+3. Ports that the project's SDC bounds only by a crossing exception
+   (``rst_n``, ``scan_in`` and ``scan_out`` in ``func``, the lanes in
+   ``shift``) get a delay of 0 ns on ``core_clk``, so that ``check_setup``
+   counts them as timed. The exception still decides their paths.
+4. The quad's own exceptions (its reset crossings, Gray pointers and lane
+   FIFO entries) are applied in ``u_quad0`` to ``u_quad2`` with
+   ``current_instance``, with ``fwd_clk`` named as the top names it. The
+   quad's exceptions at its own pins are left out, since the top's SDC
+   bounds the same paths at the top's pins.
+
+``scripts/handoff_check.tcl`` then reads each SDC in ``sta`` on the package
+alone: the kit's Liberty of the corner and the SRAM's, both netlists, the
+top's SPEF and the quad's once for each copy. It runs ``check_setup
+-verbose``, counts the unconstrained endpoints and the loaded nets without
+parasitics, and reports the worst slack. Recovery, removal and clock gating
+checks are enabled. Any warning fails ``make handoff``. On the runs named
+above every session gave no warning, no unconstrained endpoint and no
+unannotated net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Top sign-off
+     - Hold (ns)
+     - Top sign-off
+     - Quad sign-off
+   * - ``func``
+     - ss_100C_1v60
+     - 0.090
+     - 0.090
+     - 0.458
+     - 0.458
+     - 0.370
+   * - ``func``
+     - ff_n40C_1v95
+     - 2.955
+     - 2.955
+     - 0.103
+     - 0.136
+     - 0.098
+   * - ``shift``
+     - ss_100C_1v60
+     - 6.682
+     - 6.684
+     - 0.526
+     - 0.562
+     - 0.370
+   * - ``shift``
+     - ff_n40C_1v95
+     - 8.032
+     - 8.030
+     - 0.103
+     - 0.150
+     - 0.098
+
+Setup agrees with the top's sign-off within 2 ps, which is the reference
+register's distance from the mean at ss and ff. The hold figures are lower
+because the package is timed through the quads' cells, where the top's
+sign-off sees only the quad's Liberty view. At ff the worst hold path lies
+inside ``u_quad0`` (a scan input of a lane FIFO entry, 0.10 ns), which the
+quad's own sign-off finds at 0.098 ns. In ``shift`` at ss it ends on a scan
+input in ``u_quad0`` (0.53 ns), a path that both sign-off runs time against
+the quad's port budgets. These are the figures of the project's flat timing
+check, which gives 0.103 ns of hold at ff as well.
+
+Lane capture skew
+-----------------
+
+The capture-skew report is the project's own check
+(``scripts/sta_check.sh capture_skew``) on the sign-off runs, at both
+levels and both corners. At the top it runs from each lane pin through the
+top's wiring into the quad, and from each ``fwd_clk<q>`` pin through both
+levels' trees. The specification's limit is 0.8 ns over a lane's 17
+capture flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Lanes
+     - Worst spread (ns)
+     - Lane
+   * - top
+     - ss_100C_1v60
+     - 12
+     - 0.143
+     - 11
+   * - top
+     - ff_n40C_1v95
+     - 12
+     - 0.052
+     - 9
+   * - quad
+     - ss_100C_1v60
+     - 4
+     - 0.137
+     - 3
+   * - quad
+     - ff_n40C_1v95
+     - 4
+     - 0.050
+     - 1
 
 Scan
 ----
 
 Every flip-flop is a mux-D scan flip-flop on one of eight chains, from
 ``scan_in[k]`` to ``scan_out[k]``. Each chain passes through quads 0, 1 and
-2 and then the top level's segment. A lockup latch separates the flip-flops of
-different clocks on a chain. Chain lengths are in the sign-off record.
+2 and then the top level's segment. A lockup latch separates the flip-flops
+of different clocks on a chain. The chains are 3,399 to 3,403 flops long at
+the top, as the checks manual records.
+
+Estimates
+---------
+
+The SRAM ``sky130_sram_2kbyte_1rw1r_32x512_8`` has only a typical view (TT,
+1.8 V, 25 C). Every figure that rests on it is an estimate:
+
+1. The banks' read and write timing at every corner, the arcs of
+   ``pickerel_xmux.<corner>.lib`` that pass through the banks, and the
+   slacks above on paths through the banks. Timing takes the typical view at
+   ss and ff alike, with a 10% derate on the SRAM's own delays.
+2. The block's power, 309.9 mW in the sign-off workload at tt_025C_1v80,
+   205.2 mW of it in the macros (SRAMs and quads).
+3. The static IR drop (1.139% at the top level), which counts 8 mW for each
+   SRAM.
+
+Not checked
+-----------
+
+1. The SRAM's timing at ss and ff, for which the kit has no view.
+2. The Liberty views against the netlist at the chip's own loads, slews and
+   clock arrival.
+3. The block inside the chip's power grid, with the chip's own feed points.
+4. The package has no parasitics at tt_025C_1v80, because the views carry
+   the timing corners only.
