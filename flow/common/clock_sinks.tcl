@@ -1,11 +1,5 @@
-# Insertion and skew of each clock over its sinks, as the specification
-# counts them and scripts/clock_tree.tcl measures them: every register and
-# macro clock pin (latches and the lockup latches included, clock gates
-# not), the rising edge from the clock's pin, one corner at a time. The
-# insertion is the latest late arrival; the skew is the larger spread of the
-# late and of the early arrivals. report_clock_latency is no substitute here:
-# in a session with several corners its minimum and maximum come from
-# different corners.
+# Arrivals are read pin by pin. report_clock_latency would mix corners in a
+# session with several of them.
 proc report_clock_sinks {name} {
     set sinks [get_pins -hierarchical -filter "is_register_clock == 1" *]
     set out [open $::reports/$name.clock_sinks.rpt w]

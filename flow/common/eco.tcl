@@ -2,8 +2,7 @@ source flow/common/load.tcl
 set tree_built 1
 load_stage 5_2_detail_route
 
-# The misses of setup, hold, slew and capacitance on the extracted layout,
-# at every corner
+# misses at every corner
 proc eco_misses {} {
     set misses 0
     foreach corner $::corners {
@@ -15,10 +14,8 @@ proc eco_misses {} {
     return $misses
 }
 
-# The level's changes to the routed layout, as a script on this database,
-# in rounds until the extracted layout has no miss: the router, the antenna
-# repair and the new wires of one round can leave slew or slack for the
-# next. Whatever a round touches is routed again here.
+# Rounds repeat until the extracted layout has no miss, because one round's
+# routing and antenna diodes can leave slew or slack for the next.
 set figures {}
 if {[file exists flow/$level/eco.tcl]} {
     if {![info exists eco_rounds]} { set eco_rounds 1 }

@@ -14,8 +14,7 @@ source flow/$level/floorplan.tcl
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 align_tracks
 
-# taps, no further than 14 um apart so that every cell is within the
-# kit's 15 um of one
+# taps 14 um apart, inside the kit's 15 um rule
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # pins

@@ -1,7 +1,7 @@
 source flow/common/load.tcl
 set tree_built 1
 
-# the flow's last routed database, or GATE_LAYOUT, a DEF or a database
+# last routed layout or GATE_LAYOUT
 set layout $build/5_3_eco.odb
 if {[info exists ::env(GATE_LAYOUT)] && $::env(GATE_LAYOUT) ne ""} { set layout $::env(GATE_LAYOUT) }
 if {![file readable $layout]} { error "gate: cannot read $layout" }
@@ -15,12 +15,9 @@ set_wire_values
 read_constraints
 set block [ord::get_db_block]
 
-# Items of this level that signoff/pending lists, in rows
-# 'flow/LEVEL:ITEM reason', where ITEM may hold * and ?. The sign-off command
-# passes over these rows, since no configuration has that name. The items are
-# unconstrained/PIN, macro/NAME, supply/INSTANCE/PIN, supply/NET,
-# unrouted/NET, open/NET, drc, slack (no parasitics), setup/MODE/CORNER and
-# hold/MODE/CORNER.
+# pending rows of this level
+# Rows read 'flow/LEVEL:ITEM reason', ITEM a pattern over the findings below.
+# The sign-off command skips them, since no configuration has that name.
 set pending {}
 if {[file exists signoff/pending]} {
     set stream [open signoff/pending]
@@ -46,9 +43,8 @@ proc finding {item detail} {
     incr ::failed
 }
 
-# unconstrained endpoints: a pin counts when no mode times it, as in
-# sign-off, because scan inputs are timed in shift alone and the lane
-# capture flops in func alone
+# A pin fails only when no mode times it, as in sign-off. Scan inputs are
+# timed in shift alone, the lane capture flops in func alone.
 set unconstrained_in_modes {}
 foreach mode [lmap mode [get_modes] { get_name $mode }] {
     set_mode $mode
@@ -68,7 +64,7 @@ dict for {pin modes} $unconstrained_in_modes {
 }
 set_mode func
 
-# macros: placed, inside the core, on the manufacturing grid, apart
+# macro placement
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 set macros {}
@@ -99,7 +95,7 @@ foreach first $macros {
 }
 puts "gate: [llength $macros] macros"
 
-# supply pins on supply nets, and each supply net a connected grid
+# supply connections
 set supply_pins 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -119,7 +115,7 @@ foreach net [$block getNets] {
 }
 puts "gate: $supply_pins supply pins"
 
-# routing: every signal net routed and joined, and the router's rules
+# routing and router DRC
 set routed [tee -quiet -variable text {design_is_routed -verbose}]
 set named 0
 foreach {line net} [regexp -all -inline -line {Net (\S+) is not routed} $text] {
@@ -138,7 +134,7 @@ set violations [drc_count $reports/gate.drc.rpt]
 if {$violations} { finding drc "$violations router DRC violations, see $reports/gate.drc.rpt" }
 puts "gate: [expr {$routed ? "every net routed" : "nets unrouted or open"}], $violations router DRC violations"
 
-# slack of each mode and corner on the extracted wires
+# slack on extracted wires
 if {[catch {extract_corners gate} message]} {
     finding slack "no slack without parasitics: $message"
 } else {

@@ -2,8 +2,7 @@ source flow/common/load.tcl
 set tree_built 1
 load_stage 4_cts
 
-# Global routing keeps a share of each layer free for the detailed router:
-# the lower layers, crowded with pins and rails, more than the upper ones.
+# layer adjustments
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
@@ -11,9 +10,8 @@ foreach {layer share} $layer_adjustments {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 route_globally
 
-# Repair on the routes' own wires, then route again where cells changed.
-# The buffers of setup repair can drive long wires, so slew and capacitance
-# are repaired after it.
+# Slew and capacitance are repaired after setup, because setup repair's
+# buffers can drive long wires.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
 repair_electrical

@@ -1,12 +1,10 @@
-# Pictures of the final layout of a level, from its DEF: the cells with the
-# met4 grid, and the routing.
 set build $::env(BUILD_DIR)
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $build/6_final.def
 
-# The viewer has no bounds of its own without a window: name the die.
+# Without a window the viewer has no bounds, so the die is named.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 set width [expr {min(1200, int([lindex $area 2] - [lindex $area 0]))}]

@@ -8,8 +8,7 @@ proc env_list {name} {
     return {}
 }
 
-# Corners: ss for setup and hold, ff for hold, tt for power. A stage times
-# ss and ff; a view is written in a session with its own corner alone.
+# corners and their libraries
 set corner_libs {ss_100C_1v60 SLOW_LIBS ff_n40C_1v95 FAST_LIBS tt_025C_1v80 TYPICAL_LIBS}
 set corner_rules {ss_100C_1v60 RC_RULES_MAX ff_n40C_1v95 RC_RULES_MIN tt_025C_1v80 RC_RULES_NOM}
 set corners [env_list CORNERS]
@@ -32,15 +31,13 @@ proc set_dont_use_cells {} {
     set_dont_use [env_list DONT_USE]
 }
 
-# placement-stage wire values; each corner gets the kit's nominal figures
+# estimated wire values
 proc set_wire_values {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# The SDC of each mode is read again at every stage, as sign-off reads it:
-# after the tree its port budgets count from the mean clock arrival, which
-# needs ::clock_tree_built. The shift mode gets scenes of its own at each
-# corner, so that repair sees the hold of the scan paths.
+# Each stage reads the SDC again, since the port budgets count from the mean
+# clock arrival once the tree is built. Shift scenes let repair see scan hold.
 proc read_constraints {} {
     set ::clock_tree_built [expr {[info exists ::tree_built] && $::tree_built}]
     read_sdc -mode func $::env(SDC_FUNC)
@@ -64,14 +61,14 @@ proc load_stage {name} {
     read_constraints
 }
 
-# Scripts that run outside the flow read the DEF, since the .odb of the
-# layout stages has a schema of its own.
+# Scripts outside the flow read the DEF, since the stages' .odb has a schema
+# of its own.
 proc save_stage {name {with_def 0}} {
     if {$with_def} { write_def $::build/$name.def }
     write_db $::build/$name.odb
 }
 
-# The stage's figures, one "name value" a line, and its worst paths.
+# stage figures and worst paths
 proc report_figures {name {more {}}} {
     set block [ord::get_db_block]
     set cells 0
@@ -114,11 +111,8 @@ proc report_figures {name {more {}}} {
     report_checks -path_delay min -group_path_count 20 -sort_by_slack > $::reports/$name.hold.rpt
 }
 
-# Parasitics of the routed wires at each corner, by the kit's rules for it:
-# maximum RC with the slow corner, minimum with the fast one. OpenROAD's
-# extractor reads the layout as DEF, with the kit's resistance of each cut,
-# one corner a process, side by side. The router's own extraction read
-# 0.24 ns more setup slack than this on a long sequencer path of the top.
+# OpenROAD's extractor is used, one corner a process, because the router's
+# own extraction read 0.24 ns more setup slack on a long sequencer path.
 proc extract_corners {name} {
     set def $::build/$name.extract.def
     write_def $def
@@ -144,9 +138,8 @@ proc extract_corners {name} {
     }
 }
 
-# Global routing, with the count of gcell edges that carry more wires than
-# their free tracks. A route that ends congested without a count stops the
-# stage, so that overflow is never read as none.
+# A congested route without an overflow count stops the stage, so that
+# overflow is never read as none.
 proc route_globally {} {
     tee -variable log [list global_route -congestion_report_file $::reports/5_1_congestion.rpt -allow_congestion]
     set ::overflow_edges 0
@@ -157,9 +150,8 @@ proc route_globally {} {
     return $::overflow_edges
 }
 
-# Antennas that remain after detailed routing get diodes and another pass
-# of the router, up to three times: a pass can leave a few nets whose new
-# wires break the rule. Returns the count that remains.
+# Antenna repair runs up to three times, because a router pass can leave a
+# few new wires that break the rule.
 proc repair_routed_antennas {antenna_report drc_report} {
     set antennas [check_antennas -report_file $antenna_report]
     for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
@@ -170,7 +162,7 @@ proc repair_routed_antennas {antenna_report drc_report} {
     return $antennas
 }
 
-# the violations in a report of the router
+# router DRC count
 proc drc_count {file} {
     if {![file exists $file]} { return 0 }
     set stream [open $file]
@@ -179,10 +171,8 @@ proc drc_count {file} {
     regexp -all -line {violation type} $text
 }
 
-# Repair of slew, capacitance and fanout with room for the extracted wires to
-# come. The ports that a mode holds constant are freed for it: the timer gives
-# a constant net no slew, while sign-off judges the slew of each net, the
-# scan enable's tree among them.
+# Held ports are freed for repair. The timer gives a constant net no slew,
+# but sign-off judges every net, the scan enable's tree among them.
 proc repair_electrical {} {
     foreach mode [lmap mode [get_modes] { get_name $mode }] {
         set_mode $mode

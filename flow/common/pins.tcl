@@ -1,12 +1,9 @@
-# Procedures for the levels' pin scripts. Ports are placed in the order that
-# the caller gives, by query, and fixed.
-
 proc bit_index {port} {
     if {[regexp {\[(\d+)\]$} [get_name $port] -> index]} { return $index }
     return 0
 }
 
-# the bits of a bus from bit 0 up
+# bus bits in index order
 proc bus_ports {pattern} {
     lsort -command {apply {{a b} {expr {[bit_index $a] - [bit_index $b]}}}} [get_ports $pattern]
 }
@@ -17,8 +14,7 @@ proc die_box {} {
          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
 }
 
-# the track of a layer nearest a coordinate, in the direction across the
-# layer's preferred direction
+# nearest track of a layer
 proc track_near {layer_name value} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set grid [[ord::get_db_block] findTrackGrid $layer]
@@ -35,8 +31,7 @@ proc track_near {layer_name value} {
     ord::dbu_to_microns $best
 }
 
-# Places ports along one edge (west, east, south or north) from low to high
-# coordinate, each at start + index * pitch, on the nearest track.
+# ports along an edge at a pitch
 proc place_edge_pins {ports edge layer start pitch} {
     lassign [die_box] x0 y0 x1 y1
     set position $start
@@ -53,19 +48,16 @@ proc place_edge_pins {ports edge layer start pitch} {
     }
 }
 
-# Places ports evenly over the span {low high} of one edge, in order.
+# ports spread over a span
 proc spread_edge_pins {ports edge layer low high} {
     set count [llength $ports]
     set pitch [expr {($high - $low) / $count}]
     place_edge_pins $ports $edge $layer [expr {$low + $pitch / 2}] $pitch
 }
 
-# Routing obstructions in a strip along each edge that holds pins, on the
-# pins' layer, between the pins and a gap away from each. The level above
-# spaces its wires from this level's abstract as from wide metal; a wire of
-# the quad that ran along its east edge 0.37 um past a pin broke that
-# spacing in the top level. With the strip blocked, the level reaches each
-# pin only along the pin's own track.
+# The strip along each pin edge is blocked, so that wires reach a pin only
+# along its own track. The level above spaces its wires from the abstract as
+# from wide metal, and a quad wire 0.37 um past a pin broke that spacing.
 proc block_pin_edges {depth gap} {
     set block [ord::get_db_block]
     lassign [die_box] x0 y0 x1 y1
@@ -120,8 +112,8 @@ proc block_pin_edges {depth gap} {
     puts "pin edge obstructions: $count"
 }
 
-# The routed level keeps its edge strips free without the obstructions, which
-# the abstract would otherwise merge with the pins into one blocked strip.
+# The obstructions go before the abstract is written, which would merge them
+# with the pins into one blocked strip.
 proc unblock_pin_edges {} {
     set count 0
     foreach obstruction [[ord::get_db_block] getObstructions] {

@@ -1,5 +1,3 @@
-# Procedures for fixing cells by hand before global placement.
-
 proc row_at {y} {
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
@@ -8,7 +6,7 @@ proc row_at {y} {
     error "no row at [ord::dbu_to_microns $y] um"
 }
 
-# The flip-flops that a port loads, through buffers and delay cells.
+# flip-flops loaded by a port
 proc port_flops {port} {
     set found {}
     set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -38,8 +36,7 @@ proc center_microns {box} {
          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Puts an instance in the row at y (um), at the first free place from x (um)
-# on, beside the cells already fixed there, and fixes it.
+# first free place in a row
 proc fix_in_row {inst x y} {
     set row [row_at [ord::microns_to_dbu $y]]
     set row_box [$row getBBox]
@@ -63,10 +60,8 @@ proc fix_in_row {inst x y} {
     $inst setPlacementStatus FIRM
 }
 
-# A diode beside each input pin, on the port's own net. The level above may
-# then run long wires into the pin: the abstract states the diode's area,
-# and the antenna rule allows such wires over a diode. The placer moves each
-# diode from the pin's place in the core to a legal site near it.
+# A diode on each input's net lets the level above run long wires into the
+# pin, since the abstract states the diode's area.
 proc place_port_diodes {cell} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]

@@ -1,12 +1,11 @@
 source flow/common/load.tcl
 load_stage 3_2_scan_stitch
 
-# the level's changes before repair
+# level changes
 if {[file exists flow/$level/place_repair.tcl]} { source flow/$level/place_repair.tcl }
 
-# A buffer at every port that switches, as sign-off asks. buffer_ports
-# leaves out the clocks and the ports that a mode holds constant; those
-# held constant get theirs one by one.
+# Sign-off asks for a buffer at every switching port. buffer_ports leaves out
+# the ports that a mode holds constant, so those get theirs one by one.
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer_cell
 set clock_ports [env_list CLOCK_PORTS]
@@ -23,14 +22,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "ports buffered one by one: $added"
 
-# diodes at the inputs of a partition
+# partition input diodes
 if {[info exists port_diode_cell]} {
     source flow/common/place.tcl
     place_port_diodes $port_diode_cell
 }
 
-# placement again with the chains, the lockup latches and the port buffers,
-# then repair of slew, capacitance and fanout
+# placement with the chains
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -incremental -density $place_density

@@ -1,10 +1,7 @@
 source flow/common/load.tcl
 load_stage 3_1_global_place
 
-# The scan flops are stitched into balanced chains by their places after the
-# first global placement. Each chain runs through one clock domain after the
-# other; where it changes clock, and at its end, a lockup latch that opens on
-# the low phase of the clock behind it holds the data for half a cycle.
+# lockup latch and its buffer
 set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
@@ -20,8 +17,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The clock domain of a clock net: the port at its root, through clock gates,
-# buffers and inverters.
+# clock domain of a net
 proc clock_root {net} {
     if {$net eq "NULL"} { return none }
     if {[info exists ::root_of($net)]} { return $::root_of($net) }
@@ -59,8 +55,8 @@ proc q_net {inst} {
     return $net
 }
 
-# A synchronizer's first stage stays next to its second, so that no chain
-# ends on it and its output feeds only the second stage.
+# A synchronizer's two stages stay together, so that no chain ends on the
+# first and its output feeds only the second.
 set units {}
 array set paired {}
 foreach inst $flops {
@@ -80,8 +76,7 @@ foreach inst $flops {
     lappend units $unit
 }
 
-# units by domain, each domain in strips of four rows from the south,
-# alternately west to east and east to west
+# units by domain, in four-row strips
 set strip [expr {4 * $row_height}]
 foreach unit $units {
     set inst [lindex $unit 0]
@@ -104,8 +99,7 @@ set domains [lsort -command {apply {{a b} {
     expr {[tcl::mathop::+ {*}$::domain_x($a)] / [llength $::domain_x($a)] -
           [tcl::mathop::+ {*}$::domain_x($b)] / [llength $::domain_x($b)]}
 }}} [array names by_domain]]
-# Each domain after the first starts at the end of its path nearer to where
-# the one before it ended, so that the hop through the lockup latch is short.
+# Each domain starts from its end nearer the last, to keep the lockup short.
 proc unit_distance {a b} {
     lassign [[lindex $a end] getLocation] ax ay
     lassign [[lindex $b 0] getLocation] bx by
@@ -126,7 +120,7 @@ foreach domain $domains {
     lappend ordered {*}$path
 }
 
-# Units are dealt into chains of nearly equal length, cut only between units.
+# chains cut between units
 set total [llength $flops]
 set chains {}
 set chain {}
@@ -142,8 +136,8 @@ foreach unit $ordered {
 }
 lappend chains $chain
 
-# The latch stays the plan's cell, which the constraints find by name, so a
-# buffer behind it drives the way on, which repair may buffer further.
+# A buffer drives on from the latch, which stays the plan's cell because the
+# constraints find it by name.
 proc add_lockup {chain_index count from_net clock_net near} {
     set block [$near getBlock]
     set name "scan_lockup_${chain_index}_$count"
@@ -165,8 +159,7 @@ proc add_lockup {chain_index count from_net clock_net near} {
     return $out
 }
 
-# whether a net is driven by a hardened block's output, through the port
-# buffers and inverter pairs that repair puts in front of the ports
+# net driven by a block
 proc block_behind {net} {
     while {$net ne "NULL"} {
         set driver ""
@@ -190,10 +183,8 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set chain [lindex $chains $k]
     set in_bterm [$block findBTerm "$scan_in_port\[$k\]"]
     set out_bterm [$block findBTerm "$scan_out_port\[$k\]"]
-    # At a level with hardened blocks the RTL takes scan_in[k] through the
-    # blocks' chains to scan_out[k]. This level's own segment follows the
-    # last block, so that every block's scan input stays as the RTL has it
-    # and the equivalence check can compare the blocks' inputs.
+    # This level's segment follows the last block, so that each block's scan
+    # input stays as in the RTL for the equivalence check.
     set out_net [$out_bterm getNet]
     set after_block [expr {$out_net ne "NULL" && [block_behind $out_net]}]
     if {$after_block} {
@@ -242,7 +233,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 }
 close $report
 
-# every scan flop is on a chain, and the chains are within 1% of each other
+# chains complete and within 1%
 foreach inst $flops {
     if {[[$inst findITerm SCD] getNet] eq "NULL"} { error "[$inst getName] is on no chain" }
 }

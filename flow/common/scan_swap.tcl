@@ -1,16 +1,13 @@
 source flow/common/load.tcl
 load_stage 2_1_floorplan
 
-# Every flip-flop becomes its mux-D scan twin of the same drive: dfrtp to
-# sdfrtp, dfxtp to sdfxtp, dfstp to sdfstp. The scan enable of each goes to
-# the scan_en port now, so that placement sees its load; the scan data pins
-# are joined when the chains are stitched after the first placement.
+# Scan enables are joined now, so that placement sees their load.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set enable_net [[$block findBTerm $scan_enable] getNet]
 
-# odb swaps only masters of the same pins, so each flop is made anew under
-# its own name, on the same nets and in the same place
+# odb swaps only masters with the same pins, so each flop is made anew in
+# place.
 proc replace_master {inst twin} {
     set name [$inst getName]
     set block [$inst getBlock]

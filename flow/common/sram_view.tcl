@@ -4,10 +4,9 @@ set file [open $kit_view r]
 set text [read $file]
 close $file
 
-# The kit's SRAM view limits the slew on its address and mask pins to
-# 0.04 ns, where its tables end and which no cell meets. The copy drops those
-# three limits, so the SDC's data-path limit holds these pins as it holds the
-# macro's other inputs. Sign-off reads the kit's view with the SDC's limit.
+# The kit's SRAM view limits address and mask slew to 0.04 ns, which no cell
+# meets. The copy drops those three limits, so the SDC's data-path limit
+# holds these pins.
 set dropped [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text]
 if {$dropped != 3} {
     puts stderr "sram_view: expected 3 limits of 0.04 ns in $kit_view, found $dropped"

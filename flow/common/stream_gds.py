@@ -1,7 +1,3 @@
-# Streams the final DEF to GDS: the cells' own layouts from the kit's GDS
-# (and the macros'), the routing and pins from the DEF. The LEF files are
-# named by full path, since the technology file would look for them beside
-# the DEF and the GDS would then lose its vias.
 import os
 import sys
 
@@ -15,6 +11,7 @@ gds_files = [os.environ["SC_GDS"]] + os.environ.get("MACRO_GDS", "").split()
 technology = db.Technology()
 technology.load(os.environ["KLAYOUT_TECH"])
 options = technology.load_layout_options
+# LEFs by full path, or the GDS loses its vias
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
 options.lefdef_config.read_lef_with_def = False
 
@@ -24,7 +21,7 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"no cell {top} in the DEF")
 
-# each placed cell takes its layout from the GDS
+# cell layouts from the GDS
 library = db.Layout()
 for path in gds_files:
     library.read(path)
@@ -43,8 +40,8 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit(f"cells without a layout: {' '.join(sorted(set(missing)))}")
 
-# The top level's wires end on the pin shapes, which the DEF gives on the
-# pin datatype (16) alone: copy them to the drawing datatype (20).
+# The DEF gives pins on datatype 16 alone, so they are copied to drawing
+# (20), where the top level's wires end on them.
 for layer_number in (68, 69, 70, 71, 72):
     pins = layout.find_layer(layer_number, 16)
     if pins is None:

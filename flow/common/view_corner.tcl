@@ -1,12 +1,11 @@
-# The timing view of one corner, in a session of its own: with several
-# corners loaded every view would get the slow corner's clock-to-output.
+# One corner a session, because with several loaded every view would get
+# the slow corner's clock-to-output.
 source flow/common/load.tcl
 set tree_built 1
 read_db $build/6_final.odb
 set_wire_values
 
-# The view's arcs count from the pins themselves, so the constraints are
-# read without the driving cells at the inputs.
+# The view's arcs count from the pins, so the driving cells are left out.
 set views $build/views
 set source [open $::env(SDC_FUNC)]
 set text [read $source]

@@ -2,7 +2,7 @@ source flow/common/load.tcl
 set tree_built 1
 load_stage 6_final
 
-# the abstract, the netlist and the constraints for the level above
+# views for the level above
 set views $build/views
 file mkdir $views
 write_abstract_lef $views/$::env(TOP).lef

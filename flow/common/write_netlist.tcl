@@ -1,8 +1,8 @@
-# The netlist of the last routed layout for the equivalence check, without
-# the scan outputs, which the RTL ties low and the chains now drive.
 source flow/common/load.tcl
 read_db $build/5_3_eco.odb
 
+# The scan outputs are removed, since the RTL ties them low and the chains
+# now drive them.
 set block [ord::get_db_block]
 foreach port $::env(SCAN_OUTPUTS) {
     foreach bterm [$block getBTerms] {

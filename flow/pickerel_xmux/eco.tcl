@@ -1,8 +1,6 @@
-# Repair on the routed layout, timed with the layout's own extracted
-# parasitics: the last setup misses after routing lie on long wires to the
-# banks, the sequencers and the quads' inputs, and the antenna repair's
-# diodes and loads slow the edges on some of those wires. The router then
-# routes again only the nets that the repair changed.
+# Repair on the extracted parasitics, because the last setup misses lie on
+# long wires to the banks, sequencers and quad inputs, some of them slowed by
+# antenna diodes.
 global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin

@@ -16,7 +16,7 @@ proc snap_nearest {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# instances by master, numbered by the digits after a name prefix
+# numbered instances of a master
 proc numbered_instances {master_name prefix} {
   set found [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -30,7 +30,7 @@ proc numbered_instances {master_name prefix} {
   return $found
 }
 
-# cells whose hierarchical name starts with the given instance name
+# cells under an instance
 proc instances_under {prefix} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -56,8 +56,7 @@ set core_bottom [to_microns [$core_area yMin]]
 set core_right [to_microns [$core_area xMax]]
 set core_top [to_microns [$core_area yMax]]
 
-# quads against the west edge, quad 0 south, a few rows inside the core's
-# bottom and top
+# quads on the west edge
 lassign [master_size $quad_master] quad_width quad_height
 set quad_x [snap_nearest [expr {$core_left + $port_strip_width}] $macro_x_grid]
 set quad_y(0) [snap_nearest [expr {$core_bottom + $quad_edge_gap}] $row_height]
@@ -88,16 +87,14 @@ set row_orient(1) MX
 set row_orient(2) R0
 set row_orient(3) MX
 
-# channels as {bottom top}: rows 0 and 1 read into A, rows 2 and 3 into B,
-# rows 1 and 2 write from M
+# channels as {bottom top}
 set channel(south) [list $core_bottom $row_y(0)]
 set channel(A) [list [expr {$row_y(0) + $sram_height}] $row_y(1)]
 set channel(M) [list [expr {$row_y(1) + $sram_height}] $row_y(2)]
 set channel(B) [list [expr {$row_y(2) + $sram_height}] $row_y(3)]
 set channel(north) [list [expr {$row_y(3) + $sram_height}] $core_top]
 
-# sector S owns banks 2S and 2S+1, one column across its read channel:
-# sectors 0 to 2 in channel B, sectors 3 to 5 in channel A
+# banks of each sector
 proc sector_place {sector} {
   if {$sector < 3} {
     return [list $sector B 2 3]
@@ -110,7 +107,7 @@ proc bank_place {bank} {
   return [list $column [expr {$bank % 2 ? $upper_row : $lower_row}]]
 }
 
-# the pass-through bus runs north-south in the gap between columns 0 and 1
+# pass-through gap
 set readout_gap_left [expr {$column_x(0) + $sram_width}]
 set readout_gap_right $column_x(1)
 set readout_x [expr {($readout_gap_left + $readout_gap_right) / 2.0}]

@@ -17,7 +17,7 @@ proc make_region {name box insts} {
   puts [format "region %s: %d cells in x %.1f to %.1f, y %.1f to %.1f" $name [llength $insts] $x1 $x2 $y1 $y2]
 }
 
-# cells that drive a port directly
+# port drivers
 proc port_drivers {insts} {
   set drivers {}
   foreach inst $insts {
@@ -50,7 +50,7 @@ proc port_span {pattern} {
   return [list $low $high]
 }
 
-# pass-through stages: north strip, channel M and south strip, all in the gap between columns 0 and 1
+# pass-through stages
 set gap_box_left [expr {$readout_gap_left + $macro_halo}]
 set gap_box_right [expr {$readout_gap_right - $macro_halo}]
 lassign $channel(north) bottom top
@@ -63,8 +63,7 @@ lassign $channel(south) bottom top
 make_region readout_stage3 [list $gap_box_left $bottom $gap_box_right [expr {$top - $macro_halo}]] \
   [instances_under u_ro_stage3]
 
-# The logic in front of an output register's data input that feeds nothing
-# else, so that the register and its input multiplexer stay together.
+# output register input cones
 proc input_cone {registers} {
   set members [dict create]
   foreach inst $registers {
@@ -111,9 +110,8 @@ proc input_cone {registers} {
   return [dict keys $members]
 }
 
-# Soft blockages keep the placer's cells out of the mouths of the channels
-# where they leave the logic column, which every bank's write bus and every
-# sequencer's input must pass. Repair and clock buffers may still go there.
+# Soft blockages keep placed cells out of the channel mouths, which the write
+# buses and sequencer inputs pass. Repair and clock buffers may still go there.
 proc soft_blockage {name box} {
   lassign $box x1 y1 x2 y2
   set blockage [odb::dbBlockage_create [ord::get_db_block] [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
@@ -125,12 +123,8 @@ foreach {name length} [list A $sequencer_offset M $write_mouth_length B $sequenc
   soft_blockage mouth_$name [list [expr {$column_x(0) - $macro_halo}] $bottom [expr {$column_x(0) + $length}] $top]
 }
 
-# Each allocation unit writes its sector's two banks from registers, one
-# bank from channel M and the other from the north or south strip. The units
-# stand as compact blocks at the east side of the logic column, sectors 0 and
-# 1 between channels M and B, sector 2 north of B, sectors 3 and 4 between A
-# and M and sector 5 south of A, so that the channels' mouths stay free and
-# only the registered write buses run along the channels.
+# Allocation units sit beside the channels' mouths, so that only registered
+# write buses run along the channels.
 set allocator_right [expr {$column_x(0) - $macro_halo}]
 set allocator_left [expr {$allocator_right - $allocator_width}]
 lassign $channel(M) m_bottom m_top
@@ -147,11 +141,7 @@ for {set sector 0} {$sector < 6} {incr sector} {
   make_region allocator$sector [list $allocator_left $low $allocator_right $high] [instances_under u_alloc$sector]
 }
 
-# Each sequencer stands in its read channel, between its two banks' read
-# edges. Its valid rows, a large block with a narrow port, stand beside the
-# channel's east end: in the gap east of the sector's column, or in the east
-# strip for column 2. The output registers and their input logic stand in the
-# east strip beside their pins.
+# sequencers, valid rows and outputs
 for {set sector 0} {$sector < 6} {incr sector} {
   set cells [instances_under u_seq$sector]
   set outputs [input_cone [port_drivers $cells]]

@@ -24,7 +24,7 @@ dict for {number inst} $banks {
   place_fixed $inst $column_x($column) $row_y($row) $row_orient($row)
 }
 
-# plan
+# macro report
 puts [format "quads at x %.2f, y %.2f %.2f %.2f" $quad_x $quad_y(0) $quad_y(1) $quad_y(2)]
 puts [format "sram columns at x %.2f %.2f %.2f, east strip from %.2f" \
   $column_x(0) $column_x(1) $column_x(2) $east_strip_left]

@@ -5,12 +5,12 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^(vccd1|VDD)$} -
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^(vssd1|VSS)$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, met4 straps, and met5 straps across the whole die
+# rails and straps
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch \
   -offset [expr {$met4_pitch / 4.0}]
-# the straps reach the west and east die edges, where the supply is fed
+# straps out to the feed edges
 add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch \
   -offset [expr {$met5_pitch / 4.0}] -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
 
-# pins of 1 um from the die edge inwards, centred on a track
+# pin shapes on tracks
 proc pin_east_west {name x y} {
   global pin_layer_east_west die_width
   set x [expr {$x < $die_width / 2 ? $x + 0.5 : $x - 0.5}]
@@ -17,7 +17,7 @@ proc pin_north_south {name x y} {
     -location [list [track_near $pin_layer_north_south $x] $y] -pin_size {0.28 1.0}
 }
 
-# y of the quad pin that a top port drives, or "" where none is found
+# quad pin facing a port
 proc quad_pin_y {port_name quad} {
   set bterm [[ord::get_db_block] findBTerm $port_name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -40,7 +40,7 @@ proc bus_bits {name width} {
   return $bits
 }
 
-# west: four lanes a quad, lane 0 at the south, the forwarded clock in the middle
+# west: lanes and forwarded clocks
 set quads [numbered_instances $quad_master u_quad]
 for {set quad 0} {$quad < 3} {incr quad} {
   set names {}
@@ -53,7 +53,7 @@ for {set quad 0} {$quad < 3} {incr quad} {
   set spread_bottom [expr {$quad_y($quad) + ($quad_height - ([llength $names] - 1) * $lane_pin_pitch) / 2.0}]
   set index 0
   foreach name $names {
-    # face the quad's own pin, so that each lane runs straight in
+    # face the quad's pin
     set y [quad_pin_y $name [dict get $quads $quad]]
     if {$y eq ""} {
       set y [expr {$spread_bottom + $index * $lane_pin_pitch}]
@@ -63,7 +63,7 @@ for {set quad 0} {$quad < 3} {incr quad} {
   }
 }
 
-# east: sectors 0 to 2 beside channel B, 3 to 5 beside channel A, sector 0 northmost
+# east: sector outputs
 set sector_height [expr {64 * $sector_pin_pitch}]
 foreach {channel_name first_sector} {B 0 A 3} {
   lassign $channel($channel_name) bottom top
@@ -78,7 +78,7 @@ foreach {channel_name first_sector} {B 0 A 3} {
   }
 }
 
-# north and south: the readout bus over the gap between columns 0 and 1, bit for bit in line
+# north and south: readout bus
 set readout_in [concat [lrange [bus_bits ro_in_data 72] 0 35] bx_clk [lrange [bus_bits ro_in_data 72] 36 71] ro_in_valid]
 set readout_out [concat [lrange [bus_bits ro_out_data 72] 0 35] {{}} [lrange [bus_bits ro_out_data 72] 36 71] ro_out_valid]
 set x [expr {$readout_x - ([llength $readout_in] - 1) * $readout_pin_pitch / 2.0}]
@@ -87,20 +87,20 @@ foreach in_name $readout_in out_name $readout_out {
   if {$out_name ne ""} {
     pin_north_south $out_name $x 0
   } else {
-    # the core clock below bx_clk, in the middle of the south edge's bus
+    # core clock mid-south
     pin_north_south core_clk $x 0
   }
   set x [expr {$x + $readout_pin_pitch}]
 }
 
-# south: reset, test and scan below the logic column
+# south: reset, test and scan
 set x $control_pins_left
 foreach name [concat rst_n test_mode scan_en [bus_bits scan_in 8] [bus_bits scan_out 8]] {
   pin_north_south $name $x 0
   set x [expr {$x + $control_pin_pitch}]
 }
 
-# every port must have been placed above
+# every port placed
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

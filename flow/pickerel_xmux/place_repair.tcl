@@ -1,7 +1,6 @@
-# The placement regions guide the first placement only. The legalizer keeps
-# every cell that is no member out of a region, so with them in place the
-# port, repair and clock buffers of nets that pass through a channel, a gap
-# or the logic column would have to go round it.
+# The regions guide the first placement only. The legalizer keeps every
+# other cell out of a region, so buffers on nets through a channel would have
+# to go round it.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group

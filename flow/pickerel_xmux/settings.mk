@@ -1,25 +1,23 @@
-# the top level, with the twelve banks and three copies of the lane quad
 TOP := pickerel_xmux
 RTL_FILES := $(wildcard rtl/*.v)
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 BLACKBOXES := xmux_quad $(SRAM)
 KEEP_MODULES :=
-# cells grouped by unit, for the placement regions
+# groups for placement regions
 GROUP_MODULES := 1
 SCAN_OUTPUTS := scan_out
 CLOCK_PORTS := core_clk fwd_clk0 fwd_clk1 fwd_clk2 bx_clk
 SCAN_ENABLE := scan_en
 FLOW_TARGETS := route
-# Synthesis at medium effort relaxed core_clk for the arbiter's pick path and
-# left the heads' ring index adders as ripple chains of full adders.
+# High effort, because medium relaxed core_clk on the arbiter's pick path
+# and left the heads' ring index adders as ripple chains.
 SYNTH_EFFORT := high
 
-# views of the quad from its own flow
+# quad views
 QUAD_VIEWS ?= build/xmux_quad/views
 
-# run-time copies of the SRAM's views: the abstract with antenna values on
-# its inputs, and the typical Liberty, its only one, without the 0.04 ns
-# slew limits, for every corner
+# SRAM view copies
+# The SRAM's only Liberty is typical, so it serves every corner.
 SRAM_KIT := /opt/pdk/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF := $(B)/macros/$(SRAM).lef
 SRAM_LIB := $(B)/macros/$(SRAM).lib
@@ -28,7 +26,7 @@ $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef flow/pickerel_xmux/sram_lef.tcl
 $(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib flow/common/sram_view.tcl
 	tclsh flow/common/sram_view.tcl $< $@
 
-# run-time copy of the quad's abstract, with its gate areas on every layer
+# quad abstract copy
 QUAD_LEF := $(B)/macros/xmux_quad.lef
 $(QUAD_LEF): $(QUAD_VIEWS)/xmux_quad.lef flow/pickerel_xmux/quad_lef.tcl
 	tclsh flow/pickerel_xmux/quad_lef.tcl $< $@
@@ -40,7 +38,7 @@ MACRO_FAST_LIBS := $(SRAM_LIB) $(QUAD_VIEWS)/xmux_quad.ff_n40C_1v95.lib
 MACRO_TYPICAL_LIBS := $(SRAM_LIB) $(QUAD_VIEWS)/xmux_quad.tt_025C_1v80.lib
 LEVEL_INPUTS := $(MACRO_LEFS) $(SRAM_LIB) $(filter $(QUAD_VIEWS)/%,$(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TYPICAL_LIBS))
 
-# scripts that the stages source
+# stage scripts
 STAGE_INPUTS_floorplan := flow/pickerel_xmux/geometry.tcl flow/pickerel_xmux/macros.tcl
 STAGE_INPUTS_global_place := flow/pickerel_xmux/geometry.tcl
 STAGE_INPUTS_cts := flow/pickerel_xmux/geometry.tcl

@@ -4,9 +4,9 @@ set file [open $kit_lef r]
 set text [read $file]
 close $file
 
-# The kit's SRAM abstract states no antenna values, so the router would see
-# no gate behind the macro's inputs and leave long wires into them without a
-# diode. The copy gives each input pin the gate area of a small cell's input.
+# The kit's SRAM abstract states no antenna values, so the router would leave
+# long input wires without a diode. The copy gives each input a small cell's
+# gate area.
 set pins [regsub -all -line {^(\s*)DIRECTION INPUT ;$} $text "&\n\\1ANTENNAGATEAREA 0.06 ;" text]
 if {$pins == 0} {
     puts stderr "sram_lef: no input pins in $kit_lef"

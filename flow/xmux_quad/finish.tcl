@@ -1,10 +1,10 @@
 source flow/common/place.tcl
 source flow/common/pins.tcl
 
-# the pins' edge strips are routed; the abstract shows the wires alone
+# edge strips unblocked
 unblock_pin_edges
 
-# every capture flop within 50 um of its lane pin
+# capture flops within 50 um
 set farthest 0
 set far {}
 foreach port [get_ports {lane*_data* lane*_frame}] {
@@ -21,9 +21,8 @@ foreach port [get_ports {lane*_data* lane*_frame}] {
 puts [format "capture flops: farthest %.1f um from its pin" $farthest]
 if {[llength $far]} { error "capture flops over 50 um from their pins: $far" }
 
-# The clocks at their sinks on the routed wires, as the project's clock
-# check counts them. Fill changes no wire, so the ECO stage's parasitics
-# serve.
+# Fill changes no wire, so the clock sinks are timed on the ECO stage's
+# parasitics.
 source flow/common/clock_sinks.tcl
 foreach corner $corners { read_spef -corner $corner $build/5_3_eco.$corner.spef }
 report_clock_sinks 6_final

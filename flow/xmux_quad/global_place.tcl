@@ -1,7 +1,6 @@
 source flow/common/place.tcl
 
-# Each lane pin's capture flop is fixed in the row of its pin, 6 um inside
-# the core, so that every lane's 17 data paths are equally short and the
+# Capture flops are fixed in their pins' rows, 6 um inside the core, so that
 # capture skew rests on the clock tree alone.
 set core_x0 [lindex $core_area 0]
 set fixed 0

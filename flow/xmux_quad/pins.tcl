@@ -2,8 +2,7 @@ lassign [die_box] die_x0 die_y0 die_x1 die_y1
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 
-# west: the lanes in link order from the south, fwd_clk in the middle of the
-# 68 lane pins, spaced so that each capture flop sits beside its own pin
+# west: lanes with fwd_clk in the middle
 set west {}
 foreach lane {0 1 2 3} {
     if {$lane == 2} { lappend west [get_ports fwd_clk] }
@@ -13,9 +12,7 @@ set lane_pin_pitch 8.16
 set west_start [expr {$die_height / 2 - ([llength $west] - 1) * $lane_pin_pitch / 2}]
 place_edge_pins $west west met3 $west_start $lane_pin_pitch
 
-# east: each lane's staging read port and grid status beside its own lane,
-# the shared grid strobes, configuration, clocks, resets and scan in the
-# middle, between lanes 1 and 2
+# east: lane ports, shared ports in the middle
 proc lane_east_ports {lane} {
     set ports {}
     lappend ports [get_ports stg${lane}_valid] {*}[bus_ports stg${lane}_word*] \
@@ -40,9 +37,8 @@ lappend shared [get_ports scan_en] {*}[bus_ports scan_in*] {*}[bus_ports scan_ou
 set east [concat [lane_east_ports 0] [lane_east_ports 1] $shared [lane_east_ports 2] [lane_east_ports 3]]
 spread_edge_pins $east east met3 [expr {$die_y0 + 10}] [expr {$die_y1 - 10}]
 
-# south and north: the neighbour candidates. The quads stack with quad 0 in
-# the south, so nbr_hi_out of one quad lies straight under nbr_lo_in of the
-# quad above it, and nbr_hi_in under nbr_lo_out.
+# south and north: neighbour candidates
+# Each nbr_hi pin lies straight under its nbr_lo pin in the quad above.
 set neighbour_pitch 1.84
 set neighbour_start [expr {$die_x0 + $die_width / 2 - 50 * $neighbour_pitch / 2}]
 set south {}
@@ -64,6 +60,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 if {[llength $unplaced]} { error "ports without a place: $unplaced" }
 
-# a strip of 2 um along each edge kept free of the quad's own wires, 0.5 um
-# from every pin
+# pin edge strips
 block_pin_edges 2.0 0.5

@@ -1,4 +1,3 @@
-# the lane-quad partition, hardened once and placed three times at the top
 TOP := xmux_quad
 RTL_FILES := $(filter-out rtl/pickerel_xmux.v,$(wildcard rtl/*.v))
 BLACKBOXES :=
@@ -11,5 +10,5 @@ CLOCK_PORTS := core_clk fwd_clk
 SCAN_ENABLE := scan_en
 FLOW_TARGETS := route views
 
-# scripts that the stages source
+# stage scripts
 STAGE_INPUTS_finish := flow/common/clock_sinks.tcl

@@ -1,12 +1,11 @@
-# outline: a core of 255 rows of 2.72 um and 1134 sites of 0.46 um, on the
-# site and track grid and about 4 um inside the die
+# outline: 255 rows of 2.72 um by 1134 sites of 0.46 um
 set die_area {0 0 529.92 704.48}
 set core_area {4.14 5.44 525.78 699.04}
 
 # placement
 set place_density 0.70
 
-# routing: signals on met1 to met4, the supply pins on met4
+# routing layers
 set signal_layers met1-met4
 set clock_layers met3-met4
 
@@ -16,14 +15,10 @@ set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 
-# Clock trees (cts.tcl). A clock gate drives up to clock_gate_direct
-# registers itself, and more through leaf buffers of up to clock_leaf_size
-# registers, at most clock_gate_fanout of them on one driver. A cluster spans
-# at most clock_leaf_span um (half perimeter). Over these taps stand the
-# levels of clock_levels: cell, most loads, span in um. A driver that the
-# clock reaches clock_balance_step ns early gets a buffer in front. Sign-off
-# allows 150 ps of clock slew at tt, which an sdlclkp_4 keeps up to about 8
-# registers and a clkbuf_16 up to about 24.
+# clock trees
+# Sign-off allows 150 ps of clock slew at tt, which an sdlclkp_4 keeps up to
+# about 8 registers and a clkbuf_16 up to about 24. A clock_levels row is
+# cell, most loads and span (um).
 set clock_gate_direct 6
 set clock_leaf_size 24
 set clock_leaf_span 120
@@ -39,18 +34,16 @@ set clock_balance_step 0.25
 set setup_margin 0.1
 set hold_margin 0.1
 
-# ports: each output drives a wire of the top level from a buffer of its
-# own, and each input has a diode for the top level's long wires
+# port buffers and diodes
 set output_buffer_cell sky130_fd_sc_hd__buf_4
 set port_diode_cell sky130_fd_sc_hd__diode_2
 
-# share of each layer's tracks that global routing leaves to the detailed
-# router
+# tracks left to detailed routing
 set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 
-# Repair keeps slew and capacitance this many percent under their limits,
-# since the extracted wires come out longer than the estimates: sign-off
-# found 1.533 ns of slew against 1.5 where the flow had kept the limit.
+# Repair keeps this margin (%) under the slew and capacitance limits, since
+# the extracted wires come out longer. Without it sign-off found 1.533 ns of
+# slew against 1.5 ns.
 set slew_margin 20
 set cap_margin 20
 
