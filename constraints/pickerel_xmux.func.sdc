@@ -14,8 +14,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Functional mode holds the test pins at 0: the reset synchronizers drive
-# the resets, and the clock gates and scan flops follow their functional inputs.
+# test pins held at 0
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -35,10 +34,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The SRAM's address and mask pins carry a 0.04 ns limit that no cell meets,
-# and the flow reads a copy of the view without it. This limit holds them and
-# every other data pin to half of the cells' own 1.5 ns. Clock paths keep the
-# cells' limits.
+# No cell meets the SRAM view's 0.04 ns limit on its address and mask pins,
+# so every data pin is held to half the cells' own 1.5 ns instead.
 set_max_transition -data_path 0.75 [all_clocks]
 
 # lanes, counted from their quad's clock pin
@@ -66,17 +63,15 @@ set readout_out [get_ports {ro_out_data[*] ro_out_valid}]
 set_output_delay {*}$outside -max 10.0 $readout_out
 set_output_delay {*}$outside -min 0.0 $readout_out
 
-# rst_n is asynchronous and clears the reset synchronizers, the core_clk one
-# here and the fwd_clk ones inside the quads. The bound keeps its assertion
-# within one core cycle of the pin.
+# rst_n is asynchronous. The bound keeps its assertion at every reset
+# synchronizer within one core cycle of the pin.
 set_max_delay 9.98 -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the same paths, for the same reason
 set_false_path -hold -from [get_ports rst_n]
 
-# core_rst_n clears the fwd_clk reset synchronizer inside each quad, across
-# the clocks; that synchronizer releases it on fwd_clk. Only the crossing is
-# bounded: the quad's core_clk registers keep their recovery and removal
-# checks against core_clk.
+# core_rst_n is bounded only where it crosses into the quads' fwd_clk reset
+# synchronizers, so the quads' core_clk registers keep their recovery and
+# removal checks.
 set quad_core_resets [get_pins {u_quad*/core_rst_n}]
 set forwarded_clocks [get_clocks {fwd_clk0 fwd_clk1 fwd_clk2}]
 set_max_delay 9.98 -ignore_clock_latency -through $quad_core_resets -to $forwarded_clocks
@@ -85,9 +80,8 @@ set_false_path -hold -through $quad_core_resets -to $forwarded_clocks
 
 set stitched [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
 if {[llength $stitched]} {
-    # The scan ports carry nothing in functional mode, since scan_en holds
-    # every scan flop on its functional input. They are bounded like
-    # asynchronous pins once the chains are stitched.
+    # The scan ports carry nothing in functional mode, so they are bounded
+    # like asynchronous pins once the chains are stitched.
     set_max_delay 9.98 -ignore_clock_latency -from [get_ports {scan_in[*]}]
     # no hold check on the same paths, for the same reason
     set_false_path -hold -from [get_ports {scan_in[*]}]
@@ -95,9 +89,8 @@ if {[llength $stitched]} {
     set_max_delay 9.98 -ignore_clock_latency -to [get_ports {scan_out[*]}]
     # no hold check on the same paths, for the same reason
     set_false_path -hold -to [get_ports {scan_out[*]}]
-    # Each quad's chains enter on its scan inputs, which likewise carry
-    # nothing in functional mode. Hold stays checked: these paths join
-    # core_clk registers, as in shift mode.
+    # The quads' scan inputs likewise carry nothing. Hold stays checked,
+    # because these paths join core_clk registers as in shift mode.
     set_max_delay 9.98 -ignore_clock_latency -through [get_pins {u_quad*/scan_in[*]}]
     # The last quad's chains go on into the top's own segment.
     set_max_delay 9.98 -ignore_clock_latency -through [get_pins {u_quad2/scan_out[*]}]

@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# clocks: the tester drives every clock pin in phase at 25 MHz
+# clocks, in phase at 25 MHz
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name fwd_clk0 -period 40.0 [get_ports fwd_clk0]
 create_clock -name fwd_clk1 -period 40.0 [get_ports fwd_clk1]
@@ -12,9 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift holds test_mode and scan_en at 1, so every flop takes its scan input
-# and every clock gate passes its clock. The tester keeps rst_n high, which
-# the reset synchronizers pass straight on in test mode.
+# test pins and rst_n held at 1
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
@@ -35,10 +33,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The SRAM's address and mask pins carry a 0.04 ns limit that no cell meets,
-# and the flow reads a copy of the view without it. This limit holds them and
-# every other data pin to half of the cells' own 1.5 ns. Clock paths keep the
-# cells' limits.
+# No cell meets the SRAM view's 0.04 ns limit on its address and mask pins,
+# so every data pin is held to half the cells' own 1.5 ns instead.
 set_max_transition -data_path 0.75 [all_clocks]
 
 # scan ports, counted from the mean core_clk arrival
@@ -50,13 +46,13 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 10.0 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
 
-# The lanes carry nothing during shift, since every capture flop takes its
-# scan input. They are bounded like asynchronous pins.
+# The lanes carry nothing during shift, so they are bounded like
+# asynchronous pins.
 set lanes [get_ports {lane*_data[*] lane*_frame}]
 set_max_delay 40.0 -ignore_clock_latency -from $lanes
 set_false_path -hold -from $lanes
 
-# other functional ports keep their functional budgets
+# functional budgets
 set sectors [get_ports {sec*_data[*] sec*_valid}]
 set_output_delay {*}$outside -max 4.5 $sectors
 set_output_delay {*}$outside -min 0.0 $sectors

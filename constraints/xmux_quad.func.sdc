@@ -10,8 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Functional mode holds the test pins at 0: the reset synchronizers drive
-# the resets, and the clock gates and scan flops follow their functional inputs.
+# test pins held at 0
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -46,8 +45,8 @@ set to_heads [get_ports {stg*_valid}]
 set_output_delay {*}$outside -max 3.0 $to_heads
 set_output_delay {*}$outside -min 0.0 $to_heads
 
-# the staged word leaves from registers through one mux, and the top level
-# computes its ring distance and slot flags from it in the same cycle
+# The staged word leaves registers through one mux, since the top level
+# computes its ring distance and slot flags in the same cycle.
 set to_head_lookup [get_ports {stg*_word[*] stg*_mask[*] stg*_cfg}]
 set_output_delay {*}$outside -max 7.0 $to_head_lookup
 set_output_delay {*}$outside -min 0.0 $to_head_lookup
@@ -60,21 +59,19 @@ set to_neighbour [get_ports {nbr_lo_out[*] nbr_hi_out[*]}]
 set_output_delay {*}$outside -max 7.4 $to_neighbour
 set_output_delay {*}$outside -min 0.0 $to_neighbour
 
-# rst_n is asynchronous and clears the fwd_clk reset synchronizer. The bound
-# keeps its assertion within half a core cycle of the pin.
+# rst_n is asynchronous. The bound keeps its assertion at the fwd_clk reset
+# synchronizer within half a core cycle of the pin.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# core_rst_n clears the fwd_clk reset synchronizer on its clear pins, across
-# the clocks. The synchronizer releases it on fwd_clk. The bound counts from
-# the core_clk edge at the mean register, so it takes in the pin's 3.5 ns
-# input delay and the clock's insertion, which the reference pin adds.
+# core_rst_n crosses into the fwd_clk reset synchronizer's clear pins. The
+# bound counts from the core_clk edge at the mean register, so it covers the
+# pin's 3.5 ns input delay and the clock's insertion.
 set fwd_reset_clears [get_pins {u_fwd_reset.sync_stage*/RESET_B}]
 set_max_delay 9.98 -ignore_clock_latency -from [get_clocks core_clk] -to $fwd_reset_clears
 set_false_path -hold -from [get_clocks core_clk] -to $fwd_reset_clears
 
-# The fwd_clk reset clears the core_clk reset synchronizer of the FIFO read
-# side on its clear pins. The synchronizer releases it on core_clk.
+# The fwd_clk reset crosses into the read side's core_clk reset synchronizer.
 set read_reset_clears [get_pins {u_read_reset.sync_stage*/RESET_B}]
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks fwd_clk] -to $read_reset_clears
 set_false_path -hold -from [get_clocks fwd_clk] -to $read_reset_clears
@@ -85,18 +82,16 @@ set pointer_stages [get_pins {g_lane*.u_fifo.u_read_sync.sync_stage1*/D g_lane*.
 set_max_delay 5.0 -ignore_clock_latency -to $pointer_stages
 set_false_path -hold -to $pointer_stages
 
-# The lane FIFO entries are written on fwd_clk and read on core_clk only after
-# the synchronized write pointer shows them, two core cycles or more after the
-# write. One core cycle bounds the read path.
+# Lane FIFO entries are read on core_clk two or more core cycles after the
+# write, once the synchronized pointer shows them. One core cycle bounds them.
 set lane_entries [get_pins {g_lane*.u_fifo.g_entry*.data*/CLK}]
 set_max_delay 9.98 -ignore_clock_latency -from $lane_entries -to [get_clocks core_clk]
 set_false_path -hold -from $lane_entries -to [get_clocks core_clk]
 
 set stitched [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
 if {[llength $stitched]} {
-    # The scan ports carry nothing in functional mode, since scan_en holds
-    # every scan flop on its functional input. They are bounded like
-    # asynchronous pins once the chains are stitched.
+    # The scan ports carry nothing in functional mode, so they are bounded
+    # like asynchronous pins once the chains are stitched.
     set_max_delay 9.98 -ignore_clock_latency -from [get_ports {scan_in[*]}]
     set_false_path -hold -from [get_ports {scan_in[*]}]
     set_max_delay 9.98 -ignore_clock_latency -to [get_ports {scan_out[*]}]

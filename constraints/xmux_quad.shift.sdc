@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# clocks: the tester drives both clock pins in phase at 25 MHz
+# clocks, in phase at 25 MHz
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name fwd_clk -period 40.0 [get_ports fwd_clk]
 set_clock_uncertainty -setup 1.2 [all_clocks]
@@ -9,9 +9,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift holds test_mode and scan_en at 1, so every flop takes its scan input
-# and every clock gate passes its clock. The tester keeps rst_n high, and the
-# top level passes it to core_rst_n in test mode.
+# test pins and resets held at 1
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
@@ -28,14 +26,13 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The lanes carry nothing during shift, since every capture flop takes its
-# scan input. They are bounded like asynchronous pins.
+# The lanes carry nothing during shift, so they are bounded like
+# asynchronous pins.
 set lanes [get_ports {lane*_data[*] lane*_frame}]
 set_max_delay 40.0 -ignore_clock_latency -from $lanes
 set_false_path -hold -from $lanes
 
-# core ports, counted from the mean core_clk arrival, with their functional
-# budgets
+# core ports, with functional budgets
 set outside [at_mean_arrival core_clk]
 
 set scan_inputs [get_ports {scan_in[*]}]
@@ -70,9 +67,8 @@ set to_neighbour [get_ports {nbr_lo_out[*] nbr_hi_out[*]}]
 set_output_delay {*}$outside -max 7.4 $to_neighbour
 set_output_delay {*}$outside -min 0.0 $to_neighbour
 
-# The lane FIFO pointers and entries cross from fwd_clk to core_clk and back
-# on functional inputs, which no flop takes during shift. Their hold is not
-# timed, since the two clock trees differ in insertion.
+# The lane FIFO crossings use functional inputs, which no flop takes during
+# shift. Their hold is not timed, since the two trees differ in insertion.
 set pointer_stages [get_pins {g_lane*.u_fifo.u_read_sync.sync_stage1*/D g_lane*.u_fifo.u_write_sync.sync_stage1*/D}]
 set_false_path -hold -to $pointer_stages
 

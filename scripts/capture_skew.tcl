@@ -8,7 +8,7 @@ proc lane_clock {lane} {
     return fwd_clk
 }
 
-# {early late} of the named clock's rising edge at a pin, rise and fall taken together
+# rising-edge arrival at a pin
 proc arrival {pin clock transitions} {
     with_output_to_variable text [list report_arrival -digits 6 $pin]
     set early {}

@@ -1,15 +1,13 @@
 #!/bin/sh
-# Runs each check on its bad case under tests/cases/checks and passes only
-# where the check fails on its limit. A crash or a missing input is no catch,
-# except in the load cases, where the flat load must stop on parasitics that
-# do not cover the netlist.
+# A crash or a missing input is no catch, except in the load cases, where
+# the flat load must stop on parasitics that do not cover the netlist.
 set -u
 cases=tests/cases/checks
 out=${CHECK_OUT:-build/checks}/cases
 mkdir -p "$out"
 status=0
 
-# NAME, the verdict line that must appear, then the command
+# NAME, verdict line, command
 expect_failure() {
     name=$1
     verdict=$2
@@ -27,7 +25,7 @@ expect_failure() {
     fi
 }
 
-# NAME and a further verdict line that the case's log must hold
+# NAME and a further verdict line
 expect_line() {
     if grep -Eq "$2" "$out/$1.log"; then
         echo "$1: also fails as expected: $(grep -E -m1 "$2" "$out/$1.log" | tr -s ' ')"
@@ -37,7 +35,7 @@ expect_line() {
     fi
 }
 
-# NAME, the load error that must stop it, then the command
+# NAME, load error, command
 expect_load_error() {
     name=$1
     message=$2
@@ -64,7 +62,7 @@ CHECK_LANES=3 expect_failure capture_skew_top '^4 +ss_100C_1v60 .* FAIL$' script
 expect_failure clock_tree '^core_clk +ss_100C_1v60 .* FAIL$' scripts/sta_check.sh clock_tree top
 expect_failure flat_timing '^top +func +ss_100C_1v60 +hold .* FAIL$' scripts/sta_check.sh flat_timing top
 
-# parasitics that do not cover the netlist, made from the case's own
+# parasitics that miss nets
 spef=$two/pickerel_xmux.spef
 awk '/^\*D_NET/ && ++nets > 4 { exit } { print }' $spef >"$out/first_nets.spef"
 sed '/^\*RES/q' $spef >"$out/cut_in_net.spef"

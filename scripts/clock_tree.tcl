@@ -7,14 +7,14 @@ set limits {
     fwd_clk2 3.5 0.5
     bx_clk 4.0 0.6
 }
-# a quad alone has its own two clocks, from its own pins
+# quad clocks
 if {$level eq "quad"} { set limits {core_clk 4.5 0.7 fwd_clk 3.5 0.5} }
 
 # sinks: register and macro clock pins, not clock gates
 set sinks [get_pins -hierarchical -filter "is_register_clock == 1" *]
 if {![llength $sinks]} { error "found no register clock pin" }
 
-# {clock {pin early late}} of every rising clock edge that reaches a sink as a rise
+# rising arrivals at each sink
 set arrivals {}
 set unparsed 0
 foreach pin $sinks {

@@ -1,12 +1,9 @@
-# Prints the [power] sources of the top level's sign-off configuration: both
-# ends of every met5 strap, 2 um inside the west and east die edges (the
-# floorplan manual, power grid), from the final layout (LAYOUT, by default
-# the flow's 6_final.odb, which the place-and-route tool reads).
 source [file join [file dirname [info script]] layout.tcl]
 
 read_layout [env_or LAYOUT build/pickerel_xmux/6_final.odb]
 set block [ord::get_db_block]
 lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+# strap ends, 2 um inside the die
 set inset 2.0
 
 foreach net_name {VDD VSS} {

@@ -31,8 +31,8 @@ if {$level eq "top"} {
 }
 
 # parasitics
-# A reader warning means that the SPEF names an object that the netlist
-# lacks, so the two come from different layouts.
+# A reader warning means that the SPEF and netlist come from different
+# layouts.
 proc read_parasitics {file args} {
     set file [need $file]
     # with_output_to_variable would swallow an error of the reader
@@ -45,13 +45,10 @@ proc read_parasitics {file args} {
     if {[llength $warnings]} { error "[llength $warnings] warnings reading $file" }
 }
 
-# The top's flat netlist holds '/' inside escaped names, so its SPEF is
-# divided by '|'. The reader maps that divider to the session's '/', which
-# then finds each name through its escaped '/'. A session divider of '|'
-# would match none of them.
-# The top goes first: a quad's SPEF adds its part of a net that crosses the
-# quad's pins to the top's part, which a later top SPEF would replace.
-# TOP_SPEF and QUAD_SPEF may name the corner as %CORNER%
+# The top's SPEF is divided by '|', since its names hold escaped '/'. The
+# session keeps '/', or no name would match.
+# The top goes first, because a later top SPEF would replace the quads' parts
+# of the nets that cross their pins.
 set top_spef [string map [list %CORNER% $corner] [env_or TOP_SPEF $top_out/parasitics/%CORNER%.spef]]
 set quad_spef [string map [list %CORNER% $corner] [env_or QUAD_SPEF $quad_out/parasitics/%CORNER%.spef]]
 if {$level eq "top"} {

@@ -16,7 +16,7 @@ proc judge {name ok text} {
     if {!$ok} { lappend ::failures $name }
 }
 
-# utilization across all levels, at the top only: the partition has no limit of its own
+# utilization over all levels
 lassign [layout_areas] cells srams
 lassign [box_microns [$block getCoreArea]] x0 y0 x1 y1
 set core [expr {($x1 - $x0) * ($y1 - $y0)}]
@@ -37,7 +37,7 @@ proc pin_place {bterm} {
     if {![llength $pins]} { return [list none 0 0 {}] }
     lassign [box_microns [$bterm getBBox]] x0 y0 x1 y1
     set layers [lsort -unique [lmap pin $pins { lmap box [$pin getBoxes] { [$box getTechLayer] getName } }]]
-    # the nearest edge, where the pin reaches within 1 um of it
+    # edge within 1 um
     set gaps [list [expr {$x0 - $die_x0}] west [expr {$die_x1 - $x1}] east [expr {$y0 - $die_y0}] south [expr {$die_y1 - $y1}] north]
     lassign [lsort -real -stride 2 -index 0 $gaps] gap edge
     if {$gap > 1.0} { set edge inside }
@@ -83,7 +83,7 @@ if {$level eq "top"} {
     edge_rule {^stg\d_(valid|word\[\d+\]|mask\[\d+\]|cfg|pop)$} east
 }
 
-# lanes in link order from the south, each quad's clock in the middle of its lanes
+# lane and clock order
 for {set lane 0} {$lane < $lanes - 1} {incr lane} {
     set next [expr {$lane + 1}]
     lassign [y_range "^lane${lane}_"] low high
@@ -99,7 +99,7 @@ foreach clock $clocks quad {0 1 2} {
     judge "pins" [expr {$y > $high && $y < $low}] [format "%s at y %.1f between lanes %d and %d" $clock $y $below [expr {$below + 1}]]
 }
 
-# signals and pins on met1 to met4 only
+# routing layers
 set top_layer [lindex [split $settings::signal_layers -] end]
 judge layers [expr {$top_layer eq "met4"}] "signal layers $settings::signal_layers"
 if {[info exists settings::clock_layers]} {
@@ -113,8 +113,7 @@ foreach port [array names place] {
 }
 judge layers [expr {![llength $high_pins]}] "[array size place] signal pins on met1 to met4[expr {[llength $high_pins] ? ", not: [lrange $high_pins 0 4]" : ""}]"
 
-# SRAMs: four rows of three, rows 0 and 2 in R0, rows 1 and 3 mirrored (MX),
-# with no cell inside the keep-out around each
+# SRAM rows, orientation and keep-outs
 set srams [lsearch -all -inline -glob [lmap inst [$block getInsts] {
     expr {[is_sram [$inst getMaster]] ? "[microns [lindex [$inst getLocation] 1]] [$inst getOrient] [list [$inst getName]]" : ""}
 }] ?*]

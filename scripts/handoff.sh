@@ -1,9 +1,4 @@
 #!/bin/bash
-# usage: scripts/handoff.sh
-# Builds the hand-off package in HANDOFF (build/handoff) from the views of
-# both levels and the sign-off runs of the same layout, with its scratch
-# files in HANDOFF_WORK (build/handoff_work). Fails on the first step that
-# fails and on any file of the package that is missing or empty.
 set -u
 package=${HANDOFF:-build/handoff}
 work=${HANDOFF_WORK:-build/handoff_work}
@@ -18,11 +13,11 @@ fail() { echo "handoff: FAIL, $*"; exit 1; }
 rm -rf "$package" "$work"
 mkdir -p "$package" "$work/logs" || fail "cannot make $package and $work"
 
-# the sign-off runs must be of the views' layout
+# sign-off runs of the same layout
 for corner in ss_100C_1v60 ff_n40C_1v95; do
     for pair in "$top_views/pickerel_xmux $top_signoff" "$quad_views/xmux_quad $quad_signoff"; do
         set -- $pair
-        # the two extractions differ only in their date and hierarchy divider
+        # only date and divider differ
         cmp -s <(sed '/^\*DATE /d;/^\*DIVIDER /d' "$1.$corner.spef") \
             <(sed '/^\*DATE /d;/^\*DIVIDER /d' "$2/parasitics/$corner.spef") ||
             fail "$2/parasitics/$corner.spef is not the parasitics of $1.$corner.spef: the sign-off run is of another layout"
@@ -38,8 +33,8 @@ for file in xmux_quad.ss_100C_1v60.spef xmux_quad.ff_n40C_1v95.spef; do
     cp "$quad_views/$file" "$package/" || fail "cannot copy $quad_views/$file"
 done
 
-# Filler, tap and decap instances have no connection and, but for the decaps,
-# no timing model, so the netlists leave them out; the GDS holds them.
+# Filler, tap and decap instances are left out of the netlists, since they
+# have no connection. The GDS holds them.
 for level in "$top_views/pickerel_xmux" "$quad_views/xmux_quad"; do
     grep -v -E '^ *[A-Za-z0-9_]+ +[A-Za-z0-9_]+ +\(\);$' "$level.v" > "$package/$(basename "$level").v" ||
         fail "cannot write the netlist of $level.v"
@@ -53,7 +48,7 @@ status=0
 for job in $(jobs -p); do wait "$job" || status=1; done
 [ $status = 0 ] || fail "writing the hand-off SDC, see $work/logs/sdc_*.log"
 
-# OpenSTA reads each SDC on the package alone
+# package read in OpenSTA
 for mode in func shift; do
     for corner in ss_100C_1v60 ff_n40C_1v95; do
         log=$work/logs/check_${mode}_$corner.log
@@ -62,7 +57,7 @@ for mode in func shift; do
           echo $? > "$log.status" ) &
     done
 done
-# the project's capture-skew and clock checks on the sign-off runs
+# capture-skew and clock checks
 export CHECK_OUT=$work/checks
 scripts/sta_check.sh capture_skew top > "$work/logs/capture_skew_top.log" 2>&1 &
 scripts/sta_check.sh capture_skew quad > "$work/logs/capture_skew_quad.log" 2>&1 &
@@ -73,7 +68,7 @@ echo $? > "$work/logs/clock_tree_top.log.status"
 failed=0
 for log in "$work"/logs/check_*.log; do
     [ "$(cat "$log.status" 2>/dev/null)" = 0 ] || { echo "handoff: $log ended with status $(cat "$log.status" 2>/dev/null)"; failed=1; }
-    # a warning of any kind is a fault of the package
+    # any warning fails the package
     if grep -q -i -E '^(\[)?(warning|error)' "$log"; then
         grep -i -E '^(\[)?(warning|error)' "$log" | head -5
         echo "handoff: $log has warnings"
@@ -97,14 +92,14 @@ grep -q 'clock_tree top: ' "$work/logs/clock_tree_top.log" || { echo "handoff: t
 {
     echo "# Made by scripts/handoff.sh: scripts/sta_check.sh capture_skew top and quad, on the sign-off runs"
     echo "# in $top_signoff and $quad_signoff; spreads in ns"
-    # the report's own lines, without the session's messages
+    # report lines only
     grep -h -E '^(== |lane |[0-9]+ |capture|  +earliest)' "$work/logs/capture_skew_top.log" "$work/logs/capture_skew_quad.log"
 } > "$package/pickerel_xmux.capture_skew.txt"
 
-# the package's note
+# package note
 tclsh scripts/handoff_note.tcl > "$package/README.txt" || fail "writing the note, see $package/README.txt"
 
-# every file present and not empty
+# every file present
 for file in pickerel_xmux.gds pickerel_xmux.lef pickerel_xmux.v xmux_quad.v \
     pickerel_xmux.ss_100C_1v60.lib pickerel_xmux.tt_025C_1v80.lib pickerel_xmux.ff_n40C_1v95.lib \
     pickerel_xmux.ss_100C_1v60.spef pickerel_xmux.ff_n40C_1v95.spef xmux_quad.ss_100C_1v60.spef xmux_quad.ff_n40C_1v95.spef \

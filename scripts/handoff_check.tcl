@@ -1,9 +1,3 @@
-# Reads the package alone in OpenSTA, as chip integration would: the kit's
-# Liberty of one corner and the SRAM's, the top's netlist with the quad's
-# linked in each copy, the parasitics of the corner and the hand-off SDC of
-# the mode. Prints the unconstrained endpoints, the loaded nets without
-# parasitics and the worst slacks; handoff.sh fails on any warning here.
-
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -25,8 +19,7 @@ read_verilog [need $package/xmux_quad.v]
 read_verilog [need $package/pickerel_xmux.v]
 link_design pickerel_xmux
 
-# the top's first, since a quad's SPEF adds its part of a net that crosses
-# the quad's pins to the top's part
+# the top's SPEF first, or it would replace the quads' parts of crossing nets
 read_spef [need $package/pickerel_xmux.$corner.spef]
 foreach quad {u_quad0 u_quad1 u_quad2} {
     read_spef -path $quad [need $package/xmux_quad.$corner.spef]
@@ -36,7 +29,7 @@ read_sdc [need $package/pickerel_xmux.$mode.sdc]
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
-# every loaded net carries parasitics; unloaded outputs need none
+# parasitics on every loaded net
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 foreach line [split $text \n] {

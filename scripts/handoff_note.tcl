@@ -1,6 +1,3 @@
-# Prints the package's note: doc/handoff_note.txt with its @NAME@ fields
-# filled in from the package, the logs of handoff.sh, the sign-off runs and
-# the top's sign-off configuration. Run with tclsh after handoff.sh's checks.
 package require json
 
 proc env_or {name default} {
@@ -24,7 +21,7 @@ set config [env_or HANDOFF_CONFIG signoff/pickerel_xmux.toml]
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set fields {}
 
-# a plain text table, columns left-aligned
+# plain text table
 proc table {header rows} {
     set widths [lmap cell $header { string length $cell }]
     foreach row $rows {
@@ -38,7 +35,7 @@ proc table {header rows} {
     join [linsert $lines 1 $rule] \n
 }
 
-# a paragraph in lines of at most 76 characters
+# paragraph of 76-character lines
 proc wrap {text} {
     set lines {}
     set line ""
@@ -133,7 +130,7 @@ foreach mode {func shift} {
 dict set fields REFERENCES "Mean arrival at the top's registers / the reference register's own (ns):\n\n[table \
     {Mode Clock ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 {Reference register}} $rows]"
 
-# the worst endpoint of a check over its path groups, from a check log
+# worst endpoint of a check
 proc worst_endpoint {text check} {
     if {![regexp "worst $check path:\n(.*?)\nmode " $text -> section]} { error "no worst $check paths in a check log" }
     set worst {}
@@ -146,7 +143,7 @@ proc worst_endpoint {text check} {
     return "$endpoint ($group, $slack ns)"
 }
 
-# the package's own reading against both sign-off runs
+# package against sign-off runs
 set offset 0
 foreach mode {func shift} {
     foreach line [split [string trim [read_text $work/references.$mode.txt]] \n] {
@@ -252,7 +249,7 @@ foreach line [split $lef \n] {
     if {$name eq ""} continue
     if {[regexp {USE (POWER|GROUND)} $line]} { set signal 0 }
     regexp {LAYER (\S+) ;} $line -> layer
-    # the pin's shapes on the die's edge give its side and layers
+    # side and layers from the pin shapes
     if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
         if {$x0 <= 0} { lappend edges [list west $y0 $layer]
         } elseif {$x1 >= $width} { lappend edges [list east $y0 $layer]
@@ -284,7 +281,7 @@ foreach side {west east north south} {
 dict set fields PINS "Signal pins of pickerel_xmux.lef by edge (<n> stands for an index):\n\n[table \
     {Edge Pins Count Layers {Span (um)}} $rows]"
 
-# power straps and the feed points of the IR drop analysis
+# straps and feed points
 set lines {}
 foreach net {VDD VSS} {
     if {![regexp "\n  PIN $net\n(.*?)\n  END $net" $lef -> block]} { error "no $net pin in the LEF" }

@@ -1,9 +1,5 @@
-# Writes the hand-off SDC of one mode (HANDOFF_MODE), which plain OpenSTA
-# reads without the sign-off command's sdc.tcl: the project's SDC with each
-# at_mean_arrival resolved to the register that it picks on this layout, and
-# the lane quad's own exceptions applied in each copy, for timing the top's
-# netlist with the quad's netlist linked in. Runs in openroad, so that the
-# SRAMs and quads are macros and no sinks of the mean, as in sign-off.
+# Runs in openroad, so that the SRAMs and quads are macros and not sinks of
+# the mean arrival, as in sign-off.
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -41,7 +37,7 @@ read_lef [need $quad_views/xmux_quad.lef]
 define_corners {*}$corners
 foreach corner $corners {
     read_liberty -corner $corner [need $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
-    # the SRAM has a typical view only, so it serves every corner
+    # typical SRAM view for every corner
     read_liberty -corner $corner [need $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
     read_liberty -corner $corner [need $quad_views/xmux_quad.$corner.lib]
 }
@@ -51,12 +47,12 @@ foreach corner $corners {
     read_spef -corner $corner [need $top_signoff/parasitics/$corner.spef]
 }
 
-# the project's constraints, with the clock trees built
+# project constraints with built trees
 set ::clock_tree_built 1
 set top_text [read_text $top_sdc]
 source $top_sdc
 
-# midway between the early and the late rising arrival at a pin
+# mean rising arrival at a pin
 proc rising_arrival {pin clock corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
     if {![regexp "\\($clock \\^\\)\\s+r\\s+(\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
@@ -65,7 +61,7 @@ proc rising_arrival {pin clock corner} {
     expr {($early + $late) / 2.0}
 }
 
-# the reference register of each clock that the budgets count from
+# reference register of each clock
 set references {}
 foreach clock [lsort -unique [regexp -all -inline -- {at_mean_arrival\s+\w+} $top_text]] {
     set clock [lindex $clock 1]
@@ -80,7 +76,7 @@ foreach clock [lsort -unique [regexp -all -inline -- {at_mean_arrival\s+\w+} $to
 }
 if {![dict size $references]} { error "$top_sdc uses no at_mean_arrival" }
 
-# where the text came from
+# source note
 proc source_note {file} {
     set commit [exec git log -1 --format=%h -- $file]
     if {[exec git status --porcelain -- $file] ne ""} { return "$file (changed since commit $commit)" }
@@ -95,7 +91,7 @@ proc spef_date {file} {
     return $date
 }
 
-# comment lines of at most 76 characters
+# 76-character comment lines
 proc comment {text} {
     set lines {}
     set line "#"
@@ -117,7 +113,7 @@ lappend out [comment "Made by scripts/handoff_sdc.tcl from [source_note $top_sdc
     the quad's netlist linked in u_quad0 to u_quad2."]
 lappend out ""
 
-# the top's SDC, with the tree built and the mean arrivals resolved
+# top SDC with mean arrivals resolved
 set text $top_text
 if {![regsub {(?n)^source \S*signoff/sdc\.tcl\n+} $text {} text]} { error "$top_sdc does not source the sign-off sdc.tcl" }
 regsub {if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\s*\n\s*(set_propagated_clock [^\n]+)\n\}} $text {\1} text
@@ -144,10 +140,8 @@ foreach word {clock_tree_built at_mean_arrival signoff/sdc.tcl} {
 }
 lappend out $text
 
-# The project's SDC gives some ports no budget in this mode, only the bound
-# of a crossing exception (set_max_delay with the hold check removed).
-# check_setup counts such a port as untimed, so the hand-off SDC gives it a
-# delay of 0 ns on core_clk, and the exception still decides its paths.
+# check_setup counts a port bounded only by a crossing exception as untimed,
+# so it gets a 0 ns delay on core_clk. The exception still decides its paths.
 with_output_to_variable text { check_setup -verbose -no_input_delay -no_output_delay }
 set unbudgeted {}
 set direction ""
@@ -181,7 +175,7 @@ if {[dict size $unbudgeted]} {
     }
 }
 
-# The quad's SDC split into commands, each with the comment lines above it.
+# quad SDC commands with their comments
 proc commands {text} {
     set found {}
     set comment {}
@@ -206,10 +200,9 @@ proc commands {text} {
     return $found
 }
 
-# The quad's exceptions inside each copy. An exception at a quad port, or
-# at a collection of its ports, is left out, since the top's SDC bounds the same paths at the top's pins, and
-# so are the quad's clocks, budgets, loads, derates and case analysis. Only
-# the collections that a kept exception names are kept.
+# Exceptions at quad ports are left out, since the top's SDC bounds the same
+# paths at its own pins. So are the quad's clocks, budgets, loads, derates
+# and case analysis.
 set exceptions {set_max_delay set_min_delay set_false_path set_multicycle_path}
 set quad_commands [commands [read_text $quad_sdc]]
 set ports {get_ports|at_mean_arrival}
@@ -252,7 +245,7 @@ set stream [open $package/pickerel_xmux.$mode.sdc w]
 puts $stream [join $out \n]
 close $stream
 
-# figures for the package's note
+# figures for the note
 set stream [open $work/references.$mode.txt w]
 dict for {clock value} $references { puts $stream [list $clock {*}$value] }
 close $stream

@@ -8,7 +8,7 @@ set limit_pct 3.0
 set top_share_pct 2.4
 set quad_share_pct 0.6
 
-# {instance worst_drop_volts} of one voltage file, and whether it is a ground
+# worst drop of a voltage file
 proc read_voltages {file supply} {
     set stream [open $file]
     set header [split [gets $stream] ,]
@@ -45,7 +45,7 @@ proc read_voltages {file supply} {
     list $ground $worst
 }
 
-# rails of a level, by kind: {power|ground {net worst}}
+# rails of a level by kind
 proc read_level {folder supply} {
     set files [glob -nocomplain -directory $folder *.voltage.csv]
     if {![llength $files]} { error "no voltage files in $folder" }

@@ -8,8 +8,7 @@ proc need {file} {
     return $file
 }
 
-# A database is read whole. A DEF needs the kit's LEFs and the macros' views,
-# which the Makefile exports for the flow.
+# A DEF needs the kit's LEFs and the macro views that the Makefile exports.
 proc read_layout {file} {
     if {[string match *.odb [need $file]]} {
         read_db $file
@@ -35,7 +34,7 @@ proc counts_as_cell {master} {
 
 proc is_sram {master} { string match sky130_sram_* [$master getName] }
 
-# {standard-cell area, SRAM area} of the loaded layout, in um2
+# cell and SRAM areas (um2)
 proc layout_areas {} {
     set cells 0.0
     set srams 0.0
@@ -51,7 +50,7 @@ proc layout_areas {} {
     list $cells $srams
 }
 
-# Standard-cell area of another level's DEF, with the masters already read.
+# cell area of another level's DEF
 proc def_cell_area {file} {
     set stream [open [need $file]]
     set inside 0

@@ -1,11 +1,7 @@
-# The top's SDC times each quad from its pins, as sign-off sees it through
-# the quad's views. Linked flat, the paths inside a quad also need the quad's
-# own exceptions: its crossings between fwd_clk and core_clk and its scan
-# paths. So the quad's SDC is read inside each copy, with its clocks named as
-# the top names them. Its clocks, port budgets, loads, derates and case
-# analysis are left out, since the top's SDC sets them at the top's pins; an
-# exception from or to a quad pin falls on a hierarchical pin and is dropped
-# with a warning, since the top's SDC bounds the same paths at its own pins.
+# Linked flat, the paths inside a quad need the quad's own exceptions, so
+# its SDC is read in each copy under the top's clock names. Its clocks,
+# budgets, loads, derates and case analysis are dropped, since the top's SDC
+# sets them at the top's pins.
 
 namespace eval quad_sdc {
     variable dropped {
@@ -25,7 +21,7 @@ proc quad_sdc::get_clocks {args} {
     }]
 }
 
-# a quad port is the copy's hierarchical pin
+# quad ports as hierarchical pins
 proc quad_sdc::get_ports {args} {
     variable quad
     set patterns [lindex [lsearch -all -inline -not -glob $args -*] end]
@@ -38,7 +34,7 @@ proc quad_sdc::get_ports {args} {
 
 proc quad_sdc::at_mean_arrival {clock} { list -clock [lindex [get_clocks $clock] 0] }
 
-# the port-budget procedures are already loaded by the top's SDC
+# budget procedures from the top's SDC
 proc quad_sdc::source {args} {
     if {[string match */signoff/sdc.tcl [lindex $args end]]} return
     uplevel 1 [list ::quad_sdc::real_source {*}$args]

@@ -5,14 +5,13 @@ set design [expr {$level eq "top" ? "pickerel_xmux" : "xmux_quad"}]
 set quad_netlist [env_or QUAD_NETLIST build/signoff/xmux_quad/layout/final.v]
 set top_netlist [env_or TOP_NETLIST build/signoff/pickerel_xmux/layout/final.v]
 
-# the kit's views, where the Makefile names them for the flow
+# kit views
 set platform [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/sky130hd]
 suppress_message ORD 2011
 read_lef [need [env_or TECH_LEF $platform/lef/sky130_fd_sc_hd.tlef]]
 read_lef [need [env_or SC_LEF $platform/lef/sky130_fd_sc_hd_merged.lef]]
 
-# The top is linked flat with the quad's own netlist, so that its chains
-# are traced through the quads' cells and clocks.
+# top linked flat with the quads
 if {$level eq "top"} {
     set sram_lef [env_or PDK_ROOT /opt/pdk]/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
     read_lef [need [env_or SRAM_LEF $sram_lef]]

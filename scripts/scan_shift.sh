@@ -1,8 +1,5 @@
 #!/bin/sh
 # usage: scripts/scan_shift.sh LEVEL   (top or quad)
-# Shifts a pattern through each chain of the level's final netlist, with
-# the kit's cell models, and checks that it comes out after exactly the
-# traced chain length (build/checks/scan_chains, from scan_chains.tcl).
 set -u
 level=$1
 quad_netlist=${QUAD_NETLIST:-build/signoff/xmux_quad/layout/final.v}
@@ -18,7 +15,7 @@ out=${SHIFT_FOLDER:-build/checks/scan_shift}/$level
 for file in $netlists $chains; do
     [ -r "$file" ] || { echo "scan shift: cannot read $file"; exit 2; }
 done
-# a trace of the build must be newer than the netlists that it describes
+# trace newer than the netlists
 if [ -z "${CHAINS_FOLDER:-}" ]; then
     for file in $netlists; do
         [ "$chains" -nt "$file" ] || { echo "scan shift: $chains is older than $file; trace the chains again"; exit 2; }

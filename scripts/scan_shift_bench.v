@@ -58,7 +58,7 @@ module scan_shift_bench;
   integer failed;
   reg [8*32-1:0] name;
 
-  // number of pattern bits that do not come out after the given delay
+  // bits missed at a delay
   function integer mismatch_count(input integer k, input integer after);
     integer b;
     begin

@@ -6,7 +6,7 @@ set buffer_cells {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$
 set inverter_cells {__(inv|clkinv|clkinvlp|bufinv)_\d+$}
 set lockup_cell sky130_fd_sc_hd__dlxtn_1
 
-# the chain elements that a net reaches through buffers and inverters: {kind object inverted}
+# chain elements that a net reaches
 proc chain_loads {net inverted} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -36,8 +36,7 @@ proc chain_loads {net inverted} {
     return $found
 }
 
-# A buffer that only loads a net, as the router adds against antenna
-# faults, drives nothing.
+# Antenna buffers that only load a net drive nothing.
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
@@ -45,9 +44,7 @@ proc output_net {inst} {
     return NULL
 }
 
-# The clock domain of a clock net is the input port at its root, through
-# buffers, inverters and clock gates. An inverted clock, marked ~, is a
-# domain of its own, and any other root is no clock.
+# An inverted clock, marked ~, is a domain of its own.
 proc clock_root {net} {
     if {$net eq "NULL"} { return none }
     if {[info exists ::root_of($net)]} { return $::root_of($net) }
@@ -73,7 +70,7 @@ proc clock_root {net} {
     return $root
 }
 
-# the clock domain at a clock pin of a quad block
+# clock domain at a quad pin
 proc pin_root {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { return none }
@@ -85,16 +82,16 @@ proc is_clock {root} { expr {![string match none* $root]} }
 # The synchronizer wrappers name their first stage sync_stage1.
 proc is_first_stage {inst} { regexp {\msync_stage1\M} [$inst getName] }
 
-# the first three of a list of faults, for a verdict line
+# first three faults
 proc examples {items} { expr {[llength $items] ? ": [join [lrange $items 0 2] {; }]" : ""} }
 
-# the quad copy or the level itself that holds an instance of a flat netlist
+# quad copy holding an instance
 proc part_of {inst} {
     if {[regexp {^(u_quad\d+)/} [$inst getName] -> part]} { return $part }
     return $::design
 }
 
-# quad chains, from the quad's own trace, where the quad is a block
+# quad chains from the quad's trace
 set quad_chains {}
 if {[[ord::get_db] findMaster xmux_quad] ne "NULL"} {
     set quad_file $chains_folder/xmux_quad.txt
@@ -109,8 +106,7 @@ if {[[ord::get_db] findMaster xmux_quad] ne "NULL"} {
     close $stream
 }
 
-# Each chain is walked from scan_in[k] to scan_out[k]. The domain is that of
-# the last flop, and held says whether a lockup latch has followed it.
+# walk each chain
 set lengths {}
 set records {}
 set broken {}
@@ -217,8 +213,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
         [expr {$inverted ? ", inverted" : ""}]]
 }
 
-# The lengths are written only for a whole set of chains, which the shift
-# simulation and the level above read.
+# Lengths are written only for a whole set of chains, since the shift
+# simulation and the level above read them.
 judge scan [expr {![llength $broken]}] \
     "[expr {$chain_count - [llength $broken]}] of $chain_count chains run from scan_in to scan_out[examples $broken]"
 if {![llength $broken]} {
@@ -228,7 +224,7 @@ if {![llength $broken]} {
     file rename -force $chain_file.new $chain_file
 }
 
-# every flop is a scan flop on a chain, every latch a lockup on a chain
+# every flop and latch on a chain
 set scan_flops 0
 set all_latches 0
 set plain_flops {}

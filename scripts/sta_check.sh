@@ -1,9 +1,5 @@
 #!/bin/sh
-# usage: scripts/sta_check.sh CHECK LEVEL
-#   CHECK: capture_skew, clock_tree or flat_timing (scripts/CHECK.tcl)
-#   LEVEL: top (both levels linked flat) or quad
-# Runs the check in sta once for each corner (and mode, for flat_timing),
-# side by side, prints each run's report and fails if any run failed.
+# usage: scripts/sta_check.sh CHECK LEVEL   (CHECK a scripts/CHECK.tcl, LEVEL top or quad)
 set -u
 check=$1
 level=$2
@@ -20,7 +16,7 @@ modes=func
 out=${CHECK_OUT:-build/checks}/$check
 mkdir -p "$out"
 
-# SDC files and variables of a mode, from the sign-off configuration
+# mode settings from the configuration
 mode_setting() {
     python3 - "${3:-$config}" "$1" "$2" <<'PY'
 import sys, tomllib
@@ -44,10 +40,10 @@ for corner in ss_100C_1v60 ff_n40C_1v95; do
             sdc=${CHECK_SDC:-$(mode_setting "$mode" sdc)} || { echo "cannot find the SDC of mode $mode" >"$log"; echo 2 >"$log.status"; exit; }
             vars=$(mode_setting "$mode" vars 2>/dev/null || true)
             [ -n "${CHECK_SDC:-}" ] && vars=""
-            # the quad's own exceptions, for the quad copies of the flat top
+            # quad exceptions for the flat top
             quad_sdc=${QUAD_SDC:-$(mode_setting "$mode" sdc "${QUAD_CONFIG:-signoff/xmux_quad.toml}" 2>/dev/null || true)}
-            # One thread a session, since the sessions run side by side. A
-            # session that hangs is stopped and fails.
+            # One thread a session, since sessions run side by side. A hung
+            # session is stopped and fails.
             CHECK_LEVEL=$level CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc CHECK_VARS=$vars QUAD_SDC=$quad_sdc \
                 timeout ${CHECK_TIMEOUT:-900} sta -no_init -no_splash -threads 1 -exit "$script" >"$log" 2>&1
             echo $? >"$log.status"

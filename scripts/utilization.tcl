@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] layout.tcl]
 
 set limit_pct 55.0
 set aspect_goal 1.6
-# The die's edges lie on the site and row grid, so the ratio may miss 1.6 by a little.
+# The die edges lie on the site grid, so the ratio may miss 1.6 slightly.
 set aspect_tolerance 0.01
 set quad_instances 3
 

@@ -4,7 +4,7 @@ module xcheck_quad_bench;
 
   localparam integer CHECK_CYCLES = 4000;
 
-  // the forwarded clock and the core clock, in unrelated phases
+  // clocks in unrelated phases
   reg fwd_clk = 1'b0;
   reg core_clk = 1'b0;
   always #6.2375 fwd_clk = ~fwd_clk;
@@ -64,7 +64,7 @@ module xcheck_quad_bench;
     .stg0_pop(stg_pop[0]), .stg1_pop(stg_pop[1]), .stg2_pop(stg_pop[2]), .stg3_pop(stg_pop[3])
   );
 
-  // lanes: one data word a crossing, two beats, random partition and strips
+  // lane words
   reg [31:0] word [0:3];
   reg [11:0] crossing = 12'd0;
   reg second_beat = 1'b0;
@@ -88,8 +88,7 @@ module xcheck_quad_bench;
       crossing <= crossing == 12'd3563 ? 12'd0 : crossing + 12'd1;
   end
 
-  // grid strobes in the last two cycles of windows of 3 and 2 cycles,
-  // drain first and run later, and random configuration and pops
+  // grid strobes, configuration and pops
   integer core_cycle = 0;
   integer window_cycle = 0;
   reg long_window = 1'b1;
@@ -117,7 +116,7 @@ module xcheck_quad_bench;
     grid_target <= 12'($urandom);
   end
 
-  // control outputs, checked in the middle of every core cycle after reset
+  // control outputs known after reset
   reg [2:0] unknown_seen = 3'd0;
   integer failures = 0;
   task check(input integer index, input [1023:0] name, input unknown);
@@ -139,9 +138,8 @@ module xcheck_quad_bench;
       check(2, "grid_seen_bx", (^grid_seen_bx) === 1'bx);
     end
 
-  // Reset falls at 10 ns, so that the asynchronous clears see an edge, and
-  // is held for 200 ns. The core reset follows two core edges after its
-  // release, as the top's synchronizer releases it.
+  // Reset falls at 10 ns, so that the asynchronous clears see an edge. The
+  // core reset follows two core edges later, as the top's synchronizer does.
   initial begin
     #10;
     rst_n = 1'b0;

@@ -4,7 +4,7 @@ module xcheck_top_bench;
 
   localparam integer CHECK_CYCLES = 6000;
 
-  // five clocks in unrelated phases
+  // clocks in unrelated phases
   reg core_clk = 1'b0;
   reg bx_clk = 1'b0;
   reg [2:0] fwd_clk = 3'd0;
@@ -53,9 +53,8 @@ module xcheck_top_bench;
     .ro_in_data(ro_in_data), .ro_in_valid(ro_in_valid), .ro_out_data(ro_out_data), .ro_out_valid(ro_out_valid)
   );
 
-  // Each lane sends one data word a crossing, in two beats. Lane 11 sends a
-  // geometry write in place of every fourth word, so that words reach the
-  // sectors.
+  // Lane 11 sends a geometry write in place of every fourth word, so that
+  // words reach the sectors.
   reg [31:0] word [0:11];
   reg [11:0] crossing [0:2];
   reg [2:0] second_beat = 3'd0;
@@ -99,7 +98,7 @@ module xcheck_top_bench;
     ro_in_valid <= 1'($urandom);
   end
 
-  // control outputs, checked in the middle of every core cycle after reset
+  // control outputs known after reset
   reg [2:0] unknown_seen = 3'd0;
   integer failures = 0;
   task check(input integer index, input [1023:0] name, input unknown);
@@ -121,8 +120,7 @@ module xcheck_top_bench;
       check(2, "scan_out", (^scan_out) === 1'bx);
     end
 
-  // Reset falls at 10 ns, so that the asynchronous clears see an edge, and
-  // is held for 200 ns; then two edges of the slowest clock release it.
+  // Reset falls at 10 ns, so that the asynchronous clears see an edge.
   initial begin
     #10;
     rst_n = 1'b0;
