@@ -1,7 +1,4 @@
 #!/bin/sh
-# eqcheck job for make equiv: the reference of gatesyn ref against the
-# layout's netlist, with the synthesis stages as hints. The paths are those
-# below the job's own folder, where eqcheck runs.
 set -e
 folder=$1
 boxes=ref/$TOP.v.boxes
@@ -15,6 +12,7 @@ if grep -q '^x ' "$folder/ref/findings.txt"; then
     golden_x=dont_care
     echo "equiv: the reference holds x ($(grep '^x ' "$folder/ref/findings.txt" | tr '\n' ' ')), so golden_x is dont_care" >&2
 fi
+# paths relative to the job folder, where eqcheck runs
 cat <<JOB
 input_paths:
   - ['ref/$TOP.v', '$boxes']

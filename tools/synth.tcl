@@ -19,8 +19,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# hierarchy: the logic is optimised across module borders and then grouped
-# into its modules, so that the layout can find a unit's cells by name
+# Logic is optimised across module borders and then grouped into its
+# modules, so that the layout finds each unit's cells by name.
 if {[info exists ::env(GROUP_MODULES)] && $::env(GROUP_MODULES)} {
     set_keep_hierarchy -all -across
 }
@@ -30,7 +30,7 @@ if {$::env(KEEP_MODULES) ne ""} {
 
 set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 HI} -per_port
 
-# constraints of the functional mode
+# functional constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/synth/stages

@@ -1,5 +1,4 @@
-# Command lines of the team's tools. The Makefile and the flow scripts name
-# only these variables.
+# The Makefile and flow scripts name the team's tools only through these.
 
 THREADS ?= 4
 
@@ -8,10 +7,10 @@ SYNTHESIZE = gatesyn --run-record $(B)/1_synth.run.json tools/synth.tcl
 SYNTH_EFFORT ?= medium
 SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
 
-# place and route; a stage script is the last word
+# place and route
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
-# extraction of a routed layout, one corner a process
+# extraction, one corner a process
 export EXTRACT = openroad -no_splash -threads 2 -exit
 
 # equivalence
@@ -20,7 +19,7 @@ EQUIVALENCE = eqcheck --config
 # simulation
 SIMULATE = poppy sim
 
-# each team tool present and answering with its version
+# tool versions
 TEAM_TOOLS := gatesyn laypnr poppy eqcheck
 .PHONY: check-tools
 check-tools:

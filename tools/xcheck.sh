@@ -1,7 +1,5 @@
 #!/bin/sh
 # usage: tools/xcheck.sh LEVEL   (top or quad)
-# Runs the level's four-state reset bench (scripts/xcheck_LEVEL_bench.v) on
-# the RTL in poppy; rtl/ is searched by module name.
 set -u
 level=$1
 bench=xcheck_${level}_bench
@@ -15,6 +13,6 @@ poppy sim --top "$bench" --seed "${XCHECK_SEED:-1}" -DFUNCTIONAL -DUNIT_DELAY= \
     -v "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
     -y "$rtl" +libext+.v "scripts/$bench.v" >"$out/$level.log" 2>&1
 status=$?
-# the SRAM model reports every access, so only the bench's own lines are shown
+# The SRAM model reports every access, so only the bench's lines are shown.
 grep -Ev "^ *[0-9]+ (Reading|Writing) |warning:|^ +Time:" "$out/$level.log" | tail -40
 [ $status = 0 ] && grep -q "^xcheck: PASS" "$out/$level.log"
