@@ -48,15 +48,12 @@ FLOW_VARS := LEVEL TOP RTL_FILES BLACKBOXES KEEP_MODULES GROUP_MODULES MACRO_LEF
 	SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE SYNTH_DONT_USE SDC_FUNC SDC_SHIFT \
 	SYNTH_EFFORT TECH_LEF SC_LEF SC_GDS PLATFORM_DIR KLAYOUT_TECH
 
-# LEVEL_INPUTS: files that a level's settings.mk names or makes, such as the
-# views of its macros, which every stage reads
+# inputs of every stage
 COMMON_INPUTS = $(B)/flow.vars tools/tools.mk flow/common/load.tcl flow/common/extract.tcl \
 	flow/$(LEVEL)/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_INPUTS)
 
-# A stage runs again only when the content of its inputs changes, whatever
-# their dates: its recipe compares the sha256 sums of the inputs with those of
-# its last run that ended well. $(1) stage, $(2) inputs, $(3) command,
-# $(4) output.
+# A stage runs again only when the sha256 sums of its inputs change, whatever
+# their dates. $(1) stage, $(2) inputs, $(3) command, $(4) output.
 define run_if_changed
 	@mkdir -p $(B)/logs $(B)/stamps $(B)/reports
 	@sha256sum $(2) > $(B)/stamps/$(1).new
@@ -85,10 +82,7 @@ $(B)/1_synth.v: $(B)/flow.vars $(LEVEL_INPUTS) FORCE
 	@mkdir -p $(B)/synth
 	$(call run_if_changed,1_synth,$(COMMON_INPUTS) tools/synth.tcl $(RTL_FILES),$(SYNTHESIZE),$@)
 
-# Layout stages: $(1) stage, $(2) script, $(3) the stage before. Besides its
-# own script and the level's script of the same name, a stage reads the
-# files in STAGE_FILES_script, and a level names more of its own in
-# STAGE_INPUTS_script.
+# layout stages: $(1) stage, $(2) script, $(3) stage before
 STAGE_FILES_floorplan := flow/common/pins.tcl flow/$(LEVEL)/pins.tcl
 STAGE_FILES_global_place := flow/common/place.tcl
 STAGE_FILES_place_repair := flow/common/place.tcl
@@ -111,20 +105,19 @@ $(eval $(call pnr_stage,5_2_detail_route,detail_route,$(B)/5_1_global_route.odb)
 $(eval $(call pnr_stage,5_3_eco,eco,$(B)/5_2_detail_route.odb))
 $(eval $(call pnr_stage,6_final,finish,$(B)/5_3_eco.odb))
 
-# the layout
+# GDS
 KLAYOUT ?= klayout
 $(B)/6_final.gds: $(B)/6_final.odb FORCE
 	$(call run_if_changed,6_gds,$(B)/flow.vars $(B)/6_final.def flow/common/stream_gds.py $(MACRO_GDS),$(KLAYOUT) -zz -r flow/common/stream_gds.py,$@)
 
-# hand-off views, each corner's timing in a session of its own
+# views, one corner a session
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 MAKE_VIEWS = $(PNR) flow/common/views.tcl && for corner in $(VIEW_CORNERS); do \
 	CORNERS=$$corner $(PNR) flow/common/view_corner.tcl || exit 1; done
 $(B)/views/$(TOP).lef: $(B)/6_final.gds FORCE
 	$(call run_if_changed,7_views,$(COMMON_INPUTS) $(B)/6_final.odb $(B)/6_final.gds flow/common/views.tcl flow/common/view_corner.tcl,$(MAKE_VIEWS),$@)
 
-# The placed layout as DEF, which sign-off's early run reads; the placement
-# stage writes it beside its database.
+# placed DEF for the early sign-off run
 $(B)/3_4_detail_place.def: $(B)/3_4_detail_place.odb
 	@test -e $@ || { echo "$@ is missing: the placement stage wrote no DEF"; exit 1; }
 
@@ -141,8 +134,7 @@ views: $(B)/views/$(TOP).lef $(B)/6_final.gds
 image: FORCE
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/common/image.tcl > $(B)/logs/image.log 2>&1
 
-# every level through detailed routing, in order; a level's FLOW_TARGETS
-# name what the levels after it need of it, such as its views
+# every level through routing
 flow:
 	@for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory flow_level LEVEL=$$level || exit 1; \
@@ -151,7 +143,7 @@ flow:
 FLOW_TARGETS ?= route
 flow_level: $(FLOW_TARGETS) $(B)/3_4_detail_place.def
 
-# equivalence of the last layout netlist with the RTL
+# equivalence check
 equiv: $(B)/5_3_eco.odb
 	@rm -rf $(B)/equiv && mkdir -p $(B)/equiv/ref $(B)/equiv/net $(B)/equiv/stages
 	$(PNR) flow/common/write_netlist.tcl > $(B)/logs/equiv_netlist.log 2>&1
@@ -163,14 +155,14 @@ equiv: $(B)/5_3_eco.odb
 	cd $$(realpath $(B)/equiv) && $(EQUIVALENCE) job.yaml > ../logs/equiv.log 2>&1; \
 	    status=$$?; tail -3 ../logs/equiv.log; exit $$status
 
-# CI's gate on the last routed layout of a level (flow/common/gate.tcl)
+# gate on the routed layout
 gate: $(B)/5_3_eco.odb
 	@mkdir -p $(B)/logs
 	@$(PNR) flow/common/gate.tcl 2>&1 | tee $(B)/logs/gate.log | grep -E '^(gate|FAIL|pending|Error)'; \
 	    exit $${PIPESTATUS[0]}
 
-# The gate's bad case: a copy of the level's routed DEF without the wires of
-# one signal net. It passes only when the gate fails on that net.
+# The gate's bad case drops one net's wires and passes only when the gate
+# fails on that net.
 GATE_CASE := $(B)/gate_case
 gate-case: $(B)/5_3_eco.odb
 	@mkdir -p $(GATE_CASE)
@@ -183,7 +175,7 @@ gate-case: $(B)/5_3_eco.odb
 	    echo "gate-case: FAIL, the gate stopped without naming net $$net, see $(GATE_CASE)/gate.log"; exit 1; \
 	fi
 
-# the floorplan and scan policy on the placed layout (doc/checks.rst)
+# floorplan and scan policy
 CHECK_LEVEL_xmux_quad := quad
 CHECK_LEVEL_pickerel_xmux := top
 policy: $(B)/3_4_detail_place.odb
@@ -194,10 +186,8 @@ policy: $(B)/3_4_detail_place.odb
 test:
 	@if [ -x tests/run ]; then tests/run; else echo "tests/run is missing"; exit 1; fi
 
-# The whole sign-off: every level rebuilt through its views and GDS, the
-# sign-off command at each level (partition first, since the top's levels
-# check reads its run), then the project's own checks (doc/checks.rst).
-# Every step runs; the target fails if any failed.
+# The partition is signed off first, since the top's levels check reads its
+# run. Every step runs, and the target fails if any failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory flow_level views LEVEL=xmux_quad || status=1; \
@@ -207,7 +197,7 @@ signoff:
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-# the project's own checks on the sign-off runs under build/signoff
+# project checks on the sign-off runs
 checks:
 	@status=0; \
 	for level in quad top; do \
@@ -221,13 +211,12 @@ checks:
 	for level in quad top; do tools/xcheck.sh $$level || status=1; done; \
 	exit $$status
 
-# utilization over all levels, with the top level's macro views
+# utilization over all levels
 utilization:
 	openroad -exit scripts/utilization.tcl
 
-# The hand-off package (doc/integration.rst): both levels' views, the
-# stand-alone SDCs read back in OpenSTA, and the capture-skew report, from
-# the sign-off runs of the same layout. The top's views do not make the quad's.
+# hand-off package
+# The top's views do not build the quad's, so both are made here.
 handoff: FORCE
 	$(MAKE) --no-print-directory views LEVEL=xmux_quad
 	$(MAKE) --no-print-directory views LEVEL=pickerel_xmux
