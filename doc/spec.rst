@@ -10,9 +10,8 @@ sector emits every crossing at its own configured delay. The block is the
 chip's whole switching core. The deserializers, serializers and clock
 multiplier lie outside it.
 
-What is seen at the ports is specified in the interface manual
-(``interface.rst``). This document gives the structure that meets it: the
-levels, the clocks, the pipeline, the units, the sizes and the floorplan.
+What is seen at the ports is specified in the interface manual. The
+levels, clocks, pipeline, units and floorplan meet it as follows.
 
 Levels
 ------
@@ -37,9 +36,9 @@ Levels
        forwarded-clock domain.
      - 16,500 to 19,000 cells at ``STAGE_DEPTH`` = 32
 
-``STAGE_DEPTH`` is the number of words in each lane's staging FIFO. The
-architects accept 8 to 36. It is set once, after the first synthesis, so
-that all levels together come nearest 85,000 cells.
+``STAGE_DEPTH`` is the number of words in each lane's staging FIFO, 8 to 36.
+It is set once, after the first synthesis, so that all levels together come
+nearest 85,000 cells.
 
 Clocks
 ------
@@ -126,8 +125,8 @@ its lane FIFO. This is the last cycle of the word's crossing window.
        of cycle 8).
 
 A word at minimum delay therefore reaches the output register 8 cycles
-(beat 0) or 9 cycles (beat 1) after its lane FIFO read, against the
-requirement of at most 9. The SRAM read rests on the macro's typical-only
+(beat 0) or 9 cycles (beat 1) after its lane FIFO read, within the limit of
+9 cycles. The SRAM read rests on the macro's typical-only
 timing model, so the half-cycle read is an estimate until measured at the
 slow corner with the 10% derate that sign-off applies to such views.
 
