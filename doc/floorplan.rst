@@ -52,6 +52,10 @@ and ``u_quad2`` at 1,640.16 um. The outer two stand 16 rows (43.52 um)
 inside the core's south and north edges, so that the wires and tie cells of
 their outer neighbour pins have rows beside them.
 
+.. figure:: images/xmux_quad.png
+
+   The lane quad ``xmux_quad``, routed (layout of commit 72fd374, ``make image``).
+
 Width, from west to east:
 
 .. list-table::
@@ -225,28 +229,28 @@ Macro coordinates (lower-left corner of the placed outline, in um):
      - Orientation
    * - ``u_quad0``, ``u_quad1``, ``u_quad2``
      - 46.00
-     - 10.88, 772.48, 1,534.08
+     - 54.40, 848.64, 1,640.16
      - R0
    * - ``u_bank6``, ``u_bank8``, ``u_bank10`` (row 0)
-     - 1,049.72, 1,883.24, 2,716.76
-     - 94.86
+     - 1,110.44, 2,003.76, 2,897.08
+     - 115.56
      - R0
    * - ``u_bank7``, ``u_bank9``, ``u_bank11`` (row 1)
-     - 1,049.72, 1,883.24, 2,716.76
-     - 633.06
+     - 1,110.44, 2,003.76, 2,897.08
+     - 681.36
      - MX
    * - ``u_bank0``, ``u_bank2``, ``u_bank4`` (row 2)
-     - 1,049.72, 1,883.24, 2,716.76
-     - 1,191.96
+     - 1,110.44, 2,003.76, 2,897.08
+     - 1,267.86
      - R0
    * - ``u_bank1``, ``u_bank3``, ``u_bank5`` (row 3)
-     - 1,049.72, 1,883.24, 2,716.76
-     - 1,730.16
+     - 1,110.44, 2,003.76, 2,897.08
+     - 1,833.66
      - MX
 
-The quads stand flush with the core's bottom and top edges, with 57.12 um
-between them for the neighbour candidates (``nbr_*``), which leave each
-quad's north and south edges. A quad's x and the banks' x are multiples of
+The gaps between the quads (89.76 um and 87.04 um) carry the neighbour
+candidates (``nbr_*``), which leave each quad's north and south edges. A
+quad's x and the banks' x are multiples of
 0.92 um and the quads' y multiples of 2.72 um, so that their pins lie on the
 top level's tracks. Every macro is placed FIRM.
 
