@@ -1,7 +1,7 @@
 Pickerel-XMUX timing constraints
 ================================
 
-The block is timed in two modes, functional (``func``) and scan shift
+Pickerel-XMUX is timed in two modes, functional (``func``) and scan shift
 (``shift``), at both levels: the top level ``pickerel_xmux`` and the lane-quad
 partition ``xmux_quad``. Each level has one SDC per mode in ``constraints/``.
 Sign-off reads them on the flat layout, so they name ports and leaf pins only.
@@ -253,14 +253,12 @@ Why the scan exceptions are safe
 Sign-off reports two of the functional-mode exceptions as false paths that
 also cover paths inside one clock: the hold exceptions through the quads'
 ``scan_in`` pins, through the last quad's ``scan_out`` pins and through the
-lockup latches' outputs. Such paths are
-false for the following reasons.
+lockup latches' outputs. Such paths are false for three reasons.
 
 1. The stitch connects a lockup latch's output, a chain's ``scan_in`` port,
    a quad's ``scan_in`` pin and the last quad's ``scan_out`` pin only to
-   scan-data inputs (SCD) of mux-D scan
-   flip-flops, to the D input of the next lockup latch, or to a
-   ``scan_out`` port. It connects them to nothing else.
+   scan-data inputs (SCD) of mux-D scan flip-flops, to the D input of the
+   next lockup latch, or to a ``scan_out`` port.
 2. In ``func``, ``scan_en`` is 0, and every scan flip-flop's scan enable
    (SCE) is driven from ``scan_en`` through buffers only. A flip-flop whose
    SCE is 0 takes D and ignores SCD.
@@ -284,8 +282,8 @@ copy of the view without those three limits, made at run time by
 ``flow/common/sram_view.tcl``. The top-level SDCs set a limit of 0.75 ns on
 every data path, half of the cells' own 1.5 ns. It holds all of the macro's
 inputs in the flow, since the view sets no other limit on them, and sign-off
-holds the three pins to it (listed under ``[[timing.macro_pin]]``). Clock paths keep the
-cells' own limits, and the clock tree's slew is judged by sign-off at the
+holds the three pins to it (listed under ``[[timing.macro_pin]]``). Clock
+paths keep the cells' own limits, and the clock tree's slew is judged by sign-off at the
 typical corner.
 
 Use in the flow
