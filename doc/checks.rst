@@ -1,13 +1,14 @@
 Pickerel-XMUX project checks
 ============================
 
-The sign-off command judges each level on its own: the quad partition with
-its own pins, and the top level with each quad as a macro described by its
-Liberty view. Several targets of the specification lie across the levels or
-outside what the command measures. The scripts in ``scripts/`` measure
-these. Each one prints its figures, exits with a non-zero status when a
-limit is missed, and also fails when it cannot run: a missing file, a line
-it cannot read, a missing report section or a crash is never a pass.
+Pickerel-XMUX is signed off in two levels. The sign-off command judges
+each level on its own, the lane quad on its own pins and the top level with
+each quad as a macro described by its Liberty view. Several targets of the
+specification lie across the levels or outside what the command measures,
+and the scripts in ``scripts/`` measure these. Each one prints its figures
+and exits with a non-zero status when a limit is missed. A script that
+cannot run also fails, so a missing file, a line it cannot read, a missing
+report section or a crash is never a pass.
 
 .. list-table::
    :header-rows: 1
@@ -341,10 +342,9 @@ The clocks run at their functional frequencies in unrelated phases, and
 every input is driven to known values. ``rst_n`` falls at 10 ns and is held
 low for 200 ns. It must fall after time 0, because a register whose clock is
 gated off during reset is cleared only by the edge of its asynchronous
-reset. The
-lanes carry one data word per crossing with random partition and strips;
-at the top, lane 11 sends a geometry write in place of every fourth word,
-and at the quad the configuration and pop inputs are random. From four core
+reset. The lanes carry one data word per crossing with random partition and
+strips. At the top, lane 11 sends a geometry write in place of every fourth
+word, and at the quad the configuration and pop inputs are random. From four core
 cycles after the resets are released, for 6,000 (top) or 4,000 (quad) core
 cycles, the control outputs are sampled in the middle of each core cycle:
 
