@@ -1,11 +1,11 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work began, from the
-requirements and the plan alone. Each finding below was shown with a failing
-case. The plan was then fixed. Later changes to the architecture made during
-the design were reviewed in the same way and are listed after the first
-round (DR-13 onwards).
+The Pickerel-XMUX architecture (levels, clocks, pipeline, floorplan and
+budgets) was reviewed before design work began, from the requirements and
+the plan alone. Every finding has a failing case, and the plan was then
+fixed. Changes to the architecture during the design were reviewed in the
+same way (DR-13 onwards).
 
 Bench runs are named by their ``+test`` plusarg (see the testbench manual).
 Flow runs are recorded under ``runs/``.
