@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-Pickerel-XMUX is delivered as a hard block for the chip's top level. This
-document says what the chip needs to place, power, clock, constrain and test
-it. The ports and their behaviour are in the interface manual.
+Pickerel-XMUX, the chip's link-to-sector multicast crossbar, is delivered as
+a hard block of 3,840 x 2,400 um for the chip's top level. It holds its own
+clock trees, power grid and scan chains. The ports and their behaviour are
+in the interface manual.
 
 Unless a figure names another run, the figures below come from the sign-off
 runs of commit be08b6e on the layout of commit 72fd374 (both levels SIGNOFF
