@@ -25,7 +25,7 @@ drops it. In cycle 4 the bank is written from registers.
    * - ``u_core_reset``
      - ``xmux_reset_sync``
      - none
-     - Synchronizer of ``rst_n`` into ``core_clk``; its output
+     - Synchronizer of ``rst_n`` into ``core_clk``. Its output
        ``core_rst_n`` also goes to the quads.
    * - ``u_grid``
      - ``xmux_grid``
@@ -56,12 +56,12 @@ drops it. In cycle 4 the bank is written from registers.
    * - ``u_bank0`` .. ``u_bank11``
      - ``xmux_bank``
      - 4 to 6
-     - One ``sky130_sram_2kbyte_1rw1r_32x512_8`` each (``u_sram``); port 0
-       writes, port 1 reads.
+     - One ``sky130_sram_2kbyte_1rw1r_32x512_8`` each (``u_sram``). Port 0
+       writes and port 1 reads.
    * - ``u_seq0`` .. ``u_seq5``
      - ``xmux_sequencer``
      - 5 to 8
-     - Sector reads, read registers and output registers; sector 0 also
+     - Sector reads, read registers and output registers. Sector 0 also
        sends the read-back replies.
    * - ``u_seq0/u_valid`` .. ``u_seq5/u_valid``
      - ``xmux_valid_bits``
@@ -104,7 +104,7 @@ read. A word without contention moves as follows.
        write enable, address and data are registered at the end of the
        cycle.
    * - E + 4
-     - Bank write; the SRAM latches it at the end of the cycle.
+     - Bank write. The SRAM latches it at the end of the cycle.
    * - E + 5
      - Window n + 2 in its last cycle (delay 0): the sector reads slot 0
        and samples its flags. The SRAM latches the address at the end of
@@ -115,8 +115,8 @@ read. A word without contention moves as follows.
    * - E + 7
      - Output register loaded with beat 0 (slot 0 of both banks).
    * - E + 8
-     - Beat 0 is on ``sec<S>_data``; the output register is loaded with
-       beat 1.
+     - Beat 0 is on ``sec<S>_data``, and the output register is loaded
+       with beat 1.
 
 At delay 0 a word therefore reaches its output register 8 cycles (beat 0)
 or 9 cycles (beat 1) after cycle E, in any phase of the quads. Window n + 1
@@ -126,8 +126,8 @@ and E + 6 the first cycle of window n + 3.
 Crossing grid
 ~~~~~~~~~~~~~
 
-Windows are 3 and 2 cycles long in turn; the first window after reset is 3
-cycles long. ``grid_rd0`` is high in the second to last cycle of every window
+Windows are 3 and 2 cycles long in turn, and the first window after reset
+is 3 cycles long. ``grid_rd0`` is high in the second to last cycle of every window
 and ``grid_rd1`` in the last. Both are registers. The window counter runs
 from reset on and is never moved, so alignment changes only ``bx_now``.
 
@@ -174,7 +174,7 @@ the grid.
    * - DRAIN
      - all drain
      - After 128 cycles. The present lanes are those with ``grid_alive`` in
-       the 128th cycle. With none present, DRAIN starts again; else SEEK.
+       the 128th cycle. With none present, DRAIN starts again, and otherwise SEEK.
    * - SEEK
      - all drain
      - The lowest present lane shows ``grid_seen``: X is its
@@ -191,7 +191,7 @@ the grid.
 
 A resync word sends every state to DRAIN. ``lane_mode`` is registered with
 the state, so a lane's first ``grid_rd0`` in run mode comes with its mode.
-The SEEK time-out is not required by the interface; it keeps a lane that
+The SEEK time-out is not required by the interface. It keeps a lane that
 stops during alignment from holding the block in SEEK.
 
 Head registers
@@ -201,7 +201,7 @@ Each lane has a head entry H and a next entry N, each with the word, the
 remaining-sector mask, the configuration flag, the ring index and the
 outside flag. The picks see one entry a lane, the presented entry: H, or N in
 the cycle after H was spent. H is spent when its mask empties or its
-configuration word is picked; the register ``swap`` records this at the end
+configuration word is picked. The register ``swap`` records this at the end
 of the pick cycle, so no pick drives a load select. In the next cycle N, if
 valid, is presented and picked from while H is dropped, and at the end of
 that cycle N moves to H with its mask cleared by that cycle's picks. A word
@@ -221,7 +221,7 @@ bits are formed from six-bit sums of the crossing number's low bits, the
 delay field and a registered copy of the low six bits of ``bx_now`` + 1. A
 word inside the window whose crossing lies across the orbit's wrap has its
 crossing number in the top quarter of the orbit and ``bx_now`` in the bottom
-quarter, or the reverse; 3564 is then added or subtracted, which is 44 or 20
+quarter, or the reverse. 3564 is then added or subtracted, which is 44 or 20
 modulo 64, and the grid keeps all three copies. The full sum decides only the
 outside flag.
 
@@ -344,13 +344,13 @@ third, U. Waiting words come first, then last cycle's picks, in order:
 
 The selects are one-hot registers of their own, formed with the waiting
 words' valid bits. Of X and Y the word of the older crossing (the larger
-distance) is A and the other is B; with equal distances A is X.
+distance) is A and the other is B. With equal distances A is X.
 
 Slots. A word's open slots are those free in the table and allowed by the
 late rule, in the order of filling: low 0, high 0, low 1, high 1. A takes
 its first open slot. B of another crossing takes the first open slot of the
-other bank; B of the same crossing takes the first open slot of the other
-bank after A's. Where B has an open slot only in A's bank it waits in the
+other bank, and B of the same crossing takes the first open slot of the
+other bank after A's. Where B has an open slot only in A's bank it waits in the
 unit's older waiting word and is allocated again in the next cycle. The
 banks' words therefore follow from A's slots alone (low takes A when A's
 first open slot is low). A word with no open slot is dropped: counted as full
@@ -365,7 +365,7 @@ window like the table's.
 Waiting words. The unit holds at most three words: its waiting words and
 last cycle's picks. A or B is always written or dropped, so at most two words
 are left over, and a crowded sector picks one head. The older waiting word
-takes B, and the newer U, in every cycle; their valid bits decide whether
+takes B, and the newer U, in every cycle. Their valid bits decide whether
 they count.
 
 Table update. The cycle's slots are registered with their distances in the
@@ -397,7 +397,7 @@ second cycle after their crossing left the table, when the slots allocated
 in the last cycle have joined it. The row is ``retire_row``, a register of
 the grid equal to ``ring`` - 33. Rows form groups of four behind one clock
 gate (64 gates a sector). The first three rows of a group wait in a 12-bit
-buffer and the fourth writes all four; a read of a buffered row takes the
+buffer and the fourth writes all four. A read of a buffered row takes the
 buffer.
 
 The rows are not reset and not cleared on emission. A row is used only if
@@ -413,7 +413,7 @@ Sector sequencers
 
 In every window, sector S reads its two banks at {``ring`` - D - 2, 0} in
 the last cycle, and at {``ring`` - D - 3, 1} in the first cycle of the next
-window (the same crossing, since ``ring`` has stepped); the enable and the
+window (the same crossing, since ``ring`` has stepped). The enable and the
 address are registers. The crossing then lies at distance D + 3 and D + 4.
 In the same cycles the sequencer samples the addressed slot's two flags:
 from the count table for distances up to 33, from the retiring register at
@@ -447,8 +447,8 @@ Configuration unit
        the sector allocates in C2, and restarts its valid-row count. A read
        of a quad presents its address.
    * - C3
-     - The quad's ``cfg_rdata`` is valid; the reply enters the queue at the
-       end of the cycle.
+     - The quad's ``cfg_rdata`` is valid, and the reply enters the queue at
+       the end of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +464,7 @@ Configuration unit
        applies from the window after the one in which C1 lies. The sector
        picks no head from C2 to the end of the first cycle of that window.
    * - write, lane enables
-     - Address 0 only; bits 11:0. Reset value all ones: reset clears the
+     - Address 0 only, bits 11:0. Reset value all ones: reset clears the
        register like every other, and the first cycle after reset sets it
        to all ones, long before the alignment lets a word be classified.
    * - write, counter
@@ -472,17 +472,17 @@ Configuration unit
        top counter. A clear and an increment in the same cycle leave zero.
    * - read
      - One reply through the queue. Top counters, delays and enables are
-       read in C1; geometry entries and lane counters from the quad in C3. A
+       read in C1, and geometry entries and lane counters from the quad in C3. A
        counter address of 63 or more replies zero and counts an error.
    * - resync
      - The grid returns to DRAIN.
    * - errors
      - Operation 11, targets 4 to 7, a lane above 11, a sector above 5, a
        lane-enable address other than 0 and a counter address above 62
-       count on counter 62; the word is otherwise ignored.
+       count on counter 62. The word is otherwise ignored.
 
 The reply queue has four entries. A read is accepted in C1 when the entries
-filled plus the reads in C2 and C3 are fewer than four; otherwise it is
+filled plus the reads in C2 and C3 are fewer than four. Otherwise it is
 dropped and counted on counter 61. Replies leave in the order of their
 reads. The top counters are 16 bits and stop at 65535. The drop counts reach
 them one cycle after the drop, and the configuration events (60 to 62) one
@@ -497,7 +497,7 @@ count tables, pending slots, limits and waiting-word valid bits and selects,
 the write enables, the sequencers' enables and ``sec<S>_valid``, the
 configuration registers, counters and queue pointers. Words, copies, write
 addresses and data, read and output data, the valid rows and the
-pass-through have no reset; the valid rows are qualified by the windows
+pass-through have no reset. The valid rows are qualified by the windows
 counted since reset. Every flip-flop is a positive-edge D flip-flop, with or
 without an asynchronous active-low reset. The clock gates are
 ``xmux_clock_gate`` instances with ``scan_en`` on their test input: 384 valid
