@@ -355,11 +355,12 @@ from the macros.
 
 The valid rows, 1,024 flops and 256 clock gates a sector with a port of 17
 bits in and 4 out, take 34,500 um2. In the read channel with the rest of
-their sequencer they filled 77% of it and overflowed along its length; in
+their sequencer they filled 77% of it and overflowed along its length. In
 the gaps and the east strip they fill about half of their region. Each
 allocation unit writes its sector's two banks from registers, one bank
-from channel M and the other from the north or south strip; kept compact in
-the logic column, only the registered write buses run along the channels.
+from channel M and the other from the north or south strip. The units are
+kept compact in the logic column, so only the registered write buses run
+along the channels.
 
 Soft blockages keep the placer's cells out of the mouths of the channels,
 where every write bus and every sequencer input leaves the logic column:
@@ -498,13 +499,13 @@ and take the clock from a branch of their own
 wire west along the south edge of the core and north up the west side of
 the logic column to a ``clkbuf_16`` level with quad 1's pin, which drives a
 ``clkbuf_16`` beside each quad's pin. On the outline of 3,600 x 2,250 um
-the branch went without the last three buffers (0.2 ns faster); on the
+the branch went without the last three buffers (0.2 ns faster). On the
 taller outline its spine left 1.0 ns of slew at the outer quads' pins.
 
 The tree builder builds the rest. Its tree changes from one placement and
 netlist to the next, so nine option sets (``cts_trials``) are tried from
 the same placement and the tree whose latest register is clocked earliest
-is built again. Every clock gate is first sized to ``sdlclkp_4``; a gate
+is built again. Every clock gate is first sized to ``sdlclkp_4``. A gate
 that still drives more than 16 registers itself is then copied, one copy
 for each group of nearby registers, on the same clock, enable and scan
 enable. Last, the earlier of the two sides gets ``clkbuf_2`` delays at its
