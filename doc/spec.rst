@@ -95,8 +95,8 @@ its lane FIFO. This is the last cycle of the word's crossing window.
      - First beat read (``grid_rd0``).
    * - 0
      - quad
-     - Second beat read (``grid_rd1``); word assembled with its effective
-       crossing.
+     - Second beat read (``grid_rd1``). The word is assembled with its
+       effective crossing.
    * - 1
      - quad
      - Classification: geometry lookup, duplicate check, filters. The word
@@ -104,7 +104,7 @@ its lane FIFO. This is the last cycle of the word's crossing window.
        top's head register at the end of the cycle.
    * - 2
      - top
-     - Picks: each sector takes up to two requesting heads; a picked head
+     - Picks. Each sector takes up to two requesting heads. A picked head
        clears the sector from its mask, and a lane whose mask empties pops.
    * - 3
      - top
@@ -113,8 +113,8 @@ its lane FIFO. This is the last cycle of the word's crossing window.
        or late.
    * - 4
      - top
-     - Bank write from registers beside the bank; the SRAM latches the write
-       at the end of the cycle.
+     - Bank write from registers beside the bank. The SRAM latches the
+       write at the end of the cycle.
    * - 5, 6
      - top
      - The sector reads slot 0 (cycle 5) and slot 1 (cycle 6) of its
