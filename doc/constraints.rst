@@ -131,8 +131,8 @@ Quad port budgets
 The quad's core ports are budgeted from the top level's paths through them.
 All are on ``core_clk``. One core cycle gives 9.98 - 0.3 = 9.68 ns after setup
 uncertainty, to be shared between the quad and the top level. The quads are
-placed against the west edge, x = 0 to 680 um, stacked from south to north;
-the head registers, arbiter, grid and configuration units lie in the column
+placed against the west edge, x = 0 to 680 um, stacked from south to north.
+The head registers, arbiter, grid and configuration units lie in the column
 from x = 680 to 950 um.
 
 1. ``stg<i>_valid``, ``stg<i>_word``, ``stg<i>_mask``, ``stg<i>_cfg``. In the
@@ -199,15 +199,15 @@ that cross. Each exception has its reason in a comment above it.
    * - quad
      - ``core_rst_n`` to the clear pins of the ``fwd_clk`` reset synchronizer
      - 9.98 ns
-     - The core reset holds the forwarded-clock side in reset; released on
-       ``fwd_clk``. The bound counts from the core_clk edge, so it holds the
+     - The core reset holds the forwarded-clock side in reset, and
+       ``fwd_clk`` releases it. The bound counts from the core_clk edge, so it holds the
        pin's 3.5 ns and the clock's insertion at the reference register too.
    * - quad
      - ``fwd_clk`` reset to the clear pins of the FIFO read side's reset
        synchronizer
      - 5.0 ns
-     - The read side stays in reset while the forwarded-clock side is;
-       released on ``core_clk``.
+     - The read side stays in reset while the forwarded-clock side is, and
+       ``core_clk`` releases it.
    * - quad
      - Gray write and read pointers into the first synchronizer stages
      - 5.0 ns
@@ -221,7 +221,7 @@ that cross. Each exception has its reason in a comment above it.
    * - top
      - ``rst_n`` to the reset synchronizers and the quads' ``rst_n``
      - 9.98 ns
-     - Asynchronous reset; the quad's own 5.0 ns is inside this.
+     - Asynchronous reset. The quad's own 5.0 ns lies inside this bound.
    * - both
      - Scan ports and the quads' scan inputs, in ``func``
      - 9.98 ns
