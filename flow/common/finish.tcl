@@ -13,7 +13,7 @@ set antennas [check_antennas -report_file $reports/6_final.antennas.rpt]
 drt::check_drc -output_file $reports/6_final.drc.rpt
 puts "wiring faults $open_faults, antenna violations $antennas"
 
-# the level's own checks of the final layout
+# level checks
 if {[file exists flow/$level/finish.tcl]} { source flow/$level/finish.tcl }
 
 extract_corners 6_final

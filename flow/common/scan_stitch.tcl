@@ -188,7 +188,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set out_net [$out_bterm getNet]
     set after_block [expr {$out_net ne "NULL" && [block_behind $out_net]}]
     if {$after_block} {
-        # the net keeps the block's output; the port's name goes with the port
+        # port name leaves with the port
         $out_bterm disconnect
         $out_net rename "scan_link\[$k\]"
         set start $out_net

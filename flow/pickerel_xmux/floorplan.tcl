@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] macros.tcl]
 # keep-outs round the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# rows beside macros long enough for taps
+# rows long enough for taps
 set short_rows 0
 foreach row [[ord::get_db_block] getRows] {
   set box [$row getBBox]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# supplies of the banks and the quads
+# bank and quad supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^(vccd1|VDD)$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^(vssd1|VSS)$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -16,12 +16,12 @@ add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch \
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# banks: met4 rings, joined where the met5 straps cross them
+# bank rings to met5
 define_pdn_grid -name banks -macro -cells $sram_master -voltage_domains CORE \
   -halo [lrepeat 4 $macro_grid_halo] -grid_over_boundary
 add_pdn_connect -grid banks -layers {met4 met5}
 
-# quads: met4 supply pins, joined where the met5 straps cross them
+# quad pins to met5
 define_pdn_grid -name quads -macro -cells $quad_master -voltage_domains CORE \
   -halo [lrepeat 4 $macro_grid_halo] -grid_over_boundary
 add_pdn_connect -grid quads -layers {met4 met5}

@@ -47,5 +47,5 @@ set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 set slew_margin 20
 set cap_margin 20
 
-# ports that a mode holds by case analysis
+# ports held by case analysis
 set held_ports {test_mode scan_en rst_n core_rst_n}
