@@ -38,7 +38,7 @@ set_load 0.010 [all_outputs]
 # so every data pin is held to half the cells' own 1.5 ns instead.
 set_max_transition -data_path 0.75 [all_clocks]
 
-# lanes, counted from their quad's clock pin
+# lanes, from the clock pin
 foreach quad {0 1 2} {
     set lanes {}
     foreach lane [list [expr {4 * $quad}] [expr {4 * $quad + 1}] [expr {4 * $quad + 2}] [expr {4 * $quad + 3}]] {
@@ -48,13 +48,13 @@ foreach quad {0 1 2} {
     set_input_delay -clock fwd_clk$quad -min 3.0 $lanes
 }
 
-# sector outputs, counted from the mean core_clk arrival
+# sector outputs
 set outside [at_mean_arrival core_clk]
 set sectors [get_ports {sec*_data[*] sec*_valid}]
 set_output_delay {*}$outside -max 4.5 $sectors
 set_output_delay {*}$outside -min 0.0 $sectors
 
-# readout pass-through, counted from the mean bx_clk arrival
+# readout pass-through
 set outside [at_mean_arrival bx_clk]
 set readout_in [get_ports {ro_in_data[*] ro_in_valid}]
 set_input_delay {*}$outside -max 11.0 $readout_in
@@ -66,7 +66,7 @@ set_output_delay {*}$outside -min 0.0 $readout_out
 # rst_n is asynchronous. The bound keeps its assertion at every reset
 # synchronizer within one core cycle of the pin.
 set_max_delay 9.98 -ignore_clock_latency -from [get_ports rst_n]
-# no hold check on the same paths, for the same reason
+# hold unchecked, same reason
 set_false_path -hold -from [get_ports rst_n]
 
 # core_rst_n is bounded only where it crosses into the quads' fwd_clk reset
@@ -75,7 +75,7 @@ set_false_path -hold -from [get_ports rst_n]
 set quad_core_resets [get_pins {u_quad*/core_rst_n}]
 set forwarded_clocks [get_clocks {fwd_clk0 fwd_clk1 fwd_clk2}]
 set_max_delay 9.98 -ignore_clock_latency -through $quad_core_resets -to $forwarded_clocks
-# no hold check on the same crossing, for the same reason
+# hold unchecked, same reason
 set_false_path -hold -through $quad_core_resets -to $forwarded_clocks
 
 set stitched [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
@@ -83,11 +83,11 @@ if {[llength $stitched]} {
     # The scan ports carry nothing in functional mode, so they are bounded
     # like asynchronous pins once the chains are stitched.
     set_max_delay 9.98 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-    # no hold check on the same paths, for the same reason
+    # hold unchecked, same reason
     set_false_path -hold -from [get_ports {scan_in[*]}]
-    # bounded as a crossing, for the same reason
+    # bounded, same reason
     set_max_delay 9.98 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-    # no hold check on the same paths, for the same reason
+    # hold unchecked, same reason
     set_false_path -hold -to [get_ports {scan_out[*]}]
     # The quads' scan inputs likewise carry nothing. Hold stays checked,
     # because these paths join core_clk registers as in shift mode.
@@ -102,6 +102,6 @@ if {[llength $lockups]} {
     # Lockup latches join the registers of different clocks only along the
     # scan chains, which carry nothing in functional mode.
     set_max_delay 9.98 -ignore_clock_latency -through $lockup_outputs
-    # no hold check on the same paths, for the same reason
+    # hold unchecked, same reason
     set_false_path -hold -through $lockup_outputs
 }

@@ -37,7 +37,7 @@ set_load 0.010 [all_outputs]
 # so every data pin is held to half the cells' own 1.5 ns instead.
 set_max_transition -data_path 0.75 [all_clocks]
 
-# scan ports, counted from the mean core_clk arrival
+# scan ports
 set outside [at_mean_arrival core_clk]
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 10.0 $scan_inputs

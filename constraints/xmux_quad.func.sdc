@@ -30,7 +30,7 @@ set lanes [get_ports {lane*_data[*] lane*_frame}]
 set_input_delay -clock fwd_clk -max 9.475 $lanes
 set_input_delay -clock fwd_clk -min 3.0 $lanes
 
-# core ports, counted from the mean core_clk arrival
+# core ports
 set outside [at_mean_arrival core_clk]
 
 set from_top [get_ports {grid_rd0 grid_rd1 grid_mode[*] grid_target[*] cfg_lane_en[*] cfg_map_wr cfg_map_addr[*] cfg_map_data[*] cfg_rd_sel cfg_rd_addr[*] cfg_cnt_clr cfg_cnt_addr[*] stg*_pop core_rst_n}]

@@ -27,7 +27,7 @@ proc arrival {pin clock transitions} {
     list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
 
-# the register data pin that a lane port reaches
+# capture flop of a port
 proc capture_pin {port} {
     set found {}
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
@@ -69,7 +69,7 @@ foreach lane $lanes {
         lappend offsets [list [get_full_name $flop] [expr {$data_early - $clock_early}] [expr {$data_late - $clock_late}]]
     }
 
-    # the larger spread of the early and the late arrivals
+    # larger of the two spreads
     set worst {}
     foreach view {early late} index {1 2} {
         set sorted [lsort -real -index $index $offsets]

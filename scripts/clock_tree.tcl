@@ -10,7 +10,7 @@ set limits {
 # quad clocks
 if {$level eq "quad"} { set limits {core_clk 4.5 0.7 fwd_clk 3.5 0.5} }
 
-# sinks: register and macro clock pins, not clock gates
+# sinks, clock gates excluded
 set sinks [get_pins -hierarchical -filter "is_register_clock == 1" *]
 if {![llength $sinks]} { error "found no register clock pin" }
 

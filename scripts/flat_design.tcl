@@ -18,7 +18,7 @@ set quads {u_quad0 u_quad1 u_quad2}
 # libraries
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 read_liberty [need $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
-# the SRAM has a typical view only, so it serves every corner
+# typical SRAM view for every corner
 read_liberty [need $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
 
 # netlists

@@ -29,7 +29,7 @@ set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set kit [env_or PDK_ROOT /opt/pdk]/sky130A/libs.ref
 set platform [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/sky130hd]
 
-# the top's layout, with the quads and SRAMs as macros
+# top layout
 read_lef [need [env_or TECH_LEF $platform/lef/sky130_fd_sc_hd.tlef]]
 read_lef [need [env_or SC_LEF $platform/lef/sky130_fd_sc_hd_merged.lef]]
 read_lef [need $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef]

@@ -7,7 +7,7 @@ module scan_shift_bench;
   localparam integer MAX_LENGTH = 16384;
   localparam integer MAX_CYCLES = MAX_LENGTH + PATTERN_BITS + 2;
 
-  // every clock pin at 25 MHz in phase
+  // clocks in phase at 25 MHz
   reg clock = 1'b0;
   always #20 clock = ~clock;
 
@@ -89,7 +89,7 @@ module scan_shift_bench;
         cycles = length[chain] + PATTERN_BITS + 2;
     end
 
-    // a different pseudo-random pattern for each chain
+    // pattern for each chain
     lfsr = 32'hace1_2468;
     for (chain = 0; chain < CHAINS; chain = chain + 1)
       for (bit_index = 0; bit_index < PATTERN_BITS; bit_index = bit_index + 1) begin

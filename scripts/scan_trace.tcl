@@ -224,7 +224,7 @@ if {![llength $broken]} {
     file rename -force $chain_file.new $chain_file
 }
 
-# every flop and latch on a chain
+# all flops and latches chained
 set scan_flops 0
 set all_latches 0
 set plain_flops {}
