@@ -117,7 +117,7 @@ MAKE_VIEWS = $(PNR) flow/common/views.tcl && for corner in $(VIEW_CORNERS); do \
 $(B)/views/$(TOP).lef: $(B)/6_final.gds FORCE
 	$(call run_if_changed,7_views,$(COMMON_INPUTS) $(B)/6_final.odb $(B)/6_final.gds flow/common/views.tcl flow/common/view_corner.tcl,$(MAKE_VIEWS),$@)
 
-# placed DEF for the early sign-off run
+# placed DEF for early sign-off
 $(B)/3_4_detail_place.def: $(B)/3_4_detail_place.odb
 	@test -e $@ || { echo "$@ is missing: the placement stage wrote no DEF"; exit 1; }
 
