@@ -590,12 +590,22 @@ Survivors of that draw that the bench does not reach:
   would have to stop quad 2's clock before a reset at a read count that it
   cannot see from the ports;
 * a lane FIFO's full flag stuck at 0 in the write enable of one entry, on
-  two lanes (control). A lane FIFO fills only while alignment holds a lane
-  at its frame beat of crossing X + 3 for 20 cycles or more, waiting for a
-  lane that is eight or more crossings behind. A write into the full FIFO
-  then replaces the held beat instead of being dropped. The specification
-  states no lane FIFO depth and no limit on how far behind a present lane
-  may be, so the bench cannot say what such an alignment must do (see
+  two lanes (control). A lane FIFO holds 16 beats. It fills only when a
+  present lane's crossing numbers run behind those of the lowest present
+  lane: alignment holds the other lanes at their frame beat of crossing
+  X + 3 until the late lane gets there, and they keep that backlog when the
+  grid starts. Simulated with the RTL, a lane running up to about 5 beats
+  late gave no drop. With a longer lag the lanes that hold the backlog
+  overflowed, in the hold or on the grid, every few crossings for as long
+  as the alignment lasted, each time losing a word and counting a lane
+  error. Where the FIFOs had also overflowed during the hold, those lanes
+  then delivered their words several crossings ahead of ``bx_now``, where
+  they were counted late. A lag that outlasts the hold's 32 cycles makes
+  the alignment time out and start again, as the specification says.
+  The specification states no lane FIFO depth and no limit on how far
+  behind a present lane may be. A lasting loss on lanes that are in step
+  is not an outcome that the specification can state as intended, so it is
+  left to a decision on the design, and the bench has no check for it (see
   `Readings of the specification`_);
 * the arbiter's turn between the halves while a sector's allocation is
   crowded stuck at the upper half (control). The lower half then waits
@@ -741,7 +751,9 @@ below and avoids depending on it where it can.
        check allows for them.
    * - A lane FIFO that overflows while alignment holds
      - Emptied by the next drain, as the specification's drain of 128
-       cycles implies. The bench does not depend on the beats lost.
+       cycles implies. No run aligns with a present lane more than a
+       crossing behind the lowest present lane, so no lane FIFO overflows.
+       The outcome of a longer lag is open (see `Mutants`_).
    * - Read of a geometry entry within 16 cycles of a write to it
      - Not used.
    * - The cycle in which the drain ends, and the time from a lane pin to
