@@ -669,8 +669,9 @@ alignment's search stuck at 0. Its remaining survivors have no test yet:
 
 The ``--seed 3`` draw caught 22 of 30 (one more is proved equivalent and
 one set aside) and 18 of 20 in control on the bench at revision 0de7c24.
-It now catches 25 of 30 and 18 of 20, still below the bar of 26. The new
-parts of the runs catch three of its survivors:
+On the bench at revision d3c0b81 it caught 25 of 30 and 18 of 20, still
+below the bar of 26. The parts of the runs added there catch three of its
+survivors:
 
 .. list-table::
    :header-rows: 1
@@ -698,28 +699,48 @@ Two of its survivors change no output under the specification's inputs:
   every cycle from the lane's run mode, which the reset holds off, as for
   the first-beat flag above.
 
-Three survivors in the allocation have no test that catches them. The
-fifth-word orders and the pairs 20 to 30 behind the read window in the
-``late`` run were added for the last two and do not catch them. Whether a
-port can see them at all is not analysed:
+Of its three survivors in the allocation, the new four-and-one cases of the
+``late`` run catch one, which brings the draw to 26 of 30:
 
-* in sector 2's allocation, ``b_open[0]`` left out of the low bank's room
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Caught by
+   * - Sector 2's table row 30 taking last cycle's second allocation at
+       distance 30 instead of 29 in a cycle in which the window advances
+     - ``late``: four words of one crossing from four lanes of one half,
+       then a fifth word of it. The second pair is picked a cycle after
+       the first and allocated in the cycle before the window ends, so its
+       slots join row 30 as the window advances. The mutant loses them
+       there, and the fifth word overwrites one of the pair
+
+The other two change no output while a sector's delay is fixed. This is a
+reasoning from the RTL, not a test:
+
+* ``b_open[0]`` left out of the low bank's room in sector 2's allocation,
   for the second word of a cycle when it is of another crossing than the
-  first, so that only ``b_open[2]`` counts;
-* in sector 2's table, row 30 taking last cycle's second allocation at
-  distance 30 instead of 29 in a cycle in which the window advances;
-* in sector 3's allocation, the full test of the second word of a cycle
-  when both words are of one crossing without the case of the taken slots
-  1011, so that such a drop is counted late instead of full. The six
-  orders reach three taken slots in other patterns (the emitted slots show
-  1101 after a pair, then a word of the crossing as the second pick behind
-  an older crossing), and the bench cannot see the pattern from the ports
-  before the drop.
+  first, and the taken slots 1011 left out of sector 3's full test of the
+  second word of a cycle of one crossing. Both act only where slot 1 of a
+  bank is taken while slot 0 of that bank is free and open under the late
+  rule. A word takes slot 1 of a bank ahead of slot 0 only when slot 0 is
+  not open: taken, or closed by the late rule. Slot 0's limit is never
+  above slot 1's (both are the delay + 2, and slot 0 has delay + 3 only in
+  the first cycle of a 3-cycle window, when slot 1 has it too), and a
+  crossing's distance only grows, so a slot 0 that is closed stays closed;
+* only a change of the limit, through a write to the sector's delay, could
+  open such a slot 0 again. The write clears the sector's table, and its
+  grants wait until the first cycle of the window in which the new delay
+  starts. Where the write is executed in the last cycle of a window, the
+  grants resume a window before the new delay starts, so a word can take
+  slot 1 against the old delay and a word of a later window find slot 0
+  opened by a delay larger by 2 or more. The specification fixes the
+  cycle of execution only to within 4 cycles, and the bench sends no word
+  to a sector in the window of a write to its delay and the three after
+  it, so no check can see this.
 
-The two lane FIFO full-flag survivors (control) need a lane FIFO overflow
-while alignment holds, as in the ``--seed 2`` draw. The specification
-states no lane FIFO depth and no limit on how far behind a present lane
-may be, so they are left without a test.
+The two lane FIFO full-flag survivors (control) need a lane FIFO overflow,
+whose outcome is open, as in the ``--seed 2`` draw.
 
 The uncovered branches of the top level are the timeout of the alignment's
 search for the lowest lane's frame beat and a quad's read of a counter

@@ -1914,7 +1914,27 @@ module pickerel_xmux_tb;
         put(4 * q + 1, n, data_word(n - lag, 0, random.below(4), s, random_strips()));
       end
     end
-    wait_slot(first + 132 + 250);
+
+    // four words of one crossing 25 to 29 behind the read window from four lanes of one half, and a
+    // fifth word of it in the next window. The second pair is allocated a cycle after the first, in
+    // a window's middle cycle, so its slots join the table's last rows as the window ends; the
+    // fifth word must find them taken. Three windows a case, so both window lengths come.
+    first = first + 132 + 34;
+    for (int k = 0; k < 60; k++) begin
+      n = first + 3 * k;
+      for (int g = 0; g < 2; g++) begin
+        int s;
+        int lag;
+        s = (k / 10 + 3 * g) % SECTORS;
+        lag = 25 + k % 5;
+        if (bench_delay[s] < 36)
+          continue;
+        for (int i = 0; i < 4; i++)
+          put(8 * g + i, n, data_word(n - lag, 0, random.below(4), s, random_strips()));
+        put(4 + 3 * g, n + 1, data_word(n - lag, 0, random.below(4), s, random_strips()));
+      end
+    end
+    wait_slot(first + 180 + 250);
     read_counters(48, 59);
   endtask
 
