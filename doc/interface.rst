@@ -253,6 +253,15 @@ the sector:
 A word read in window n with delay field d is never late for a sector whose
 delay is at least d, provided it does not wait in a staging FIFO.
 
+A slot is never written in or after the cycle in which the sector reads it
+for output. A word that could only be written then is counted late. Each word
+therefore leaves in the beats of its own crossing or is counted late, and
+never appears with a later crossing of the ring. For a word that does not
+wait, read in window n with effective crossing c, the edge lies between two
+windows: the word is in time if c + delay(S) is at least n, and late if it
+is less. For a word that waits in a staging FIFO, the cycle of its
+arbitration decides, and on which side of the edge it falls is free.
+
 Throughput: each bank takes one word a core cycle. All twelve lanes at full
 rate, with each word for up to three sectors and up to four words per sector
 per crossing, pass without loss. A lane's staging FIFO holds
@@ -260,8 +269,11 @@ per crossing, pass without loss. A lane's staging FIFO holds
 staging FIFO full is dropped and counted as a staging overflow.
 
 Arbitration order: when several lanes' head words compete for one bank in one
-cycle, the outcome (which word is queued first) is free. No word within the
-rated load is dropped because of it.
+cycle, the outcome (which word is queued first) is free, and so are the slot
+and the beat that each word takes. When more than four words of one crossing
+reach a sector in one window, which four are queued is free. Exactly four are
+queued, and each of the others is counted full. No word within the rated load
+is dropped because of the order.
 
 Configuration
 -------------
@@ -312,12 +324,18 @@ that lane. Between lanes the order is round robin and is otherwise free.
      - 0
 
 Configuration words wait in their lane's staging FIFO behind the data words
-queued there, and are executed one a core cycle. A write to a geometry entry
-or to the lane enables takes effect for words classified 16 or more core
-cycles after its execution. Words classified earlier, and a read of the same
-entry in that time, may see either value. Without a backlog in its lane, a
-configuration word is executed within 4 core cycles of the window in which
-it was read.
+queued there, and are executed one a core cycle. Without a backlog in its
+lane, a configuration word is executed within 4 core cycles of the window in
+which it was read.
+
+A write to a geometry entry or to the lane enables takes effect for words
+classified 16 or more core cycles after its execution. A data word read in
+the same window as the configuration word, or in an earlier window, is
+classified before the execution and sees the old value. A word classified
+in between sees either the old or the new value, and the order is free. It
+sees the whole of one value: its sectors are those of the old entry or
+those of the new one, never a mix. A read of the same entry in that time may
+also return either value.
 
 A write to a sector delay clears every word queued for that sector, even if
 the value is unchanged, and adds one to the delay-change counter if the value
@@ -335,6 +353,11 @@ Read-back
 A read produces one reply word, which leaves on sector output 0 in the next
 free beat: a cycle in which sector 0 emits no data beat. The reply is in
 bits 31:0, bits 63:32 are zero, and ``sec0_valid`` is 1.
+
+A data beat always has the cycle. A reply never delays or displaces a data
+beat. It leaves in the first cycle without a data beat after it reaches the
+head of the queue. While sector 0 emits both beats of every crossing, one
+cycle in five is free, so replies still leave.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +383,13 @@ Counters
 --------
 
 Every counter is 16 bits wide and stops at 65535.
+
+A clear and an event of the same counter in one cycle leave the counter at
+zero: the event is lost. Because the cycle of execution is fixed only to
+within 4 core cycles, whether an event in the cycles around a clear is
+counted before it (and lost) or after it is free. Likewise a read returns
+the value in the cycle of its execution, and whether events in the cycles
+around it are included is free.
 
 .. list-table::
    :header-rows: 1

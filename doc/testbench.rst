@@ -139,6 +139,9 @@ what the specification leaves free:
 * which words are kept when more than four words of one crossing reach a
   sector in one window (exactly four are emitted);
 * the order of the replies to reads of one window;
+* the sectors of a word classified while a write to its geometry entry
+  takes effect (read in the seven windows after the write's window): those
+  of the old entry or those of the new one, whole;
 * which words survive a reset whose timing against a window is not certain;
 * in the overload windows, which words wait, overflow or find the sector
   full; the run then checks the counts against what was not emitted;
@@ -147,9 +150,11 @@ what the specification leaves free:
   one a window in the windows that the run names. The lane is then out of
   step, and the model leaves it unread until the next alignment.
 
-The bench keeps away from what the specification leaves open in time. A
-geometry entry or the lane enables are not used between the window of the
-write and the eighth window after it. A sector gets no words in the window
+The bench keeps away from what the specification leaves open in time. The
+lane enables are not used between the window of a write to them and the
+eighth window after it. A geometry entry is used there only with masks that
+are not zero and no overlap bits, for crossings that no other word of those
+sectors shares. A sector gets no words in the window
 of a write to its delay and the three after it, and emits no crossing in the
 windows from one before the write to three after it. No word lies 31 behind or 3 ahead of its
 read window, where the cycle of its arbitration decides. A lane that is out
@@ -183,9 +188,77 @@ Checks
    * - Counters
      - Every run ends with a read of all 63 counters. A lane error count
        after a stopped clock must lie in the model's range.
+   * - Entry change
+     - A word classified while its geometry entry changes is emitted in
+       every sector of the old entry and none of the new entry's own, or the
+       other way round.
    * - Readout bus
      - ``ro_out`` in ``bx_clk`` cycle k equals ``ro_in`` of cycle k - 3,
        also during reset. Inputs change 11 ns after the rising edge.
+
+Ordering outcomes
+-----------------
+
+The interface specification states the outcome, or that the order is free,
+wherever two requests meet on one address or resource. The bench checks each
+stated outcome as below. Where the order is free, the model accepts every
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Stated outcome
+     - Run and check
+   * - Words of several lanes for one bank in one cycle
+     - Which is queued first, its slot and its beat are free. No word
+       within the rated load is dropped.
+     - ``workload`` and ``latency``, Words: every word emitted. ``latency``
+       runs every order of two picks in a half.
+   * - More than four words of one crossing for one sector in one window
+     - Which four are queued is free. Exactly four are, and the others are
+       counted full.
+     - ``overload``, Words and Counters: six words in one window, four
+       emitted, two full drops. ``late``: a fifth word after four, in six
+       orders and after four words from one half.
+   * - A geometry write and a data word on its entry
+     - A word read in the write's window or earlier sees the old entry, one
+       classified 16 cycles or more after the execution sees the new one,
+       and one in between sees either, whole.
+     - ``config``, Words and Entry change: on lanes 0 and 9, a word in the
+       window before the write, in its window, and in each of the nine
+       windows after it, with old and new masks that share one sector.
+   * - A lane enables write and a data word of that lane
+     - As for a geometry entry.
+     - ``config``, Counters: the data of the disabled lanes from the
+       eighth window after the write on are filtered. The span between is
+       not used.
+   * - A read-back reply and data beats on sector output 0
+     - A data beat always has the cycle. The reply leaves in the first
+       cycle without one.
+     - ``config``, Window grid and Replies: reads while sector 0 is busy,
+       and the reply queue full case while sector 0 emits four words every
+       crossing. Every data beat lies on its grid cycle, and every reply
+       leaves, in request order.
+   * - A word and the sector's read of its slot
+     - A slot is never written in or after its read. A word that does not
+       wait is in time if c + delay(S) is at least its read window n, and
+       late otherwise. It never appears with a later crossing.
+     - ``late``, Words and Counters: in two windows of both lengths, a word
+       at the read edge and one a crossing older for five sectors, and
+       delay fields at and above the sector's delay. The ring traffic fills
+       every row, and no word appears with a crossing other than its own.
+   * - A delay write and the words queued for the sector
+     - Every queued word is cleared. The new delay applies from the window
+       after the execution.
+     - ``config``, Words and Counters: both delay writes over queued
+       words, one of the present value.
+   * - A counter clear or read and an event of that counter
+     - Free in the cycles around the execution. An event in the cycle of a
+       clear is lost.
+     - No check depends on the order: counters are cleared and read with
+       no events of theirs near, except the lane error counts after a
+       stopped clock in ``phases``, which are checked against a range.
 
 Runs
 ----
@@ -251,10 +324,13 @@ The sign-off configuration runs each of these once, with the seed given.
        crossings behind for all six sectors, with sector 5 at a delay of 9.
        Last, a clear of each counter from 0 to 62 in turn, in its own
        window, with that counter and the next one read in the window after
-       it.
-     - Read-back values. Configuration errors, with no write and no reply
-       for the ignored requests. Lane errors: one on every lane for its
-       lost or gained beat, the next word after a lost beat delivered, and
+       it. Between the enables and the lost beats, a geometry write on
+       lanes 0 and 9 with data words on its entry in the window before it,
+       its own window and the nine after it.
+     - Read-back values. The sectors of the words around the geometry
+       write: old, either but whole, then new. Configuration errors, with
+       no write and no reply for the ignored requests. Lane errors: one on
+       every lane for its lost or gained beat, the next word after a lost beat delivered, and
        the words after the gained beat delivered one window late. Filtered counts. The
        queue cleared by both delay writes, and the delay-change count only
        for the changed value. The reply queue full case: answered plus
@@ -305,7 +381,14 @@ The sign-off configuration runs each of these once, with the seed given.
        from the low half together with a word of the crossing from the high
        half); then 132 windows in which two lanes of one half in each quad
        send a pair of one crossing 20 to 30 behind the read window (26 for
-       the sector of delay 31) for one sector each.
+       the sector of delay 31) for one sector each; then 180 windows in which,
+       every third window, four lanes of each half send four words of one
+       crossing 25 to 29 behind the read window, and another lane of that
+       half sends a fifth word of it in the next window, for every sector
+       but the one of delay 31 and in windows of both lengths. Early in the
+       run, in two windows, every sector whose delay is below 30 gets a
+       word of the crossing that it emits in the word's read window and one
+       of the crossing before it.
      - Late, early, outside-window and full drops and their counts (review
        cases DR-5 and DR-6). Every word of a crossing more than 33 behind
        ``bx_now`` emitted, and no other, over every row of the 256-crossing
@@ -314,7 +397,9 @@ The sign-off configuration runs each of these once, with the seed given.
        it, counted late on every lane. The six late counters read after
        1,400 crossings of the last part (about 17,000, bit 14 set) and
        stopped at 65535 at the end. One full drop counted for each order
-       of the fifth word, and every word of the pairs emitted.
+       of the fifth word, and every word of the pairs emitted. In the four
+       and one cases, the four words emitted and the fifth counted full. At
+       the read edge, the first word emitted and the second counted late.
    * - ``reset`` (seed 7)
      - Minimum resets (100 ns) in mid-traffic: one in a staging burst to
        sector 3, with every head and staging FIFO holding words, over words
@@ -461,22 +546,21 @@ In the ``late`` run the six sector late counters read 16,984 to 17,008
 after the first 1,400 crossings of its last part, and 65535 at the end
 (replies printed with ``+test=late +seed=6 +debug``).
 
-All ten runs take 4.9 s of RTL simulation together in the bench check of
-``signoff run signoff/pickerel_xmux.toml --only bench,coverage,mutants
---seed 3``, none more than 1.8 s (``late``, 188 us simulated; ``phases``
-takes 1.4 s for 161 us). The bench figures above are the same with the
-bench of the counter clear sequence, the fifth-word orders and the drawn
-board numbers, in the default draw's bench check. The ``config`` and
-``late`` runs of revision 2d002ca also passed in the team's four-state
-simulator; the runs of this revision have not been run there.
+All ten runs take 5.1 s of RTL simulation together in the bench check of
+``signoff run signoff/pickerel_xmux.toml --only bench,coverage,mutants``
+(default draw) on the bench with the ordering checks, none more than 1.8 s
+(``late``, 193 us simulated; ``phases`` takes 1.4 s for 161 us). The bench
+figures above are the same in that check. The ``config`` and ``late`` runs
+of revision 2d002ca also passed in the team's four-state simulator; the
+runs of this revision have not been run there.
 
 Mutants
 -------
 
 The sign-off command's function checks, run with ``signoff run CONFIG
---only bench,coverage,mutants`` on the bench with the counter clear
-sequence, the fifth-word orders and the drawn board numbers, and the RTL
-at revision bab5a77, gave the results below. The lane-quad partition is
+--only bench,coverage,mutants`` on the bench with the ordering checks and
+the four-and-one cases, and the RTL at revision bab5a77, gave the results
+below. The lane-quad partition is
 tested where it stands, through ``dut.u_quad0`` to ``dut.u_quad2``.
 
 .. list-table::
@@ -506,7 +590,7 @@ tested where it stands, through ``dut.u_quad0`` to ``dut.u_quad2``.
      - 10 of 10 runs pass
      - 99.7%
      - 99.4%
-     - 25 of 30, 18 of 20
+     - 26 of 30, 18 of 20
    * - Top level, ``--seed 4``
      - 10 of 10 runs pass
      - 99.7%

@@ -970,6 +970,22 @@ module pickerel_xmux_tb;
     words.push_back(config_word(0, 2, 0, 12'hfff));
     configure(words);
 
+    // a geometry write and data words on its entry: the word read in the write's own window goes
+    // to the old entry's sectors, those of the seven windows after it to the old or the new
+    // entry's sectors, whole, and those from the eighth window on to the new entry's
+    for (int c = 0; c < 2; c++) begin
+      int lane;
+      lane = c == 0 ? 0 : 9;
+      words.delete();
+      words.push_back(geometry_write(lane, 14, c == 0 ? 6'h03 : 6'h14));
+      configure(words);
+      n = slot_now() + 3;
+      put(lane + 1, n, geometry_write(lane, 14, c == 0 ? 6'h06 : 6'h11));
+      for (int k = -1; k < 10; k++)
+        put(lane, n + k, data_word(n + k, 0, 0, 14, 8'hc1 + 16 * c + k));
+      wait_slot(n + 20);
+    end
+
     // every lane but lane 6 loses the second beat of crossing n: the frame beat of n + 1 comes
     // second, counts one error, stays in the FIFO and starts the next window's word
     n = slot_now() + 3;
@@ -1435,6 +1451,18 @@ module pickerel_xmux_tb;
       put(5, n + k, data_word(n + k, 0, 0, 5, 8'h40 + k));
     // a word for two sectors loses only the sector that finds it late
     put(6, n + 20, data_word(n + 20, 1, 0, 6, 8'h51));
+
+    // the read edge, in two windows of both lengths: a word of the crossing that the sector emits
+    // in the word's read window is in time, a word of the crossing before it is late
+    for (int w = 44; w < 46; w++)
+      for (int s = 0; s < SECTORS; s++) begin
+        int d;
+        d = s == 0 ? 0 : s == 1 ? 4 : s == 2 ? 2 : s == 4 ? 8 : 6;
+        if (s == 3)
+          continue;
+        put(2 * s, n + w, data_word(n + w - d, 0, 0, s, 8'h80 + 2 * w + s));
+        put(2 * s + 1, n + w, data_word(n + w - d - 1, 0, 0, s, 8'h90 + 2 * w + s));
+      end
     wait_slot(n + 70);
     read_counters(0, 62);
     ring_traffic();

@@ -115,6 +115,8 @@ package xmux_model;
     bit        cleared;
     int        matched;
     longint    cycle;
+    int        choice;
+    int        side;
   } expected_t;
 
   typedef struct {
@@ -185,6 +187,8 @@ package xmux_model;
     int        key_index [int][$];
     int        key_count [int];
     bit        key_uncertain [int];
+    bit        key_choice [int];
+    int        choices;
 
     bit [7:0]  geometry [LANES][16];
     int        sector_delay [SECTORS];
@@ -222,6 +226,7 @@ package xmux_model;
       resync_window = -1;
       stop_window = -1;
       last_window = 0;
+      choices = 0;
       clear_state();
     endfunction
 
@@ -261,6 +266,7 @@ package xmux_model;
       pending.delete();
       key_count.delete();
       key_uncertain.delete();
+      key_choice.delete();
     endfunction
 
     // recorded stimulus and events
@@ -454,16 +460,21 @@ package xmux_model;
       end
     endfunction
 
-    function void check_pending_use(int lane, int partition, int n);
+    // a word classified while a write to its geometry entry takes effect sees the old or the new
+    // entry, whole: the new value is returned, or -1 where no write is in that span
+    function int check_pending_use(int lane, int partition, int n);
+      int value;
+      value = -1;
       foreach (pending[i]) begin
         if (pending[i].read_window >= n)
           continue;
         if (pending[i].target == 0 && pending[i].lane == lane && pending[i].partition == partition
             && 8'(pending[i].value) != geometry[lane][partition])
-          stimulus($sformatf("lane %0d partition %0d used in window %0d while its entry changes", lane, partition, n));
+          value = pending[i].value;
         if (pending[i].target == 2 && pending[i].value[lane] != lane_enable[lane])
           stimulus($sformatf("lane %0d data in window %0d while its enable changes", lane, n));
       end
+      return value;
     endfunction
 
     // duplicate check
@@ -644,6 +655,8 @@ package xmux_model;
       int        config_lane [$];
       int        key;
       int        arrivals [int][$];
+      int        arrival_side [int][$];
+      int        choice [LANES];
       bit        overload;
       bit        uncertain;
 
@@ -675,7 +688,10 @@ package xmux_model;
 
       for (int l = 0; l < LANES; l++) begin
         bit [7:0] entry;
+        bit [7:0] other;
         int partition;
+        int changing;
+        choice[l] = -1;
         if (!has[l])
           continue;
         case (word[l][31:29])
@@ -691,13 +707,23 @@ package xmux_model;
             continue;
           end
         endcase
-        check_pending_use(l, word[l][11:8], n);
+        changing = check_pending_use(l, word[l][11:8], n);
         if (!lane_enable[l]) begin
           count(4 * l + 1);
           continue;
         end
         partition = word[l][11:8];
         entry = geometry[l][partition];
+        other = entry;
+        if (changing >= 0) begin
+          other = 8'(changing);
+          if (entry[5:0] == 6'b0 || other[5:0] == 6'b0 || entry[7:6] != 2'b0 || other[7:6] != 2'b0)
+            stimulus($sformatf("lane %0d partition %0d used in window %0d while its entry changes to or from a zero mask or overlap bits",
+                               l, partition, n));
+          choice[l] = choices;
+          choices++;
+          entry = entry | other;
+        end
         if (entry[5:0] == 6'b0) begin
           count(4 * l + 1);
           continue;
@@ -727,6 +753,11 @@ package xmux_model;
           end
           key = key_of(s, effective[l]);
           arrivals[key].push_back(l);
+          // side 0: the old entry's sectors only, side 1: the new one's only, -1: both
+          if (choice[l] >= 0 && !(geometry[l][partition][s] && other[s]))
+            arrival_side[key].push_back(other[s] ? 1 : 0);
+          else
+            arrival_side[key].push_back(-1);
         end
       end
 
@@ -742,6 +773,12 @@ package xmux_model;
         total = earlier + arrivals[k].size();
         tie = earlier < 4 && total > 4;
         uncertain = key_uncertain.exists(k) && key_uncertain[k];
+        foreach (arrival_side[k][i])
+          if (arrival_side[k][i] >= 0 || (key_choice.exists(k) && key_choice[k])) begin
+            if (key_count.exists(k) || arrivals[k].size() > 1)
+              stimulus($sformatf("sector %0d crossing window %0d shared with a word whose sectors are not fixed", s, e));
+            key_choice[k] = 1;
+          end
         if (overload || uncertain) begin
           key_uncertain[k] = 1;
           uncertain = 1;
@@ -771,6 +808,10 @@ package xmux_model;
           x.cleared = 0;
           x.matched = -1;
           x.cycle = -1;
+          x.choice = arrival_side[k][i] >= 0 ? choice[l] : -1;
+          x.side = arrival_side[k][i];
+          if (x.choice >= 0)
+            x.optional = 1;
           key_index[k].push_back(expected.size());
           expected.push_back(x);
         end
@@ -935,8 +976,32 @@ package xmux_model;
           fail($sformatf("sector %0d emitted %0d words of a crossing that had more than four", k / 1000000, seen));
       end
 
+      check_choices();
       check_grid();
       compare_replies();
+    endfunction
+
+    // a word classified while its entry changes went to the sectors of one entry, old or new
+    function void check_choices();
+      int size [int][2];
+      int seen [int][2];
+      foreach (expected[x]) begin
+        int c;
+        c = expected[x].choice;
+        if (c < 0 || expected[x].cleared)
+          continue;
+        if (!size.exists(c)) begin
+          size[c] = '{0, 0};
+          seen[c] = '{0, 0};
+        end
+        size[c][expected[x].side]++;
+        if (expected[x].matched >= 0)
+          seen[c][expected[x].side]++;
+      end
+      foreach (size[c])
+        if (!((seen[c][0] == size[c][0] && seen[c][1] == 0) || (seen[c][1] == size[c][1] && seen[c][0] == 0)))
+          fail($sformatf("a word classified while its entry changed went to %0d of %0d old-only and %0d of %0d new-only sectors",
+                         seen[c][0], size[c][0], seen[c][1], size[c][1]));
     endfunction
 
     // every emitted beat lies 8 or 9 cycles after the last cycle of its window on one 3/2 grid
