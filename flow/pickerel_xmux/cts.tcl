@@ -1,7 +1,7 @@
 # The quads' registers see core_clk about 2 ns after their own pin, so the
-# quads take that clock from a branch of their own, a chain of large buffers
-# straight from the pin, and the tree builder builds the rest. A delay at the
-# root of the earlier side then evens out the two.
+# quads take it from a branch of their own. The top's registers take it
+# from the trunk of clock_trunk.tcl and the tree builder's tree in each
+# region. Delays at the root of the earlier side even out the two.
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
@@ -98,10 +98,7 @@ dict for {number inst} [numbered_instances $quad_master u_quad] {
   dict set quad_pins $number $iterm
 }
 
-# The tree builder's tree of this clock has ended 3.9 to 6.2 ns after the
-# pin, 10 to 20 cells deep, from one placement and netlist to the next. Each
-# set of options in cts_trials is tried from the same placement, and the
-# tree whose latest register is clocked earliest is built again.
+# gates sized up
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
@@ -110,7 +107,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A gate of more registers than size, or spread over more than span um, is
+# copied, one copy for each group of nearby registers, on the same clock,
+# enable and scan enable, so that no gate drives a slow edge.
+proc copy_gates {size span} {
+  set copies 0
+  foreach gate $::gates {
+    set gated [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
+      expr {[$load isInputSignal] ? [point $load] : [continue]}
+    }]
+    set groups [clusters $gated $size $span]
+    place_at $gate {*}[centre [lindex $groups 0]]
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $::block [$gate getMaster] clock_gate_copy[incr copies]]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [clock_net [$copy getName]_gated]
+      [$copy findITerm GCLK] connect $net
+      foreach load $group {
+        move_load [lindex $load 2] $net
+      }
+      place_at $copy {*}[centre $group]
+    }
+  }
+  puts "clock gates: [llength $::gates], and $copies copies"
+}
+
+if {$clock_trunk} {
+  copy_gates $clock_gate_direct $clock_gate_span
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+}
+
+# The tree builder's trees change from one placement and netlist to the
+# next. Each set of options in cts_trials is tried from the same placement,
+# and the trees whose latest register is clocked earliest are built again.
 proc build_trees {options} {
+  if {$::clock_trunk} {
+    lappend options -clk_nets $::tree_nets
+  }
   clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -max_skew $::cts_max_skew {*}$options
@@ -144,40 +179,21 @@ foreach options $cts_trials {
 }
 restore_snapshot clock_trials_base
 build_trees $best
+if {$clock_trunk} {
+  balance_regions
+  balance_macros
+}
 puts "clock trees built with {$best}: latest register [format %.3f [latest_register]] ns"
 
-# A gate of more registers than clock_gate_loads is then copied, one copy
-# for each group of nearby registers, on the same clock, enable and scan
-# enable, so that no gate drives a slow edge.
-set copies 0
-foreach gate $gates {
-  set gated [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
-    expr {[$load isInputSignal] ? [point $load] : [continue]}
-  }]
-  if {[llength $gated] <= $clock_gate_loads} {
-    continue
-  }
-  set groups [clusters $gated $clock_gate_loads 1e9]
-  place_at $gate {*}[centre [lindex $groups 0]]
-  foreach group [lrange $groups 1 end] {
-    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy[incr copies]]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [clock_net [$copy getName]_gated]
-    [$copy findITerm GCLK] connect $net
-    foreach load $group {
-      move_load [lindex $load 2] $net
-    }
-    place_at $copy {*}[centre $group]
-  }
+if {!$clock_trunk} {
+  copy_gates $clock_gate_loads 1e9
 }
-puts "clock gates: [llength $gates], and $copies copies"
 
 # The quads' branch runs west along the south edge of the core and north up
 # the west side of the logic column to quad 1's pin, where it splits to the
-# three quads, through a buffer beside each quad's pin with
-# quad_leaf_buffers. Its buffers stand at equal steps along the way.
+# three quads through a leaf buffer each (quad_leaf_buffers), beside each
+# quad's pin or together at the branch point (quad_leaf_position). Its trunk
+# buffers stand at equal steps along the way.
 set port_net [[$block findBTerm core_clk] getNet]
 set head(top) [[lindex [$port_net getITerms] 0] getInst]
 lassign [pin_point [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]] pin_x pin_y
@@ -190,7 +206,7 @@ set run_x [expr {$pin_x - $spine_x}]
 set length [expr {$run_x + $spine_y - $start_y}]
 set net $port_net
 for {set step 0} {$step <= $quad_trunk_steps} {incr step} {
-  set along [expr {$length * $step / double($quad_trunk_steps)}]
+  set along [expr {$quad_trunk_steps ? $length * $step / double($quad_trunk_steps) : 0.0}]
   if {$along <= $run_x} {
     set x [expr {$pin_x - $along}]
     set y $start_y
@@ -217,8 +233,34 @@ dict for {number iterm} $quad_pins {
   set branch [clock_net quad_clock_leaf${number}_clock]
   [$leaf findITerm X] connect $branch
   $iterm connect $branch
-  place_at $leaf [expr {$x + [to_dbu $quad_spine_offset]}] $y
+  if {$quad_leaf_position eq "branch"} {
+    place_at $leaf [to_dbu $spine_x] [to_dbu $spine_y]
+  } else {
+    place_at $leaf [expr {$x + [to_dbu $quad_spine_offset]}] $y
+  }
   lappend tree_cells $leaf
+}
+
+# The quads' pins meet: the leaf of a quad whose pin the clock reaches a
+# delay cell's step before the latest quad's gets that cell in front. The
+# middle quad's leaf drives a short wire and the outer ones 800 um.
+if {$quad_leaf_buffers} {
+  set ::tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  set pin_arrivals [dict create]
+  dict for {number iterm} $quad_pins {
+    dict set pin_arrivals $number [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+  }
+  set latest_pin [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+  dict for {number pin_arrival} $pin_arrivals {
+    if {$latest_pin - $pin_arrival < $clock_balance_step} continue
+    set leaf [$block findInst quad_clock_leaf$number]
+    lassign [$leaf getLocation] x y
+    set input [add_driver $clock_balance_cell quad_clock_leaf${number}_delay [list [point [$leaf findITerm A]]] $x $y]
+    [lindex $input 2] connect $net
+    puts [format "quad %s pin %.3f ns before the latest quad's: a delay cell in front of its leaf" $number [expr {$latest_pin - $pin_arrival}]]
+  }
 }
 
 # The trees stand as built: later repair sizes no cell of them.
@@ -244,7 +286,7 @@ for {set round 0} {$round < 12} {incr round} {
   # the constraints again, so that the timer traces the clock network anew
   read_constraints
   estimate_parasitics -placement
-  set arrival(top) [latest_arrival $top_pins]
+  set arrival(top) [expr {[latest_arrival $top_pins] + $clock_top_allowance}]
   set arrival(quads) [expr {[latest_arrival $quad_clock_pins] + $quad_clock_insertion}]
   puts [format "clock balance: top registers %.3f ns, quad registers %.3f ns" $arrival(top) $arrival(quads)]
   if {abs($arrival(top) - $arrival(quads)) <= $clock_balance_step / 2} {

@@ -1,6 +1,6 @@
 # outline
-set die_width 3840.0
-set die_height 2400.0
+set die_width 3820.0
+set die_height 2388.0
 set core_left 10.12
 set core_bottom 10.88
 set site_width 0.46
@@ -83,28 +83,49 @@ set scan_out_port scan_out
 
 # clock tree and repair, in ns
 set cts_max_skew 0.5
-# the quads' own branch of core_clk: steps of its trunk from the pin to
-# quad 1, its distance east of the quads' clock pins in um, and whether a
-# buffer stands beside each quad's pin. Without, the branch is 0.2 ns
-# faster, but on the 2,400 um outline the spine left 1.0 ns of slew at the
-# outer quads' pins.
-set quad_trunk_steps 1
+# tree builder option sets, each tried in every region, the best kept
+set cts_trials {{} {-no_timing} {-sink_clustering_size 16 -sink_clustering_max_diameter 80} {-sink_clustering_size 20 -sink_clustering_max_diameter 100} {-sink_clustering_size 24 -sink_clustering_max_diameter 120} {-sink_clustering_size 32 -sink_clustering_max_diameter 160} {-tree_buf sky130_fd_sc_hd__clkbuf_16} {-sink_clustering_size 24 -sink_clustering_max_diameter 120 -tree_buf sky130_fd_sc_hd__clkbuf_16} {-sink_clustering_size 32 -sink_clustering_max_diameter 160 -tree_buf sky130_fd_sc_hd__clkbuf_16}}
+
+# core_clk's trunk (clock_trunk.tcl): a spine, a rib driver to each region,
+# the tree builder's tree in each region
+set clock_trunk 1
+set clock_trunk_cell sky130_fd_sc_hd__clkbuf_16
+# A gate drives at most this many registers within this span in um itself,
+# for sign-off's 150 ps of clock slew at tt.
+set clock_gate_direct 8
+set clock_gate_span 150
+# free registers under a leaf buffer, at most this many within this span
+set clock_leaf_size 16
+set clock_leaf_span 100
+# delay cell in front of an early region or bank, about this delay
+set clock_region_cell sky130_fd_sc_hd__clkbuf_2
+set clock_region_step 0.2
+# a bank's clock pin may come this much before the latest register
+set clock_macro_margin 0.25
+
+# The quads' branch of core_clk: steps of its trunk from the pin, its
+# distance east of the quads' clock pins in um, and its three leaf buffers
+# at the branch point level with quad 1, each driving one quad's wire.
+set quad_trunk_steps 0
 set quad_spine_offset 20.0
 set quad_leaf_buffers 1
-# Clock gates: registers that one drives, at most. The quads and the top
-# level are balanced by buffers of this cell, each about this delay.
-set clock_gate_loads 16
-set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
-set clock_balance_step 0.12
+set quad_leaf_position branch
 # The quads' own insertion of core_clk at ss, from their pin to their latest
 # register: 2.10 ns in flat timing of the quad's routed netlist (the
 # project's clock check), where its timing view's clock tree path gives
 # 1.67 ns at the smallest input slew.
 set quad_clock_insertion 2.10
-# Option sets of the tree builder that are tried, the best kept. The last
-# three build the tree's middle of clkbuf_16 alone: the latest register's
-# way ran through clkbuf_4 and clkbuf_8 there, 0.35 to 0.5 ns each at ss.
-set cts_trials {{} {-no_timing} {-sink_clustering_size 16 -sink_clustering_max_diameter 80} {-sink_clustering_size 20 -sink_clustering_max_diameter 100} {-sink_clustering_size 24 -sink_clustering_max_diameter 120} {-sink_clustering_size 32 -sink_clustering_max_diameter 160} {-tree_buf sky130_fd_sc_hd__clkbuf_16} {-sink_clustering_size 24 -sink_clustering_max_diameter 120 -tree_buf sky130_fd_sc_hd__clkbuf_16} {-sink_clustering_size 32 -sink_clustering_max_diameter 160 -tree_buf sky130_fd_sc_hd__clkbuf_16}}
+# From placement to routed extraction the top's registers behind the trunk
+# came about 0.45 ns later and the quads' pins 0.05 ns, so the two sides
+# are balanced with this allowance on the top's.
+set clock_top_allowance 0.45
+# Balance of the two sides and of the quads' pins: delays of this cell,
+# each about this step. Gates of more registers are copied (without the
+# trunk).
+set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
+set clock_balance_step 0.12
+set clock_gate_loads 16
+
 set setup_margin 0.1
 set hold_margin 0.1
 # most rounds of repair and routing in the ECO stage
