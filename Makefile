@@ -188,12 +188,14 @@ test:
 
 # The partition is signed off first, since the top's levels check reads its
 # run. Every step runs, and the target fails if any failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of layout
+SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory flow_level views LEVEL=xmux_quad || status=1; \
-	signoff run signoff/xmux_quad.toml || status=1; \
+	signoff run signoff/xmux_quad.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory flow_level finish LEVEL=pickerel_xmux || status=1; \
-	signoff run signoff/pickerel_xmux.toml || status=1; \
+	signoff run signoff/pickerel_xmux.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
