@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Pickerel-XMUX, the chip's link-to-sector multicast crossbar, is delivered as
-a hard block of 3,840 x 2,400 um for the chip's top level. It holds its own
+a hard block of 3,820 x 2,388 um for the chip's top level. It holds its own
 clock trees, power grid and scan chains. The ports and their behaviour are
 in the interface manual.
 
@@ -38,8 +38,8 @@ Hand-off package
        ``u_quad2`` of ``xmux_quad``. Filler, tap and decap instances, which
        have no connection, are left out. The GDS holds them.
    * - ``pickerel_xmux.<corner>.spef``, ``xmux_quad.<corner>.spef``
-     - Parasitics at ss_100C_1v60 (the kit's max rules) and ff_n40C_1v95
-       (min rules).
+     - Parasitics at ss_100C_1v60 (the kit's max rules), tt_025C_1v80
+       (nominal rules) and ff_n40C_1v95 (min rules).
    * - ``pickerel_xmux.func.sdc``, ``pickerel_xmux.shift.sdc``
      - Constraints of each mode, which read in plain OpenSTA (see
        `Stand-alone constraints`_).
@@ -69,7 +69,7 @@ each copy by the top's SDC.
 Placement and pins
 ------------------
 
-The block is 3,840 um wide and 2,400 um tall. The lanes enter on the west
+The block is 3,820 um wide and 2,388 um tall. The lanes enter on the west
 edge in link order from south to north, the sector outputs leave on the
 east edge, and the readout bus passes from the north edge to the south edge.
 Signals use met1 to met4, and met5 carries only the chip's power straps.
@@ -112,14 +112,14 @@ Power
 -----
 
 The block has one supply, VDD and VSS at 1.8 V. The abstract gives each as
-24 straps on met5 that span the whole width, 4 um wide and 100 um apart:
-VSS centred at y = 35.88 um and every 100 um up to 2,335.88 um, VDD 50 um
-above each. The chip's own met5 straps must run over these, east to west,
+straps on met5 that span the whole width, 4 um wide and 100 um apart: 24
+VSS straps centred at y = 35.88 um and every 100 um up to 2,335.88 um, and
+23 VDD straps 50 um above each, up to 2,285.88 um. The chip's own met5 straps must run over these, east to west,
 SRAMs included. The block's grid joins them with vias.
 
 The static IR drop was analysed with the block fed at both ends of every
 met5 strap, 2 um inside the west and east edges of the die (x = 2.0 and
-3,838.0 um), 48 feed points on each rail, as ``scripts/feed_points.tcl``
+3,818.0 um), 46 feed points on VDD and 48 on VSS, as ``scripts/feed_points.tcl``
 prints them from the layout into the top's sign-off configuration. The drop
 must stay within 2.4% of the supply at the top level, the quads' supply pins
 included, and 0.6% inside a quad, 3% in all. The top's drop in sign-off is

@@ -32,6 +32,11 @@ done
 for file in xmux_quad.ss_100C_1v60.spef xmux_quad.ff_n40C_1v95.spef; do
     cp "$quad_views/$file" "$package/" || fail "cannot copy $quad_views/$file"
 done
+# tt parasitics, extracted with the nominal rules for the tt timing view
+for level in "$top_views/pickerel_xmux" "$quad_views/xmux_quad"; do
+    cp "$(dirname "$level")/../view.tt_025C_1v80.spef" "$package/$(basename "$level").tt_025C_1v80.spef" ||
+        fail "cannot copy the tt parasitics of $level"
+done
 
 # Filler, tap and decap instances are left out of the netlists, since they
 # have no connection. The GDS holds them.
@@ -103,7 +108,7 @@ tclsh scripts/handoff_note.tcl > "$package/README.txt" || fail "writing the note
 for file in pickerel_xmux.gds pickerel_xmux.lef pickerel_xmux.v xmux_quad.v \
     pickerel_xmux.ss_100C_1v60.lib pickerel_xmux.tt_025C_1v80.lib pickerel_xmux.ff_n40C_1v95.lib \
     pickerel_xmux.ss_100C_1v60.spef pickerel_xmux.ff_n40C_1v95.spef xmux_quad.ss_100C_1v60.spef xmux_quad.ff_n40C_1v95.spef \
-    pickerel_xmux.func.sdc pickerel_xmux.shift.sdc pickerel_xmux.capture_skew.txt pickerel_xmux.sdc_check.txt README.txt; do
+    pickerel_xmux.tt_025C_1v80.spef xmux_quad.tt_025C_1v80.spef pickerel_xmux.func.sdc pickerel_xmux.shift.sdc pickerel_xmux.capture_skew.txt pickerel_xmux.sdc_check.txt README.txt; do
     [ -s "$package/$file" ] || fail "$package/$file is missing or empty"
 done
 ls -l "$package"
