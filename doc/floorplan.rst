@@ -26,8 +26,10 @@ The cells of the top level grow from 0.51 mm2 at synthesis to about
 the long wires to the banks and the sector outputs, and hold buffers). With
 the quads' cells and the twelve banks (12 x 683.1 x 416.54 um = 3.414 mm2)
 the outline of 3,600 x 2,250 um read 61.5% over all levels. A core of
-about 9.0 mm2 brings that to 55%, so the die is 3,840 x 2,400 um
-(1.600 : 1). The extra width goes to the logic column and the two column
+about 9.0 mm2 brings that to 55%. The outline is held at the placed area
+of the layout of commit 72fd374 (4.945 mm2 over all levels): at 55% the
+core is 8.991 mm2, so the die is 3,820 x 2,388 um (1.600 : 1, 9.122 mm2,
+within the specification's 9.13 mm2). The extra width goes to the logic column and the two column
 gaps, the extra height to the read and write channels and the strips.
 
 .. list-table::
@@ -38,17 +40,17 @@ gaps, the extra height to the read and write channels and the strips.
      - y (um)
      - Size
    * - Die
-     - 0 to 3,840
-     - 0 to 2,400
-     - 9.216 mm2
-   * - Core (8,303 sites of 0.46 um, 874 rows of 2.72 um)
-     - 10.12 to 3,829.50
-     - 10.88 to 2,388.16
-     - 9.080 mm2
+     - 0 to 3,820
+     - 0 to 2,388
+     - 9.122 mm2
+   * - Core (8,260 sites of 0.46 um, 869 rows of 2.72 um)
+     - 10.12 to 3,809.72
+     - 10.88 to 2,374.56
+     - 8.981 mm2
 
 The quads are placed as macros of 529.92 x 704.48 um, the outline that
-their own flow uses: ``u_quad0`` at y = 54.40 um, ``u_quad1`` at 848.64 um
-and ``u_quad2`` at 1,640.16 um. The outer two stand 16 rows (43.52 um)
+their own flow uses: ``u_quad0`` at y = 54.40 um, ``u_quad1`` at 840.48 um
+and ``u_quad2`` at 1,626.56 um. The outer two stand 16 rows (43.52 um)
 inside the core's south and north edges, so that the wires and tie cells of
 their outer neighbour pins have rows beside them.
 
@@ -90,8 +92,8 @@ Width, from west to east:
      - 683.1
    * - East strip (valid rows of sectors 2 and 5, sector output
        registers)
-     - 3,580.18 to 3,829.50
-     - 249.3
+     - 3,580.18 to 3,809.72
+     - 229.5
 
 The bank array starts at x = 1,110 um (``array_left``), which leaves a
 logic column of 534 um beside the quads. The column pitch is 893.32 um,
@@ -140,8 +142,8 @@ Height, from south to north, in the bank columns:
      - 416.54
      - Banks 1, 3, 5
    * - North strip
-     - 2,250.20 to 2,388.16
-     - 137.96
+     - 2,250.20 to 2,374.56
+     - 124.36
      - Row 3 write ports, readout stage 1, north pins
 
 The channel heights were chosen as 104 um (south strip), 150 um (read
@@ -229,7 +231,7 @@ Macro coordinates (lower-left corner of the placed outline, in um):
      - Orientation
    * - ``u_quad0``, ``u_quad1``, ``u_quad2``
      - 46.00
-     - 54.40, 848.64, 1,640.16
+     - 54.40, 840.48, 1,626.56
      - R0
    * - ``u_bank6``, ``u_bank8``, ``u_bank10`` (row 0)
      - 1,110.44, 2,003.76, 2,897.08
@@ -424,10 +426,10 @@ Current estimate, at the typical corner (1.80 V):
      - 246, or 137 mA per rail
 
 The supply is fed at both ends of every met5 strap, at the west and east
-die edges. A strap of length L = 3,840 um, width w and sheet resistance
+die edges. A strap of length L = 3,820 um, width w and sheet resistance
 R = 0.0285 ohm/sq (met5), fed at both ends and loaded evenly with its share
 I/N of the current, drops I R L / (8 N w) at its middle. With
-I = 137 mA, N = 24 straps a net and w = 4.0 um this is 20 mV. The
+I = 137 mA, N = 23 straps (VDD) and w = 4.0 um this is 21 mV. The
 specification's limit at the top level is 2.4% of 1.80 V, 43.2 mV a rail,
 the quads' supply pins included. The met4 straps and met1 rails add well
 under 1 mV (a met4 strap carries the current of 54 x 100 um of cells), so
@@ -479,11 +481,11 @@ final layout:
      - y (um)
    * - ``VDD``
      - met5
-     - 2.0 and 3,838.0
-     - 85.88, 185.88, ... 2,385.88 (24 straps)
+     - 2.0 and 3,818.0
+     - 85.88, 185.88, ... 2,285.88 (23 straps)
    * - ``VSS``
      - met5
-     - 2.0 and 3,838.0
+     - 2.0 and 3,818.0
      - 35.88, 135.88, ... 2,335.88 (24 straps)
 
 Clock trees
@@ -491,36 +493,56 @@ Clock trees
 
 ``core_clk`` enters in the middle of the south edge. Its sinks are the top's
 registers and clock gates, the clock pins of the twelve banks (``clk0`` and
-``clk1``) and the three quads' ``core_clk`` pins. The quads' registers see
-the clock 2.10 ns after their own pin at ss_100C_1v60 (flat timing of the
-quad's routed netlist), so the three quad pins leave the tree builder's net
-and take the clock from a branch of their own
-(``flow/pickerel_xmux/cts.tcl``): a ``clkbuf_16`` beside the pin drives the
-wire west along the south edge of the core and north up the west side of
-the logic column to a ``clkbuf_16`` level with quad 1's pin, which drives a
-``clkbuf_16`` beside each quad's pin. On the outline of 3,600 x 2,250 um
-the branch went without the last three buffers (0.2 ns faster). On the
-taller outline its spine left 1.0 ns of slew at the outer quads' pins.
+``clk1``) and the three quads' ``core_clk`` pins. The tree builder's own
+tree of the whole clock zigzagged over the die in about ten stages of 0.35
+to 0.6 ns at ss and ended 4.7 to 5.0 ns after the pin. The tree is
+therefore planned (``flow/pickerel_xmux/cts.tcl`` and ``clock_trunk.tcl``,
+settings ``clock_*`` and ``quad_*``):
 
-The tree builder builds the rest. Its tree changes from one placement and
-netlist to the next, so nine option sets (``cts_trials``) are tried from
-the same placement and the tree whose latest register is clocked earliest
-is built again. Every clock gate is first sized to ``sdlclkp_4``. A gate
-that still drives more than 16 registers itself is then copied, one copy
-for each group of nearby registers, on the same clock, enable and scan
-enable. Last, the earlier of the two sides gets ``clkbuf_2`` delays at its
-root, one at a time, until the latest top register and the quads' latest
-registers (their pin plus their insertion) are clocked within 0.06 ns of
-each other. The cells of the quads' branch and the delays are dont_touch.
+1. Gates. Every clock gate is sized to ``sdlclkp_4`` and copied, one copy
+   for each group of at most 8 of its registers within 150 um (half
+   perimeter), on the same clock, enable and scan enable. Each copy drives
+   its registers itself, within sign-off's 150 ps of clock slew at tt.
+2. Leaves. The free registers are grouped by the same rule, at most 16
+   within 100 um, each group under a leaf buffer (``clkbuf_4``, ``_8`` or
+   ``_16`` by its count). Each bank clock pin has a ``clkbuf_8`` of its
+   own. Every register is then one cell below the tree builder's leaves,
+   behind its gate or its leaf.
+3. Trunk. A ``clkbuf_16`` beside the pin drives the spine north up the
+   readout gap to channel B. Beside the spine stand nine rib drivers
+   (``clkbuf_16``), one for each region: the logic column at channels A, M
+   and B, and the readout gap, the gap between columns 1 and 2 and the east
+   strip at channels A and B. Each drives one wire to its region.
+4. Regions. Each gate and leaf joins the nearest region. The tree builder
+   builds one tree in each region from its rib driver's net
+   (``clock_tree_synthesis -clk_nets``); nine option sets (``cts_trials``)
+   are tried and the tree whose latest register is earliest is kept.
+5. Balance. A region whose latest register comes 0.2 ns or more before the
+   latest of all gets ``clkbuf_2`` delays in front of its rib driver. A bank
+   pin that comes more than 0.25 ns before the latest register gets them in
+   front of its leaf.
+6. Quads. The quads' registers see the clock about 2.0 ns after their own
+   pin, so the quads take it from a branch of their own: a ``clkbuf_16``
+   beside the pin drives the wire west along the south edge of the core
+   and north up the west side of the logic column to quad 1's height,
+   where three ``clkbuf_16`` stand, each driving the wire to one quad's
+   pin. Quad 1's wire is short, so its branch gets a ``clkbuf_2`` in front
+   when its pin comes 0.12 ns or more before the others'.
+7. The two sides. After routing, the top's registers behind the trunk came
+   about 0.45 ns later than the placement estimate, and the quads' pins
+   0.05 ns. The earlier side, counted with that allowance
+   (``clock_top_allowance``), gets ``clkbuf_2`` delays at its root until the
+   two are within 0.06 ns. The trunk, the quads' branch and every delay are
+   dont_touch.
 
 ``bx_clk``, ``fwd_clk0``, ``fwd_clk1`` and ``fwd_clk2`` take the tree
 builder's trees.
 
-The run record "pickerel_xmux: core clock tree" gives the insertion and
-skew of each version against the specification's 4.5 ns and 0.7 ns, and the
-run record "pickerel_xmux: larger outline, quad pin edges and the routed
-ECO" the three later attempts at a shorter tree. On the present layout the
-flat insertion is 4.721 ns at ss, over the limit.
+The run record "pickerel_xmux: planned core clock trunk" gives the stages,
+their delays and slews, and the insertion and skew of each version against
+the specification's 4.5 ns and 0.7 ns. Earlier attempts are in the run
+records "pickerel_xmux: core clock tree" and "pickerel_xmux: larger outline,
+quad pin edges and the routed ECO".
 
 Checks and what is not verified
 -------------------------------

@@ -32,3 +32,10 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-25,pickerel_xmux,rtl-bab5a77 AA ECO rounds until no miss (3 of 4),6_final,0.089,0.000,0.136,0,0,789357,59.4,76300
 2026-12-25,pickerel_xmux,rtl-bab5a77 AB double spacing on every clock net (not kept),6_final,-0.000,0.000,0.136,0,0,800231,59.5,76580
 2026-12-25,pickerel_xmux,rtl-bab5a77 AC own core_clk tree with levels of 8 8 6 4 4 loads (not kept; latest register 5.75 ns),4_cts,0.218,0.000,0.100,,,772675,59.2,77607
+2026-12-25,pickerel_xmux,rtl-bab5a77 AD outline 3820 x 2388 with the builder's own core_clk tree (not kept; flat insertion 5.033 ns),5_3_eco,0.104,0.000,0.134,0,0,788205,60.0,76097
+2026-12-25,pickerel_xmux,rtl-bab5a77 AE planned trunk with twelve tap buffers (not kept; 4.570 ns; skew 1.925 ns),5_3_eco,0.126,0.000,0.141,,1,797370,60.1,77209
+2026-12-25,pickerel_xmux,rtl-bab5a77 AF rib drivers to nine regions; gate copies and leaf buffers (not kept; 3.923 ns),5_3_eco,0.030,0.000,0.142,,1,795850,60.1,76833
+2026-12-25,pickerel_xmux,rtl-bab5a77 AG quad 1 pin evened out (not kept; utilization 55.40%),5_3_eco,0.088,0.000,0.144,,0,821380,60.4,80499
+2026-12-25,pickerel_xmux,rtl-bab5a77 AH quad abstract without obstruction over its pins (not kept; utilization 55.16%),5_3_eco,0.078,0.000,0.118,,0,800480,60.2,77575
+2026-12-25,pickerel_xmux,rtl-bab5a77 AI gate copies within 150 um and smaller leaves (not kept; skew 0.902 ns),5_3_eco,0.125,0.000,0.145,,0,785411,60.0,77509
+2026-12-25,pickerel_xmux,rtl-bab5a77 AJ bank leaves delayed (kept; 3.884 ns; skew 0.578 ns),5_3_eco,0.115,0.000,0.137,0,0,780946,60.0,76167
