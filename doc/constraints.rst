@@ -131,15 +131,15 @@ Quad port budgets
 The quad's core ports are budgeted from the top level's paths through them.
 All are on ``core_clk``. One core cycle gives 9.98 - 0.3 = 9.68 ns after setup
 uncertainty, to be shared between the quad and the top level. The quads are
-placed against the west edge, x = 0 to 680 um, stacked from south to north.
-The head registers, arbiter, grid and configuration units lie in the column
-from x = 680 to 950 um.
+placed against the west edge, x = 46 to 576 um, stacked from south to north.
+The head registers, arbiter, grid and configuration units lie in the logic
+column from x = 576 to 1,110 um.
 
 1. ``stg<i>_valid``, ``stg<i>_word``, ``stg<i>_mask``, ``stg<i>_cfg``. In the
    bypass case the classified word leaves the quad in cycle 1, straight from
    the word register through the classify logic, and the top level's head
    register takes it at the end of the same cycle. The top level needs an
-   input buffer, up to about 300 um of wire into the column, the head
+   input buffer, up to about 500 um of wire into the column, the head
    register's load select and its setup: about 2 ns. The output delay of
    ``stg<i>_valid`` is 3.0 ns, which leaves the quad 6.68 ns for the word
    register, the map lookup, the duplicate check and the bypass. The word,
@@ -236,10 +236,11 @@ that cross. Each exception has its reason in a comment above it.
      - The latches join clocks only along the scan chains.
 
 At the top level the quad's timing view checks ``core_rst_n`` against
-``fwd_clk`` at the quad's pin, so the top's bound on that crossing ends at
-the pin (``set_max_delay 9.98 -ignore_clock_latency -to``, with the hold
-check removed). An earlier form, from ``core_clk`` through the pin to the
-forwarded clocks, matched no path in sign-off's reading of the views.
+both ``core_clk`` and ``fwd_clk`` at the quad's pin. The top's bound covers
+only the crossing: ``set_max_delay 9.98 -ignore_clock_latency -through
+u_quad*/core_rst_n -to {fwd_clk0 fwd_clk1 fwd_clk2}``, with the hold check
+of the same paths removed. The quads' ``core_clk`` registers keep their
+recovery and removal checks against ``core_clk``.
 
 The scan exceptions apply once the chains are stitched (the SDC tests for a
 load on ``scan_in`` and for ``sky130_fd_sc_hd__dlxtn_1`` cells). In ``shift``
@@ -250,10 +251,11 @@ clock trees differ in insertion.
 Why the scan exceptions are safe
 --------------------------------
 
-Sign-off reports two of the functional-mode exceptions as false paths that
-also cover paths inside one clock: the hold exceptions through the quads'
-``scan_in`` pins, through the last quad's ``scan_out`` pins and through the
-lockup latches' outputs. Such paths are false for three reasons.
+The functional-mode hold exception through the lockup latches' outputs is a
+false path that also covers paths inside one clock. The quads' ``scan_in``
+pins and the last quad's ``scan_out`` pins keep their hold checks in
+``func``, since ``shift`` times the same ``core_clk`` paths. The latch paths
+are false for three reasons.
 
 1. The stitch connects a lockup latch's output, a chain's ``scan_in`` port,
    a quad's ``scan_in`` pin and the last quad's ``scan_out`` pin only to
