@@ -162,8 +162,8 @@ aligns the lanes as follows.
 2. The crossing number X of the next frame beat of the lowest-numbered
    present lane is taken. Every present lane then discards beats until the
    frame beat of crossing X + 3 is at its head. X + 3 lies far enough ahead
-   that no lane, whatever its quad's phase, has passed that beat before it
-   is told to stop.
+   that no lane within the deskew range (below), whatever its quad's phase,
+   has passed that beat before it is told to stop.
 3. When every present lane holds a whole word of crossing X + 3, and the
    current crossing window has ended, ``bx_now`` is set to X + 3 and the
    lanes are read on the grid from then on. If this does not happen within
@@ -183,6 +183,41 @@ its frame marker is discarded, so the lane slips by one beat. A second beat
 with a frame marker stays in the FIFO as the next window's first beat. A lane
 that lost or gained one beat is therefore back on the word boundary in the
 next window.
+
+Each lane FIFO holds 16 beats. Alignment reads every lane's word of one
+crossing in the same window, so a lane whose words arrive earlier than those
+of the latest present lane keeps that difference as a backlog in its FIFO.
+The deskew range is measured at the pins, from the frame beat of a crossing
+on the earliest present lane to the frame beat of the same crossing on
+another present lane:
+
+* every present lane may be up to 5 beats behind the earliest present lane
+  (62.4 ns at 80.16 MHz, two and a half crossings);
+* the lowest-numbered present lane may be up to 3 beats behind the earliest
+  present lane (37.4 ns, one and a half crossings), because its crossing
+  gives X in step 2.
+
+Within the range no word is lost and no lane error is counted, in any phase
+of the quads.
+
+A lane that is more than 5 beats behind the earliest present lane can make
+the FIFOs of the lanes ahead of it overflow. A beat that reaches a full lane
+FIFO is dropped, and the word that it belongs to is lost. The lane counts a
+lane error for it, as for a missing or extra frame marker. This recurs every
+few crossings for as long as the alignment lasts. The words of the latest
+lane are not lost. Every word that is emitted is a word that was sent,
+emitted once, with its own data, in its own crossing and to the sectors of
+its geometry entry. No word is emitted with data of another word.
+
+When the lowest-numbered present lane is more than 3 beats behind another
+present lane, the lane ahead can have passed the frame beat of crossing
+X + 3 before it is told to stop. The alignment then times out, starts
+again, and does not complete while the skew lasts. No word enters
+meanwhile.
+
+The block does not align again by itself in either case. The chip, or the
+system, brings the link boards within the deskew range and then sends a
+resync command or resets the block.
 
 Classification
 --------------
