@@ -73,13 +73,16 @@ Data words carry the slot's crossing number unless a case needs another (the
 early, late and outside-window cases, the staging burst, and copies eight
 and nine windows apart).
 
-A lane can be made faulty in four ways:
+A lane can be made faulty in five ways:
 
 * dead: frame and data held at 0;
 * one beat lost: from a chosen edge on, each beat is sent one edge early;
 * one beat gained: from a chosen edge on, each beat is sent one edge late,
   so the beat before that edge is sent twice;
-* its quad's clock stopped for some crossings.
+* its quad's clock stopped for some crossings;
+* skewed: from a reset on, each beat is sent a chosen number of edges late,
+  so that its words of every crossing reach the pins that many beats after
+  those of the other lanes.
 
 Reset
 ~~~~~
@@ -148,7 +151,12 @@ what the specification leaves free:
 * how many of the windows after a stopped clock find a lane FIFO empty. A
   lane whose quad's clock stops counts at least one lane error and at most
   one a window in the windows that the run names. The lane is then out of
-  step, and the model leaves it unread until the next alignment.
+  step, and the model leaves it unread until the next alignment;
+* beyond the deskew range, which words of the lanes ahead of the skewed lane
+  are lost, and how many lane errors those lanes count. Each of their words
+  that is emitted must still match a word that the model queued for that
+  sector and crossing, whole and once. The skewed lane's words are expected
+  as usual.
 
 The bench keeps away from what the specification leaves open in time. The
 lane enables are not used between the window of a write to them and the
@@ -195,6 +203,11 @@ Checks
    * - Readout bus
      - ``ro_out`` in ``bx_clk`` cycle k equals ``ro_in`` of cycle k - 3,
        also during reset. Inputs change 11 ns after the rising edge.
+   * - Deskew
+     - Within the range every word is emitted and every lane error counter
+       reads zero. Beyond it, each lane counts at least as many lane errors
+       as it lost words, no word of the skewed lane is lost, and words and
+       lane errors are lost and counted in at least one case.
 
 Ordering outcomes
 -----------------
@@ -445,7 +458,12 @@ The sign-off configuration runs each of these once, with the seed given.
        one quad well before the end of the drain and two around it. In both,
        the reset moves by quarters of a core cycle from step to step, and
        each lane sends a probe after the alignment (a data word, or a
-       counter read).
+       counter read). Last, five resets, each on a new phase draw, with one
+       lane skewed: lane 6 by 5 beats and lane 0 (the lowest present lane)
+       by 3, at the edge of the deskew range, then lanes 6, 1 and 9 by 8
+       beats, beyond it. After each alignment, 100 crossings in which every
+       lane sends one word for one sector, then a read of every lane's error
+       counter, all configuration words on the skewed lane.
      - Alignment without the dead lane; latency figures for each draw; no
        error counted on a dead lane; quad 2 left out while its domain is
        held in reset, its later words ignored and not counted until the
@@ -457,7 +475,11 @@ The sign-off configuration runs each of these once, with the seed given.
        probes show it: lane 0 always present, a lane whose last frame beat before
        the end of the drain is later, or whose first frame beat after its
        clock starts is earlier, never less present than another, the four
-       lanes of a quad present together, and both outcomes seen.
+       lanes of a quad present together, and both outcomes seen. At the edge
+       of the deskew range, every word emitted and no lane error. Beyond it,
+       every emitted word one that was sent, whole, once and to its own
+       sector, every word of the skewed lane emitted, and on each other
+       lane at least one lane error for every word lost.
 
 Latency
 -------
@@ -492,11 +514,42 @@ output register, so it bounds the latency from above and also holds the
 lane front end (capture, FIFO write, synchronizer) and the alignment
 margin.
 
+Deskew range
+------------
+
+The interface specification's deskew range comes from a probe run of this
+bench, not kept in the repository, that skews one lane by 0 to 20 beats, with
+a reset, a new phase draw and 40 crossings of data words on every lane at
+each step, and counts the lane FIFOs' dropped beats and the readers' lane
+errors. It was run with seeds 1 to 8 on the RTL at revision a394ea0, with
+lane 5 skewed, and with lane 0, the lowest present lane, skewed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skewed lane
+     - Largest skew with no loss in all 8 draws
+     - First loss
+   * - Lane 5
+     - 5 beats
+     - 6 beats in one draw (seed 2), 7 beats in the other seven. The
+       lanes of one to three quads then lose a word and count a lane error
+       every few crossings
+   * - Lane 0
+     - 3 beats
+     - 4 beats in seven draws, 5 beats in the eighth (seed 8): the
+       alignment times out and starts again at every attempt
+
+From about 11 beats on lane 5 the lanes ahead also overflowed while the
+alignment held, and from 19 beats (18 in two draws) the alignment timed
+out. The ``phases`` run checks 5 and 3 beats, and 8 beats on three lanes.
+
 Figures
 -------
 
-From the RTL at revision bab5a77 and the bench at revision 0de7c24, in the
-bench check of ``signoff run signoff/pickerel_xmux.toml --only
+From the RTL at revision bab5a77 and the bench at revision 0de7c24 (the
+skew figures from the bench that added the skew cases), in the bench check
+of ``signoff run signoff/pickerel_xmux.toml --only
 bench,coverage,mutants``, which runs the sign-off seeds with
 ``+period_ns=9.98``. Another draw of mutants (``--seed N``) gives the same
 bench figures.
@@ -541,15 +594,24 @@ bench figures.
    * - ``overload_burst_staging_overflows``
      - 0 of 287 words, all emitted
      - ``overload``
+   * - ``skew2_lane6_8beats_lost_words``, ``skew3_lane1_8beats_lost_words``,
+       ``skew4_lane9_8beats_lost_words``
+     - 73, 117 and 110 of the 1,100 words of the other eleven lanes, none of
+       the skewed lane's
+     - ``phases``
+   * - ``skew_beyond_lost_words``, ``skew_beyond_lane_errors``
+     - 300 words lost and 439 lane errors counted on the lanes ahead, over
+       the three cases
+     - ``phases``
 
 In the ``late`` run the six sector late counters read 16,984 to 17,008
 after the first 1,400 crossings of its last part, and 65535 at the end
 (replies printed with ``+test=late +seed=6 +debug``).
 
-All ten runs take 5.1 s of RTL simulation together in the bench check of
+All ten runs take 5.5 s of RTL simulation together in the bench check of
 ``signoff run signoff/pickerel_xmux.toml --only bench,coverage,mutants``
-(default draw) on the bench with the ordering checks, none more than 1.8 s
-(``late``, 193 us simulated; ``phases`` takes 1.4 s for 161 us). The bench
+(default draw) on the bench with the skew cases, none more than 1.8 s
+(``phases``, 202 us simulated; ``late`` takes 1.8 s for 193 us). The bench
 figures above are the same in that check. The ``config`` and ``late`` runs
 of revision 2d002ca also passed in the team's four-state simulator; the
 runs of this revision have not been run there.
@@ -558,9 +620,9 @@ Mutants
 -------
 
 The sign-off command's function checks, run with ``signoff run CONFIG
---only bench,coverage,mutants`` on the bench with the ordering checks and
-the four-and-one cases, and the RTL at revision bab5a77, gave the results
-below. The lane-quad partition is
+--only bench,coverage,mutants`` on the bench with the ordering checks, the
+four-and-one cases and the skew cases, and the RTL at revision bab5a77, gave
+the results below. The lane-quad partition is
 tested where it stands, through ``dut.u_quad0`` to ``dut.u_quad2``.
 
 .. list-table::
@@ -674,23 +736,20 @@ Survivors of that draw that the bench does not reach:
   would have to stop quad 2's clock before a reset at a read count that it
   cannot see from the ports;
 * a lane FIFO's full flag stuck at 0 in the write enable of one entry, on
-  two lanes (control). A lane FIFO holds 16 beats. It fills only when a
-  present lane's crossing numbers run behind those of the lowest present
-  lane: alignment holds the other lanes at their frame beat of crossing
-  X + 3 until the late lane gets there, and they keep that backlog when the
-  grid starts. Simulated with the RTL, a lane running up to about 5 beats
-  late gave no drop. With a longer lag the lanes that hold the backlog
-  overflowed, in the hold or on the grid, every few crossings for as long
-  as the alignment lasted, each time losing a word and counting a lane
-  error. Where the FIFOs had also overflowed during the hold, those lanes
-  then delivered their words several crossings ahead of ``bx_now``, where
-  they were counted late. A lag that outlasts the hold's 32 cycles makes
-  the alignment time out and start again, as the specification says.
-  The specification states no lane FIFO depth and no limit on how far
-  behind a present lane may be. A lasting loss on lanes that are in step
-  is not an outcome that the specification can state as intended, so it is
-  left to a decision on the design, and the bench has no check for it (see
-  `Readings of the specification`_);
+  two lanes (control). The skew cases of the ``phases`` run now overflow
+  the FIFOs of all lanes but the skewed one, and the overflows fall on
+  every entry, yet the mutants change no output there. The full flag
+  compares the write count with the read count after its two-flop
+  synchronizer, which is one to two forwarded-clock edges old. A lane is
+  read in the last two cycles of every window, so at most one core cycle
+  passes without a read, and that delay always covers a read. The entry
+  that the write pointer finds full has therefore already been read, and a
+  write into it under the mutant destroys nothing. In the three cases of 8
+  beats, a copy of the ``phases`` run (seed 10) that printed each lane
+  FIFO's unread beats whenever its full flag was set found 13 or 14 at all
+  542 such edges, never 16. Only a FIFO that is full while no reads take
+  place, in the alignment's hold at skews from about 11 beats, holds 16
+  unread beats, and then only the entry at its write pointer is hit;
 * the arbiter's turn between the halves while a sector's allocation is
   crowded stuck at the upper half (control). The lower half then waits
   whenever both halves request a crowded sector. Within the rated load no
@@ -823,8 +882,11 @@ reasoning from the RTL, not a test:
   to a sector in the window of a write to its delay and the three after
   it, so no check can see this.
 
-The two lane FIFO full-flag survivors (control) need a lane FIFO overflow,
-whose outcome is open, as in the ``--seed 2`` draw.
+The two lane FIFO full-flag survivors (control), one in the write enable of
+an entry and one in the full flag itself, are not caught by the skew cases,
+for the reason given for the ``--seed 2`` draw. With the full flag stuck at
+0 the lane drops no beat at 8 beats of skew, so it loses fewer words than
+the check allows.
 
 The uncovered branches of the top level are the timeout of the alignment's
 search for the lowest lane's frame beat and a quad's read of a counter
@@ -856,9 +918,8 @@ below and avoids depending on it where it can.
        check allows for them.
    * - A lane FIFO that overflows while alignment holds
      - Emptied by the next drain, as the specification's drain of 128
-       cycles implies. No run aligns with a present lane more than a
-       crossing behind the lowest present lane, so no lane FIFO overflows.
-       The outcome of a longer lag is open (see `Mutants`_).
+       cycles implies. Each skew case of the ``phases`` run ends with a
+       reset, and the next alignment finds every lane within the range.
    * - Read of a geometry entry within 16 cycles of a write to it
      - Not used.
    * - The cycle in which the drain ends, and the time from a lane pin to

@@ -96,6 +96,7 @@ module pickerel_xmux_tb;
   bit        dead [LANES];
   longint    shift_from [LANES];
   longint    gain_from [LANES];
+  int        skew_beats [LANES];
   bit [72:0] ro_history [longint];
 
   bit        monitor_on;
@@ -158,7 +159,7 @@ module pickerel_xmux_tb;
       return 17'h0;
     if (beat_override.exists(lane_key(lane, beat_index)))
       return beat_override[lane_key(lane, beat_index)];
-    normal = beat_index;
+    normal = beat_index - skew_beats[lane];
     if (shift_from[lane] >= 0 && beat_index >= shift_from[lane])
       normal = beat_index + 1;
     if (gain_from[lane] >= 0 && beat_index >= gain_from[lane])
@@ -1991,6 +1992,16 @@ module pickerel_xmux_tb;
   // several phase draws, one of them with a dead lane that alignment must leave out
 
   int gap_read_window;
+
+  typedef struct {
+    int        late;
+    int        beats;
+    bit [11:0] lossy;
+    int        first;
+    int        read_window;
+  } skew_case_t;
+
+  skew_case_t skew_cases [$];
   int phase_first [4];
   int phase_last [4];
   bit [11:0] phase_present [4];
@@ -2157,7 +2168,108 @@ module pickerel_xmux_tb;
       error($sformatf("the restart ladder found %0d quads present and %0d not present", restart_inside, restart_outside));
     figure("restart_ladder_present", restart_inside);
     figure("restart_ladder_absent", restart_outside);
+
+    // one lane behind the others at the edge of the deskew range (5 beats, or 3 for the lowest
+    // present lane) and beyond it (8 beats), each on a new phase draw
+    skew_case(6, 5, 0);
+    skew_case(0, 3, 0);
+    skew_case(6, 8, 1);
+    skew_case(1, 8, 1);
+    skew_case(9, 8, 1);
   endtask
+
+  // the skewed lane sends every beat that many edges late. All configuration words go on that
+  // lane, whose own words are never lost.
+  task automatic skew_case(int late, int beats, bit beyond);
+    skew_case_t c;
+    int n;
+    int a;
+    rst_n = 1'b0;
+    model.add_event(EV_RESET, now_ps(), 0, 0, 12'h0);
+    present_lanes = 12'hfff;
+    for (int l = 0; l < LANES; l++) begin
+      dead[l] = 0;
+      skew_beats[l] = l == late ? beats : 0;
+    end
+    draw_phases();
+    delay_until(now_ps() + 100000);
+    rst_n = 1'b1;
+    bench_geometry_reset();
+    a = slot_now() + 72;
+    c.late = late;
+    c.beats = beats;
+    c.lossy = beyond ? 12'hfff & ~(12'h1 << late) : 12'h0;
+    model.add_event(EV_SKEW, 0, a, beats, c.lossy);
+    model.add_event(EV_ALIGN, 0, a, a, present_lanes);
+    wait_slot(a);
+    n = slot_now() + 2;
+    for (int l = 0; l < LANES; l++)
+      put(late, n + l, geometry_write(l, 0, 1 << (l % SECTORS)));
+    n = n + LANES + 10;
+    c.first = n;
+    for (int k = 0; k < 100; k++)
+      for (int l = 0; l < LANES; l++)
+        put(l, n + k, data_word(n + k, 0, l / SECTORS, 0, random_strips()));
+    n = n + 100;
+    c.read_window = n;
+    for (int l = 0; l < LANES; l++)
+      put(late, n + l, config_word(1, 3, 4 * l, 0));
+    wait_slot(n + LANES + 30);
+    skew_cases.push_back(c);
+    rst_n = 1'b0;
+    model.add_event(EV_RESET, now_ps(), 0, 0, 12'h0);
+    for (int l = 0; l < LANES; l++)
+      skew_beats[l] = 0;
+    delay_until(now_ps() + 100000);
+    rst_n = 1'b1;
+    await_alignment();
+    wait_slot(slot_now() + 10);
+  endtask
+
+  // beyond the range every emitted word was sent (the model matches each once, whole), and each lane
+  // counts at least one lane error for every word of its own that was lost
+  function automatic void skew_checks();
+    int beyond_errors;
+    int beyond_lost;
+    beyond_errors = 0;
+    beyond_lost = 0;
+    foreach (skew_cases[i]) begin
+      int lost [LANES];
+      int case_lost;
+      case_lost = 0;
+      foreach (lost[l])
+        lost[l] = 0;
+      foreach (model.expected[x])
+        if (model.expected[x].read_window >= skew_cases[i].first
+            && model.expected[x].read_window < skew_cases[i].read_window
+            && !model.expected[x].cleared && model.expected[x].matched < 0)
+          lost[model.expected[x].lane]++;
+      for (int l = 0; l < LANES; l++) begin
+        longint errors;
+        errors = model.counter_reply(4 * l, skew_cases[i].read_window);
+        if (errors < 0) begin
+          error($sformatf("skew case %0d: no reply to the read of lane %0d's errors", i, l));
+          continue;
+        end
+        if (lost[l] > 0 && !skew_cases[i].lossy[l])
+          error($sformatf("skew case %0d: lane %0d lost %0d words", i, l, lost[l]));
+        if (errors < lost[l])
+          error($sformatf("skew case %0d: lane %0d lost %0d words and counted %0d lane errors", i, l, lost[l], errors));
+        if (skew_cases[i].lossy[l]) begin
+          beyond_errors += int'(errors);
+          beyond_lost += lost[l];
+          case_lost += lost[l];
+        end
+      end
+      if (skew_cases[i].lossy != 0)
+        figure($sformatf("skew%0d_lane%0d_%0dbeats_lost_words", i, skew_cases[i].late, skew_cases[i].beats),
+               case_lost);
+    end
+    if (beyond_errors == 0 || beyond_lost == 0)
+      error($sformatf("beyond the deskew range %0d words lost and %0d lane errors counted", beyond_lost, beyond_errors));
+    figure("skew_beyond_lost_words", beyond_lost);
+    figure("skew_beyond_lane_errors", beyond_errors);
+  endfunction
 
   // presence at the end of the drain. After a reset, lanes 1 to 11 fall silent (frame and data at 0)
   // one after another around the end of the drain, while lane 0 goes on, and all send again before
@@ -2374,6 +2486,7 @@ module pickerel_xmux_tb;
       dead[l] = 0;
       shift_from[l] = -1;
       gain_from[l] = -1;
+      skew_beats[l] = 0;
       lane_data[l] = 16'h0;
       lane_frame[l] = 1'b0;
     end
@@ -2467,6 +2580,7 @@ module pickerel_xmux_tb;
         end
         for (int l = 4; l < 8; l++)
           figure($sformatf("stopped_clock_lane%0d_errors", l), model.counter_reply(4 * l, gap_read_window));
+        skew_checks();
       end
       default: ;
     endcase

@@ -11,6 +11,7 @@ package xmux_model;
   localparam int EV_REPLY_FLOOD = 3;
   localparam int EV_CONFIG_FLOOD = 4;
   localparam int EV_LANE_GAP = 5;
+  localparam int EV_SKEW = 6;
 
   // cycles from a window's last cycle to the output register at delay 0, beat 0 and beat 1
   localparam int OUTPUT_FIRST = 8;
@@ -117,6 +118,7 @@ package xmux_model;
     longint    cycle;
     int        choice;
     int        side;
+    bit        lossy;
   } expected_t;
 
   typedef struct {
@@ -203,6 +205,8 @@ package xmux_model;
     bit        reading;
     bit [11:0] present;
     bit [11:0] untracked;
+    bit [11:0] lossy;
+    int        skew;
     longint    read_pointer [LANES];
     int        resync_window;
     int        stop_window;
@@ -223,6 +227,8 @@ package xmux_model;
       reading = 0;
       present = '0;
       untracked = '0;
+      lossy = '0;
+      skew = 0;
       resync_window = -1;
       stop_window = -1;
       last_window = 0;
@@ -337,7 +343,7 @@ package xmux_model;
       bit [16:0] first;
       bit [16:0] second;
       j = read_pointer[lane];
-      if (!beat_log.exists(beat_key(lane, j)) || j > 2 * n + 1) begin
+      if (!beat_log.exists(beat_key(lane, j)) || j > 2 * n + 1 + skew) begin
         stimulus($sformatf("lane %0d has no beat %0d for window %0d", lane, j, n));
         return 0;
       end
@@ -347,7 +353,7 @@ package xmux_model;
         read_pointer[lane] = j + 1;
         return 0;
       end
-      if (!beat_log.exists(beat_key(lane, j + 1)) || j + 1 > 2 * n + 1) begin
+      if (!beat_log.exists(beat_key(lane, j + 1)) || j + 1 > 2 * n + 1 + skew) begin
         stimulus($sformatf("lane %0d second beat %0d late for window %0d", lane, j + 1, n));
         return 0;
       end
@@ -395,12 +401,21 @@ package xmux_model;
       reading = 1;
       present = lanes;
       untracked = '0;
+      // a lane skewed by up to skew beats behind the others; beyond the deskew range the lanes that
+      // hold the backlog may lose words, each counted as a lane error of its lane
+      lossy = '0;
+      skew = 0;
+      foreach (events[i])
+        if (events[i].kind == EV_SKEW && events[i].first == a) begin
+          skew = events[i].last;
+          lossy = events[i].lanes;
+        end
       epochs.push_back('{first: a, last: 1 << 30});
       for (int l = 0; l < LANES; l++) begin
         if (!lanes[l])
           continue;
         found = 0;
-        for (j = 2 * a - 2; j <= 2 * a + 1; j++) begin
+        for (j = 2 * a - 2; j <= 2 * a + 1 + skew; j++) begin
           if (beat_log.exists(beat_key(l, j)) && beat_log[beat_key(l, j)][16] && beat_log[beat_key(l, j)][12:1] == 12'(orbit_wrap(a + crossing_offset))) begin
             read_pointer[l] = j;
             found = 1;
@@ -664,6 +679,9 @@ package xmux_model;
       if (overload || in_event(EV_CONFIG_FLOOD, n))
         for (int l = 0; l < LANES; l++)
           counter_unknown[4 * l + 3] = 1;
+      for (int l = 0; l < LANES; l++)
+        if (lossy[l])
+          counter_unknown[4 * l + 0] = 1;
       for (int l = 0; l < LANES; l++) begin
         has[l] = 0;
         candidate[l] = 0;
@@ -810,7 +828,8 @@ package xmux_model;
           x.cycle = -1;
           x.choice = arrival_side[k][i] >= 0 ? choice[l] : -1;
           x.side = arrival_side[k][i];
-          if (x.choice >= 0)
+          x.lossy = lossy[l];
+          if (x.choice >= 0 || x.lossy)
             x.optional = 1;
           key_index[k].push_back(expected.size());
           expected.push_back(x);
