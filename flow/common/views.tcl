@@ -6,6 +6,11 @@ load_stage 6_final
 set views $build/views
 file mkdir $views
 write_abstract_lef $views/$::env(TOP).lef
+# The abstract draws a pin's own wire inside the block as an obstruction
+# over the pin, and a router above then counts its wire onto the pin as a
+# spacing violation. That metal is the pin's own net, so it leaves the
+# obstruction.
+exec tclsh flow/common/abstract_pins.tcl $views/$::env(TOP).lef
 write_verilog $views/$::env(TOP).v
 file copy -force $build/6_final.gds $views/$::env(TOP).gds
 foreach corner $corners {
