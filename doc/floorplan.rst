@@ -502,7 +502,9 @@ settings ``clock_*`` and ``quad_*``):
 1. Gates. Every clock gate is sized to ``sdlclkp_4`` and copied, one copy
    for each group of at most 8 of its registers within 150 um (half
    perimeter), on the same clock, enable and scan enable. Each copy drives
-   its registers itself, within sign-off's 150 ps of clock slew at tt.
+   its registers itself. Once the trees are built, a gate whose registers
+   the placement estimate gives more than 0.22 ns of clock slew at ss gets
+   one more copy for half of them, for sign-off's 150 ps at tt (46 gates).
 2. Leaves. The free registers are grouped by the same rule, at most 16
    within 100 um, each group under a leaf buffer (``clkbuf_4``, ``_8`` or
    ``_16`` by its count). Each bank clock pin has a ``clkbuf_8`` of its

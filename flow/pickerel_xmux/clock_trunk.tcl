@@ -208,3 +208,40 @@ proc balance_macros {} {
   puts [format "clock trunk: latest register %.3f ns, %d delay cells in front of bank leaves" $latest $added]
   detailed_placement
 }
+
+# A gate whose registers the placement estimate gives more than
+# clock_gate_slew of clock slew at ss gets a copy for half of them. Sign-off
+# allows 150 ps at tt, which came to about 0.26 ns at ss after routing and
+# 0.24 ns in the estimate, on valid-row groups 150 um long.
+proc split_slow_gates {} {
+  set ::tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  set split 0
+  foreach gate [$::block getInsts] {
+    if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
+    set gated [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
+      expr {[$load isInputSignal] ? [point $load] : [continue]}
+    }]
+    if {[llength $gated] < 2} continue
+    set worst [tcl::mathfunc::max {*}[lmap load $gated {
+      get_property [get_pins [[lindex $load 2] getName /]] slew_max_rise
+    }]]
+    if {$worst <= $::clock_gate_slew} continue
+    lassign [halves $gated] first second
+    set copy [odb::dbInst_create $::block [$gate getMaster] [$gate getName]_split]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [clock_net [$copy getName]_gated]
+    [$copy findITerm GCLK] connect $net
+    foreach load $second {
+      move_load [lindex $load 2] $net
+    }
+    place_at $gate {*}[centre $first]
+    place_at $copy {*}[centre $second]
+    incr split
+  }
+  puts "clock trunk: $split gates split for their slew"
+  detailed_placement
+}

@@ -180,6 +180,7 @@ foreach options $cts_trials {
 restore_snapshot clock_trials_base
 build_trees $best
 if {$clock_trunk} {
+  split_slow_gates
   balance_regions
   balance_macros
 }

@@ -94,6 +94,8 @@ set clock_trunk_cell sky130_fd_sc_hd__clkbuf_16
 # for sign-off's 150 ps of clock slew at tt.
 set clock_gate_direct 8
 set clock_gate_span 150
+# a gate over this clock slew in ns at ss, in the placement estimate, is split
+set clock_gate_slew 0.22
 # free registers under a leaf buffer, at most this many within this span
 set clock_leaf_size 16
 set clock_leaf_span 100
