@@ -6,10 +6,10 @@ a hard block of 3,820 x 2,388 um for the chip's top level. It holds its own
 clock trees, power grid and scan chains. The ports and their behaviour are
 in the interface manual.
 
-Unless a figure names another run, the figures below come from the sign-off
-runs of commit be08b6e on the layout of commit 72fd374 (both levels SIGNOFF
-PASS, parasitics extracted on 2026-12-25 at 20:20 UTC for the top and 20:16
-UTC for the quad), and from ``make handoff`` on those runs. ``make handoff``
+Unless a figure names another run, the figures below come from the release
+1.0 run: ``make signoff`` from an empty build of commit 06a158f (both levels
+SIGNOFF PASS, parasitics extracted on 2026-12-26 at 01:07 UTC for the top
+and 00:49 UTC for the quad), and ``make handoff`` on those runs. ``make handoff``
 writes the same figures into the package's note, so they can be regenerated
 on any later layout.
 
@@ -114,8 +114,8 @@ Power
 The block has one supply, VDD and VSS at 1.8 V. The abstract gives each as
 straps on met5 that span the whole width, 4 um wide and 100 um apart: 24
 VSS straps centred at y = 35.88 um and every 100 um up to 2,335.88 um, and
-23 VDD straps 50 um above each, up to 2,285.88 um. The chip's own met5 straps must run over these, east to west,
-SRAMs included. The block's grid joins them with vias.
+23 VDD straps 50 um above each, up to 2,285.88 um. The chip's own met5
+straps must run over these, east to west, SRAMs included. The block's grid joins them with vias.
 
 The static IR drop was analysed with the block fed at both ends of every
 met5 strap, 2 um inside the west and east edges of the die (x = 2.0 and
@@ -123,8 +123,8 @@ met5 strap, 2 um inside the west and east edges of the die (x = 2.0 and
 prints them from the layout into the top's sign-off configuration. The drop
 must stay within 2.4% of the supply at the top level, the quads' supply pins
 included, and 0.6% inside a quad, 3% in all. The top's drop in sign-off is
-1.139% and a quad's own 0.032%, so that at a quad's pins plus inside it the
-drop is at most 0.373%. These figures count 8 mW for each SRAM and are
+1.156% and a quad's own 0.032%, so that at a quad's pins plus inside it the
+drop is at most 0.372%. These figures count 8 mW for each SRAM and are
 estimates. A chip grid that feeds the straps elsewhere, or only at one end,
 changes them.
 
@@ -157,10 +157,10 @@ to every register and SRAM clock pin of both levels, in functional mode:
      - Limit (ns)
    * - ``core_clk``
      - 23,323
-     - 4.721
-     - 0.525
-     - 1.741
-     - 0.249
+     - 3.907
+     - 0.634
+     - 1.407
+     - 0.239
      - 4.5, 0.7
    * - ``fwd_clk0`` to ``fwd_clk2``
      - 1,240 each
@@ -171,14 +171,13 @@ to every register and SRAM clock pin of both levels, in functional mode:
      - 3.5, 0.5
    * - ``bx_clk``
      - 220
-     - 2.499
-     - 0.088
-     - 0.935
-     - 0.038
+     - 2.461
+     - 0.099
+     - 0.923
+     - 0.042
      - 4.0, 0.6
 
-``core_clk``'s insertion at ss is over the specification's 4.5 ns and is
-listed as open. The port budgets of ``core_clk`` and ``bx_clk`` count from
+Every clock is within the specification's limits. The port budgets of ``core_clk`` and ``bx_clk`` count from
 the mean arrival at the top's registers (see `Port budgets`_), so a
 chip-level clock plan sees the block's outputs that much later than the
 pin's edge.
@@ -258,15 +257,15 @@ register of the hand-off SDC:
      - ff_n40C_1v95 (ns)
      - Reference register
    * - ``core_clk``
-     - 4.277, register 4.275
-     - 2.387, register 2.389
-     - 1.583, register 1.585
-     - ``u_seq2/u_valid/g_group[17].flags[11]$_DFF_P_``
+     - 3.457, register 3.457
+     - 1.918, register 1.918
+     - 1.263, register 1.263
+     - ``u_seq1/u_valid/g_group[7].flags[7]$_DFF_P_``
    * - ``bx_clk``
-     - 2.352, register 2.349
-     - 1.312, register 1.313
-     - 0.878, register 0.880
-     - ``u_ro_stage3/q[54]$_DFF_P_``
+     - 2.297, register 2.301
+     - 1.292, register 1.294
+     - 0.867, register 0.870
+     - ``u_ro_stage3/q[20]$_DFF_P_``
 
 A chip-level plan that counts from the pins must subtract the mean arrival
 from the output budgets and add it to the input budgets.
@@ -317,35 +316,35 @@ unannotated net:
      - Quad sign-off
    * - ``func``
      - ss_100C_1v60
-     - 0.090
-     - 0.090
-     - 0.458
-     - 0.458
+     - 0.118
+     - 0.114
+     - 0.463
+     - 0.463
      - 0.370
    * - ``func``
      - ff_n40C_1v95
-     - 2.955
-     - 2.955
+     - 2.958
+     - 2.958
      - 0.103
-     - 0.136
+     - 0.138
      - 0.098
    * - ``shift``
      - ss_100C_1v60
-     - 6.682
-     - 6.684
+     - 4.195
+     - 4.195
      - 0.526
-     - 0.562
+     - 0.586
      - 0.370
    * - ``shift``
      - ff_n40C_1v95
-     - 8.032
-     - 8.030
+     - 7.242
+     - 7.242
      - 0.103
-     - 0.150
+     - 0.147
      - 0.098
 
-Setup agrees with the top's sign-off within 2 ps, which is the reference
-register's distance from the mean at ss and ff. The hold figures are lower
+Setup agrees with the top's sign-off within 4 ps, which is the reference
+register's distance from the mean at ss. The hold figures are lower
 because the package is timed through the quads' cells, where the top's
 sign-off sees only the quad's Liberty view. At ff the worst hold path lies
 inside ``u_quad0`` (a scan input of a lane FIFO entry, 0.10 ns), which the
@@ -375,13 +374,13 @@ capture flops.
    * - top
      - ss_100C_1v60
      - 12
-     - 0.143
+     - 0.142
      - 11
    * - top
      - ff_n40C_1v95
      - 12
-     - 0.052
-     - 9
+     - 0.050
+     - 1
    * - quad
      - ss_100C_1v60
      - 4
@@ -412,9 +411,9 @@ The SRAM ``sky130_sram_2kbyte_1rw1r_32x512_8`` has only a typical view (TT,
    ``pickerel_xmux.<corner>.lib`` that pass through the banks, and the
    slacks above on paths through the banks. Timing takes the typical view at
    ss and ff alike, with a 10% derate on the SRAM's own delays.
-2. The block's power, 309.9 mW in the sign-off workload at tt_025C_1v80,
+2. The block's power, 314.4 mW in the sign-off workload at tt_025C_1v80,
    205.2 mW of it in the macros (SRAMs and quads).
-3. The static IR drop (1.139% at the top level), which counts 8 mW for each
+3. The static IR drop (1.156% at the top level), which counts 8 mW for each
    SRAM.
 
 Not checked

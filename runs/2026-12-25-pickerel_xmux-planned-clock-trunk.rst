@@ -5,7 +5,7 @@ The specification limits core_clk's insertion over every sink at every level
 to 4.5 ns and its skew to 0.7 ns, at ss_100C_1v60. On the layout of commit
 72fd374 the flat clock check read 4.721 ns. The outline then came down to
 3,820 x 2,388 um, the specification's 9.13 mm2 at 55% utilization. This
-record covers the runs AD to AJ of ``runs/flow_runs.csv``, all of the top
+record covers the runs AD to AO of ``runs/flow_runs.csv``, all of the top
 level at 4 threads from the same RTL and the same quad, each judged by the
 project's flat clock check (``scripts/sta_check.sh clock_tree top``) on the
 flow's routed netlists and parasitics.
@@ -91,14 +91,59 @@ Runs
      - A bank pin more than 0.25 ns before the latest register gets
        delays in front of its leaf (22 cells)
      - 3.884, 0.578
-     - Kept. Utilization 54.95%.
+     - Utilization 54.95%. Its whole sign-off run failed two checks (below).
+   * - AK
+     - Gates copied for groups of 8 within 100 um (840 copies); die
+       3,822 x 2,388.16 um
+     - 4.039, 0.613
+     - Clock slew at tt at most 140 ps. Utilization 55.03%: the height
+       still gave 869 rows, since the row count rounds down.
+   * - AL
+     - As AK on 3,822 x 2,388.2 um (870 rows, 8,264 sites)
+     - 4.226, 0.672
+     - Utilization 55.11%: the top's cells came out 12,000 um2 larger
+       after routing and the ECO stage.
+   * - AM
+     - Groups of 8 within 150 um as in AJ; a gate over 0.22 ns of clock
+       slew at ss in the placement estimate split in two (46 gates); die
+       3,820 x 2,388 um
+     - 3.907, 0.634
+     - Kept. Clock slew at tt at most 135 ps, no router violation.
+       Utilization 55.04%.
+   * - AN
+     - As AM on 3,822 x 2,388.2 um
+     - 3.888, 0.488
+     - Utilization 54.97%, but one met2 spacing marker at quad 1's
+       ``nbr_lo_out[24]``, beside the quad's own metal, which three rounds
+       of routing that net again left in place.
+   * - AO
+     - As AM on 3,822.9 x 2,388.2 um, the largest core within 9.13 mm2
+       (8,266 sites, 870 rows)
+     - 4.216, 0.659
+     - Utilization 55.03%.
 
 Run AJ at the flow's ECO stage: setup +0.115 ns, hold +0.137 ns (ff), no
-router violation, no antenna net. The release build repeats it exactly
-(same DEF).
+router violation, no antenna net. Its whole sign-off run failed two checks:
+
+- ``clocks``: clock slew 168 ps at tt (at most 150 ps) on 64 valid-row
+  registers, behind gates of 8 registers spread over up to 150 um. The
+  placement estimate gave them 0.24 to 0.26 ns at ss, the routed layout
+  0.29 ns. Runs AK and AM split such gates.
+- ``routing``: 150 met2 and met3 spacing markers between the top's wires
+  and the quads. Sign-off reads the quad's own abstract, which still drew
+  each pin's own metal as an obstruction over the pin, while the flow read
+  the trimmed copy. The trim now happens where the abstract is written
+  (``flow/common/abstract_pins.tcl``), so both read the same.
+
+The area of the top's cells after routing varies by about 0.1 point of
+utilization from one outline to the next (runs AK to AO), with the repair
+in the ECO stage. No run kept utilization at or below 55.0% with
+everything else met; AM is kept for its insertion, slew and clean routing.
 
 Stages of the layout of run AJ
 ------------------------------
+
+The trunk of run AM is the same; its regions' trees differ in detail.
 
 Routed parasitics at ss_100C_1v60, from the pin (arrival 0.094 ns) to the
 top's latest register, ``u_alloc4/pending_a[2]``:
@@ -140,8 +185,12 @@ quads' leaves 0.775 ns (800 um, slew 0.449 ns at the pin); quad 1's delay
 Result
 ------
 
-Flat insertion 3.884 ns and skew 0.578 ns at ss, 1.406 ns and 0.212 ns at
-ff, within the specification's 4.5 ns and 0.7 ns (the latest sink is a
-register of ``u_quad2``). The top's side grew about 0.45 ns from the
-placement estimate to routed extraction, and the quads' pins about 0.15 ns;
-``clock_top_allowance`` carries that into the balance of the two sides.
+The release build (run AM's settings, the same DEF) gives flat insertion
+3.907 ns and skew 0.634 ns at ss, 1.407 ns and 0.239 ns at ff, within the
+specification's 4.5 ns and 0.7 ns; the latest sink is a register of
+``u_quad2``. Sign-off's clock check passes at both levels, with at most
+135 ps of clock slew at tt on the top's registers. The top's side grew
+about 0.45 ns from the placement estimate to routed extraction, and the
+quads' pins about 0.15 ns; ``clock_top_allowance`` carries that into the
+balance of the two sides. Utilization over all levels is 55.04%, which
+stays open (``signoff/pending``).

@@ -39,3 +39,8 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-25,pickerel_xmux,rtl-bab5a77 AH quad abstract without obstruction over its pins (not kept; utilization 55.16%),5_3_eco,0.078,0.000,0.118,,0,800480,60.2,77575
 2026-12-25,pickerel_xmux,rtl-bab5a77 AI gate copies within 150 um and smaller leaves (not kept; skew 0.902 ns),5_3_eco,0.125,0.000,0.145,,0,785411,60.0,77509
 2026-12-25,pickerel_xmux,rtl-bab5a77 AJ bank leaves delayed (kept; 3.884 ns; skew 0.578 ns),5_3_eco,0.115,0.000,0.137,0,0,780946,60.0,76167
+2026-12-25,pickerel_xmux,rtl-bab5a77 AK gate copies within 100 um on 3822 x 2388.16 (not kept; utilization 55.03%),5_3_eco,0.111,0.000,0.146,,0,790522,60.0,77207
+2026-12-25,pickerel_xmux,rtl-bab5a77 AL as AK on 3822 x 2388.2 (not kept; utilization 55.11%; 4.226 ns),5_3_eco,0.084,0.000,0.135,,0,802661,60.1,77267
+2026-12-25,pickerel_xmux,rtl-bab5a77 AM gates over 0.22 ns slew split on 3820 x 2388 (kept; 3.907 ns; utilization 55.04%),5_3_eco,0.113,0.000,0.138,,0,789347,60.0,76970
+2026-12-25,pickerel_xmux,rtl-bab5a77 AN as AM on 3822 x 2388.2 (not kept; one met2 marker at quad 1),5_3_eco,0.101,0.000,0.119,,1,790603,60.0,76666
+2026-12-25,pickerel_xmux,rtl-bab5a77 AO as AM on 3822.9 x 2388.2 (not kept; utilization 55.03%; 4.216 ns),5_3_eco,0.106,0.000,0.136,,0,797470,60.0,75691

@@ -36,6 +36,11 @@ pickerel_xmux,bench_reply_queue_answered,12
 pickerel_xmux,bench_reply_queue_drops,8
 pickerel_xmux,bench_restart_ladder_absent,28
 pickerel_xmux,bench_restart_ladder_present,44
+pickerel_xmux,bench_skew2_lane6_8beats_lost_words,73
+pickerel_xmux,bench_skew3_lane1_8beats_lost_words,117
+pickerel_xmux,bench_skew4_lane9_8beats_lost_words,110
+pickerel_xmux,bench_skew_beyond_lane_errors,439
+pickerel_xmux,bench_skew_beyond_lost_words,300
 pickerel_xmux,bench_stopped_clock_lane4_errors,9
 pickerel_xmux,bench_stopped_clock_lane5_errors,9
 pickerel_xmux,bench_stopped_clock_lane6_errors,9
@@ -44,19 +49,19 @@ pickerel_xmux,bench_workload_data_words,3462
 pickerel_xmux,bench_workload_duplicate_copies,138
 pickerel_xmux,bench_workload_end_ns,12225
 pickerel_xmux,bench_workload_start_ns,5239
-pickerel_xmux,cell_area_um2,790746
-pickerel_xmux,core_area_um2,9.07974e+06
-pickerel_xmux,die_area_um2,9.216e+06
-pickerel_xmux,excepted_endpoints,686
-pickerel_xmux,exceptions,21
-pickerel_xmux,hold_slack_ns,0.136314
+pickerel_xmux,cell_area_um2,790723
+pickerel_xmux,core_area_um2,8.98104e+06
+pickerel_xmux,die_area_um2,9.12216e+06
+pickerel_xmux,excepted_endpoints,640
+pickerel_xmux,exceptions,19
+pickerel_xmux,hold_slack_ns,0.138278
 pickerel_xmux,max_delays_ns,49.98
 pickerel_xmux,period_ns,9.98
-pickerel_xmux,power_mw,309.88
-pickerel_xmux,setup_slack_ns,0.090234
+pickerel_xmux,power_mw,314.392
+pickerel_xmux,setup_slack_ns,0.114038
 pickerel_xmux,synth_cells,46413
-pickerel_xmux,timed_endpoints,55571
-pickerel_xmux,wire_length_um,7.24322e+06
+pickerel_xmux,timed_endpoints,56840
+pickerel_xmux,wire_length_um,7.13592e+06
 xmux_quad,bench_checked_replies,63
 xmux_quad,bench_checked_words,5538
 xmux_quad,bench_cycles,1532
@@ -94,6 +99,11 @@ xmux_quad,bench_reply_queue_answered,12
 xmux_quad,bench_reply_queue_drops,8
 xmux_quad,bench_restart_ladder_absent,28
 xmux_quad,bench_restart_ladder_present,44
+xmux_quad,bench_skew2_lane6_8beats_lost_words,73
+xmux_quad,bench_skew3_lane1_8beats_lost_words,117
+xmux_quad,bench_skew4_lane9_8beats_lost_words,110
+xmux_quad,bench_skew_beyond_lane_errors,439
+xmux_quad,bench_skew_beyond_lost_words,300
 xmux_quad,bench_stopped_clock_lane4_errors,9
 xmux_quad,bench_stopped_clock_lane5_errors,9
 xmux_quad,bench_stopped_clock_lane6_errors,9

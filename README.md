@@ -11,32 +11,28 @@ passes through on its own clock.
 The block has two levels: the top level `pickerel_xmux` (heads, picks,
 allocation, banks, sequencers, configuration, pass-through) and the lane-quad
 partition `xmux_quad` (capture, lane FIFOs, classification, duplicate check,
-staging), hardened once and placed three times.
+staging), hardened once and placed three times. The die is 3,820 x 2,388 um.
 
 ![Top-level layout, routed](doc/images/pickerel_xmux.png)
 
-The lane quad, routed (529.92 x 704.48 um):
+## Release 1.0
 
-![Lane quad layout, routed](doc/images/xmux_quad.png)
+Release 1.0 is the commit that carries this section. Its layout and
+figures come from one run from an empty `build/` of commit 06a158f, at 4
+threads: `make signoff SIGNOFF_ARGS=--record` (both levels through layout,
+the sign-off command at each level, then the project's own checks) and
+`make handoff`. Later commits change only documents, `runs/` and
+`signoff/pending`. The run record is `runs/2026-12-26-release-1.0.rst`; the
+sign-off figures are in `runs/signoff.csv` and `runs/signoff/`.
 
-## Status
-
-**Both levels give SIGNOFF PASS**: the lane quad `xmux_quad` with 27
-checks and the top level `pickerel_xmux` with 30, timing in both modes at
-both corners, clocks, slew, DRC, LVS, antennas, IR drop, power,
-equivalence, gate-level simulation, coverage and mutants among them. The
-figures below come from the whole sign-off runs (`--record`) at commit
-be08b6e, whose layout is that of commit 72fd374, at 4 threads
-(`runs/signoff.csv`, `runs/signoff/`,
-`runs/2026-12-25-pickerel_xmux-outline-and-eco.rst`), and from the
-project's own checks (`make checks`) on the same layout.
-
-One target of the specification that the sign-off command does not measure
-stays open: the insertion of core_clk over every sink at every level is
-4.721 ns at ss against 4.5 ns. It stands in `signoff/pending` with the
-attempts made on it and what limits it. `.ci/run` (`make test`) on a clean
-checkout of commit be08b6e gives 15 passed, 0 failed, no listed miss, in
-19 minutes (`runs/2026-12-25-ci-dry-run.rst`).
+- Both levels give **SIGNOFF PASS**: `xmux_quad` with 27 checks and
+  `pickerel_xmux` with 30.
+- The project's own checks (`make checks`): scan chains and shift, capture
+  skew, clock trees, flat timing, IR drop across the levels and the
+  four-state reset check pass; utilization is 55.04% against 55% and stays
+  open (below).
+- The hand-off package builds and passes its own reading in OpenSTA.
+- `.ci/run` (`make test`) on a clean checkout: @CI@.
 
 RTL freeze: commit bab5a77 is the last change to `rtl/`; its reason (a reset
 net across the die missed recovery by 1.19 ns) is in its message. Every later
@@ -44,44 +40,71 @@ commit changes the flow, constraints, configuration, tests or documents.
 
 ## Targets and results
 
+Figures of the release run. Those that rest on the kit's typical-only SRAM
+model are estimates, marked (est.): the banks' read timing, the power and
+the IR drop.
+
 | Target (specification) | Limit | Measured | Status |
 | --- | --- | --- | --- |
 | Throughput, all lanes at full rate | 0 words lost | 0 (`bench_fullrate_lost_words`, 5,538 words checked) | met |
 | Latency, lane FIFO read to sector output register, minimum delay | at most 9 core cycles | 9 (beat 1), 8 (beat 0) (`bench_min_delay_latency_cycles`) | met |
 | Size | about 85,000 cells, `STAGE_DEPTH` 8 to 36 | 85,646 synthesized cells over all levels (top 46,413, quad 13,230 x 3) at `STAGE_DEPTH` = 8 | met |
-| Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.530 ns; top +0.090 ns; flat +0.090 ns | met |
-| Hold, ss and ff | slack at least 0 | quad +0.098 ns; top +0.136 ns; flat +0.103 ns | met |
-| core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 4.721 ns, 0.525 ns at ss; 1.741 ns, 0.249 ns at ff (flat clock check) | insertion open |
+| Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.530 ns; top +0.114 ns (est.); flat +0.118 ns | met |
+| Hold, ss and ff | slack at least 0 | quad +0.098 ns; top +0.138 ns; flat +0.103 ns | met |
+| core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 3.907 ns, 0.634 ns at ss; 1.407 ns, 0.239 ns at ff (flat clock check) | met |
 | Forwarded clocks, insertion from pin and skew in a quad | 3.5 ns, 0.5 ns | 1.927 ns, 0.308 ns at ss (flat clock check) | met |
-| bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.499 ns, 0.088 ns at ss (flat clock check) | met |
-| Per-lane capture skew, both corners | at most 0.8 ns | top: worst 0.143 ns at ss, 0.052 ns at ff; quad: 0.137 ns at ss, 0.050 ns at ff | met |
-| Utilization on a 1.6 : 1 outline | 55% | 54.46% over all levels (cells, taps and SRAMs over the top's core); outline 3,840 x 2,400 um (1.600) | met |
+| bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.461 ns, 0.099 ns at ss (flat clock check) | met |
+| Clock slew at registers, tt | 150 ps | sign-off clock check passes at both levels | met |
+| Per-lane capture skew, both corners | at most 0.8 ns | top: worst 0.142 ns at ss, 0.050 ns at ff; quad: 0.137 ns at ss, 0.050 ns at ff | met |
+| Utilization on a 1.6 : 1 outline | 55% | 55.04% over all levels (cells, taps and SRAMs over the top's 8.981 mm2 core); the project's check holds it at most 55.0% | open |
+| Die area (specification, at RTL freeze) | at most 9.13 mm2 | 9.122 mm2, 3,820 x 2,388 um (1.600 : 1) | met |
 | Signals on met1 to met4, met5 power only | met4 | sign-off routing layer check passes at both levels | met |
-| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.139%, quad 0.032%; at a quad's pins plus inside it at most 0.373% | met |
+| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.156% (est.), quad 0.032%; at a quad's pins plus inside it at most 0.372% | met |
 | DRC, LVS | clean | both levels clean (KLayout deck, Magic and Netgen) | met |
 | Router violations and antennas | none | none at either level | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | clean at both levels | met |
 | Scan chains, lockup latches, shift | 8 chains within 1%, a lockup latch at each change of clock | quad 620 to 621 flops, top 3,399 to 3,403 (0.12%); every chain shifts in exactly its length | met |
+| Mutants | 26 of 30 | 28 of 30 at both levels; top draws `--seed 2`, `3`, `4`: 27, 26, 28 | met |
 
-The SRAM figures (read timing, power, IR drop) rest on the kit's typical-only
-SRAM model and are estimates.
+## Open items and weaknesses
 
-Known weaknesses, found by the project's own runs:
+- Utilization is 55.04% over all levels against the specification's 55%
+  (the project's check holds at most 55.0%). The die is the specification's
+  9.13 mm2 at most, sized at 55% of the placed area at RTL freeze; the
+  planned clock tree's gate copies and leaves add about 0.3 point. Three
+  attempts are in `signoff/pending` and the run record
+  "pickerel_xmux: planned core clock trunk".
+- The flow's own equivalence run of the top level (`make equiv`, a step of
+  `make test`) gives no answer: the 637 clock gate copies have no partner
+  in the RTL. It is a listed miss of `make test`; the sign-off command's
+  equivalence check passes on the same layout.
+- Deskew range: each lane FIFO holds 16 beats, and a present lane may run
+  at most 5 beats behind the earliest present lane (3 for the
+  lowest-numbered present lane). Beyond that the lanes ahead lose words,
+  each counted as a lane error, until a resync (interface manual,
+  Alignment). Two lane FIFO full-flag mutants survive the bench: the full
+  flag reads a read count one edge old, so an overwrite under the mutant
+  destroys no unread beat (testbench manual).
+- Two allocation mutants of the top's `--seed 3` draw change no port while
+  a sector's delay is fixed; the testbench manual gives the reasoning,
+  which is not a test.
+- The placement estimate sees the top's side of core_clk about 0.45 ns
+  earlier than routing does; the flow balances the two sides with that
+  allowance (`clock_top_allowance`).
 
-- core_clk reaches its latest register through about ten tree stages of
-  0.35 to 0.6 ns at ss; the tree builder's upper levels zigzag over the die.
-- Mutants: the default draw catches 28 of 30 at both levels, and the top
-  level's draws with `--seed 2` and `--seed 4` catch 27 and 28 of 30. The
-  draw with `--seed 3` catches 25 of 30, below the bar of 26: three
-  survivors in the allocators have no test that sees them. The testbench
-  manual lists every survivor and the reasons for those that stand.
-- A beat that finds its lane FIFO full is dropped, but the specification
-  does not say what the ports show when that happens while alignment holds
-  the lane (a lane later than the hold margin of about 4.8 beats). The
-  bench does not check it, and mutants of the lane FIFOs' full flags
-  survive there.
-- The flow's own extraction is OpenROAD's, as sign-off's is; the router's
-  own extraction read up to 0.24 ns more setup slack on long wires.
+## Hand-off
+
+`make handoff` builds the package for chip integration in `build/handoff/`:
+GDS, LEF, Liberty at ss, tt and ff, the netlists of the top and the lane
+quad, SPEF at ss, tt and ff for both, the constraints of both modes in a
+form that plain OpenSTA reads, the lane capture-skew report and a note.
+OpenSTA reads each SDC on the package with no warning and no unconstrained
+endpoint. The target fails if the sign-off runs are not of the views'
+layout. Every SRAM-dependent figure in the package is marked as an estimate:
+the banks' timing at every corner and the Liberty arcs through them, the
+power and the IR drop. The integration notes
+([doc/integration.rst](doc/integration.rst)) describe the pins, clocks,
+budgets and power feeds.
 
 ## Building and testing
 
