@@ -299,13 +299,13 @@ The top is built from its own final netlist with the quad's final netlist
 for the three copies. Because every clock pin gets the same ideal clock, a
 missing lockup latch does not show here, and the trace checks the latches.
 
-Scan results of the layouts of commits f85592c and 72fd374
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Scan results of the layouts of commits f85592c and 72fd374 and of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trace and the shift simulation were run on the final netlists that the
 sign-off runs of each layout read (``layout/final.v`` of each level), the
-second time by ``make checks``. Both pass at both levels, with the same
-chains in both layouts.
+later times by ``make checks``. Both pass at both levels, with the same
+chains in all three layouts (release 1.0: ``runs/2026-12-26-release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
