@@ -73,4 +73,30 @@ The capture-skew report is in ``runs/2026-12-26-release-1.0-capture-skew.txt``.
 Test run
 --------
 
-@CI@
+``.ci/run`` (which calls ``make test``) ran on a clean checkout of commit
+ba7ab8a (the release figures' commit; it differs from 06a158f only in
+documents, ``runs/`` and ``signoff/pending``), with an empty build folder,
+an empty HOME and the default 4 threads, as CI runs it. It took 22 minutes
+23 seconds and ended with exit status 0::
+
+    PASS lock_quad (1 s)
+    PASS lock_top (0 s)
+    PASS function_xmux_quad (205 s)
+    PASS function_pickerel_xmux (302 s)
+    PASS flow (493 s)
+    PASS gate_xmux_quad (3 s)
+    PASS equiv_xmux_quad (2 s)
+    PASS policy_xmux_quad (0 s)
+    PASS early_xmux_quad (8 s)
+    PASS gate_pickerel_xmux (183 s)
+    MISS equiv_pickerel_xmux (96 s), listed in signoff/pending: the flow's own equivalence run of the top level ends with no answer: [...]
+    PASS policy_pickerel_xmux (1 s)
+    PASS early_pickerel_xmux (39 s)
+    PASS gate_case (5 s)
+    PASS check_cases (5 s)
+    listed misses, not passed: equiv_pickerel_xmux
+    14 passed, 0 failed
+
+The listed miss is the flow's own equivalence run of the top level, which
+gives no answer with the 637 clock gate copies (``signoff/pending``).
+

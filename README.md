@@ -32,7 +32,9 @@ sign-off figures are in `runs/signoff.csv` and `runs/signoff/`.
   four-state reset check pass; utilization is 55.04% against 55% and stays
   open (below).
 - The hand-off package builds and passes its own reading in OpenSTA.
-- `.ci/run` (`make test`) on a clean checkout: @CI@.
+- `.ci/run` (`make test`) on a clean checkout of commit ba7ab8a with an
+  empty HOME: 14 passed, 0 failed, one listed miss (the flow's own
+  equivalence run of the top, below), in 22 minutes.
 
 RTL freeze: commit bab5a77 is the last change to `rtl/`; its reason (a reset
 net across the die missed recovery by 1.19 ns) is in its message. Every later
