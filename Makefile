@@ -217,6 +217,26 @@ checks:
 utilization:
 	openroad -exit scripts/utilization.tcl
 
+# area account of each stage by origin, and the rebuffered nets, of LEVEL
+.PHONY: account power_account
+ACCOUNT_DIR ?= build/account
+ACCOUNT_STAGES := 1_synth 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_global_place 3_2_scan_stitch \
+	3_3_place_repair 3_4_detail_place 4_cts 5_1_global_route 5_2_detail_route 5_3_eco 6_final
+account:
+	@mkdir -p $(ACCOUNT_DIR)/$(LEVEL)
+	@for step in $(ACCOUNT_STAGES) rebuffered_nets rebuffered_slack table; do \
+	    ACCOUNT_STEP=$$step ACCOUNT_STAGES="$(ACCOUNT_STAGES)" ACCOUNT_OUT=$(ACCOUNT_DIR)/$(LEVEL) $(PNR) scripts/area_account.tcl \
+	        > $(ACCOUNT_DIR)/$(LEVEL)/$$step.log 2>&1 || { echo "account: $$step failed, see $(ACCOUNT_DIR)/$(LEVEL)/$$step.log"; \
+	        tail -3 $(ACCOUNT_DIR)/$(LEVEL)/$$step.log; exit 1; }; \
+	done; \
+	cat $(ACCOUNT_DIR)/$(LEVEL)/account.txt $(ACCOUNT_DIR)/$(LEVEL)/rebuffered.txt
+
+# power of each level by origin, from the sign-off runs
+ACCOUNT_SIGNOFF ?= build/signoff
+power_account:
+	@mkdir -p $(ACCOUNT_DIR)
+	python3 scripts/power_account.py $(ACCOUNT_DIR) $(foreach level,$(LEVELS),$(ACCOUNT_SIGNOFF)/$(level))
+
 # hand-off package
 # The top's views do not build the quad's, so both are made here.
 handoff: FORCE

@@ -356,6 +356,117 @@ The first unknown value of each is an error, which fails the run. A
 passing run also prints in how many of the checked cycles a valid output
 was high, which shows how far the traffic reached.
 
+Area and power accounts
+-----------------------
+
+Two scripts split a level's cell area and power by the step of the flow
+that added the cells. They judge no limit. They serve to measure what a
+change to the flow recovers, and they fail when an input is missing or
+cannot be read, or when their classes do not add up to the total.
+
+``scripts/area_account.tcl`` runs in the router, one session for each
+stage checkpoint of a level (``make account LEVEL=NAME``). It reads
+``1_synth.v`` with the kit's LEFs and each stage's ``.odb`` from
+``build/NAME``, and writes to ``ACCOUNT_DIR/NAME`` (by default
+``build/account/NAME``). Fill cells and macros are left out, and tap
+cells, diodes and tie cells are counted. A cell counts under the class of
+the stage that added it, at the area it had then. The class follows from
+the cell's name and master as the flow's scripts and repair steps give
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - ``synthesized_logic``
+     - cells of ``1_synth.v`` other than clock gates and tie cells
+   * - ``scan_swap``
+     - the scan flops' area over the plain flops, and the lockup latches
+       with their buffers (``scan_lockup_*``)
+   * - ``clock_gates``, ``clock_gate_copies``
+     - ``sdlclkp`` cells of synthesis; ``clock_gate_copyN`` and ``*_split``
+   * - ``clock_trunk``
+     - ``clock_spine``, ``clock_rib_*`` and the quads' branch
+       (``quad_clock_*``) at the top; ``*_levelN_M`` and ``*_middleN_M`` in
+       the quad
+   * - ``clock_leaves``, ``clock_delays``, ``clock_builder``
+     - ``clock_leafN``, ``*_leafN`` and ``PORT_leaf_N``; ``*_delayN`` and
+       ``clock_balanceN``; the tree builder's ``clkbuf_*``
+   * - ``port_buffers``
+     - ``inputN``, ``outputN``, ``port_buffer_N``
+   * - ``design_repair``
+     - ``load_slewN``, ``max_capN``, ``wireN``
+   * - ``placement_rebuffer``, ``setup_rebuffer``
+     - ``rebufferN`` added in ``3_1_global_place`` and ``3_3_place_repair``,
+       whose timing-driven placement keeps the buffers of its own repair;
+       ``rebufferN`` added in ``4_cts``, ``5_1_global_route`` and
+       ``5_3_eco`` by setup repair
+   * - ``setup_restructure``
+     - ``remapN``, logic that setup repair rebuilt
+   * - ``hold_buffers``
+     - ``holdN``
+   * - ``antenna_diodes``, ``antenna_repair``
+     - ``diode_2`` cells (``ANTENNA_N``, ``port_diode_N``); the antenna
+       repair's repeaters and gates with an open output (``antbufN``,
+       ``antloadN``)
+   * - ``tie_cells``, ``tap_cells``
+     - ``conb_1``; ``tapvpwrvgnd_1``
+
+A later change of master counts as sizing of the stage that made it: the
+scan twins in ``2_2_scan_swap``, ``design_sizing`` in ``3_1_global_place``
+and ``3_3_place_repair``, and ``setup_sizing`` in ``4_cts``,
+``5_1_global_route`` and ``5_3_eco``. Design and hold repair run in these
+three stages too, and the cells that they resize fall into
+``setup_sizing``. A clock cell keeps its own class. A new cell that fits
+no class, and a change of master in any other stage, count as
+``unclassified`` and are listed in ``STAGE.unclassified.txt``. Each
+stage's classes must add up exactly to its cell area, or the step fails.
+``account.txt`` gives the classes of every stage, the cells of each origin
+at their present size, and the area that each stage added, removed and
+resized.
+
+Two more steps follow the rebuffered nets of the last stage. From each
+``rebufferN`` cell the net is followed back through repair cells
+(rebuffer, design, hold and antenna repair) to the first other cell or an
+input port, the driver, and from the driver forward to the first cells
+that are not repair cells, the sinks. Diodes are not sinks. The driver and
+sinks are named by unit, the first level of the instance name
+(``u_seq0``, ``u_bank3``, ``u_quad1``, ``g_lane[2]``). A port or port
+buffer is ``port``, and the level's own cells are ``top``. The second step
+reads ``3_4_detail_place`` as that stage reads it (``load_stage``, then
+``estimate_parasitics -placement``) and takes each driver's setup slack,
+the worst over the stage's scenes. The placer's rebuffer cells are in
+place at that stage, so the slack is the one before setup repair.
+``rebuffered.txt`` gives the groups by kind of unit (numbers as ``N``) and
+the rebuffer cells in x bands of 400 um, ``rebuffered.units.txt`` the
+groups by unit, and ``rebuffered.slack.tsv`` each driver.
+
+``scripts/power_account.py`` (python3) reads each level's sign-off run
+(``make power_account``, runs from ``ACCOUNT_SIGNOFF``, by default
+``build/signoff``): the table ``power/instances.tsv`` of each instance's
+power, and ``power/clocks.log``, in which the power run names each cell
+whose output carries a clock (``GROUP clock``) and each register
+(``GROUP sequential``). A line that does not have six fields, numbers
+among them, stops the script. The classes are taken in this order: macros
+(masters outside the kit), the clock network (the cells that carry a
+clock, by kind as in the area account), registers, repair buffers by name
+(rebuffer, slew and load, hold, port buffers), other cells (taps, fill,
+diodes, tie cells, antenna repeaters), and combinational logic, the rest.
+The classes must add up to the table's total. The sign-off figure
+``power_mw`` adds to the table each quad's own run and the configuration's
+estimate for the SRAMs, and the script shows that difference.
+
+On release 1.0 (the layout of commit 06a158f, ``make account`` and ``make
+power_account``), the top's 21,424 rebuffer cells hold 133,375 um2 at
+``6_final``: 17,270 cells (107,696 um2) from the placer's timing-driven
+repair and 4,154 (25,680 um2) from setup repair. They draw 32.7 mW of the
+table's 176.3 mW at tt.
+
+``scripts/check_cases.sh`` runs both on a bad input: a stage list whose
+floorplan checkpoint is missing (``tests/cases/account_area``) and a power
+table with a line cut short (``tests/cases/account_power``).
+
 Running the checks
 ------------------
 

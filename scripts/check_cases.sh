@@ -105,4 +105,11 @@ expect_line scan_shift '^chain 1: FAIL, [0-9]+ of 256 bits wrong after 3 cycles'
 
 XCHECK_RTL=$cases/xcheck expect_failure xcheck '^ERROR: .*stg\*_valid is unknown' tools/xcheck.sh quad
 
+# accounts: a stage without its checkpoint, a power table with a cut line
+LEVEL=account_case TOP=account_case BUILD_DIR=tests/cases/account_area ACCOUNT_OUT=$out/account_area \
+    ACCOUNT_STAGES="1_synth 2_1_floorplan" expect_load_error account_missing_stage 'area_account: cannot read .*2_1_floorplan.odb' \
+    sh -c 'for step in $ACCOUNT_STAGES; do ACCOUNT_STEP=$step openroad -no_init -no_splash -exit scripts/area_account.tcl || exit 1; done'
+expect_failure power_account '^power_account: .*instances.tsv:4: cannot read' \
+    python3 scripts/power_account.py $out/account_power tests/cases/account_power
+
 exit $status
