@@ -137,7 +137,7 @@ def account(run, out, levels):
     text = [f"Power of {level} by origin, mW ({run}/power/instances.tsv, {len(rows)} instances)",
             f"{'class':28s} {'cells':>7s} {'mW':>9s} {'share':>6s}"]
     for group in CLASSES:
-        text.append(f"{group:28s} {len(power.get(group, [])):7d} {mw(class_mw[group] / 1e3):9.3f} {100 * class_mw[group] / table_mw:5.1f}%")
+        text.append(f"{group:28s} {len(power.get(group, [])):7d} {mw(class_mw[group] / 1e3):9.3f} {round(100 * class_mw[group] / table_mw, 1) + 0.0:5.1f}%")
         for (kind_group, kind), values in sorted(kinds.items(), key=lambda item: -math.fsum(item[1])):
             if kind_group == group:
                 text.append(f"  {kind:26s} {len(values):7d} {mw(math.fsum(values)):9.3f}")
