@@ -4,7 +4,7 @@ B := build/$(LEVEL)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route eco finish views gds image flow flow_level equiv test signoff checks handoff \
+.PHONY: FORCE synth floorplan place cts route eco recover finish views gds image flow flow_level equiv test signoff checks handoff \
 	gate gate-case policy utilization
 
 include tools/tools.mk
@@ -103,7 +103,8 @@ $(eval $(call pnr_stage,4_cts,cts,$(B)/3_4_detail_place.odb))
 $(eval $(call pnr_stage,5_1_global_route,global_route,$(B)/4_cts.odb))
 $(eval $(call pnr_stage,5_2_detail_route,detail_route,$(B)/5_1_global_route.odb))
 $(eval $(call pnr_stage,5_3_eco,eco,$(B)/5_2_detail_route.odb))
-$(eval $(call pnr_stage,6_final,finish,$(B)/5_3_eco.odb))
+$(eval $(call pnr_stage,5_4_recover,recover,$(B)/5_3_eco.odb))
+$(eval $(call pnr_stage,6_final,finish,$(B)/5_4_recover.odb))
 
 # GDS
 KLAYOUT ?= klayout
@@ -127,6 +128,7 @@ place: $(B)/3_4_detail_place.odb $(B)/3_4_detail_place.def
 cts: $(B)/4_cts.odb
 route: $(B)/5_2_detail_route.odb
 eco: $(B)/5_3_eco.odb
+recover: $(B)/5_4_recover.odb
 finish: $(B)/6_final.odb $(B)/6_final.gds
 gds: $(B)/6_final.gds
 views: $(B)/views/$(TOP).lef $(B)/6_final.gds
@@ -144,7 +146,7 @@ FLOW_TARGETS ?= route
 flow_level: $(FLOW_TARGETS) $(B)/3_4_detail_place.def
 
 # equivalence check
-equiv: $(B)/5_3_eco.odb
+equiv: $(B)/5_4_recover.odb
 	@rm -rf $(B)/equiv && mkdir -p $(B)/equiv/ref $(B)/equiv/net $(B)/equiv/stages
 	$(PNR) flow/common/write_netlist.tcl > $(B)/logs/equiv_netlist.log 2>&1
 	$(SYNTH_REFERENCE) --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) $(foreach m,$(BLACKBOXES),--blackbox $(m)) \
@@ -156,7 +158,7 @@ equiv: $(B)/5_3_eco.odb
 	    status=$$?; tail -3 ../logs/equiv.log; exit $$status
 
 # gate on the routed layout
-gate: $(B)/5_3_eco.odb
+gate: $(B)/5_4_recover.odb
 	@mkdir -p $(B)/logs
 	@$(PNR) flow/common/gate.tcl 2>&1 | tee $(B)/logs/gate.log | grep -E '^(gate|FAIL|pending|Error)'; \
 	    exit $${PIPESTATUS[0]}
@@ -164,9 +166,9 @@ gate: $(B)/5_3_eco.odb
 # The gate's bad case drops one net's wires and passes only when the gate
 # fails on that net.
 GATE_CASE := $(B)/gate_case
-gate-case: $(B)/5_3_eco.odb
+gate-case: $(B)/5_4_recover.odb
 	@mkdir -p $(GATE_CASE)
-	@net=$$(tclsh tests/cases/flow_gate/unroute_net.tcl $(B)/5_3_eco.def $(GATE_CASE)/unrouted.def) || exit 1; \
+	@net=$$(tclsh tests/cases/flow_gate/unroute_net.tcl $(B)/5_4_recover.def $(GATE_CASE)/unrouted.def) || exit 1; \
 	if GATE_LAYOUT=$(GATE_CASE)/unrouted.def BUILD_DIR=$(GATE_CASE) $(PNR) flow/common/gate.tcl > $(GATE_CASE)/gate.log 2>&1; then \
 	    echo "gate-case: FAIL, the gate passed a layout without the wires of net $$net"; exit 1; \
 	elif grep -qxF "FAIL unrouted/$$net: has no wires" $(GATE_CASE)/gate.log; then \

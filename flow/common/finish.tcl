@@ -1,6 +1,6 @@
 source flow/common/load.tcl
 set tree_built 1
-load_stage 5_3_eco
+load_stage 5_4_recover
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -19,6 +19,10 @@ foreach corner $corners {
     foreach lib [env_list [dict get $corner_libs $corner]] { read_liberty -corner $corner $lib }
 }
 
+# The placer keeps the buffers and sizes of its timing-driven repair only
+# at or below this density overflow (1 keeps all).
+set place_keep_repair_overflow 1
+
 source flow/$level/settings.tcl
 
 proc read_kit_lefs {} {
@@ -181,4 +185,77 @@ proc repair_electrical {} {
     set_mode func
     repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -case_ports
     read_constraints
+}
+
+# misses at every corner; setup counts below the floor in ns
+proc eco_misses {{setup_floor 0}} {
+    set misses 0
+    foreach corner $::corners {
+        if {[worst_slack -max -corner $corner] < $setup_floor} { incr misses }
+        if {[worst_slack -min -corner $corner] < 0} { incr misses }
+    }
+    tee -variable electrical {report_check_types -max_slew -max_capacitance -violators}
+    incr misses [regexp -all {VIOLATED} $electrical]
+    return $misses
+}
+
+# Rounds of the level's eco.tcl repeat until the extracted layout has no
+# miss, because one round's routing and antenna diodes can leave slew or
+# slack for the next. The stage's figures and parasitics follow.
+proc repair_rounds {stage {setup_floor 0}} {
+    set figures {}
+    if {[file exists flow/$::level/eco.tcl]} {
+        set rounds [expr {[info exists ::eco_rounds] ? $::eco_rounds : 1}]
+        set drc $::reports/${stage}_drc.rpt
+        set antennas [check_antennas -report_file $::reports/${stage}_antennas.rpt]
+        for {set round 1} {$round <= $rounds} {incr round} {
+            extract_corners ${stage}_round$round
+            set misses [eco_misses $setup_floor]
+            puts "ECO round $round: $misses misses before repair"
+            if {$misses == 0} break
+            uplevel #0 [list source flow/$::level/eco.tcl]
+            detailed_route -output_drc $drc -droute_end_iter 64
+            set antennas [repair_routed_antennas $::reports/${stage}_antennas.rpt $drc]
+        }
+        # no report: this stage routed nothing (its script deletes an old one)
+        set drc_figure [expr {[file exists $drc] ? [drc_count $drc] : "none_routed"}]
+        set figures [list drc $drc_figure antennas $antennas eco_rounds [expr {$round - 1}]]
+    }
+    extract_corners $stage
+    report_figures $stage $figures
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/$stage.electrical.rpt
+}
+
+# Cells of the clock networks: from each clock port through buffers,
+# inverters and clock gates, up to the registers and blocks.
+proc clock_tree_cells {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port [env_list CLOCK_PORTS] {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+    set found [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $found [$inst getName]] || [$master getType] eq "BLOCK"} continue
+            set gate [string match *dlclkp* [$master getName]]
+            if {[$master isSequential] && !$gate} continue
+            dict set found [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    set cells {}
+    foreach name [dict keys $found] {
+        lappend cells [sta::find_instance $name]
+    }
+    puts "clock network cells: [llength $cells]"
+    return $cells
 }

@@ -1,5 +1,5 @@
 source flow/common/load.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_recover.odb
 
 # The scan outputs are removed, since the RTL ties them low and the chains
 # now drive them.

@@ -132,6 +132,10 @@ set setup_margin 0.1
 set hold_margin 0.1
 # most rounds of repair and routing in the ECO stage
 set eco_rounds 4
+# After the ECO stage, the recovery stage sizes cells down on paths whose
+# setup slack at ss exceeds this margin in ns. A margin of 0.1 was taken
+# back whole by the sizer (it ended at 0.07 ns); 0.08 ended at 0.099 ns.
+set recover_setup_margin 0.08
 
 # each output drives the chip's wire from a buffer of its own
 set output_buffer_cell sky130_fd_sc_hd__buf_4

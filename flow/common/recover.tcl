@@ -1,0 +1,34 @@
+source flow/common/load.tcl
+set tree_built 1
+load_stage 5_3_eco
+file delete $reports/5_4_recover_drc.rpt
+
+# Slack beyond the recovery margin goes back as area and power: cells on
+# such paths are sized down, on the extracted parasitics of the ECO stage.
+# The clock tree keeps its cells, since its delays are planned.
+if {[info exists recover_setup_margin]} {
+    foreach corner $corners {
+        read_spef -corner $corner $build/5_3_eco.$corner.spef
+        if {[info exists shift_scenes]} { read_spef -corner shift_$corner $build/5_3_eco.$corner.spef }
+    }
+    set clock_cells [clock_tree_cells]
+    set_dont_touch $clock_cells
+    report_figures 5_4_recover_before
+    global_route -start_incremental
+    repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    repair_antennas -ratio_margin 30
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    detailed_route -output_drc $reports/5_4_recover_drc.rpt -droute_end_iter 64
+    repair_routed_antennas $reports/5_4_recover_antennas.rpt $reports/5_4_recover_drc.rpt
+    unset_dont_touch $clock_cells
+}
+
+# New routes can take a path below the margin, which the ECO rounds restore.
+set floor [expr {[info exists recover_setup_margin] ? $recover_setup_margin : 0}]
+repair_rounds 5_4_recover $floor
+
+save_stage 5_4_recover 1
