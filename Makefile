@@ -223,7 +223,7 @@ utilization:
 .PHONY: account power_account
 ACCOUNT_DIR ?= build/account
 ACCOUNT_STAGES := 1_synth 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_global_place 3_2_scan_stitch \
-	3_3_place_repair 3_4_detail_place 4_cts 5_1_global_route 5_2_detail_route 5_3_eco 6_final
+	3_3_place_repair 3_4_detail_place 4_cts 5_1_global_route 5_2_detail_route 5_3_eco 5_4_recover 6_final
 account:
 	@mkdir -p $(ACCOUNT_DIR)/$(LEVEL)
 	@for step in $(ACCOUNT_STAGES) rebuffered_nets rebuffered_slack table; do \

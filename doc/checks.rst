@@ -400,8 +400,8 @@ them:
    * - ``placement_rebuffer``, ``setup_rebuffer``
      - ``rebufferN`` added in ``3_1_global_place`` and ``3_3_place_repair``,
        whose timing-driven placement keeps the buffers of its own repair;
-       ``rebufferN`` added in ``4_cts``, ``5_1_global_route`` and
-       ``5_3_eco`` by setup repair
+       ``rebufferN`` added in ``4_cts``, ``5_1_global_route``,
+       ``5_3_eco`` and ``5_4_recover`` by setup repair
    * - ``setup_restructure``
      - ``remapN``, logic that setup repair rebuilt
    * - ``hold_buffers``
@@ -416,9 +416,11 @@ them:
 A later change of master counts as sizing of the stage that made it: the
 scan twins in ``2_2_scan_swap``, ``design_sizing`` in ``3_1_global_place``
 and ``3_3_place_repair``, and ``setup_sizing`` in ``4_cts``,
-``5_1_global_route`` and ``5_3_eco``. Design and hold repair run in these
-three stages too, and the cells that they resize fall into
-``setup_sizing``. A clock cell keeps its own class. A new cell that fits
+``5_1_global_route`` and ``5_3_eco``, and ``recovery_sizing`` in
+``5_4_recover`` (cells sized down for area and power, and those that its ECO
+rounds size up again). Design and hold repair run in these stages too,
+and the cells that they resize fall into ``setup_sizing`` or
+``recovery_sizing``. A clock cell keeps its own class. A new cell that fits
 no class, and a change of master in any other stage, count as
 ``unclassified`` and are listed in ``STAGE.unclassified.txt``. Each
 stage's classes must add up exactly to its cell area, or the step fails.

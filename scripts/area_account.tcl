@@ -7,7 +7,7 @@ file mkdir $out
 set stages $::env(ACCOUNT_STAGES)
 set classes {synthesized_logic scan_swap clock_gates clock_gate_copies clock_trunk clock_leaves
     clock_delays clock_builder port_buffers design_repair design_sizing placement_rebuffer
-    setup_rebuffer setup_restructure setup_sizing hold_buffers antenna_diodes antenna_repair tie_cells tap_cells
+    setup_rebuffer setup_restructure setup_sizing recovery_sizing hold_buffers antenna_diodes antenna_repair tie_cells tap_cells
     unclassified}
 set clock_classes {clock_gates clock_gate_copies clock_trunk clock_leaves clock_delays clock_builder}
 # repair cells that a rebuffered net is followed through
@@ -39,7 +39,7 @@ proc origin {name master stage} {
     if {[regexp {^rebuffer\d+$} $leaf]} {
         switch $stage {
             3_1_global_place - 3_3_place_repair { return placement_rebuffer }
-            4_cts - 5_1_global_route - 5_3_eco { return setup_rebuffer }
+            4_cts - 5_1_global_route - 5_3_eco - 5_4_recover { return setup_rebuffer }
         }
     }
     if {[regexp {^remap\d+$} $leaf]} { return setup_restructure }
@@ -56,6 +56,7 @@ proc sizing_class {class master stage} {
         2_2_scan_swap { if {[string match *__sdf* $master]} { return scan_swap } }
         3_1_global_place - 3_3_place_repair { return design_sizing }
         4_cts - 5_1_global_route - 5_3_eco { return setup_sizing }
+        5_4_recover { return recovery_sizing }
     }
     return unclassified
 }
