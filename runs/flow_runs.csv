@@ -44,3 +44,7 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-25,pickerel_xmux,rtl-bab5a77 AM gates over 0.22 ns slew split on 3820 x 2388 (kept; 3.907 ns; utilization 55.04%),5_3_eco,0.113,0.000,0.138,,0,789347,60.0,76970
 2026-12-25,pickerel_xmux,rtl-bab5a77 AN as AM on 3822 x 2388.2 (not kept; one met2 marker at quad 1),5_3_eco,0.101,0.000,0.119,,1,790603,60.0,76666
 2026-12-25,pickerel_xmux,rtl-bab5a77 AO as AM on 3822.9 x 2388.2 (not kept; utilization 55.03%; 4.216 ns),5_3_eco,0.106,0.000,0.136,,0,797470,60.0,75691
+2026-12-26,pickerel_xmux,rtl-bab5a77 AP layout of AM with the recovery stage (kept; utilization 54.78%; sign-off slack +0.108 ns),5_4_recover,0.108,0.000,0.138,,0,766117,59.8,77094
+2026-12-26,pickerel_xmux,rtl-bab5a77 AQ placer keeps no repair in 3_1_global_place (stopped at 4_cts; 3_3 added 162741 um2 of repair),3_3_place_repair,-5.087,-1556.240,0.080,,,774044,59.9,77439
+2026-12-26,pickerel_xmux,rtl-bab5a77 AR as AQ with the sizer's slack-for-area setting (stopped at 4_cts),3_3_place_repair,-2.174,-123.930,0.065,,,744493,59.5,72971
+2026-12-26,pickerel_xmux,rtl-bab5a77 AS placer keeps no repair in 3_1 and 3_3 (stopped: 3_3 at -9.497 ns; global route congested),4_cts,-0.160,-0.753,0.100,,,759229,59.7,71271

@@ -19,10 +19,6 @@ foreach corner $corners {
     foreach lib [env_list [dict get $corner_libs $corner]] { read_liberty -corner $corner $lib }
 }
 
-# The placer keeps the buffers and sizes of its timing-driven repair only
-# at or below this density overflow (1 keeps all).
-set place_keep_repair_overflow 1
-
 source flow/$level/settings.tcl
 
 proc read_kit_lefs {} {

@@ -31,8 +31,7 @@ if {[info exists port_diode_cell]} {
 # placement with the chains
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_placement -timing_driven -routability_driven -incremental -density $place_density \
-    -keep_resize_below_overflow $place_keep_repair_overflow
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_electrical
 report_figures 3_3_place_repair
