@@ -299,6 +299,41 @@ The top is built from its own final netlist with the quad's final netlist
 for the three copies. Because every clock pin gets the same ideal clock, a
 missing lockup latch does not show here, and the trace checks the latches.
 
+Verilator builds the bench with ``-j THREADS`` (4 unless ``THREADS`` is
+set), for its own passes and for the compile, and with
+``--output-split-cfuncs 500``. With Verilator's default split, the top's
+update code stood in functions of up to 81,000 lines in one file, and one
+compiler process spent 9 minutes on that file while the other threads had
+finished. Functions of at most 500 statements spread the compile over the
+threads. At 200 statements or fewer, Verilator's inlining of small
+functions joins the pieces into large functions again (at 100, one of
+128,000 lines, and a compile of 221 s). The option changes only how the
+C++ is cut into functions; both levels print the same chain lines as
+before, and the ``scan_shift`` bad case fails with the same lines.
+
+Build and run of the shift simulation on release 1.0's final netlists, one
+run each: verilation (Verilator's wall time less its compile), compile and
+run, in seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Default split, 4 threads
+     - Functions of 500, 4 threads
+     - Functions of 500, 8 threads
+   * - top
+     - 62.6, 561.3, 2.9 (627 in all)
+     - 65.0, 41.0, 2.8 (109 in all)
+     - 64.3, 32.8, 2.9 (100 in all)
+   * - quad
+     - 8.4, 9.5, 0.05 (18.0 in all)
+     - 9.2, 5.8, 0.05 (15.2 in all)
+     - 8.4, 4.4, 0.05 (12.9 in all)
+
+Verilation is now the larger part at the top, and more threads do not
+shorten it.
+
 Scan results of the layouts of commits f85592c and 72fd374 and of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -330,8 +365,10 @@ chains in all three layouts (release 1.0: ``runs/2026-12-26-release-1.0.rst``).
      - 8 of 8 chains in exactly their length
 
 Every one of the 27,203 flops at the top is a scan flop on a chain, and no
-chain ends on a synchronizer's first stage. The shift simulation took 19 s
-for the quad and 160 s for the top, almost all of it the build.
+chain ends on a synchronizer's first stage. In release 1.0's ``make checks``,
+before the split of the build, the shift simulation took 18 s for the quad
+and 10 minutes for the top, almost all of it the build (Verilator's log of
+the top: 607.6 s, of which 538.2 s compile).
 
 Four-state reset simulation
 ---------------------------

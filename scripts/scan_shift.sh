@@ -12,6 +12,10 @@ esac
 chains=${CHAINS_FOLDER:-build/checks/scan_chains}/$design.txt
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 out=${SHIFT_FOLDER:-build/checks/scan_shift}/$level
+threads=${THREADS:-4}
+case $threads in
+    ''|0|*[!0-9]*) echo "scan shift: THREADS must be a whole number above 0, not '$threads'"; exit 2 ;;
+esac
 for file in $netlists $chains; do
     [ -r "$file" ] || { echo "scan shift: cannot read $file"; exit 2; }
 done
@@ -27,9 +31,13 @@ args=$(awk '/^chain [0-9]+ flops [0-9]+ latches [0-9]+ inverted [01]( |$)/ { pri
             END { if (n != 8) exit 1 }' "$chains") || { echo "scan shift: $chains does not list 8 chains"; exit 2; }
 
 # The SRAM's contents play no part in shifting, so a model of its pins serves.
+# Verilator's own split leaves the top's update code in functions of tens of
+# thousands of lines, and the compile waits on the one file that holds them.
+# Functions of at most 500 statements spread it over the threads; at 200 or
+# fewer Verilator inlines the pieces back into large functions.
 rm -rf "$out"
 mkdir -p "$out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "$threads" --output-split-cfuncs 500 -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique \
     -DFUNCTIONAL -DUNIT_DELAY= $define --top-module scan_shift_bench -Mdir "$out" \
     "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
