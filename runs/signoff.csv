@@ -49,19 +49,19 @@ pickerel_xmux,bench_workload_data_words,3462
 pickerel_xmux,bench_workload_duplicate_copies,138
 pickerel_xmux,bench_workload_end_ns,12225
 pickerel_xmux,bench_workload_start_ns,5239
-pickerel_xmux,cell_area_um2,790723
+pickerel_xmux,cell_area_um2,767611
 pickerel_xmux,core_area_um2,8.98104e+06
 pickerel_xmux,die_area_um2,9.12216e+06
-pickerel_xmux,excepted_endpoints,640
+pickerel_xmux,excepted_endpoints,652
 pickerel_xmux,exceptions,19
-pickerel_xmux,hold_slack_ns,0.138278
+pickerel_xmux,hold_slack_ns,0.13777
 pickerel_xmux,max_delays_ns,49.98
 pickerel_xmux,period_ns,9.98
-pickerel_xmux,power_mw,314.392
-pickerel_xmux,setup_slack_ns,0.114038
+pickerel_xmux,power_mw,312.929
+pickerel_xmux,setup_slack_ns,0.108083
 pickerel_xmux,synth_cells,46413
-pickerel_xmux,timed_endpoints,56840
-pickerel_xmux,wire_length_um,7.13592e+06
+pickerel_xmux,timed_endpoints,56849
+pickerel_xmux,wire_length_um,7.14755e+06
 xmux_quad,bench_checked_replies,63
 xmux_quad,bench_checked_words,5538
 xmux_quad,bench_cycles,1532

@@ -15,26 +15,42 @@ staging), hardened once and placed three times. The die is 3,820 x 2,388 um.
 
 ![Top-level layout, routed](doc/images/pickerel_xmux.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that carries this section. Its layout and
-figures come from one run from an empty `build/` of commit 06a158f, at 4
-threads: `make signoff SIGNOFF_ARGS=--record` (both levels through layout,
-the sign-off command at each level, then the project's own checks) and
-`make handoff`. Later commits change only documents, `runs/` and
-`signoff/pending`. The run record is `runs/2026-12-26-release-1.0.rst`; the
-sign-off figures are in `runs/signoff.csv` and `runs/signoff/`.
+Release 1.1 is the commit that carries this section. It recovers area and
+power on the top level: a recovery stage after the ECO stage sizes cells
+down where setup slack exceeds 0.08 ns, on the frozen RTL and with the
+constraints and repair margins of 1.0. Its layout and figures come from one
+run from an empty `build/` of commit fda3bf5, at 4 threads:
+`make signoff SIGNOFF_ARGS=--record` (both levels through layout, the
+sign-off command at each level, then the project's own checks) and
+`make handoff`. Later commits change only the scan-shift check's build
+(`scripts/scan_shift.sh`), documents, `runs/` and `signoff/pending`; the
+project's checks were run again at the release commit on the same build.
+The run record is `runs/2026-12-26-release-1.1.rst`; the sign-off figures
+are in `runs/signoff.csv` and `runs/signoff/`; the area and power accounts
+of both releases are in `runs/accounts/`.
 
 - Both levels give **SIGNOFF PASS**: `xmux_quad` with 27 checks and
   `pickerel_xmux` with 30.
-- The project's own checks (`make checks`): scan chains and shift, capture
-  skew, clock trees, flat timing, IR drop across the levels and the
-  four-state reset check pass; utilization is 55.04% against 55% and stays
-  open (below).
+- The project's own checks (`make checks`) all pass, utilization among
+  them (54.78%).
 - The hand-off package builds and passes its own reading in OpenSTA.
-- `.ci/run` (`make test`) on a clean checkout of commit ba7ab8a with an
-  empty HOME: 14 passed, 0 failed, one listed miss (the flow's own
-  equivalence run of the top, below), in 22 minutes.
+- `.ci/run` (`make test`): see the release record.
+
+| Figure | Release 1.0 (06a158f) | Release 1.1 (fda3bf5) |
+| --- | --- | --- |
+| Top-level cell area, without / with taps | 790,723 / 859,069 um2 | 767,611 / 835,957 um2 |
+| Quad cell area, with taps (x 3) | 223,247 um2 | 223,247 um2 (unchanged) |
+| Utilization over all levels | 55.04% | 54.78% |
+| Power at tt (est.): top's sign-off figure / top's own cells and SRAMs / quad | 314.39 / 176.26 / 14.05 mW | 312.93 / 174.79 / 14.05 mW |
+| Top's rebuffers, design-repair buffers, logic (power at tt) | 32.71, 9.30, 9.75 mW | 31.83, 9.23, 9.42 mW |
+| Setup slack at ss: top (est.) / quad / flat | +0.114 / +0.530 / +0.118 ns | +0.108 / +0.530 / +0.107 ns |
+| Hold slack: top / quad / flat | +0.138 / +0.098 / +0.103 ns | +0.138 / +0.098 / +0.103 ns |
+| core_clk insertion and skew, flat, ss | 3.907 ns, 0.634 ns | 3.907 ns, 0.635 ns |
+| Forwarded clocks, bx_clk, flat, ss | 1.927 / 0.308 ns; 2.461 / 0.099 ns | 1.927 / 0.308 ns; 2.462 / 0.101 ns |
+| Per-lane capture skew, top, ss / ff | 0.142 / 0.050 ns | 0.142 / 0.050 ns |
+| Static IR drop, top (est.) | 1.156% | 1.150% |
 
 RTL freeze: commit bab5a77 is the last change to `rtl/`; its reason (a reset
 net across the die missed recovery by 1.19 ns) is in its message. Every later
@@ -51,17 +67,17 @@ the IR drop.
 | Throughput, all lanes at full rate | 0 words lost | 0 (`bench_fullrate_lost_words`, 5,538 words checked) | met |
 | Latency, lane FIFO read to sector output register, minimum delay | at most 9 core cycles | 9 (beat 1), 8 (beat 0) (`bench_min_delay_latency_cycles`) | met |
 | Size | about 85,000 cells, `STAGE_DEPTH` 8 to 36 | 85,646 synthesized cells over all levels (top 46,413, quad 13,230 x 3) at `STAGE_DEPTH` = 8 | met |
-| Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.530 ns; top +0.114 ns (est.); flat +0.118 ns | met |
+| Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.530 ns; top +0.108 ns (est.); flat +0.107 ns | met |
 | Hold, ss and ff | slack at least 0 | quad +0.098 ns; top +0.138 ns; flat +0.103 ns | met |
-| core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 3.907 ns, 0.634 ns at ss; 1.407 ns, 0.239 ns at ff (flat clock check) | met |
+| core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 3.907 ns, 0.635 ns at ss; 1.407 ns, 0.239 ns at ff (flat clock check) | met |
 | Forwarded clocks, insertion from pin and skew in a quad | 3.5 ns, 0.5 ns | 1.927 ns, 0.308 ns at ss (flat clock check) | met |
-| bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.461 ns, 0.099 ns at ss (flat clock check) | met |
+| bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.462 ns, 0.101 ns at ss (flat clock check) | met |
 | Clock slew at registers, tt | 150 ps | sign-off clock check passes at both levels | met |
 | Per-lane capture skew, both corners | at most 0.8 ns | top: worst 0.142 ns at ss, 0.050 ns at ff; quad: 0.137 ns at ss, 0.050 ns at ff | met |
-| Utilization on a 1.6 : 1 outline | 55% | 55.04% over all levels (cells, taps and SRAMs over the top's 8.981 mm2 core); the project's check holds it at most 55.0% | open |
+| Utilization on a 1.6 : 1 outline | 55% | 54.78% over all levels (cells, taps and SRAMs over the top's 8.981 mm2 core); the project's check holds it at most 55.0% | met |
 | Die area (specification, at RTL freeze) | at most 9.13 mm2 | 9.122 mm2, 3,820 x 2,388 um (1.600 : 1) | met |
 | Signals on met1 to met4, met5 power only | met4 | sign-off routing layer check passes at both levels | met |
-| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.156% (est.), quad 0.032%; at a quad's pins plus inside it at most 0.372% | met |
+| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.150% (est.), quad 0.032%; at a quad's pins plus inside it at most 0.370% | met |
 | DRC, LVS | clean | both levels clean (KLayout deck, Magic and Netgen) | met |
 | Router violations and antennas | none | none at either level | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | clean at both levels | met |
@@ -70,16 +86,11 @@ the IR drop.
 
 ## Open items and weaknesses
 
-- Utilization is 55.04% over all levels against the specification's 55%
-  (the project's check holds at most 55.0%). The die is the specification's
-  9.13 mm2 at most, sized at 55% of the placed area at RTL freeze; the
-  planned clock tree's gate copies and leaves add about 0.3 point. Three
-  attempts are in `signoff/pending` and the run record
-  "pickerel_xmux: planned core clock trunk".
 - The flow's own equivalence run of the top level (`make equiv`, a step of
   `make test`) gives no answer: the 637 clock gate copies have no partner
-  in the RTL. It is a listed miss of `make test`; the sign-off command's
-  equivalence check passes on the same layout.
+  in the RTL. The recovery stage holds the clock network's cells, so the
+  copies are those of 1.0. It is a listed miss of `make test`; the sign-off
+  command's equivalence check passes on the same layout.
 - Deskew range: each lane FIFO holds 16 beats, and a present lane may run
   at most 5 beats behind the earliest present lane (3 for the
   lowest-numbered present lane). Beyond that the lanes ahead lose words,
@@ -90,6 +101,16 @@ the IR drop.
 - Two allocation mutants of the top's `--seed 3` draw change no port while
   a sector's delay is fixed; the testbench manual gives the reasoning,
   which is not a test.
+- The top's cell area still holds 98,224 um2 of buffers that the placer's
+  timing-driven repair adds while cells are still spreading, most of them
+  on nets whose drivers end with slack to spare. Three runs that kept less
+  of that repair gave more area, and a probe that took out the buffers with
+  over 2 ns of slack after routing gained about 5,500 um2 at the cost of a
+  fresh route (run record "pickerel_xmux: area and power recovery"). Most
+  of the rebuffers' power (28.3 of 32.7 mW in 1.0) is switching of the long
+  wires that they drive, so power fell by only 1.46 mW.
+- The quad keeps its 1.0 layout: the same sizing there gave a net 785 um2
+  per quad for 0.17 ns of its setup slack.
 - The placement estimate sees the top's side of core_clk about 0.45 ns
   earlier than routing does; the flow balances the two sides with that
   allowance (`clock_top_allowance`).
@@ -123,7 +144,8 @@ it starts empty.
 | `make signoff` | Every level rebuilt to GDS and views, the sign-off command at each level, then the project's own checks. |
 | `make checks` | The project's own checks on the sign-off runs under `build/signoff`: scan chains and shift, capture skew, clock trees and flat timing across the levels, IR drop across the levels, utilization, four-state reset. |
 | `make handoff` | The hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode. |
-| `make STAGE LEVEL=xmux_quad` | One stage of one level (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views`). |
+| `make account LEVEL=...`, `make power_account` | The cell area of each stage by origin, the rebuffered nets by the units that they join, and each level's sign-off power by class (doc/checks.rst, "Area and power accounts"). |
+| `make STAGE LEVEL=xmux_quad` | One stage of one level (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `recover`, `finish`, `views`). |
 
 ## Documents
 
