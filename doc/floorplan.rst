@@ -31,6 +31,11 @@ of the layout of commit 72fd374 (4.945 mm2 over all levels): at 55% the
 core is 8.991 mm2, so the die is 3,820 x 2,388 um (1.600 : 1, 9.122 mm2,
 within the specification's 9.13 mm2). The extra width goes to the logic column and the two column
 gaps, the extra height to the read and write channels and the strips.
+In release 1.0 the planned clock tree's gate copies and leaf buffers left
+55.04% over all levels; the recovery stage after the ECO stage sizes the
+top's cells down where setup slack allows, and release 1.1 reads 54.78%
+on the same outline (run records "pickerel_xmux: area and power recovery"
+and "Release 1.1").
 
 .. list-table::
    :header-rows: 1

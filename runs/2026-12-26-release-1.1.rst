@@ -72,6 +72,14 @@ From ``make checks`` in the release run::
     utilization: PASS
     xcheck: PASS (quad and top)
 
+The release run's checks built the scan-shift benches as fda3bf5 does. At
+commit 9820a70, whose ``scripts/scan_shift.sh`` splits the bench's C++ for
+the threads given, ``make checks`` ran again on the same build at 4 threads
+and passed with the same lines, in 216 s for all checks. The top's
+scan-shift bench took 100.8 s in Verilator (41.3 s of it the C++ compile)
+and ran in about 3 s; the quad's took 15.1 s. Release 1.0's top bench took
+607.6 s, 538.2 s of it the compile (doc/checks.rst, scan shift).
+
 Area and power, 1.0 and 1.1
 ---------------------------
 
@@ -124,4 +132,32 @@ its spreads equal those of release 1.0.
 Test run
 --------
 
-``.ci/run``: see below.
+``.ci/run`` (which calls ``make test``) ran on a clean checkout of commit
+9820a70 (the release commit; it differs from fda3bf5 only in the scan-shift
+check's build, documents, ``runs/`` and ``signoff/pending``), with an empty
+build folder, an empty HOME and the default 4 threads, as CI runs it. It
+took 24 minutes 31 seconds and ended with exit status 0::
+
+    PASS lock_quad (0 s)
+    PASS lock_top (1 s)
+    PASS function_xmux_quad (210 s)
+    PASS function_pickerel_xmux (304 s)
+    PASS flow (511 s)
+    PASS gate_xmux_quad (4 s)
+    PASS equiv_xmux_quad (1 s)
+    PASS policy_xmux_quad (0 s)
+    PASS early_xmux_quad (8 s)
+    PASS gate_pickerel_xmux (283 s)
+    MISS equiv_pickerel_xmux (99 s), listed in signoff/pending: the flow's own equivalence run of the top level ends with no answer: [...]
+    PASS policy_pickerel_xmux (0 s)
+    PASS early_pickerel_xmux (40 s)
+    PASS gate_case (4 s)
+    PASS check_cases (6 s)
+    listed misses, not passed: equiv_pickerel_xmux
+    14 passed, 0 failed
+
+The listed miss is the flow's own equivalence run of the top level. The
+recovery stage holds the clock network's cells, so the 637 gate copies are
+those of 1.0, and the run gives no answer as before (646 registers without
+a partner; tools/README.rst). The gate step of the top now runs through the
+ECO and recovery stages, 283 s against 183 s in 1.0.

@@ -26,7 +26,8 @@ run from an empty `build/` of commit fda3bf5, at 4 threads:
 sign-off command at each level, then the project's own checks) and
 `make handoff`. Later commits change only the scan-shift check's build
 (`scripts/scan_shift.sh`), documents, `runs/` and `signoff/pending`; the
-project's checks were run again at the release commit on the same build.
+project's checks ran again on the same build at commit 9820a70, which
+carries the new scan-shift build, and `.ci/run` ran on that commit.
 The run record is `runs/2026-12-26-release-1.1.rst`; the sign-off figures
 are in `runs/signoff.csv` and `runs/signoff/`; the area and power accounts
 of both releases are in `runs/accounts/`.
@@ -36,7 +37,9 @@ of both releases are in `runs/accounts/`.
 - The project's own checks (`make checks`) all pass, utilization among
   them (54.78%).
 - The hand-off package builds and passes its own reading in OpenSTA.
-- `.ci/run` (`make test`): see the release record.
+- `.ci/run` (`make test`) on a clean checkout of commit 9820a70 with an
+  empty HOME: 14 passed, 0 failed, one listed miss (the flow's own
+  equivalence run of the top, below), in 25 minutes.
 
 | Figure | Release 1.0 (06a158f) | Release 1.1 (fda3bf5) |
 | --- | --- | --- |
