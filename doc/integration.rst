@@ -7,9 +7,9 @@ clock trees, power grid and scan chains. The ports and their behaviour are
 in the interface manual.
 
 Unless a figure names another run, the figures below come from the release
-1.0 run: ``make signoff`` from an empty build of commit 06a158f (both levels
-SIGNOFF PASS, parasitics extracted on 2026-12-26 at 01:07 UTC for the top
-and 00:49 UTC for the quad), and ``make handoff`` on those runs. ``make handoff``
+1.1 run: ``make signoff`` from an empty build of commit fda3bf5 (both levels
+SIGNOFF PASS, parasitics extracted on 2026-12-26 at 06:13 UTC for the top
+and 05:54 UTC for the quad), and ``make handoff`` on those runs. ``make handoff``
 writes the same figures into the package's note, so they can be regenerated
 on any later layout.
 
@@ -123,8 +123,8 @@ met5 strap, 2 um inside the west and east edges of the die (x = 2.0 and
 prints them from the layout into the top's sign-off configuration. The drop
 must stay within 2.4% of the supply at the top level, the quads' supply pins
 included, and 0.6% inside a quad, 3% in all. The top's drop in sign-off is
-1.156% and a quad's own 0.032%, so that at a quad's pins plus inside it the
-drop is at most 0.372%. These figures count 8 mW for each SRAM and are
+1.150% and a quad's own 0.032%, so that at a quad's pins plus inside it the
+drop is at most 0.370%. These figures count 8 mW for each SRAM and are
 estimates. A chip grid that feeds the straps elsewhere, or only at one end,
 changes them.
 
@@ -158,7 +158,7 @@ to every register and SRAM clock pin of both levels, in functional mode:
    * - ``core_clk``
      - 23,323
      - 3.907
-     - 0.634
+     - 0.635
      - 1.407
      - 0.239
      - 4.5, 0.7
@@ -171,8 +171,8 @@ to every register and SRAM clock pin of both levels, in functional mode:
      - 3.5, 0.5
    * - ``bx_clk``
      - 220
-     - 2.461
-     - 0.099
+     - 2.462
+     - 0.101
      - 0.923
      - 0.042
      - 4.0, 0.6
@@ -257,13 +257,13 @@ register of the hand-off SDC:
      - ff_n40C_1v95 (ns)
      - Reference register
    * - ``core_clk``
-     - 3.457, register 3.457
+     - 3.457, register 3.456
      - 1.918, register 1.918
      - 1.263, register 1.263
-     - ``u_seq1/u_valid/g_group[7].flags[7]$_DFF_P_``
+     - ``u_seq1/u_valid/g_group[7].flags[5]$_DFF_P_``
    * - ``bx_clk``
-     - 2.297, register 2.301
-     - 1.292, register 1.294
+     - 2.297, register 2.302
+     - 1.292, register 1.295
      - 0.867, register 0.870
      - ``u_ro_stage3/q[20]$_DFF_P_``
 
@@ -316,10 +316,10 @@ unannotated net:
      - Quad sign-off
    * - ``func``
      - ss_100C_1v60
-     - 0.118
-     - 0.114
-     - 0.463
-     - 0.463
+     - 0.107
+     - 0.108
+     - 0.474
+     - 0.474
      - 0.370
    * - ``func``
      - ff_n40C_1v95
@@ -330,26 +330,27 @@ unannotated net:
      - 0.098
    * - ``shift``
      - ss_100C_1v60
-     - 4.195
-     - 4.195
+     - 4.190
+     - 4.191
      - 0.526
-     - 0.586
+     - 0.562
      - 0.370
    * - ``shift``
      - ff_n40C_1v95
-     - 7.242
-     - 7.242
+     - 7.240
+     - 7.241
      - 0.103
-     - 0.147
+     - 0.138
      - 0.098
 
-Setup agrees with the top's sign-off within 4 ps, which is the reference
-register's distance from the mean at ss. The hold figures are lower
+Setup agrees with the top's sign-off within 1 ps; the reference register
+lies at most 5 ps from the mean at any corner, and port paths can differ by
+that much. The hold figures are lower
 because the package is timed through the quads' cells, where the top's
 sign-off sees only the quad's Liberty view. At ff the worst hold path lies
 inside ``u_quad0`` (a scan input of a lane FIFO entry, 0.10 ns), which the
 quad's own sign-off finds at 0.098 ns. In ``shift`` at ss it ends on a scan
-input in ``u_quad0`` (0.53 ns), a path that both sign-off runs time against
+input in ``u_quad1`` (0.53 ns), a path that both sign-off runs time against
 the quad's port budgets. These are the figures of the project's flat timing
 check, which gives 0.103 ns of hold at ff as well.
 
@@ -411,9 +412,9 @@ The SRAM ``sky130_sram_2kbyte_1rw1r_32x512_8`` has only a typical view (TT,
    ``pickerel_xmux.<corner>.lib`` that pass through the banks, and the
    slacks above on paths through the banks. Timing takes the typical view at
    ss and ff alike, with a 10% derate on the SRAM's own delays.
-2. The block's power, 314.4 mW in the sign-off workload at tt_025C_1v80,
+2. The block's power, 312.9 mW in the sign-off workload at tt_025C_1v80,
    205.2 mW of it in the macros (SRAMs and quads).
-3. The static IR drop (1.156% at the top level), which counts 8 mW for each
+3. The static IR drop (1.150% at the top level), which counts 8 mW for each
    SRAM.
 
 Not checked
