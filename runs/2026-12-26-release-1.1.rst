@@ -17,6 +17,12 @@ cells 766,117 um2 in the flow's count. Commits after fda3bf5 change only the
 scan-shift check's build (``scripts/scan_shift.sh``), documents, ``runs/``
 and ``signoff/pending``.
 
+The routed top level of release 1.1 (``make image``; the README shows the
+same picture):
+
+.. image:: ../doc/images/pickerel_xmux.png
+   :width: 600
+
 What changed from 1.0
 ---------------------
 
