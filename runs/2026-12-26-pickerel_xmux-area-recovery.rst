@@ -73,6 +73,11 @@ Causes
    estimates gave (global route +0.088 ns, routed and extracted +0.179 ns
    in 1.0).
 
+3. The scan enable reaches every scan flop of the die from its pin. Its
+   net, untimed in ``func``, takes 924 rebuffer cells (4,228 um2) at the
+   top and 344 (1,445 um2) in each quad, which serve its slew and
+   capacitance. A planned tree for it was not tried.
+
 Attempts on the placer's repair
 -------------------------------
 
