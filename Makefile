@@ -9,6 +9,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/$(LEVEL)/settings.mk
+include eco/sector_enables/eco.mk
 
 # kit
 PDK_ROOT ?= /opt/pdk

@@ -466,3 +466,135 @@ Scan
 With ``test_mode`` = 1 and ``scan_en`` = 1 every flip-flop shifts. The eight
 chains run from ``scan_in[k]`` to ``scan_out[k]``. The chains are balanced
 within 1%. Every clock pin is driven at 25 MHz in phase during shift.
+
+Sector enables (release 1.2)
+----------------------------
+
+Release 1.2 adds one configuration register, the sector enables. A sector
+whose receiver is absent or out of service is switched off by it alone,
+without a rewrite of the geometry entries. Everything else in this document
+holds for release 1.2 unchanged. Release 1.1 has no such register: there,
+target 100 is reserved.
+
+Register
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Address
+     - Data
+     - Reset value
+   * - 100, sector enables
+     - 0
+     - bits 5:0, one bit a sector (bit S for sector S); bits 15:6 are
+       ignored
+     - all 1 (6'b111111)
+
+1. The reset value makes the block after reset behave exactly as release
+   1.1. ``rst_n`` sets every bit to 1, also while sectors are disabled and
+   in the cycle of a write.
+2. A read of target 100 at address 0 returns the enables in bits 5:0 of the
+   reply's value, zero-extended, with target 100 and address 0 in the
+   reply. It returns the value in the cycle of its execution, as every read
+   does.
+3. Target 100 with an address other than 0 is a configuration error, as for
+   the lane enables: no write, no reply, and counter 62 adds one. Targets 101
+   to 111 stay reserved: a word with one of them is a configuration error.
+4. Configuration words with target 100 are executed in their order with the
+   other configuration words, one a core cycle, within 4 core cycles of the
+   window in which they were read (section Configuration).
+
+In the rest of this section, E is the core cycle in which the write is
+executed. The new value holds from cycle E + 1.
+
+A disabled sector
+~~~~~~~~~~~~~~~~~
+
+While bit S is 0:
+
+1. No word is queued for sector S.
+2. No full, late or outside drop is counted for sector S: counters 48 + 2S
+   and 48 + 2S + 1 do not change, except by a clear.
+3. Sector S emits no data beat: ``sec<S>_valid`` is low, except for
+   read-back replies on sector output 0.
+4. A word is still classified, checked for duplicates and counted in its
+   lane's counters as before. A word whose mask holds enabled and disabled
+   sectors is queued for the enabled ones only. A word whose mask holds only
+   disabled sectors is dropped without a count: the lane counters do not
+   count it as filtered.
+5. Read-back replies still leave on sector output 0 while sector 0 is
+   disabled, in the next free beat. Once sector 0's last data beat has
+   left, every cycle is free.
+6. A write to the sector delay of a disabled sector stores the delay
+   (clamped to 240), adds one to the delay-change counter (60) if the value
+   changes, and clears nothing that is not already empty. The sector stays
+   disabled. The new delay applies when the sector is enabled again.
+
+Disable: bit S from 1 to 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write that takes bit S from 1 to 0 clears sector S exactly as a delay
+write to sector S does, without touching the stored delay:
+
+1. Every word queued for sector S up to cycle E is cleared, and the
+   sequencer's read of sector S is blocked. The clear and the block are
+   asserted in the same cycle, E + 1, as for a delay write, and the block
+   ends, as for a delay write, with the first cycle of the next window. The
+   clear is held while the bit stays 0. The delay-change counter does not
+   count a disable.
+2. A beat of sector S whose slot is read by the sequencer in cycle E or
+   earlier leaves as usual; it is in the output register in cycle E + 3 at
+   the latest.
+   No beat whose slot would be read in cycle E + 1 or later leaves. From
+   cycle E + 4 on, sector S emits no data beat.
+3. A crossing whose beats straddle the write (beat 0 read in the last cycle
+   of a window, in cycle E, and beat 1 in the first cycle of the next
+   window, cycle E + 1) leaves with beat 0 only. Beat 1 never leaves
+   without beat 0 of its crossing, and a beat that leaves carries every word
+   of its slot: the write never splits a beat.
+4. A word for sector S that the arbiter takes in cycle E or later is neither
+   queued nor counted. A word taken in cycle E - 1 or earlier is handled as
+   for an enabled sector: it is queued and then cleared by step 1, or
+   counted full, late or outside. A word taken in cycle E - 1 that waits a
+   cycle for a bank may go either way: not counted, or counted.
+
+Enable: bit S from 0 to 1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Sector S starts with an empty queue: no word queued before the disable
+   is ever emitted.
+2. A word for sector S that the arbiter takes in cycle E or later is queued
+   or counted as for any enabled sector. A word taken in cycle E - 1 or
+   earlier is dropped without a count, and one taken in cycle E - 1 that
+   waits a cycle for a bank may go either way.
+3. The first crossing that sector S emits after the enable holds only words
+   queued from cycle E + 1 on, at the sector's stored delay.
+
+Bits that do not go from 1 to 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write that leaves bit S at 1 does not disturb sector S: nothing is cleared
+or blocked, and no word or count differs from a run without the write. A
+write that leaves bit S at 0 keeps the sector disabled and changes nothing.
+
+Around the write, as seen at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle E is fixed only to within 4 core cycles of the window n in which the
+configuration word was read, and a data word is taken by the arbiter two or
+more cycles after its read. At the ports, therefore, for a write read in
+window n without a backlog in any lane:
+
+1. Data words read in window n - 2 or earlier are handled by the old value,
+   and words read in window n + 4 or later by the new value. A word read in
+   windows n - 1 to n + 3 may go either way, for its queueing and for its
+   count. A word that waits in a staging FIFO is decided by the cycle in
+   which the arbiter takes it.
+2. After a disable, sector S emits every crossing whose emission window is
+   n - 2 or earlier in full. A crossing whose emission window is n - 1 to
+   n + 3 leaves in full, with beat 0 only, or not at all. No later crossing
+   is emitted.
+3. After an enable, no crossing that sector S emits holds a word read in
+   window n - 2 or earlier.
