@@ -1,0 +1,203 @@
+# procedures shared by the ECO's stages
+
+# A netlist name as the database spells it; escaped brackets are tried too.
+proc find_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
+proc eco_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    return $net
+}
+
+proc net_driver {net} {
+    if {$net eq "NULL"} { return NULL }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Manhattan distance from a net's driver (or input port) to a point
+proc driver_distance {net x y} {
+    set inst [net_driver $net]
+    if {$inst ne "NULL"} {
+        lassign [$inst getLocation] dx dy
+    } else {
+        set bterm [lindex [$net getBTerms] 0]
+        if {$bterm eq ""} { return 1e12 }
+        set box [$bterm getBBox]
+        set dx [$box xMin]
+        set dy [$box yMin]
+    }
+    return [expr {abs($dx - $x) + abs($dy - $y)}]
+}
+
+# loads of a net that need its value: antenna diodes do not count
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+        incr loads
+    }
+    return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# Cells that only fed the rewired pins are removed, back through their
+# fan-in, with the diodes and wires of their nets. Registers, macros and
+# the clock network stay.
+proc sweep_dead {seeds} {
+    set removed {}
+    set queue $seeds
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[catch {$inst getName} name]} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
+        if {[regexp {__(s?dlclkp|clkbuf|clkinv|conb|tapvpwrvgnd|fill|decap|diode)} [$master getName]]} continue
+        set live 0
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[net_loads $net]} { set live 1 }
+            lappend outputs $net
+        }
+        if {$live} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+            set driver [net_driver [$iterm getNet]]
+            if {$driver ne "NULL"} { lappend queue $driver }
+        }
+        lappend removed $name
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+            foreach iterm [$net getITerms] {
+                set diode [$iterm getInst]
+                lappend removed [$diode getName]
+                odb::dbInst_destroy $diode
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+    # input nets left without any connection
+    return $removed
+}
+
+proc unit_centre {block prefix} {
+    set sx 0
+    set sy 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $prefix* [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lassign [$inst getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} { error "no registers under $prefix" }
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# scan input pin of a chain element: a scan flop's SCD, a lockup latch's D
+proc scan_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__sdf} $master]} { return [$inst findITerm SCD] }
+    if {[regexp {__dlxtn} $master]} { return [$inst findITerm D] }
+    return NULL
+}
+
+# The chain element or chain start that drives a net, back through buffers
+# delay cells and the inverter pairs of repair: a register, a latch, a
+# block's pin or an input port.
+proc scan_source {net} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        if {$net eq "NULL"} { return NULL }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+        }
+        set driver NULL
+        set pin ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+            }
+        }
+        if {$driver eq "NULL"} { return NULL }
+        set master [$driver getMaster]
+        if {[$master isBlock]} { return [list block "[$driver getName]/$pin"] }
+        if {[$master isSequential]} { return [list inst $driver] }
+        if {![regexp {__((buf|clkbuf|inv|clkinv|bufbuf|bufinv)_|dlygate|dlymetal|clkdlybuf)} [$master getName]]} { return NULL }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+
+# The top's chain segments: {index {elements in order}} for each chain,
+# the index from the chain's block pin or port (scan_out[k] or scan_in[k]).
+# ::chain_next maps each element's name to the next one's.
+proc scan_chains {block} {
+    set previous [dict create]
+    set heads {}
+    foreach inst [$block getInsts] {
+        set input [scan_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set source [scan_source [$input getNet]]
+        if {$source eq "NULL"} { error "scan input of [$inst getName] has no chain source" }
+        if {[lindex $source 0] eq "inst"} {
+            dict set previous [$inst getName] [[lindex $source 1] getName]
+        } else {
+            if {![regexp {\[(\d+)\]$} [lindex $source 1] -> index]} { error "chain start [lindex $source 1] has no index" }
+            lappend heads [list $index $inst]
+        }
+    }
+    set ::chain_next [dict create]
+    dict for {name before} $previous {
+        if {[dict exists $::chain_next $before]} { error "two elements follow $before" }
+        dict set ::chain_next $before $name
+    }
+    set chains {}
+    foreach head [lsort -integer -index 0 $heads] {
+        lassign $head index inst
+        set members [list $inst]
+        set name [$inst getName]
+        while {[dict exists $::chain_next $name]} {
+            set name [dict get $::chain_next $name]
+            lappend members [$block findInst $name]
+        }
+        set flops [lsearch -all -inline -regexp [lmap m $members {[$m getMaster] getName}] {__sdf}]
+        lappend chains [list $index [lrange $members 0 end] [llength $flops]]
+    }
+    return $chains
+}
+
+# The new register takes the scan input that the reference's successor had.
+proc insert_in_chain {block reference inst} {
+    set name [$reference getName]
+    if {![dict exists $::chain_next $name]} { error "$name ends its chain segment" }
+    set next [$block findInst [dict get $::chain_next $name]]
+    set input [scan_input $next]
+    set net [$input getNet]
+    $input disconnect
+    [$inst findITerm SCD] connect $net
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} {
+        set q [odb::dbNet_create $block "[$inst getName]__scan_q"]
+        [$inst findITerm Q] connect $q
+    }
+    $input connect $q
+    dict set ::chain_next $name [$inst getName]
+    dict set ::chain_next [$inst getName] [$next getName]
+}

@@ -1,0 +1,91 @@
+source flow/common/load.tcl
+source flow/eco/eco_lib.tcl
+
+read_db $::env(ECO_OUT)/$::env(ECO_PLACE_FROM).odb
+set block [ord::get_db_block]
+
+# new cells are the unplaced ones; every other cell keeps its place
+set new {}
+set start {}
+foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status eq "NONE" || $status eq "UNPLACED"} {
+        lappend new $inst
+    } else {
+        dict set start [$inst getName] [list [$inst getLocation] $status]
+    }
+}
+puts "place: [llength $new] new cells"
+
+# Start places: the mean of each new cell's neighbours, first on nets of at
+# most 24 pins (clock, reset and scan enable nets say little about a place),
+# then on any net; repeated so that cells joined only to new cells follow
+# their cone.
+set placed [dict create]
+proc neighbour_mean {inst start placed limit} {
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > $limit} continue
+        foreach other [$net getITerms] {
+            set o [$other getInst]
+            if {$o eq $inst} continue
+            if {[dict exists $start [$o getName]]} {
+                lassign [lindex [dict get $start [$o getName]] 0] x y
+            } elseif {[dict exists $placed [$o getName]]} {
+                lassign [dict get $placed [$o getName]] x y
+            } else continue
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+foreach limit {24 100000} {
+    for {set round 0} {$round < 8} {incr round} {
+        foreach inst $new {
+            if {$limit > 24 && [dict exists $placed [$inst getName]]} continue
+            set mean [neighbour_mean $inst $start $placed $limit]
+            if {$mean ne ""} { dict set placed [$inst getName] $mean }
+        }
+    }
+}
+foreach inst $new {
+    if {![dict exists $placed [$inst getName]]} { error "no neighbour places [$inst getName]" }
+    $inst setLocation {*}[dict get $placed [$inst getName]]
+    $inst setPlacementStatus PLACED
+}
+
+# Fill leaves the rows, start cells are locked, and only the new cells are
+# legalised into the free sites.
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} continue
+    lassign [dict get $start $name] location status
+    if {[$inst getLocation] ne $location} { error "start cell $name moved from $location to [$inst getLocation]" }
+    $inst setPlacementStatus $status
+}
+
+# how far legalisation took the new cells from their start places
+set worst 0
+foreach inst $new {
+    lassign [dict get $placed [$inst getName]] x y
+    lassign [$inst getLocation] lx ly
+    set worst [expr {max($worst, abs($lx - $x) + abs($ly - $y))}]
+}
+puts "place: new cells legalised, largest move [expr {$worst / 1000.0}] um"
+
+check_placement
+write_db $::env(ECO_OUT)/$::env(ECO_PLACE_TO).odb
