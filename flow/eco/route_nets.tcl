@@ -1,0 +1,68 @@
+set eco_dir [file dirname [info script]]
+set work $::env(ECO_WORK)
+file mkdir $work
+foreach name {held.def routed.def drc.rpt congestion.rpt} {
+    file delete $work/$name
+}
+
+# Every net that ECO_NETS does not list becomes special wiring, which the
+# router neither moves nor routes again. Wire type FIXED and dont_touch do
+# not keep it from moving neighbours and clock trunks.
+exec python3 $eco_dir/hold_nets.py >@ stdout 2>@ stderr
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $work/held.def
+
+set stream [open $::env(ECO_NETS)]
+set listed [lsearch -all -inline -not [split [read $stream] \n] {}]
+close $stream
+set block [ord::get_db_block]
+set cells [llength [$block getInsts]]
+
+# routing as in the flow's route stages
+source flow/pickerel_xmux/settings.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $work/congestion.rpt -allow_congestion -verbose
+detailed_route -output_drc $work/drc.rpt -droute_end_iter 64 -verbose 1
+write_def $work/routed.def
+
+# markers and unrouted nets
+if {![file exists $work/drc.rpt]} {
+    error "the router wrote no DRC report ($work/drc.rpt)"
+}
+set stream [open $work/drc.rpt]
+set markers [regexp -all -line {violation type} [read $stream]]
+close $stream
+set unrouted {}
+foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "listed net $name is not in the design"
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted $name
+    }
+}
+puts "route_nets: [llength $listed] listed nets, $markers markers, [llength $unrouted] unrouted"
+if {$markers > 0} {
+    error "the router left $markers markers, see $work/drc.rpt"
+}
+if {[llength $unrouted] > 0} {
+    error "[llength $unrouted] listed nets are not routed, the first [lindex $unrouted 0]"
+}
+
+# A cell that the router adds, such as an antenna diode, would be lost in
+# the splice, so such a route fails.
+if {[llength [$block getInsts]] != $cells} {
+    error "the router changed the cell count from $cells to [llength [$block getInsts]]"
+}
+
+exec python3 $eco_dir/splice_nets.py >@ stdout 2>@ stderr
