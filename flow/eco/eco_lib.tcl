@@ -201,3 +201,51 @@ proc insert_in_chain {block reference inst} {
     dict set ::chain_next $name [$inst getName]
     dict set ::chain_next [$inst getName] [$next getName]
 }
+
+# Fill leaves the rows, start cells are locked, and only the new cells are
+# legalised into the free sites. start: name -> {location status} of every
+# cell that must stay.
+proc legalize_new {block start} {
+    remove_fillers
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} continue
+        lassign [dict get $start $name] location status
+        if {[$inst getLocation] ne $location} { error "start cell $name moved from $location to [$inst getLocation]" }
+        $inst setPlacementStatus $status
+    }
+}
+
+# every placed cell with its place and status
+proc placed_cells {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        if {$status ne "NONE" && $status ne "UNPLACED"} {
+            dict set cells [$inst getName] [list [$inst getLocation] $status]
+        }
+    }
+    return $cells
+}
+
+# ECO margin in ns: setup and hold at every corner, as sign-off wants
+set eco_margin 0.06
+
+# misses under a margin at every corner, and electrical violations
+proc eco_margin_misses {margin} {
+    set misses 0
+    foreach corner $::corners {
+        if {[worst_slack -max -corner $corner] < $margin} { incr misses }
+        if {[worst_slack -min -corner $corner] < $margin} { incr misses }
+    }
+    tee -variable electrical {report_check_types -max_slew -max_capacitance -violators}
+    incr misses [regexp -all {VIOLATED} $electrical]
+    return $misses
+}

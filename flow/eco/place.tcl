@@ -60,23 +60,8 @@ foreach inst $new {
     $inst setPlacementStatus PLACED
 }
 
-# Fill leaves the rows, start cells are locked, and only the new cells are
-# legalised into the free sites.
-remove_fillers
-foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name]} continue
-    lassign [dict get $start $name] location status
-    if {[$inst getLocation] ne $location} { error "start cell $name moved from $location to [$inst getLocation]" }
-    $inst setPlacementStatus $status
-}
+legalize_new $block $start
+check_placement
 
 # how far legalisation took the new cells from their start places
 set worst 0
@@ -87,5 +72,4 @@ foreach inst $new {
 }
 puts "place: new cells legalised, largest move [expr {$worst / 1000.0}] um"
 
-check_placement
 write_db $::env(ECO_OUT)/$::env(ECO_PLACE_TO).odb
