@@ -78,7 +78,9 @@
    "+test=reset +seed=7",
    "+test=resync +seed=8",
    "+test=passthru +seed=9",
-   "+test=phases +seed=10"
+   "+test=phases +seed=10",
+   "+test=sectors +seed=11",
+   "+test=sector_sweep +seed=12"
   ],
   "timescale": "1ns/1ps"
  },
