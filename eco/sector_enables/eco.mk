@@ -37,7 +37,7 @@ eco_synth: $(EB)/1_synth.v
 
 # stages of the ECO on the routed top; each reads the last one's database
 ECO_UNIT := u_config/
-ECO_ENV = BUILD_DIR=$(EB) ECO_OUT=$(EB) ECO_START=$(TOP_B)/6_final.odb ECO_UNIT=$(ECO_UNIT) ECO_PATCH=$(EB)/cones/patch_cells.tcl
+ECO_ENV = BUILD_DIR=$(EB) ECO_OUT=$(EB) ECO_START=$(TOP_B)/6_final.odb ECO_START_DEF=$(TOP_B)/6_final.def ECO_UNIT=$(ECO_UNIT) ECO_PATCH=$(EB)/cones/patch_cells.tcl
 ECO_LIBERTY = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_MACRO_LIBS = $(QUAD_VIEWS)/xmux_quad.ss_100C_1v60.lib $(SRAM_LIB)
 ECO_READ_LIBS = $(foreach l,$(ECO_LIBERTY) $(ECO_MACRO_LIBS),read_liberty -lib $(l);)
@@ -59,11 +59,55 @@ $(EB)/$(1).odb: $(3) FORCE
 	$$(call run_if_changed,$(1),$$(ECO_COMMON) $(3) flow/eco/eco_lib.tcl flow/eco/$(2).tcl $$(ECO_STAGE_FILES_$(2)),$$(ECO_ENV) $$(ECO_ENV_$(1)) $$(PNR) flow/eco/$(2).tcl,$$@)
 endef
 ECO_STAGE_FILES_patch := $(TOP_B)/6_final.odb
+ECO_STAGE_FILES_place := $(TOP_B)/6_final.def flow/eco/changed_nets.py flow/eco/covered_sites.py
 $(eval $(call eco_stage,2_patch,patch,$(EB)/cones/patch_cells.tcl))
 $(eval $(call eco_stage,3_scan,scan,$(EB)/2_patch.odb))
 ECO_ENV_4_place := ECO_PLACE_FROM=3_scan ECO_PLACE_TO=4_place
 $(eval $(call eco_stage,4_place,place,$(EB)/3_scan.odb))
 
-.PHONY: eco_patch eco_place
+# routing of the changed nets, every other net held
+ECO_ROUTE_FILES := flow/eco/route.sh flow/eco/route_nets.tcl flow/eco/hold_nets.py flow/eco/splice_nets.py \
+	flow/eco/changed_nets.py flow/eco/covered_sites.py flow/eco/marker_cells.py flow/eco/unblock.tcl flow/eco/write_def.tcl \
+	flow/eco/read_routed.tcl
+define eco_route
+$(EB)/$(1).odb: B := $(EB)
+$(EB)/$(1).odb: $(EB)/$(2).odb FORCE
+	$$(call run_if_changed,$(1),$$(ECO_COMMON) $(EB)/$(2).odb $(TOP_B)/6_final.def flow/eco/eco_lib.tcl $$(ECO_ROUTE_FILES),$$(ECO_ENV) ECO_START_DEF=$(TOP_B)/6_final.def PNR="$$(PNR)" flow/eco/route.sh $(2) $(1),$$@)
+endef
+$(eval $(call eco_route,5_route,4_place))
+ECO_ENV_6_repair := ECO_FROM=5_route ECO_TO=6_repair
+$(eval $(call eco_stage,6_repair,repair,$(EB)/5_route.odb))
+$(eval $(call eco_route,6_1_route,6_repair))
+ECO_ENV_6_2_antenna := ECO_FROM=6_1_route ECO_TO=6_2_antenna
+$(eval $(call eco_stage,6_2_antenna,antenna,$(EB)/6_1_route.odb))
+$(eval $(call eco_route,6_3_route,6_2_antenna))
+ECO_ENV_6_final := ECO_FROM=6_3_route
+$(eval $(call eco_stage,6_final,final,$(EB)/6_3_route.odb))
+
+# GDS and views of the ECO's layout, with the 1.1 flow's scripts
+$(EB)/6_final.gds: B := $(EB)
+$(EB)/6_final.gds: $(EB)/6_final.odb FORCE
+	$(call run_if_changed,6_gds,$(TOP_B)/flow.vars $(EB)/6_final.def flow/common/stream_gds.py $(MACRO_GDS),BUILD_DIR=$(EB) $(KLAYOUT) -zz -r flow/common/stream_gds.py,$@)
+$(EB)/views/$(TOP).lef: B := $(EB)
+$(EB)/views/$(TOP).lef: $(EB)/6_final.gds FORCE
+	$(call run_if_changed,7_views,$(ECO_COMMON) $(EB)/6_final.odb $(EB)/6_final.gds flow/common/views.tcl flow/common/view_corner.tcl,export BUILD_DIR=$(EB); $(MAKE_VIEWS),$@)
+
+.PHONY: eco_patch eco_place eco_route eco_final eco_views
 eco_patch: $(EB)/3_scan.odb
 eco_place: $(EB)/4_place.odb
+eco_route: $(EB)/5_route.odb
+eco_final: $(EB)/6_final.odb $(EB)/6_final.gds
+eco_views: $(EB)/views/$(TOP).lef
+
+# the flow's own equivalence run, on the ECO's netlist against the patched RTL
+.PHONY: eco_equiv
+eco_equiv: $(EB)/6_final.odb
+	@rm -rf $(EB)/equiv && mkdir -p $(EB)/equiv/ref $(EB)/equiv/net $(EB)/equiv/stages
+	BUILD_DIR=$(EB) $(PNR) flow/eco/equiv_netlist.tcl > $(EB)/logs/equiv_netlist.log 2>&1
+	$(SYNTH_REFERENCE) --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) $(foreach m,$(BLACKBOXES),--blackbox $(m)) \
+	    $(foreach p,$(SCAN_OUTPUTS),--remove-port $(p)) -o $(EB)/equiv/ref/$(TOP).v \
+	    --findings $(EB)/equiv/ref/findings.txt $(ECO_RTL) > $(EB)/logs/equiv_reference.log 2>&1
+	cp -r $(EB)/synth/stages/. $(EB)/equiv/stages/
+	tools/equiv_job.sh $(EB)/equiv > $(EB)/equiv/job.yaml
+	cd $$(realpath $(EB)/equiv) && $(EQUIVALENCE) job.yaml > ../logs/equiv.log 2>&1; \
+	    status=$$?; tail -3 ../logs/equiv.log; exit $$status

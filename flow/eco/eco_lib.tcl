@@ -249,3 +249,116 @@ proc eco_margin_misses {margin} {
     incr misses [regexp -all {VIOLATED} $electrical]
     return $misses
 }
+
+# names of the cells that the ECO's stages added, from their lists
+proc eco_added_cells {folder} {
+    set cells [dict create]
+    foreach file [glob -nocomplain $folder/*.cells] {
+        set stream [open $file]
+        foreach line [split [read $stream] \n] {
+            if {[lindex $line 0] eq "added"} { dict set cells [lindex $line 1] 1 }
+        }
+        close $stream
+    }
+    return $cells
+}
+
+proc write_cell_list {file cells} {
+    set stream [open $file w]
+    foreach inst $cells { puts $stream "added [$inst getName] [[$inst getMaster] getName]" }
+    close $stream
+}
+
+# Held wiring stays where it is, so a new cell under a held li1 or met1
+# wire can have no pin access. Such free sites near the new cells (box, in
+# DEF units), and the boxes of places where the router found none, are
+# held by locked fill cells while new cells are legalised; the caller
+# destroys the holders. New cells must be unplaced when this runs.
+proc hold_covered_sites {block work box bad_boxes mode} {
+    file mkdir $work
+    write_def $work/unplaced.def
+    set stream [open $work/bad_boxes.txt w]
+    foreach bad $bad_boxes { puts $stream $bad }
+    close $stream
+    exec python3 flow/eco/changed_nets.py $::env(ECO_START_DEF) $work/unplaced.def $work/nets.txt
+    exec python3 flow/eco/covered_sites.py $work/unplaced.def $work/nets.txt $::env(SC_LEF) {*}$box $work/bad_boxes.txt $mode > $work/holders_$mode.tcl
+}
+
+proc place_holders {block file} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+    set holders {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {[lindex $line 0] ne "eco_hold"} continue
+        set holder [odb::dbInst_create $block $master "eco_site_holder_[llength $holders]"]
+        $holder setLocation [lindex $line 1] [lindex $line 2]
+        $holder setPlacementStatus LOCKED
+        lappend holders $holder
+    }
+    close $stream
+    puts "[llength $holders] free sites held from new cells ([file tail $file])"
+    return $holders
+}
+
+# Cells with met1 of their own besides the supply rails (full adders,
+# flip-flops) short with a held met1 wire above them.
+proc has_own_met1 {master} {
+    foreach obstruction [$master getObstructions] {
+        if {[[$obstruction getTechLayer] getName] eq "met1"} { return 1 }
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met1"} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+# Legalisation of new cells in two passes: cells with met1 of their own
+# first, away from every held li1 and met1 shape, then the others, away
+# from held shapes over their pins. new: cells to place, at their start
+# places; start: the cells that stay.
+proc legalize_two_passes {block work new start bad_boxes} {
+    set xs {}
+    set ys {}
+    foreach inst $new {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        dict set places [$inst getName] [list $x $y]
+        $inst setPlacementStatus NONE
+    }
+    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    foreach mode {metal pins} { hold_covered_sites $block $work $box $bad_boxes $mode }
+    set metal {}
+    set others {}
+    foreach inst $new {
+        if {[has_own_met1 [$inst getMaster]]} { lappend metal $inst } else { lappend others $inst }
+    }
+
+    # pass 1: the other new cells wait, locked at their start places
+    set fixed [placed_cells $block]
+    foreach inst $others {
+        $inst setLocation {*}[dict get $places [$inst getName]]
+        $inst setPlacementStatus LOCKED
+    }
+    foreach inst $metal {
+        $inst setLocation {*}[dict get $places [$inst getName]]
+        $inst setPlacementStatus PLACED
+    }
+    set holders [place_holders $block $work/holders_metal.tcl]
+    if {[llength $metal]} { legalize_new $block $fixed }
+    foreach holder $holders { odb::dbInst_destroy $holder }
+
+    # pass 2
+    foreach inst $others { $inst setPlacementStatus NONE }
+    set fixed [placed_cells $block]
+    foreach inst $others { $inst setPlacementStatus PLACED }
+    set holders [place_holders $block $work/holders_pins.tcl]
+    if {[llength $others]} { legalize_new $block $fixed }
+    foreach holder $holders { odb::dbInst_destroy $holder }
+    puts "legalised [llength $metal] new cells with met1 of their own and [llength $others] others"
+}

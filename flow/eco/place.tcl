@@ -56,20 +56,24 @@ foreach limit {24 100000} {
 }
 foreach inst $new {
     if {![dict exists $placed [$inst getName]]} { error "no neighbour places [$inst getName]" }
+}
+
+foreach inst $new {
     $inst setLocation {*}[dict get $placed [$inst getName]]
     $inst setPlacementStatus PLACED
 }
-
-legalize_new $block $start
-check_placement
+legalize_two_passes $block $::env(ECO_OUT)/place_$::env(ECO_PLACE_TO) $new $start {}
 
 # how far legalisation took the new cells from their start places
 set worst 0
+set far 0
 foreach inst $new {
     lassign [dict get $placed [$inst getName]] x y
     lassign [$inst getLocation] lx ly
-    set worst [expr {max($worst, abs($lx - $x) + abs($ly - $y))}]
+    set move [expr {abs($lx - $x) + abs($ly - $y)}]
+    set worst [expr {max($worst, $move)}]
+    if {$move > 50000} { incr far }
 }
-puts "place: new cells legalised, largest move [expr {$worst / 1000.0}] um"
+puts "place: new cells legalised, largest move [expr {$worst / 1000.0}] um, $far cells moved over 50 um"
 
 write_db $::env(ECO_OUT)/$::env(ECO_PLACE_TO).odb

@@ -30,7 +30,10 @@ foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 global_route -congestion_report_file $work/congestion.rpt -allow_congestion -verbose
-detailed_route -output_drc $work/drc.rpt -droute_end_iter 64 -verbose 1
+# Antennas of the routed nets are cured with metal bridges only: a diode
+# that the router added would be lost in the splice. The ECO's antenna
+# stage adds the diodes that bridges leave to it.
+detailed_route -output_drc $work/drc.rpt -droute_end_iter 64 -verbose 1 -bridge_antennas
 write_def $work/routed.def
 
 # markers and unrouted nets

@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# New cells next to the router's markers: each cell of the ECO within 3 um
+# of a marker that names a routed net of that cell, or the cell itself.
+# They move before the next attempt.
+#
+# usage: marker_cells.py ECO.def DRC_REPORT CHANGED_NETS.txt PATCH_CELLS > names.txt
+
+import re
+import sys
+
+NEAR = 3000
+
+
+def main():
+    def_path, drc_path, nets_path, cells_path = sys.argv[1:5]
+    routed = set(open(nets_path).read().split())
+    added = {line.split()[1] for line in open(cells_path) if line.startswith("added ")}
+    markers = []
+    text = open(drc_path).read()
+    for m in re.finditer(r"srcs:(.*?)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
+        sources = m.group(1).split()
+        box = [round(float(v) * 1000) for v in m.group(2, 3, 4, 5)]
+        nets = {s[4:] for s in sources if s.startswith("net:") and s[4:] in routed}
+        insts = {s[5:] for s in sources if s.startswith("inst:") and s[5:] in added}
+        markers.append((box, nets, insts))
+    if not markers:
+        sys.exit("marker_cells: no marker in %s" % drc_path)
+    design = open(def_path).read()
+    places = {}
+    components = design[design.index("\nCOMPONENTS"):design.index("END COMPONENTS")]
+    for m in re.finditer(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \)", components):
+        if m.group(1) in added:
+            places[m.group(1)] = (int(m.group(2)), int(m.group(3)))
+    pins = {}
+    nets = design[design.index("\nNETS"):design.index("END NETS")]
+    for block in re.split(r"\n\s*- ", nets)[1:]:
+        name = block.split(None, 1)[0]
+        head = re.split(r"\s\+\s|;", block, maxsplit=1)[0]
+        pins[name] = [inst for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    names = set()
+    for box, marker_nets, insts in markers:
+        names |= insts
+        for net in marker_nets:
+            for inst in pins.get(net, []):
+                inst = inst.replace("\\", "")
+                if inst not in places:
+                    continue
+                x, y = places[inst]
+                if box[0] - NEAR - 20000 <= x <= box[2] + NEAR and box[1] - NEAR - 2720 <= y <= box[3] + NEAR:
+                    names.add(inst)
+    for name in sorted(names):
+        print(name)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,57 @@
+source flow/common/load.tcl
+source flow/eco/eco_lib.tcl
+set tree_built 1
+
+read_db $::env(ECO_OUT)/$::env(ECO_FROM).odb
+set_dont_use_cells
+set_wire_values
+read_constraints
+set block [ord::get_db_block]
+set stage $::env(ECO_TO)
+file delete $::env(ECO_OUT)/$stage.unchanged
+
+# timing of the routed ECO on its extraction
+extract_corners ${stage}_before
+report_figures ${stage}_before
+set misses [eco_margin_misses $::eco_margin]
+puts "repair: $misses misses under $::eco_margin ns before repair"
+if {$misses == 0} {
+    write_db $::env(ECO_OUT)/$stage.odb
+    close [open $::env(ECO_OUT)/$stage.unchanged w]
+    exit
+}
+
+# Only the ECO's cells are sized; buffers go on the new nets, and only new
+# cells are legalised.
+set eco_cells [eco_added_cells $::env(ECO_OUT)]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {![dict exists $eco_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $::hold_margin
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+set new {}
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend new $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set start [dict create]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new $inst] < 0 && [$inst getPlacementStatus] ne "NONE"} {
+        dict set start [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+    }
+}
+puts "repair: [llength $new] cells added, $resized of the ECO's cells resized"
+if {[llength $new]} {
+    legalize_two_passes $block $::env(ECO_OUT)/repair_$stage $new $start {}
+}
+write_cell_list $::env(ECO_OUT)/$stage.cells $new
+write_db $::env(ECO_OUT)/$stage.odb

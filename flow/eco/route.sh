@@ -1,0 +1,54 @@
+#!/bin/sh
+# Routes the ECO's changed nets with every other net held.
+# usage: flow/eco/route.sh FROM TO   (stage databases in $ECO_OUT)
+# Where the held wiring leaves a new cell's pin without access, or the
+# router leaves a marker next to a new cell, the cell moves to another free
+# site and the route starts again.
+set -eu
+from=$1
+to=$2
+work=$ECO_OUT/route_$to
+rm -rf "$work"
+mkdir -p "$work"
+db=$ECO_OUT/$from.odb
+
+# a stage that changed nothing leaves nothing to route
+if [ -e "$ECO_OUT/$from.unchanged" ]; then
+    echo "route: $from changed nothing"
+    cp "$db" "$ECO_OUT/$to.odb"
+    exit 0
+fi
+for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
+    ECO_DB=$db ECO_DEF=$work/placed.def $PNR flow/eco/write_def.tcl > "$work/write_def.log" 2>&1
+    python3 flow/eco/changed_nets.py "$ECO_START_DEF" "$work/placed.def" "$work/nets.txt"
+    if ECO_DEF_IN=$work/placed.def ECO_NETS=$work/nets.txt ECO_DEF_OUT=$work/routed.def ECO_WORK=$work/router \
+        $PNR flow/eco/route_nets.tcl > "$work/route_$attempt.log" 2>&1; then
+        echo "route: routed in attempt $attempt"
+        cp "$work/nets.txt" "$ECO_OUT/$to.nets"
+        ECO_DEF=$work/routed.def ECO_DB=$ECO_OUT/$to.odb $PNR flow/eco/read_routed.tcl > "$work/read_routed.log" 2>&1
+        exit 0
+    fi
+    grep -o "No access point for [^ ]*" "$work/route_$attempt.log" | sed 's/^No access point for //; s#/[^/]*$##' | sort -u > "$work/blocked.txt" || true
+    if [ -s "$work/blocked.txt" ]; then
+        echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") cells without pin access move"
+    elif grep -q "the router left [0-9]* markers" "$work/route_$attempt.log"; then
+        cp "$work/router/drc.rpt" "$work/drc_$attempt.rpt"
+        cat "$ECO_OUT"/*.cells > "$work/added.cells"
+        python3 flow/eco/marker_cells.py "$work/placed.def" "$work/drc_$attempt.rpt" "$work/nets.txt" "$work/added.cells" > "$work/blocked.txt"
+        if [ ! -s "$work/blocked.txt" ]; then
+            echo "route: attempt $attempt left markers without a new cell near them, see $work/drc_$attempt.rpt"
+            exit 1
+        fi
+        echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") new cells next to router markers move"
+    else
+        echo "route: attempt $attempt failed, see $work/route_$attempt.log"
+        tail -5 "$work/route_$attempt.log"
+        exit 1
+    fi
+    cp "$work/blocked.txt" "$work/blocked_$attempt.txt"
+    ECO_UNBLOCK_IN=$db ECO_UNBLOCK_OUT=$work/attempt_$attempt.odb ECO_BLOCKED=$work/blocked.txt \
+        $PNR flow/eco/unblock.tcl > "$work/unblock_$attempt.log" 2>&1 || { tail -5 "$work/unblock_$attempt.log"; exit 1; }
+    db=$work/attempt_$attempt.odb
+done
+echo "route: no route after 20 attempts"
+exit 1

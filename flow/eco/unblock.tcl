@@ -1,0 +1,57 @@
+source flow/common/load.tcl
+source flow/eco/eco_lib.tcl
+
+# New cells whose pins the router found no access to, under the held
+# wiring of the start nets, move to other free sites: fill cells hold
+# their old places and the sites under held wiring while they are
+# legalised again.
+read_db $::env(ECO_UNBLOCK_IN)
+set block [ord::get_db_block]
+
+set stream [open $::env(ECO_BLOCKED)]
+set names [lsort -unique [lsearch -all -inline -not [split [read $stream] \n] {}]]
+close $stream
+
+set eco_cells [eco_added_cells $::env(ECO_OUT)]
+
+# places without access, from this attempt and the ones before
+set bad_file $::env(ECO_BLOCKED).places
+set bad_boxes {}
+if {[file exists $bad_file]} {
+    set stream [open $bad_file]
+    set bad_boxes [lsearch -all -inline -not [split [read $stream] \n] {}]
+    close $stream
+}
+# A cell that fails again leaves a wider box behind: 2.76 um and a row
+# more on each side for each failure before, so that it leaves the area.
+set failures [dict create]
+if {[file exists $bad_file.names]} {
+    set stream [open $bad_file.names]
+    foreach name [split [read $stream] \n] { if {$name ne ""} { dict incr failures $name } }
+    close $stream
+}
+set moved {}
+foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "blocked cell $name is not in the database" }
+    if {![dict exists $eco_cells $name]} { error "start cell $name has a pin without access" }
+    set b [$inst getBBox]
+    set grow [expr {[dict exists $failures $name] ? [dict get $failures $name] : 0}]
+    set dx [expr {$grow * 2760}]
+    set dy [expr {$grow * 2720}]
+    lappend bad_boxes [list [expr {[$b xMin] - $dx}] [expr {[$b yMin] - $dy}] [expr {[$b xMax] + $dx}] [expr {[$b yMax] + $dy}]]
+    lappend moved $inst
+}
+set stream [open $bad_file.names a]
+puts $stream [join $names \n]
+close $stream
+set stream [open $bad_file w]
+puts $stream [join $bad_boxes \n]
+close $stream
+
+# the blocked cells are legalised again, away from held wiring and the
+# places that failed
+legalize_two_passes $block $::env(ECO_BLOCKED).work $moved {} $bad_boxes
+puts "unblock: [llength $moved] cells moved from places without pin access"
+
+write_db $::env(ECO_UNBLOCK_OUT)
