@@ -1,14 +1,33 @@
 #!/bin/bash
 set -u
-package=${HANDOFF:-build/handoff}
-work=${HANDOFF_WORK:-build/handoff_work}
-top_views=${TOP_VIEWS:-build/pickerel_xmux/views}
-quad_views=${QUAD_VIEWS:-build/xmux_quad/views}
-top_signoff=${TOP_SIGNOFF:-build/signoff/pickerel_xmux}
-quad_signoff=${QUAD_SIGNOFF:-build/signoff/xmux_quad}
-export HANDOFF=$package HANDOFF_WORK=$work TOP_SIGNOFF=$top_signoff QUAD_SIGNOFF=$quad_signoff QUAD_VIEWS=$quad_views
 
 fail() { echo "handoff: FAIL, $*"; exit 1; }
+
+# Release 1.2 is the sector enables ECO on the top of 1.1. The quad's views
+# and sign-off run are those of 1.1 in both releases.
+release=${HANDOFF_RELEASE:-1.2}
+case $release in
+    1.2)
+        top=pickerel_xmux_sector_enables
+        folder=build/handoff
+        layout_note="Release 1.2: the top's layout is the sector enables ECO on the routed top of release 1.1, and the quad's views are those of release 1.1." ;;
+    1.1)
+        top=pickerel_xmux
+        folder=build/handoff_1.1
+        layout_note="" ;;
+    *) fail "no release $release, only 1.1 and 1.2" ;;
+esac
+package=${HANDOFF:-$folder}
+work=${HANDOFF_WORK:-${folder}_work}
+top_views=${TOP_VIEWS:-build/$top/views}
+quad_views=${QUAD_VIEWS:-build/xmux_quad/views}
+top_signoff=${TOP_SIGNOFF:-build/signoff/$top}
+quad_signoff=${QUAD_SIGNOFF:-build/signoff/xmux_quad}
+config=${HANDOFF_CONFIG:-signoff/$top.toml}
+export HANDOFF=$package HANDOFF_WORK=$work TOP_SIGNOFF=$top_signoff QUAD_SIGNOFF=$quad_signoff
+export TOP_VIEWS=$top_views QUAD_VIEWS=$quad_views HANDOFF_CONFIG=$config
+export HANDOFF_LAYOUT_NOTE=$layout_note
+echo "handoff: release $release from $top_views and $top_signoff into $package"
 
 rm -rf "$package" "$work"
 mkdir -p "$package" "$work/logs" || fail "cannot make $package and $work"
@@ -64,10 +83,10 @@ for mode in func shift; do
 done
 # capture-skew and clock checks
 export CHECK_OUT=$work/checks
-scripts/sta_check.sh capture_skew top > "$work/logs/capture_skew_top.log" 2>&1 &
+CHECK_CONFIG=$config scripts/sta_check.sh capture_skew top > "$work/logs/capture_skew_top.log" 2>&1 &
 scripts/sta_check.sh capture_skew quad > "$work/logs/capture_skew_quad.log" 2>&1 &
 wait
-scripts/sta_check.sh clock_tree top > "$work/logs/clock_tree_top.log" 2>&1
+CHECK_CONFIG=$config scripts/sta_check.sh clock_tree top > "$work/logs/clock_tree_top.log" 2>&1
 echo $? > "$work/logs/clock_tree_top.log.status"
 
 failed=0

@@ -17,7 +17,10 @@ set package [env_or HANDOFF build/handoff]
 set work [env_or HANDOFF_WORK build/handoff_work]
 set top_signoff [env_or TOP_SIGNOFF build/signoff/pickerel_xmux]
 set quad_signoff [env_or QUAD_SIGNOFF build/signoff/xmux_quad]
+set top_views [env_or TOP_VIEWS build/pickerel_xmux/views]
+set quad_views [env_or QUAD_VIEWS build/xmux_quad/views]
 set config [env_or HANDOFF_CONFIG signoff/pickerel_xmux.toml]
+set toml [read_text $config]
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set fields {}
 
@@ -67,11 +70,15 @@ set head [exec git log -1 --format=%h]
 set changed [exec git status --porcelain -- constraints scripts doc/handoff_note.txt]
 dict set fields MADE "at commit $head on [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 set gds [lindex [exec sha256sum $package/pickerel_xmux.gds] 0]
-set signed_gds [dict get $top_report inputs build/pickerel_xmux/6_final.gds]
+if {![regexp {\n\[files\]\n[^\[]*?\ngds\s*=\s*"([^"]+)"} $toml -> gds_input]} { error "$config gives no files.gds" }
+if {![dict exists $top_report inputs $gds_input]} { error "the sign-off run in $top_signoff did not read $gds_input" }
+set signed_gds [dict get $top_report inputs $gds_input]
 if {$gds ne $signed_gds} { error "the package's GDS is not the one that the sign-off run in $top_signoff read" }
 set lines {}
+set release_note [env_or HANDOFF_LAYOUT_NOTE ""]
+if {$release_note ne ""} { lappend lines $release_note }
 if {$changed ne ""} { lappend lines "The checkout had uncommitted changes to its scripts or constraints." }
-lappend lines "The views are those of build/pickerel_xmux/views and build/xmux_quad/views,\
+lappend lines "The views are those of $top_views and $quad_views,\
     made from the layout whose GDS has the sha256 [string range $gds 0 15]."
 foreach {level report run} [list pickerel_xmux $top_report $top_signoff xmux_quad $quad_report $quad_signoff] {
     lappend lines "Sign-off of $level gave [dict get $report verdict] in $run, with parasitics extracted\
@@ -296,7 +303,6 @@ foreach net {VDD VSS} {
         whole width, centred at y = [lindex $straps 0] to [lindex $straps end] um,\
         [format %.1f [expr {([lindex $straps end] - [lindex $straps 0]) / ([llength $straps] - 1)}]] um apart."
 }
-set toml [read_text $config]
 foreach net {VDD VSS} {
     if {![regexp "sources\\.$net = \\\[(.*?)\n\\\]" $toml -> sources]} { error "$config gives no sources.$net" }
     set points [regexp -all -inline {\[\s*"\w+",\s*[\d.]+,\s*[\d.]+\s*\]} $sources]
