@@ -427,7 +427,7 @@
 +    // A disable cuts the sector's output at one cycle: every beat read up to cycle E leaves and
 +    // no later one. Over the crossings of four words in its band, in every sector that the write
 +    // disables, each beat leaves with both of its words or not at all, and no beat that leaves
-+    // comes after one that does not. Beat 1 alone breaks that order.
++    // comes in the cycle of a beat that does not, or after it. Beat 1 alone breaks that order.
 +    function void check_disables();
 +      foreach (disables[r]) begin
 +        longint last_sent;
@@ -486,7 +486,7 @@
 +            $display("DEBUG disable window %0d sector %0d crossing window %0d beat 0 in cycle %0d: %0d and %0d words",
 +                     disables[r].window, k / 1000000, w, b0, seen[0], seen[1]);
 +        end
-+        if (last_sent > first_missing)
++        if (last_sent >= first_missing)
 +          fail($sformatf("after the disable in window %0d a beat left in cycle %0d while the beat of cycle %0d did not",
 +                         disables[r].window, last_sent, first_missing));
 +        disables[r].last_sent = last_sent;
