@@ -929,3 +929,350 @@ below and avoids depending on it where it can.
        has it (about 117 and 125 cycles after the release of the reset) and
        check only that presence follows the order of the beats' times,
        never where the boundary lies.
+
+Release 1.2: sector enables
+---------------------------
+
+Release 1.2 adds the sector enables, target 100 of the configuration, as
+the interface specification states them in its section Sector enables
+(release 1.2). The bench of release 1.1 in ``tb/`` stays as it is. The
+bench of release 1.2 is the patch ``eco/sector_enables/tb.patch``, which
+``make eco_sources`` applies to copies of ``tb/xmux_model.sv`` and
+``tb/pickerel_xmux_tb.sv`` in ``build/pickerel_xmux_sector_enables/tb/``,
+beside the patched RTL. The patch adds the register to the model, two runs
+and the checks below, and removes no check. The ten runs of release 1.1 pass
+unchanged on the patched RTL. The sign-off configuration
+``signoff/pickerel_xmux_sector_enables.toml`` runs all twelve, as listed in
+``eco/sector_enables/design.json``.
+
+Model of the enables
+~~~~~~~~~~~~~~~~~~~~
+
+The model holds the enables, 6'h3f after every reset, and executes a write
+or read of target 100 at address 0 in the window in which it is read, as it
+does every configuration word. A read returns bits 5:0 of the value after
+the writes executed before it. Target 100 at any other address and targets
+101 to 111 count a configuration error, with no write and no reply.
+
+For a write read in window n, the model follows the specification's rules
+at the ports:
+
+1. A sector whose bit stays as it is keeps every word and count exactly as
+   without the write.
+2. For a sector whose bit goes from 1 to 0, words read up to window n - 2
+   are queued as before. Words read from window n + 4 on are neither queued
+   nor counted for it, and a word whose mask holds only disabled sectors is
+   not counted as filtered. It is still a duplicate candidate, and a
+   duplicate is still counted.
+3. Crossings that the sector emits up to window n - 2 must leave whole.
+   Those that it emits in windows n - 1 to n + 3 may leave whole, with beat
+   0 only, or not at all, and no later crossing may leave.
+4. For a sector whose bit goes from 0 to 1, no word read up to window
+   n - 2 may leave, and words read from window n + 4 on are queued or
+   counted as for any sector, at the stored delay.
+5. A word read in windows n - 1 to n + 3 may go either way for a sector
+   whose bit changes. Each full, late or outside drop that it may cause
+   widens by one the range that a later read of the counter may return.
+6. A delay write to a disabled sector stores the delay, counts a change if
+   the value changes, and clears nothing.
+
+The model classifies the words of windows n - 1 and n before it executes
+the write of window n, so it keeps each sector's counts of the last two
+windows, and the words that a disabled sector would have taken in them, and
+revises both when a write changes the sector's bit.
+
+A disable clears the sector as a delay write does, so a delay write of the
+present value to an enabled sector now follows rules 3 and 5 too, except
+that a word of windows n - 1 to n + 3 may also stay queued, if the arbiter
+takes it after the write. The bench of release 1.1 treats words and
+crossings in those windows as a stimulus error. A delay write that changes
+the value keeps the rules of release 1.1.
+
+A clear of a counter also ends the range that rule 5 and the lane-error
+rule of a stopped clock give it.
+
+Disable check
+~~~~~~~~~~~~~
+
+The specification places the end of a disabled sector's output at the
+cycle of execution E: a beat whose slot the sequencer reads in cycle E or
+earlier leaves, no later beat does, and a beat leaves with every word of its
+slot. E is not visible at the ports. The model checks what follows from it
+over the crossings of four words in the band of each disable, in every
+sector that the write disables, where all four words were read by window
+n - 2:
+
+* each beat leaves with both of its words or not at all;
+* no beat leaves in the cycle of a beat that does not leave, or in a later
+  cycle, in any sector of the write. So beat 1 never leaves without beat 0,
+  and every sector that the write disables stops at the same cycle (review
+  case ECO-3);
+* a disable and a delay write of the present value that are read in one
+  window execute one a cycle, in two cycles. Where both ends fall between
+  beats of two consecutive cycles, which fixes each E, they must differ.
+
+The cycles of the beats come from the window grid that the emitted beats
+fix (`Checks`_, Window grid). A crossing of the band whose grid is not fixed
+to one cycle fails.
+
+The bench keeps away from what the specification leaves open around a
+write of the enables. A sector's bit does not change again within windows
+n - 1 to n + 3 of its last change, nor within four windows of a write to
+its delay, and its delay is not written within those windows of a change.
+A crossing that holds a word of those windows gets no word from later
+windows. Target 100 is not read and written in one window on two lanes.
+The model reports a stimulus error when a run breaks one of these rules.
+
+Runs of release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - What it checks
+   * - ``sectors`` (seed 11)
+     - Reads of target 100 after reset, and writes and reads of target 100
+       at addresses 1, 128 and 255, of targets 101 to 111, and of target
+       100 with operation 11. Then 126 crossings in which lanes 0 to 7 give
+       every sector exactly four words of each crossing, sector delays 5
+       (sectors 0 to 4) and 12 (sector 5), with writes on lane 8: sector 3
+       off and on 12 windows later, a write of 16'hffff, sectors 0 and 5
+       off while nine reads are in flight on sector output 0, the same
+       value again, both on, all six off with 16'h0fc0, all on. While all
+       six are off and after they are on, a fifth word of one crossing and
+       a word 40 crossings behind for every sector. Then sectors 1, 2 and 3
+       off; sector 3's delay written from 5 to 0 and sector 2's with its
+       present value, with words for sector 3 around the writes; lane 0's
+       partition 0 mapped to sector 3 alone, and a word on it with delay
+       field 3 (review case ECO-1), two words outside the window and five
+       of one crossing for sector 3; words for sectors 1 and 2, and 1 and
+       3, alone; a word for sectors 2 and 4; a tie of two overlapped lanes
+       on a word for sectors 1 and 2. The write that turns them on again
+       waits on lane 7 behind six words for sectors 1 and 3 alone. Last,
+       the same words with every sector on.
+     - The reset value 6'h3f and each value read back, zero-extended. No
+       write and no reply for the errors, and counter 62 reads 11. Every
+       word of the sectors that stay on, and every crossing of a sector
+       turned off, against the rules above. Replies leave while sector 0 is
+       off. Counters 48 to 59 read 1 each after the first part: the drops
+       while every sector is on count, those while all six are off do not.
+       The filtered counters read zero, and lane 5's duplicate counter 1.
+       Sector 3 reads back delay 0, counts one delay change (counter 60
+       reads 7) and emits at delay 0 when it is on again, and counters 54
+       and 55 keep 1 while it is off. The lane that carries the write keeps
+       popping. With every sector on, counter 54 reads 2 and counter 55
+       reads 4.
+   * - ``sector_sweep`` (seed 12)
+     - After a reset, an enables write of zero on each quad's first edge,
+       which the drain takes; then 6'h2d written in the window after the
+       first one that the model reads, with six geometry writes, and data
+       for all six sectors. Then 32 steps 15 windows apart in four-word
+       traffic on every sector, in which one to six sectors go off and
+       come on 5 windows later. The write takes lane 8 or 9, and the other
+       of the two carries, in two steps of three, a delay write of the
+       present value to a sector that stays on, or a read; in one step of
+       three, lane 10 adds a geometry write. Then a reset while sectors
+       1, 2, 4 and 5 are off, and 16 minimum resets, one core cycle apart,
+       from the start of the slot of a write that turns every sector off.
+     - The value after the first write, and the first-edge write without
+       effect. The disable check on every step. The sweep must show a
+       crossing leave whole, one with beat 0 only and one not at all, and
+       fix the cycles of at least one disable and delay write. After each
+       reset, target 100 reads 6'h3f and every sector emits.
+
+Both runs also read all 63 counters at the end of their parts, as the runs
+of release 1.1 do.
+
+Ordering outcomes of the enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Stated outcome
+     - Run and check
+   * - A write of the enables and data words for a sector whose bit
+       changes
+     - Words read in window n - 2 or earlier follow the old value, those
+       from window n + 4 on the new one, and those in between either,
+       for queueing and for counts.
+     - ``sectors`` and ``sector_sweep``, Words and Counters.
+   * - A disable and the sequencer's reads of the sector
+     - Reads up to E leave, none after. A crossing whose beats straddle E
+       leaves with beat 0 only. No beat is split.
+     - ``sector_sweep`` and ``sectors``, Disable check.
+   * - A disable and a delay write in one window
+     - Executed one a cycle in either order, each clearing from the cycle
+       after its own.
+     - ``sector_sweep``, Disable check, pairs.
+   * - A read and a write of target 100
+     - The read returns the value in the cycle of its execution.
+     - ``sectors``: a read on the same lane one window after a write. On
+       two lanes in one window, not used.
+   * - A reset and a write of the enables
+     - Every bit is 1 after the reset, also in the cycle of the write.
+     - ``sector_sweep``: 16 resets one core cycle apart from the slot of
+       the write.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the bench check of ``signoff run
+signoff/pickerel_xmux_sector_enables.toml --only design,bench`` on the
+patched RTL of ``eco/sector_enables/rtl.patch``, with ``+period_ns=9.98``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``sector_sweep_disable_crossings_whole``, ``_beat0_only``, ``_none``
+     - 93, 13 and 284 crossings of four words in the bands of the
+       disables and delay writes
+     - ``sector_sweep``
+   * - ``sector_sweep_disable_first_missing_beat_at_8`` to ``_11``
+     - 29, 11, 5 and 5: the first beat that did not leave lay 8, 9, 10 or
+       11 cycles after the last cycle of the write's read window
+     - ``sector_sweep``
+   * - ``sector_sweep_disable_delay_write_pairs``
+     - 6 pairs with both cycles of execution fixed
+     - ``sector_sweep``
+   * - ``sectors_disable_crossings_whole``, ``_beat0_only``, ``_none``
+     - 8, 0 and 34
+     - ``sectors``
+
+The twelve runs take 7.0 s together in that check: ``sectors`` 0.17 s for
+16 us simulated, ``sector_sweep`` 0.78 s for 72 us, and the ten runs of
+release 1.1 6.0 s.
+
+Bad cases
+~~~~~~~~~
+
+Each check above was seen to fail on a copy of the patched RTL with one of
+ten faults, each switched on by a plusarg, outside the repository. Both new
+runs were run with each fault at the seeds above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing run and check
+   * - No block on a change from 1 to 0, the clear alone (review case
+       ECO-3)
+     - ``sector_sweep``, Disable check: in 5 pairs the disable and the
+       delay write ended the output at the same cycle. The crossings that
+       left with beat 0 only rose from 13 to 56.
+   * - No block on a change from 1 to 0 for sector 1 alone (the default
+       draw's mutant below)
+     - Both, Disable check: a beat of sector 1 left in the cycle of a beat
+       of another sector of the same write that did not (7 disables in
+       ``sector_sweep``, 1 in ``sectors``).
+   * - The block held while a sector is off
+     - Both: the heads keep the sector's bit, the lanes stall, and words
+       of every sector are missing.
+   * - The clear asserted in the cycle after the change only, not held
+     - Both, Words: a disabled sector emits the words queued after the
+       change.
+   * - The clear asserted three cycles late, and the block for one cycle
+     - Both, Disable check: a beat left after a beat that did not.
+   * - The block that keeps the high bank's slot (in the sequencer)
+     - Both, Disable check: a beat left with one of its two words.
+   * - The drops of a disabled sector counted (review case ECO-1)
+     - ``sectors``, Counters: the late counters 49 to 59 read 2 where 1 is
+       expected, and counter 55 reads 7 and 10 where 1 and 4 are expected.
+       The full counters do not change: the held clear keeps a disabled
+       sector's slots empty, so no word finds them full.
+   * - Target 100 taken at every address
+     - ``sectors``, Replies and Counters: replies to the reads at addresses
+       1 and 128, counter 62 reads 7 where 11 is expected, and the write of
+       zero at address 255 turns every sector off.
+   * - The read-back of target 100 inverted
+     - Both, Replies: 0 returned where 63 is expected.
+   * - The enables not reset
+     - ``sector_sweep``, Words: after the reset while sectors are off, they
+       stay off.
+
+Mutants and coverage of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``signoff run signoff/pickerel_xmux_sector_enables.toml --only
+coverage,mutants``, and ``--only mutants`` with ``--seed 2`` and
+``--seed 3``, on the patched RTL and the bench of this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration and draw
+     - Bench
+     - Lines
+     - Branches
+     - Mutants (all, control)
+   * - Release 1.2 top level, default draw
+     - 12 of 12 runs pass
+     - 99.7%
+     - 99.5%
+     - 28 of 30, 19 of 20
+   * - Release 1.2 top level, ``--seed 2``
+     - 12 of 12 runs pass
+     - 99.7%
+     - 99.5%
+     - 27 of 30, 15 of 20
+   * - Release 1.2 top level, ``--seed 3``
+     - 12 of 12 runs pass
+     - 99.7%
+     - 99.5%
+     - 26 of 30, 18 of 20
+
+Lines 690 of 692 and branches 366 of 368 are covered. The two places left
+are those of release 1.1, and every patched line of the configuration unit
+is covered.
+
+The default draw holds one mutant in the patched logic: ``sector_off[1]``
+stuck at 1 in the block of a change from 1 to 0, so that a disable of
+sector 1 asserts the clear without the block. It survived the first form of
+this bench, because at the ports a disable of sector 1 alone then looks like
+one executed a cycle later. The disable check now requires every sector of
+one write to stop at the same cycle. Both runs disable sector 1 together
+with other sectors in four-word traffic, and the mutant fails ``sectors``. The draw's other
+survivors are those of release 1.1 (`Mutants`_): the saturation test of lane
+5's duplicate counter without bit 0, the core reset synchronizer's bypass
+in test mode, and the retiring flag of sector 2 (control).
+
+The ``--seed 2`` draw holds no mutant in the patched logic. Its survivors
+are those of release 1.1 for that draw, except that the arbiter's turn
+between the halves is not drawn and one more control survivor is: the
+configuration unit loads the quads' read select and address in every cycle
+instead of on an accepted read. The quads register their read data at the
+edge after the accept, when the select and address still hold the read's
+own values, and nothing else uses them, so no output changes. The sweep's
+reads that share their window with a geometry write do not catch it.
+
+The ``--seed 3`` draw holds no mutant in the patched logic either, and its
+survivors are exactly those of release 1.1 for that draw.
+
+Readings of the specification for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reading
+   * - The earliest write after a reset
+     - The model reads from the window of the alignment's crossing, which
+       it finds by the crossing number of an idle or data word, so the
+       earliest write is in the next window. A write on the first edge
+       after the release falls in the drain, and has no effect.
+   * - Where E lies against the window of the write
+     - Not fixed at the ports. The disable check depends only on the
+       order of E and the beats, and on one E for every sector of a write.
+       The figure of the first beat that did not leave shows the sweep
+       moving E over four cycles against the grid.
+   * - A crossing of the band whose words were not all read by window
+       n - 2
+     - Not checked beat by beat: one of its words may never have been
+       queued, so it need not leave whole.
