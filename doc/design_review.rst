@@ -188,3 +188,81 @@ handled by the design as built.
        frame beat of the same crossing X + 3 before the grid starts, after a
        128-cycle drain, also on resync.
      - ``reset``, ``resync``, ``phases``
+
+Change 1: sector enables (release 1.2)
+--------------------------------------
+
+The plan's section "Change 1: sector enables, an ECO on release 1.1" was
+reviewed once by reading, on the requirements, the plan and the released
+interface manual and RTL that it changes. The findings and their fixes
+stand in that section. Each is covered here by a bench run of the patched
+bench (runs of ``eco/sector_enables/design.json``), a stage or check of the
+ECO flow, or a figure of its sign-off run (record "pickerel_xmux: the
+sector enables ECO (release 1.2)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ECO-1
+     - Geometry entry (lane 0, partition 0) is sector 3 only, sector 3 is
+       disabled, and lane 0 sends a word with delay field 3 at sector delay
+       0. The arbiter still picks sector 3, the allocator discards the word
+       under the held clear, and the late count still adds it: counter 55
+       reads 1, not 0. Holding the block instead stalls the lane.
+     - high
+     - The clear is held, the block is not. A disabled sector's full and
+       late counts are gated at the configuration unit's increments, two
+       cycles after the allocation (registers ``off_count1`` and
+       ``off_count2``), off the grant loop.
+     - ``sectors`` (late and outside words for a disabled sector, counters
+       read back); the mutants of the count gating
+   * - ECO-2
+     - An incremental route of the routed top moves neighbours and clock
+       wiring, so that the rerouted-net count holds nets the patch never
+       touched and core_clk skew moves with no clock change left to mend it.
+     - high
+     - The ECO routes only the nets whose connections changed, with every
+       other net held as fixed wiring (``flow/eco/route_nets.tcl``), and
+       places new cells only where the held wiring leaves their pins
+       reachable.
+     - ``flow/eco/held_wiring.py`` on the ECO's final layout; the frozen
+       check's ``nets_rerouted`` goal; the clock check on the ECO's layout
+   * - ECO-3
+     - Sector 3 at delay 0 holds four words of a crossing, and the enables
+       write takes effect in the cycle in which the sequencer reads slot 0:
+       beat 1 is read from the cleared table and lost, in most write
+       timings, because only the clear is asserted.
+     - high
+     - A 1-to-0 change asserts the clear and the block in the same cycle,
+       as a delay write does. The interface manual states what a crossing
+       that straddles the write emits.
+     - ``sector_sweep`` (the write swept over every cycle of a window with
+       four words of the crossing being emitted)
+   * - ECO-n1
+     - "Cells moved 0" conflicts with rounds that resize and legalise: a
+       resized start cell moved by legalisation fails the frozen placement.
+     - medium
+     - Rounds add buffers and size only the ECO's own cells; every start
+       cell is locked around each legalisation, and a stage stops if one
+       moves. A start cell that repair sizes gets its master back.
+     - the frozen check's ``cells_moved`` goal (0)
+   * - ECO-n2
+     - A new gate copy for the new registers adds a clock-tree cell, which
+       the frozen clock tree fails when only the registers are excepted.
+     - medium
+     - The new registers hang on existing leaf nets of core_clk (those of
+       free-running registers of the unit).
+     - ``flow/eco/scan.tcl``; the frozen check's ``clock_tree`` item
+   * - ECO-n3
+     - The patch is a few hundred cells, not a handful: the read-back
+       value's cone changes with the new target.
+     - low
+     - The bounds of cells added and nets rerouted are derived from the
+       proved cones in the run record before the first routing.
+     - the frozen check's ``cells_added`` and ``nets_rerouted`` goals

@@ -583,8 +583,10 @@ Around the write, as seen at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cycle E is fixed only to within 4 core cycles of the window n in which the
-configuration word was read, and a data word is taken by the arbiter two or
-more cycles after its read. At the ports, therefore, for a write read in
+configuration word was read, and one cycle later for each configuration
+word of another lane that was read in the same window and is executed
+before it (configuration words are executed one a core cycle). A data word
+is taken by the arbiter two or more cycles after its read. At the ports, therefore, for a write read in
 window n without a backlog in any lane:
 
 1. Data words read in window n - 2 or earlier are handled by the old value,
