@@ -67,7 +67,7 @@ $(eval $(call eco_stage,4_place,place,$(EB)/3_scan.odb))
 
 # routing of the changed nets, every other net held
 ECO_ROUTE_FILES := flow/eco/route.sh flow/eco/route_nets.tcl flow/eco/hold_nets.py flow/eco/splice_nets.py \
-	flow/eco/changed_nets.py flow/eco/covered_sites.py flow/eco/marker_cells.py flow/eco/unblock.tcl flow/eco/write_def.tcl \
+	flow/eco/changed_nets.py flow/eco/covered_sites.py flow/eco/marker_cells.py flow/eco/start_cell_nets.py flow/eco/other_cuts.py flow/eco/move_cuts.tcl flow/eco/unblock.tcl flow/eco/write_def.tcl \
 	flow/eco/read_routed.tcl
 define eco_route
 $(EB)/$(1).odb: B := $(EB)
@@ -111,3 +111,12 @@ eco_equiv: $(EB)/6_final.odb
 	tools/equiv_job.sh $(EB)/equiv > $(EB)/equiv/job.yaml
 	cd $$(realpath $(EB)/equiv) && $(EQUIVALENCE) job.yaml > ../logs/equiv.log 2>&1; \
 	    status=$$?; tail -3 ../logs/equiv.log; exit $$status
+
+# The sign-off configuration's frozen table is committed; it must be what
+# the patch stage gives.
+ECO_FROZEN := signoff/pickerel_xmux_sector_enables.frozen.toml
+.PHONY: eco_frozen
+eco_frozen: $(EB)/2_patch.odb
+	@python3 flow/eco/frozen_toml.py $(TOP_B)/6_final.def $(EB)/2_patch.cells > $(EB)/frozen.toml
+	@cmp -s $(EB)/frozen.toml $(ECO_FROZEN) || { echo "eco_frozen: $(ECO_FROZEN) differs from the patch stage's (see $(EB)/frozen.toml)"; exit 1; }
+	@echo "eco_frozen: $(ECO_FROZEN) is the patch stage's"

@@ -177,6 +177,12 @@ def main():
     os.makedirs(work, exist_ok=True)
     with open(os.environ["ECO_NETS"]) as stream:
         listed = {line.strip() for line in stream if line.strip()}
+    # listed nets that keep their old wiring as regular wiring, which the
+    # router extends to their new pins
+    keep_wiring = set()
+    if os.environ.get("ECO_KEEP_WIRING") and os.path.exists(os.environ["ECO_KEEP_WIRING"]):
+        with open(os.environ["ECO_KEEP_WIRING"]) as stream:
+            keep_wiring = {line.strip() for line in stream if line.strip()}
     if not listed:
         fail(f"{os.environ['ECO_NETS']} lists no net")
     with open(os.environ["ECO_DEF_IN"]) as stream:
@@ -204,6 +210,10 @@ def main():
         parts = groups(words)
         wiring = [part for part in parts[1:] if part[0] in WIRING]
         others = [part for part in parts[1:] if part[0] not in WIRING]
+        if name in listed and name in keep_wiring:
+            found.add(name)
+            kept.extend(lines[start:end + 1])
+            continue
         if name in listed:
             found.add(name)
             kept.append("    " + " + ".join(" ".join(part) for part in [parts[0]] + others) + " ;")

@@ -62,7 +62,8 @@ foreach inst $new {
     $inst setLocation {*}[dict get $placed [$inst getName]]
     $inst setPlacementStatus PLACED
 }
-legalize_two_passes $block $::env(ECO_OUT)/place_$::env(ECO_PLACE_TO) $new $start {}
+set work $::env(ECO_OUT)/place_$::env(ECO_PLACE_TO)
+legalize_two_passes $block $work $new $start {}
 
 # how far legalisation took the new cells from their start places
 set worst 0
@@ -75,5 +76,45 @@ foreach inst $new {
     if {$move > 50000} { incr far }
 }
 puts "place: new cells legalised, largest move [expr {$worst / 1000.0}] um, $far cells moved over 50 um"
+
+# The cones join registers up to 2.2 mm apart (the read pipeline runs from
+# the unit's middle to its reply queue in the east), so their long nets get
+# buffers before routing, on placement estimates. Only the changed nets are
+# repaired; a start cell that repair sizes gets its master back.
+set tree_built 1
+set_dont_use_cells
+set_wire_values
+read_constraints
+set stream [open $work/nets.txt]
+foreach name [split [read $stream] \n] { if {$name ne ""} { dict set changed $name 1 } }
+close $stream
+set held {}
+foreach net [$block getNets] {
+    if {![dict exists $changed [$net getName]] && [$net getSigType] eq "SIGNAL"} { lappend held [$net getName] }
+}
+set_dont_touch [get_nets $held]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+estimate_parasitics -placement
+repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+unset_dont_touch [get_nets $held]
+set buffers {}
+set reverted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend buffers $inst
+    } elseif {[dict exists $start $name] && [$inst getMaster] ne [dict get $masters $name]} {
+        $inst swapMaster [dict get $masters $name]
+        incr reverted
+    }
+}
+puts "place: repair added [llength $buffers] buffers; $reverted start cells kept their size"
+if {[llength $buffers]} {
+    set fixed [placed_cells $block]
+    foreach inst $buffers { dict unset fixed [$inst getName] }
+    legalize_two_passes $block $work/buffers $buffers $fixed {}
+    write_cell_list $::env(ECO_OUT)/4_place.cells $buffers
+}
 
 write_db $::env(ECO_OUT)/$::env(ECO_PLACE_TO).odb

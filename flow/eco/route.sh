@@ -10,6 +10,7 @@ to=$2
 work=$ECO_OUT/route_$to
 rm -rf "$work"
 mkdir -p "$work"
+: > "$work/avoided.txt"
 db=$ECO_OUT/$from.odb
 
 # a stage that changed nothing leaves nothing to route
@@ -30,7 +31,20 @@ for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
     fi
     grep -o "No access point for [^ ]*" "$work/route_$attempt.log" | sed 's/^No access point for //; s#/[^/]*$##' | sort -u > "$work/blocked.txt" || true
     if [ -s "$work/blocked.txt" ]; then
-        echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") cells without pin access move"
+        # A start cell's changed nets keep their old wiring, which reached
+        # its pins; the router extends it.
+        # A start cell that the router cannot reach again keeps its 1.1
+        # nets: the new pins on them move to other start nets of the same
+        # function.
+        cat "$ECO_OUT"/*.cells > "$work/added.cells"
+        python3 flow/eco/start_cell_nets.py "$work/placed.def" "$work/blocked.txt" "$work/nets.txt" "$work/added.cells" > "$work/start_nets.txt"
+        if [ -s "$work/start_nets.txt" ]; then
+            python3 flow/eco/other_cuts.py "$ECO_PATCH" "$work/start_nets.txt" "$work/avoided.txt" > "$work/moves_$attempt.tcl"
+            ECO_MOVE_IN=$db ECO_MOVE_OUT=$work/moved_$attempt.odb ECO_MOVES=$work/moves_$attempt.tcl \
+                $PNR flow/eco/move_cuts.tcl > "$work/move_cuts_$attempt.log" 2>&1 || { tail -5 "$work/move_cuts_$attempt.log"; exit 1; }
+            db=$work/moved_$attempt.odb
+        fi
+        echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") cells without pin access move, $(wc -l < "$work/start_nets.txt") start nets get back their 1.1 pins"
     elif grep -q "the router left [0-9]* markers" "$work/route_$attempt.log"; then
         cp "$work/router/drc.rpt" "$work/drc_$attempt.rpt"
         cat "$ECO_OUT"/*.cells > "$work/added.cells"

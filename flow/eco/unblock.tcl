@@ -30,11 +30,33 @@ if {[file exists $bad_file.names]} {
     foreach name [split [read $stream] \n] { if {$name ne ""} { dict incr failures $name } }
     close $stream
 }
-set moved {}
+# A start cell without pin access lost it to new cells beside it, which
+# move instead.
+set blocked {}
 foreach name $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "blocked cell $name is not in the database" }
-    if {![dict exists $eco_cells $name]} { error "start cell $name has a pin without access" }
+    if {[dict exists $eco_cells $name]} {
+        lappend blocked $name
+        continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach other [dict keys $eco_cells] {
+        set o [$block findInst $other]
+        if {$o eq "NULL" || [$o getPlacementStatus] eq "NONE"} continue
+        set b [$o getBBox]
+        if {[$b xMax] > [$box xMin] - 3000 && [$b xMin] < [$box xMax] + 3000 && [$b yMax] > [$box yMin] - 100 && [$b yMin] < [$box yMax] + 100} {
+            lappend blocked $other
+            incr near
+        }
+    }
+    if {!$near} { puts "unblock: start cell $name has no new cell beside it; its nets keep their wiring" }
+}
+set names [lsort -unique $blocked]
+set moved {}
+foreach name $names {
+    set inst [$block findInst $name]
     set b [$inst getBBox]
     set grow [expr {[dict exists $failures $name] ? [dict get $failures $name] : 0}]
     set dx [expr {$grow * 2760}]
