@@ -10,6 +10,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/$(LEVEL)/settings.mk
 include eco/sector_enables/eco.mk
+include eco/sector_enables/release.mk
 
 # kit
 PDK_ROOT ?= /opt/pdk
@@ -190,7 +191,8 @@ test:
 	@if [ -x tests/run ]; then tests/run; else echo "tests/run is missing"; exit 1; fi
 
 # The partition is signed off first, since the top's levels check reads its
-# run. Every step runs, and the target fails if any failed.
+# run; then the 1.1 top, and the ECO of release 1.2 on it. Every step runs,
+# and the target fails if any failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of layout
 SIGNOFF_ARGS ?=
 signoff:
@@ -200,6 +202,7 @@ signoff:
 	$(MAKE) --no-print-directory flow_level finish LEVEL=pickerel_xmux || status=1; \
 	signoff run signoff/pickerel_xmux.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory signoff_eco || status=1; \
 	exit $$status
 
 # project checks on the sign-off runs

@@ -1,7 +1,7 @@
 # Release 1.2: the sector enables, an ECO on the routed top of release 1.1.
 # The same locked limits; the design is the patched copy, the layout the
 # ECO's, and the frozen check compares it with the 1.1 final layout.
-include = "signoff/pickerel_xmux.limits.toml"
+include = ["signoff/pickerel_xmux.limits.toml", "signoff/pickerel_xmux_sector_enables.frozen.toml"]
 design = "eco/sector_enables/design.json"
 patience = 3
 

@@ -120,3 +120,6 @@ eco_frozen: $(EB)/2_patch.odb
 	@python3 flow/eco/frozen_toml.py $(TOP_B)/6_final.def $(EB)/2_patch.cells > $(EB)/frozen.toml
 	@cmp -s $(EB)/frozen.toml $(ECO_FROZEN) || { echo "eco_frozen: $(ECO_FROZEN) differs from the patch stage's (see $(EB)/frozen.toml)"; exit 1; }
 	@echo "eco_frozen: $(ECO_FROZEN) is the patch stage's"
+
+# the include leaves the Makefile its own first target
+.DEFAULT_GOAL :=

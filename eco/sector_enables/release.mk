@@ -58,3 +58,6 @@ handoff_eco_views:
 
 handoff_1.1:
 	$(MAKE) --no-print-directory handoff RELEASE=1.1
+
+# the include leaves the Makefile its own first target
+.DEFAULT_GOAL :=

@@ -3,7 +3,10 @@
 # of a marker that names a routed net of that cell, or the cell itself.
 # They move before the next attempt.
 #
-# usage: marker_cells.py ECO.def DRC_REPORT CHANGED_NETS.txt PATCH_CELLS > names.txt
+# Changed start nets in a marker (1.1 nets that gained pins) are written to
+# START_NETS: their new pins move to other nets of the same function.
+#
+# usage: marker_cells.py ECO.def DRC_REPORT CHANGED_NETS.txt ADDED_CELLS START_NETS > names.txt
 
 import re
 import sys
@@ -12,7 +15,7 @@ NEAR = 3000
 
 
 def main():
-    def_path, drc_path, nets_path, cells_path = sys.argv[1:5]
+    def_path, drc_path, nets_path, cells_path, start_nets_path = sys.argv[1:6]
     routed = set(open(nets_path).read().split())
     added = {line.split()[1] for line in open(cells_path) if line.startswith("added ")}
     markers = []
@@ -24,7 +27,7 @@ def main():
         insts = {s[5:] for s in sources if s.startswith("inst:") and s[5:] in added}
         markers.append((box, nets, insts))
     if not markers:
-        sys.exit("marker_cells: no marker in %s" % drc_path)
+        sys.exit("marker_cells: no marker of a routed net or a new cell in %s" % drc_path)
     design = open(def_path).read()
     places = {}
     components = design[design.index("\nCOMPONENTS"):design.index("END COMPONENTS")]
@@ -37,6 +40,12 @@ def main():
         name = block.split(None, 1)[0]
         head = re.split(r"\s\+\s|;", block, maxsplit=1)[0]
         pins[name] = [inst for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    start_nets = set()
+    for box, marker_nets, insts in markers:
+        start_nets |= {n for n in marker_nets if not n.startswith("eco_")}
+    with open(start_nets_path, "w") as stream:
+        for name in sorted(start_nets):
+            stream.write(name + "\n")
     names = set()
     for box, marker_nets, insts in markers:
         names |= insts

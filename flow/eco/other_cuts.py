@@ -12,7 +12,7 @@ import sys
 
 def main():
     patch_path, nets_path, avoided_path = sys.argv[1:4]
-    blocked = {line.strip() for line in open(nets_path) if line.strip()}
+    blocked = {line.strip().replace("\\", "") for line in open(nets_path) if line.strip()}
     avoided = {line.strip() for line in open(avoided_path) if line.strip()} | blocked
     status = 0
     for line in open(patch_path):

@@ -22,7 +22,9 @@ fi
 for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
     ECO_DB=$db ECO_DEF=$work/placed.def $PNR flow/eco/write_def.tcl > "$work/write_def.log" 2>&1
     python3 flow/eco/changed_nets.py "$ECO_START_DEF" "$work/placed.def" "$work/nets.txt"
+    cat "$ECO_OUT"/*.cells > "$work/added.cells"
     if ECO_DEF_IN=$work/placed.def ECO_NETS=$work/nets.txt ECO_DEF_OUT=$work/routed.def ECO_WORK=$work/router \
+        ECO_ADDED_CELLS=$work/added.cells \
         $PNR flow/eco/route_nets.tcl > "$work/route_$attempt.log" 2>&1; then
         echo "route: routed in attempt $attempt"
         cp "$work/nets.txt" "$ECO_OUT/$to.nets"
@@ -47,13 +49,26 @@ for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
         echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") cells without pin access move, $(wc -l < "$work/start_nets.txt") start nets get back their 1.1 pins"
     elif grep -q "the router left [0-9]* markers" "$work/route_$attempt.log"; then
         cp "$work/router/drc.rpt" "$work/drc_$attempt.rpt"
-        cat "$ECO_OUT"/*.cells > "$work/added.cells"
-        python3 flow/eco/marker_cells.py "$work/placed.def" "$work/drc_$attempt.rpt" "$work/nets.txt" "$work/added.cells" > "$work/blocked.txt"
-        if [ ! -s "$work/blocked.txt" ]; then
-            echo "route: attempt $attempt left markers without a new cell near them, see $work/drc_$attempt.rpt"
+        python3 flow/eco/marker_cells.py "$work/placed.def" "$work/drc_$attempt.rpt" "$work/nets.txt" "$work/added.cells" \
+            "$work/start_nets.txt" > "$work/blocked.txt"
+        if [ -s "$work/start_nets.txt" ]; then
+            python3 flow/eco/other_cuts.py "$ECO_PATCH" "$work/start_nets.txt" "$work/avoided.txt" > "$work/moves_$attempt.tcl"
+        else
+            : > "$work/moves_$attempt.tcl"
+        fi
+        if [ ! -s "$work/blocked.txt" ] && [ ! -s "$work/moves_$attempt.tcl" ]; then
+            echo "route: attempt $attempt left markers that no move of a new cell or pin can clear, see $work/drc_$attempt.rpt"
             exit 1
         fi
-        echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") new cells next to router markers move"
+        if [ -s "$work/moves_$attempt.tcl" ]; then
+            ECO_MOVE_IN=$db ECO_MOVE_OUT=$work/moved_$attempt.odb ECO_MOVES=$work/moves_$attempt.tcl \
+                $PNR flow/eco/move_cuts.tcl > "$work/move_cuts_$attempt.log" 2>&1 || { tail -5 "$work/move_cuts_$attempt.log"; exit 1; }
+            db=$work/moved_$attempt.odb
+        fi
+        echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") new cells next to router markers move, $(wc -l < "$work/moves_$attempt.tcl") new pins move to other start nets"
+        if [ ! -s "$work/blocked.txt" ]; then
+            continue
+        fi
     else
         echo "route: attempt $attempt failed, see $work/route_$attempt.log"
         tail -5 "$work/route_$attempt.log"

@@ -40,9 +40,39 @@ write_def $work/routed.def
 if {![file exists $work/drc.rpt]} {
     error "the router wrote no DRC report ($work/drc.rpt)"
 }
+# A marker between held nets alone is a finding of the router on wiring
+# that it may not touch: it is listed, and the final layout's checks judge
+# it. Any other marker fails the step.
 set stream [open $work/drc.rpt]
-set markers [regexp -all -line {violation type} [read $stream]]
+set report [read $stream]
 close $stream
+set listed_set [dict create]
+foreach name $listed { dict set listed_set [string map {\\ {}} $name] 1 }
+set added_set [dict create]
+if {[info exists ::env(ECO_ADDED_CELLS)]} {
+    set stream [open $::env(ECO_ADDED_CELLS)]
+    foreach line [split [read $stream] \n] {
+        if {[lindex $line 0] eq "added"} { dict set added_set [lindex $line 1] 1 }
+    }
+    close $stream
+}
+set markers 0
+set held_markers 0
+foreach {all sources} [regexp -all -inline {violation type[^\n]*\n\s*srcs:([^\n]*)} $report] {
+    set ours 0
+    foreach source [regexp -all -inline {\S+} [string map {\\ {}} $sources]] {
+        if {[string match inst:* $source]} {
+            set inst [string range $source 5 end]
+            if {![info exists ::env(ECO_ADDED_CELLS)] || [dict exists $added_set $inst]} { set ours 1 }
+        } elseif {[dict exists $listed_set [string range $source 4 end]]} {
+            set ours 1
+        }
+    }
+    if {$ours} { incr markers } else { incr held_markers }
+}
+if {$held_markers} {
+    puts "route_nets: $held_markers markers between held nets alone, left to the final checks"
+}
 set unrouted {}
 foreach name $listed {
     set net [$block findNet $name]
