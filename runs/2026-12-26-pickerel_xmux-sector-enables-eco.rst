@@ -52,3 +52,55 @@ the antenna diodes of their nets).
 6. Scan: the 18 registers join six of the eight chains after registers of
    the unit on a free-running clock; the top's chain segments go from
    1,539-1,540 to 1,539-1,543 registers, well within the 1% balance.
+
+Runs that decided the stages
+----------------------------
+
+Each run is a ``make eco_final LEVEL=pickerel_xmux`` at 4 threads on the
+1.1 build of commit fda3bf5, from the stage named. Times are wall clock.
+
+E1, routing with every other net held (commit b901be6's first form).
+   The router (``flow/eco/route_nets.tcl``) stopped at its pin access:
+   261 pins of the new cells had no access point (DRT-0073). Fill cells have
+   no pins, so 1.1 routed li1 and met1 freely over the free sites, and the
+   held wiring stays there. Decision: new cells are kept off free sites
+   under held wiring.
+E2, every free site under any held li1 or met1 shape held from new cells.
+   515,218 sites within 250 um of the new cells were held; legalisation
+   moved cells up to 547 um (29 cells over 50 um). Not kept.
+E3, sites held where a pin would lose its access (a vertical wire or a
+   via over the site, or two horizontal wires). 46 pins without access at
+   the first attempt, none after eight attempts that moved the failing
+   cells; then 14 router markers, all met1 shorts of held wires with the
+   met1 inside full adders and flip-flops. Decision: cells with met1 of
+   their own are legalised first, away from every held li1 and met1 shape.
+E4, two legalisation passes. The route closed with no marker, but the
+   router had added 33 diodes and 4 load gates for antennas, which the
+   splice would lose. Decision: the router cures antennas with metal
+   bridges only (``-bridge_antennas``); the ECO's antenna stage adds any
+   diodes that bridges leave.
+E5, the first routed patch. Repair stage on the extraction: setup
+   -31.409 ns at ss (the read pipeline's registers lie from x = 780 um to
+   x = 2,950 um, and the new cones' nets ran unbuffered, with slews up to
+   11 ns); hold +0.098 ns at ff. The repair added 958 cells. Stopped.
+   Decision: the changed nets' long wires get buffers at placement, on
+   placement estimates, before routing (``repair_design`` on the changed
+   nets only; a start cell that it sizes gets its master back): 197
+   buffers on 179 nets.
+E6, a start cell whose output pin the router could not reach again
+   (``u_config/rebuffer17070``, an inverter whose net gained two new
+   loads). Keeping that net's 1.1 wiring as wiring that the router extends
+   did not help. Decision: the new pins on such a net move to another 1.1
+   net that the patch proved to carry the same function.
+E7, router markers of a changed 1.1 net against a held neighbour at a 1.1
+   cell's pin (li1 short at ``u_config/_2724_``). Keeping the 1.1 wiring of
+   such nets as wiring that the router extends gave 1,095 markers: the kept
+   wires reach the swept cells' places, where new cells now stand. Not
+   kept. Decision: a held net named in a marker of a routed net is routed
+   again in the next attempt; a clock net is never released.
+
+The bounds of section 2 and 4 above were set before E1. With the
+placement stage's buffers (E5), the patch adds 817 + 197 = 1,014 cells
+before routing, and 1,734 nets differ from 1.1 before routing; both bounds
+are missed by design of the fix, and are revised below with the figures of
+the run that closes.

@@ -3,10 +3,11 @@
 # of a marker that names a routed net of that cell, or the cell itself.
 # They move before the next attempt.
 #
-# Changed start nets in a marker (1.1 nets that gained pins) are written to
-# START_NETS: their new pins move to other nets of the same function.
+# Held nets in a marker of a routed net are written to RELEASE: the next
+# attempt routes them too, since the held wiring left the router no legal
+# way to the routed net's pin. Clock nets are never released.
 #
-# usage: marker_cells.py ECO.def DRC_REPORT CHANGED_NETS.txt ADDED_CELLS START_NETS > names.txt
+# usage: marker_cells.py ECO.def DRC_REPORT CHANGED_NETS.txt ADDED_CELLS RELEASE > names.txt
 
 import re
 import sys
@@ -15,7 +16,7 @@ NEAR = 3000
 
 
 def main():
-    def_path, drc_path, nets_path, cells_path, start_nets_path = sys.argv[1:6]
+    def_path, drc_path, nets_path, cells_path, release_path = sys.argv[1:6]
     routed = set(open(nets_path).read().split())
     added = {line.split()[1] for line in open(cells_path) if line.startswith("added ")}
     markers = []
@@ -24,8 +25,10 @@ def main():
         sources = m.group(1).split()
         box = [round(float(v) * 1000) for v in m.group(2, 3, 4, 5)]
         nets = {s[4:] for s in sources if s.startswith("net:") and s[4:] in routed}
-        insts = {s[5:] for s in sources if s.startswith("inst:") and s[5:] in added}
-        markers.append((box, nets, insts))
+        insts = {s[5:] for s in sources if s.startswith("inst:") and s[5:].replace("\\", "") in added}
+        held = {s[4:] for s in sources if s.startswith("net:") and s[4:] not in routed}
+        if nets or insts:
+            markers.append((box, nets, insts, held))
     if not markers:
         sys.exit("marker_cells: no marker of a routed net or a new cell in %s" % drc_path)
     design = open(def_path).read()
@@ -40,14 +43,17 @@ def main():
         name = block.split(None, 1)[0]
         head = re.split(r"\s\+\s|;", block, maxsplit=1)[0]
         pins[name] = [inst for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
-    start_nets = set()
-    for box, marker_nets, insts in markers:
-        start_nets |= {n for n in marker_nets if not n.startswith("eco_")}
-    with open(start_nets_path, "w") as stream:
-        for name in sorted(start_nets):
+    release = set()
+    for box, marker_nets, insts, held in markers:
+        release |= held
+    clocks = sorted(n for n in release if "clock" in n or "clk" in n)
+    if clocks:
+        sys.exit("marker_cells: a marker names the clock net %s, which stays held" % clocks[0])
+    with open(release_path, "w") as stream:
+        for name in sorted(release):
             stream.write(name + "\n")
     names = set()
-    for box, marker_nets, insts in markers:
+    for box, marker_nets, insts, held in markers:
         names |= insts
         for net in marker_nets:
             for inst in pins.get(net, []):

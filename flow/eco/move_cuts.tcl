@@ -1,12 +1,21 @@
 source flow/eco/eco_lib.tcl
 
-# new cells' pins moved to other start nets of the same function
+# New cells' pins moved to other start nets of the same function, where one
+# is left.
 read_db $::env(ECO_MOVE_IN)
 set block [ord::get_db_block]
-proc eco_move {inst pin net_name} {
+# the sweep may have removed some of the candidates
+proc eco_move {inst pin candidates} {
     set iterm [[$::block findInst $inst] findITerm $pin]
-    set net [find_net $net_name]
-    if {$net eq "NULL"} { error "no net $net_name" }
+    set net NULL
+    foreach net_name $candidates {
+        set net [find_net $net_name]
+        if {$net ne "NULL"} break
+    }
+    if {$net eq "NULL"} {
+        puts "move_cuts: no other net of $inst/$pin is left"
+        return
+    }
     $iterm disconnect
     $iterm connect $net
     puts "move_cuts: $inst/$pin to $net_name"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # For a start cell whose pin the router cannot reach again, the ECO's pins on
 # its nets move to another start net that the patch proved to carry the
-# same function. Prints "eco_move INST PIN NET" lines for the next attempt;
-# a net without another candidate is named on stderr and fails.
+# same function. Prints "eco_move INST PIN {NETS}" lines for the next attempt
+# (the first of the nets that the database still has is taken; with none,
+# the net keeps its wiring).
 #
 # usage: other_cuts.py PATCH_CELLS_TCL START_CELL_NETS.txt AVOIDED.txt
 
@@ -23,11 +24,7 @@ def main():
         if not set(options) & blocked:
             continue
         others = [o for o in options if o not in avoided]
-        if not others:
-            print("other_cuts: no other start net for %s/%s (%s)" % (inst, pin, " ".join(options)), file=sys.stderr)
-            status = 1
-            continue
-        print("eco_move {%s} %s {%s}" % (inst, pin, others[0]))
+        print("eco_move {%s} %s {%s}" % (inst, pin, " ".join(others)))
     with open(avoided_path, "a") as stream:
         for name in sorted(blocked):
             stream.write(name + "\n")

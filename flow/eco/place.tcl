@@ -79,8 +79,36 @@ puts "place: new cells legalised, largest move [expr {$worst / 1000.0}] um, $far
 
 # The cones join registers up to 2.2 mm apart (the read pipeline runs from
 # the unit's middle to its reply queue in the east), so their long nets get
-# buffers before routing, on placement estimates. Only the changed nets are
-# repaired; a start cell that repair sizes gets its master back.
+# buffers before routing, on placement estimates, and setup repair follows.
+# Only the changed nets are repaired, and 1.1 cells keep their size.
+# Each new pin that the patch cut at a 1.1 net takes, of the nets proved to
+# carry its function, the one whose driver lies nearest to its cell now.
+set retaken 0
+set stream [open $::env(ECO_PATCH)]
+foreach line [split [read $stream] \n] {
+    if {![regexp {^eco_pin \{(.*?)\} (\S+) \{start (.*)\}$} $line -> name pin options]} continue
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach option $options {
+        set net [find_net $option]
+        if {$net eq "NULL" || [net_driver $net] eq "NULL"} continue
+        set distance [driver_distance $net $x $y]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set iterm [$inst findITerm $pin]
+    if {$best ne "" && $best ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $best
+        incr retaken
+    }
+}
+close $stream
+puts "place: $retaken new pins take a nearer 1.1 net of their function"
+
 set tree_built 1
 set_dont_use_cells
 set_wire_values
@@ -95,8 +123,15 @@ foreach net [$block getNets] {
 set_dont_touch [get_nets $held]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+set eco_cells [eco_added_cells $::env(ECO_OUT)]
+foreach inst [$block getInsts] {
+    if {![dict exists $eco_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 estimate_parasitics -placement
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
+report_worst_slack -max
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 unset_dont_touch [get_nets $held]
 set buffers {}
 set reverted 0

@@ -3,7 +3,8 @@
 # usage: flow/eco/route.sh FROM TO   (stage databases in $ECO_OUT)
 # Where the held wiring leaves a new cell's pin without access, or the
 # router leaves a marker next to a new cell, the cell moves to another free
-# site and the route starts again.
+# site; a held net in a marker of a routed net is routed again too; and the
+# route starts again.
 set -eu
 from=$1
 to=$2
@@ -11,6 +12,7 @@ work=$ECO_OUT/route_$to
 rm -rf "$work"
 mkdir -p "$work"
 : > "$work/avoided.txt"
+: > "$work/release.txt"
 db=$ECO_OUT/$from.odb
 
 # a stage that changed nothing leaves nothing to route
@@ -22,6 +24,7 @@ fi
 for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
     ECO_DB=$db ECO_DEF=$work/placed.def $PNR flow/eco/write_def.tcl > "$work/write_def.log" 2>&1
     python3 flow/eco/changed_nets.py "$ECO_START_DEF" "$work/placed.def" "$work/nets.txt"
+    sort -u "$work/release.txt" >> "$work/nets.txt"
     cat "$ECO_OUT"/*.cells > "$work/added.cells"
     if ECO_DEF_IN=$work/placed.def ECO_NETS=$work/nets.txt ECO_DEF_OUT=$work/routed.def ECO_WORK=$work/router \
         ECO_ADDED_CELLS=$work/added.cells \
@@ -33,8 +36,6 @@ for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
     fi
     grep -o "No access point for [^ ]*" "$work/route_$attempt.log" | sed 's/^No access point for //; s#/[^/]*$##' | sort -u > "$work/blocked.txt" || true
     if [ -s "$work/blocked.txt" ]; then
-        # A start cell's changed nets keep their old wiring, which reached
-        # its pins; the router extends it.
         # A start cell that the router cannot reach again keeps its 1.1
         # nets: the new pins on them move to other start nets of the same
         # function.
@@ -50,22 +51,13 @@ for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
     elif grep -q "the router left [0-9]* markers" "$work/route_$attempt.log"; then
         cp "$work/router/drc.rpt" "$work/drc_$attempt.rpt"
         python3 flow/eco/marker_cells.py "$work/placed.def" "$work/drc_$attempt.rpt" "$work/nets.txt" "$work/added.cells" \
-            "$work/start_nets.txt" > "$work/blocked.txt"
-        if [ -s "$work/start_nets.txt" ]; then
-            python3 flow/eco/other_cuts.py "$ECO_PATCH" "$work/start_nets.txt" "$work/avoided.txt" > "$work/moves_$attempt.tcl"
-        else
-            : > "$work/moves_$attempt.tcl"
-        fi
-        if [ ! -s "$work/blocked.txt" ] && [ ! -s "$work/moves_$attempt.tcl" ]; then
-            echo "route: attempt $attempt left markers that no move of a new cell or pin can clear, see $work/drc_$attempt.rpt"
+            "$work/release_$attempt.txt" > "$work/blocked.txt"
+        if [ ! -s "$work/blocked.txt" ] && [ ! -s "$work/release_$attempt.txt" ]; then
+            echo "route: attempt $attempt left markers that no move or release can clear, see $work/drc_$attempt.rpt"
             exit 1
         fi
-        if [ -s "$work/moves_$attempt.tcl" ]; then
-            ECO_MOVE_IN=$db ECO_MOVE_OUT=$work/moved_$attempt.odb ECO_MOVES=$work/moves_$attempt.tcl \
-                $PNR flow/eco/move_cuts.tcl > "$work/move_cuts_$attempt.log" 2>&1 || { tail -5 "$work/move_cuts_$attempt.log"; exit 1; }
-            db=$work/moved_$attempt.odb
-        fi
-        echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") new cells next to router markers move, $(wc -l < "$work/moves_$attempt.tcl") new pins move to other start nets"
+        cat "$work/release_$attempt.txt" >> "$work/release.txt"
+        echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") new cells next to router markers move, $(wc -l < "$work/release_$attempt.txt") held nets in them are routed again"
         if [ ! -s "$work/blocked.txt" ]; then
             continue
         fi
