@@ -37,6 +37,8 @@ eco_synth: $(EB)/1_synth.v
 
 # stages of the ECO on the routed top; each reads the last one's database
 ECO_UNIT := u_config/
+# units whose RTL the patch changes
+ECO_CHANGED_UNITS := u_config/ u_alloc
 ECO_ENV = BUILD_DIR=$(EB) ECO_OUT=$(EB) ECO_START=$(TOP_B)/6_final.odb ECO_START_DEF=$(TOP_B)/6_final.def ECO_UNIT=$(ECO_UNIT) ECO_PATCH=$(EB)/cones/patch_cells.tcl
 ECO_LIBERTY = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_MACRO_LIBS = $(QUAD_VIEWS)/xmux_quad.ss_100C_1v60.lib $(SRAM_LIB)
@@ -46,7 +48,7 @@ ECO_READ_LIBS = $(foreach l,$(ECO_LIBERTY) $(ECO_MACRO_LIBS),read_liberty -lib $
 FLATTEN = yosys -q -p "$(ECO_READ_LIBS) read_verilog $(1); hierarchy -top pickerel_xmux; flatten; write_json $(2)"
 ECO_CONES = mkdir -p $(EB)/cones && $(call FLATTEN,$(EB)/1_synth.v,$(EB)/cones/patched.json) && \
 	$(call FLATTEN,$(TOP_B)/6_final.v,$(EB)/cones/start.json) && \
-	python3 flow/eco/cones.py $(ECO_LIBERTY) $(EB)/cones/patched.json $(EB)/cones/start.json $(EB)/cones $(ECO_UNIT) && \
+	python3 flow/eco/cones.py $(ECO_LIBERTY) $(EB)/cones/patched.json $(EB)/cones/start.json $(EB)/cones "$(ECO_CHANGED_UNITS)" && \
 	rm $(EB)/cones/patched.json $(EB)/cones/start.json
 $(EB)/cones/patch_cells.tcl: B := $(EB)
 $(EB)/cones/patch_cells.tcl: $(EB)/1_synth.v FORCE

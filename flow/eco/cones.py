@@ -7,7 +7,9 @@
 # patched synthesis, cut at every net whose function a start net already
 # has, so that only logic that is really new is added.
 #
-# usage: cones.py LIBERTY PATCHED.json START.json OUT_DIR UNIT_PREFIX
+# usage: cones.py LIBERTY PATCHED.json START.json OUT_DIR "UNIT_PREFIX..."
+# (the instance prefixes of the units whose RTL the patch changes: only
+# their registers can change function)
 # writes OUT_DIR/registers.txt, OUT_DIR/patch_cells.tcl, OUT_DIR/cones.txt
 
 import hashlib
@@ -361,7 +363,8 @@ def prove(patched, start, obligations, folder, name):
 
 def main():
     global LIB
-    liberty, patched_path, start_path, out, prefix = sys.argv[1:6]
+    liberty, patched_path, start_path, out, prefixes = sys.argv[1:6]
+    prefix = tuple(prefixes.split())
     LIB = read_liberty(liberty)
     patched = Netlist(patched_path, LIB, ".")
     start = Netlist(start_path, LIB, "/")
@@ -479,7 +482,7 @@ def main():
     for n, t in cells.items():
         types[t] = types.get(t, 0) + 1
     with open(out + "/cones.txt", "w") as f:
-        f.write("registers of %s compared %d, changed %d, new %d\n" % (prefix, len(obligations), len({n for n, p in changed}), len(added)))
+        f.write("registers of %s compared %d, changed %d, new %d\n" % (" ".join(prefix), len(obligations), len({n for n, p in changed}), len(added)))
         f.write("cut candidates %d, proved %d\n" % (len(cut_obligations), len(proved_cuts)))
         f.write("cells copied %d (new registers %d)\n" % (len(cells), len(added)))
         for t in sorted(types):

@@ -79,8 +79,10 @@ puts "place: new cells legalised, largest move [expr {$worst / 1000.0}] um, $far
 
 # The cones join registers up to 2.2 mm apart (the read pipeline runs from
 # the unit's middle to its reply queue in the east), so their long nets get
-# buffers before routing, on placement estimates, and setup repair follows.
-# Only the changed nets are repaired, and 1.1 cells keep their size.
+# buffers before routing, on placement estimates. Only the changed nets are
+# repaired, and 1.1 cells keep their size. Setup is repaired after routing,
+# on the extraction: on placement estimates 1.1 paths read up to 0.23 ns
+# short, and their repair took hundreds of buffers.
 # Each new pin that the patch cut at a 1.1 net takes, of the nets proved to
 # carry its function, the one whose driver lies nearest to its cell now.
 set retaken 0
@@ -129,7 +131,6 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
 report_worst_slack -max
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 unset_dont_touch [get_nets $held]
