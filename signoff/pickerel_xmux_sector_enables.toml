@@ -5,6 +5,21 @@ include = ["signoff/pickerel_xmux.limits.toml", "signoff/pickerel_xmux_sector_en
 design = "eco/sector_enables/design.json"
 patience = 3
 
+# The ECO's own targets on the frozen check's figures, derived in the run
+# record "pickerel_xmux: the sector enables ECO (release 1.2)" from the
+# patch's cones and changed nets before its first routing.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 650
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
+
 [files]
 synth = "build/pickerel_xmux_sector_enables/1_synth.v"
 def = "build/pickerel_xmux_sector_enables/6_final.def"
