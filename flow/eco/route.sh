@@ -13,6 +13,7 @@ rm -rf "$work"
 mkdir -p "$work"
 : > "$work/avoided.txt"
 : > "$work/release.txt"
+seed=0
 db=$ECO_OUT/$from.odb
 
 # a stage that changed nothing leaves nothing to route
@@ -27,7 +28,7 @@ for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
     sort -u "$work/release.txt" >> "$work/nets.txt"
     cat "$ECO_OUT"/*.cells > "$work/added.cells"
     if ECO_DEF_IN=$work/placed.def ECO_NETS=$work/nets.txt ECO_DEF_OUT=$work/routed.def ECO_WORK=$work/router \
-        ECO_ADDED_CELLS=$work/added.cells \
+        ECO_ADDED_CELLS=$work/added.cells ECO_ROUTE_SEED=$seed \
         $PNR flow/eco/route_nets.tcl > "$work/route_$attempt.log" 2>&1; then
         echo "route: routed in attempt $attempt"
         cp "$work/nets.txt" "$ECO_OUT/$to.nets"
@@ -53,8 +54,15 @@ for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
         python3 flow/eco/marker_cells.py "$work/placed.def" "$work/drc_$attempt.rpt" "$work/nets.txt" "$work/added.cells" \
             "$work/release_$attempt.txt" > "$work/blocked.txt"
         if [ ! -s "$work/blocked.txt" ] && [ ! -s "$work/release_$attempt.txt" ]; then
-            echo "route: attempt $attempt left markers that no move or release can clear, see $work/drc_$attempt.rpt"
-            exit 1
+            # markers between routed nets alone: the router tries again
+            # with another seed of its random choices
+            seed=$((seed + 1))
+            if [ $seed -gt 3 ]; then
+                echo "route: attempt $attempt left markers that no move, release or seed cleared, see $work/drc_$attempt.rpt"
+                exit 1
+            fi
+            echo "route: attempt $attempt left markers between routed nets; the router's seed is now $seed"
+            continue
         fi
         cat "$work/release_$attempt.txt" >> "$work/release.txt"
         echo "route: attempt $attempt, $(wc -l < "$work/blocked.txt") new cells next to router markers move, $(wc -l < "$work/release_$attempt.txt") held nets in them are routed again"

@@ -33,7 +33,8 @@ global_route -congestion_report_file $work/congestion.rpt -allow_congestion -ver
 # Antennas of the routed nets are cured with metal bridges only: a diode
 # that the router added would be lost in the splice. The ECO's antenna
 # stage adds the diodes that bridges leave to it.
-detailed_route -output_drc $work/drc.rpt -droute_end_iter 64 -verbose 1 -bridge_antennas
+set seed [expr {[info exists ::env(ECO_ROUTE_SEED)] ? $::env(ECO_ROUTE_SEED) : 0}]
+detailed_route -output_drc $work/drc.rpt -droute_end_iter 64 -verbose 1 -bridge_antennas -or_seed $seed
 write_def $work/routed.def
 
 # markers and unrouted nets
