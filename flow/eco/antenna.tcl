@@ -6,15 +6,18 @@ set block [ord::get_db_block]
 set stage $::env(ECO_TO)
 file delete $::env(ECO_OUT)/$stage.unchanged
 
-# Diodes go on the nets that break the rule; the changed nets are then
-# routed again, every other net held, by the next stage.
+# Diodes go on the nets that break the rule, with no margin, since a margin
+# also takes held 1.1 nets near the limit; diodes only, since a bridge
+# would change a held net's wiring here, outside the held routing. The
+# changed nets are then routed again, every other net held, by the next
+# stage.
 set antennas [check_antennas -report_file $reports/$stage.antennas.rpt]
 puts "antenna: $antennas violations"
 set new {}
 if {$antennas > 0} {
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} { lappend new $inst }
     }
