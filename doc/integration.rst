@@ -426,3 +426,22 @@ Not checked
 3. The block inside the chip's power grid, with the chip's own feed points.
 4. The package has no parasitics at tt_025C_1v80, because the views carry
    the timing corners only.
+
+Release 1.2: sector enables (not signed off)
+--------------------------------------------
+
+Release 1.2 adds the sector enables (target 100, address 0, data bits 5:0;
+interface manual, "Sector enables (release 1.2)") as an ECO on the routed
+top of release 1.1. The ECO keeps the ports, pins, pin order, outline,
+feed points and power grid of 1.1; every 1.1 cell keeps its place, and the
+clock tree keeps its cells. It is not signed off: its layout misses setup
+and hold (README, "Release 1.2"), so the package of record stays that of
+release 1.1, which ``make handoff`` builds into ``build/handoff_1.1/``.
+``make handoff RELEASE=1.2`` builds the package of the ECO's layout into
+``build/handoff/`` for inspection; its figures are those of that layout's
+sign-off run and are not release figures.
+
+For the chip, the change is one register: a chip that writes nothing to
+target 100 sees the block of release 1.1, since the reset value enables
+every sector. The timing views of 1.2 differ from 1.1 only inside the
+block: no port's budget changes.

@@ -142,3 +142,77 @@ routing (``build/pickerel_xmux_sector_enables/logs/2_patch.log``,
 5. Clock: no clock cell added; the 12 registers hang on six existing leaf
    nets of core_clk. Scan: the 12 registers join six chains; the top's
    segments go from 1,539-1,540 to 1,539-1,542 registers.
+
+E9, the first complete pass of the patch of E8
+----------------------------------------------
+
+``make eco_final LEVEL=pickerel_xmux`` at commit 0756cd1 on the 1.1 build
+of fda3bf5, 4 threads, ending 2026-12-26 at 11:43 UTC (stage times from
+``build/pickerel_xmux_sector_enables/reports/*.seconds``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - ``2_patch``, ``3_scan``
+     - 273 cells added (261 gates, 12 registers), 182 swept, 88 D pins
+       rewired; the 12 registers on chains 1 to 5 and 7 (top segments
+       1,539 to 1,542 registers)
+   * - ``4_place``
+     - largest legalisation move 432 um, 49 cells moved over 50 um; 125
+       new pins took a nearer 1.1 net of their function; long-wire repair
+       added 231 buffers (worst setup on placement estimates -3.75 ns)
+   * - ``5_route``
+     - 866 nets; routed in attempt 8 of the loop (pin access, markers,
+       one held net released), 444 s
+   * - ``6_repair``
+     - on the extraction before repair: setup -14.362 ns at ss
+       (``u_config/sector_block[2]``: an o221ai_1 of the patch drives
+       0.37 pF to a repair buffer legalised far from it), hold +0.010 ns
+       at ss and -0.035 ns at ff; 351 misses under 0.06 ns; repair added
+       613 cells and sized 199 of the ECO's cells
+   * - ``6_1_route``
+     - 1,588 nets, routed in attempt 9, 434 s
+   * - ``6_2_antenna``
+     - 1 violation; the repair added 31 diodes, with a ratio margin of 10%
+       that also took held nets (fixed afterwards: diodes only, no margin)
+   * - ``6_3_route``
+     - 1,593 nets, 170 s
+   * - ``6_final``
+     - setup -9.092 ns at ss (``u_config/read2_header[4]``; 1.1 paths of
+       the sequencers, such as ``u_seq0/issued[0]`` at -6.86 ns, lost
+       slack where their nets gained loads or buffers), hold -0.283 ns at
+       ss and -0.050 ns at ff; router DRC 9, wiring faults 15, antennas 0;
+       top cells 773,624 um2 in the flow's count (1.1: 767,611)
+
+Cells added over all stages: 273 + 231 + 613 + 31 = 1,148 against the
+bound of 650. Nets routed in one of the three routing stages: 1,595, and
+181 nets of 1.1 removed with the swept cells.
+
+The held-wiring check (``flow/eco/held_wiring.py``) against the 1.1 final
+DEF, with the nets of all three routing stages and the removed nets
+listed: 20 nets differ that no routing stage listed. Each has a metal
+bridge that the antenna stage's repair added (``net7675``: a met4 segment
+at x = 1,859.6 um split at y = 291.1 um). That is the cause of the fix in
+commit 5a70877.
+
+What limits the ECO's timing, as read from the paths and the layout
+picture (``doc/images/pickerel_xmux_sector_enables_unit.png``, the ECO's
+cells highlighted):
+
+1. The unit's free sites lie under held 1.1 wiring. Cells that the
+   router could not reach there were moved away, and the new cells gather
+   at the SRAM columns' edges and in the few clear rows.
+2. Repair buffers placed by the repair commands move again in
+   legalisation, by up to hundreds of um, so the buffer chains that
+   repair built no longer follow the wire.
+3. 1.1 cells keep their size, so a 1.1 flip-flop or gate whose net gains
+   new loads (``u_config/word_header[9]``: 9 loads, 3.2 ns slew) slows the
+   1.1 paths that it drives as well.
+4. Each repair adds nets that the next route must fit between held wires.
+
+Not tried: legalisation of repair buffers before their nets' parasitics
+are read again (a repair round on the legalised places), and a route that
+may move the held signal nets of the unit (not its clock nets) under a
+bound of released nets.

@@ -42,8 +42,10 @@ signoff_eco:
 	$(MAKE) --no-print-directory checks_eco || status=1; \
 	exit $$status
 
-# hand-off package: release 1.2 by default, RELEASE=1.1 for the 1.1 package
-RELEASE ?= 1.2
+# Hand-off package: release 1.1 (into build/handoff_1.1/) while the ECO's
+# layout of release 1.2 does not sign off; RELEASE=1.2 builds the 1.2
+# package from the ECO's layout (into build/handoff/).
+RELEASE ?= 1.1
 export HANDOFF_RELEASE := $(RELEASE)
 ifeq ($(RELEASE),1.2)
 handoff: handoff_eco_views

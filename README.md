@@ -15,6 +15,67 @@ staging), hardened once and placed three times. The die is 3,820 x 2,388 um.
 
 ![Top-level layout, routed](doc/images/pickerel_xmux.png)
 
+## Release 1.2: sector enables (open)
+
+Release 1.2 adds one configuration register, the sector enables (target
+100), as a functional ECO on the routed top of release 1.1 (the plan's
+"Change 1"). **It is not signed off.** Release 1.1 below stays the signed-off
+release, and `make handoff` builds its package (`build/handoff_1.1/`).
+
+Closed, at commit RELEASE12_COMMIT:
+
+- Function. The interface manual's section "Sector enables (release 1.2)"
+  states the register, its errors and read-back, a disabled sector, a
+  disable and an enable around the write's cycle, and what the ports show.
+  The RTL patch (`eco/sector_enables/rtl.patch`, applied by
+  `make eco_sources` to a copy under `build/`; `rtl/` stays frozen) holds
+  the enables in the configuration unit, holds a disabled sector's clear,
+  blocks the sequencer's read for a cycle on a 1-to-0 change as a delay
+  write does, and gates a disabled sector's drop counts in the allocators'
+  count registers, off the grant loop. The patched bench
+  (`eco/sector_enables/tb.patch`) adds the runs `sectors` and
+  `sector_sweep`; all twelve runs pass on the patched RTL, the ten of 1.1
+  unchanged. Mutants of the patched RTL: 28 of 30 (default draw) and 27 of
+  30 (`--seed 2`); the one mutant drawn in the new logic is killed. Line
+  coverage 99.7%.
+- The ECO flow (`flow/eco/`, `eco/sector_enables/eco.mk`): synthesis of the
+  patched copy; the patch by proof (`cones.py`: each register function of
+  the changed units compared with the routed 1.1 netlist by Yosys, each
+  cone cut at 1.1 nets proved to carry the same function): 88 changed and
+  12 new registers, 273 cells, 182 cells of 1.1 swept; the new registers
+  scan-stitched into six chains and clocked from existing leaf nets; new
+  cells legalised with every 1.1 cell locked, off sites where the held
+  wiring leaves no pin access; routing of the changed nets only, every
+  other net held as fixed wiring (`route_nets.tcl`); repair, antenna,
+  fill, extraction, GDS and views stages; the frozen table and the ECO's
+  targets in `signoff/pickerel_xmux_sector_enables.toml`.
+- The design review's Change 1 findings have rows ECO-1 to ECO-3 and three
+  notes in `doc/design_review.rst`.
+
+Open, from the last complete pass of the ECO flow (run E9 of the record
+`runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst`, on the 1.1 build of
+fda3bf5):
+
+- Timing of the ECO's layout: setup -9.092 ns at ss (the read pipeline's
+  registers lie from x = 780 um to x = 2,950 um, and the new paths cross
+  the unit through rows that the held 1.1 wiring fills; repair buffers
+  legalised far from where repair put them drive long wires), hold
+  -0.283 ns at ss and -0.050 ns at ff. Three attempts are recorded (E5: no
+  buffering before routing, -31.4 ns; E8: setup repair at placement,
+  global routing overflowed; E9: the smaller patch with long-wire repair
+  at placement and setup repair after routing, -9.092 ns).
+- The ECO's own targets: cells moved 0 holds in the flow; cells added
+  1,148 against the bound of 650 (the repair after routing added 613),
+  nets rerouted 1,776 against 1,100.
+- Router DRC 9 markers and 15 wiring faults in the final stage's own
+  check; SIGNOFF_ECO_RESULT.
+- `make signoff` now ends with the ECO's sign-off (`make signoff_eco`) and
+  therefore fails until the ECO closes; the 1.1 steps before it are those
+  of release 1.1.
+- The ECO's layout stages do not run in CI: they start from the 1.1 final
+  layout, which CI does not build. CI runs the ECO's function checks
+  (bench, coverage, mutants) on every landing.
+
 ## Release 1.1
 
 Release 1.1 is the commit that carries this section. It recovers area and
@@ -120,7 +181,9 @@ the IR drop.
 
 ## Hand-off
 
-`make handoff` builds the package for chip integration in `build/handoff/`:
+`make handoff` builds the package of release 1.1 for chip integration in
+`build/handoff_1.1/` (`make handoff RELEASE=1.2` builds the one of the ECO's
+layout in `build/handoff/`, which is not signed off):
 GDS, LEF, Liberty at ss, tt and ff, the netlists of the top and the lane
 quad, SPEF at ss, tt and ff for both, the constraints of both modes in a
 form that plain OpenSTA reads, the lane capture-skew report and a note.
@@ -142,9 +205,10 @@ it starts empty.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test run that CI makes: the sign-off command's function checks (bench, coverage, mutants) at both levels, both levels through detailed routing, the flow gate, equivalence, the early sign-off run and the floorplan and scan policy on each placed level, and the project's checks on their bad cases. A failing step that `signoff/pending` lists is printed as a listed miss. |
+| `make test` | The test run that CI makes: the sign-off command's function checks (bench, coverage, mutants) at both levels and on the patched copy of release 1.2, both levels through detailed routing, the flow gate, equivalence, the early sign-off run and the floorplan and scan policy on each placed level, and the project's checks on their bad cases. A failing step that `signoff/pending` lists is printed as a listed miss. |
 | `make flow` | Every level through detailed routing. |
-| `make signoff` | Every level rebuilt to GDS and views, the sign-off command at each level, then the project's own checks. |
+| `make signoff` | Every level rebuilt to GDS and views, the sign-off command at each level, then the project's own checks; then the ECO of release 1.2 (`make signoff_eco`: its layout and views, its sign-off run and `make checks_eco`). |
+| `make eco_final LEVEL=pickerel_xmux` | The ECO of release 1.2 from the 1.1 top's final layout to its final layout and GDS (`make eco_views`, `make eco_equiv`, `make eco_frozen` for its views, the flow's equivalence run and the frozen table's check). |
 | `make checks` | The project's own checks on the sign-off runs under `build/signoff`: scan chains and shift, capture skew, clock trees and flat timing across the levels, IR drop across the levels, utilization, four-state reset. |
 | `make handoff` | The hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode. |
 | `make account LEVEL=...`, `make power_account` | The cell area of each stage by origin, the rebuffered nets by the units that they join, and each level's sign-off power by class (doc/checks.rst, "Area and power accounts"). |
