@@ -443,5 +443,5 @@ sign-off run and are not release figures.
 
 For the chip, the change is one register: a chip that writes nothing to
 target 100 sees the block of release 1.1, since the reset value enables
-every sector. The timing views of 1.2 differ from 1.1 only inside the
-block: no port's budget changes.
+every sector. The ECO changes no port's logic and no port budget; the
+timing views of the ECO's layout were not compared with those of 1.1.
