@@ -15,19 +15,29 @@ set antennas [check_antennas -report_file $reports/$stage.antennas.rpt]
 puts "antenna: $antennas violations"
 set new {}
 if {$antennas > 0} {
-    set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    # The repair places its diodes itself and may move neighbours to do
+    # so: every cell goes back to its place, and the diodes are legalised
+    # as new cells are. They take names of the ECO's own, since the sweep
+    # may have removed a 1.1 diode of the same name.
+    set start [placed_cells $block]
     repair_antennas sky130_fd_sc_hd__diode_2 -diode_only
+    set moved 0
     foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} { lappend new $inst }
-    }
-    set start [dict create]
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
-            dict set start [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            lappend new $inst
+            continue
+        }
+        lassign [dict get $start $name] location status
+        if {[$inst getLocation] ne $location} {
+            $inst setLocation {*}$location
+            $inst setPlacementStatus $status
+            incr moved
         }
     }
-    puts "antenna: [llength $new] diodes added"
+    set count 0
+    foreach inst $new { $inst rename "eco_antenna_[incr count]" }
+    puts "antenna: [llength $new] diodes added, $moved cells that the repair moved put back"
     if {[llength $new]} { legalize_two_passes $block $::env(ECO_OUT)/antenna_$stage $new $start {} }
 }
 if {![llength $new]} { close [open $::env(ECO_OUT)/$stage.unchanged w] }

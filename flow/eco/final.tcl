@@ -7,8 +7,15 @@ set_dont_use_cells
 set_wire_values
 read_constraints
 
-# fill
+# fill; the database read from the routed DEF has no connection rules of
+# its own, so the grid's are given again, as the flow's grid stage gives them
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^(vccd1|VDD)$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^(vssd1|VSS)$} -ground
 global_connect
 check_placement
 
