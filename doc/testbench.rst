@@ -1201,7 +1201,13 @@ Mutants and coverage of release 1.2
 
 From ``signoff run signoff/pickerel_xmux_sector_enables.toml --only
 coverage,mutants``, and ``--only mutants`` with ``--seed 2`` and
-``--seed 3``, on the patched RTL and the bench of this section.
+``--seed 3``, on the bench of this section and the first form of the RTL
+patch, which gated a disabled sector's counts at the configuration unit's
+counter increments. The patch of record gates them in the allocators' count
+registers instead (record "pickerel_xmux: the sector enables ECO (release
+1.2)", run E8); on it, the whole sign-off run of the ECO's layout drew 28
+of 30 mutants killed (control 19 of 20) with the default draw, and its
+coverage check passed (run E9's sign-off run).
 
 .. list-table::
    :header-rows: 1

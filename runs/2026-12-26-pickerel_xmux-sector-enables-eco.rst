@@ -216,3 +216,72 @@ Not tried: legalisation of repair buffers before their nets' parasitics
 are read again (a repair round on the legalised places), and a route that
 may move the held signal nets of the unit (not its clock nets) under a
 bound of released nets.
+
+Sign-off run on the layout of E9
+--------------------------------
+
+``signoff run signoff/pickerel_xmux_sector_enables.toml`` (sign-off 1.6d,
+without ``--record``) on the build of E9, 2026-12-26, 11:44 to 12:05 UTC.
+Verdicts as printed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  crossings    8 of 8 items passed, 70 s
+    FAIL  frozen       5 of 7 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 276 s
+    PASS  bench        19 of 19 items passed, 277 s
+    FAIL  grid         6 of 7 items passed, 320 s
+    PASS  placement    4 of 4 items passed, 321 s
+    PASS  coverage     3 of 3 items passed, 329 s
+    PASS  antenna      1 of 1 items passed, 329 s
+    FAIL  electrical   7 of 19 items passed, 342 s
+    FAIL  parasitics   0 of 3 items passed, 342 s
+    PASS  corners      12 of 12 items passed, 345 s
+    FAIL  slack        38 of 42 items passed, 345 s
+    PASS  rtl          6 of 6 items passed, 408 s
+    PASS  macros       11 of 11 items passed, 419 s
+    FAIL  clocks       14 of 16 items passed, 446 s
+    PASS  constrained  19 of 19 items passed, 447 s
+    PASS  exceptions   3 of 3 items passed, 447 s
+    PASS  sdc          24 of 24 items passed, 447 s
+    PASS  gatesim      24 of 24 items passed, 593 s
+    FAIL  routing      2 of 9 items passed, 602 s
+    ERROR power        0 of 1 items passed, 618 s
+    ERROR ir           0 of 1 items passed, 618 s
+    FAIL  lvs          9 of 11 items passed, 688 s
+    PASS  mutants      2 of 2 items passed, 705 s
+    FAIL  drc          3 of 5 items passed, 1101 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        3 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL pickerel_xmux_sector_enables (not signed off): 19 passed; failed: frozen, grid, routing, power, ir, drc, lvs, parasitics, slack, clocks, electrical, goals, record
+
+Figures and failures, from its ``report.json`` and log:
+
+1. Function: the patched bench (twelve runs), gate-level simulation on
+   the ECO's netlist (24 items), the equivalence of the ECO's netlist with
+   the patched synthesis (``equiv``) and with the patched RTL (``rtl``),
+   coverage and mutants (28 of 30, control 19 of 20) pass.
+2. Frozen: ports, pins, pin order, outline and clock tree pass (the 12 new
+   registers excepted). Placement fails on one change:
+   ``u_config/_3386_`` moved by 0.46 um; and the except list names
+   ``ANTENNA_189``, which matches no change (a new diode took that name).
+   Figures: cells added 1,134, removed 181, resized 0, moved 1, nets
+   rerouted 1,795; the goals fail on all three bounds.
+3. Timing: setup -9.093 ns at ss and -0.154 ns at tt, +2.958 ns at ff;
+   hold +0.015 ns at ss, +0.068 ns at tt, +0.122 ns at ff; recovery
+   -2.799 ns (``u_config_reset/stage`` to ``u_config/queue_write[1]``);
+   clock slew 1,579.5 ps at tt at ``u_config/delay_set[17]``.
+4. Layout: the opens, shorts, li1 DRC and LVS faults all lie at
+   ``u_config/_3386_``; 51 nets have partial parasitics, the six rerouted
+   leaf nets of core_clk among them; the fill was on no supply net; the
+   power and IR checks stopped on a net name that their parasitics did not
+   hold.
+
+Fixed afterwards, in commit ac7fc61 and not yet signed off: the antenna
+stage puts back cells that its repair moves and names its diodes of its
+own; the final stage gives the grid's connection rules again.
