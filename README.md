@@ -22,7 +22,7 @@ Release 1.2 adds one configuration register, the sector enables (target
 "Change 1"). **It is not signed off.** Release 1.1 below stays the signed-off
 release, and `make handoff` builds its package (`build/handoff_1.1/`).
 
-Closed, at commit RELEASE12_COMMIT:
+Closed, at the commit that carries this section:
 
 - Function. The interface manual's section "Sector enables (release 1.2)"
   states the register, its errors and read-back, a disabled sector, a
@@ -36,8 +36,9 @@ Closed, at commit RELEASE12_COMMIT:
   (`eco/sector_enables/tb.patch`) adds the runs `sectors` and
   `sector_sweep`; all twelve runs pass on the patched RTL, the ten of 1.1
   unchanged. Mutants of the patched RTL: 28 of 30 (default draw) and 27 of
-  30 (`--seed 2`); the one mutant drawn in the new logic is killed. Line
-  coverage 99.7%.
+  30 (`--seed 2`) on the first form of the patch; on the patch of record
+  the ECO's sign-off run kills 28 of 30 (default draw) and its coverage
+  check passes.
 - The ECO flow (`flow/eco/`, `eco/sector_enables/eco.mk`): synthesis of the
   patched copy; the patch by proof (`cones.py`: each register function of
   the changed units compared with the routed 1.1 netlist by Yosys, each
@@ -52,23 +53,33 @@ Closed, at commit RELEASE12_COMMIT:
 - The design review's Change 1 findings have rows ECO-1 to ECO-3 and three
   notes in `doc/design_review.rst`.
 
-Open, from the last complete pass of the ECO flow (run E9 of the record
-`runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst`, on the 1.1 build of
-fda3bf5):
+Open, from the last complete pass of the ECO flow and its sign-off run
+(run E9 of the record `runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst`,
+on the 1.1 build of fda3bf5; `SIGNOFF FAIL`, 19 checks pass, among them the
+bench, gate-level simulation on the ECO's netlist, equivalence with the
+patched synthesis and with the patched RTL, coverage and mutants; each
+failing check is a row of `signoff/pending`):
 
-- Timing of the ECO's layout: setup -9.092 ns at ss (the read pipeline's
-  registers lie from x = 780 um to x = 2,950 um, and the new paths cross
-  the unit through rows that the held 1.1 wiring fills; repair buffers
-  legalised far from where repair put them drive long wires), hold
-  -0.283 ns at ss and -0.050 ns at ff. Three attempts are recorded (E5: no
-  buffering before routing, -31.4 ns; E8: setup repair at placement,
-  global routing overflowed; E9: the smaller patch with long-wire repair
-  at placement and setup repair after routing, -9.092 ns).
-- The ECO's own targets: cells moved 0 holds in the flow; cells added
-  1,148 against the bound of 650 (the repair after routing added 613),
-  nets rerouted 1,776 against 1,100.
-- Router DRC 9 markers and 15 wiring faults in the final stage's own
-  check; SIGNOFF_ECO_RESULT.
+- Timing of the ECO's layout: setup -9.093 ns at ss, recovery -2.799 ns,
+  311 pins over the slew limit; hold +0.015 ns at ss and +0.122 ns at ff
+  (under the +0.05 ns that the ECO keeps). The read pipeline's registers
+  lie from x = 780 um to x = 2,950 um; the unit's free sites lie under held
+  1.1 wiring, so new cells and repair buffers end up away from where
+  repair put them and drive long wires; and 1.1 cells keep their size
+  where their nets gain loads. Three attempts are recorded (E5: no
+  buffering before routing, -31.4 ns in the flow; E8: setup repair at
+  placement, global routing overflowed; E9: the smaller patch, long-wire
+  repair at placement and setup repair after routing, -9.093 ns).
+- The ECO's own targets: cells moved 1 (0), cells added 1,134 (650), nets
+  rerouted 1,795 (1,100); the repair after routing added 613 cells.
+- Layout faults of E9: two opens, shorts, li1 DRC and LVS faults at one
+  1.1 cell that the antenna stage's repair moved by a site; fill on no
+  supply net; partial parasitics on 51 nets, the six rerouted leaf nets of
+  core_clk among them (clock slew 1,579.5 ps at tt); the power and IR
+  checks stopped on a net name. The first two causes are fixed in the
+  flow and not yet signed off; the parasitics are not understood yet.
+- The flow's own equivalence run of the ECO (`make eco_equiv`) has not
+  been run to its end.
 - `make signoff` now ends with the ECO's sign-off (`make signoff_eco`) and
   therefore fails until the ECO closes; the 1.1 steps before it are those
   of release 1.1.
