@@ -285,3 +285,10 @@ Figures and failures, from its ``report.json`` and log:
 Fixed afterwards, in commit ac7fc61 and not yet signed off: the antenna
 stage puts back cells that its repair moves and names its diodes of its
 own; the final stage gives the grid's connection rules again.
+
+E10, the E9 build again from the antenna stage, with the fixes of commit
+   ac7fc61. The antenna stage found one violation, added 4 diodes and had
+   no cell to put back. The reroute of 1,587 nets then left router markers
+   between routed nets alone in four attempts with seeds 0 to 3 (see
+   ``build/pickerel_xmux_sector_enables/route_6_3_route/drc_4.rpt``), and
+   the stage stopped. The build's final layout stays that of E9.
