@@ -53,6 +53,12 @@ Closed, at the commit that carries this section:
 - The design review's Change 1 findings have rows ECO-1 to ECO-3 and three
   notes in `doc/design_review.rst`.
 
+The ECO's layout of run E9, the whole die and the configuration unit's area
+with the ECO's cells highlighted:
+
+![ECO layout, routed](doc/images/pickerel_xmux_sector_enables.png)
+![ECO cells in the configuration unit's area](doc/images/pickerel_xmux_sector_enables_unit.png)
+
 Open, from the last complete pass of the ECO flow and its sign-off run
 (run E9 of the record `runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst`,
 on the 1.1 build of fda3bf5; `SIGNOFF FAIL`, 19 checks pass, among them the
@@ -77,7 +83,9 @@ failing check is a row of `signoff/pending`):
   supply net; partial parasitics on 51 nets, the six rerouted leaf nets of
   core_clk among them (clock slew 1,579.5 ps at tt); the power and IR
   checks stopped on a net name. The first two causes are fixed in the
-  flow and not yet signed off; the parasitics are not understood yet.
+  flow; the run from the antenna stage with the fixes (E10) did not route
+  (markers between routed nets that four router seeds did not clear), so
+  they are not signed off. The partial parasitics are not understood yet.
 - The flow's own equivalence run of the ECO (`make eco_equiv`) has not
   been run to its end.
 - `make signoff` now ends with the ECO's sign-off (`make signoff_eco`) and
@@ -89,7 +97,8 @@ failing check is a row of `signoff/pending`):
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries this section. It recovers area and
+Release 1.1 is commit 9b9ddb1; the commits after it up to release 1.2's
+work change only `runs/` and documents of 1.1. It recovers area and
 power on the top level: a recovery stage after the ECO stage sizes cells
 down where setup slack exceeds 0.08 ns, on the frozen RTL and with the
 constraints and repair margins of 1.0. Its layout and figures come from one
