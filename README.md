@@ -97,8 +97,8 @@ failing check is a row of `signoff/pending`):
 
 ## Release 1.1
 
-Release 1.1 is commit 9b9ddb1; the commits after it up to release 1.2's
-work change only `runs/` and documents of 1.1. It recovers area and
+Release 1.1 is commit 9b9ddb1; release 1.2's work starts after it. It
+recovers area and
 power on the top level: a recovery stage after the ECO stage sizes cells
 down where setup slack exceeds 0.08 ns, on the frozen RTL and with the
 constraints and repair margins of 1.0. Its layout and figures come from one
