@@ -37,8 +37,8 @@ Closed, at the commit that carries this section:
   `sector_sweep`; all twelve runs pass on the patched RTL, the ten of 1.1
   unchanged. Mutants of the patched RTL: 28 of 30 (default draw) and 27 of
   30 (`--seed 2`) on the first form of the patch; on the patch of record
-  the ECO's sign-off run kills 28 of 30 (default draw) and its coverage
-  check passes.
+  28 of 30 (the ECO's sign-off run, default draw) and 27 of 30
+  (`--only mutants --seed 2`), and the coverage check passes.
 - The ECO flow (`flow/eco/`, `eco/sector_enables/eco.mk`): synthesis of the
   patched copy; the patch by proof (`cones.py`: each register function of
   the changed units compared with the routed 1.1 netlist by Yosys, each
@@ -52,6 +52,12 @@ Closed, at the commit that carries this section:
   targets in `signoff/pickerel_xmux_sector_enables.toml`.
 - The design review's Change 1 findings have rows ECO-1 to ECO-3 and three
   notes in `doc/design_review.rst`.
+- CI: `.ci/run` on a clean checkout of commit 5a70877 with an empty HOME:
+  17 passed, 0 failed, one listed miss (the flow's own equivalence run of
+  the 1.1 top, as in 1.1), in 33 minutes; the new steps are the ECO's
+  function checks (399 s) and the held-wiring check's bad case. Later
+  commits change the ECO's final and antenna stages, which CI does not
+  run, documents, `runs/` and `signoff/pending`.
 
 The ECO's layout of run E9, the whole die and the configuration unit's area
 with the ECO's cells highlighted:
@@ -86,8 +92,10 @@ failing check is a row of `signoff/pending`):
   flow; the run from the antenna stage with the fixes (E10) did not route
   (markers between routed nets that four router seeds did not clear), so
   they are not signed off. The partial parasitics are not understood yet.
-- The flow's own equivalence run of the ECO (`make eco_equiv`) has not
-  been run to its end.
+- The flow's own equivalence run of the ECO (`make eco_equiv`, on the E9
+  netlist against the patched RTL) ends with no answer, as on 1.1: the
+  same 646 registers without partner, the clock gate copies that the ECO
+  keeps. It is listed in `signoff/pending`.
 - `make signoff` now ends with the ECO's sign-off (`make signoff_eco`) and
   therefore fails until the ECO closes; the 1.1 steps before it are those
   of release 1.1.
