@@ -292,3 +292,16 @@ E10, the E9 build again from the antenna stage, with the fixes of commit
    between routed nets alone in four attempts with seeds 0 to 3 (see
    ``build/pickerel_xmux_sector_enables/route_6_3_route/drc_4.rpt``), and
    the stage stopped. The build's final layout stays that of E9.
+
+Further checks on the patch of record
+-------------------------------------
+
+1. ``signoff run signoff/pickerel_xmux_sector_enables.toml --only mutants
+   --seed 2``: 27 of 30 killed (90%), control 15 of 20 (75%).
+2. ``make eco_equiv`` on the E9 netlist against the patched RTL: exit 2,
+   no answer, "646 registers have no partner" (the clock gate copies of
+   1.1, which the ECO keeps). Listed in ``signoff/pending``.
+3. ``.ci/run`` on a clean checkout of commit 5a70877 with an empty HOME,
+   at 4 threads: 17 passed, 0 failed, one listed miss
+   (``equiv_pickerel_xmux``, as in 1.1), 33 minutes 16 seconds; the ECO's
+   function step took 399 s.

@@ -49,3 +49,6 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-26,pickerel_xmux,rtl-bab5a77 AR as AQ with the sizer's slack-for-area setting (stopped at 4_cts),3_3_place_repair,-2.174,-123.930,0.065,,,744493,59.5,72971
 2026-12-26,pickerel_xmux,rtl-bab5a77 AS placer keeps no repair in 3_1 and 3_3 (stopped: 3_3 at -9.497 ns; global route congested),4_cts,-0.160,-0.753,0.100,,,759229,59.7,71271
 2026-12-26,pickerel_xmux,rtl-bab5a77 release 1.1: empty build of fda3bf5 (the layout of AP; SIGNOFF PASS; utilization 54.78%),6_final,0.108,0.000,0.138,,0,766117,59.8,77094
+2026-12-26,pickerel_xmux_sector_enables,E5 first routed patch (799 gates; no buffering before routing; stopped),6_repair before repair,-31.409,-2278.731,0.098,,,767660,59.8,77233
+2026-12-26,pickerel_xmux_sector_enables,E9 patch of record (count gating in the allocators; long-wire repair at placement; setup repair after routing; SIGNOFF FAIL),6_repair before repair,-14.362,-252.245,-0.035,,,768381,59.8,77417
+2026-12-26,pickerel_xmux_sector_enables,E9 patch of record (count gating in the allocators; long-wire repair at placement; setup repair after routing; SIGNOFF FAIL),6_final,-9.092,-529.869,-0.283,,9,773624,59.9,78047
