@@ -10,6 +10,16 @@ proc find_net {name} {
     return $net
 }
 
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} { error "no instance $name" }
+    return $inst
+}
+
 proc eco_net {name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]

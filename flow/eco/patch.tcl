@@ -52,23 +52,28 @@ set old_drivers {}
 
 # A new register takes its scan twin at once, as the flow's scan stage
 # maps it; the scan stage of the ECO joins its scan pins.
+# The database holds the 1.1 registers' names with their brackets escaped,
+# as the netlist gave them; a new register's name is written the same way,
+# or the sign-off command's netlist and parasitics read its bit index as a
+# bus and lose its nets (run E9).
 proc eco_cell {name master} {
     if {[regexp {__df[rsx]tp_\d+$} $master]} { set master [string map {__df __sdf} $master] }
     set m [$::db findMaster $master]
     if {$m eq "NULL"} { error "no master $master" }
+    if {[string first "\\\[" $name] < 0} { set name [string map {[ \\[ ] \\]} $name] }
     lappend ::added [odb::dbInst_create $::block $m $name]
 }
 
 # The new registers' clock pins are joined in the scan stage, to a net of
 # the unit's existing tree.
 proc eco_pin {name pin ref} {
-    set inst [$::block findInst $name]
+    set inst [find_inst $name]
     if {[[$inst getMaster] isSequential] && $pin eq "CLK"} return
     [$inst findITerm $pin] connect [ref_net $ref]
 }
 
 proc eco_rewire {name pin ref} {
-    set iterm [[$::block findInst $name] findITerm $pin]
+    set iterm [[find_inst $name] findITerm $pin]
     set old [$iterm getNet]
     set driver [net_driver $old]
     if {$driver ne "NULL"} { lappend ::old_drivers $driver }
