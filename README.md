@@ -91,7 +91,11 @@ failing check is a row of `signoff/pending`):
   checks stopped on a net name. The first two causes are fixed in the
   flow; the run from the antenna stage with the fixes (E10) did not route
   (markers between routed nets that four router seeds did not clear), so
-  they are not signed off. The partial parasitics are not understood yet.
+  they are not signed off. The partial parasitics and the power check's
+  stop are most likely the new registers' names: their brackets were not
+  escaped as the 1.1 registers' are, and the sign-off command's netlist
+  read them as bus bits. The names follow the 1.1 registers' since commit
+  9ce732f, checked on the patch stage's DEF only.
 - The flow's own equivalence run of the ECO (`make eco_equiv`, on the E9
   netlist against the patched RTL) ends with no answer, as on 1.1: the
   same 646 registers without partner, the clock gate copies that the ECO
