@@ -260,13 +260,18 @@ proc eco_margin_misses {margin} {
     return $misses
 }
 
-# names of the cells that the ECO's stages added, from their lists
+# A name as a key: the database escapes the brackets of the 1.1 registers'
+# names, and lists and logs may or may not.
+proc name_key {name} { string map {\\ {}} $name }
+
+# names of the cells that the ECO's stages added, from their lists, as keys
 proc eco_added_cells {folder} {
     set cells [dict create]
     foreach file [glob -nocomplain $folder/*.cells] {
         set stream [open $file]
         foreach line [split [read $stream] \n] {
-            if {[lindex $line 0] eq "added"} { dict set cells [lindex $line 1] 1 }
+            set fields [regexp -all -inline {\S+} $line]
+            if {[lindex $fields 0] eq "added"} { dict set cells [name_key [lindex $fields 1]] 1 }
         }
         close $stream
     }

@@ -18,7 +18,7 @@ NEAR = 3000
 def main():
     def_path, drc_path, nets_path, cells_path, release_path = sys.argv[1:6]
     routed = set(open(nets_path).read().split())
-    added = {line.split()[1] for line in open(cells_path) if line.startswith("added ")}
+    added = {line.split()[1].replace("\\", "") for line in open(cells_path) if line.startswith("added ")}
     markers = []
     text = open(drc_path).read()
     for m in re.finditer(r"srcs:(.*?)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
@@ -35,8 +35,8 @@ def main():
     places = {}
     components = design[design.index("\nCOMPONENTS"):design.index("END COMPONENTS")]
     for m in re.finditer(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \)", components):
-        if m.group(1) in added:
-            places[m.group(1)] = (int(m.group(2)), int(m.group(3)))
+        if m.group(1).replace("\\", "") in added:
+            places[m.group(1).replace("\\", "")] = (int(m.group(2)), int(m.group(3)))
     pins = {}
     nets = design[design.index("\nNETS"):design.index("END NETS")]
     for block in re.split(r"\n\s*- ", nets)[1:]:

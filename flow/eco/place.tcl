@@ -127,7 +127,7 @@ set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
 set eco_cells [eco_added_cells $::env(ECO_OUT)]
 foreach inst [$block getInsts] {
-    if {![dict exists $eco_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {![dict exists $eco_cells [name_key [$inst getName]]]} { $inst setDoNotTouch 1 }
 }
 estimate_parasitics -placement
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin

@@ -27,7 +27,7 @@ set eco_cells [eco_added_cells $::env(ECO_OUT)]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
-    if {![dict exists $eco_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {![dict exists $eco_cells [name_key [$inst getName]]]} { $inst setDoNotTouch 1 }
 }
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning

@@ -10,8 +10,8 @@ import sys
 
 def main():
     def_path, cells_path, nets_path, added_path = sys.argv[1:5]
-    added = {line.split()[1] for line in open(added_path) if line.startswith("added ")}
-    cells = {line.strip() for line in open(cells_path) if line.strip()} - added
+    added = {line.split()[1].replace("\\", "") for line in open(added_path) if line.startswith("added ")}
+    cells = {line.strip().replace("\\", "") for line in open(cells_path) if line.strip()} - added
     changed = set(open(nets_path).read().split())
     text = open(def_path).read()
     nets = text[text.index("\nNETS"):text.index("END NETS")]

@@ -36,7 +36,7 @@ set blocked {}
 foreach name $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "blocked cell $name is not in the database" }
-    if {[dict exists $eco_cells $name]} {
+    if {[dict exists $eco_cells [name_key $name]]} {
         lappend blocked $name
         continue
     }
