@@ -305,3 +305,16 @@ Further checks on the patch of record
    at 4 threads: 17 passed, 0 failed, one listed miss
    (``equiv_pickerel_xmux``, as in 1.1), 33 minutes 16 seconds; the ECO's
    function step took 399 s.
+
+E11, the whole ECO flow again from the patch stage with the fixes of
+   commits ac7fc61, 9ce732f and the name keys after them (new registers'
+   names escaped as the 1.1 registers'): the placement, the first route
+   (8 attempts), the repair (the same figures as E9: setup -14.362 ns
+   before repair, 613 cells added) and the second route (417 s) repeat
+   E9; the antenna stage added 4 diodes and moved no cell. The third
+   route stopped as in E10: li1 spacing markers at the pins of the 1.1
+   full adder ``u_config/_3386_`` on its rerouted nets ``u_config/_1559_``
+   and ``u_config/_1562_``, in all four attempts with seeds 0 to 3. In E9
+   the same two nets came out open and shorted at that cell, with the cell
+   one site off its place. Not understood yet; the build's final layout is
+   not renewed, so the fixes after E9 are not signed off.

@@ -89,9 +89,10 @@ failing check is a row of `signoff/pending`):
   supply net; partial parasitics on 51 nets, the six rerouted leaf nets of
   core_clk among them (clock slew 1,579.5 ps at tt); the power and IR
   checks stopped on a net name. The first two causes are fixed in the
-  flow; the run from the antenna stage with the fixes (E10) did not route
-  (markers between routed nets that four router seeds did not clear), so
-  they are not signed off. The partial parasitics and the power check's
+  flow; the runs with the fixes (E10 from the antenna stage, E11 from the
+  patch stage) stopped in the last route, at li1 markers on two rerouted
+  nets at the pins of one 1.1 full adder (`u_config/_3386_`) that four
+  router seeds did not clear, so they are not signed off. The partial parasitics and the power check's
   stop are most likely the new registers' names: their brackets were not
   escaped as the 1.1 registers' are, and the sign-off command's netlist
   read them as bus bits. The names follow the 1.1 registers' since commit
