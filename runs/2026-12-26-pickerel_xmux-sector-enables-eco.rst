@@ -282,9 +282,11 @@ Figures and failures, from its ``report.json`` and log:
    power and IR checks stopped on a net name that their parasitics did not
    hold.
 
-Fixed afterwards, in commit ac7fc61 and not yet signed off: the antenna
-stage puts back cells that its repair moves and names its diodes of its
-own; the final stage gives the grid's connection rules again.
+Changed afterwards, in commit ac7fc61 and not yet signed off: the antenna
+stage puts back cells that its repair moves (it was suspected of moving
+``u_config/_3386_``; in E10 and E11 it moved none, and which stage moved
+that cell in E9 is not known) and names its diodes of its own; the final
+stage gives the grid's connection rules again.
 
 E10, the E9 build again from the antenna stage, with the fixes of commit
    ac7fc61. The antenna stage found one violation, added 4 diodes and had

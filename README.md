@@ -85,10 +85,11 @@ failing check is a row of `signoff/pending`):
 - The ECO's own targets: cells moved 1 (0), cells added 1,134 (650), nets
   rerouted 1,795 (1,100); the repair after routing added 613 cells.
 - Layout faults of E9: two opens, shorts, li1 DRC and LVS faults at one
-  1.1 cell that the antenna stage's repair moved by a site; fill on no
-  supply net; partial parasitics on 51 nets, the six rerouted leaf nets of
+  1.1 cell one site off its place (which stage moved it is not known: the
+  antenna stage's repair was suspected, and now puts back any cell it
+  moves); fill on no supply net; partial parasitics on 51 nets, the six rerouted leaf nets of
   core_clk among them (clock slew 1,579.5 ps at tt); the power and IR
-  checks stopped on a net name. The first two causes are fixed in the
+  checks stopped on a net name. The fill's connection is fixed in the
   flow; the runs with the fixes (E10 from the antenna stage, E11 from the
   patch stage) stopped in the last route, at li1 markers on two rerouted
   nets at the pins of one 1.1 full adder (`u_config/_3386_`) that four
