@@ -56,8 +56,9 @@ Closed, at the commit that carries this section:
   17 passed, 0 failed, one listed miss (the flow's own equivalence run of
   the 1.1 top, as in 1.1), in 33 minutes; the new steps are the ECO's
   function checks (399 s) and the held-wiring check's bad case. Later
-  commits change the ECO's final and antenna stages, which CI does not
-  run, documents, `runs/` and `signoff/pending`.
+  commits change only the ECO's layout stages (`flow/eco/`), which CI does
+  not run, the frozen table, `tools/README.rst`, `eco/sector_enables/release.mk`
+  (the default hand-off release), documents, `runs/` and `signoff/pending`.
 
 The ECO's layout of run E9, the whole die and the configuration unit's area
 with the ECO's cells highlighted:
