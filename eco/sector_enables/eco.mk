@@ -44,15 +44,27 @@ ECO_LIBERTY = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_MACRO_LIBS = $(QUAD_VIEWS)/xmux_quad.ss_100C_1v60.lib $(SRAM_LIB)
 ECO_READ_LIBS = $(foreach l,$(ECO_LIBERTY) $(ECO_MACRO_LIBS),read_liberty -lib $(l);)
 
-# the patch: changed and new registers, proved, and their cut cones
+# The patch: a rectification of the 1.1 netlist (rectify.v, joined to it
+# by rectify.map), proved to realise every register function of the
+# changed units of the patched synthesis, then cut at 1.1 nets of the same
+# function. Run E9 copied the patched synthesis's whole cones instead; the
+# rectification keeps each register's 1.1 D cone and adds a gate or two.
 FLATTEN = yosys -q -p "$(ECO_READ_LIBS) read_verilog $(1); hierarchy -top pickerel_xmux; flatten; write_json $(2)"
 ECO_CONES = mkdir -p $(EB)/cones && $(call FLATTEN,$(EB)/1_synth.v,$(EB)/cones/patched.json) && \
 	$(call FLATTEN,$(TOP_B)/6_final.v,$(EB)/cones/start.json) && \
-	python3 flow/eco/cones.py $(ECO_LIBERTY) $(EB)/cones/patched.json $(EB)/cones/start.json $(EB)/cones "$(ECO_CHANGED_UNITS)" && \
-	rm $(EB)/cones/patched.json $(EB)/cones/start.json
+	python3 flow/eco/map_patch.py $(ECO_LIBERTY) $(ECO_DIR)/rectify.v sector_enables_patch \
+	    $(EB)/cones/patch.json $(EB)/cones/map_patch.log && \
+	python3 flow/eco/rectify.py $(ECO_LIBERTY) $(EB)/cones/start.json $(EB)/cones/patch.json \
+	    $(EB)/cones/patched.json $(ECO_DIR)/rectify.map $(EB)/cones/rectified.json && \
+	python3 flow/eco/cones.py $(ECO_LIBERTY) $(EB)/cones/patched.json $(EB)/cones/rectified.json \
+	    $(EB)/cones/check "$(ECO_CHANGED_UNITS)" --check && \
+	python3 flow/eco/cones.py $(ECO_LIBERTY) $(EB)/cones/rectified.json $(EB)/cones/start.json $(EB)/cones "$(ECO_CHANGED_UNITS)" && \
+	rm $(EB)/cones/patched.json $(EB)/cones/start.json $(EB)/cones/rectified.json
+ECO_CONES_FILES := $(EB)/1_synth.v $(TOP_B)/6_final.v $(ECO_MACRO_LIBS) flow/eco/cones.py flow/eco/rectify.py \
+	flow/eco/map_patch.py $(ECO_DIR)/rectify.v $(ECO_DIR)/rectify.map
 $(EB)/cones/patch_cells.tcl: B := $(EB)
 $(EB)/cones/patch_cells.tcl: $(EB)/1_synth.v FORCE
-	$(call run_if_changed,2_cones,$(EB)/1_synth.v $(TOP_B)/6_final.v $(ECO_MACRO_LIBS) flow/eco/cones.py,$(ECO_CONES),$@)
+	$(call run_if_changed,2_cones,$(ECO_CONES_FILES),$(ECO_CONES),$@)
 
 # $(1) stage, $(2) script, $(3) stage before
 define eco_stage
@@ -62,6 +74,8 @@ $(EB)/$(1).odb: $(3) FORCE
 endef
 ECO_STAGE_FILES_patch := $(TOP_B)/6_final.odb
 ECO_STAGE_FILES_place := $(TOP_B)/6_final.def flow/eco/changed_nets.py flow/eco/covered_sites.py
+ECO_STAGE_FILES_place += flow/eco/release_place.py
+ECO_STAGE_FILES_repair := $(TOP_B)/6_final.def flow/eco/changed_nets.py flow/eco/release_place.py
 $(eval $(call eco_stage,2_patch,patch,$(EB)/cones/patch_cells.tcl))
 $(eval $(call eco_stage,3_scan,scan,$(EB)/2_patch.odb))
 ECO_ENV_4_place := ECO_PLACE_FROM=3_scan ECO_PLACE_TO=4_place

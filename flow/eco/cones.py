@@ -7,10 +7,12 @@
 # patched synthesis, cut at every net whose function a start net already
 # has, so that only logic that is really new is added.
 #
-# usage: cones.py LIBERTY PATCHED.json START.json OUT_DIR "UNIT_PREFIX..."
+# usage: cones.py LIBERTY PATCHED.json START.json OUT_DIR "UNIT_PREFIX..." [--check]
 # (the instance prefixes of the units whose RTL the patch changes: only
 # their registers can change function)
 # writes OUT_DIR/registers.txt, OUT_DIR/patch_cells.tcl, OUT_DIR/cones.txt
+# With --check it only proves the registers and fails unless none is
+# changed or new: START is then a netlist that should realise PATCHED.
 
 import hashlib
 import json
@@ -364,6 +366,9 @@ def prove(patched, start, obligations, folder, name):
 def main():
     global LIB
     liberty, patched_path, start_path, out, prefixes = sys.argv[1:6]
+    check = sys.argv[6:] == ["--check"]
+    if sys.argv[6:] and not check:
+        raise SystemExit("usage: cones.py LIBERTY PATCHED.json START.json OUT_DIR PREFIXES [--check]")
     prefix = tuple(prefixes.split())
     LIB = read_liberty(liberty)
     patched = Netlist(patched_path, LIB, ".")
@@ -389,6 +394,19 @@ def main():
         raise SystemExit("registers of the start without a partner: %s" % " ".join(lost[:10]))
     proved = prove(patched, start, obligations, out, "registers")
     changed = [(v[2], v[3]) for k, v in obligations.items() if k not in proved]
+    if check:
+        os.makedirs(out, exist_ok=True)
+        with open(out + "/check.txt", "w") as f:
+            f.write("register functions of %s compared %d, proved equal %d, changed %d, new %d\n" % (
+                " ".join(prefix), len(obligations), len(proved), len(changed), len(added)))
+            for n, p in changed:
+                f.write("changed %s %s\n" % (n, p))
+            for n in added:
+                f.write("new %s\n" % n)
+        print(open(out + "/check.txt").read(), end="")
+        if changed or added or not obligations:
+            raise SystemExit("check: the netlist does not realise the patched synthesis (see %s/check.txt)" % out)
+        return
 
     # start nets by function on the random vectors: candidates for cuts
     by_signature = {}

@@ -377,3 +377,42 @@ proc legalize_two_passes {block work new start bad_boxes} {
     foreach holder $holders { odb::dbInst_destroy $holder }
     puts "legalised [llength $metal] new cells with met1 of their own and [llength $others] others"
 }
+
+# Places cells next to their targets (a dict of name -> {x y}) with
+# release_place.py: a cell may stand where held 1.1 wiring covers the site,
+# and the held nets that it meets are added to the file RELEASE, which the
+# next route stage routes again.
+proc place_releasing {block work cells targets release} {
+    file mkdir $work
+    foreach inst $cells { $inst setPlacementStatus NONE }
+    write_def $work/unplaced.def
+    exec python3 flow/eco/changed_nets.py $::env(ECO_START_DEF) $work/unplaced.def $work/nets.txt
+    set stream [open $work/targets.txt w]
+    foreach inst $cells {
+        lassign [dict get $targets [$inst getName]] x y
+        puts $stream "[$inst getName] [[$inst getMaster] getName] [expr {round($x)}] [expr {round($y)}]"
+    }
+    close $stream
+    set lefs [concat [list $::env(SC_LEF)] $::env(MACRO_LEFS)]
+    puts [exec python3 flow/eco/release_place.py $work/unplaced.def $work/nets.txt $work/targets.txt \
+        $work/places.tcl $work/release.txt {*}$lefs]
+    source $work/places.tcl
+    # the nets released so far, by every placement of the stage
+    set names [dict create]
+    foreach file [list $release $work/release.txt] {
+        if {![file exists $file]} continue
+        set stream [open $file]
+        foreach name [split [read $stream] \n] { if {$name ne ""} { dict set names $name 1 } }
+        close $stream
+    }
+    set stream [open $release w]
+    foreach name [lsort [dict keys $names]] { puts $stream $name }
+    close $stream
+}
+
+proc eco_place {name x y orient} {
+    set inst [find_inst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}

@@ -45,9 +45,60 @@ proc neighbour_mean {inst start placed limit} {
     if {$count == 0} { return {} }
     return [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
+# A new register stands among the sinks of the clock leaf that the scan
+# stage gave it, so that the leaf's wiring and its skew stay as in 1.1.
+set registers [dict create]
+foreach inst $new {
+    if {![[$inst getMaster] isSequential]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} { error "new register [$inst getName] has no clock" }
+    set sx 0
+    set sy 0
+    set count 0
+    foreach other [$clock getITerms] {
+        set o [$other getInst]
+        if {$o eq $inst || ![dict exists $start [$o getName]]} continue
+        lassign [lindex [dict get $start [$o getName]] 0] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+    }
+    if {$count == 0} { error "the clock net of [$inst getName] has no placed cell" }
+    dict set placed [$inst getName] [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    dict set registers [$inst getName] 1
+}
+# A new gate that drives registers' D pins, as a rectification gate drives
+# its register's, stands next to them: its other input then comes from the
+# register's own 1.1 cone, which lies there, and its output wire is short.
+foreach inst $new {
+    if {[dict exists $registers [$inst getName]]} continue
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            set o [$other getInst]
+            if {![[$o getMaster] isSequential] || [[$other getMTerm] getName] ne "D"} continue
+            if {[dict exists $start [$o getName]]} {
+                lassign [lindex [dict get $start [$o getName]] 0] x y
+            } elseif {[dict exists $registers [$o getName]]} {
+                lassign [dict get $placed [$o getName]] x y
+            } else continue
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr count
+        }
+    }
+    if {$count} {
+        dict set placed [$inst getName] [list [expr {$sx / $count}] [expr {$sy / $count}]]
+        dict set registers [$inst getName] 1
+    }
+}
 foreach limit {24 100000} {
     for {set round 0} {$round < 8} {incr round} {
         foreach inst $new {
+            if {[dict exists $registers [$inst getName]]} continue
             if {$limit > 24 && [dict exists $placed [$inst getName]]} continue
             set mean [neighbour_mean $inst $start $placed $limit]
             if {$mean ne ""} { dict set placed [$inst getName] $mean }
@@ -58,12 +109,10 @@ foreach inst $new {
     if {![dict exists $placed [$inst getName]]} { error "no neighbour places [$inst getName]" }
 }
 
-foreach inst $new {
-    $inst setLocation {*}[dict get $placed [$inst getName]]
-    $inst setPlacementStatus PLACED
-}
 set work $::env(ECO_OUT)/place_$::env(ECO_PLACE_TO)
-legalize_two_passes $block $work $new $start {}
+set release $::env(ECO_OUT)/$::env(ECO_PLACE_TO).release
+file delete $release
+place_releasing $block $work $new $placed $release
 
 # how far legalisation took the new cells from their start places
 set worst 0
@@ -147,9 +196,9 @@ foreach inst [$block getInsts] {
 }
 puts "place: repair added [llength $buffers] buffers; $reverted start cells kept their size"
 if {[llength $buffers]} {
-    set fixed [placed_cells $block]
-    foreach inst $buffers { dict unset fixed [$inst getName] }
-    legalize_two_passes $block $work/buffers $buffers $fixed {}
+    set targets [dict create]
+    foreach inst $buffers { dict set targets [$inst getName] [$inst getLocation] }
+    place_releasing $block $work/buffers $buffers $targets $release
     write_cell_list $::env(ECO_OUT)/4_place.cells $buffers
 }
 

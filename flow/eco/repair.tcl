@@ -43,15 +43,12 @@ foreach inst [$block getInsts] {
         incr resized
     }
 }
-set start [dict create]
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new $inst] < 0 && [$inst getPlacementStatus] ne "NONE"} {
-        dict set start [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
-    }
-}
 puts "repair: [llength $new] cells added, $resized of the ECO's cells resized"
+file delete $::env(ECO_OUT)/$stage.release
 if {[llength $new]} {
-    legalize_two_passes $block $::env(ECO_OUT)/repair_$stage $new $start {}
+    set targets [dict create]
+    foreach inst $new { dict set targets [$inst getName] [$inst getLocation] }
+    place_releasing $block $::env(ECO_OUT)/repair_$stage $new $targets $::env(ECO_OUT)/$stage.release
 }
 write_cell_list $::env(ECO_OUT)/$stage.cells $new
 write_db $::env(ECO_OUT)/$stage.odb

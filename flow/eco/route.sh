@@ -12,7 +12,12 @@ work=$ECO_OUT/route_$to
 rm -rf "$work"
 mkdir -p "$work"
 : > "$work/avoided.txt"
-: > "$work/release.txt"
+# held nets that the placement of the stage before put new cells on
+if [ -e "$ECO_OUT/$from.release" ]; then
+    cp "$ECO_OUT/$from.release" "$work/release.txt"
+else
+    : > "$work/release.txt"
+fi
 seed=0
 db=$ECO_OUT/$from.odb
 
