@@ -228,9 +228,11 @@ sector enables ECO (release 1.2)").
        touched and core_clk skew moves with no clock change left to mend it.
      - high
      - The ECO routes only the nets whose connections changed, with every
-       other net held as fixed wiring (``flow/eco/route_nets.tcl``), and
-       places new cells only where the held wiring leaves their pins
-       reachable.
+       other net held as fixed wiring (``flow/eco/route_nets.tcl``). A new
+       cell stands on free sites next to its target; where held wiring
+       covers those sites, the held signal nets that the cell meets are
+       routed again too (``flow/eco/release_place.py``; clock nets never),
+       and they count in ``nets_rerouted``.
      - ``flow/eco/held_wiring.py`` on the ECO's final layout; the frozen
        check's ``nets_rerouted`` goal; the clock check on the ECO's layout
    * - ECO-3
@@ -248,9 +250,12 @@ sector enables ECO (release 1.2)").
      - "Cells moved 0" conflicts with rounds that resize and legalise: a
        resized start cell moved by legalisation fails the frozen placement.
      - medium
-     - Rounds add buffers and size only the ECO's own cells; every start
-       cell is locked around each legalisation, and a stage stops if one
-       moves. A start cell that repair sizes gets its master back.
+     - Rounds add buffers and size only the ECO's own cells. New cells go
+       on free sites only, by the ECO's own placement, which moves no
+       start cell. Repair commands moved start cells by a few sites
+       although every start cell was dont_touch (run E13): each repair's
+       moves of placed cells are put back, and a start cell that repair
+       sizes gets its master back.
      - the frozen check's ``cells_moved`` goal (0)
    * - ECO-n2
      - A new gate copy for the new registers adds a clock-tree cell, which

@@ -320,3 +320,70 @@ E11, the whole ECO flow again from the patch stage with the fixes of
    the same two nets came out open and shorted at that cell, with the cell
    one site off its place. Not understood yet; the build's final layout is
    not renewed, so the fixes after E9 are not signed off.
+
+The rectification patch (runs E12 to E15, 2026-12-26)
+-----------------------------------------------------
+
+What limited E9, read again from its paths: the patch copied each changed
+register's whole cone from the patched synthesis (273 cells), so that the
+read pipeline's value and header bits, whose 1.1 cones were placed and
+sized for +0.4 to +0.7 ns of setup slack at ss, were built again from
+unsized gates wherever free sites were found. The 1.1 register-to-register
+slacks at the changed D pins (``u_config/read2_value[3]`` +0.418 ns,
+``read2_header[0]`` +0.502 ns, ``rd_addr[4]`` +0.508 ns, read on the 1.1
+final layout with its sign-off parasitics) leave room for one gate, not
+for a new cone.
+
+The patch is now a rectification (``eco/sector_enables/rectify.v``, joined
+to the 1.1 netlist by ``eco/sector_enables/rectify.map``): each changed
+register keeps its 1.1 D cone, and a gate or two correct its D function
+from register outputs (the target-100 decode, the reply queue's room, the
+enables). ``flow/eco/rectify.py`` joins the mapped module to the 1.1
+netlist; ``cones.py --check`` then proves every register function of the
+changed units (4,384 D and reset functions) equal to the patched
+synthesis, and ``cones.py`` cuts the module's cones at 1.1 nets of the same
+function as before. Figures of the patch stage: 88 changed and 12 new
+registers, 139 cells (127 gates, 12 registers), none swept, 88 D pins
+rewired. The check was seen to fail on a bad input: with the read-back of
+``rectify.v`` not inverted (``{10'd0, sector_off}``), it reports the six
+registers ``u_config/read2_value[0]`` to ``[5]`` changed and stops.
+
+The ECO's own targets stay those derived for the patch of E8 (cells added
+at most 650, nets rerouted at most 1,100, cells moved 0): the
+rectification adds 139 cells where that patch added 273, and its changed
+nets before routing are 277 where those were 866.
+
+E12, the rectification with the placement of E9 (commit 79e2585's
+   first form). Legalisation away from every covered site moved new cells
+   up to 574 um (44 over 50 um); on placement estimates
+   ``u_config/sector_block[2]`` read -3.22 ns, its 1.1 driver (an
+   o21ai_0) driving 0.088 pF to a gate placed far away. Stopped in the
+   first route. Decision: a new cell may stand where held wiring covers the
+   site, and the held nets that it meets are routed again
+   (``flow/eco/release_place.py``: cost of a place is its distance plus
+   4 um a released net; a gate that drives registers' D pins has them as
+   its target, a new register the sinks of its clock leaf).
+E13, the first complete pass with release placement: new cells within
+   27 um of their targets (201 held nets released by the placement stage,
+   326 by the repair stage). Setup before repair -5.720 ns, after the
+   whole flow -1.165 ns at ss (TNS -29.45 ns, 22 endpoints), hold +0.477
+   ns at ss and +0.138 ns at ff; router DRC 8, wiring faults 34. Causes,
+   read from the paths: (1) rerouted nets went round SRAM columns, up to
+   2.88 mm for 0.31 mm of half-perimeter (``net336``), among them 1.1
+   nets released by the placement (``u_seq0/issued[0]``, a 1.1 path,
+   -1.165 ns through a 2.68 mm net between two repair buffers); (2) the
+   placement stage's ``repair_design`` moved 1.1 cells by a few sites
+   though every 1.1 cell was dont_touch (``rebuffer619`` by 1.38 um, which
+   left an open on its net), the likely cause of E9's moved
+   ``u_config/_3386_`` as well. Decisions: the ECO's route drops the flow's
+   global-route layer adjustments (met1 0.45, met2 0.35), since held
+   wiring takes its tracks exactly; nets over 250 um are never released
+   for a gate; each repair command's moves of placed cells are put back,
+   and cells that it sizes are placed again; each route stage lists its
+   detours (``flow/eco/detours.tcl``).
+E14, from the placement stage with the route's adjustments dropped and
+   the length limit (at 80 um the first try placed cells up to 427 um
+   away, so 250 um was taken). The first route stopped in attempt 7 at
+   markers at the 1.1 flip-flop ``u_config/counters[80]``, which the
+   placement stage's repair had moved by 1.38 um (found here; the put-back
+   above).

@@ -84,7 +84,7 @@ $(eval $(call eco_stage,4_place,place,$(EB)/3_scan.odb))
 # routing of the changed nets, every other net held
 ECO_ROUTE_FILES := flow/eco/route.sh flow/eco/route_nets.tcl flow/eco/hold_nets.py flow/eco/splice_nets.py \
 	flow/eco/changed_nets.py flow/eco/covered_sites.py flow/eco/marker_cells.py flow/eco/start_cell_nets.py flow/eco/other_cuts.py flow/eco/move_cuts.tcl flow/eco/unblock.tcl flow/eco/write_def.tcl \
-	flow/eco/read_routed.tcl
+	flow/eco/read_routed.tcl flow/eco/detours.tcl
 define eco_route
 $(EB)/$(1).odb: B := $(EB)
 $(EB)/$(1).odb: $(EB)/$(2).odb FORCE
@@ -94,8 +94,13 @@ $(eval $(call eco_route,5_route,4_place))
 ECO_ENV_6_repair := ECO_FROM=5_route ECO_TO=6_repair
 $(eval $(call eco_stage,6_repair,repair,$(EB)/5_route.odb))
 $(eval $(call eco_route,6_1_route,6_repair))
-ECO_ENV_6_2_antenna := ECO_FROM=6_1_route ECO_TO=6_2_antenna
-$(eval $(call eco_stage,6_2_antenna,antenna,$(EB)/6_1_route.odb))
+# A second round on the new extraction: the first round's buffers and the
+# nets that its placement released route differently from the estimates.
+ECO_ENV_6_1_repair := ECO_FROM=6_1_route ECO_TO=6_1_repair
+$(eval $(call eco_stage,6_1_repair,repair,$(EB)/6_1_route.odb))
+$(eval $(call eco_route,6_1_1_route,6_1_repair))
+ECO_ENV_6_2_antenna := ECO_FROM=6_1_1_route ECO_TO=6_2_antenna
+$(eval $(call eco_stage,6_2_antenna,antenna,$(EB)/6_1_1_route.odb))
 $(eval $(call eco_route,6_3_route,6_2_antenna))
 ECO_ENV_6_final := ECO_FROM=6_3_route
 $(eval $(call eco_stage,6_final,final,$(EB)/6_3_route.odb))

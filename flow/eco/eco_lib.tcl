@@ -416,3 +416,32 @@ proc eco_place {name x y orient} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+
+# The places of every placed cell, to be put back after a repair command:
+# repair_design moved a 1.1 cell by three sites in run E13 (rebuffer619),
+# though every 1.1 cell was dont_touch.
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $places
+}
+
+proc put_back_cells {block places} {
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name]} continue
+        lassign [dict get $places $name] location orient status
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            $inst setPlacementStatus $status
+            lappend moved $name
+        }
+    }
+    if {[llength $moved]} { puts "put back [llength $moved] cells that a repair moved, such as [lindex $moved 0]" }
+    return [llength $moved]
+}

@@ -178,12 +178,15 @@ set eco_cells [eco_added_cells $::env(ECO_OUT)]
 foreach inst [$block getInsts] {
     if {![dict exists $eco_cells [name_key [$inst getName]]]} { $inst setDoNotTouch 1 }
 }
+set before_repair [cell_places $block]
 estimate_parasitics -placement
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+put_back_cells $block $before_repair
 report_worst_slack -max
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 unset_dont_touch [get_nets $held]
 set buffers {}
+set resized {}
 set reverted 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -192,14 +195,19 @@ foreach inst [$block getInsts] {
     } elseif {[dict exists $start $name] && [$inst getMaster] ne [dict get $masters $name]} {
         $inst swapMaster [dict get $masters $name]
         incr reverted
+    } elseif {[$inst getMaster] ne [dict get $masters $name]} {
+        lappend resized $inst
     }
 }
-puts "place: repair added [llength $buffers] buffers; $reverted start cells kept their size"
-if {[llength $buffers]} {
+puts "place: repair added [llength $buffers] buffers and sized [llength $resized] new cells; $reverted start cells kept their size"
+# A sized cell may no longer fit its place: it is placed again with the
+# buffers.
+set moving [concat $buffers $resized]
+if {[llength $moving]} {
     set targets [dict create]
-    foreach inst $buffers { dict set targets [$inst getName] [$inst getLocation] }
-    place_releasing $block $work/buffers $buffers $targets $release
-    write_cell_list $::env(ECO_OUT)/4_place.cells $buffers
+    foreach inst $moving { dict set targets [$inst getName] [$inst getLocation] }
+    place_releasing $block $work/buffers $moving $targets $release
 }
+if {[llength $buffers]} { write_cell_list $::env(ECO_OUT)/4_place.cells $buffers }
 
 write_db $::env(ECO_OUT)/$::env(ECO_PLACE_TO).odb

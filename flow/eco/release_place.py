@@ -7,7 +7,7 @@
 # releases, so that a cell stands next to its target at the price of a few
 # nets rather than hundreds of um away (run E12: legalisation away from
 # every covered site moved cells up to 574 um and their nets missed setup
-# by up to 3 ns). Clock nets are never released.
+# by up to 3 ns). Clock nets and long nets are never released.
 #
 # usage: release_place.py ECO.def CHANGED_NETS.txt TARGETS.txt OUT.tcl RELEASE.txt LEF...
 # TARGETS: "name master x y" lines in DEF units; OUT.tcl: "eco_place name x y
@@ -20,8 +20,15 @@ import sys
 SITE = 460
 HEIGHT = 2720
 HALO = 300
-# length that releasing one net costs, in DEF units (4 um)
+# length that releasing one net costs, in DEF units (4 um). A released net
+# is routed again among held wiring, and in run E13 a few released 1.1
+# nets of about 1 mm came back up to twice as long, round an SRAM column:
+# nets longer than LONG are never released for a gate. (A limit of 250 um,
+# run E15, left no free place near many targets: cells and repair
+# buffers went up to 420 um away, and setup fell to -8.4 ns.) A register,
+# with met1 of its own over its whole width, may release any signal net.
 NET_COST = 4000
+LONG = 1000000
 # first search radius; widened when no place is found
 RADIUS = (60000, 200000, 600000)
 
@@ -96,6 +103,7 @@ def parse_def(path, masters, changed, window):
     # BUCKET of x: (x0, x1, y0, y1, layer, net)
     shapes = collections.defaultdict(list)
     clocks = set()
+    lengths = collections.defaultdict(int)
     nets = text[text.index("\nNETS"):text.index("END NETS")]
     token = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)|\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)"
                        r"|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(L1M1_\w+|M1M2_\w+)")
@@ -113,6 +121,8 @@ def parse_def(path, masters, changed, window):
             elif t.group(2) is not None:
                 x = last[0] if t.group(2) == "*" else int(t.group(2))
                 y = last[1] if t.group(3) == "*" else int(t.group(3))
+                if last:
+                    lengths[net] += abs(x - last[0]) + abs(y - last[1])
                 if layer in ("li1", "met1"):
                     a = last if last else (x, y)
                     add(shapes, window, layer, net, a[0], a[1], x, y)
@@ -127,7 +137,9 @@ def parse_def(path, masters, changed, window):
                 add(shapes, window, "met1", net, last[0], last[1], last[0], last[1])
         if clock:
             clocks.add(net)
-    return rows, occupied, shapes, clocks
+    # nets that are never released: clock nets and long nets
+    fixed = clocks | {net for net, length in lengths.items() if length > LONG}
+    return rows, occupied, shapes, fixed, clocks
 
 
 BUCKET = 10000
@@ -183,7 +195,7 @@ def main():
     xs = [int(float(t[2])) for t in targets]
     ys = [int(float(t[3])) for t in targets]
     window = (min(xs) - RADIUS[-1], min(ys) - RADIUS[-1], max(xs) + RADIUS[-1], max(ys) + RADIUS[-1])
-    rows, occupied, shapes, clocks = parse_def(def_path, masters, changed, window)
+    rows, occupied, shapes, fixed, clocks = parse_def(def_path, masters, changed, window)
     by_y = collections.defaultdict(list)
     for y, x0, count, orient in rows:
         by_y[y].append((x0, count, orient))
@@ -220,7 +232,7 @@ def main():
                             k += 1
                             continue
                         nets = blocking(master, x, y, orient, shapes)
-                        if nets & clocks:
+                        if nets & (fixed if not master["met1"] else clocks):
                             k += 1
                             continue
                         cost = dx + dy + NET_COST * len(nets - released)

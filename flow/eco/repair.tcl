@@ -29,26 +29,30 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
     if {![dict exists $eco_cells [name_key [$inst getName]]]} { $inst setDoNotTouch 1 }
 }
+set before_repair [cell_places $block]
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::hold_margin
+put_back_cells $block $before_repair
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 set new {}
-set resized 0
+set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         lappend new $inst
     } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-        incr resized
+        lappend resized $inst
     }
 }
-puts "repair: [llength $new] cells added, $resized of the ECO's cells resized"
+puts "repair: [llength $new] cells added, [llength $resized] of the ECO's cells resized"
+# new cells and sized ones, which may no longer fit their places
 file delete $::env(ECO_OUT)/$stage.release
-if {[llength $new]} {
+set moving [concat $new $resized]
+if {[llength $moving]} {
     set targets [dict create]
-    foreach inst $new { dict set targets [$inst getName] [$inst getLocation] }
-    place_releasing $block $::env(ECO_OUT)/repair_$stage $new $targets $::env(ECO_OUT)/$stage.release
+    foreach inst $moving { dict set targets [$inst getName] [$inst getLocation] }
+    place_releasing $block $::env(ECO_OUT)/repair_$stage $moving $targets $::env(ECO_OUT)/$stage.release
 }
 write_cell_list $::env(ECO_OUT)/$stage.cells $new
 write_db $::env(ECO_OUT)/$stage.odb

@@ -38,6 +38,9 @@ for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
         echo "route: routed in attempt $attempt"
         cp "$work/nets.txt" "$ECO_OUT/$to.nets"
         ECO_DEF=$work/routed.def ECO_DB=$ECO_OUT/$to.odb $PNR flow/eco/read_routed.tcl > "$work/read_routed.log" 2>&1
+        ECO_DB=$ECO_OUT/$to.odb ECO_NETS=$work/nets.txt ECO_DETOURS=$ECO_OUT/$to.detours \
+            $PNR flow/eco/detours.tcl > "$work/detours.log" 2>&1 || { tail -5 "$work/detours.log"; exit 1; }
+        grep "^detours:" "$work/detours.log"
         exit 0
     fi
     grep -o "No access point for [^ ]*" "$work/route_$attempt.log" | sed 's/^No access point for //; s#/[^/]*$##' | sort -u > "$work/blocked.txt" || true

@@ -26,6 +26,9 @@ set cells [llength [$block getInsts]]
 # routing as in the flow's route stages
 source flow/pickerel_xmux/settings.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The flow's layer adjustments. Dropping them (run E15) did not keep
+# nets from going round SRAM columns: 25 detours in the first route,
+# against 34 with them in run E16, on different placements.
 foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
