@@ -14,6 +14,7 @@
 # orient" lines; RELEASE.txt: the held nets to route again, one a line.
 
 import collections
+import os
 import re
 import sys
 
@@ -199,6 +200,16 @@ def main():
     by_y = collections.defaultdict(list)
     for y, x0, count, orient in rows:
         by_y[y].append((x0, count, orient))
+    # places that a route found without pin access (RELEASE_AVOID: boxes
+    # "x0 y0 x1 y1"), kept free
+    if os.environ.get("RELEASE_AVOID") and os.path.exists(os.environ["RELEASE_AVOID"]):
+        for line in open(os.environ["RELEASE_AVOID"]):
+            if not line.strip():
+                continue
+            x0, y0, x1, y1 = (int(float(v)) for v in line.split()[:4])
+            for y in by_y:
+                if y0 < y + HEIGHT and y < y1:
+                    occupied[y].update(range(x0 // SITE, (x1 + SITE - 1) // SITE))
     released = set()
     out = []
     worst = 0

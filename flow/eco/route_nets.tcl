@@ -89,7 +89,9 @@ foreach name $listed {
     }
 }
 puts "route_nets: [llength $listed] listed nets, $markers markers, [llength $unrouted] unrouted"
-if {$markers > 0} {
+# The released nets' first route (ECO_ALLOW_MARKERS) goes on: the nets in
+# its markers are routed again with the rest.
+if {$markers > 0 && ![info exists ::env(ECO_ALLOW_MARKERS)]} {
     error "the router left $markers markers, see $work/drc.rpt"
 }
 if {[llength $unrouted] > 0} {

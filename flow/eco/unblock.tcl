@@ -2,9 +2,7 @@ source flow/common/load.tcl
 source flow/eco/eco_lib.tcl
 
 # New cells whose pins the router found no access to, under the held
-# wiring of the start nets, move to other free sites: fill cells hold
-# their old places and the sites under held wiring while they are
-# legalised again.
+# wiring of the start nets, move to other free sites nearby.
 read_db $::env(ECO_UNBLOCK_IN)
 set block [ord::get_db_block]
 
@@ -71,9 +69,13 @@ set stream [open $bad_file w]
 puts $stream [join $bad_boxes \n]
 close $stream
 
-# the blocked cells are legalised again, away from held wiring and the
-# places that failed
-legalize_two_passes $block $::env(ECO_BLOCKED).work $moved {} $bad_boxes
+# the blocked cells are placed again next to where they stood, off the
+# places that failed; held nets that they meet there are routed again
+set targets [dict create]
+foreach inst $moved { dict set targets [$inst getName] [$inst getLocation] }
+set ::env(RELEASE_AVOID) $bad_file
+place_releasing $block $::env(ECO_BLOCKED).work $moved $targets [file dirname $::env(ECO_BLOCKED)]/release.txt
+unset ::env(RELEASE_AVOID)
 puts "unblock: [llength $moved] cells moved from places without pin access"
 
 write_db $::env(ECO_UNBLOCK_OUT)
