@@ -387,3 +387,108 @@ E14, from the placement stage with the route's adjustments dropped and
    markers at the 1.1 flip-flop ``u_config/counters[80]``, which the
    placement stage's repair had moved by 1.38 um (found here; the put-back
    above).
+E15, E14 with the put-back (a repair moved 49 cells of 1.1 at the
+   placement stage and 51 at the repair stage; all put back): the first
+   route listed 25 detours; setup -8.403 ns at ss after the whole flow,
+   since the 250 um limit sent new registers and repair buffers up to
+   420 um from their targets (``u_config/sector_off[2]`` driving 0.50 pF).
+   Router DRC 0 and wiring faults 0 for the first time. Decision: the
+   limit goes to 1 mm; the flow's layer adjustments come back (E16 below
+   listed 34 detours with them, so dropping them did not help).
+E16, E15 with the 1 mm limit: new cells within 27 um, repair buffers
+   within 23 um; first route 588 nets, 34 detours; setup -5.292 ns before
+   repair, -2.254 ns after it at ss (``u_seq0/issued[0]``, a 1.1 path whose
+   released net ``net36410`` came back round an SRAM column); router DRC
+   0, wiring faults 0. Its sign-off run is below.
+E17, E16 with a second repair round (``6_1_repair``, ``6_1_1_route``),
+   all stages from the first route run again: setup -1.179 ns on the
+   extraction before the second round (the same flow as E16 up to there;
+   why it reads 1.07 ns better than E16's final figure is not known), and
+   -1.240 ns after it (TNS -15.2 ns; new misses at 1.1 registers of the
+   reply queue, ``u_config/queue[8]``), with 372 more cells: 1,011 cells
+   added against the bound of 650. The second round does not converge:
+   each round's buffers release further held nets. Removed again.
+E18 and E19, in a build folder of their own from E16's placement: the
+   released nets routed first and alone (``ECO_ONLY_LISTED``: every other
+   net held or left unrouted), so that they take back their own tracks
+   before the new nets compete for them; and cells without pin access
+   moved by the release placement to nearby sites instead of the old
+   legalisation. The first form stopped at pin access of the rewired
+   registers, whose old D wiring was still held (E18); the second (E19)
+   routed the 206 released nets first with no marker on them, and the
+   first route listed 22 detours (E16: 34), but setup before repair read
+   -5.984 ns (E16: -5.292 ns), and the second route stopped at markers
+   between routed nets and 1.1 cells (``u_seq0/fresh``, ``u_seq0/_2832_``)
+   that four seeds did not clear. The released nets' first route was
+   removed again; the release placement for blocked cells stays (in E16
+   the old legalisation had moved ``u_config/count_off[2]`` 400 um from
+   its clock leaf: clock slew 335.5 ps at tt in E16's sign-off run).
+
+Sign-off run on the layout of E16
+---------------------------------
+
+``signoff run`` (sign-off 1.6d, without ``--record``) of a copy of
+``signoff/pickerel_xmux_sector_enables.toml`` whose ``files.def`` and
+``files.gds`` name copies of E16's final DEF and GDS (taken before E17
+overwrote the build folder; every other key as committed), 2026-12-26,
+15:38 to 15:56 UTC. Verdicts as printed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  crossings    8 of 8 items passed, 62 s
+    PASS  frozen       7 of 7 items passed, 200 s
+    PASS  placement    4 of 4 items passed, 238 s
+    PASS  antenna      1 of 1 items passed, 257 s
+    PASS  equiv        6 of 6 items passed, 271 s
+    PASS  bench        19 of 19 items passed, 274 s
+    PASS  grid         7 of 7 items passed, 293 s
+    PASS  coverage     3 of 3 items passed, 312 s
+    PASS  parasitics   3 of 3 items passed, 373 s
+    FAIL  electrical   11 of 19 items passed, 373 s
+    PASS  corners      12 of 12 items passed, 373 s
+    FAIL  slack        41 of 42 items passed, 374 s
+    PASS  macros       11 of 11 items passed, 434 s
+    PASS  routing      6 of 6 items passed, 473 s
+    PASS  rtl          6 of 6 items passed, 485 s
+    FAIL  clocks       14 of 16 items passed, 494 s
+    PASS  constrained  19 of 19 items passed, 494 s
+    PASS  sdc          24 of 24 items passed, 494 s
+    PASS  exceptions   3 of 3 items passed, 494 s
+    PASS  gatesim      24 of 24 items passed, 558 s
+    PASS  power        7 of 7 items passed, 586 s
+    PASS  lvs          11 of 11 items passed, 642 s
+    PASS  mutants      2 of 2 items passed, 655 s
+    PASS  ir           2 of 2 items passed, 691 s
+    PASS  drc          3 of 3 items passed, 1052 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL pickerel_xmux_sector_enables_e16 (not signed off): 27 passed; failed: slack, clocks, electrical, goals, record; not applicable: rebuilt, faults
+
+Failures, from its log and ``report.json``:
+
+1. slack: setup/func/ss_100C_1v60 -2.2525 ns, ``u_seq0/rd_en`` to
+   ``u_seq0/issued[0]``; 29 of 26,857 endpoints miss, by 16.3 ns in all.
+   Setup at tt +2.533 ns and at ff +2.958 ns; hold +0.474 ns at ss,
+   +0.237 ns at tt, +0.138 ns at ff (both modes as 1.1).
+2. electrical: 81 pins over the slew limit at ss (worst ``load_slew84/A``
+   3.186 ns), 12 over the capacitance limit (``load_slew145/X`` 589.2 fF,
+   at most 353.4 fF); the same nets at tt and ff and in shift mode.
+3. clocks: slew 335.54 ps at tt (at most 150 ps) at
+   ``u_config/count_off[2]/CLK``, 3 of 12,335 pins over; the register stood
+   400 um from its leaf's other sinks (moved by the route loop's old
+   legalisation, see E19). The command's core_clk skew figure is 0.972 ns
+   (1.1: 0.699 ns).
+4. goals: nets_rerouted 1,343 (at most 1,100); cells_added 635 (at most
+   650), cells_moved 0, cells_removed 0, cells_resized 0.
+5. record: the run was made without ``--record``; only signed-off runs go
+   into ``runs/signoff.csv``.
+
+Passed, among the rest: frozen 7 of 7 (the committed except list, with the
+new registers' names escaped as the 1.1 registers', matched), equiv and
+rtl on the ECO's netlist, gatesim, bench, coverage, mutants, routing, DRC,
+LVS, antenna, grid, parasitics, power (313.75 mW) and IR (1.152%).

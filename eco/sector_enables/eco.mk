@@ -88,19 +88,16 @@ ECO_ROUTE_FILES := flow/eco/route.sh flow/eco/route_nets.tcl flow/eco/hold_nets.
 define eco_route
 $(EB)/$(1).odb: B := $(EB)
 $(EB)/$(1).odb: $(EB)/$(2).odb FORCE
-	$$(call run_if_changed,$(1),$$(ECO_COMMON) $(EB)/$(2).odb $(TOP_B)/6_final.def flow/eco/eco_lib.tcl $$(ECO_ROUTE_FILES),$$(ECO_ENV) ECO_START_DEF=$(TOP_B)/6_final.def PNR="$$(PNR)" flow/eco/route.sh $(2) $(1),$$@)
+	$$(call run_if_changed,$(1),$$(ECO_COMMON) $(EB)/$(2).odb $$(wildcard $(EB)/$(2).release) $(TOP_B)/6_final.def flow/eco/eco_lib.tcl $$(ECO_ROUTE_FILES),$$(ECO_ENV) ECO_START_DEF=$(TOP_B)/6_final.def PNR="$$(PNR)" flow/eco/route.sh $(2) $(1),$$@)
 endef
 $(eval $(call eco_route,5_route,4_place))
 ECO_ENV_6_repair := ECO_FROM=5_route ECO_TO=6_repair
 $(eval $(call eco_stage,6_repair,repair,$(EB)/5_route.odb))
 $(eval $(call eco_route,6_1_route,6_repair))
-# A second round on the new extraction: the first round's buffers and the
-# nets that its placement released route differently from the estimates.
-ECO_ENV_6_1_repair := ECO_FROM=6_1_route ECO_TO=6_1_repair
-$(eval $(call eco_stage,6_1_repair,repair,$(EB)/6_1_route.odb))
-$(eval $(call eco_route,6_1_1_route,6_1_repair))
-ECO_ENV_6_2_antenna := ECO_FROM=6_1_1_route ECO_TO=6_2_antenna
-$(eval $(call eco_stage,6_2_antenna,antenna,$(EB)/6_1_1_route.odb))
+# One repair round: a second one (run E17) released further held nets and
+# added 372 cells for 74 misses, without converging.
+ECO_ENV_6_2_antenna := ECO_FROM=6_1_route ECO_TO=6_2_antenna
+$(eval $(call eco_stage,6_2_antenna,antenna,$(EB)/6_1_route.odb))
 $(eval $(call eco_route,6_3_route,6_2_antenna))
 ECO_ENV_6_final := ECO_FROM=6_3_route
 $(eval $(call eco_stage,6_final,final,$(EB)/6_3_route.odb))

@@ -4,7 +4,7 @@ source flow/eco/eco_lib.tcl
 read_db $::env(ECO_OUT)/$::env(ECO_FROM).odb
 set block [ord::get_db_block]
 set stage $::env(ECO_TO)
-file delete $::env(ECO_OUT)/$stage.unchanged
+file delete $::env(ECO_OUT)/$stage.unchanged $::env(ECO_OUT)/$stage.release
 
 # Diodes go on the nets that break the rule, with no margin, since a margin
 # also takes held 1.1 nets near the limit; diodes only, since a bridge
@@ -20,11 +20,32 @@ if {$antennas > 0} {
     # as new cells are. They take names of the ECO's own, since the sweep
     # may have removed a 1.1 diode of the same name.
     set start [placed_cells $block]
+    set wired {}
+    foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { lappend wired [$net getName] } }
     repair_antennas sky130_fd_sc_hd__diode_2 -diode_only
+    # The repair takes the wiring off nets where it puts its cells (run E20:
+    # 20 held 1.1 nets came out open): they are routed again by the next
+    # stage.
+    set stream [open $::env(ECO_OUT)/$stage.release w]
+    set unwired 0
+    foreach name $wired {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL"} { puts $stream $name; incr unwired }
+    }
+    close $stream
+    puts "antenna: the repair took the wiring off $unwired nets, routed again next"
     set moved 0
+    set fillers 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $start $name]} {
+            # The repair puts fill cells beside its diodes (FILLER_ANT_*);
+            # the legalisation removes fill, and the final stage fills again.
+            if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+                odb::dbInst_destroy $inst
+                incr fillers
+                continue
+            }
             lappend new $inst
             continue
         }
@@ -37,7 +58,7 @@ if {$antennas > 0} {
     }
     set count 0
     foreach inst $new { $inst rename "eco_antenna_[incr count]" }
-    puts "antenna: [llength $new] diodes added, $moved cells that the repair moved put back"
+    puts "antenna: [llength $new] diodes added ($fillers fill cells beside them taken out), $moved cells that the repair moved put back"
     if {[llength $new]} { legalize_two_passes $block $::env(ECO_OUT)/antenna_$stage $new $start {} }
 }
 if {![llength $new]} { close [open $::env(ECO_OUT)/$stage.unchanged w] }

@@ -183,15 +183,6 @@ def main():
     if os.environ.get("ECO_KEEP_WIRING") and os.path.exists(os.environ["ECO_KEEP_WIRING"]):
         with open(os.environ["ECO_KEEP_WIRING"]) as stream:
             keep_wiring = {line.strip() for line in stream if line.strip()}
-    # ECO_DROP: nets whose old wiring is dropped; with ECO_ONLY_LISTED=1,
-    # every net that is not listed and has no wiring (after the drop) is a
-    # special net without shapes, so that the router routes the listed nets
-    # alone (the released nets' first route, flow/eco/route.sh)
-    dropped = set()
-    if os.environ.get("ECO_DROP"):
-        with open(os.environ["ECO_DROP"]) as stream:
-            dropped = {line.strip() for line in stream if line.strip()}
-    only_listed = os.environ.get("ECO_ONLY_LISTED") == "1"
     if not listed:
         fail(f"{os.environ['ECO_NETS']} lists no net")
     with open(os.environ["ECO_DEF_IN"]) as stream:
@@ -226,13 +217,6 @@ def main():
         if name in listed:
             found.add(name)
             kept.append("    " + " + ".join(" ".join(part) for part in [parts[0]] + others) + " ;")
-            continue
-        if name in dropped:
-            wiring = []
-        if not wiring and only_listed:
-            held.append("    " + " + ".join(" ".join(part) for part in [parts[0]] + others
-                                          if part[0] != "NONDEFAULTRULE") + " ;")
-            held_nets += 1
             continue
         if not wiring:
             kept.extend(lines[start:end + 1])

@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $eco_cells [name_key [$inst getName]]]} { $inst setDoNotTouch 1 }
 }
 set before_repair [cell_places $block]
+set wired {}
+foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { lappend wired [$net getName] } }
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::hold_margin
@@ -46,8 +48,19 @@ foreach inst [$block getInsts] {
     }
 }
 puts "repair: [llength $new] cells added, [llength $resized] of the ECO's cells resized"
-# new cells and sized ones, which may no longer fit their places
+# The repair takes the wiring off nets that it touches, even where their
+# connections end as in 1.1 (run E20: 20 held 1.1 nets came out open):
+# they are routed again by the next stage.
 file delete $::env(ECO_OUT)/$stage.release
+set stream [open $::env(ECO_OUT)/$stage.release w]
+set unwired 0
+foreach name $wired {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} { puts $stream $name; incr unwired }
+}
+close $stream
+puts "repair: the repair took the wiring off $unwired nets, routed again next"
+# new cells and sized ones, which may no longer fit their places
 set moving [concat $new $resized]
 if {[llength $moving]} {
     set targets [dict create]

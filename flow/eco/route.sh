@@ -27,31 +27,6 @@ if [ -e "$ECO_OUT/$from.unchanged" ]; then
     cp "$db" "$ECO_OUT/$to.odb"
     exit 0
 fi
-# The released held nets are routed first, alone, so that they take back
-# their own tracks before the new nets compete for them: routed together
-# (run E16), released 1.1 nets that ran along a channel between SRAM
-# columns came back round a column, 2.5 mm for 0.4 mm, on 1.1 paths. If
-# that route leaves markers, they are routed with the rest as before.
-: > "$work/first.txt"
-if [ -s "$work/release.txt" ]; then
-    ECO_DB=$db ECO_DEF=$work/placed.def $PNR flow/eco/write_def.tcl > "$work/write_def.log" 2>&1
-    sort -u "$work/release.txt" > "$work/first.txt"
-    python3 flow/eco/changed_nets.py "$ECO_START_DEF" "$work/placed.def" "$work/changed.txt"
-    cat "$ECO_OUT"/*.cells > "$work/added.cells"
-    if ECO_DEF_IN=$work/placed.def ECO_NETS=$work/first.txt ECO_DEF_OUT=$work/routed.def ECO_WORK=$work/router \
-        ECO_DROP=$work/changed.txt ECO_ONLY_LISTED=1 ECO_ALLOW_MARKERS=1 ECO_ADDED_CELLS=$work/added.cells ECO_ROUTE_SEED=0 \
-        $PNR flow/eco/route_nets.tcl > "$work/route_released.log" 2>&1; then
-        ECO_DEF=$work/routed.def ECO_DB=$work/released.odb $PNR flow/eco/read_routed.tcl > "$work/read_released.log" 2>&1
-        db=$work/released.odb
-        cp "$work/router/drc.rpt" "$work/drc_released.rpt"
-        # released nets in the first route's markers are routed again with the rest
-        grep -o "net:[^ ]*" "$work/drc_released.rpt" | sed 's/^net://' | sort -u | grep -Fx -f - "$work/first.txt" > "$work/release.txt" || true
-        echo "route: $(wc -l < "$work/first.txt") released nets routed first, $(wc -l < "$work/release.txt") of them again with the rest"
-    else
-        : > "$work/first.txt"
-        echo "route: the released nets alone left markers; they are routed with the rest"
-    fi
-fi
 for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
     ECO_DB=$db ECO_DEF=$work/placed.def $PNR flow/eco/write_def.tcl > "$work/write_def.log" 2>&1
     python3 flow/eco/changed_nets.py "$ECO_START_DEF" "$work/placed.def" "$work/nets.txt"
@@ -61,7 +36,7 @@ for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
         ECO_ADDED_CELLS=$work/added.cells ECO_ROUTE_SEED=$seed \
         $PNR flow/eco/route_nets.tcl > "$work/route_$attempt.log" 2>&1; then
         echo "route: routed in attempt $attempt"
-        sort -u "$work/nets.txt" "$work/first.txt" > "$ECO_OUT/$to.nets"
+        cp "$work/nets.txt" "$ECO_OUT/$to.nets"
         ECO_DEF=$work/routed.def ECO_DB=$ECO_OUT/$to.odb $PNR flow/eco/read_routed.tcl > "$work/read_routed.log" 2>&1
         ECO_DB=$ECO_OUT/$to.odb ECO_NETS=$work/nets.txt ECO_DETOURS=$ECO_OUT/$to.detours \
             $PNR flow/eco/detours.tcl > "$work/detours.log" 2>&1 || { tail -5 "$work/detours.log"; exit 1; }

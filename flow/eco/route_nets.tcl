@@ -89,9 +89,7 @@ foreach name $listed {
     }
 }
 puts "route_nets: [llength $listed] listed nets, $markers markers, [llength $unrouted] unrouted"
-# The released nets' first route (ECO_ALLOW_MARKERS) goes on: the nets in
-# its markers are routed again with the rest.
-if {$markers > 0 && ![info exists ::env(ECO_ALLOW_MARKERS)]} {
+if {$markers > 0} {
     error "the router left $markers markers, see $work/drc.rpt"
 }
 if {[llength $unrouted] > 0} {

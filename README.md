@@ -36,79 +36,94 @@ Closed, at the commit that carries this section:
   (`eco/sector_enables/tb.patch`) adds the runs `sectors` and
   `sector_sweep`; all twelve runs pass on the patched RTL, the ten of 1.1
   unchanged. Mutants of the patched RTL: 28 of 30 (default draw) and 27 of
-  30 (`--seed 2`) on the first form of the patch; on the patch of record
-  28 of 30 (the ECO's sign-off run, default draw) and 27 of 30
-  (`--only mutants --seed 2`), and the coverage check passes.
-- The ECO flow (`flow/eco/`, `eco/sector_enables/eco.mk`): synthesis of the
-  patched copy; the patch by proof (`cones.py`: each register function of
-  the changed units compared with the routed 1.1 netlist by Yosys, each
-  cone cut at 1.1 nets proved to carry the same function): 88 changed and
-  12 new registers, 273 cells, 182 cells of 1.1 swept; the new registers
-  scan-stitched into six chains and clocked from existing leaf nets; new
-  cells legalised with every 1.1 cell locked, off sites where the held
-  wiring leaves no pin access; routing of the changed nets only, every
-  other net held as fixed wiring (`route_nets.tcl`); repair, antenna,
-  fill, extraction, GDS and views stages; the frozen table and the ECO's
-  targets in `signoff/pickerel_xmux_sector_enables.toml`.
+  30 (`--seed 2`); the coverage check passes.
+- The netlist patch is a rectification of the 1.1 netlist
+  (`eco/sector_enables/rectify.v`, joined by `rectify.map`): each of the 88
+  changed registers keeps its 1.1 D cone and gains a gate or two from
+  register outputs; 12 registers are new; 139 cells in all, no 1.1 cell
+  swept. Before it is applied, a Yosys proof shows all 4,384 register
+  functions of the changed units equal to the patched synthesis
+  (`flow/eco/cones.py --check`; a wrong read-back bit fails it). The first
+  form of the patch (run E9) copied the patched synthesis's whole cones,
+  273 cells that rebuilt the read pipeline's timed 1.1 logic unsized.
+- The ECO flow (`flow/eco/`, `eco/sector_enables/eco.mk`): patched
+  synthesis; the patch; scan stitching of the new registers into six
+  chains, clocked from existing leaf nets; placement of each new cell on
+  free sites next to its register or clock leaf, where the held 1.1 nets
+  that it covers are routed again (`release_place.py`; clock nets never);
+  routing of the changed and released nets with every other net held as
+  fixed wiring; one repair round; antennas, fill, extraction, GDS and
+  views; the frozen table and the ECO's targets in
+  `signoff/pickerel_xmux_sector_enables.toml`. A repair command's moves of
+  1.1 cells are put back, and nets whose wiring it takes off are routed
+  again.
+- On the ECO's layout, the sign-off command passes 27 checks (run E16's layout): among
+  them frozen (ports, pins, pin order, outline, placement with no 1.1 cell
+  moved or removed, clock tree with the 12 new registers excepted), equiv
+  and rtl on the ECO's netlist, bench, gatesim, coverage, mutants, routing,
+  DRC, LVS, antenna, grid, parasitics, power and IR.
 - The design review's Change 1 findings have rows ECO-1 to ECO-3 and three
   notes in `doc/design_review.rst`.
-- CI: `.ci/run` on a clean checkout of commit 5a70877 with an empty HOME:
+- CI: `.ci/run` on a clean checkout of commit 1aa71e5 with an empty HOME:
   17 passed, 0 failed, one listed miss (the flow's own equivalence run of
-  the 1.1 top, as in 1.1), in 33 minutes; the new steps are the ECO's
-  function checks (399 s) and the held-wiring check's bad case. Later
-  commits change only the ECO's layout stages (`flow/eco/`), which CI does
-  not run, the frozen table, `tools/README.rst`, `eco/sector_enables/release.mk`
-  (the default hand-off release), documents, `runs/` and `signoff/pending`.
+  the 1.1 top, as in 1.1), in 32 minutes. Later commits change only the
+  ECO's layout stages (`flow/eco/`, `eco/sector_enables/eco.mk`), which CI
+  does not run, documents, `runs/` and `signoff/pending`.
 
-The ECO's layout of run E9, the whole die and the configuration unit's area
-with the ECO's cells highlighted:
+The ECO's layout (run E16), the whole die and the configuration unit's
+area with the ECO's cells highlighted:
 
 ![ECO layout, routed](doc/images/pickerel_xmux_sector_enables.png)
 ![ECO cells in the configuration unit's area](doc/images/pickerel_xmux_sector_enables_unit.png)
 
-Open, from the last complete pass of the ECO flow and its sign-off run
-(run E9 of the record `runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst`,
-on the 1.1 build of fda3bf5; `SIGNOFF FAIL`, 19 checks pass, among them the
-bench, gate-level simulation on the ECO's netlist, equivalence with the
-patched synthesis and with the patched RTL, coverage and mutants; each
-failing check is a row of `signoff/pending`):
+Open, from the sign-off run on the layout of run E16 of the record
+`runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst` (on the 1.1 build of
+fda3bf5; `SIGNOFF FAIL`; each failing check is a row of `signoff/pending`):
 
-- Timing of the ECO's layout: setup -9.093 ns at ss, recovery -2.799 ns,
-  311 pins over the slew limit; hold +0.015 ns at ss and +0.122 ns at ff
-  (under the +0.05 ns that the ECO keeps). The read pipeline's registers
-  lie from x = 780 um to x = 2,950 um; the unit's free sites lie under held
-  1.1 wiring, so new cells and repair buffers end up away from where
-  repair put them and drive long wires; and 1.1 cells keep their size
-  where their nets gain loads. Three attempts are recorded (E5: no
-  buffering before routing, -31.4 ns in the flow; E8: setup repair at
-  placement, global routing overflowed; E9: the smaller patch, long-wire
-  repair at placement and setup repair after routing, -9.093 ns).
-- The ECO's own targets: cells moved 1 (0), cells added 1,134 (650), nets
-  rerouted 1,795 (1,100); the repair after routing added 613 cells.
-- Layout faults of E9: two opens, shorts, li1 DRC and LVS faults at one
-  1.1 cell one site off its place (which stage moved it is not known: the
-  antenna stage's repair was suspected, and now puts back any cell it
-  moves); fill on no supply net; partial parasitics on 51 nets, the six rerouted leaf nets of
-  core_clk among them (clock slew 1,579.5 ps at tt); the power and IR
-  checks stopped on a net name. The fill's connection is fixed in the
-  flow; the runs with the fixes (E10 from the antenna stage, E11 from the
-  patch stage) stopped in the last route, at li1 markers on two rerouted
-  nets at the pins of one 1.1 full adder (`u_config/_3386_`) that four
-  router seeds did not clear, so they are not signed off. The partial parasitics and the power check's
-  stop are most likely the new registers' names: their brackets were not
-  escaped as the 1.1 registers' are, and the sign-off command's netlist
-  read them as bus bits. The names follow the 1.1 registers' since commit
-  9ce732f, checked on the patch stage's DEF only.
+- Setup at ss: -2.253 ns, 29 of 26,857 endpoints (hold +0.474 ns at ss,
+  +0.138 ns at ff, as 1.1). The configuration unit lies along the channel
+  between two rows of SRAM banks, which block met1 to met4, and 1.1's
+  routing fills that channel. Nets that the ECO routes again there,
+  new ones and 1.1 nets released for new cells, go round an SRAM column
+  (2.5 mm for 0.4 mm of half-perimeter; 34 such detours in E16's first
+  route); the worst path is a 1.1 path (`u_seq0/issued[0]`) through such a
+  released net, then the read pipeline's accept signal, which crosses the
+  die twice. Three attempts on the rectification patch are recorded (E13
+  -1.165 ns, E15 -8.403 ns, E16 -2.253 ns), beside three on the first form
+  (E5, E8, E9 -9.093 ns).
+- Electrical: 81 pins over the slew limit and 12 over the capacitance limit
+  at ss, on the same detoured nets.
+- Clock slew 335.5 ps at tt (limit 150 ps) at `u_config/count_off[2]`,
+  which the route loop's old legalisation had moved 400 um from its clock
+  leaf; such cells now move to nearby sites (release placement), not yet
+  signed off. core_clk skew in the sign-off command's figures: 0.972 ns
+  (1.1: 0.699 ns), from the same register.
+- The ECO's goals: cells moved 0 (met), cells added 635 (at most 650, met),
+  nets rerouted 1,343 (at most 1,100): the released nets count.
+- The last run of the flow at the landing commit (E20, with the fixes
+  after E16) is recorded in the run record as far as it had come.
 - The flow's own equivalence run of the ECO (`make eco_equiv`, on the E9
-  netlist against the patched RTL) ends with no answer, as on 1.1: the
-  same 646 registers without partner, the clock gate copies that the ECO
-  keeps. It is listed in `signoff/pending`.
-- `make signoff` now ends with the ECO's sign-off (`make signoff_eco`) and
+  netlist) ends with no answer, as on 1.1 (clock gate copies); listed.
+- `make signoff` ends with the ECO's sign-off (`make signoff_eco`) and
   therefore fails until the ECO closes; the 1.1 steps before it are those
-  of release 1.1.
-- The ECO's layout stages do not run in CI: they start from the 1.1 final
-  layout, which CI does not build. CI runs the ECO's function checks
-  (bench, coverage, mutants) on every landing.
+  of release 1.1. The ECO's layout stages do not run in CI: they start
+  from the 1.1 final layout, which CI does not build.
+
+| Figure (sign-off command) | 1.1 | 1.2 ECO, run E16 |
+|---|---|---|
+| Cells added / removed / resized / moved | - | 635 / 0 / 0 / 0 |
+| Nets rerouted | - | 1,343 |
+| Setup slack, func, ss | +0.108 ns | -2.253 ns |
+| Hold slack, func, ss / ff | +0.474 / +0.138 ns | +0.474 / +0.138 ns |
+| core_clk skew (command's figure) | 0.699 ns | 0.972 ns |
+| Clock slew, worst | 135.0 ps | 335.5 ps |
+| Power | 312.93 mW | 313.75 mW |
+| IR drop | 1.150% | 1.152% |
+| Utilisation (command's figure) | 59.80% | 59.85% |
+
+E16's sign-off run was made on copies of that run's DEF and GDS (the
+configuration with only those two paths changed), while the flow went on
+in the build folder; its report excerpts are in the run record.
 
 ## Release 1.1
 
