@@ -423,6 +423,22 @@ E18 and E19, in a build folder of their own from E16's placement: the
    removed again; the release placement for blocked cells stays (in E16
    the old legalisation had moved ``u_config/count_off[2]`` 400 um from
    its clock leaf: clock slew 335.5 ps at tt in E16's sign-off run).
+E20, the flow of E16 with the release placement for blocked cells, in
+   the main build folder. Three faults of the flow came out and were
+   mended in turn: the antenna repair now puts fill cells beside its
+   diodes (``FILLER_ANT_*``), which the legalisation's ``remove_fillers``
+   destroyed under the stage's feet (stage stopped); the repair stage took
+   the wiring off 1.1 nets that it touched and left them with their 1.1
+   connections, so that no route listed them (20 opens on held 1.1 nets,
+   ``_03622_`` among them, in a final layout with setup -0.615 ns at ss,
+   TNS -9.94 ns); after the fix, such nets (301) and the nets released by
+   the repair's buffers (686 in all) were routed again, and the last route
+   left 12 markers between routed nets and at ``u_quad0`` that four seeds
+   did not clear (stage stopped). Decision: repair buffers release only
+   held nets up to 100 um long; and, read from the paths of E16 and E20,
+   the read pipeline's accept gets a second copy for the registers at the
+   unit's east end (``rectify.v``: the accept crossed the die twice on its
+   way to ``read2_header[10]`` and ``read2_valid``, -1.7 ns).
 
 Sign-off run on the layout of E16
 ---------------------------------

@@ -77,7 +77,19 @@ module sector_enables_patch (
     // the 1.1 reply queue's room, as the unit computes it
     wire [2:0] pending = queue_count + {2'd0, read2_valid} + {2'd0, read3_valid};
     wire room = (pending < 3'd4);
-    wire accept100 = read100 & room;
+
+    // The accept has two copies: the reply queue and its room lie at the
+    // unit's east end, the decode and most of the read pipeline at its west
+    // end, and a single accept crossed the die twice on the way to the east
+    // registers (runs E16 and E20: read2_header[10] -1.7 ns at ss). Each
+    // copy is a module instance of its own, so that synthesis keeps both.
+    // EAST marks the read pipeline registers at the east end of the 1.1
+    // layout: read2_header bits 2, 5, 7, 8, 9 and 10, and read2_valid.
+    localparam [10:0] EAST = 11'b111_1010_0100;
+    wire accept100;
+    wire accept100_east;
+    sector_enables_accept u_west (.read100(read100), .room(room), .accept(accept100));
+    sector_enables_accept u_east (.read100(read100), .room(room), .accept(accept100_east));
 
     // the sector enables register and its delayed copy
     assign sector_off_new = write100 ? ~word_data : sector_off;
@@ -92,8 +104,14 @@ module sector_enables_patch (
     assign drop_new = drop_d | (read100 & ~room);
 
     // read pipeline, loaded with the sector enables' read
-    assign valid_new = valid_d | accept100;
-    assign header_new = accept100 ? 11'b100_00000000 : header_d;
+    assign valid_new = valid_d | accept100_east;
+    genvar h;
+    generate
+        for (h = 0; h < 11; h = h + 1) begin : g_header
+            wire accept_here = EAST[h] ? accept100_east : accept100;
+            assign header_new[h] = accept_here ? (h == 10) : header_d[h];
+        end
+    endgenerate
     assign local_new = local_d | accept100;
     assign quad_new = quad_d & {2{~accept100}};
     assign value_new = accept100 ? {10'd0, ~sector_off} : value_d;
@@ -110,4 +128,13 @@ module sector_enables_patch (
         end
     endgenerate
 
+endmodule
+
+// one copy of the sector enables read's accept
+module sector_enables_accept (
+    input  wire read100,
+    input  wire room,
+    output wire accept
+);
+    assign accept = read100 & room;
 endmodule

@@ -22,8 +22,11 @@ barred = sorted(c for c in cells if any(fnmatch.fnmatch(c, p) for p in patterns)
 script = "; ".join([
     "read_liberty -lib %s" % liberty,
     "read_verilog %s" % verilog,
-    "synth -top %s -flatten" % module,
+    # mapped module by module and flattened after, so that copies that a
+    # patch keeps in instances of their own stay copies
+    "synth -top %s" % module,
     "abc -liberty %s %s" % (liberty, " ".join("-dont_use " + c for c in barred)),
+    "flatten",
     "opt_clean -purge",
     "stat -liberty %s" % liberty,
     "write_json %s" % out,

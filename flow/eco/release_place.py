@@ -30,6 +30,11 @@ HALO = 300
 # with met1 of its own over its whole width, may release any signal net.
 NET_COST = 4000
 LONG = 1000000
+# Buffers from repair commands release only nets up to RELEASE_LONG_UM
+# (environment): run E20, whose repair placement released 686 held nets of
+# any length, left markers in its last route that four seeds did not clear.
+if os.environ.get("RELEASE_LONG_UM"):
+    LONG = int(float(os.environ["RELEASE_LONG_UM"]) * 1000)
 # first search radius; widened when no place is found
 RADIUS = (60000, 200000, 600000)
 

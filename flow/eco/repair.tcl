@@ -65,7 +65,10 @@ set moving [concat $new $resized]
 if {[llength $moving]} {
     set targets [dict create]
     foreach inst $moving { dict set targets [$inst getName] [$inst getLocation] }
+    # buffers release only short, local nets (release_place.py)
+    set ::env(RELEASE_LONG_UM) 100
     place_releasing $block $::env(ECO_OUT)/repair_$stage $moving $targets $::env(ECO_OUT)/$stage.release
+    unset ::env(RELEASE_LONG_UM)
 }
 write_cell_list $::env(ECO_OUT)/$stage.cells $new
 write_db $::env(ECO_OUT)/$stage.odb
