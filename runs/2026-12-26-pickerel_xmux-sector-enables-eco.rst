@@ -439,6 +439,32 @@ E20, the flow of E16 with the release placement for blocked cells, in
    the read pipeline's accept gets a second copy for the registers at the
    unit's east end (``rectify.v``: the accept crossed the die twice on its
    way to ``read2_header[10]`` and ``read2_valid``, -1.7 ns).
+E21, in the second build folder, the whole flow from the patch with the
+   accept's second copy (138 cells mapped, 139 copied; all 4,384 register
+   functions proved equal again) and the 100 um limit for the placement
+   stage's buffers as well as the repair stage's: the placement put
+   buffers up to 390 um away, and the first route left 123 markers at the
+   mouth of the channel west of ``u_bank1`` (cut shorts of three nets at
+   (1,012, 1,816) um) that four seeds did not clear. Decision: the limit
+   stays at the repair stage only.
+E22, E21 with the limit at the repair stage only: the first route
+   closed in attempt 2 (34 detours); setup before repair -3.349 ns at ss
+   (E16: -5.292 ns, with one accept); the repair added 487 cells, took the
+   wiring off 351 held 1.1 nets that it had rebuffered and moved 404 fill
+   cells (put back), and the second route left markers between routed
+   nets that four seeds did not clear. Decision: the repair may change
+   only the ECO's nets (those that the route before listed); held nets are
+   dont_touch during it, as at the placement stage; fill is left to the
+   final stage.
+E23, E22 with held nets dont_touch in the repair: the repair added 270
+   cells (E22: 487) and took the wiring off 132 nets (E22: 351); every
+   route closed at the first or second attempt. The final stage then found
+   614 overlaps of new cells with the 1.1 fill, which no antenna
+   legalisation had taken out this time (the final stage now removes fill
+   before it fills). Setup -15.892 ns at ss: the repair's buffers, limited
+   to releasing nets up to 100 um, stood up to 429 um from their places,
+   and a placement buffer of the read drop's path drove 0.52 pF
+   (``u_config/load_slew69896``, 9.4 ns slew). Decision: the limit goes.
 
 Sign-off run on the layout of E16
 ---------------------------------

@@ -434,6 +434,8 @@ proc put_back_cells {block places} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $places $name]} continue
+        # fill is placed again by the final stage
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
         lassign [dict get $places $name] location orient status
         if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
             $inst setOrient $orient

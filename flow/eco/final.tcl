@@ -9,6 +9,9 @@ read_constraints
 
 # fill; the database read from the routed DEF has no connection rules of
 # its own, so the grid's are given again, as the flow's grid stage gives them
+# The 1.1 fill goes first: new cells stand on fill sites (run E23: 614
+# overlaps when no antenna legalisation had taken the fill out before).
+remove_fillers
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 add_global_connection -net VDD -pin_pattern {^VPWR$} -power
 add_global_connection -net VDD -pin_pattern {^VPB$}

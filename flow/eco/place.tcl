@@ -206,10 +206,9 @@ set moving [concat $buffers $resized]
 if {[llength $moving]} {
     set targets [dict create]
     foreach inst $moving { dict set targets [$inst getName] [$inst getLocation] }
-    # buffers release only short, local nets (release_place.py)
-    set ::env(RELEASE_LONG_UM) 100
+    # (with the repair stage's limit of 100 um here too, run E21 put buffers
+    # up to 390 um away, and its first route did not converge)
     place_releasing $block $work/buffers $moving $targets $release
-    unset ::env(RELEASE_LONG_UM)
 }
 if {[llength $buffers]} { write_cell_list $::env(ECO_OUT)/4_place.cells $buffers }
 

@@ -29,6 +29,21 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
     if {![dict exists $eco_cells [name_key [$inst getName]]]} { $inst setDoNotTouch 1 }
 }
+# Only the ECO's nets (those that the route before listed) may change: a
+# repair that rebuffered held 1.1 nets took the wiring off 351 of them in
+# run E22, and their route did not converge.
+set routed [dict create]
+foreach file [list $::env(ECO_OUT)/$::env(ECO_FROM).nets] {
+    set stream [open $file]
+    foreach name [split [read $stream] \n] { if {$name ne ""} { dict set routed $name 1 } }
+    close $stream
+}
+set held {}
+foreach net [$block getNets] {
+    if {![dict exists $routed [$net getName]] && [$net getSigType] eq "SIGNAL"} { lappend held [$net getName] }
+}
+set_dont_touch [get_nets $held]
+puts "repair: [dict size $routed] nets of the ECO may change, [llength $held] held nets stay"
 set before_repair [cell_places $block]
 set wired {}
 foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { lappend wired [$net getName] } }
@@ -36,6 +51,7 @@ repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::hold_margin
 put_back_cells $block $before_repair
+unset_dont_touch [get_nets $held]
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 set new {}
 set resized {}
@@ -65,10 +81,9 @@ set moving [concat $new $resized]
 if {[llength $moving]} {
     set targets [dict create]
     foreach inst $moving { dict set targets [$inst getName] [$inst getLocation] }
-    # buffers release only short, local nets (release_place.py)
-    set ::env(RELEASE_LONG_UM) 100
+    # (with buffers limited to releasing nets up to 100 um, runs E22 and
+    # E23 put them up to 430 um away, and setup fell to -15.9 ns)
     place_releasing $block $::env(ECO_OUT)/repair_$stage $moving $targets $::env(ECO_OUT)/$stage.release
-    unset ::env(RELEASE_LONG_UM)
 }
 write_cell_list $::env(ECO_OUT)/$stage.cells $new
 write_db $::env(ECO_OUT)/$stage.odb
