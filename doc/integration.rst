@@ -435,7 +435,7 @@ interface manual, "Sector enables (release 1.2)") as an ECO on the routed
 top of release 1.1. The ECO keeps the ports, pins, pin order, outline,
 feed points and power grid of 1.1; every 1.1 cell keeps its place, and the
 clock tree keeps its cells. It is not signed off: its layout misses setup
-at ss, the slew and capacitance limits and the clock slew limit (README,
+at ss and the slew and capacitance limits (README,
 "Release 1.2"), so the package of record stays that of
 release 1.1, which ``make handoff`` builds into ``build/handoff_1.1/``.
 ``make handoff RELEASE=1.2`` builds the package of the ECO's layout into

@@ -465,6 +465,59 @@ E23, E22 with held nets dont_touch in the repair: the repair added 270
    to releasing nets up to 100 um, stood up to 429 um from their places,
    and a placement buffer of the read drop's path drove 0.52 pF
    (``u_config/load_slew69896``, 9.4 ns slew). Decision: the limit goes.
+E24, the flow of commit 7e9b524: E23 with the repair's buffers placed
+   by the release placement without a limit. Run from the repair stage in
+   the second build folder on E23's first route (the stages before are the
+   same files; the folder was then moved to
+   ``build/pickerel_xmux_sector_enables/``, where ``make eco_final`` finds
+   every stage's inputs unchanged). Figures:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Stage
+        - Result
+      * - ``2_cones``, ``2_patch``, ``3_scan``
+        - 4,384 register functions proved equal; 88 changed and 12 new
+          registers, 139 cells; chains 1 to 5 and 7 at 1,539 to 1,542
+          registers
+      * - ``4_place``
+        - new cells within 46.3 um of their targets, 129 held nets
+          released; 16 cells that ``repair_design`` moved put back; 94
+          buffers within 15.6 um, 103 more nets released
+      * - ``5_route``
+        - 569 nets, routed in attempt 2; 34 detours
+      * - ``6_repair``
+        - on the extraction before repair: setup -3.349 ns at ss, hold
+          +0.477 ns at ss and +0.138 ns at ff; 205 misses under 0.06 ns;
+          567 nets of the ECO may change; 270 cells added, 81 of the ECO's
+          cells sized, 108 moved cells put back; the wiring of 132 nets
+          taken off; buffers within 36.9 um, 248 nets released
+      * - ``6_1_route``
+        - 1,059 nets, routed in attempt 1; 20 detours
+      * - ``6_2_antenna``, ``6_3_route``
+        - no violation, nothing to route
+      * - ``6_final``
+        - setup -1.067 ns at ss (``u_config/sector_clear[3]``), TNS
+          -17.714 ns; hold +0.476 ns at ss, +0.138 ns at ff; router DRC 0,
+          wiring faults 0, antennas 0
+
+   Cells added: 139 + 94 + 270 = 503. The held-wiring check
+   (``flow/eco/held_wiring.py`` with the 1,020 nets of both routes): PASS,
+   no unlisted net differs in wiring from 1.1. The committed frozen table
+   is the one that the patch stage gives (``frozen_toml.py``, compared).
+E25, E24 with a second repair round again (``6_1_repair``,
+   ``6_1_1_route``), now that the repair may change only the ECO's nets
+   (those of both routes before it), in a third build folder: 43 misses
+   under 0.06 ns before it, 78 cells added, the wiring of 64 nets taken
+   off; the route closed in attempt 1 (909 nets, 24 detours). Final setup
+   -0.632 ns at ss (TNS -12.39 ns), router DRC 0, wiring faults 0; cells
+   added 581, but 1,136 nets routed in all, over the bound of 1,100. Not
+   signed off, and not kept: E24 stays the layout of record, since it
+   meets every goal of the ECO. (A first try of E25 named its loop
+   variable as the stage's and wrote the repaired database over
+   ``5_route.odb`` of that folder; it was copied back from E24's and run
+   again.)
 
 Sign-off run on the layout of E16
 ---------------------------------

@@ -52,16 +52,21 @@ Closed, at the commit that carries this section:
   free sites next to its register or clock leaf, where the held 1.1 nets
   that it covers are routed again (`release_place.py`; clock nets never);
   routing of the changed and released nets with every other net held as
-  fixed wiring; one repair round; antennas, fill, extraction, GDS and
-  views; the frozen table and the ECO's targets in
-  `signoff/pickerel_xmux_sector_enables.toml`. A repair command's moves of
-  1.1 cells are put back, and nets whose wiring it takes off are routed
-  again.
-- On the ECO's layout, the sign-off command passes 27 checks (run E16's layout): among
-  them frozen (ports, pins, pin order, outline, placement with no 1.1 cell
-  moved or removed, clock tree with the 12 new registers excepted), equiv
-  and rtl on the ECO's netlist, bench, gatesim, coverage, mutants, routing,
-  DRC, LVS, antenna, grid, parasitics, power and IR.
+  fixed wiring; one repair round that may change only the ECO's nets;
+  antennas, fill, extraction, GDS and views; the frozen table and the
+  ECO's targets in `signoff/pickerel_xmux_sector_enables.toml`. A repair
+  command's moves of 1.1 cells are put back, and nets whose wiring it
+  takes off are routed again. The held-wiring check
+  (`flow/eco/held_wiring.py`) passes on run E24: no net that the ECO did
+  not list differs in wiring from 1.1.
+- On run E24's layout, the sign-off command passes every check but slack,
+  electrical and record (which takes only signed-off runs): frozen (ports, pins, pin order, outline, placement with no 1.1
+  cell moved or removed, clock tree with the 12 new registers excepted),
+  the ECO's goals (cells moved 0, cells added 503 of at most 650, nets
+  rerouted 1,002 of at most 1,100), clocks (clock slew 135.0 ps), hold in
+  both modes at every corner, equiv and rtl on the ECO's netlist, bench,
+  gatesim, coverage, mutants, routing, DRC, LVS, antenna, grid,
+  parasitics, power and IR.
 - The design review's Change 1 findings have rows ECO-1 to ECO-3 and three
   notes in `doc/design_review.rst`.
 - CI: `.ci/run` on a clean checkout of commit 1aa71e5 with an empty HOME:
@@ -70,38 +75,31 @@ Closed, at the commit that carries this section:
   ECO's layout stages (`flow/eco/`, `eco/sector_enables/eco.mk`), which CI
   does not run, documents, `runs/` and `signoff/pending`.
 
-The ECO's layout (run E16), the whole die and the configuration unit's
+The ECO's layout (run E24), the whole die and the configuration unit's
 area with the ECO's cells highlighted:
 
 ![ECO layout, routed](doc/images/pickerel_xmux_sector_enables.png)
 ![ECO cells in the configuration unit's area](doc/images/pickerel_xmux_sector_enables_unit.png)
 
-Open, from the sign-off run on the layout of run E16 of the record
+Open, from the sign-off run on the layout of run E24 of the record
 `runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst` (on the 1.1 build of
 fda3bf5; `SIGNOFF FAIL`; each failing check is a row of `signoff/pending`):
 
-- Setup at ss: -2.253 ns, 29 of 26,857 endpoints (hold +0.474 ns at ss,
-  +0.138 ns at ff, as 1.1). The configuration unit lies along the channel
-  between two rows of SRAM banks, which block met1 to met4, and 1.1's
-  routing fills that channel. Nets that the ECO routes again there,
-  new ones and 1.1 nets released for new cells, go round an SRAM column
-  (2.5 mm for 0.4 mm of half-perimeter; 34 such detours in E16's first
-  route); the worst path is a 1.1 path (`u_seq0/issued[0]`) through such a
-  released net, then the read pipeline's accept signal, which crosses the
-  die twice. Three attempts on the rectification patch are recorded (E13
-  -1.165 ns, E15 -8.403 ns, E16 -2.253 ns), beside three on the first form
-  (E5, E8, E9 -9.093 ns).
-- Electrical: 81 pins over the slew limit and 12 over the capacitance limit
-  at ss, on the same detoured nets.
-- Clock slew 335.5 ps at tt (limit 150 ps) at `u_config/count_off[2]`,
-  which the route loop's old legalisation had moved 400 um from its clock
-  leaf; such cells now move to nearby sites (release placement), not yet
-  signed off. core_clk skew in the sign-off command's figures: 0.972 ns
-  (1.1: 0.699 ns), from the same register.
-- The ECO's goals: cells moved 0 (met), cells added 635 (at most 650, met),
-  nets rerouted 1,343 (at most 1,100): the released nets count.
-- The last run of the flow at the landing commit (E20, with the fixes
-  after E16) is recorded in the run record as far as it had come.
+- Setup at ss: -1.064 ns, 40 of 26,857 endpoints (worst
+  `u_config/word_data[3]` to `u_config/sector_clear[3]`; +2.562 ns at tt,
+  +2.958 ns at ff). The configuration unit lies along the channel between
+  two rows of SRAM banks, which block met1 to met4, and 1.1's routing fills
+  that channel. Nets that the ECO routes there, new ones and 1.1 nets
+  released for new cells, go round an SRAM column (2.5 mm for 0.4 mm of
+  half-perimeter; 34 such detours in E24's first route). Attempts on the
+  rectification patch: E13 -1.165 ns, E16 -2.253 ns, E24 -1.064 ns, and
+  E25 (a second repair round) -0.632 ns with 1,136 nets rerouted, over
+  the goal; on the first form of the patch E5, E8 and E9 (-9.093 ns).
+- Electrical: 35 pins over the slew limit (worst 2.89 ns) and 7 over the
+  capacitance limit at ss, on the same detoured nets.
+- The sign-off command's core_clk skew figure is 0.787 ns on E24 (1.1:
+  0.699 ns); the project's own clock checks (`make checks_eco`) were not
+  run on the ECO's layout.
 - The flow's own equivalence run of the ECO (`make eco_equiv`, on the E9
   netlist) ends with no answer, as on 1.1 (clock gate copies); listed.
 - `make signoff` ends with the ECO's sign-off (`make signoff_eco`) and
@@ -109,21 +107,21 @@ fda3bf5; `SIGNOFF FAIL`; each failing check is a row of `signoff/pending`):
   of release 1.1. The ECO's layout stages do not run in CI: they start
   from the 1.1 final layout, which CI does not build.
 
-| Figure (sign-off command) | 1.1 | 1.2 ECO, run E16 |
+| Figure (sign-off command) | 1.1 | 1.2 ECO, run E24 |
 |---|---|---|
-| Cells added / removed / resized / moved | - | 635 / 0 / 0 / 0 |
-| Nets rerouted | - | 1,343 |
-| Setup slack, func, ss | +0.108 ns | -2.253 ns |
-| Hold slack, func, ss / ff | +0.474 / +0.138 ns | +0.474 / +0.138 ns |
-| core_clk skew (command's figure) | 0.699 ns | 0.972 ns |
-| Clock slew, worst | 135.0 ps | 335.5 ps |
-| Power | 312.93 mW | 313.75 mW |
-| IR drop | 1.150% | 1.152% |
-| Utilisation (command's figure) | 59.80% | 59.85% |
+| Cells added / removed / resized / moved | - | 503 / 0 / 0 / 0 |
+| Nets rerouted | - | 1,002 |
+| Setup slack, func, ss / tt / ff | +0.108 ns / - / - | -1.064 / +2.562 / +2.958 ns |
+| Hold slack, func, ss / tt / ff | +0.474 / - / +0.138 ns | +0.474 / +0.236 / +0.138 ns |
+| core_clk skew (command's figure) | 0.699 ns | 0.787 ns |
+| Clock slew, worst | 135.0 ps | 135.0 ps |
+| Power | 312.93 mW | 313.44 mW |
+| IR drop | 1.150% | 1.151% |
+| Utilisation (command's figure) | 59.80% | 59.84% |
 
-E16's sign-off run was made on copies of that run's DEF and GDS (the
-configuration with only those two paths changed), while the flow went on
-in the build folder; its report excerpts are in the run record.
+Run E24 is the flow of commit 7e9b524; the commits after it change only
+documents and `signoff/pending`, and `make eco_final` finds every stage's
+inputs unchanged on E24's build.
 
 ## Release 1.1
 
