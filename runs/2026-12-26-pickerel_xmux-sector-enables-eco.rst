@@ -587,3 +587,65 @@ Passed, among the rest: frozen 7 of 7 (the committed except list, with the
 new registers' names escaped as the 1.1 registers', matched), equiv and
 rtl on the ECO's netlist, gatesim, bench, coverage, mutants, routing, DRC,
 LVS, antenna, grid, parasitics, power (313.75 mW) and IR (1.152%).
+
+Sign-off run on the layout of E24
+---------------------------------
+
+``signoff run signoff/pickerel_xmux_sector_enables.toml`` (sign-off 1.6d,
+without ``--record``) on the build folder of E24, with ``signoff/pending``
+as committed in 28c5950, 2026-12-26, 18:05 to 18:22 UTC (a first run, with
+the pending rows of E16, had the same results and failed only on the rows
+for clocks and goals, which nothing failed under any more). Verdicts as
+printed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  crossings    8 of 8 items passed, 56 s
+    PASS  frozen       7 of 7 items passed, 186 s
+    PASS  placement    4 of 4 items passed, 280 s
+    PASS  rtl          6 of 6 items passed, 286 s
+    PASS  antenna      1 of 1 items passed, 312 s
+    PASS  bench        19 of 19 items passed, 313 s
+    PASS  equiv        6 of 6 items passed, 314 s
+    PASS  coverage     3 of 3 items passed, 315 s
+    PASS  grid         7 of 7 items passed, 322 s
+    PASS  parasitics   3 of 3 items passed, 366 s
+    PASS  corners      12 of 12 items passed, 366 s
+    PASS  routing      6 of 6 items passed, 426 s
+    PASS  macros       11 of 11 items passed, 444 s
+    PASS  exceptions   3 of 3 items passed, 484 s
+    PASS  clocks       16 of 16 items passed, 484 s
+    PASS  constrained  19 of 19 items passed, 485 s
+    PASS  sdc          24 of 24 items passed, 485 s
+    PASS  gatesim      24 of 24 items passed, 491 s
+    PASS  power        7 of 7 items passed, 526 s
+    PASS  lvs          11 of 11 items passed, 608 s
+    PASS  mutants      2 of 2 items passed, 608 s
+    PASS  ir           2 of 2 items passed, 614 s
+    PASS  drc          3 of 3 items passed, 994 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF OPEN pickerel_xmux_sector_enables (not signed off): 29 passed; open: slack, electrical, record; not applicable: rebuilt, faults
+
+Failures under the open rows, as printed, without the pending rows' text::
+
+    fail slew/func/ss_100C_1v60: 35 pins over; worst u_alloc0/table_flags[95]$_DFF_PP0_/SCD 2.89 ns (at most 0.75), load_slew75/A 2.846 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 7 pins over; worst load_slew81/X 496.8 fF (at most 353.4), load_slew65691/X 493 fF (at most 353.4)
+    fail slew/func/tt_025C_1v80: 19 pins over; worst u_alloc0/table_flags[95]$_DFF_PP0_/SCD 1.871 ns (at most 0.75), load_slew75/A 1.821 ns (at most 0.75)
+    fail slew/func/ff_n40C_1v95: 11 pins over; worst u_alloc0/table_flags[95]$_DFF_PP0_/SCD 1.298 ns (at most 0.75), load_slew75/A 1.26 ns (at most 0.75)
+    fail slew/shift/ss_100C_1v60: 35 pins over; worst u_alloc0/table_flags[95]$_DFF_PP0_/SCD 2.89 ns (at most 0.75), load_slew75/A 2.846 ns (at most 0.75)
+    fail capacitance/shift/ss_100C_1v60: 7 pins over; worst load_slew81/X 496.8 fF (at most 353.4), load_slew65691/X 493 fF (at most 353.4)
+    fail slew/shift/tt_025C_1v80: 19 pins over; worst u_alloc0/table_flags[95]$_DFF_PP0_/SCD 1.871 ns (at most 0.75), load_slew75/A 1.821 ns (at most 0.75)
+    fail slew/shift/ff_n40C_1v95: 11 pins over; worst u_alloc0/table_flags[95]$_DFF_PP0_/SCD 1.298 ns (at most 0.75), load_slew75/A 1.26 ns (at most 0.75)
+    fail setup/func/ss_100C_1v60: -1.0638 ns (at least 0), u_config/word_data[3]$_DFFE_PP_/Q to u_config/sector_clear[3]$_DFF_PP0_/D; 40 of 26857 endpoints miss, by 17.62 ns in all
+
+Figures from its ``report.json``: cells added 503, removed 0, resized 0,
+moved 0, nets rerouted 1,002; setup -1.064 ns at ss, +2.562 ns at tt,
++2.958 ns at ff; hold +0.474 ns at ss, +0.236 ns at tt, +0.138 ns at ff
+(shift +0.138 ns at ff); clock slew 135.0 ps; the command's core_clk
+skew figure 0.787 ns (1.1: 0.699 ns); power 313.44 mW; IR drop 1.151%;
+utilisation 59.84%.

@@ -59,8 +59,9 @@ Closed, at the commit that carries this section:
   takes off are routed again. The held-wiring check
   (`flow/eco/held_wiring.py`) passes on run E24: no net that the ECO did
   not list differs in wiring from 1.1.
-- On run E24's layout, the sign-off command passes every check but slack,
-  electrical and record (which takes only signed-off runs): frozen (ports, pins, pin order, outline, placement with no 1.1
+- On run E24's layout the sign-off command gives `SIGNOFF OPEN`: 29 checks
+  pass, and slack, electrical and record (which takes only signed-off runs)
+  fail under their rows of `signoff/pending`. Passed: frozen (ports, pins, pin order, outline, placement with no 1.1
   cell moved or removed, clock tree with the 12 new registers excepted),
   the ECO's goals (cells moved 0, cells added 503 of at most 650, nets
   rerouted 1,002 of at most 1,100), clocks (clock slew 135.0 ps), hold in
@@ -83,7 +84,7 @@ area with the ECO's cells highlighted:
 
 Open, from the sign-off run on the layout of run E24 of the record
 `runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst` (on the 1.1 build of
-fda3bf5; `SIGNOFF FAIL`; each failing check is a row of `signoff/pending`):
+fda3bf5; `SIGNOFF OPEN`; each failing check is a row of `signoff/pending`):
 
 - Setup at ss: -1.064 ns, 40 of 26,857 endpoints (worst
   `u_config/word_data[3]` to `u_config/sector_clear[3]`; +2.562 ns at tt,
