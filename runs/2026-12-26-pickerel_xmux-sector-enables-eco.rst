@@ -649,3 +649,10 @@ moved 0, nets rerouted 1,002; setup -1.064 ns at ss, +2.562 ns at tt,
 (shift +0.138 ns at ff); clock slew 135.0 ps; the command's core_clk
 skew figure 0.787 ns (1.1: 0.699 ns); power 313.44 mW; IR drop 1.151%;
 utilisation 59.84%.
+
+``make checks_eco`` on that run (3 min 22 s): scan chains PASS, scan shift
+PASS (8 chains), capture skew PASS, clock tree PASS (core_clk at ss: 23,335
+sinks, insertion 3.924 ns, skew 0.651 ns, limits 4.50 and 0.70 ns), IR
+drop sum PASS (at most 0.370%), utilization PASS (54.83%), four-state
+check PASS; flat timing FAIL (func setup -1.064 ns, TNS -17.624 ns at ss;
+hold +0.474 ns at ss and +0.103 ns at ff; shift met at both corners).

@@ -52,3 +52,9 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-26,pickerel_xmux_sector_enables,E5 first routed patch (799 gates; no buffering before routing; stopped),6_repair before repair,-31.409,-2278.731,0.098,,,767660,59.8,77233
 2026-12-26,pickerel_xmux_sector_enables,E9 patch of record (count gating in the allocators; long-wire repair at placement; setup repair after routing; SIGNOFF FAIL),6_repair before repair,-14.362,-252.245,-0.035,,,768381,59.8,77417
 2026-12-26,pickerel_xmux_sector_enables,E9 patch of record (count gating in the allocators; long-wire repair at placement; setup repair after routing; SIGNOFF FAIL),6_final,-9.092,-529.869,-0.283,,9,773624,59.9,78047
+2026-12-26,pickerel_xmux_sector_enables,E13 rectification patch with release placement,6_final,-1.165,-29.454,0.138,,8,770861,59.8,77709
+2026-12-26,pickerel_xmux_sector_enables,E15 release limit 250 um (cells up to 420 um away),6_final,-8.403,-233.862,0.138,,0,771320,59.9,77735
+2026-12-26,pickerel_xmux_sector_enables,E16 release limit 1 mm; repair moves put back,6_final,-2.254,-16.344,0.138,,0,770904,59.9,77729
+2026-12-26,pickerel_xmux_sector_enables,E24 two accepts; repair on the ECO's nets only (layout of record; SIGNOFF OPEN),6_repair before repair,-3.349,,0.138,,,,,
+2026-12-26,pickerel_xmux_sector_enables,E24 two accepts; repair on the ECO's nets only (layout of record; SIGNOFF OPEN),6_final,-1.067,-17.714,0.138,,0,770293,59.8,77597
+2026-12-26,pickerel_xmux_sector_enables,E25 E24 with a second repair round (1136 nets rerouted; not kept),6_final,-0.632,-12.385,0.138,,0,770858,59.8,77675

@@ -98,9 +98,14 @@ fda3bf5; `SIGNOFF OPEN`; each failing check is a row of `signoff/pending`):
   the goal; on the first form of the patch E5, E8 and E9 (-9.093 ns).
 - Electrical: 35 pins over the slew limit (worst 2.89 ns) and 7 over the
   capacitance limit at ss, on the same detoured nets.
-- The sign-off command's core_clk skew figure is 0.787 ns on E24 (1.1:
-  0.699 ns); the project's own clock checks (`make checks_eco`) were not
-  run on the ECO's layout.
+- The project's own checks on E24's sign-off run (`make checks_eco`,
+  3.4 min): scan chains, scan shift (8 chains), capture skew, clock tree
+  (core_clk insertion 3.924 ns, skew 0.651 ns of 0.70 ns at ss; 1.1:
+  0.635 ns), IR share (at most 0.370%), utilization (54.83%) and the
+  four-state check pass; flat timing fails on the same setup miss
+  (-1.064 ns at ss, func), with flat hold +0.474 ns at ss and +0.103 ns
+  at ff. The sign-off command's own core_clk skew figure is 0.787 ns
+  (1.1: 0.699 ns).
 - The flow's own equivalence run of the ECO (`make eco_equiv`, on the E9
   netlist) ends with no answer, as on 1.1 (clock gate copies); listed.
 - `make signoff` ends with the ECO's sign-off (`make signoff_eco`) and
