@@ -70,11 +70,10 @@ Closed, at the commit that carries this section:
   parasitics, power and IR.
 - The design review's Change 1 findings have rows ECO-1 to ECO-3 and three
   notes in `doc/design_review.rst`.
-- CI: `.ci/run` on a clean checkout of commit 1aa71e5 with an empty HOME:
+- CI: `.ci/run` on a clean checkout of commit b9955f8 with an empty HOME:
   17 passed, 0 failed, one listed miss (the flow's own equivalence run of
-  the 1.1 top, as in 1.1), in 32 minutes. Later commits change only the
-  ECO's layout stages (`flow/eco/`, `eco/sector_enables/eco.mk`), which CI
-  does not run, documents, `runs/` and `signoff/pending`.
+  the 1.1 top, as in 1.1), in 30 minutes. The commit after it changes only
+  this README.
 
 The ECO's layout (run E24), the whole die and the configuration unit's
 area with the ECO's cells highlighted:
