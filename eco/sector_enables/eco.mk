@@ -39,7 +39,8 @@ eco_synth: $(EB)/1_synth.v
 ECO_UNIT := u_config/
 # units whose RTL the patch changes
 ECO_CHANGED_UNITS := u_config/ u_alloc
-ECO_ENV = BUILD_DIR=$(EB) ECO_OUT=$(EB) ECO_START=$(TOP_B)/6_final.odb ECO_START_DEF=$(TOP_B)/6_final.def ECO_UNIT=$(ECO_UNIT) ECO_PATCH=$(EB)/cones/patch_cells.tcl
+ECO_ENV = BUILD_DIR=$(EB) ECO_OUT=$(EB) ECO_START=$(TOP_B)/6_final.odb ECO_START_DEF=$(TOP_B)/6_final.def ECO_UNIT=$(ECO_UNIT) ECO_PATCH=$(EB)/cones/patch_cells.tcl \
+	RELEASE_SLACKS=$(EB)/start.slacks
 ECO_LIBERTY = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_MACRO_LIBS = $(QUAD_VIEWS)/xmux_quad.ss_100C_1v60.lib $(SRAM_LIB)
 ECO_READ_LIBS = $(foreach l,$(ECO_LIBERTY) $(ECO_MACRO_LIBS),read_liberty -lib $(l);)
@@ -66,6 +67,14 @@ $(EB)/cones/patch_cells.tcl: B := $(EB)
 $(EB)/cones/patch_cells.tcl: $(EB)/1_synth.v FORCE
 	$(call run_if_changed,2_cones,$(ECO_CONES_FILES),$(ECO_CONES),$@)
 
+# setup slack at ss of each net of the 1.1 top, on its sign-off
+# parasitics: the placements keep the nets of narrow 1.1 paths held
+$(EB)/start.slacks: B := $(EB)
+$(EB)/start.slacks: FORCE
+	$(call run_if_changed,2_slacks,$(ECO_COMMON) $(TOP_B)/6_final.odb $(TOP_B)/6_final.ss_100C_1v60.spef flow/eco/start_slacks.tcl,\
+	    BUILD_DIR=$(EB) CORNERS=ss_100C_1v60 ECO_START=$(TOP_B)/6_final.odb ECO_START_SPEF=$(TOP_B)/6_final.ss_100C_1v60.spef \
+	    ECO_SLACKS=$@ $(PNR) flow/eco/start_slacks.tcl,$@)
+
 # $(1) stage, $(2) script, $(3) stage before
 define eco_stage
 $(EB)/$(1).odb: B := $(EB)
@@ -74,17 +83,19 @@ $(EB)/$(1).odb: $(3) FORCE
 endef
 ECO_STAGE_FILES_patch := $(TOP_B)/6_final.odb
 ECO_STAGE_FILES_place := $(TOP_B)/6_final.def flow/eco/changed_nets.py flow/eco/covered_sites.py
-ECO_STAGE_FILES_place += flow/eco/release_place.py
-ECO_STAGE_FILES_repair := $(TOP_B)/6_final.def flow/eco/changed_nets.py flow/eco/release_place.py
+ECO_STAGE_FILES_place += flow/eco/release_place.py $(EB)/3_scan.targets $(EB)/start.slacks
+ECO_STAGE_FILES_repair := $(TOP_B)/6_final.def flow/eco/changed_nets.py flow/eco/release_place.py $(EB)/start.slacks
 $(eval $(call eco_stage,2_patch,patch,$(EB)/cones/patch_cells.tcl))
+ECO_ENV_3_scan := ECO_CHANGED_UNITS="$(ECO_CHANGED_UNITS)"
 $(eval $(call eco_stage,3_scan,scan,$(EB)/2_patch.odb))
 ECO_ENV_4_place := ECO_PLACE_FROM=3_scan ECO_PLACE_TO=4_place
 $(eval $(call eco_stage,4_place,place,$(EB)/3_scan.odb))
+$(EB)/4_place.odb: $(EB)/start.slacks
 
 # routing of the changed nets, every other net held
 ECO_ROUTE_FILES := flow/eco/route.sh flow/eco/route_nets.tcl flow/eco/hold_nets.py flow/eco/splice_nets.py \
 	flow/eco/changed_nets.py flow/eco/covered_sites.py flow/eco/marker_cells.py flow/eco/start_cell_nets.py flow/eco/other_cuts.py flow/eco/move_cuts.tcl flow/eco/unblock.tcl flow/eco/write_def.tcl \
-	flow/eco/read_routed.tcl flow/eco/detours.tcl
+	flow/eco/read_routed.tcl flow/eco/detours.tcl flow/eco/net_lengths.py $(EB)/start.slacks
 define eco_route
 $(EB)/$(1).odb: B := $(EB)
 $(EB)/$(1).odb: $(EB)/$(2).odb FORCE
@@ -94,10 +105,14 @@ $(eval $(call eco_route,5_route,4_place))
 ECO_ENV_6_repair := ECO_FROM=5_route ECO_TO=6_repair
 $(eval $(call eco_stage,6_repair,repair,$(EB)/5_route.odb))
 $(eval $(call eco_route,6_1_route,6_repair))
-# One repair round: a second one (run E17) released further held nets and
-# added 372 cells for 74 misses, without converging.
-ECO_ENV_6_2_antenna := ECO_FROM=6_1_route ECO_TO=6_2_antenna
-$(eval $(call eco_stage,6_2_antenna,antenna,$(EB)/6_1_route.odb))
+# A second repair round, on the ECO's nets alone (those that the route
+# before listed): run E17's second round, which could rebuffer held nets,
+# released further held nets and added 372 cells without converging.
+ECO_ENV_6_1_repair := ECO_FROM=6_1_route ECO_TO=6_1_repair
+$(eval $(call eco_stage,6_1_repair,repair,$(EB)/6_1_route.odb))
+$(eval $(call eco_route,6_1_1_route,6_1_repair))
+ECO_ENV_6_2_antenna := ECO_FROM=6_1_1_route ECO_TO=6_2_antenna
+$(eval $(call eco_stage,6_2_antenna,antenna,$(EB)/6_1_1_route.odb))
 $(eval $(call eco_route,6_3_route,6_2_antenna))
 ECO_ENV_6_final := ECO_FROM=6_3_route
 $(eval $(call eco_stage,6_final,final,$(EB)/6_3_route.odb))

@@ -447,3 +447,174 @@ proc put_back_cells {block places} {
     if {[llength $moved]} { puts "put back [llength $moved] cells that a repair moved, such as [lindex $moved 0]" }
     return [llength $moved]
 }
+
+# Targets of new cells (a dict of name -> {x y}), the start cells fixed.
+# On each net of at most 24 pins (clock, reset and scan enable nets say
+# little about a place), a cell's best x lies between the least and the
+# greatest x of the net's other pins; over all its nets, the half-perimeter
+# is least at the median of those bounds. The medians are taken again until
+# new cells joined to new cells settle. A median, not a mean: in run E24 a
+# new register between its cluster of pins and one far pin stood far from
+# both, and a gate between two clusters stood at an SRAM between them.
+# A target inside a macro moves to the place just outside it (an edge's
+# nearest point or a corner) that is nearest to the cell's neighbours by
+# way round the macros (macro_distance): in run E26's first try, the
+# nearest edge put sector_off[3] on the far side of an SRAM from its clear
+# and block registers.
+proc macro_distance {px py qx qy macros} {
+    set distance [expr {abs($px - $qx) + abs($py - $qy)}]
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        set lx [expr {min($px, $qx)}]
+        set hx [expr {max($px, $qx)}]
+        set ly [expr {min($py, $qy)}]
+        set hy [expr {max($py, $qy)}]
+        # the macro separates the two points across x, or across y
+        if {$lx <= $x0 && $hx >= $x1 && $ly > $y0 && $hy < $y1} {
+            set distance [expr {$distance + 2 * min($y1 - $hy, $ly - $y0)}]
+        } elseif {$ly <= $y0 && $hy >= $y1 && $lx > $x0 && $hx < $x1} {
+            set distance [expr {$distance + 2 * min($x1 - $hx, $lx - $x0)}]
+        }
+    }
+    return $distance
+}
+# INITIAL (name -> {x y}) gives the cells' first places; else they start at
+# the unit's centre.
+proc new_cell_targets {block new {initial {}}} {
+    set movable [dict create]
+    foreach inst $new { dict set movable [$inst getName] 1 }
+    set places [dict create]
+    set centre [unit_centre $block $::env(ECO_UNIT)]
+    foreach inst $new {
+        if {[dict exists $initial [$inst getName]]} {
+            dict set places [$inst getName] [dict get $initial [$inst getName]]
+        } else {
+            dict set places [$inst getName] $centre
+        }
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        set moved 0
+        foreach inst $new {
+            set xs {}
+            set ys {}
+            set points {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm isClocked] || [llength [$net getITerms]] > 24} continue
+                if {[$net getSigType] ne "SIGNAL"} continue
+                set bx {}
+                set by {}
+                foreach other [$net getITerms] {
+                    set o [$other getInst]
+                    if {$o eq $inst} continue
+                    if {[dict exists $movable [$o getName]]} {
+                        lassign [dict get $places [$o getName]] x y
+                    } else {
+                        lassign [$o getLocation] x y
+                    }
+                    lappend bx $x
+                    lappend by $y
+                    lappend points [list $x $y]
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    lappend bx [$box xMin]
+                    lappend by [$box yMin]
+                    lappend points [list [$box xMin] [$box yMin]]
+                }
+                if {![llength $bx]} continue
+                lappend xs [tcl::mathfunc::min {*}$bx] [tcl::mathfunc::max {*}$bx]
+                lappend ys [tcl::mathfunc::min {*}$by] [tcl::mathfunc::max {*}$by]
+            }
+            if {![llength $xs]} continue
+            set xs [lsort -integer $xs]
+            set ys [lsort -integer $ys]
+            set middle [expr {[llength $xs] / 2}]
+            set x [lindex $xs $middle]
+            set y [lindex $ys $middle]
+            if {[llength $xs] % 2 == 0} {
+                set x [expr {([lindex $xs $middle-1] + $x) / 2}]
+                set y [expr {([lindex $ys $middle-1] + $y) / 2}]
+            }
+            foreach box $macros {
+                lassign $box x0 y0 x1 y1
+                if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+                set a [expr {$x0 - 5000}]
+                set b [expr {$x1 + 5000}]
+                set c [expr {$y0 - 5000}]
+                set d [expr {$y1 + 5000}]
+                set best ""
+                foreach candidate [list [list $a $y] [list $b $y] [list $x $c] [list $x $d] \
+                                       [list $a $c] [list $a $d] [list $b $c] [list $b $d]] {
+                    lassign $candidate cx cy
+                    set cost 0
+                    foreach point $points {
+                        set cost [expr {$cost + [macro_distance $cx $cy {*}$point $macros]}]
+                    }
+                    if {$best eq "" || $cost < $best_cost} {
+                        set best $candidate
+                        set best_cost $cost
+                    }
+                }
+                lassign $best x y
+                break
+            }
+            lassign [dict get $places [$inst getName]] px py
+            if {abs($px - $x) + abs($py - $y) > 1000} { incr moved }
+            dict set places [$inst getName] [list $x $y]
+        }
+        if {$moved == 0} break
+    }
+    puts "new_cell_targets: [dict size $places] new cells, settled after [expr {$round + 1}] rounds"
+    return $places
+}
+
+# a cell of one signal input and one output: a buffer, an inverter or a
+# delay cell
+proc is_buffer {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} { incr inputs } elseif {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# The box {x0 y0 x1 y1} of the cells that a chain of new buffers joins:
+# from INST through the new buffers (NEW_NAMES) on its nets, the places of
+# the other cells met; "" if none.
+proc chain_box {inst new_names} {
+    set seen [dict create [$inst getName] 1]
+    set queue [list $inst]
+    set xs {}
+    set ys {}
+    while {[llength $queue]} {
+        set cell [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} continue
+            foreach other [$net getITerms] {
+                set o [$other getInst]
+                if {[dict exists $seen [$o getName]]} continue
+                dict set seen [$o getName] 1
+                if {[dict exists $new_names [$o getName]] && [is_buffer $o]} {
+                    lappend queue $o
+                } else {
+                    lassign [$o getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+    }
+    if {![llength $xs]} { return "" }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}

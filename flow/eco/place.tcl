@@ -45,31 +45,27 @@ proc neighbour_mean {inst start placed limit} {
     if {$count == 0} { return {} }
     return [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
-# A new register stands among the sinks of the clock leaf that the scan
-# stage gave it, so that the leaf's wiring and its skew stay as in 1.1.
+# A new register stands at the target that the scan stage gave it
+# (new_cell_targets), next to the reference whose clock leaf it joined.
+set targets [dict create]
+set stream [open $::env(ECO_OUT)/3_scan.targets]
+foreach line [split [read $stream] \n] {
+    if {[llength $line] == 3} { dict set targets [lindex $line 0] [lrange $line 1 2] }
+}
+close $stream
 set registers [dict create]
 foreach inst $new {
     if {![[$inst getMaster] isSequential]} continue
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL"} { error "new register [$inst getName] has no clock" }
-    set sx 0
-    set sy 0
-    set count 0
-    foreach other [$clock getITerms] {
-        set o [$other getInst]
-        if {$o eq $inst || ![dict exists $start [$o getName]]} continue
-        lassign [lindex [dict get $start [$o getName]] 0] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-        incr count
-    }
-    if {$count == 0} { error "the clock net of [$inst getName] has no placed cell" }
-    dict set placed [$inst getName] [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    if {![dict exists $targets [$inst getName]]} { error "new register [$inst getName] has no target" }
+    dict set placed [$inst getName] [dict get $targets [$inst getName]]
     dict set registers [$inst getName] 1
 }
 # A new gate that drives registers' D pins, as a rectification gate drives
-# its register's, stands next to them: its other input then comes from the
-# register's own 1.1 cone, which lies there, and its output wire is short.
+# its register's, stands next to them: its output wire is short. (Run E30
+# put such gates at their median targets instead, next to their 1.1 cones:
+# setup at ss was -0.259 ns against +0.007 ns with this rule (run E31), the
+# late paths ending in long wires from the gates to their registers,
+# sector_block[2] among them.)
 foreach inst $new {
     if {[dict exists $registers [$inst getName]]} continue
     set sx 0
@@ -95,10 +91,18 @@ foreach inst $new {
         dict set registers [$inst getName] 1
     }
 }
+# Every other new gate stands at its target, or at the mean of its
+# neighbours if the scan stage gave it none (cells added after that stage).
+foreach inst $new {
+    if {[dict exists $registers [$inst getName]]} continue
+    if {[dict exists $targets [$inst getName]]} {
+        dict set placed [$inst getName] [dict get $targets [$inst getName]]
+    }
+}
 foreach limit {24 100000} {
     for {set round 0} {$round < 8} {incr round} {
         foreach inst $new {
-            if {[dict exists $registers [$inst getName]]} continue
+            if {[dict exists $registers [$inst getName]] || [dict exists $targets [$inst getName]]} continue
             if {$limit > 24 && [dict exists $placed [$inst getName]]} continue
             set mean [neighbour_mean $inst $start $placed $limit]
             if {$mean ne ""} { dict set placed [$inst getName] $mean }

@@ -35,6 +35,26 @@ LONG = 1000000
 # any length, left markers in its last route that four seeds did not clear.
 if os.environ.get("RELEASE_LONG_UM"):
     LONG = int(float(os.environ["RELEASE_LONG_UM"]) * 1000)
+# Nets of narrow 1.1 paths are never released: RELEASE_SLACKS names a file
+# of "net slack_ns" lines (setup at ss on the start layout's sign-off
+# parasitics, flow/eco/start_slacks.tcl), and a net under KEEP_SLACK stays
+# held. In run E27 three released nets of a 1.1 path with 0.66 ns of slack
+# got inverter pairs from the repair, and the path ended at -0.02 ns.
+KEEP_SLACK = 0.8
+
+
+def read_slacks():
+    path = os.environ.get("RELEASE_SLACKS")
+    if not path:
+        return set()
+    keep = set()
+    for line in open(path):
+        words = line.split()
+        if len(words) == 2 and float(words[1]) < KEEP_SLACK:
+            keep.add(words[0].replace("\\", ""))
+    return keep
+
+
 # first search radius; widened when no place is found
 RADIUS = (60000, 200000, 600000)
 
@@ -143,9 +163,12 @@ def parse_def(path, masters, changed, window):
                 add(shapes, window, "met1", net, last[0], last[1], last[0], last[1])
         if clock:
             clocks.add(net)
-    # nets that are never released: clock nets and long nets
-    fixed = clocks | {net for net, length in lengths.items() if length > LONG}
-    return rows, occupied, shapes, fixed, clocks
+    # nets that are never released: clock nets, long nets and nets of
+    # narrow 1.1 paths; a register, with met1 of its own, releases any other
+    keep = read_slacks()
+    narrow = {net for net in lengths if net.replace("\\", "") in keep}
+    fixed = clocks | narrow | {net for net, length in lengths.items() if length > LONG}
+    return rows, occupied, shapes, fixed, clocks | narrow
 
 
 BUCKET = 10000

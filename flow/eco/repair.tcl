@@ -77,10 +77,33 @@ foreach name $wired {
 close $stream
 puts "repair: the repair took the wiring off $unwired nets, routed again next"
 # new cells and sized ones, which may no longer fit their places
+# A new buffer or inverter stands within the box of the cells that its
+# chain of new buffers joins (chain_box): in run E28 the second repair put
+# a chain on a 1.1 net between two cells of the upper SRAM channel into the
+# middle channel (load_slew98), and its route ran 1,471 um, with a slew of
+# 1.33 ns at ss. (Run E29 took the median places of all new cells instead:
+# setup after the first round fell from +0.009 to -0.682 ns.)
 set moving [concat $new $resized]
 if {[llength $moving]} {
     set targets [dict create]
     foreach inst $moving { dict set targets [$inst getName] [$inst getLocation] }
+    set new_names [dict create]
+    foreach inst $new { dict set new_names [$inst getName] 1 }
+    set clamped 0
+    foreach inst $new {
+        if {![is_buffer $inst]} continue
+        set box [chain_box $inst $new_names]
+        if {$box eq ""} continue
+        lassign $box x0 y0 x1 y1
+        lassign [$inst getLocation] x y
+        set cx [expr {min(max($x, $x0), $x1)}]
+        set cy [expr {min(max($y, $y0), $y1)}]
+        if {$cx != $x || $cy != $y} {
+            dict set targets [$inst getName] [list $cx $cy]
+            incr clamped
+        }
+    }
+    puts "repair: $clamped new buffers moved into the box of the cells their chain joins"
     # (with buffers limited to releasing nets up to 100 um, runs E22 and
     # E23 put them up to 430 um away, and setup fell to -15.9 ns)
     place_releasing $block $::env(ECO_OUT)/repair_$stage $moving $targets $::env(ECO_OUT)/$stage.release

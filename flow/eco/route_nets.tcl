@@ -26,13 +26,55 @@ set cells [llength [$block getInsts]]
 # routing as in the flow's route stages
 source flow/pickerel_xmux/settings.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The flow's layer adjustments. Dropping them (run E15) did not keep
-# nets from going round SRAM columns: 25 detours in the first route,
-# against 34 with them in run E16, on different placements.
 foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $work/congestion.rpt -allow_congestion -verbose
+# Length bounds: a net that the start layout routes with the same pins may
+# come back at most 15% or 30 um longer; any other net at most 1.3 times
+# its pins' half-perimeter, more for many pins, and 40 um.
+exec python3 $eco_dir/net_lengths.py $::env(ECO_START_DEF) $::env(ECO_NETS) $work/lengths.txt >@ stdout 2>@ stderr
+set start_length [dict create]
+set stream [open $work/lengths.txt]
+foreach line [split [read $stream] \n] {
+    if {[llength $line] == 3} { dict set start_length [lindex $line 0] [lrange $line 1 2] }
+}
+close $stream
+set bounded 0
+foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins < 2} continue
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    }
+    set hpwl [expr {max(0, ($x1 - $x0) + ($y1 - $y0)) / 1000.0}]
+    set key [string map {\\ {}} $name]
+    if {[dict exists $start_length $key] && [lindex [dict get $start_length $key] 1] == $pins} {
+        set length [lindex [dict get $start_length $key] 0]
+        set bound [expr {max(1.15 * $length, $length + 30.0)}]
+    } else {
+        set bound [expr {$hpwl * (1.3 + 0.15 * max(0, $pins - 3)) + 40.0}]
+    }
+    if {[catch {set_net_routing -max_length [format %.1f $bound] [get_nets $name]} message]} {
+        error "no length bound for $name: $message"
+    }
+    incr bounded
+}
+puts "route_nets: $bounded nets have a length bound"
+# No rounds of rip-up against overflow: in the channels between SRAM rows,
+# which the held wiring fills, the first routes of the listed nets already
+# meet 4,774 tracks of overflow on 2,395 gcell edges (run E26), and those
+# rounds sent the listed nets round SRAM columns. Routes from E24's placement
+# (run E26): 34 detours with rounds and no bounds, 27 with bounds, 19
+# without rounds, 2 with bounds and without rounds. The detailed router
+# finds the free tracks that the held wiring leaves.
+global_route -congestion_report_file $work/congestion.rpt -allow_congestion -verbose -congestion_iterations 0
 # Antennas of the routed nets are cured with metal bridges only: a diode
 # that the router added would be lost in the splice. The ECO's antenna
 # stage adds the diodes that bridges leave to it.

@@ -25,39 +25,72 @@ foreach chain [scan_chains $block] {
 }
 puts "scan: chain lengths before [join $length { }]"
 
-# References: registers of the unit on a free-running clock, one a chain
-set references [dict create]
-set unit [unit_centre $block $::env(ECO_UNIT)]
+# Targets of all new cells, from their logic (new_cell_targets); the place
+# stage puts the new registers and the gates without a register's D pin
+# there ($ECO_OUT/3_scan.targets).
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { lappend new_cells $inst }
+}
+set targets [new_cell_targets $block $new_cells]
+
+# References: registers of the changed units on a free-running clock. Each
+# new register takes the clock and scan enable of the reference nearest to
+# its target and follows it in its chain, so that its clock leaf and its
+# scan wiring lie where it stands. (Run E24 took one reference a chain,
+# near the unit's middle, and placed each new register among its
+# reference's leaf: sector_off[4] stood 1 mm from its logic.) A chain
+# takes a register only while it is at most eight longer than the shortest
+# (balance within 1% is 15 registers; a bound of two sent sector_off[5] to
+# a reference 597 um from its target),
+# so that the chains stay balanced.
+set candidates {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match $::env(ECO_UNIT)* $name] || ![dict exists $chain_of $name]} continue
-    if {[lsearch -exact $new_flops $inst] >= 0} continue
+    if {![dict exists $chain_of $name] || [lsearch -exact $new_flops $inst] >= 0} continue
+    if {![dict exists $::chain_next $name]} continue
+    set in_unit 0
+    foreach unit $::env(ECO_CHANGED_UNITS) { if {[string match $unit* $name]} { set in_unit 1 } }
+    if {!$in_unit} continue
     set clock [net_driver [[$inst findITerm CLK] getNet]]
     if {$clock eq "NULL" || [string match *dlclkp* [[$clock getMaster] getName]]} continue
-    set chain [dict get $chain_of $name]
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - [lindex $unit 0]) + abs($y - [lindex $unit 1])}]
-    if {![dict exists $references $chain] || $distance < [lindex [dict get $references $chain] 1]} {
-        dict set references $chain [list $inst $distance]
-    }
+    lappend candidates $inst
 }
-puts "scan: chains with a reference register of the unit: [lsort -integer [dict keys $references]]"
-
-# Each new register joins the shortest chain that has a reference, right
-# after the reference, and takes the reference's clock and scan enable.
+puts "scan: [llength $candidates] reference candidates"
 foreach inst $new_flops {
+    lassign [dict get $targets [$inst getName]] tx ty
+    set shortest [tcl::mathfunc::min {*}$length]
     set best ""
-    foreach chain [dict keys $references] {
-        if {$best eq "" || [lindex $length $chain-1] < [lindex $length $best-1]} { set best $chain }
+    foreach candidate $candidates {
+        set chain [dict get $chain_of [$candidate getName]]
+        if {[lindex $length $chain-1] > $shortest + 8} continue
+        lassign [$candidate getLocation] x y
+        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
     }
-    set reference [lindex [dict get $references $best] 0]
-    [$inst findITerm CLK] connect [[$reference findITerm CLK] getNet]
-    [$inst findITerm SCE] connect [[$reference findITerm SCE] getNet]
-    insert_in_chain $block $reference $inst
-    dict set references $best [list $inst 0]
-    lset length $best-1 [expr {[lindex $length $best-1] + 1}]
-    puts "scan: [$inst getName] on chain $best after [$reference getName]"
+    if {$best eq ""} { error "no reference register for [$inst getName]" }
+    set chain [dict get $chain_of [$best getName]]
+    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+    insert_in_chain $block $best $inst
+    dict set chain_of [$inst getName] $chain
+    lset length $chain-1 [expr {[lindex $length $chain-1] + 1}]
+    puts [format "scan: %s on chain %d after %s, %.1f um from its target" [$inst getName] $chain [$best getName] [expr {$best_distance / 1000.0}]]
+    # A register stands at most 40 um from its reference, on the way to its
+    # target: its clock leaf's wire stays short (run E16: a register 400 um
+    # from its leaf's other sinks had a clock slew of 335 ps at tt).
+    if {$best_distance > 40000} {
+        lassign [$best getLocation] rx ry
+        set share [expr {40000.0 / $best_distance}]
+        dict set targets [$inst getName] [list [expr {round($rx + ($tx - $rx) * $share)}] [expr {round($ry + ($ty - $ry) * $share)}]]
+    }
 }
+set stream [open $::env(ECO_OUT)/3_scan.targets w]
+dict for {name place} $targets { puts $stream "[list $name] [lindex $place 0] [lindex $place 1]" }
+close $stream
 
 set after {}
 foreach chain [scan_chains $block] { lappend after [lindex $chain 2] }
