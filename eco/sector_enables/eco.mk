@@ -156,3 +156,12 @@ eco_frozen: $(EB)/2_patch.odb
 
 # the include leaves the Makefile its own first target
 .DEFAULT_GOAL :=
+
+# pictures of the ECO's layout (doc/images/pickerel_xmux_sector_enables*.png)
+.PHONY: eco_image
+eco_image: $(EB)/6_final.odb
+	cat $(EB)/*.cells > $(EB)/reports/added.cells
+	BUILD_DIR=$(EB) ECO_CELLS=$(EB)/reports/added.cells QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui flow/eco/image.tcl > $(EB)/logs/image.log 2>&1
+	cp $(EB)/reports/sector_enables.routed.png doc/images/pickerel_xmux_sector_enables.png
+	cp $(EB)/reports/sector_enables.unit.png doc/images/pickerel_xmux_sector_enables_unit.png

@@ -19,5 +19,5 @@ foreach line [split [read $stream] \n] {
 close $stream
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
-save_image -area {600 1300 1300 2000} -width 1000 [file normalize $build/reports/sector_enables.unit.png]
+save_image -area {600 1050 1550 2000} -width 1000 [file normalize $build/reports/sector_enables.unit.png]
 exit

@@ -48,7 +48,15 @@ set before_repair [cell_places $block]
 set wired {}
 foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { lappend wired [$net getName] } }
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
+# The second round sizes and takes out buffers only: its new buffers cost
+# more in the routes after it than they gained (run E28: +0.009 ns before
+# the round, -0.003 ns after it; E31: +0.002 and +0.007 ns; E34, sizing
+# only: +0.051 ns).
+if {$stage eq "6_1_repair"} {
+    repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning -sequence unbuffer,size
+} else {
+    repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
+}
 repair_timing -hold -hold_margin $::hold_margin
 put_back_cells $block $before_repair
 unset_dont_touch [get_nets $held]
