@@ -261,8 +261,9 @@ sector enables ECO (release 1.2)").
      - A new gate copy for the new registers adds a clock-tree cell, which
        the frozen clock tree fails when only the registers are excepted.
      - medium
-     - The new registers hang on existing leaf nets of core_clk (those of
-       free-running registers of the unit).
+     - The new registers hang on existing leaf nets of core_clk: each
+       takes the leaf net of the free-running register of the changed
+       units that stands nearest its target.
      - ``flow/eco/scan.tcl``; the frozen check's ``clock_tree`` item
    * - ECO-n3
      - The patch is a few hundred cells, not a handful: the read-back

@@ -427,22 +427,52 @@ Not checked
 4. The package has no parasitics at tt_025C_1v80, because the views carry
    the timing corners only.
 
-Release 1.2: sector enables (not signed off)
---------------------------------------------
+Release 1.2: sector enables
+---------------------------
 
 Release 1.2 adds the sector enables (target 100, address 0, data bits 5:0;
 interface manual, "Sector enables (release 1.2)") as an ECO on the routed
 top of release 1.1. The ECO keeps the ports, pins, pin order, outline,
 feed points and power grid of 1.1; every 1.1 cell keeps its place, and the
-clock tree keeps its cells. It is not signed off: its layout misses setup
-at ss and the slew and capacitance limits (README,
-"Release 1.2"), so the package of record stays that of
-release 1.1, which ``make handoff`` builds into ``build/handoff_1.1/``.
-``make handoff RELEASE=1.2`` builds the package of the ECO's layout into
-``build/handoff/`` for inspection; its figures are those of that layout's
-sign-off run and are not release figures.
+clock tree keeps its cells. Its layout (run E34 of the record
+"pickerel_xmux: the sector enables ECO (release 1.2)") signs off, and
+``make handoff`` builds its package into ``build/handoff/``; ``make
+handoff RELEASE=1.1`` builds the package of release 1.1 into
+``build/handoff_1.1/``.
+
+The figures that moved, from the two sign-off runs (1.1: the release 1.1
+run; 1.2: E34's run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Setup slack, func, ss
+     - +0.108 ns
+     - +0.055 ns
+   * - Hold slack, func, ss / ff
+     - +0.474 / +0.138 ns
+     - +0.474 / +0.138 ns
+   * - core_clk insertion and skew at ss (project's check)
+     - 3.907 / 0.635 ns
+     - 3.908 / 0.636 ns
+   * - Capture skew, worst lane, ss / ff
+     - 0.142 / 0.050 ns
+     - 0.141 / 0.050 ns
+   * - Power (sign-off command)
+     - 312.93 mW
+     - 313.24 mW
+   * - IR drop (sign-off command)
+     - 1.150%
+     - 1.151%
+   * - Cells added / nets routed again by the ECO
+     - -
+     - 421 / 888
 
 For the chip, the change is one register: a chip that writes nothing to
 target 100 sees the block of release 1.1, since the reset value enables
 every sector. The ECO changes no port's logic and no port budget; the
-timing views of the ECO's layout were not compared with those of 1.1.
+timing views of the ECO's layout were not compared arc by arc with those
+of 1.1.

@@ -58,3 +58,14 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-26,pickerel_xmux_sector_enables,E24 two accepts; repair on the ECO's nets only (layout of record; SIGNOFF OPEN),6_repair before repair,-3.349,,0.138,,,,,
 2026-12-26,pickerel_xmux_sector_enables,E24 two accepts; repair on the ECO's nets only (layout of record; SIGNOFF OPEN),6_final,-1.067,-17.714,0.138,,0,770293,59.8,77597
 2026-12-26,pickerel_xmux_sector_enables,E25 E24 with a second repair round (1136 nets rerouted; not kept),6_final,-0.632,-12.385,0.138,,0,770858,59.8,77675
+2026-12-26,pickerel_xmux_sector_enables,E26 E24's placement; routes with length bounds and no rip-up rounds,6_final,-1.315,-8.239,0.138,,0,769870,59.8,77550
+2026-12-26,pickerel_xmux_sector_enables,E27 targets from the cells' logic; one repair round,6_final,-0.084,-0.250,0.138,,0,769623,59.8,77486
+2026-12-26,pickerel_xmux_sector_enables,E27 targets from the cells' logic; two repair rounds,6_final,-0.019,-0.019,0.138,,0,770025,59.8,77536
+2026-12-26,pickerel_xmux_sector_enables,E28 E27 with nets of narrow 1.1 paths held,6_final,-0.003,-0.003,0.138,,0,769783,59.8,77538
+2026-12-26,pickerel_xmux_sector_enables,E29 E28 with repair cells at median targets (dropped),6_1_repair before repair,-0.682,,0.138,,,,,
+2026-12-26,pickerel_xmux_sector_enables,E30 D-pin gates at median targets; repair buffers in their chains' boxes (dropped),6_final,-0.259,-0.671,0.138,,0,769936,59.8,77521
+2026-12-26,pickerel_xmux_sector_enables,E31 D-pin gates at their registers (SIGNOFF PASS at +0.008 ns),6_final,0.007,0.000,0.138,,0,769679,59.8,77536
+2026-12-26,pickerel_xmux_sector_enables,E32 E31 with the patch mapped without or3/or4 (dropped),6_final,-0.236,-0.236,0.138,,0,769556,59.8,77521
+2026-12-26,pickerel_xmux_sector_enables,E33 E31 with repair setup margin 0.2 ns (dropped),6_final,-0.003,-0.003,0.138,,0,769755,59.8,77533
+2026-12-26,pickerel_xmux_sector_enables,E33 E31 with repair setup margin 0.3 ns (dropped),6_final,-0.040,-0.049,0.138,,0,769647,59.8,77516
+2026-12-26,pickerel_xmux_sector_enables,E34 second repair round sizing only (layout of record),6_final,0.051,0.000,0.138,,0,769633,59.8,77515

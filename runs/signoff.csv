@@ -62,6 +62,82 @@ pickerel_xmux,setup_slack_ns,0.108083
 pickerel_xmux,synth_cells,46413
 pickerel_xmux,timed_endpoints,56849
 pickerel_xmux,wire_length_um,7.14755e+06
+pickerel_xmux_sector_enables,bench_checked_replies,63
+pickerel_xmux_sector_enables,bench_checked_words,5538
+pickerel_xmux_sector_enables,bench_cycles,1532
+pickerel_xmux_sector_enables,bench_fullrate_lost_words,0
+pickerel_xmux_sector_enables,bench_lane_pin_to_output_cycles,15
+pickerel_xmux_sector_enables,bench_lane_pin_to_output_cycles_draw0,15
+pickerel_xmux_sector_enables,bench_lane_pin_to_output_cycles_draw1,15
+pickerel_xmux_sector_enables,bench_lane_pin_to_output_cycles_draw2,15
+pickerel_xmux_sector_enables,bench_lane_pin_to_output_cycles_draw3,15
+pickerel_xmux_sector_enables,bench_min_delay_latency_cycles,9
+pickerel_xmux_sector_enables,bench_min_delay_latency_cycles_draw0,9
+pickerel_xmux_sector_enables,bench_min_delay_latency_cycles_draw1,9
+pickerel_xmux_sector_enables,bench_min_delay_latency_cycles_draw2,9
+pickerel_xmux_sector_enables,bench_min_delay_latency_cycles_draw3,9
+pickerel_xmux_sector_enables,bench_min_delay_latency_smallest_cycles,8
+pickerel_xmux_sector_enables,bench_min_delay_latency_smallest_cycles_draw0,8
+pickerel_xmux_sector_enables,bench_min_delay_latency_smallest_cycles_draw1,8
+pickerel_xmux_sector_enables,bench_min_delay_latency_smallest_cycles_draw2,8
+pickerel_xmux_sector_enables,bench_min_delay_latency_smallest_cycles_draw3,8
+pickerel_xmux_sector_enables,bench_min_delay_latency_words,1212
+pickerel_xmux_sector_enables,bench_min_delay_latency_words_draw0,341
+pickerel_xmux_sector_enables,bench_min_delay_latency_words_draw1,341
+pickerel_xmux_sector_enables,bench_min_delay_latency_words_draw2,341
+pickerel_xmux_sector_enables,bench_min_delay_latency_words_draw3,372
+pickerel_xmux_sector_enables,bench_overload_burst_emitted,287
+pickerel_xmux_sector_enables,bench_overload_burst_sector_drops,0
+pickerel_xmux_sector_enables,bench_overload_burst_staging_overflows,0
+pickerel_xmux_sector_enables,bench_overload_burst_words,287
+pickerel_xmux_sector_enables,bench_overload_flood_executed,264
+pickerel_xmux_sector_enables,bench_overload_flood_staging_overflows,456
+pickerel_xmux_sector_enables,bench_overload_flood_words,720
+pickerel_xmux_sector_enables,bench_presence_ladder_absent,35
+pickerel_xmux_sector_enables,bench_presence_ladder_present,141
+pickerel_xmux_sector_enables,bench_reply_queue_answered,12
+pickerel_xmux_sector_enables,bench_reply_queue_drops,8
+pickerel_xmux_sector_enables,bench_restart_ladder_absent,28
+pickerel_xmux_sector_enables,bench_restart_ladder_present,44
+pickerel_xmux_sector_enables,bench_sector_sweep_disable_crossings_beat0_only,13
+pickerel_xmux_sector_enables,bench_sector_sweep_disable_crossings_none,284
+pickerel_xmux_sector_enables,bench_sector_sweep_disable_crossings_whole,93
+pickerel_xmux_sector_enables,bench_sector_sweep_disable_delay_write_pairs,6
+pickerel_xmux_sector_enables,bench_sector_sweep_disable_first_missing_beat_at_10,5
+pickerel_xmux_sector_enables,bench_sector_sweep_disable_first_missing_beat_at_11,5
+pickerel_xmux_sector_enables,bench_sector_sweep_disable_first_missing_beat_at_8,29
+pickerel_xmux_sector_enables,bench_sector_sweep_disable_first_missing_beat_at_9,11
+pickerel_xmux_sector_enables,bench_sectors_disable_crossings_beat0_only,0
+pickerel_xmux_sector_enables,bench_sectors_disable_crossings_none,34
+pickerel_xmux_sector_enables,bench_sectors_disable_crossings_whole,8
+pickerel_xmux_sector_enables,bench_sectors_disable_delay_write_pairs,0
+pickerel_xmux_sector_enables,bench_sectors_disable_first_missing_beat_at_8,3
+pickerel_xmux_sector_enables,bench_skew2_lane6_8beats_lost_words,73
+pickerel_xmux_sector_enables,bench_skew3_lane1_8beats_lost_words,117
+pickerel_xmux_sector_enables,bench_skew4_lane9_8beats_lost_words,110
+pickerel_xmux_sector_enables,bench_skew_beyond_lane_errors,439
+pickerel_xmux_sector_enables,bench_skew_beyond_lost_words,300
+pickerel_xmux_sector_enables,bench_stopped_clock_lane4_errors,9
+pickerel_xmux_sector_enables,bench_stopped_clock_lane5_errors,9
+pickerel_xmux_sector_enables,bench_stopped_clock_lane6_errors,9
+pickerel_xmux_sector_enables,bench_stopped_clock_lane7_errors,9
+pickerel_xmux_sector_enables,bench_workload_data_words,3462
+pickerel_xmux_sector_enables,bench_workload_duplicate_copies,138
+pickerel_xmux_sector_enables,bench_workload_end_ns,12225
+pickerel_xmux_sector_enables,bench_workload_start_ns,5239
+pickerel_xmux_sector_enables,cell_area_um2,771127
+pickerel_xmux_sector_enables,core_area_um2,8.98104e+06
+pickerel_xmux_sector_enables,die_area_um2,9.12216e+06
+pickerel_xmux_sector_enables,excepted_endpoints,652
+pickerel_xmux_sector_enables,exceptions,19
+pickerel_xmux_sector_enables,hold_slack_ns,0.13777
+pickerel_xmux_sector_enables,max_delays_ns,49.98
+pickerel_xmux_sector_enables,period_ns,9.98
+pickerel_xmux_sector_enables,power_mw,313.24
+pickerel_xmux_sector_enables,setup_slack_ns,0.054792
+pickerel_xmux_sector_enables,synth_cells,46416
+pickerel_xmux_sector_enables,timed_endpoints,56909
+pickerel_xmux_sector_enables,wire_length_um,7.19737e+06
 xmux_quad,bench_checked_replies,63
 xmux_quad,bench_checked_words,5538
 xmux_quad,bench_cycles,1532

@@ -42,10 +42,9 @@ signoff_eco:
 	$(MAKE) --no-print-directory checks_eco || status=1; \
 	exit $$status
 
-# Hand-off package: release 1.1 (into build/handoff_1.1/) while the ECO's
-# layout of release 1.2 does not sign off; RELEASE=1.2 builds the 1.2
-# package from the ECO's layout (into build/handoff/).
-RELEASE ?= 1.1
+# Hand-off package: release 1.2 from the ECO's layout (into build/handoff/);
+# RELEASE=1.1 builds the package of release 1.1 (into build/handoff_1.1/).
+RELEASE ?= 1.2
 export HANDOFF_RELEASE := $(RELEASE)
 ifeq ($(RELEASE),1.2)
 handoff: handoff_eco_views

@@ -15,14 +15,17 @@ staging), hardened once and placed three times. The die is 3,820 x 2,388 um.
 
 ![Top-level layout, routed](doc/images/pickerel_xmux.png)
 
-## Release 1.2: sector enables (open)
+## Release 1.2: sector enables
 
 Release 1.2 adds one configuration register, the sector enables (target
 100), as a functional ECO on the routed top of release 1.1 (the plan's
-"Change 1"). **It is not signed off.** Release 1.1 below stays the signed-off
-release, and `make handoff` builds its package (`build/handoff_1.1/`).
+"Change 1"). The ECO's layout is run E34 of the record
+`runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst` (flow of commit
+7db526f, on the 1.1 build of fda3bf5). On it the sign-off command gives
+**SIGNOFF PASS** (31 checks), and `make checks_eco` passes. What is open is
+listed at the end of this section.
 
-Closed, at the commit that carries this section:
+Closed:
 
 - Function. The interface manual's section "Sector enables (release 1.2)"
   states the register, its errors and read-back, a disabled sector, a
@@ -43,90 +46,79 @@ Closed, at the commit that carries this section:
   register outputs; 12 registers are new; 139 cells in all, no 1.1 cell
   swept. Before it is applied, a Yosys proof shows all 4,384 register
   functions of the changed units equal to the patched synthesis
-  (`flow/eco/cones.py --check`; a wrong read-back bit fails it). The first
-  form of the patch (run E9) copied the patched synthesis's whole cones,
-  273 cells that rebuilt the read pipeline's timed 1.1 logic unsized.
+  (`flow/eco/cones.py --check`; a wrong read-back bit fails it).
 - The ECO flow (`flow/eco/`, `eco/sector_enables/eco.mk`): patched
-  synthesis; the patch; scan stitching of the new registers into six
-  chains, clocked from existing leaf nets; placement of each new cell on
-  free sites next to its register or clock leaf, where the held 1.1 nets
-  that it covers are routed again (`release_place.py`; clock nets never);
-  routing of the changed and released nets with every other net held as
-  fixed wiring; one repair round that may change only the ECO's nets;
-  antennas, fill, extraction, GDS and views; the frozen table and the
-  ECO's targets in `signoff/pickerel_xmux_sector_enables.toml`. A repair
-  command's moves of 1.1 cells are put back, and nets whose wiring it
-  takes off are routed again. The held-wiring check
-  (`flow/eco/held_wiring.py`) passes on run E24: no net that the ECO did
+  synthesis; the patch; targets for the new cells from their logic (the
+  medians of their nets' bounds, round the SRAMs); each new register on the
+  clock leaf, scan enable and chain place of the 1.1 register nearest its
+  target; placement on free sites next to the targets, where the held 1.1
+  nets that a cell covers are routed again, but for clock nets and the
+  nets of 1.1 paths with under 0.8 ns of setup slack at ss; routing of the
+  changed and released nets with every other net held as fixed wiring,
+  with length bounds and without the global router's rip-up rounds (which
+  had sent nets round SRAM columns: 34 detours in E24's first route, 1 in
+  E34's); two repair rounds that may change only the ECO's nets, the
+  second by sizing only; antennas, fill, extraction, GDS and views; the
+  frozen table and the ECO's targets in
+  `signoff/pickerel_xmux_sector_enables.toml`. The held-wiring check
+  (`flow/eco/held_wiring.py`) passes on run E34: no net that the ECO did
   not list differs in wiring from 1.1.
-- On run E24's layout the sign-off command gives `SIGNOFF OPEN`: 29 checks
-  pass, and slack, electrical and record (which takes only signed-off runs)
-  fail under their rows of `signoff/pending`. Passed: frozen (ports, pins, pin order, outline, placement with no 1.1
-  cell moved or removed, clock tree with the 12 new registers excepted),
-  the ECO's goals (cells moved 0, cells added 503 of at most 650, nets
-  rerouted 1,002 of at most 1,100), clocks (clock slew 135.0 ps), hold in
-  both modes at every corner, equiv and rtl on the ECO's netlist, bench,
-  gatesim, coverage, mutants, routing, DRC, LVS, antenna, grid,
-  parasitics, power and IR.
+- Sign-off on run E34's layout (sign-off 1.6d, `--record`, 2026-12-26):
+  `SIGNOFF PASS`, 31 checks, among them frozen (ports, pins, pin order, outline, placement
+  with no 1.1 cell moved or removed, clock tree with the 12 new registers
+  excepted), the ECO's goals (cells moved 0, cells added 421 of at most
+  650, nets rerouted 888 of at most 1,100), slack, electrical, clocks,
+  equiv and rtl on the ECO's netlist, bench, gatesim, coverage, mutants,
+  routing, DRC, LVS, antenna, power and IR. Its figures are in
+  `runs/signoff.csv`; excerpts in the run record. Every setup and hold
+  slack is at least +0.05 ns at ss and ff in both modes.
+- `make handoff` builds the package of release 1.2 from the ECO's layout
+  (`handoff: PASS`, 18 files); `make handoff RELEASE=1.1` builds that of
+  1.1.
+- The project's own checks on that run (`make checks_eco`): scan chains,
+  scan shift (8 chains), capture skew, clock tree (core_clk insertion
+  3.908 ns, skew 0.636 ns of 0.70 ns at ss; 1.1: 0.635 ns), flat timing,
+  IR share, utilization (54.82%) and the four-state check pass.
 - The design review's Change 1 findings have rows ECO-1 to ECO-3 and three
   notes in `doc/design_review.rst`.
-- CI: `.ci/run` on a clean checkout of commit b9955f8 with an empty HOME:
-  17 passed, 0 failed, one listed miss (the flow's own equivalence run of
-  the 1.1 top, as in 1.1), in 30 minutes. The commit after it changes only
-  this README.
 
-The ECO's layout (run E24), the whole die and the configuration unit's
+The ECO's layout (run E34), the whole die and the configuration unit's
 area with the ECO's cells highlighted:
 
 ![ECO layout, routed](doc/images/pickerel_xmux_sector_enables.png)
 ![ECO cells in the configuration unit's area](doc/images/pickerel_xmux_sector_enables_unit.png)
 
-Open, from the sign-off run on the layout of run E24 of the record
-`runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst` (on the 1.1 build of
-fda3bf5; `SIGNOFF OPEN`; each failing check is a row of `signoff/pending`):
-
-- Setup at ss: -1.064 ns, 40 of 26,857 endpoints (worst
-  `u_config/word_data[3]` to `u_config/sector_clear[3]`; +2.562 ns at tt,
-  +2.958 ns at ff). The configuration unit lies along the channel between
-  two rows of SRAM banks, which block met1 to met4, and 1.1's routing fills
-  that channel. Nets that the ECO routes there, new ones and 1.1 nets
-  released for new cells, go round an SRAM column (2.5 mm for 0.4 mm of
-  half-perimeter; 34 such detours in E24's first route). Attempts on the
-  rectification patch: E13 -1.165 ns, E16 -2.253 ns, E24 -1.064 ns, and
-  E25 (a second repair round) -0.632 ns with 1,136 nets rerouted, over
-  the goal; on the first form of the patch E5, E8 and E9 (-9.093 ns).
-- Electrical: 35 pins over the slew limit (worst 2.89 ns) and 7 over the
-  capacitance limit at ss, on the same detoured nets.
-- The project's own checks on E24's sign-off run (`make checks_eco`,
-  3.4 min): scan chains, scan shift (8 chains), capture skew, clock tree
-  (core_clk insertion 3.924 ns, skew 0.651 ns of 0.70 ns at ss; 1.1:
-  0.635 ns), IR share (at most 0.370%), utilization (54.83%) and the
-  four-state check pass; flat timing fails on the same setup miss
-  (-1.064 ns at ss, func), with flat hold +0.474 ns at ss and +0.103 ns
-  at ff. The sign-off command's own core_clk skew figure is 0.787 ns
-  (1.1: 0.699 ns).
-- The flow's own equivalence run of the ECO (`make eco_equiv`, on the E9
-  netlist) ends with no answer, as on 1.1 (clock gate copies); listed.
-- `make signoff` ends with the ECO's sign-off (`make signoff_eco`) and
-  therefore fails until the ECO closes; the 1.1 steps before it are those
-  of release 1.1. The ECO's layout stages do not run in CI: they start
-  from the 1.1 final layout, which CI does not build.
-
-| Figure (sign-off command) | 1.1 | 1.2 ECO, run E24 |
+| Figure (sign-off command) | 1.1 | 1.2 ECO, run E34 |
 |---|---|---|
-| Cells added / removed / resized / moved | - | 503 / 0 / 0 / 0 |
-| Nets rerouted | - | 1,002 |
-| Setup slack, func, ss / tt / ff | +0.108 ns / - / - | -1.064 / +2.562 / +2.958 ns |
-| Hold slack, func, ss / tt / ff | +0.474 / - / +0.138 ns | +0.474 / +0.236 / +0.138 ns |
-| core_clk skew (command's figure) | 0.699 ns | 0.787 ns |
+| Cells added / removed / resized / moved | - | 421 / 0 / 0 / 0 |
+| Nets rerouted | - | 888 |
+| Setup slack, func, ss / tt / ff | +0.108 ns / - / - | +0.055 / +2.555 / +2.958 ns |
+| Hold slack, func, ss / tt / ff | +0.474 / - / +0.138 ns | +0.474 / +0.237 / +0.138 ns |
+| core_clk skew (command's figure) | 0.699 ns | 0.759 ns |
 | Clock slew, worst | 135.0 ps | 135.0 ps |
-| Power | 312.93 mW | 313.44 mW |
+| Power | 312.93 mW | 313.24 mW |
 | IR drop | 1.150% | 1.151% |
 | Utilisation (command's figure) | 59.80% | 59.84% |
 
-Run E24 is the flow of commit 7e9b524; the commits after it change only
-documents and `signoff/pending`, and `make eco_final` finds every stage's
-inputs unchanged on E24's build.
+Open, and weaknesses noted:
+
+- `make signoff` from an empty `build/` (the quad, the 1.1 top and the ECO
+  rebuilt, three sign-off runs) was not run for release 1.2. The ECO's
+  stages and its sign-off run were run on the 1.1 build of fda3bf5, and
+  `make eco_final` in the main build folder gave the same final DEF as the
+  scratch run of E34, byte for byte.
+- The flow's own equivalence run of the ECO (`make eco_equiv`, on E34's
+  netlist) ends with no answer, as on 1.1 (clock gate copies); listed in
+  `signoff/pending`. The sign-off command's equiv and rtl checks pass on
+  the same netlist.
+- Setup slack at ss is +0.055 ns, 0.005 ns over the ECO's own margin of
+  +0.05 ns; the flow's own figure before sign-off was +0.051 ns. The late
+  paths are 1.1 paths of the read pipeline (`word_header[1]` to
+  `read2_value[3]`, 0.418 ns of slack in 1.1) that end in the patch's
+  gates and a pair of repair inverters.
+- The ECO's layout stages do not run in CI: they start from the 1.1 final
+  layout, which CI does not build. CI runs the patched bench, mutants and
+  coverage of release 1.2.
 
 ## Release 1.1
 
@@ -234,9 +226,9 @@ the IR drop.
 
 ## Hand-off
 
-`make handoff` builds the package of release 1.1 for chip integration in
-`build/handoff_1.1/` (`make handoff RELEASE=1.2` builds the one of the ECO's
-layout in `build/handoff/`, which is not signed off):
+`make handoff` builds the package of release 1.2 for chip integration in
+`build/handoff/`, from the ECO's layout (`make handoff RELEASE=1.1` builds
+the one of release 1.1 in `build/handoff_1.1/`):
 GDS, LEF, Liberty at ss, tt and ff, the netlists of the top and the lane
 quad, SPEF at ss, tt and ff for both, the constraints of both modes in a
 form that plain OpenSTA reads, the lane capture-skew report and a note.
@@ -261,7 +253,7 @@ it starts empty.
 | `make test` | The test run that CI makes: the sign-off command's function checks (bench, coverage, mutants) at both levels and on the patched copy of release 1.2, both levels through detailed routing, the flow gate, equivalence, the early sign-off run and the floorplan and scan policy on each placed level, and the project's checks on their bad cases. A failing step that `signoff/pending` lists is printed as a listed miss. |
 | `make flow` | Every level through detailed routing. |
 | `make signoff` | Every level rebuilt to GDS and views, the sign-off command at each level, then the project's own checks; then the ECO of release 1.2 (`make signoff_eco`: its layout and views, its sign-off run and `make checks_eco`). |
-| `make eco_final LEVEL=pickerel_xmux` | The ECO of release 1.2 from the 1.1 top's final layout to its final layout and GDS (`make eco_views`, `make eco_equiv`, `make eco_frozen` for its views, the flow's equivalence run and the frozen table's check). |
+| `make eco_final LEVEL=pickerel_xmux` | The ECO of release 1.2 from the 1.1 top's final layout to its final layout and GDS (`make eco_views`, `make eco_equiv`, `make eco_frozen`, `make eco_image` for its views, the flow's equivalence run, the frozen table's check and its pictures). |
 | `make checks` | The project's own checks on the sign-off runs under `build/signoff`: scan chains and shift, capture skew, clock trees and flat timing across the levels, IR drop across the levels, utilization, four-state reset. |
 | `make handoff` | The hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode. |
 | `make account LEVEL=...`, `make power_account` | The cell area of each stage by origin, the rebuffered nets by the units that they join, and each level's sign-off power by class (doc/checks.rst, "Area and power accounts"). |
