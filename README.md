@@ -19,11 +19,17 @@ staging), hardened once and placed three times. The die is 3,820 x 2,388 um.
 
 Release 1.2 adds one configuration register, the sector enables (target
 100), as a functional ECO on the routed top of release 1.1 (the plan's
-"Change 1"). The ECO's layout is run E34 of the record
+"Change 1"). Release 1.2 is commit 86575e3 (the commits after it change
+only documents and `runs/`); the ECO's layout is run E34 of the record
 `runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst` (flow of commit
-7db526f, on the 1.1 build of fda3bf5). On it the sign-off command gives
-**SIGNOFF PASS** (31 checks), and `make checks_eco` passes. What is open is
-listed at the end of this section.
+7db526f). The release run (`runs/2026-12-26-release-1.2.rst`):
+`make signoff SIGNOFF_ARGS=--record` from an empty `build/` of 86575e3 at
+4 threads rebuilt the quad, the 1.1 top and the ECO in 86 minutes and gave
+**SIGNOFF PASS** for all three configurations (xmux_quad 27 checks,
+pickerel_xmux 30, pickerel_xmux_sector_enables 31), with `make checks` and
+`make checks_eco` passing; the ECO's final DEF is E34's, byte for byte.
+`make handoff` then built the 1.2 package. What is open or weak is listed
+at the end of this section.
 
 Closed:
 
@@ -81,6 +87,9 @@ Closed:
   IR share, utilization (54.82%) and the four-state check pass.
 - The design review's Change 1 findings have rows ECO-1 to ECO-3 and three
   notes in `doc/design_review.rst`.
+- CI: `.ci/run` on a clean checkout of commit 86575e3 with an empty HOME:
+  17 passed, 0 failed, one listed miss (the flow's own equivalence run of
+  the 1.1 top, as in 1.1), in 31 minutes.
 
 The ECO's layout (run E34), the whole die and the configuration unit's
 area with the ECO's cells highlighted:
@@ -102,11 +111,6 @@ area with the ECO's cells highlighted:
 
 Open, and weaknesses noted:
 
-- `make signoff` from an empty `build/` (the quad, the 1.1 top and the ECO
-  rebuilt, three sign-off runs) was not run for release 1.2. The ECO's
-  stages and its sign-off run were run on the 1.1 build of fda3bf5, and
-  `make eco_final` in the main build folder gave the same final DEF as the
-  scratch run of E34, byte for byte.
 - The flow's own equivalence run of the ECO (`make eco_equiv`, on E34's
   netlist) ends with no answer, as on 1.1 (clock gate copies); listed in
   `signoff/pending`. The sign-off command's equiv and rtl checks pass on
@@ -118,7 +122,11 @@ Open, and weaknesses noted:
   gates and a pair of repair inverters.
 - The ECO's layout stages do not run in CI: they start from the 1.1 final
   layout, which CI does not build. CI runs the patched bench, mutants and
-  coverage of release 1.2.
+  coverage of release 1.2; `make signoff` runs the layout stages.
+- The repair leaves inverter pairs that no longer gain: on the late path
+  above, a pair between two gates of the patch 67 um apart costs 0.22 ns.
+  The flow does not take such pairs out; the second round's `unbuffer`
+  move took out none.
 
 ## Release 1.1
 
@@ -252,7 +260,7 @@ it starts empty.
 | --- | --- |
 | `make test` | The test run that CI makes: the sign-off command's function checks (bench, coverage, mutants) at both levels and on the patched copy of release 1.2, both levels through detailed routing, the flow gate, equivalence, the early sign-off run and the floorplan and scan policy on each placed level, and the project's checks on their bad cases. A failing step that `signoff/pending` lists is printed as a listed miss. |
 | `make flow` | Every level through detailed routing. |
-| `make signoff` | Every level rebuilt to GDS and views, the sign-off command at each level, then the project's own checks; then the ECO of release 1.2 (`make signoff_eco`: its layout and views, its sign-off run and `make checks_eco`). |
+| `make signoff` | The quad rebuilt to GDS and views and the 1.1 top to GDS, the sign-off command at each level, then the project's own checks; then the ECO of release 1.2 (`make signoff_eco`: its layout and views, its sign-off run and `make checks_eco`). `make handoff` builds the 1.1 top's views where it needs them. |
 | `make eco_final LEVEL=pickerel_xmux` | The ECO of release 1.2 from the 1.1 top's final layout to its final layout and GDS (`make eco_views`, `make eco_equiv`, `make eco_frozen`, `make eco_image` for its views, the flow's equivalence run, the frozen table's check and its pictures). |
 | `make checks` | The project's own checks on the sign-off runs under `build/signoff`: scan chains and shift, capture skew, clock trees and flat timing across the levels, IR drop across the levels, utilization, four-state reset. |
 | `make handoff` | The hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode. |
