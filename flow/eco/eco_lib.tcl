@@ -453,12 +453,12 @@ proc put_back_cells {block places} {
 # little about a place), a cell's best x lies between the least and the
 # greatest x of the net's other pins; over all its nets, the half-perimeter
 # is least at the median of those bounds. The medians are taken again until
-# new cells joined to new cells settle. A median, not a mean: in run E24 a
-# new register between its cluster of pins and one far pin stood far from
-# both, and a gate between two clusters stood at an SRAM between them.
+# new cells joined to new cells settle. A median, not a mean: a mean puts a
+# gate whose pins lie in two clusters between them, where an SRAM may
+# stand, and a cell with one far pin away from the rest of its pins.
 # A target inside a macro moves to the place just outside it (an edge's
 # nearest point or a corner) that is nearest to the cell's neighbours by
-# way round the macros (macro_distance): in run E26's first try, the
+# way round the macros (macro_distance): in the first try of run E27, the
 # nearest edge put sector_off[3] on the far side of an SRAM from its clear
 # and block registers.
 proc macro_distance {px py qx qy macros} {

@@ -39,7 +39,7 @@ set targets [new_cell_targets $block $new_cells]
 # its target and follows it in its chain, so that its clock leaf and its
 # scan wiring lie where it stands. (Run E24 took one reference a chain,
 # near the unit's middle, and placed each new register among its
-# reference's leaf: sector_off[4] stood 1 mm from its logic.) A chain
+# reference's leaf: sector_off[4] stood over 1 mm from its logic.) A chain
 # takes a register only while it is at most eight longer than the shortest
 # (balance within 1% is 15 registers; a bound of two sent sector_off[5] to
 # a reference 597 um from its target),

@@ -20,7 +20,8 @@ staging), hardened once and placed three times. The die is 3,820 x 2,388 um.
 Release 1.2 adds one configuration register, the sector enables (target
 100), as a functional ECO on the routed top of release 1.1 (the plan's
 "Change 1"). Release 1.2 is commit 86575e3 (the commits after it change
-only documents and `runs/`); the ECO's layout is run E34 of the record
+documents, `runs/` and comments in two flow scripts; `make eco_final` at
+the last of them gives the same final DEF); the ECO's layout is run E34 of the record
 `runs/2026-12-26-pickerel_xmux-sector-enables-eco.rst` (flow of commit
 7db526f). The release run (`runs/2026-12-26-release-1.2.rst`):
 `make signoff SIGNOFF_ARGS=--record` from an empty `build/` of 86575e3 at
