@@ -55,6 +55,11 @@ report section or a crash is never a pass.
      - ``tools/xcheck.sh``
      - no control output unknown after reset
      - each level, RTL
+   * - Spare cells
+     - ``spare_check.py``
+     - the plan's ties, names and scan wiring, no li1 on a spare net, a
+       free mcon place on every spare pin, reach per unit
+     - each spared level, final layout
 
 Both corners of the specification are used: ss_100C_1v60 and
 ff_n40C_1v95. Timing runs in sta, one session for each corner (and mode),
@@ -505,6 +510,162 @@ table's 176.3 mW at tt.
 ``scripts/check_cases.sh`` runs both on a bad input: a stage list whose
 floorplan checkpoint is missing (``tests/cases/account_area``) and a power
 table with a line cut short (``tests/cases/account_power``).
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry clusters of spare cells, so that a
+later logic fix can be made in the metal layers alone (mcon to met4).
+``scripts/spare_check.py`` (python3) holds a spared level's final layout
+to the plan's rules for them::
+
+    python3 scripts/spare_check.py [--map FILE] [--lef MACRO_LEF ...] \
+        DEF CELL_LEF TECH_LEF LEVEL REACH_FILE
+
+It reads the level's final DEF, the kit's cell LEF, the technology LEF
+that the flow uses (``TECH_LEF`` in the level's ``flow.vars``), for its
+vias, and the reach file ``eco/spares/reach.txt``, whose lines are
+``LEVEL UNIT MAX_UM`` (``*`` for the level's default). The spares are the
+components named ``spare_c<k>_<type>_<n>`` and ``spare_c<k>_tie``, and the
+nets of cluster k are ``spare_c<k>_lo``, ``spare_c<k>_hi`` and
+``spare_c<k>_q``. Names are compared as the DEF writes them, escapes
+included. At the quad level the spares are the quad's own. Each item
+prints ``PASS`` or ``FAIL`` with its figures and, on a failure, the count
+at fault and the first of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``ties``
+     - Every input of a spare gate is on its cluster's tie net at the plan's
+       level and every output is on no net. An input is tied low, or high
+       where a low alone would fix the output (NAND inputs, B1 of
+       ``o21ai``, B_N of ``nor2b``) and so hide a stuck pin. Each tie net
+       is driven by its cluster's tie cell.
+   * - ``flops``
+     - Each spare flop has D low and RESET_B high and follows a reference,
+       the scan flop whose Q reaches its SCD. Its CLK is on the
+       reference's leaf, which a clock buffer or inverter drives and never
+       a clock gate, its SCE is on the reference's scan enable, and its Q
+       (``spare_c<k>_q``) goes to exactly one scan flop's SCD. It stands at
+       most 40 um (Manhattan, between cell origins) from its reference,
+       and a reference has one spare.
+   * - ``nets``
+     - No spare pin is on a net outside ``spare_*``, except the spare
+       flops' CLK, SCE and SCD. A tie net reaches only its own cluster's
+       spares.
+   * - ``li1``
+     - No ``spare_*`` net has an li1 wire or shape, and each of its mcon
+       vias lands its li1 within the li1 of a pin on that net. No other
+       net's li1 overlaps a spare's box, except an mcon landing on a pin of
+       that spare that is on the net.
+   * - ``access``
+     - Every spare pin is reached by its own net's mcon (its own met1 on a
+       met1 pin) or has a place on its li1 where one of the kit's mcon vias
+       with its met1 keeps 0.14 um of met1 spacing, measured corner to
+       corner, from every other net's met1. Power rails, other cells' met1
+       pins and obstructions count.
+   * - ``reach``
+     - For each unit, the largest distance from a logic cell's origin to
+       the nearest cluster centre (the mean of its spares' origins), against
+       the unit's line of the reach file or else the level's default. One
+       line a unit.
+   * - ``counts``
+     - Names follow the plan's pattern, each spare is its type's cell, and
+       each cluster has one tie cell. The line gives the clusters and the
+       spares by type, and one line a cluster follows with its centre and
+       the units within reach of it.
+
+The items follow from the review of the change. The base layers end at
+li1, so a wire of li1 on a spare net, or another net's li1 over a spare,
+could not be changed without a new base mask. A spare's pins are on li1
+and a metal-only change reaches them by a new mcon, so held met1 over a
+pin makes the spare unusable unless a held net moves. A spare helps only
+within a short wire of the logic it fixes, and the sequencers' read
+channels, between SRAM rows, need clusters of their own, which the reach
+of those units shows. A spare flop with its scan enable left open or tied
+breaks the shift or makes SCD a functional path, and one on a clock gate's
+output is not a general flop, so each follows a register of a
+free-running leaf into its chain.
+
+A unit is the first part of a cell's hierarchical name, and cells without
+one form the unit ``top``, the repair buffers among them. Logic cells are
+the kit's cells other than fill, decap, tap and diode cells, spares and
+the cells that drive a clock net (the tree's buffers and the clock gates).
+Every mcon via carries a pad of li1, so the li1 item admits exactly those
+whose pad lies on a pin of the net. Where a hold repair puts buffer or
+delay cells into a chain joint, the flops item follows them and counts
+them. The shapes of macros are read only from the LEFs given with
+``--lef`` (at the top the SRAM's and the quad's), and the first line names
+the masters that have no LEF. The access item looks 1.5 um around each
+spare, and the rows stop 10 um from every macro.
+
+With ``--map FILE`` the script writes the spare map for the hand-off: a
+first line ``# generated by scripts/spare_check.py from DEF``, then one
+tab-separated line a spare with its name, cell, x and y in um,
+orientation, cluster and the units within reach of that cluster. A unit
+is within reach of a cluster where one of its logic cells lies within the
+unit's reach of the cluster's centre.
+
+The DEF must hold its sections in the standard order, COMPONENTS before
+PINS, SPECIALNETS and NETS. A statement that cannot be read, a missing
+section, a section whose count differs from its head, or an unknown via
+stops the check with ``FAIL read``, and a layout without a spare fails
+every item with ``no spare cell``. On the final layout of run E34
+(release 1.2, without spares) every item fails so, after 6 s and 370 MB
+for its 154 MB DEF.
+
+The cases in ``tests/cases/spares/`` are written by ``make_cases.py`` in
+that folder, which places the pins' vias from the kit's cell LEF. Two
+clusters stand between the registers of two units (``u_a``, ``u_b``) on
+one clock leaf and one scan chain, with a hold buffer in one chain joint.
+``scripts/check_cases.sh`` passes only where ``good.def`` passes every item
+and writes its map, and each bad case fails its own item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Item
+   * - ``bad_tie_level``
+     - a NOR input tied high
+     - ties
+   * - ``bad_tie_functional``
+     - a NAND input on a functional net
+     - nets
+   * - ``bad_output_net``
+     - an inverter output driving a gate of ``u_b``
+     - ties
+   * - ``bad_flop_gated``
+     - a spare flop and its reference on a clock gate's output
+     - flops
+   * - ``bad_flop_sce``
+     - a spare flop's SCE on another net than its reference's
+     - flops
+   * - ``bad_li1_spare``
+     - a tie net drawn partly in li1
+     - li1
+   * - ``bad_li1_other``
+     - a functional net's li1 wire across a spare
+     - li1
+   * - ``bad_access``
+     - a functional net's met1 over an open output
+     - access
+   * - ``bad_reach``
+     - a cell of ``u_b`` 123 um from the nearest cluster, its reach 100 um
+     - reach
+   * - ``bad_counts``
+     - a ``buf_1`` where the plan has ``buf_4``
+     - counts
+   * - ``bad_none``
+     - no spare
+     - every item
+   * - ``bad_unreadable``
+     - a via that no LEF or DEF defines
+     - read
 
 Running the checks
 ------------------
