@@ -184,6 +184,125 @@ mode, at both corners, on the flat top. A negative worst slack fails the
 run, which then lists the violating endpoints and the worst path. A mode in
 which no path is timed cannot be judged and fails.
 
+The sign-off command's core_clk skew figure
+-------------------------------------------
+
+The clocks check of the sign-off command reports a figure
+``clock_skew_ns`` in the run's ``report.json``. No limit of the sign-off
+configurations names it, and it is not the skew of the specification,
+which the clock tree check measures (Clock insertion and skew).
+
+For each timing session (mode and corner) and each clock, the command takes
+the latency of every sink of the clock and the spread between the latest
+and the earliest. The figure is the largest spread over the functional and
+the shift mode, the three corners (ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95) and all clocks. At the top it is set by ``core_clk`` at
+ss_100C_1v60, in the functional mode (the shift mode gives the same to
+1 ps). What it counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - The command's figure
+   * - sinks
+     - clock pins of the level's own flip-flops and latches, the lockup
+       latches included. The SRAMs' ``clk0`` and ``clk1``, the quads'
+       ``core_clk`` pins (and so the quads' registers) and clock gates are
+       left out.
+   * - edge
+     - the edge that makes the sink act. A flip-flop counts at the rising
+       edge of ``CLK``, a lockup latch (``sky130_fd_sc_hd__dlxtn_1``) at
+       the falling edge of ``GATE_N``, which opens it.
+   * - latency
+     - the mean of the early and the late arrival of that edge, less the
+       time of the clock's edge. The 5% derates of the SDC therefore cancel
+       to first order.
+   * - pairs
+     - none. The latest and the earliest sink are compared whether or not
+       a path joins them, so common-path credit and clock uncertainty take
+       no part.
+
+``scripts/command_skew.sh RUN OUT`` explains the figure of one sign-off
+run. For each session under ``RUN/timing/MODE/CORNER`` it runs
+``command_skew.tcl`` in openroad on the inputs that the command's own
+script there names (database, Liberty views, SPEF, SDC and its variables),
+and measures the latencies with the helper that the SDC sources. Four
+sessions (``THREADS``) run side by side with one thread each, and the
+top's six take about a minute. Each session writes ``sinks.tsv``,
+``spread.tsv`` and ``related.tsv`` to ``OUT/MODE/CORNER``. The script
+prints the spread of every session and clock, the pair that sets the
+figure with its early and late arrivals, and the widest skew between sinks
+that a path may join. It reads the run and writes only to ``OUT``. It
+fails when the widest spread differs from ``clock_skew_ns`` by more than
+0.005 ns, when a session fails, or when the run has no clocks check (the
+case ``command_skew`` of ``check_cases.sh``).
+
+The pair that sets the figure, from the sign-off runs of release 1.1
+(``build/signoff/pickerel_xmux``) and of release 1.2, run E34
+(``build/signoff/pickerel_xmux_sector_enables``), at ss_100C_1v60 in the
+functional mode, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Figure
+     - Latest sink, early/late, latency
+     - Earliest sink, early/late, latency
+   * - 1.1
+     - 0.699
+     - ``u_alloc4/table_flags[74]$_DFF_PP0_/CLK``, rising, 3.466/3.831,
+       3.648
+     - ``scan_lockup_7_1/GATE_N``, falling, 2.801/3.096, 2.949
+   * - 1.2
+     - 0.759
+     - ``u_config/delay[12]$_DFF_PP0_/CLK``, rising, 3.523/3.894, 3.708
+     - ``scan_lockup_7_1/GATE_N``, falling, 2.802/3.096, 2.949
+
+``scan_lockup_7_1`` ends scan chain 7. It captures from
+``u_seq5/u_valid/g_group[43].flags[1]`` and drives only ``scan_out[7]``,
+so no path joins it to either latest sink. A falling edge passes the
+tree's buffers faster than a rising one at ss_100C_1v60, and the latch's
+falling edge arrives 0.351 ns before its rising edge (3.299 ns). Over the
+flip-flops alone the spread is 0.532 ns in release 1.1 and 0.592 ns in
+release 1.2, from ``u_seq3/u_valid/g_group[25].flags[9]$_DFF_P_/CLK``
+(3.116 ns) to the same latest sinks.
+
+In release 1.2 the latest sink is ``u_config/delay[12]``, a register of
+release 1.1 on the leaf ``clock_leaf527_clock``, which the ECO gave the new
+register ``u_config/sector_off[1]``. Its latency rose by 0.140 ns:
+
+* 0.025 ns on the leaf itself, which has 11 loads for 10 (pin capacitance
+  21.4 to 23.8 fF) and was routed again for the new pin (wire 22.7 to
+  29.7 fF).
+* 0.115 ns before the leaf, in the trunk of rib B0, whose wiring the ECO
+  did not change. The ECO's new and rerouted nets run beside it, so the
+  extracted capacitance of ``clock_rib_B0_clock`` rose from 225 to 266 fF,
+  and those of the rib's later trunk nets by 4 to 10 fF. The rib's buffer
+  is 0.031 ns slower and the slew at the next buffer is 0.440 ns for
+  0.377 ns, and the delay adds up along the four buffers that follow.
+
+All 1,990 sinks of rib B0 are 0.076 to 0.140 ns later than in release 1.1,
+and the 1,406 of rib B3 0.049 ns later. The 12 new registers are not the
+latest themselves (``u_config/sector_off[1]`` at 3.706 ns).
+
+The clock tree check differs in three ways. It counts every level, the
+quads' registers and the SRAM pins included, takes every sink at its
+rising edge, and takes the early and the late arrivals each on their
+own. It gave 0.635 ns in release 1.1 and 0.636 ns in release 1.2 at
+ss_100C_1v60, both late, between
+``u_seq3/u_valid/g_group[25].flags[9]`` and a staging register of
+``u_quad2``. The command's figure passes 0.70 ns in release 1.2 only by
+comparing a lockup latch's falling edge with a flip-flop's rising edge.
+Between the top's own sinks that a path may join (the one's output reaches
+a data, scan, reset or set input of the other), the widest skew on rising
+edges is 0.507 ns in release 1.1 and 0.549 ns in release 1.2, from
+``u_alloc0/retire_flags[0]`` to ``u_seq0/u_valid/g_group[60].flags[12]``
+(0.522 ns early and 0.577 ns late).
+
+The figures of release 1.3 are added from its sign-off runs.
+
 IR drop across the levels
 -------------------------
 

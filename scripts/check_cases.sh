@@ -139,4 +139,10 @@ expect_failure spares_counts '^FAIL counts: .*spare_c1_buf_0 is a sky130_fd_sc_h
 expect_failure spares_none '^FAIL counts: no spare cell' spare_check bad_none
 expect_failure spares_unreadable '^FAIL read: .*M1M2_UNKNOWN' spare_check bad_unreadable
 
+# the command's skew figure: a sign-off run without its clocks check
+mkdir -p "$out/command_skew_run"
+echo '{"checks": {"slack": {}}, "figures": {}}' >"$out/command_skew_run/report.json"
+expect_load_error command_skew 'command_skew: .* has no clocks check' \
+    scripts/command_skew.sh "$out/command_skew_run" "$out/command_skew"
+
 exit $status
