@@ -227,7 +227,7 @@ ss_100C_1v60, in the functional mode (the shift mode gives the same to
 run. For each session under ``RUN/timing/MODE/CORNER`` it runs
 ``command_skew.tcl`` in openroad on the inputs that the command's own
 script there names (database, Liberty views, SPEF, SDC and its variables),
-and measures the latencies with the helper that the SDC sources. Four
+and measures the latencies with the procedures that the SDC sources. Four
 sessions (``THREADS``) run side by side with one thread each, and the
 top's six take about a minute. Each session writes ``sinks.tsv``,
 ``spread.tsv`` and ``related.tsv`` to ``OUT/MODE/CORNER``. The script

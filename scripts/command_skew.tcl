@@ -57,7 +57,7 @@ sta::set_analysis_type_cmd on_chip_variation
 # after an arrival query keeps the nets' reduced models.
 read_parasitics $spef
 
-# latency of each sink, as the command's helper measures it
+# latency of each sink, by the clock_arrival procedures that the SDC sources
 set sinks [::clock_arrival::latencies [::clock_arrival::macros]]
 if {![dict size $sinks]} { error "no clock reaches a sink" }
 
