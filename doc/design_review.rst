@@ -272,3 +272,133 @@ sector enables ECO (release 1.2)").
      - The bounds of cells added and nets rerouted are derived from the
        proved cones in the run record before the first routing.
      - the frozen check's ``cells_added`` and ``nets_rerouted`` goals
+
+Change 2: spare cells (release 1.3)
+-----------------------------------
+
+The plan's section "Change 2: spare cells in the base layers (release
+1.3)" was reviewed once by reading, on the requirements, the plan and the
+released project that it changes (this specification, the checks manual,
+the sector enables run record and the ECO scripts). The findings and their
+fixes stand in that section and in the specification's section "Spare
+cells (release 1.3)". Each is covered by an item of the project's spare
+check (``scripts/spare_check.py``, run by ``make spare_checks``), a run of
+the spares ECO (the quad's runs Q1, Q2, ... and the top's runs T1, T2, ...
+in ``runs/2026-12-27-spares-eco.rst``), a check of the sign-off
+configurations ``signoff/xmux_quad_spares.toml`` and
+``signoff/pickerel_xmux_spares.toml``, or the project's checks on the 1.3
+layouts (``make checks_spares``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SP-1
+     - A spare flip-flop placed on fill under held met1 either shorts the
+       held wire (release 1.2, run E3: 14 met1 shorts of held wires with
+       the met1 inside flip-flops and full adders) or releases the net. Released nets came back
+       up to six times as long (``net47097``, 471 to 2,784 um), and the
+       held-wiring check and a rerouted-net bound derived from the clusters
+       alone fail.
+     - high
+     - Clusters stand only on free sites with no held li1 or met1 shape
+       over any of their cells, a flip-flop's whole width included. A held
+       net is released only where no such site is within reach, under
+       release 1.2's rules (no clock net, no net of a path under 0.8 ns of
+       setup slack at ss, length at most 15% or 30 um over its start), and
+       is counted in the bound.
+     - ``spare_check.py`` item ``access``; the frozen check's
+       ``nets_rerouted`` goal in both sign-off configurations; the
+       held-wiring check in the runs from Q1 and T1 on. Not yet run.
+   * - SP-2
+     - A tie from ``spare_c<k>_tie/HI`` to a NAND input can be drawn in
+       li1, as release 1.2's held li1 signal shapes over fill show (runs
+       E1, E7, E11). Freeing that input in release 1.4 then needs a new li1
+       mask, so the change is no longer metal-only. The frozen
+       ``base_layers`` item compares only cells and places.
+     - high
+     - met1 is the lowest routing layer of every 1.3 net. The spare check
+       shows that no ``spare_*`` net has an li1 wire and that no other
+       net's li1 touches a spare. Release 1.4 keeps ``layers = ["li1",
+       "via4", "met5"]`` in its frozen table.
+     - ``spare_check.py`` items ``li1`` and ``ties``. Not yet run.
+   * - SP-3
+     - The 200 um reach cannot be met for the sequencers. A ``u_seq4`` cell
+       at (2,345, 607) um in read channel A of bank column 1 is about
+       341 um from either column gap. With clusters barred from full
+       channels, a sequencer fix needs about 0.7 mm of new wire through a
+       full channel on a half-cycle SRAM read path.
+     - medium
+     - At least one cluster in each read channel and in channel M in every
+       bank column, about 400 um apart, on sites by SP-1's rule, with the
+       channel's free met2 and met3 tracks counted. Where a unit's reach is
+       not met, the specification states its reach and the slack of the
+       paths that a fix would use (table "Reach by unit").
+     - ``spare_check.py`` item ``reach``; the runs from Q1 and T1 on.
+       Not yet run.
+   * - SP-4
+     - The nearest leaf net is often a valid row's clock gate output,
+       which pulses only on a write, so a spare flip-flop there is not a
+       general flip-flop. A register 400 um from its leaf had 335.5 ps of
+       clock slew at tt (release 1.2, run E16) against 150 ps. A rerouted
+       leaf with a loose length bound moves all its sinks against 0.064 ns
+       of skew headroom and 0.005 ns of setup headroom.
+     - high
+     - Each spare flip-flop follows a reference register on a free-running
+       leaf with at least 0.8 ns of setup slack at ss and +0.05 ns of hold
+       slack at ff, one spare for each reference, within 40 um of it. Leaf
+       and chain nets are held to 15% or 30 um over their start length.
+       Clock slew and flat skew are checked before the first route.
+     - ``spare_check.py`` item ``flops``; ``make checks_spares`` (clock
+       tree and flat timing); the clocks check of both sign-off
+       configurations; the runs from Q1 and T1 on. Not yet run.
+   * - SP-5
+     - A spare flip-flop's SCE left on a held net is unwired, and routing
+       and LVS fail. SCE tied low loads D = 0 in every shift cycle, and the
+       shift check fails. SCE tied high makes SCD a live functional path.
+       The chain joint after register R reroutes R's Q net, a functional
+       net, and a joint across two leaves meets +0.138 ns of shift hold at
+       ff against a 0.258 ns spread of arrivals, with no repair round
+       planned.
+     - high
+     - SCE is on the reference's scan-enable net, and the spare follows
+       the reference in its chain, with no lockup latch. The reference's
+       Q, scan-enable and leaf nets and the spare's Q net are changed nets.
+       One repair round limited to the ECO's nets is allowed for in the
+       bounds.
+     - ``spare_check.py`` items ``flops`` and ``functional nets``;
+       ``make checks_spares`` (scan chains and scan shift); routing, LVS
+       and hold in shift at ff in both sign-off configurations; the runs
+       from Q1 and T1 on. Not yet run.
+   * - SP-n1
+     - Utilization is tight. 1% of the top's laid-out cell count (132,315
+       with taps) is about 15,200 um2, which takes 54.82% to 54.99%.
+     - medium
+     - The count is based on the synthesized cells (top 464, quad 132),
+       in clusters of 14 spares and a tie cell (107.6 um2 a cluster). The
+       specification derives 6,456 to 7,207 um2 in all, and 54.89% to
+       54.90%, before the first run.
+     - ``make checks_spares`` (utilization); the frozen check's
+       ``cells_added`` goal in both sign-off configurations. Not yet run.
+   * - SP-n2
+     - met5 and via4 are said to stay, but nothing checks it. A
+       ``[frozen]`` table without a ``layers`` entry passes a changed
+       strap.
+     - medium
+     - ``layers = ["via4", "met5"]`` in both frozen tables.
+     - the frozen check of ``signoff/xmux_quad_spares.toml`` and
+       ``signoff/pickerel_xmux_spares.toml``. Not yet run.
+   * - SP-n3
+     - The sign-off command's own core_clk skew figure is already 0.759 ns
+       in release 1.2, above 0.70 ns, with no account of what it counts.
+     - low
+     - Skew is judged by the project's flat check, run on the 1.3 layouts.
+       The checks manual explains the command's figure and the pair of
+       sinks that sets it.
+     - ``make checks_spares`` (clock tree); the checks manual's section
+       "The sign-off command's core_clk skew figure". Not yet run.
