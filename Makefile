@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/$(LEVEL)/settings.mk
 include eco/sector_enables/eco.mk
 include eco/sector_enables/release.mk
+include eco/spares/eco.mk
 
 # kit
 PDK_ROOT ?= /opt/pdk

@@ -24,8 +24,9 @@ PLAN = {
     "flop": ("sky130_fd_sc_hd__sdfrtp_1", {"D": "lo", "RESET_B": "hi"}),
     "tie": ("sky130_fd_sc_hd__conb_1", {}),
 }
-SPARE_NAME = re.compile(r"spare_c(\d+)_(?:(tie)|(inv|nand2|nor2b|nor2|a21oi|o21ai|mux2|xor2|buf|flop)_\d+)$")
-SPARE_NET = re.compile(r"spare_c(\d+)_(lo|hi|q)$")
+SPARE_NAME = re.compile(r"spare_c(\d+)_(?:(tie)(?:_1)?|(inv|nand2|nor2b|nor2|a21oi|o21ai|mux2|xor2|buf|flop)_\d+)$")
+# a flop that stands away from its cluster has a tie cell of its own (_1)
+SPARE_NET = re.compile(r"spare_c(\d+)_(lo_1|hi_1|lo|hi|q)$")
 FLOP_PINS = ("CLK", "SCE", "SCD")
 CLOCK_DRIVER = re.compile(r"__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|inv|bufinv)_\d+$")
 # Cells that a hold repair may put into a chain joint; they pass the bit unchanged.
@@ -908,10 +909,10 @@ def check_ties(layout):
                     offenders.append(f"{name}/{pin} ({info['direction'].lower()}) on {net}, the plan leaves it open")
     clusters = sorted({k for k, kind in layout.spares.values()})
     for k in clusters:
-        for level, pin in (("lo", "LO"), ("hi", "HI")):
+        for level, pin, tie in (("lo", "LO", "tie"), ("hi", "HI", "tie"), ("lo_1", "LO", "tie_1"), ("hi_1", "HI", "tie_1")):
             net = f"spare_c{k}_{level}"
-            if net in layout.nets and layout.pin_net.get((f"spare_c{k}_tie", pin)) != net:
-                offenders.append(f"{net} is not driven by spare_c{k}_tie/{pin}")
+            if net in layout.nets and layout.pin_net.get((f"spare_c{k}_{tie}", pin)) != net:
+                offenders.append(f"{net} is not driven by spare_c{k}_{tie}/{pin}")
     return [verdict("ties", offenders, f"{gates} spare gates, {inputs} inputs, {outputs} outputs")]
 
 
@@ -979,9 +980,9 @@ def check_flops(layout):
     flops = [name for name, (k, kind) in sorted(layout.spares.items()) if kind == "flop"]
     for name in flops:
         k = layout.spares[name][0]
-        if net(name, "D") != f"spare_c{k}_lo":
+        if net(name, "D") not in (f"spare_c{k}_lo", f"spare_c{k}_lo_1"):
             offenders.append(f"{name}/D on {net(name, 'D') or 'no net'}, not spare_c{k}_lo")
-        if net(name, "RESET_B") != f"spare_c{k}_hi":
+        if net(name, "RESET_B") not in (f"spare_c{k}_hi", f"spare_c{k}_hi_1"):
             offenders.append(f"{name}/RESET_B on {net(name, 'RESET_B') or 'no net'}, not spare_c{k}_hi")
         if net(name, "SCD") is None:
             offenders.append(f"{name}/SCD on no net")
@@ -1185,7 +1186,11 @@ def check_access(layout):
 
 def unit_of(name, divider):
     match = re.match(r"((?:[^\\" + re.escape(divider) + r"]|\\.)*)" + re.escape(divider), name)
-    return match.group(1) if match else "top"
+    if match:
+        return match.group(1)
+    # the quad's netlist is flat: its units are the first part of a dotted name
+    match = re.match(r"((?:[^\\.]|\\.)*)\.", name)
+    return match.group(1).replace("\\", "") if match else "top"
 
 
 def read_reach(path, level):
@@ -1217,7 +1222,8 @@ def read_reach(path, level):
 def clusters_of(layout):
     members = defaultdict(list)
     for name, (k, kind) in layout.spares.items():
-        if kind != "tie" and layout.components[name][1] is not None:
+        # the flop stands by its reference register, not among the gates
+        if kind not in ("tie", "flop") and layout.components[name][1] is not None:
             members[k].append(name)
     centres = {}
     for k, names in members.items():
@@ -1284,7 +1290,8 @@ def check_counts(layout, served):
         if place is None:
             offenders.append(f"{name} is not placed")
     for k in sorted(members):
-        if members[k]["tie"] != 1:
+        # the cluster's own, and one beside a flop that stands away from it
+        if members[k]["tie"] not in (1, 2):
             offenders.append(f"cluster {k} has {members[k]['tie']} tie cells")
         if sum(members[k].values()) == members[k]["tie"]:
             offenders.append(f"cluster {k} has no spare")

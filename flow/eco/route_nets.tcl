@@ -17,6 +17,30 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $work/held.def
 
+# A block's own ECO keeps its new wires off its edges, as its flow did
+# (ECO_PIN_EDGES: depth and gap in um): the top's wires to the pins run up
+# to its edge.
+if {[info exists ::env(ECO_PIN_EDGES)]} {
+    source flow/common/pins.tcl
+    lassign $::env(ECO_PIN_EDGES) depth gap
+    block_pin_edges $depth $gap
+    lassign [die_box] x0 y0 x1 y1
+    set strips 0
+    foreach {edge layers} {west {met1 met2 met4} east {met1 met2 met4} south {met1 met3 met4} north {met1 met3 met4}} {
+        switch $edge {
+            west  { set rect [list $x0 $y0 [expr {$x0 + $depth}] $y1] }
+            east  { set rect [list [expr {$x1 - $depth}] $y0 $x1 $y1] }
+            south { set rect [list $x0 $y0 $x1 [expr {$y0 + $depth}]] }
+            north { set rect [list $x0 [expr {$y1 - $depth}] $x1 $y1] }
+        }
+        foreach name $layers {
+            odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $name] {*}[lmap value $rect { ord::microns_to_dbu $value }]
+            incr strips
+        }
+    }
+    puts "route_nets: $strips edge strips on the layers without pins"
+}
+
 set stream [open $::env(ECO_NETS)]
 set listed [lsearch -all -inline -not [split [read $stream] \n] {}]
 close $stream
@@ -24,7 +48,7 @@ set block [ord::get_db_block]
 set cells [llength [$block getInsts]]
 
 # routing as in the flow's route stages
-source flow/pickerel_xmux/settings.tcl
+source flow/$::env(LEVEL)/settings.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
@@ -55,7 +79,11 @@ foreach name $listed {
     }
     set hpwl [expr {max(0, ($x1 - $x0) + ($y1 - $y0)) / 1000.0}]
     set key [string map {\\ {}} $name]
-    if {[dict exists $start_length $key] && [lindex [dict get $start_length $key] 1] == $pins} {
+    # The spares' changed nets (leaves, scan enables, chain nets) gain a pin
+    # and keep the start's bound all the same (ECO_START_BOUNDS).
+    set same_pins [expr {[dict exists $start_length $key] && [lindex [dict get $start_length $key] 1] == $pins}]
+    if {[dict exists $start_length $key] && [info exists ::env(ECO_START_BOUNDS)]} { set same_pins 1 }
+    if {$same_pins} {
         set length [lindex [dict get $start_length $key] 0]
         set bound [expr {max(1.15 * $length, $length + 30.0)}]
     } else {

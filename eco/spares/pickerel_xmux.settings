@@ -1,0 +1,2 @@
+reach_um 200
+channels 1

@@ -1,0 +1,2 @@
+xmux_quad * 150
+pickerel_xmux * 200

@@ -1,0 +1,2 @@
+reach_um 150
+channels 0
