@@ -18,11 +18,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 180
+max = 190
 
 [[goal]]
 figure = "nets_rerouted"
-max = 122
+max = 142
 
 [files]
 synth = "build/xmux_quad/1_synth.v"

@@ -13,6 +13,7 @@ SPARES_LEVEL_ENV := ECO_PIN_EDGES="2.0 0.5"
 SPARES_VIEWS :=
 else
 SPARES_FROM := build/pickerel_xmux_sector_enables
+SPARES_SITES_LEFS := build/pickerel_xmux/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SPARES_QUAD_LEF := $(SB)/macros/xmux_quad.lef
 SPARES_VIEWS := $(SPARES_QUAD_LEF) $(SPARED_QUAD)/xmux_quad.gds \
 	$(foreach c,ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80,$(SPARED_QUAD)/xmux_quad.$(c).lib)
@@ -35,7 +36,7 @@ $(SB)/flow.vars: $(SPARES_QUAD_LEF) FORCE
 SPARES_COMMON = $(SB)/flow.vars build/$(LEVEL)/flow.vars tools/tools.mk flow/common/load.tcl flow/common/extract.tcl \
 	flow/$(LEVEL)/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) flow/eco/eco_lib.tcl $(SPARES_VIEWS)
 SPARES_ENV = LEVEL=$(LEVEL) BUILD_DIR=$(SB) ECO_OUT=$(SB) ECO_START_DEF=$(SPARES_FROM)/6_final.def \
-	ECO_START_BOUNDS=1 RELEASE_SLACKS=$(SB)/start.slacks $(SPARES_LEVEL_ENV) $(SPARES_VIEWS_ENV)
+	ECO_START_BOUNDS=1 ECO_FREE_OUTPUTS=$(SB)/plan/keep_free.txt RELEASE_SLACKS=$(SB)/start.slacks $(SPARES_LEVEL_ENV) $(SPARES_VIEWS_ENV)
 SPARES_SPEF = $(SPARES_FROM)/6_final.ss_100C_1v60.spef $(SPARES_FROM)/6_final.ff_n40C_1v95.spef
 
 # candidate references of the spare flops, and the start's setup slack by
@@ -53,9 +54,11 @@ $(SB)/start.slacks: $(SB)/flow.vars FORCE
 
 # clusters and their sites
 $(SB)/plan/plan.tcl: B := $(SB)
-$(SB)/plan/plan.tcl: $(SB)/references.txt FORCE
-	$(call run_if_changed,1_sites,$(SPARES_FROM)/6_final.def $(SB)/references.txt eco/spares/$(LEVEL).settings flow/spares/sites.py $(SC_LEF),\
-	    python3 flow/spares/sites.py $(SPARES_FROM)/6_final.def $(SC_LEF) $(SB)/references.txt eco/spares/$(LEVEL).settings $(SB)/plan,$@)
+$(SB)/plan/plan.tcl: $(SB)/references.txt $(SB)/start.slacks FORCE
+	$(call run_if_changed,1_sites,$(SPARES_FROM)/6_final.def $(SB)/references.txt $(SB)/start.slacks eco/spares/$(LEVEL).settings \
+	    flow/spares/sites.py $(SC_LEF) $(SPARES_SITES_LEFS),\
+	    python3 flow/spares/sites.py $(SPARES_FROM)/6_final.def $(SC_LEF) $(SB)/references.txt eco/spares/$(LEVEL).settings \
+	    $(SB)/start.slacks $(SB)/plan,$@)
 
 # $(1) stage, $(2) script, $(3) stage before
 define spares_stage
@@ -76,10 +79,12 @@ SPARES_ENV_2_0_unpair = UNPAIR_FROM=$(SPARES_FROM)/6_final.odb UNPAIR_SPEF=$(wor
 	UNPAIR_CELLS="$(SPARES_FROM)/6_repair.cells $(SPARES_FROM)/6_1_repair.cells" UNPAIR_SLACK=0.15 UNPAIR_SPAN=100
 $(eval $(call spares_stage,2_0_unpair,flow/spares/unpair.tcl,$(SB)/flow.vars))
 endif
-SPARES_FILES_2_spares := $(SPARES_PLACE_FROM) $(SB)/plan/plan.tcl
-SPARES_ENV_2_spares = SPARES_START=$(SPARES_PLACE_FROM) SPARES_PLAN=$(SB)/plan/plan.tcl
+SPARES_FILES_2_spares := $(SPARES_PLACE_FROM) $(SB)/plan/plan.tcl $(SB)/plan/release.txt
+SPARES_ENV_2_spares = SPARES_START=$(SPARES_PLACE_FROM) SPARES_PLAN=$(SB)/plan/plan.tcl SPARES_RELEASE=$(SB)/plan/release.txt
 $(eval $(call spares_stage,2_spares,flow/spares/place.tcl,$(SB)/plan/plan.tcl))
+ifneq ($(LEVEL),xmux_quad)
 $(SB)/2_spares.odb: $(SPARES_PLACE_FROM)
+endif
 
 # clock leaves with a spare flop, before the first route: arrival at ss,
 # slew at tt, on the start's parasitics with the spares' loads
@@ -102,7 +107,7 @@ SPARES_ROUTE_FILES := flow/eco/route.sh flow/eco/route_nets.tcl flow/eco/hold_ne
 define spares_route
 $(SB)/$(1).odb: B := $(SB)
 $(SB)/$(1).odb: $(SB)/$(2).odb FORCE
-	$$(call run_if_changed,$(1),$$(SPARES_COMMON) $(SB)/$(2).odb $$(wildcard $(SB)/$(2).release) $(SPARES_FROM)/6_final.def $$(SPARES_ROUTE_FILES),$$(SPARES_ENV) PNR="$$(PNR)" flow/eco/route.sh $(2) $(1),$$@)
+	$$(call run_if_changed,$(1),$$(SPARES_COMMON) $(SB)/$(2).odb $$(wildcard $(SB)/$(2).release) $(SB)/plan/keep_free.txt $(SPARES_FROM)/6_final.def $$(SPARES_ROUTE_FILES),$$(SPARES_ENV) PNR="$$(PNR)" flow/eco/route.sh $(2) $(1),$$@)
 endef
 $(eval $(call spares_route,3_route,2_spares))
 
@@ -127,6 +132,13 @@ $(SB)/views/$(TOP).lef: B := $(SB)
 $(SB)/views/$(TOP).lef: $(SB)/6_final.gds FORCE
 	$(call run_if_changed,7_views,$(SPARES_COMMON) $(SB)/6_final.odb $(SB)/6_final.gds flow/common/views.tcl flow/common/view_corner.tcl,\
 	    export BUILD_DIR=$(SB) $(SPARES_VIEWS_ENV); $(MAKE_VIEWS),$@)
+
+# pictures of the spared layout (doc/images/LEVEL_spares*.png)
+.PHONY: spares_image
+spares_image: $(SB)/6_final.odb
+	BUILD_DIR=$(SB) $(SPARES_VIEWS_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/spares/image.tcl > $(SB)/logs/image.log 2>&1
+	cp $(SB)/reports/spares.routed.png doc/images/$(LEVEL)_spares.png
+	cp $(SB)/reports/spares.cells.png doc/images/$(LEVEL)_spares_cells.png
 
 .PHONY: spares_plan spares_place spares_route spares_final spares_views
 spares_plan: $(SB)/plan/plan.tcl

@@ -17,6 +17,51 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $work/held.def
 
+# Open outputs of the spare cells that ECO_FREE_OUTPUTS lists stay free of
+# the routed nets' met1, so that a later change reaches them with an mcon:
+# released nets routed again over channel clusters covered six of them
+# (run T5).
+if {[info exists ::env(ECO_FREE_OUTPUTS)] && [file exists $::env(ECO_FREE_OUTPUTS)]} {
+    set kept 0
+    set met1 [[ord::get_db_tech] findLayer met1]
+    set stream [open $::env(ECO_FREE_OUTPUTS)]
+    set names [lsearch -all -inline -not [split [read $stream] \n] {}]
+    close $stream
+    foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { error "route_nets: no spare $name to keep free" }
+        set box [$inst getBBox]
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX}} { error "route_nets: [$inst getName] stands in $orient" }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+            # one mcon's met1 cover at the middle of the pin's largest li1
+            # shape, placed as the row flips the cell: the whole pin held
+            # the cluster's own tie wires off its inputs (run T7)
+            set best ""
+            set best_area 0
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[[$shape getTechLayer] getName] ne "li1"} continue
+                    set area [expr {double([$shape xMax] - [$shape xMin]) * ([$shape yMax] - [$shape yMin])}]
+                    if {$area > $best_area} { set best $shape; set best_area $area }
+                }
+            }
+            if {$best eq ""} continue
+            set cx [expr {[$box xMin] + ([$best xMin] + [$best xMax]) / 2}]
+            if {$orient eq "R0"} {
+                set cy [expr {[$box yMin] + ([$best yMin] + [$best yMax]) / 2}]
+            } else {
+                set cy [expr {[$box yMax] - ([$best yMin] + [$best yMax]) / 2}]
+            }
+            set half [ord::microns_to_dbu 0.145]
+            odb::dbObstruction_create [ord::get_db_block] $met1 [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+            incr kept
+        }
+    }
+    puts "route_nets: $kept open spare outputs keep an mcon place free of met1"
+}
+
 # A block's own ECO keeps its new wires off its edges, as its flow did
 # (ECO_PIN_EDGES: depth and gap in um): the top's wires to the pins run up
 # to its edge.

@@ -85,6 +85,11 @@ foreach chain [scan_chains $block] { lappend lengths [lindex $chain 2] }
 puts "spares: chain lengths after [join $lengths { }]"
 
 write_cell_list $::env(ECO_OUT)/2_spares.cells $added
+# held nets over the channel clusters, routed again by the next stage
+file delete $::env(ECO_OUT)/2_spares.release
+if {[file size $::env(SPARES_RELEASE)] > 0} {
+    file copy $::env(SPARES_RELEASE) $::env(ECO_OUT)/2_spares.release
+}
 set stream [open $::env(ECO_OUT)/2_spares.leaves w]
 foreach leaf $leaves { puts $stream $leaf }
 close $stream

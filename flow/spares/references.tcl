@@ -62,9 +62,12 @@ foreach inst [$block getInsts] {
     if {$q_setup ne "INF" && ($setup eq "INF" || $q_setup < $setup)} { set setup $q_setup }
     set hold [get_property [get_pins $next_path/SCD] slack_min]
     set clocks [lsort -unique [lmap c [get_property [get_pins $path/CLK] clocks] {get_name $c}]]
+    # the net that the spare's scan input will take: the successor's
+    set joint [[$next findITerm SCD] getNet]
+    set loads [lmap t [$joint getITerms] {expr {[$t isOutputSignal] ? [continue] : [[$t getInst] getName]}}]
     lassign [$inst getLocation] x y
     puts $stream [list $name $x $y [dict get $chain_of $name] [$next getName] $setup $hold \
-        [$clock_net getName] [[$driver getMaster] getName] [gated_leaf $clock_net] [join $clocks ,] [[[$next findITerm CLK] getNet] getName]]
+        [$clock_net getName] [[$driver getMaster] getName] [gated_leaf $clock_net] [join $clocks ,] [[[$next findITerm CLK] getNet] getName] $loads]
     incr count
 }
 close $stream

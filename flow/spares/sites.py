@@ -4,8 +4,9 @@
 # each spare flop beside its reference register. Writes the place stage's
 # commands (plan.tcl) and the plan's table (clusters.txt).
 #
-# usage: sites.py START.def CELL_LEF REFERENCES SETTINGS OUT_FOLDER
-# SETTINGS: lines "key value": reach_um, spares, channels (0 or 1)
+# usage: sites.py START.def CELL_LEF REFERENCES SETTINGS SLACKS OUT_FOLDER
+# SETTINGS: lines "key value": reach_um, channels (0 or 1), macro_lef
+# SLACKS: the start's setup slack at ss by net (start_slacks.tcl)
 
 import collections
 import math
@@ -26,6 +27,10 @@ SPREAD = 25000
 FLOP_REACH = 40000
 # a cluster's gates stand at most this far from its centre (nm, Manhattan)
 GATE_REACH = 25000
+# a reference's chain successor stands at most this far from it (nm)
+JOINT_REACH = 60000
+# a channel cluster's window lies this near its place along the channel (nm)
+WINDOW_REACH = 120000
 # a flop farther than this from its cluster's tie cell has its own (nm)
 FLOP_TIE_REACH = 50000
 GRID = 20000
@@ -82,11 +87,15 @@ def lower_vias(text):
 
 def held_shapes(text):
     """Boxes (nm) of every regular net's li1 and met1 wires, vias and
-    patches, grown by the halo."""
+    patches, grown by the halo, with their nets; and the clock nets."""
     own_vias = lower_vias(text)
     boxes = []
     nets = section(text, "NETS")
+    clocks = set()
     for block in re.split(r"\n\s*- ", nets)[1:]:
+        net = block.split(None, 1)[0]
+        if re.search(r"\+ USE CLOCK\b", block):
+            clocks.add(net)
         for statement in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", block)[1:]:
             tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
             layer = tokens[0]
@@ -107,7 +116,7 @@ def held_shapes(text):
                         x0, y0 = points[-1]
                         dx0, dy0, dx1, dy1 = (int(v) for v in values)
                         if layer in ("li1", "met1"):
-                            boxes.append((x0 + dx0 - HALO, y0 + dy0 - HALO, x0 + dx1 + HALO, y0 + dy1 + HALO))
+                            boxes.append((x0 + dx0 - HALO, y0 + dy0 - HALO, x0 + dx1 + HALO, y0 + dy1 + HALO, net))
                         i = close + 1
                         continue
                     points.append((x, y))
@@ -125,17 +134,17 @@ def held_shapes(text):
                     # a via at the last point
                     x, y = points[-1]
                     if token.startswith(("L1M1", "M1M2")) or token in own_vias:
-                        boxes.append((x - 300 - HALO, y - 300 - HALO, x + 300 + HALO, y + 300 + HALO))
+                        boxes.append((x - 300 - HALO, y - 300 - HALO, x + 300 + HALO, y + 300 + HALO, net))
                 i += 1
             if layer not in ("li1", "met1"):
                 continue
             points = [p for p in points if p != "RECT"]
             for (x0, y0), (x1, y1) in zip(points, points[1:]):
-                boxes.append((min(x0, x1) - HALO, min(y0, y1) - HALO, max(x0, x1) + HALO, max(y0, y1) + HALO))
+                boxes.append((min(x0, x1) - HALO, min(y0, y1) - HALO, max(x0, x1) + HALO, max(y0, y1) + HALO, net))
             if len(points) == 1:
                 x, y = points[0]
-                boxes.append((x - HALO, y - HALO, x + HALO, y + HALO))
-    return boxes
+                boxes.append((x - HALO, y - HALO, x + HALO, y + HALO, net))
+    return boxes, clocks
 
 
 class Layout:
@@ -164,16 +173,18 @@ class Layout:
         self.free = collections.defaultdict(set)
         for y, sites in self.fill.items():
             self.free[y] = set(sites)
-        covered = 0
-        for x0, y0, x1, y1 in held_shapes(text):
+        # the nets over each fill site
+        self.over = collections.defaultdict(set)
+        boxes, self.clocks = held_shapes(text)
+        for x0, y0, x1, y1, net in boxes:
             for row_y in range((y0 // ROW) * ROW, y1 + 1, ROW):
-                if row_y + ROW <= y0 or row_y not in self.free:
+                if row_y + ROW <= y0 or row_y not in self.fill:
                     continue
                 for k in range(x0 // SITE, x1 // SITE + 1):
-                    if k in self.free[row_y]:
+                    if k in self.fill[row_y]:
                         self.free[row_y].discard(k)
-                        covered += 1
-        self.covered = covered
+                        self.over[(row_y, k)].add(net)
+        self.covered = len(self.over)
         self.macros = [(name, x, y, w, h) for name, master, x, y, w, h in self.cells if h > ROW * 4]
 
     def runs(self):
@@ -198,7 +209,7 @@ def unit_of(name):
     return name.split("/", 1)[0] if "/" in name else "top"
 
 
-def cover(logic, layout, reach, need_sites):
+def cover(logic, layout, reach, need_sites, initial=()):
     """Greedy cover: centres on a grid where a cluster's gates fit, each
     taking the most logic cells not yet within reach."""
     xs = numpy.array([x for _, x, _ in logic], dtype=float)
@@ -232,6 +243,8 @@ def cover(logic, layout, reach, need_sites):
     uncovered = numpy.ones(len(xs), dtype=bool)
     centres = []
     radius = reach - SPREAD
+    for px, py in initial:
+        uncovered &= (xs - px) ** 2 + (ys - py) ** 2 > radius * radius
     while uncovered.any():
         counts = numpy.zeros(shape)
         numpy.add.at(counts, ((xs[uncovered] // GRID).astype(int), (ys[uncovered] // GRID).astype(int)), 1)
@@ -257,6 +270,10 @@ def cover(logic, layout, reach, need_sites):
             if not (inside[:, i] & (others == 0)).any():
                 keep[i] = False
         centres = [c for c, k in zip(centres, keep) if k]
+    # where the cells beyond reach lie, by 200 um square
+    places = collections.Counter(zip((xs[uncovered] // 200000).astype(int) * 200, (ys[uncovered] // 200000).astype(int) * 200))
+    for (x, y), count in sorted(places.items(), key=lambda item: -item[1])[:8]:
+        print("sites: %d logic cells beyond reach in the square at (%d, %d) um" % (count, x, y))
     return centres, int(numpy.count_nonzero(uncovered))
 
 
@@ -275,10 +292,12 @@ def channels(layout):
 
 
 def main():
-    def_path, lef_path, refs_path, settings_path, out = sys.argv[1:6]
+    def_path, lef_path, refs_path, settings_path, slacks_path, out = sys.argv[1:7]
     settings = dict(line.split(None, 1) for line in open(settings_path) if line.strip() and not line.startswith("#"))
     reach = float(settings["reach_um"]) * 1000
     sizes = cell_sizes(lef_path)
+    for path in settings.get("macro_lef", "").split():
+        sizes.update(cell_sizes(path))
     layout = Layout(def_path, sizes)
     runs = layout.runs()
     print("sites: %d free sites in %d runs, %d fill sites under held li1 or met1" % (
@@ -286,24 +305,64 @@ def main():
 
     gate_sites = sum(sizes[cell][0] // SITE for _, cell, _ in CLUSTER) + sizes[TIE][0] // SITE + 2
     logic = logic_cells(layout)
-    centres, left = cover(logic, layout, reach, 2 * gate_sites)
-    print("sites: %d clusters for a reach of %.0f um over %d logic cells" % (len(centres), reach / 1000, len(logic)))
-    if left:
-        print("sites: %d logic cells beyond reach of any place with free sites" % left)
 
-    # channels between SRAM rows: a cluster at most 400 um apart along each
+    # Channels between SRAM rows: clusters about 400 um apart along each.
+    # The read channels' fill lies under held met1 almost everywhere, so a
+    # cluster there takes the row window whose covering nets are fewest and
+    # may all be released: no clock net, none of a path under 0.8 ns of
+    # setup slack at ss. They are routed again within their length bounds.
+    windows = []
+    released = set()
     if settings.get("channels", "0").strip() == "1":
-        added = 0
+        slacks = {}
+        for line in open(slacks_path):
+            name, value = line.split()
+            slacks[name.replace("\\", "")] = float(value)
+
+        def releasable(net):
+            return net not in layout.clocks and slacks.get(net.replace("\\", ""), 9.0) >= 0.8
+
+        used = set()
+        pitch = float(settings.get("channel_pitch_um", "400")) * 1000
         for x0, y0, x1, y1 in channels(layout):
-            parts = max(1, math.ceil((x1 - x0) / 400000))
+            parts = max(1, math.ceil((x1 - x0) / pitch))
             for i in range(parts):
                 px = x0 + (x1 - x0) * (i + 0.5) / parts
                 py = (y0 + y1) / 2
-                near = [c for c in centres if y0 <= c[1] <= y1 and abs(c[0] - px) <= 200000]
-                if not near:
-                    centres.append((px, py, "channel"))
-                    added += 1
-        print("sites: %d clusters added in the channels between SRAM rows" % added)
+                best = None
+                for row_y, sites in layout.fill.items():
+                    if row_y < y0 or row_y + ROW > y1:
+                        continue
+                    for k in range(int((px - WINDOW_REACH) // SITE), int((px + WINDOW_REACH) // SITE)):
+                        window = range(k, k + gate_sites)
+                        if not all(j in sites and (row_y, j) not in used for j in window):
+                            continue
+                        nets = set()
+                        for j in window:
+                            nets |= layout.over.get((row_y, j), set())
+                        if not all(releasable(n) for n in nets):
+                            continue
+                        # fewest released nets first, then nearest (run T8,
+                        # which weighed a net as 30 um of distance, released
+                        # four nets that no route of the channel could part)
+                        score = (len(nets), abs(k * SITE - px) + abs(row_y - py))
+                        if best is None or score < best[0]:
+                            best = (score, row_y, k, nets)
+                if best is None:
+                    print("sites: no window in the channel at (%.0f, %.0f) um" % (px / 1000, py / 1000))
+                    continue
+                _, row_y, k, nets = best
+                used.update((row_y, j) for j in range(k, k + gate_sites))
+                windows.append((row_y, k))
+                released |= nets
+        print("sites: %d clusters in the channels between SRAM rows, %d held nets over them released" % (len(windows), len(released)))
+
+    initial = [((k + gate_sites / 2) * SITE, row_y + ROW / 2) for row_y, k in windows]
+    centres, left = cover(logic, layout, reach, 2 * gate_sites, initial)
+    centres = [(x, y, "channel") for x, y in initial] + centres
+    print("sites: %d clusters for a reach of %.0f um over %d logic cells" % (len(centres), reach / 1000, len(logic)))
+    if left:
+        print("sites: %d logic cells beyond reach of any place with free sites" % left)
 
     print("sites: %d clusters of %d spares: %d spares" % (len(centres), len(CLUSTER) + 1, len(centres) * (len(CLUSTER) + 1)))
 
@@ -341,21 +400,36 @@ def main():
 
     # references: free-running core_clk leaves, slack as planned, one
     # spare a reference, chains kept level
+    places = {name.replace("\\", ""): (x, y) for name, master, x, y, w, h in layout.cells}
     references = []
     for line in open(refs_path):
         f = line.split()
         # name x y chain next setup hold clock_net driver gated clocks next_clock
-        name, x, y, chain, nxt, setup, hold, leaf, driver, gated, clocks = re.findall(r"\{[^}]*\}|\S+", line)[:11]
+        fields = re.findall(r"\{(?:[^{}]|\{[^}]*\})*\}|\S+", line)
+        name, x, y, chain, nxt, setup, hold, leaf, driver, gated, clocks = fields[:11]
+        loads = set(re.findall(r"\{[^}]*\}|\S+", fields[12].strip("{}"))) if len(fields) > 12 else set()
         name = name.strip("{}")
         setup = float("inf") if setup == "INF" else float(setup)
         hold = float("inf") if hold == "INF" else float(hold)
         # synchroniser stages keep their Q nets to themselves
         if gated != "0" or clocks != "core_clk" or setup < 0.8 or hold < 0.15 or "sync_stage" in name:
             continue
-        references.append((name, int(x), int(y), int(chain), nxt.strip("{}"), leaf.strip("{}")))
+        # the chain joint that the spare splits stays short, so its Q net
+        # stays local (run T2: a 150 um joint in the east strip could not
+        # be routed past the held wiring)
+        following = places.get(nxt.strip("{}").replace("\\", ""))
+        if following is None or abs(following[0] - int(x)) + abs(following[1] - int(y)) > JOINT_REACH:
+            continue
+        # a joint net of few loads, routed again whole, stays simple (run
+        # T3: two joint nets of six and four loads met at one cell's pins
+        # and no router seed parted them)
+        if len(loads) > 4:
+            continue
+        references.append((name, int(x), int(y), int(chain), nxt.strip("{}"), leaf.strip("{}"), loads))
     print("sites: %d reference candidates" % len(references))
     used_references = set()
     used_successors = set()
+    used_loads = set()
     chain_adds = collections.Counter()
     chains = sorted({r[3] for r in references})
 
@@ -364,11 +438,20 @@ def main():
     for k, (cx, cy, kind) in enumerate(centres):
         cells = [("spare_c%d_%s_0" % (k, short), cell, ties) for short, cell, ties in CLUSTER]
         placed = []
+        window = windows[k] if kind == "channel" else None
         for name, cell, ties in [("spare_c%d_tie" % k, TIE, None)] + cells:
             width = sizes[cell][0] // SITE
             pad = 1 if cell == TIE else 0
-            # a gate that finds no place near the centre goes a little further
-            spot = place_near(cx, cy, width, GATE_REACH, pad) or place_near(cx, cy, width, 2 * GATE_REACH, pad)
+            if window:
+                # a channel cluster fills its window from the left
+                row_y, first = window
+                spot = (0, row_y, first + pad)
+                window = (row_y, first + width + 2 * pad)
+                for j in range(first, first + width + 2 * pad):
+                    free.setdefault(row_y, set()).add(j)
+            else:
+                # a gate that finds no place near the centre goes a little further
+                spot = place_near(cx, cy, width, GATE_REACH, pad) or place_near(cx, cy, width, 2 * GATE_REACH, pad)
             if spot is None:
                 sys.exit("sites: no free place for %s within %d um of (%.1f, %.1f)" % (name, 2 * GATE_REACH // 1000, cx / 1000, cy / 1000))
             _, row_y, first = spot
@@ -388,10 +471,13 @@ def main():
         # chains stay within two of each other at each level where a
         # reference allows it
         tries = [(slack, r) for slack in (1, 3) for r in order]
-        for slack, (name, rx, ry, chain, nxt, leaf) in tries:
+        for slack, (name, rx, ry, chain, nxt, leaf, loads) in tries:
             if flop is not None:
                 break
             if name in used_references or name in used_successors or nxt in used_references:
+                continue
+            # no two joint nets share a load cell
+            if loads & used_loads:
                 continue
             if chain_adds[chain] > lowest + slack:
                 continue
@@ -419,6 +505,7 @@ def main():
             plan.write("spare_flop %s {%s} spare_c%d_q\n" % (flop, name, k))
             used_references.add(name)
             used_successors.add(nxt)
+            used_loads |= loads
             chain_adds[chain] += 1
             placed.append(flop)
             table.write("%d %.1f %.1f %s %d {%s} %.1f %.1f\n" % (k, cx / 1000, cy / 1000, kind, len(placed) + 1, name,
@@ -427,6 +514,15 @@ def main():
             sys.exit("sites: no reference for the flop of cluster %d" % k)
     plan.close()
     table.close()
+    with open(os.path.join(out, "release.txt"), "w") as stream:
+        for net in sorted(released):
+            stream.write(net + "\n")
+    # the channel clusters' gates, whose open outputs the routes of the
+    # released nets must leave free
+    with open(os.path.join(out, "keep_free.txt"), "w") as stream:
+        for k in range(len(windows)):
+            for short, _, _ in CLUSTER:
+                stream.write("spare_c%d_%s_0\n" % (k, short))
     print("sites: chain additions %s" % " ".join("%d:%d" % (c, chain_adds[c]) for c in chains))
 
 
