@@ -12,6 +12,7 @@ include flow/$(LEVEL)/settings.mk
 include eco/sector_enables/eco.mk
 include eco/sector_enables/release.mk
 include eco/spares/eco.mk
+include eco/spares/release.mk
 
 # kit
 PDK_ROOT ?= /opt/pdk
@@ -192,8 +193,9 @@ test:
 	@if [ -x tests/run ]; then tests/run; else echo "tests/run is missing"; exit 1; fi
 
 # The partition is signed off first, since the top's levels check reads its
-# run; then the 1.1 top, and the ECO of release 1.2 on it. Every step runs,
-# and the target fails if any failed.
+# run; then the 1.1 top, the ECO of release 1.2 on it, and the spares of
+# release 1.3 on both levels. Every step runs, and the target fails if any
+# failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of layout
 SIGNOFF_ARGS ?=
 signoff:
@@ -204,6 +206,7 @@ signoff:
 	signoff run signoff/pickerel_xmux.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory signoff_eco || status=1; \
+	$(MAKE) --no-print-directory signoff_spares || status=1; \
 	exit $$status
 
 # project checks on the sign-off runs

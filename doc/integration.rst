@@ -51,11 +51,15 @@ Hand-off package
    * - ``README.txt``
      - The package's note: the layout and runs it comes from, and the
        figures of this document for that layout, estimates marked.
+   * - ``pickerel_xmux.spares.tsv``, ``xmux_quad.spares.tsv``
+     - From release 1.3 on, the spare map of each level (see
+       `Release 1.3: spare cells`_).
 
 ``make handoff`` fails if a view is missing or empty, if the sign-off runs
 in ``build/signoff/`` are not of the views' layout (their parasitics must be
-the views' own, and the GDS the one that sign-off read), or if any of its
-checks fails. The scripts are ``scripts/handoff.sh`` (the order of steps),
+the views' own, and the GDS the one that sign-off read), if a spare map is
+missing, lists no spare, did not pass its check or was made from another
+layout than the one that sign-off read, or if any of its checks fails. The scripts are ``scripts/handoff.sh`` (the order of steps),
 ``scripts/handoff_sdc.tcl``, ``scripts/handoff_check.tcl`` and
 ``scripts/handoff_note.tcl`` (the note, from ``doc/handoff_note.txt``).
 
@@ -436,9 +440,9 @@ top of release 1.1. The ECO keeps the ports, pins, pin order, outline,
 feed points and power grid of 1.1; every 1.1 cell keeps its place, and the
 clock tree keeps its cells. Its layout (run E34 of the record
 "pickerel_xmux: the sector enables ECO (release 1.2)") signs off, and
-``make handoff`` builds its package into ``build/handoff/``; ``make
-handoff RELEASE=1.1`` builds the package of release 1.1 into
-``build/handoff_1.1/``.
+``make handoff RELEASE=1.2`` builds its package into
+``build/handoff_1.2/``; ``make handoff RELEASE=1.1`` builds the package of
+release 1.1 into ``build/handoff_1.1/``.
 
 The figures that moved, from the two sign-off runs (1.1: the release 1.1
 run; 1.2: E34's run):
@@ -460,7 +464,7 @@ run; 1.2: E34's run):
      - 3.908 / 0.636 ns
    * - Capture skew, worst lane, ss / ff
      - 0.142 / 0.050 ns
-     - 0.141 / 0.050 ns
+     - 0.142 / 0.050 ns
    * - Power (sign-off command)
      - 312.93 mW
      - 313.24 mW
@@ -476,3 +480,220 @@ target 100 sees the block of release 1.1, since the reset value enables
 every sector. The ECO changes no port's logic and no port budget; the
 timing views of the ECO's layout were not compared arc by arc with those
 of 1.1.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 adds spare cells to both levels, so that a later logic fix of
+a few tens of gates can be made in the metal layers alone. The spares are
+an ECO on each level's routed layout: the quad's on its final layout of
+release 1.1, which release 1.2 keeps, and the top's on the final layout of
+release 1.2 (run E34), with the spared quad's views. The function does not
+change. ``make handoff`` builds the package of release 1.3 into
+``build/handoff/``.
+
+Spares
+~~~~~~
+
+The spares stand in clusters. A cluster ``k`` holds ten spare cells, one
+of each kind below, and a tie cell ``spare_c<k>_tie``
+(``sky130_fd_sc_hd__conb_1``), whose outputs are the nets
+``spare_c<k>_lo`` and ``spare_c<k>_hi``. Each input of a spare gate is
+tied at its cluster's tie cell: low, or high where a low on that input
+alone would make the output constant and hide a stuck pin. Gate outputs
+are on no net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Tied low
+     - Tied high
+   * - ``spare_c<k>_mux2_0``
+     - ``sky130_fd_sc_hd__mux2_1``
+     - A0, A1, S
+     -
+   * - ``spare_c<k>_xor2_0``
+     - ``sky130_fd_sc_hd__xor2_1``
+     - A, B
+     -
+   * - ``spare_c<k>_buf_0``
+     - ``sky130_fd_sc_hd__buf_4``
+     - A
+     -
+   * - ``spare_c<k>_nor2b_0``
+     - ``sky130_fd_sc_hd__nor2b_1``
+     - A
+     - B_N
+   * - ``spare_c<k>_a21oi_0``
+     - ``sky130_fd_sc_hd__a21oi_1``
+     - A1, A2, B1
+     -
+   * - ``spare_c<k>_o21ai_0``
+     - ``sky130_fd_sc_hd__o21ai_1``
+     - A1, A2
+     - B1
+   * - ``spare_c<k>_nand2_0``
+     - ``sky130_fd_sc_hd__nand2_1``
+     -
+     - A, B
+   * - ``spare_c<k>_nor2_0``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - A, B
+     -
+   * - ``spare_c<k>_inv_0``
+     - ``sky130_fd_sc_hd__inv_2``
+     - A
+     -
+   * - ``spare_c<k>_flop_0``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - D
+     - RESET_B
+
+The clusters stand on the routed layout's free sites and are spread over
+the units by their logic cells. The specification's reach from any logic
+cell to the nearest cluster's centre is 200 um at the top and 150 um in
+the quad, and the spare map names the units within reach of each cluster.
+The quad's spares are part of the quad, so each of ``u_quad0`` to
+``u_quad2`` holds them.
+
+Every flip-flop is on a scan chain, so the spare flip-flop is a scan
+flip-flop with D tied low and RESET_B tied high, its inactive level. In
+functional mode its Q is 0 from the first clock edge on. It follows a
+reference register of its level on a free-running ``core_clk`` leaf,
+within 40 um of it, and takes the reference's clock leaf, its scan enable
+and the next place in its chain: the reference's Q drives the spare's
+SCD, and the spare's Q (net ``spare_c<k>_q``) drives the SCD of the
+reference's former successor. No clock cell and no lockup latch is added,
+but every chain grows by the spare flip-flops on it, so the chip's scan
+patterns must come from the netlists of release 1.3. A spare flip-flop
+that stands more than 50 um from its cluster's tie cell has a tie cell of
+its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1`` and
+``spare_c<k>_hi_1``.
+
+Masks and later changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Contents
+     - Changed by
+   * - Base layers
+     - Everything through li1: wells, diffusion, taps, poly, implants,
+       licon1 and li1.
+     - A change of cells, such as release 1.3.
+   * - Metal layers
+     - mcon, met1, via, met2, via2, met3, via3 and met4.
+     - A metal-only change, or a change of cells.
+   * - Chip straps
+     - via4 and met5.
+     - Never: they carry the chip's power straps.
+
+A later metal-only change may cut the spares' pins and the tie nets and
+rewire them in metal, and may change any net's wiring on the layers from
+mcon to met4. It never adds, removes, moves or resizes a cell and never
+changes li1. The kit's cells have their pins on li1, so a spare's pin is
+reached by a new mcon from met1. Every wire of a spare net, the ties
+included, is on met1 or above, no ``spare_*`` net has an li1 shape, and no
+other net's li1 lies over a spare, as the project's spare check shows on
+each level's final layout.
+
+What stays
+~~~~~~~~~~
+
+The spares add no port and change no constraint. The block's pins,
+outline, pin order, power feed points and timing views are otherwise those
+of release 1.2: the views have the same pins and are made from the same
+constraints, and only their figures move (below). The quad's pins, outline
+and pin order do not change either, so the top's wiring to the quads
+stays.
+
+Spare map
+~~~~~~~~~
+
+The package holds the spare map of each level, ``pickerel_xmux.spares.tsv``
+for the top and ``xmux_quad.spares.tsv`` for the quad, whose places are in
+the quad's own coordinates. ``make spare_checks`` writes them into
+``build/checks/spares/`` with the spare check of each level's final
+layout, and the hand-off takes them only from a check that passed on the
+layout that sign-off read. The first line of a map is a comment that names
+the layout it comes from. Every other line is one spare or tie cell,
+tab-separated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - 1
+     - Instance name, such as ``spare_c3_nor2b_0`` or ``spare_c3_tie``.
+   * - 2
+     - Cell, such as ``sky130_fd_sc_hd__nor2b_1``.
+   * - 3, 4
+     - x and y of the cell's origin, in um.
+   * - 5
+     - Orientation.
+   * - 6
+     - Cluster ``k``.
+   * - 7
+     - The units within reach of the cluster, comma-separated, or ``-``
+       where none is.
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+The 1.2 figures come from E34's sign-off run and ``make checks_eco`` on it;
+the 1.3 figures come from the sign-off runs of the spared layouts and
+``make checks_spares`` on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Spare cells, top: clusters / spares / tie cells
+     - -
+     - TBD
+   * - Spare cells, quad: clusters / spares / tie cells
+     - -
+     - TBD
+   * - Utilization (project's check)
+     - 54.82%
+     - TBD
+   * - Setup slack, func, ss / tt / ff
+     - +0.055 / +2.555 / +2.958 ns
+     - TBD
+   * - Setup slack, shift, ss / tt / ff
+     - +4.216 / +6.374 / +7.248 ns
+     - TBD
+   * - Hold slack, func, ss / tt / ff
+     - +0.474 / +0.237 / +0.138 ns
+     - TBD
+   * - Hold slack, shift, ss / tt / ff
+     - +0.562 / +0.257 / +0.138 ns
+     - TBD
+   * - core_clk insertion and skew, ss (project's check)
+     - 3.908 / 0.636 ns
+     - TBD
+   * - core_clk insertion and skew, ff (project's check)
+     - 1.426 / 0.258 ns
+     - TBD
+   * - Capture skew, worst lane, ss / ff
+     - 0.142 / 0.050 ns
+     - TBD
+   * - Clock slew, tt (sign-off command)
+     - 135.0 ps
+     - TBD
+   * - Power at tt (sign-off command) / the spares' leakage
+     - 313.24 mW / -
+     - TBD
+   * - IR drop (sign-off command)
+     - 1.151%
+     - TBD
+   * - Scan chain length at the top (flops)
+     - 3,399 to 3,406
+     - TBD

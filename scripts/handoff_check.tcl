@@ -13,6 +13,28 @@ set corner [env_or HANDOFF_CORNER ss_100C_1v60]
 set package [env_or HANDOFF build/handoff]
 set kit [env_or PDK_ROOT /opt/pdk]/sky130A/libs.ref
 
+# From release 1.3 on, the package maps each level's spare cells.
+set missing_maps 0
+if {[env_or HANDOFF_RELEASE 1.3] ni {1.1 1.2}} {
+    foreach level {pickerel_xmux xmux_quad} {
+        set map $package/$level.spares.tsv
+        set spares 0
+        if {[file readable $map]} {
+            set stream [open $map]
+            foreach line [split [read $stream] \n] {
+                if {[string trim $line] ne "" && ![string match #* $line]} { incr spares }
+            }
+            close $stream
+        }
+        if {$spares} {
+            puts "spare map $level.spares.tsv: $spares cells"
+        } else {
+            puts "spare map $level.spares.tsv: missing, or it lists no cell"
+            incr missing_maps
+        }
+    }
+}
+
 read_liberty [need $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
 read_liberty [need $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
 read_verilog [need $package/xmux_quad.v]
@@ -63,4 +85,4 @@ puts "worst hold path:"
 report_checks -path_delay min -format end -group_path_count 1
 puts [format "%-5s %-13s %8s %8s %13s %11s" mode corner setup hold unconstrained unannotated]
 puts [format "%-5s %-13s %8.3f %8.3f %13d %11d" $mode $corner $setup $hold $unconstrained $unannotated]
-if {$unconstrained || $unannotated || $setup < 0 || $hold < 0} { exit 1 }
+if {$unconstrained || $unannotated || $setup < 0 || $hold < 0 || $missing_maps} { exit 1 }

@@ -42,10 +42,9 @@ signoff_eco:
 	$(MAKE) --no-print-directory checks_eco || status=1; \
 	exit $$status
 
-# Hand-off package: release 1.2 from the ECO's layout (into build/handoff/);
-# RELEASE=1.1 builds the package of release 1.1 (into build/handoff_1.1/).
-RELEASE ?= 1.2
-export HANDOFF_RELEASE := $(RELEASE)
+# Hand-off package: RELEASE=1.2 builds release 1.2's from the ECO's layout
+# (into build/handoff_1.2/), RELEASE=1.1 that of release 1.1 (into
+# build/handoff_1.1/). The default release is set in eco/spares/release.mk.
 ifeq ($(RELEASE),1.2)
 handoff: handoff_eco_views
 endif

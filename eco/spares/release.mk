@@ -1,0 +1,95 @@
+# release 1.3 checks, sign-off and hand-off of the spared layouts
+SPARES_CONFIG := signoff/pickerel_xmux_spares.toml
+SPARES_QUAD_CONFIG := signoff/xmux_quad_spares.toml
+SPARES_SIGNOFF := build/signoff/pickerel_xmux_spares
+SPARES_QUAD_SIGNOFF := build/signoff/xmux_quad_spares
+SPARES_CHECKS := build/checks/spares
+SPARES_CELL_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# the top's macros for the spare check, the flow's SRAM abstract and the
+# spared quad's, and for utilization the spares ECO's copy of the quad's
+SPARES_SRAM_LEF := build/pickerel_xmux/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SPARES_TOP_LEFS := $(SPARES_SRAM_LEF) build/xmux_quad_spares/views/xmux_quad.lef
+SPARES_LAYOUT_LEFS := $(SPARES_SRAM_LEF) build/pickerel_xmux_spares/macros/xmux_quad.lef
+
+.PHONY: spare_checks checks_spares signoff_spares handoff_spares handoff_1.2
+
+# spare check of a level's final layout, with its map and log
+# $(1) level, $(2) macro LEFs
+SPARE_CHECK = rm -f $(SPARES_CHECKS)/$(1).spares.tsv; \
+	python3 scripts/spare_check.py --map $(SPARES_CHECKS)/$(1).spares.tsv $(foreach lef,$(2),--lef $(lef)) \
+	    build/$(1)_spares/6_final.def $(SPARES_CELL_LEF) $(TECH_LEF) $(1) eco/spares/reach.txt \
+	    2>&1 | tee $(SPARES_CHECKS)/$(1).spare_check.log; \
+	[ $${PIPESTATUS[0]} = 0 ] || status=1
+
+spare_checks:
+	@status=0; \
+	mkdir -p $(SPARES_CHECKS); \
+	$(call SPARE_CHECK,xmux_quad,); \
+	$(call SPARE_CHECK,pickerel_xmux,$(SPARES_TOP_LEFS)); \
+	[ $$status = 0 ] && echo "spare_checks: PASS" || echo "spare_checks: FAIL"; \
+	exit $$status
+
+# The quad's checks read its 1.3 sign-off run and write into the checks
+# of 1.3.
+SPARES_QUAD_ENV := QUAD_SIGNOFF=$(SPARES_QUAD_SIGNOFF) QUAD_NETLIST=$(SPARES_QUAD_SIGNOFF)/layout/final.v \
+	QUAD_CONFIG=$(SPARES_QUAD_CONFIG) CHECK_OUT=$(SPARES_CHECKS) CHAINS_FOLDER=$(SPARES_CHECKS)/scan_chains \
+	SHIFT_FOLDER=$(SPARES_CHECKS)/scan_shift
+
+# Each step is a line of its own, so that make -n runs only the steps that
+# are make; a failed step leaves a mark, and the steps after it still run.
+# checks_eco is one shell line that calls make, which make -n would run
+# whole; called through a variable of its own it is only printed.
+CHECKS_ECO = $(MAKE) --no-print-directory checks_eco
+
+# The project's checks on the 1.3 sign-off runs. The quad's chains gained
+# spare flops, so its own chains, shift and capture skew are checked on its
+# spared netlist; its chain trace is removed first, because the scan shift
+# reads a trace without comparing its date with the netlist's. Release
+# 1.2's checks of the top then run on the 1.3 runs: the flat checks read
+# the spared quad's netlist three times, with the quad's exceptions from its
+# 1.3 configuration, and utilization reads both spared DEFs with the spared
+# quad's abstract. The target fails if any step failed.
+checks_spares:
+	@mkdir -p $(SPARES_CHECKS)/scan_chains; rm -f $(SPARES_CHECKS)/checks_spares.failed $(SPARES_CHECKS)/scan_chains/xmux_quad.txt
+	@$(MAKE) --no-print-directory spare_checks || touch $(SPARES_CHECKS)/checks_spares.failed
+	@$(SPARES_QUAD_ENV) CHECK_LEVEL=quad openroad -exit scripts/scan_chains.tcl || touch $(SPARES_CHECKS)/checks_spares.failed
+	@$(SPARES_QUAD_ENV) scripts/scan_shift.sh quad || touch $(SPARES_CHECKS)/checks_spares.failed
+	@$(SPARES_QUAD_ENV) CHECK_CONFIG=$(SPARES_QUAD_CONFIG) scripts/sta_check.sh capture_skew quad || touch $(SPARES_CHECKS)/checks_spares.failed
+	@QUAD_CONFIG=$(SPARES_QUAD_CONFIG) $(CHECKS_ECO) ECO_CONFIG=$(SPARES_CONFIG) \
+	    ECO_SIGNOFF=$(SPARES_SIGNOFF) ECO_QUAD_SIGNOFF=$(SPARES_QUAD_SIGNOFF) ECO_CHECKS=$(SPARES_CHECKS) \
+	    ECO_RTL_COPY=build/pickerel_xmux_sector_enables/rtl MACRO_LEFS="$(SPARES_LAYOUT_LEFS)" \
+	    || touch $(SPARES_CHECKS)/checks_spares.failed
+	@if [ -e $(SPARES_CHECKS)/checks_spares.failed ]; then echo "checks_spares: FAIL"; exit 1; fi; echo "checks_spares: PASS"
+
+# layouts, sign-off runs and checks of release 1.3, the quad first, since
+# the top reads its views; the target fails if any step failed
+signoff_spares:
+	@mkdir -p $(SPARES_CHECKS); rm -f $(SPARES_CHECKS)/signoff_spares.failed
+	@$(MAKE) --no-print-directory spares_final spares_views LEVEL=xmux_quad || touch $(SPARES_CHECKS)/signoff_spares.failed
+	@signoff run $(SPARES_QUAD_CONFIG) $(SIGNOFF_ARGS) || touch $(SPARES_CHECKS)/signoff_spares.failed
+	@$(MAKE) --no-print-directory spares_final spares_views LEVEL=pickerel_xmux || touch $(SPARES_CHECKS)/signoff_spares.failed
+	@signoff run $(SPARES_CONFIG) $(SIGNOFF_ARGS) || touch $(SPARES_CHECKS)/signoff_spares.failed
+	@$(MAKE) --no-print-directory checks_spares || touch $(SPARES_CHECKS)/signoff_spares.failed
+	@if [ -e $(SPARES_CHECKS)/signoff_spares.failed ]; then echo "signoff_spares: FAIL"; exit 1; fi; echo "signoff_spares: PASS"
+
+# Hand-off package: release 1.3 by default, from the spared layouts (into
+# build/handoff/), with the spare maps of spare_checks. RELEASE=1.2 and
+# RELEASE=1.1 build the earlier releases' packages.
+RELEASE ?= 1.3
+export HANDOFF_RELEASE := $(RELEASE)
+ifeq ($(RELEASE),1.3)
+handoff: handoff_spares
+endif
+
+# The top's spares start from the ECO of release 1.2 and its views, and
+# read the spared quad's views, so these are built in that order.
+handoff_spares: handoff_eco_views
+	$(MAKE) --no-print-directory spares_final spares_views LEVEL=xmux_quad
+	$(MAKE) --no-print-directory spares_final spares_views LEVEL=pickerel_xmux
+	$(MAKE) --no-print-directory spare_checks
+
+handoff_1.2:
+	$(MAKE) --no-print-directory handoff RELEASE=1.2
+
+# the include leaves the Makefile its own first target
+.DEFAULT_GOAL :=
