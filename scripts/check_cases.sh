@@ -145,4 +145,17 @@ echo '{"checks": {"slack": {}}, "figures": {}}' >"$out/command_skew_run/report.j
 expect_load_error command_skew 'command_skew: .* has no clocks check' \
     scripts/command_skew.sh "$out/command_skew_run" "$out/command_skew"
 
+# abstract comparison: the same obstructions cut another way pass; a moved
+# pin and a grown obstruction fail
+if python3 scripts/abstract_diff.py tests/cases/abstract/old.lef tests/cases/abstract/recut.lef >"$out/abstract_recut.log" 2>&1; then
+    echo "abstract_recut: passes as expected"
+else
+    echo "abstract_recut: did not pass its good case ($out/abstract_recut.log)"
+    status=1
+fi
+expect_failure abstract_pin '^FAIL pins: 1 of 1 differ' \
+    python3 scripts/abstract_diff.py tests/cases/abstract/old.lef tests/cases/abstract/pin_moved.lef
+expect_failure abstract_obstruction '^FAIL obstructions met3' \
+    python3 scripts/abstract_diff.py tests/cases/abstract/old.lef tests/cases/abstract/obs_grown.lef --may-change met2
+
 exit $status

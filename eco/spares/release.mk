@@ -35,6 +35,11 @@ SPARES_QUAD_ENV := QUAD_SIGNOFF=$(SPARES_QUAD_SIGNOFF) QUAD_NETLIST=$(SPARES_QUA
 	QUAD_CONFIG=$(SPARES_QUAD_CONFIG) CHECK_OUT=$(SPARES_CHECKS) CHAINS_FOLDER=$(SPARES_CHECKS)/scan_chains \
 	SHIFT_FOLDER=$(SPARES_CHECKS)/scan_shift
 
+# The top's abstract of the quad keeps its size, pins and obstructions but
+# for the spare nets' met2 wiring and the wells of the spares that replace
+# fill (release 1.3's record).
+SPARES_ABSTRACT_LAYERS := met2 nwell pwell
+
 # Each step is a line of its own, so that make -n runs only the steps that
 # are make; a failed step leaves a mark, and the steps after it still run.
 # checks_eco is one shell line that calls make, which make -n would run
@@ -52,6 +57,9 @@ CHECKS_ECO = $(MAKE) --no-print-directory checks_eco
 checks_spares:
 	@mkdir -p $(SPARES_CHECKS)/scan_chains; rm -f $(SPARES_CHECKS)/checks_spares.failed $(SPARES_CHECKS)/scan_chains/xmux_quad.txt
 	@$(MAKE) --no-print-directory spare_checks || touch $(SPARES_CHECKS)/checks_spares.failed
+	@python3 scripts/abstract_diff.py build/xmux_quad/views/xmux_quad.lef build/xmux_quad_spares/views/xmux_quad.lef \
+	    --may-change $(SPARES_ABSTRACT_LAYERS) > $(SPARES_CHECKS)/quad_abstract.log 2>&1 || touch $(SPARES_CHECKS)/checks_spares.failed; \
+	    cat $(SPARES_CHECKS)/quad_abstract.log
 	@$(SPARES_QUAD_ENV) CHECK_LEVEL=quad openroad -exit scripts/scan_chains.tcl || touch $(SPARES_CHECKS)/checks_spares.failed
 	@$(SPARES_QUAD_ENV) scripts/scan_shift.sh quad || touch $(SPARES_CHECKS)/checks_spares.failed
 	@$(SPARES_QUAD_ENV) CHECK_CONFIG=$(SPARES_QUAD_CONFIG) scripts/sta_check.sh capture_skew quad || touch $(SPARES_CHECKS)/checks_spares.failed
