@@ -307,14 +307,19 @@ layouts (``make checks_spares``).
        alone fail.
      - high
      - Clusters stand only on free sites with no held li1 or met1 shape
-       over any of their cells, a flip-flop's whole width included. A held
-       net is released only where no such site is within reach, under
-       release 1.2's rules (no clock net, no net of a path under 0.8 ns of
-       setup slack at ss, length at most 15% or 30 um over its start), and
-       is counted in the bound.
-     - ``spare_check.py`` item ``access``; the frozen check's
-       ``nets_rerouted`` goal in both sign-off configurations; the
-       held-wiring check in the runs from Q1 and T1 on. Not yet run.
+       over any of their cells, a flip-flop's whole width included. The
+       read channels hold almost no such site (run T4), so their clusters
+       stand on the row windows whose held nets are fewest and may all be
+       released under release 1.2's rules (no clock net, no net of a path
+       under 0.8 ns of setup slack at ss, length at most 15% or 30 um over
+       its start). At the top 18 channel clusters release 30 nets, which
+       are counted in the bound. The quad releases none.
+     - ``flow/spares/sites.py``; ``make spare_checks`` items ``access``
+       and ``li1``, on runs Q7 and T9: pass; runs T4, T5 and T9 (T9
+       routes in one attempt). The released nets' length bound is missed
+       by 5 of 30 in T9 (specification, "Length bounds"). The frozen
+       check's ``nets_rerouted`` goal in both sign-off configurations
+       (142 and 990): sign-off: TBD.
    * - SP-2
      - A tie from ``spare_c<k>_tie/HI`` to a NAND input can be drawn in
        li1, as release 1.2's held li1 signal shapes over fill show (runs
@@ -326,7 +331,8 @@ layouts (``make checks_spares``).
        shows that no ``spare_*`` net has an li1 wire and that no other
        net's li1 touches a spare. Release 1.4 keeps ``layers = ["li1",
        "via4", "met5"]`` in its frozen table.
-     - ``spare_check.py`` items ``li1`` and ``ties``. Not yet run.
+     - ``make spare_checks`` items ``li1`` and ``ties``, on runs Q7 and
+       T9: pass.
    * - SP-3
      - The 200 um reach cannot be met for the sequencers. A ``u_seq4`` cell
        at (2,345, 607) um in read channel A of bank column 1 is about
@@ -334,13 +340,16 @@ layouts (``make checks_spares``).
        channels, a sequencer fix needs about 0.7 mm of new wire through a
        full channel on a half-cycle SRAM read path.
      - medium
-     - At least one cluster in each read channel and in channel M in every
-       bank column, about 400 um apart, on sites by SP-1's rule, with the
-       channel's free met2 and met3 tracks counted. Where a unit's reach is
-       not met, the specification states its reach and the slack of the
-       paths that a fix would use (table "Reach by unit").
-     - ``spare_check.py`` item ``reach``; the runs from Q1 and T1 on.
-       Not yet run.
+     - Two clusters in each read channel and in channel M in every bank
+       column, about 340 um apart (a pitch of 400 um), on row windows by
+       SP-1's rule. The channels' free met2 and met3 tracks are not
+       counted. Where a unit's reach is not met, the specification states
+       its reach (table "Reach by unit", 14 unit areas of the top, held by
+       ``eco/spares/reach.txt``) and the slack of the paths that a fix
+       would use (TBD).
+     - ``make spare_checks`` item ``reach``, on runs Q7 and T9: pass with
+       the stated reach (quad 147.2 of 150 um; top 61 of 75 unit areas
+       within 200 um); runs Q1, Q2, T4, T5 and T9.
    * - SP-4
      - The nearest leaf net is often a valid row's clock gate output,
        which pulses only on a write, so a spare flip-flop there is not a
@@ -350,13 +359,19 @@ layouts (``make checks_spares``).
        of skew headroom and 0.005 ns of setup headroom.
      - high
      - Each spare flip-flop follows a reference register on a free-running
-       leaf with at least 0.8 ns of setup slack at ss and +0.05 ns of hold
-       slack at ff, one spare for each reference, within 40 um of it. Leaf
-       and chain nets are held to 15% or 30 um over their start length.
-       Clock slew and flat skew are checked before the first route.
-     - ``spare_check.py`` item ``flops``; ``make checks_spares`` (clock
-       tree and flat timing); the clocks check of both sign-off
-       configurations; the runs from Q1 and T1 on. Not yet run.
+       ``core_clk`` leaf with at least 0.8 ns of setup slack at ss and
+       0.15 ns of hold slack at its successor's scan input over every
+       corner and mode, one spare for each reference, within 40 um of it.
+       Leaf and chain nets are routed with bounds of 15% or 30 um over
+       their start length. Clock arrival and slew are checked before the
+       first route.
+     - ``make spare_checks`` item ``flops``, on runs Q7 and T9: pass
+       (farthest 39.98 and 39.92 um). The clock check before the first
+       route: top 76 leaves, +35.2 ps at ss, 77.2 ps at tt; quad 12
+       leaves, 13.4 ps and 82.8 ps. The length bound is missed by 22 of
+       76 leaves and 6 of 95 chain joints in T9 (specification, "Length
+       bounds"). ``make checks_spares`` (clock tree and flat timing): TBD;
+       the clocks check of both sign-off configurations: sign-off: TBD.
    * - SP-5
      - A spare flip-flop's SCE left on a held net is unwired, and routing
        and LVS fail. SCE tied low loads D = 0 in every shift cycle, and the
@@ -368,23 +383,29 @@ layouts (``make checks_spares``).
      - high
      - SCE is on the reference's scan-enable net, and the spare follows
        the reference in its chain, with no lockup latch. The reference's
-       Q, scan-enable and leaf nets and the spare's Q net are changed nets.
-       One repair round limited to the ECO's nets is allowed for in the
-       bounds.
-     - ``spare_check.py`` items ``flops`` and ``functional nets``;
-       ``make checks_spares`` (scan chains and scan shift); routing, LVS
-       and hold in shift at ff in both sign-off configurations; the runs
-       from Q1 and T1 on. Not yet run.
+       successor stands within 60 um, and its joint net drives at most
+       four loads, no two joints sharing a load (runs T2 and T3). The
+       reference's joint, scan-enable and leaf nets and the spare's Q net
+       are changed nets. One repair round limited to the ECO's nets is
+       allowed for in the bounds.
+     - ``make spare_checks`` items ``flops`` and ``nets``, on runs Q7 and
+       T9: pass; T9 hold before sign-off +0.137 ns at ff. ``make
+       checks_spares`` (scan chains and scan shift): TBD; routing, LVS and
+       hold in shift at ff in both sign-off configurations: sign-off: TBD.
    * - SP-n1
      - Utilization is tight. 1% of the top's laid-out cell count (132,315
        with taps) is about 15,200 um2, which takes 54.82% to 54.99%.
      - medium
-     - The count is based on the synthesized cells (top 464, quad 132),
-       in clusters of 14 spares and a tie cell (107.6 um2 a cluster). The
-       specification derives 6,456 to 7,207 um2 in all, and 54.89% to
-       54.90%, before the first run.
-     - ``make checks_spares`` (utilization); the frozen check's
-       ``cells_added`` goal in both sign-off configurations. Not yet run.
+     - The count was derived before the first run from the synthesized
+       cells (1%: top 464, quad 132, in clusters of 14 and a tie cell,
+       6,456 to 7,207 um2, 54.89% to 54.90%). It then grew to follow the
+       reach: 95 clusters at the top and 14 in the quad, each of ten
+       spares and a tie cell, with 85 and 12 tie cells of flip-flops,
+       12,796.0 um2 in all against the 15,895 um2 that 55.0% leaves.
+       Utilization: TBD.
+     - ``make checks_spares`` (utilization): TBD; the frozen check's
+       ``cells_added`` goal in both sign-off configurations (190 and
+       1,300): sign-off: TBD.
    * - SP-n2
      - met5 and via4 are said to stay, but nothing checks it. A
        ``[frozen]`` table without a ``layers`` entry passes a changed
@@ -392,7 +413,8 @@ layouts (``make checks_spares``).
      - medium
      - ``layers = ["via4", "met5"]`` in both frozen tables.
      - the frozen check of ``signoff/xmux_quad_spares.toml`` and
-       ``signoff/pickerel_xmux_spares.toml``. Not yet run.
+       ``signoff/pickerel_xmux_spares.toml``, whose frozen tables hold
+       ``layers = ["via4", "met5"]``: sign-off: TBD.
    * - SP-n3
      - The sign-off command's own core_clk skew figure is already 0.759 ns
        in release 1.2, above 0.70 ns, with no account of what it counts.
@@ -400,5 +422,7 @@ layouts (``make checks_spares``).
      - Skew is judged by the project's flat check, run on the 1.3 layouts.
        The checks manual explains the command's figure and the pair of
        sinks that sets it.
-     - ``make checks_spares`` (clock tree); the checks manual's section
-       "The sign-off command's core_clk skew figure". Not yet run.
+     - the checks manual's section "The sign-off command's core_clk skew
+       figure" (``scripts/command_skew.sh`` reproduces 0.699323 ns in
+       release 1.1 and 0.759259 ns in 1.2); ``make checks_spares`` (clock
+       tree): TBD; the command's figure on the 1.3 layouts: sign-off: TBD.

@@ -179,7 +179,10 @@ spares are an ECO on each level's routed layout. The quad's start from its
 final layout of release 1.1, which release 1.2 keeps, and the top's from
 the final layout of release 1.2 (run E34). Function does not change. The
 quad's pins, outline and pin order stay, so the top's wiring to the quads
-stays as well.
+stays as well. The top holds 95 clusters and the quad 14, each of ten
+spare cells and a tie cell. Measured figures come from the final layouts
+of runs Q7 (quad) and T9 (top) in the run record "Spare cells (release
+1.3)".
 
 Masks
 ~~~~~
@@ -213,33 +216,33 @@ cell.
 Count and area
 ~~~~~~~~~~~~~~
 
-Each level gets spare cells for 1% of its synthesized cells (the README's
-size row), in clusters of 14 spare cells and one tie cell.
+Each level gets as many clusters as its reach needs (see Sites and Reach
+below). A cluster holds one spare cell of each of ten kinds and one tie
+cell, and a spare flip-flop that stands away from its cluster has a tie
+cell of its own (see Names). The share is taken of each level's
+synthesized cells (the README's size row).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Synthesized cells
-     - 1%
-     - Clusters of 14
+     - Clusters
      - Spare cells
+     - Share
+     - Tie cells
    * - top
      - 46,413
-     - 464
-     - 33
-     - 462
+     - 95
+     - 950
+     - 2.05%
+     - 180 (95 of clusters, 85 of flip-flops)
    * - quad (placed three times)
      - 13,230
-     - 132
-     - 9 or 10
-     - 126 or 140
-
-Where reach (below) needs more clusters than the count gives, the layout
-flow may shrink clusters to 12 spare cells and place more of them, so that
-the count stays about 1%. A cluster of 12 keeps its flip-flop and its tie
-cell. The range is therefore 33 to 39 clusters at the top (462 to 468
-spare cells) and 9 to 11 in the quad (126 to 140).
+     - 14
+     - 140
+     - 1.06%
+     - 26 (14 of clusters, 12 of flip-flops)
 
 Cell sizes are taken from the kit's cell LEF. Every cell is one row high
 (2.72 um).
@@ -250,99 +253,66 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
    * - Cell
      - Width (um)
      - Area (um2)
-     - In a cluster
-     - Area in a cluster (um2)
-   * - ``sky130_fd_sc_hd__inv_2``
-     - 1.38
-     - 3.754
-     - 2
-     - 7.507
-   * - ``sky130_fd_sc_hd__nand2_1``
-     - 1.38
-     - 3.754
-     - 2
-     - 7.507
-   * - ``sky130_fd_sc_hd__nor2_1``
-     - 1.38
-     - 3.754
-     - 2
-     - 7.507
-   * - ``sky130_fd_sc_hd__nor2b_1``
-     - 2.30
-     - 6.256
-     - 2
-     - 12.512
-   * - ``sky130_fd_sc_hd__a21oi_1``
-     - 1.84
-     - 5.005
-     - 1
-     - 5.005
-   * - ``sky130_fd_sc_hd__o21ai_1``
-     - 1.84
-     - 5.005
-     - 1
-     - 5.005
    * - ``sky130_fd_sc_hd__mux2_1``
      - 4.14
-     - 11.261
-     - 1
      - 11.261
    * - ``sky130_fd_sc_hd__xor2_1``
      - 3.22
      - 8.758
-     - 1
-     - 8.758
    * - ``sky130_fd_sc_hd__buf_4``
      - 2.76
      - 7.507
-     - 1
-     - 7.507
+   * - ``sky130_fd_sc_hd__nor2b_1``
+     - 2.30
+     - 6.256
+   * - ``sky130_fd_sc_hd__a21oi_1``
+     - 1.84
+     - 5.005
+   * - ``sky130_fd_sc_hd__o21ai_1``
+     - 1.84
+     - 5.005
+   * - ``sky130_fd_sc_hd__nand2_1``
+     - 1.38
+     - 3.754
+   * - ``sky130_fd_sc_hd__nor2_1``
+     - 1.38
+     - 3.754
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 1.38
+     - 3.754
    * - ``sky130_fd_sc_hd__sdfrtp_1``
      - 11.50
-     - 31.280
-     - 1
      - 31.280
    * - ``sky130_fd_sc_hd__conb_1`` (tie)
      - 1.38
      - 3.754
-     - 1
-     - 3.754
-   * - Cluster of 14
-     - 39.56
+   * - Cluster: ten spares and a tie cell
      -
-     - 15 cells
-     - 107.603
-
-A cluster of 12 leaves out two gates of at least 1.38 um each, so it takes
-at most 36.80 um of row and 100.096 um2.
+     - 90.086
 
 .. list-table::
    :header-rows: 1
 
-   * - Clusters (top, quad)
-     - Top (um2)
-     - Quad (um2)
-     - Quad x 3 (um2)
-     - Total (um2)
-     - Utilization
-   * - 33 and 9 of 14
-     - 3,550.9
-     - 968.4
-     - 2,905.3
-     - 6,456.2
-     - 54.89%
-   * - 33 and 10 of 14
-     - 3,550.9
-     - 1,076.0
-     - 3,228.1
-     - 6,779.0
-     - 54.90%
-   * - 39 and 11 of 12 (at most)
-     - 3,903.7
-     - 1,101.1
-     - 3,303.2
-     - 7,206.9
-     - 54.90%
+   * - Level
+     - Clusters (um2)
+     - Flip-flops' own tie cells (um2)
+     - Level (um2)
+     - In the block (um2)
+   * - top
+     - 95 x 90.086 = 8,558.2
+     - 85 x 3.754 = 319.1
+     - 8,877.3
+     - 8,877.3
+   * - quad
+     - 14 x 90.086 = 1,261.2
+     - 12 x 3.754 = 45.0
+     - 1,306.3
+     - 3,918.8 (three quads)
+   * - Total
+     -
+     -
+     -
+     - 12,796.0
 
 Utilization is counted as the project's utilization check counts it: the
 area of every standard cell of the top and, three times, of the quad, with
@@ -351,9 +321,21 @@ top's core area. On release 1.2's layout (run E34, ``make checks_eco``) the
 check reads 839,473 um2 of top cells, 223,247 um2 of quad cells three times,
 3,414,462 um2 of SRAMs and a core of 8,981,039 um2, which gives 54.82%.
 Spare cells take the place of fill, so their whole area is added. The
-limit of 55.0% leaves 15,895 um2 over release 1.2, and after the largest
-case above 8,689 um2 remain for the ECO's repair buffers and antenna
-diodes.
+limit of 55.0% leaves 15,895 um2 over release 1.2. The spares take
+12,796.0 um2 of it, and the two inverter pairs that the top's ECO removes
+(see Inverter pairs of release 1.2) give back 25.0 um2. Utilization of
+release 1.3: TBD (``make checks_spares``).
+
+The count was first derived before the first layout run, from the plan's
+1% of each level's synthesized cells: 464 spare cells at the top and 132
+in the quad, in clusters of 14 spare cells and a tie cell (107.6 um2 a
+cluster). That gave 33 clusters at the top and 9 or 10 in the quad,
+6,456 to 7,207 um2 in all, and a utilization of 54.89% to 54.90% against
+the limit of 55.0%. The layout runs showed that so few clusters cannot
+give the plan's reach. The cover of each level's logic cells by the reach
+needed 14 clusters in the quad and, with the clusters of the channels
+between SRAM rows, 95 at the top (runs Q1, Q2, T4 and T5). The count
+therefore followed the reach, and the clusters became smaller (see Mix).
 
 Mix
 ~~~
@@ -365,22 +347,6 @@ Mix
      - Cell
      - In a cluster
      - Use
-   * - ``inv``
-     - ``inv_2``
-     - 2
-     - An inverted select or enable.
-   * - ``nand2``, ``nor2``
-     - ``nand2_1``, ``nor2_1``
-     - 2 each
-     - Plain logic. Two of them build a wider gate.
-   * - ``nor2b``
-     - ``nor2b_1``
-     - 2
-     - A signal gated by an enable.
-   * - ``a21oi``, ``o21ai``
-     - ``a21oi_1``, ``o21ai_1``
-     - 1 each
-     - An AND-OR or OR-AND correction.
    * - ``mux2``
      - ``mux2_1``
      - 1
@@ -393,6 +359,22 @@ Mix
      - ``buf_4``
      - 1
      - A long wire of a fix.
+   * - ``nor2b``
+     - ``nor2b_1``
+     - 1
+     - A signal gated by an enable.
+   * - ``a21oi``, ``o21ai``
+     - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - An AND-OR or OR-AND correction.
+   * - ``nand2``, ``nor2``
+     - ``nand2_1``, ``nor2_1``
+     - 1 each
+     - Plain logic. Two of them build a wider gate.
+   * - ``inv``
+     - ``inv_2``
+     - 1
+     - An inverted select or enable.
    * - ``flop``
      - ``sdfrtp_1``
      - 1
@@ -405,24 +387,41 @@ scan-replaced to ``sdfrtp_1``), 7 ``nor2_1``, 6 each of ``o31ai_1``,
 and ``nand2_1``, 2 each of ``or4b_1`` and ``and2_0``, and one each of
 ``or3_1``, ``o21bai_1``, ``nor4_1``, ``nor3_1``, ``nand2b_1`` and
 ``a21boi_0``. The clusters keep its main kinds: gating by ``nor2b``, AND-OR
-and OR-AND gates, inverters, 2-input NAND and NOR, and a flip-flop with
+and OR-AND gates, an inverter, 2-input NAND and NOR, and a flip-flop with
 reset. They add a MUX2 and an XOR2 for a select fix and a compare fix,
 which would otherwise take three or four spares each. Wider gates,
 such as the patch's ``o31ai``, ``o211ai`` and ``or4``, are built from two
 spares. Gates are of drive 1, enough for the few nearby loads of a fix's
-gate. The inverters are of drive 2 and the buffer of drive 4, for the
+gate. The inverter is of drive 2 and the buffer of drive 4, for the
 longer nets that a fix draws from a cluster up to its reach away.
+
+A cluster holds one of each kind. The first plan had two each of the
+inverter, NAND, NOR and ``nor2b``, and these second cells are dropped. The
+reach is set by the number of clusters and not by their size, so more
+clusters of fewer cells give it. Clusters of 14 in the same numbers would
+take 15,195.8 um2 of the 15,895 um2 that the utilization limit leaves,
+where clusters of ten take 12,796.0 um2.
 
 Names
 ~~~~~
 
-Every spare cell is ``spare_c<k>_<type>_<n>`` and every tie cell
-``spare_c<k>_tie``, where ``k`` is the cluster's number within its level,
-``type`` is the spare's name in the table above, and ``n`` counts from 0
-within the cluster. A cluster's nets are ``spare_c<k>_lo`` and
-``spare_c<k>_hi`` (the tie cell's outputs) and ``spare_c<k>_q`` (the
-flip-flop's output). The frozen check and the hand-off select spares by
-``spare_*``. The quad's spares carry these names in the quad's own layout.
+Every spare cell is ``spare_c<k>_<type>_0`` and every tie cell
+``spare_c<k>_tie``, where ``k`` is the cluster's number within its level
+and ``type`` is the spare's name in the table above: ``mux2``, ``xor2``,
+``buf``, ``nor2b``, ``a21oi``, ``o21ai``, ``nand2``, ``nor2``, ``inv`` or
+``flop``. A cluster's nets are ``spare_c<k>_lo`` and ``spare_c<k>_hi``
+(the tie cell's outputs) and ``spare_c<k>_q`` (the flip-flop's output).
+
+A spare flip-flop stands beside its reference register (see Spare
+flip-flops), often far from its cluster. One that stands more than 50 um
+(Manhattan, between cell origins) from its cluster's tie cell has a tie
+cell of its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1``
+and ``spare_c<k>_hi_1``, so that no tie net runs across the die. In run T1
+tie nets ran 700 um to flip-flops in the east strip and shorted there.
+85 of the top's 95 spare flip-flops and 12 of the quad's 14 have one.
+
+The frozen check and the hand-off select spares by ``spare_*``. The quad's
+spares carry these names in the quad's own layout.
 
 Ties
 ~~~~
@@ -484,8 +483,10 @@ an input is tied high.
      - drives HI
      -
 
-Gate outputs are left unconnected, with no net. No spare pin is on a
-functional net, except the flip-flop's CLK, SCE and SCD.
+A spare flip-flop with a tie cell of its own takes D from
+``spare_c<k>_lo_1`` and ``RESET_B`` from ``spare_c<k>_hi_1``. Gate outputs
+are left unconnected, with no net. No spare pin is on a functional net,
+except the flip-flop's CLK, SCE and SCD.
 
 Sites
 ~~~~~
@@ -493,32 +494,50 @@ Sites
 A cluster stands only on free sites, that is on the fill of the routed
 layout, where no held li1 or met1 shape lies over any of its cells. For a
 flip-flop that holds over its whole width, since the flip-flop has met1 of
-its own. No held net is then released or shorted. Only where no such site
-is within reach may a held net be released, under release 1.2's rules. A
-clock net is never released, nor a net of a path with less than 0.8 ns of
-setup slack at ss. A released net comes back at most 15% or 30 um longer
-than its start length, whichever is larger. It is named among the changed
-nets and counted in the bound of rerouted nets.
+its own. No held net is then released or shorted.
 
-Only the changed nets are routed: the tie nets, the spares' Q nets, and
-the references' Q, leaf and scan-enable nets that gain a pin (below).
-Every other net is held as the start layout routes it, and met1 is the
-lowest routing layer.
+The clusters' centres come from a greedy cover of each level's logic cells
+(see Reach) by discs of the reach less 25 um, centred on points of a 20 um
+grid near which a cluster's gates find free sites. Each new centre takes
+the most logic cells that no earlier disc covers, until every cell that a
+disc can reach is covered (runs Q1, Q2 and T4). A cluster's gates and tie
+cell stand within 25 um (Manhattan) of its centre, or within 50 um where
+no nearer site is free. The cover's margin of 25 um allows for that
+spread.
+
+The read channels A and B, between SRAM rows, hold almost no such site.
+Their fill lies under held met1 almost everywhere (bank column 0: 0 free
+sites of 58,826 fill sites in channel A, 0 of 56,859 in channel B, run
+T4). There, and in channel M, each bank column gets two clusters about
+340 um apart (a pitch of 400 um over a 683 um column). Each such cluster
+stands on the single-row window within 120 um of its place whose covering
+held nets are fewest and may all be released, the nearest window among
+equals. A clock net is never released, nor a net of a path with less than
+0.8 ns of setup slack at ss. The top's 18 channel clusters release 30 held
+nets, which are routed again with their start lengths as bounds (15% or
+30 um over, whichever is larger). They are named among the changed nets
+and counted in the bound of rerouted nets. At each open spare output of a
+channel cluster one mcon's met1 cover is kept free of the routed nets, so
+that a later change can still reach it (run T9). The plan also asks that
+the channel's free met2 and met3 tracks at each such cluster be counted.
+They are not counted in the 1.3 runs. The quad has no channel cluster and
+releases no net.
+
+Only the changed nets are routed: the tie nets, the spares' Q nets, the
+references' chain joint, leaf and scan-enable nets that gain a pin (see
+Spare flip-flops), the released nets and, at the top, the input nets of
+the removed inverter pairs. Every other net is held as the start layout
+routes it, and met1 is the lowest routing layer.
 
 Reach
 ~~~~~
 
-Each unit's area gets clusters in proportion to its logic cells, so that no
-logic cell of the top lies farther than 200 um from a cluster's centre, and
-no logic cell of the quad farther than 150 um. A cell's distance is taken
-from its origin to the centre of the nearest cluster, the mean of that
-cluster's spare cells' origins. The sequencers' read channels (A and B)
-and channel M get at least one cluster in each bank column, about 400 um
-apart along the channel, on sites found by the rule above. The free met2
-and met3 tracks of the channel at each such cluster are counted, because a
-fix there must run its wires along the channel. Where a unit's reach
-cannot be met, this specification states the unit's reach and the setup
-slack at ss of the paths that a fix would use.
+The plan's targets are that no logic cell of the top lies farther than
+200 um from a cluster's centre, and no logic cell of the quad farther than
+150 um. A cell's distance is taken in a straight line from its origin to
+the centre of the nearest cluster, the mean of the origins of that
+cluster's spare gates. The spare flip-flop stands by its reference and the
+tie cells are left out (run Q1).
 
 A unit is the first component of a cell's name, up to the first ``/`` at
 the top and up to the first ``.`` in the quad, whose layout netlist is
@@ -527,10 +546,20 @@ form the unit ``top``. Logic cells are all standard cells but fill, taps,
 antenna diodes, spares and the clock trees' cells (the buffers, inverters
 and gates that drive a clock pin). The cell counts below are those of the
 start layouts: release 1.2's top (run E34, 74,558 logic cells and 2,957
-clock-tree cells) and release 1.1's quad (14,346 and 1,426). The layout
-flow and the spare check read the same targets from
-``eco/spares/reach.txt``. The measured reach and the run that measured it
-come from the 1.3 layout runs.
+clock-tree cells) and release 1.1's quad (14,346 and 1,426).
+
+The quad meets 150 um in every unit (largest 147.2 um). At the top, 61 of
+75 unit areas meet 200 um. The 14 unit areas that miss it lie in the read
+channels, at the channels' middles, and in the strip south of the quads
+(the unit ``top``), where the fill is under held wiring. For each of them
+``eco/spares/reach.txt`` states the reach that the spare check holds it
+to (column Stated). Every other unit is held to the plan's target. The
+layout flow plans the clusters with the plan's targets alone. The setup
+slack at ss of the paths that a fix in these units would use is given in
+the run record "Spare cells (release 1.3)": TBD. Measured is the spare
+check's figure (``make spare_checks``) on the final layouts of runs Q7 and
+T9. The 30 reset stages and ``u_core_reset`` share one row, with the
+largest of their figures.
 
 .. list-table:: Reach by unit
    :header-rows: 1
@@ -539,338 +568,394 @@ come from the 1.3 layout runs.
      - Unit
      - Logic cells
      - Target
+     - Stated
      - Measured
      - Run
    * - top
      - ``u_alloc0``
      - 2,945
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 184.6 um
+     - T9
    * - top
      - ``u_alloc1``
      - 3,057
      - 200 um
-     - TBD
-     - TBD
+     - 250 um
+     - 249.1 um
+     - T9
    * - top
      - ``u_alloc2``
      - 2,932
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 169.3 um
+     - T9
    * - top
      - ``u_alloc3``
      - 2,825
      - 200 um
-     - TBD
-     - TBD
+     - 210 um
+     - 206.3 um
+     - T9
    * - top
      - ``u_alloc4``
      - 2,925
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 188.6 um
+     - T9
    * - top
      - ``u_alloc5``
      - 2,941
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 185.2 um
+     - T9
    * - top
      - ``u_arbiter``
      - 650
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 188.3 um
+     - T9
    * - top
      - ``u_bank0``
      - 60
      - 200 um
-     - TBD
-     - TBD
+     - 270 um
+     - 264.0 um
+     - T9
    * - top
      - ``u_bank1``
      - 51
      - 200 um
-     - TBD
-     - TBD
+     - 260 um
+     - 255.8 um
+     - T9
    * - top
      - ``u_bank2``
      - 49
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 177.7 um
+     - T9
    * - top
      - ``u_bank3``
      - 51
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 186.6 um
+     - T9
    * - top
      - ``u_bank4``
      - 36
      - 200 um
-     - TBD
-     - TBD
+     - 210 um
+     - 209.1 um
+     - T9
    * - top
      - ``u_bank5``
      - 47
      - 200 um
-     - TBD
-     - TBD
+     - 210 um
+     - 205.9 um
+     - T9
    * - top
      - ``u_bank6``
      - 60
      - 200 um
-     - TBD
-     - TBD
+     - 210 um
+     - 201.0 um
+     - T9
    * - top
      - ``u_bank7``
      - 46
      - 200 um
-     - TBD
-     - TBD
+     - 220 um
+     - 210.6 um
+     - T9
    * - top
      - ``u_bank8``
      - 50
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 172.2 um
+     - T9
    * - top
      - ``u_bank9``
      - 51
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 183.3 um
+     - T9
    * - top
      - ``u_bank10``
      - 49
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 155.0 um
+     - T9
    * - top
      - ``u_bank11``
      - 55
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 173.2 um
+     - T9
    * - top
      - ``u_config``
      - 3,048
      - 200 um
-     - TBD
-     - TBD
+     - 250 um
+     - 243.2 um
+     - T9
    * - top
      - ``u_grid``
      - 784
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 167.5 um
+     - T9
    * - top
      - ``u_head0``
      - 393
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 169.7 um
+     - T9
    * - top
      - ``u_head1``
      - 401
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 178.2 um
+     - T9
    * - top
      - ``u_head2``
      - 389
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 172.1 um
+     - T9
    * - top
      - ``u_head3``
      - 385
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 171.8 um
+     - T9
    * - top
      - ``u_head4``
      - 386
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 135.2 um
+     - T9
    * - top
      - ``u_head5``
      - 394
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 145.2 um
+     - T9
    * - top
      - ``u_head6``
      - 391
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 136.8 um
+     - T9
    * - top
      - ``u_head7``
      - 384
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 162.9 um
+     - T9
    * - top
      - ``u_head8``
      - 393
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 175.0 um
+     - T9
    * - top
      - ``u_head9``
      - 407
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 176.6 um
+     - T9
    * - top
      - ``u_head10``
      - 396
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 179.3 um
+     - T9
    * - top
      - ``u_head11``
      - 396
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 177.2 um
+     - T9
    * - top
      - ``u_ro_stage1``
      - 73
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 185.2 um
+     - T9
    * - top
      - ``u_ro_stage2``
      - 73
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 168.9 um
+     - T9
    * - top
      - ``u_ro_stage3``
      - 73
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 173.0 um
+     - T9
    * - top
      - ``u_seq0``
      - 3,821
      - 200 um
-     - TBD
-     - TBD
+     - 250 um
+     - 244.3 um
+     - T9
    * - top
      - ``u_seq1``
      - 3,802
      - 200 um
-     - TBD
-     - TBD
+     - 260 um
+     - 254.5 um
+     - T9
    * - top
      - ``u_seq2``
      - 3,982
      - 200 um
-     - TBD
-     - TBD
+     - 260 um
+     - 254.6 um
+     - T9
    * - top
      - ``u_seq3``
      - 3,616
      - 200 um
-     - TBD
-     - TBD
+     - 210 um
+     - 204.0 um
+     - T9
    * - top
      - ``u_seq4``
      - 3,661
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 194.9 um
+     - T9
    * - top
      - ``u_seq5``
      - 4,528
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 198.7 um
+     - T9
    * - top
      - ``u_xbar``
      - 2,634
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 182.9 um
+     - T9
    * - top
      - ``u_<unit>_reset`` (30 stages) and ``u_core_reset``
      - 33
      - 200 um
-     - TBD
-     - TBD
+     - 200 um
+     - 161.4 um
+     - T9
    * - top
      - ``top`` (cells outside a unit)
      - 20,835
      - 200 um
-     - TBD
-     - TBD
+     - 420 um
+     - 419.0 um
+     - T9
    * - quad
      - ``g_lane[0]``
      - 1,055
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 136.3 um
+     - Q7
    * - quad
      - ``g_lane[1]``
      - 1,055
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 138.9 um
+     - Q7
    * - quad
      - ``g_lane[2]``
      - 1,055
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 147.2 um
+     - Q7
    * - quad
      - ``g_lane[3]``
      - 1,055
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 145.6 um
+     - Q7
    * - quad
      - ``u_counters``
      - 272
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 137.1 um
+     - Q7
    * - quad
      - ``u_lower_shadow``
      - 225
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 108.1 um
+     - Q7
    * - quad
      - ``u_upper_shadow``
      - 225
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 118.3 um
+     - Q7
    * - quad
      - ``u_fwd_reset``
      - 2
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 31.3 um
+     - Q7
    * - quad
      - ``u_read_reset``
      - 2
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 32.5 um
+     - Q7
    * - quad
      - ``top`` (cells outside a unit)
      - 9,400
      - 150 um
-     - TBD
-     - TBD
+     - 150 um
+     - 147.2 um
+     - Q7
 
 The quad's target holds in each of its three places at the top, since the
 quad's spares serve the quad alone.
@@ -886,27 +971,104 @@ chosen as follows.
 
 1. The reference is on a free-running ``core_clk`` leaf, a net driven by a
    clock buffer with no clock gate between that buffer and the clock's
-   port. In the quad it is never on the leaf of a ``fwd_clk`` capture
-   flip-flop.
-2. The reference has at least 0.8 ns of setup slack at ss, and at least
-   the sign-off margin of +0.05 ns of hold slack at ff in both modes at
-   its chain successor's scan input, where the spare's joint will be.
-3. Its successor in the chain is a scan flip-flop, not a lockup latch.
-4. A reference takes one spare, and the spare stands within 40 um of it.
+   port. It is clocked by ``core_clk`` alone, so in the quad it is never
+   a ``fwd_clk`` capture flip-flop.
+2. The reference has at least 0.8 ns of setup slack at ss, the worse of
+   its D pin's and of the paths from its Q. It has at least 0.15 ns of
+   hold slack at its chain successor's scan input, where the spare's joint
+   will be, over every corner and mode.
+3. It is not a synchronizer stage.
+4. Its successor in the chain is a scan flip-flop, not a lockup latch, and
+   stands within 60 um of it (run T2: a 150 um joint in the east strip
+   could not be routed past the held wiring).
+5. Its joint net, the successor's scan-input net, drives at most four
+   loads, and no two joint nets that take a spare share a load (run T3:
+   two joint nets of six and four loads met at one cell's pins).
+6. A reference takes one spare, and the spare stands within 40 um of it
+   (Manhattan, between cell origins). The farthest stands 39.92 um from
+   its reference at the top and 39.98 um in the quad.
 
 The spare takes the reference's leaf net on CLK, its scan-enable net on
 SCE, and the next place in its chain. The reference's Q drives the spare's
 SCD, and the spare's Q (``spare_c<k>_q``) drives the SCD of the
 reference's former successor. No clock cell and no lockup latch is added.
-In release 1.2 the chains hold 3,399 to 3,406 flip-flops, so 1% is 34
-flip-flops. The spare flip-flops are spread evenly over the eight chains
-(at the top 4 or 5 a chain, in the quad 1 or 2), so the spread between the
-shortest and the longest chain grows by at most 4 flip-flops, to at
-most 11. The leaf, scan-enable and chain nets that gain a pin are changed
-nets. Each rerouted leaf or chain net is held to 15% or 30 um over its
-start length, whichever is larger. Clock slew (150 ps at tt) and the flat
-``core_clk`` skew (0.636 ns of 0.70 ns in release 1.2) are checked before
-the first route.
+The spares are spread so that, at each level, the chains' additions stay
+within two of each other where references allow. The top's chain
+segments held 1,539 to 1,546 flip-flops and now hold 1,550 to 1,558. The
+quad's held 620 or 621 and now hold 620 to 625. The balance of the whole
+chains within 1% is judged by ``make checks_spares``.
+
+References are scarce where the clusters are, since most registers of the
+SRAM area sit on clock gates' leaves or on paths under 0.8 ns. The median
+distance from a spare flip-flop's reference to its cluster's centre is
+426 um at the top (largest 1,952 um) and 162 um in the quad (largest
+472 um). Measured from the registers instead, half of the top's 12,326
+registers have a spare flip-flop within 87 um and all within 866 um. In
+the quad the figures are 89 um and 346 um.
+
+The leaves that gain a spare's clock pin are checked before the first
+route, on the start's parasitics with each leaf loaded by its spare's
+clock pin and wire. At the top 76 leaves take a spare flip-flop, the
+arrival at their sinks rises by at most 35.2 ps at ss, and clock slew is
+at most 77.2 ps at tt against 150 ps. In the quad 12 leaves take one, with
+13.4 ps and 82.8 ps. The flat ``core_clk`` skew (0.636 ns of 0.70 ns in
+release 1.2) is judged by ``make checks_spares`` on the 1.3 layouts.
+
+Length bounds
+~~~~~~~~~~~~~
+
+The plan holds each rerouted leaf and chain net to 15% or 30 um over its
+start length, whichever is larger, and the released nets likewise. The
+routes give every changed net that bound, but the router does not hold
+all of them, so the plan's rule is missed. In run T9, 48 of the 275 start
+nets that were routed again end over their bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets routed again
+     - Over the bound
+     - Largest excess
+   * - Clock leaves
+     - 22 of 76
+     - 89.9 um
+   * - Scan-enable nets
+     - 15 of 74
+     - 198.1 um
+   * - Chain joints
+     - 6 of 95
+     - 74.1 um
+   * - Released nets
+     - 5 of 30
+     - 100.1 um
+
+What this costs is judged by the sign-off's clock and timing checks and by
+the project's flat checks (``make checks_spares``).
+
+Inverter pairs of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before it places the spares, the top's ECO removes release 1.2's repair
+inverter pairs that no longer gain: pairs on paths under 0.15 ns of setup
+slack at ss whose driver and loads lie within 100 um, so that no long wire
+needs them. The pair's driver takes its loads again. Two pairs qualify,
+both in the read-back value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Cells
+     - Path
+   * - ``rebuffer310``, ``rebuffer312``
+     - ``inv_2``, ``clkinv_4``
+     - ``read2_value[5]``
+   * - ``rebuffer315``, ``rebuffer318``
+     - ``inv_2``, ``clkinv_4``
+     - ``read2_value[3]``
+
+The four cells (25.0 um2) stand under ``except`` in the top's frozen
+table with their reason.
 
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
@@ -924,5 +1086,7 @@ Power
 
 The spare gates' inputs are tied and do not toggle, so the gates draw
 leakage only. The spare flip-flops' clock pins toggle with their leaves,
-and in shift their Q follows the chain. The spares' leakage at tt is
-reported on its own: TBD (from the 1.3 sign-off).
+and in shift their Q follows the chain. At tt the quad's 166 spare and tie
+cells leak 0.772 nW, and its 14 spare flip-flops draw 81.0 uW of internal
+and switching power at the default activity, since their clock pins
+toggle. The top's figures: TBD.
