@@ -130,6 +130,7 @@ expect_failure spares_tie_level '^FAIL ties: .*spare_c0_nor2_0/A on spare_c0_hi'
 expect_failure spares_tie_functional '^FAIL nets: .*spare_c0_nand2_1/B on u_a/in' spare_check bad_tie_functional
 expect_failure spares_output_net '^FAIL ties: .*spare_c1_inv_0/Y \(output\) on u_b/spare_out' spare_check bad_output_net
 expect_failure spares_flop_gated '^FAIL flops: .*u_b/clock_gate/GCLK' spare_check bad_flop_gated
+expect_failure spares_flop_inverted '^FAIL flops: .*the joint inverts the chain' spare_check bad_flop_inverted
 expect_failure spares_flop_sce '^FAIL flops: .*spare_c1_flop_0/SCE on test_mode' spare_check bad_flop_sce
 expect_failure spares_li1_spare '^FAIL li1: .*spare_c0_lo: li1 wire' spare_check bad_li1_spare
 expect_failure spares_li1_other '^FAIL li1: .*u_a/in: li1 wire over spare_c0_' spare_check bad_li1_other

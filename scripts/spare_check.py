@@ -31,6 +31,8 @@ FLOP_PINS = ("CLK", "SCE", "SCD")
 CLOCK_DRIVER = re.compile(r"__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|inv|bufinv)_\d+$")
 # Cells that a hold repair may put into a chain joint; they pass the bit unchanged.
 JOINT_CELL = re.compile(r"__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d+|clkdlybuf4s\d+)_\d+$")
+# and the inverter pairs of repair, which must come in pairs
+JOINT_INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
 NOT_LOGIC = re.compile(r"__(fill|decap|tap\w*|diode|fakediode|lpflow_decapkapwr)_")
 
 MET1_SPACING_UM = 0.14
@@ -937,16 +939,20 @@ def is_flop(layout, comp):
 # into a chain joint
 def chain_source(layout, net):
     joints = 0
+    inverted = False
     for _ in range(16):
         found = drivers(layout, net)
         if len(found) != 1:
             return None, joints, f"{net} has {len(found)} drivers"
         comp, pin, master = found[0]
-        if master and JOINT_CELL.search(master) and layout.pin_net.get((comp, "A")):
+        if master and (JOINT_CELL.search(master) or JOINT_INVERTER.search(master)) and layout.pin_net.get((comp, "A")):
             joints += 1
+            inverted ^= bool(JOINT_INVERTER.search(master))
             net = layout.pin_net[(comp, "A")]
             continue
         if master and pin == "Q" and is_flop(layout, comp):
+            if inverted:
+                return None, joints, f"{net}: the joint inverts the chain"
             return comp, joints, None
         return None, joints, f"{net} is driven by {comp}/{pin}, not by a scan flop's Q"
     return None, joints, f"{net}: joint cells do not end"
@@ -954,18 +960,24 @@ def chain_source(layout, net):
 
 def chain_sink(layout, net, source):
     joints = 0
+    inverted = False
     for _ in range(16):
         loads = [(comp, pin) for comp, pin in layout.nets.get(net, ([], ""))[0] if (comp, pin) != source]
         if len(loads) != 1:
             return None, joints, f"{net} has {len(loads)} loads"
         comp, pin = loads[0]
         master = layout.components.get(comp, ("", None))[0]
-        if comp != "PIN" and JOINT_CELL.search(master) and pin == "A" and layout.pin_net.get((comp, "X")):
+        output = "Y" if comp != "PIN" and JOINT_INVERTER.search(master) else "X"
+        if comp != "PIN" and (JOINT_CELL.search(master) or JOINT_INVERTER.search(master)) and pin == "A" \
+                and layout.pin_net.get((comp, output)):
             joints += 1
-            source = (comp, "X")
+            inverted ^= output == "Y"
+            source = (comp, output)
             net = layout.pin_net[source]
             continue
         if comp != "PIN" and pin == "SCD" and is_flop(layout, comp):
+            if inverted:
+                return None, joints, f"{net}: the joint inverts the chain"
             return comp, joints, None
         return None, joints, f"{net} goes to {comp}/{pin}, not to a scan flop's SCD"
     return None, joints, f"{net}: joint cells do not end"

@@ -27,6 +27,10 @@ SPREAD = 25000
 FLOP_REACH = 40000
 # a cluster's gates stand at most this far from its centre (nm, Manhattan)
 GATE_REACH = 25000
+# first choice: a reference with a free place this near (nm, Manhattan)
+FLOP_NEAR = 15000
+# ... among the references this near the cluster's centre (nm)
+NEAR_FIRST = 200000
 # a reference's chain successor stands at most this far from it (nm)
 JOINT_REACH = 60000
 # a channel cluster's window lies this near its place along the channel (nm)
@@ -470,10 +474,16 @@ def main():
         flop = None
         # chains stay within two of each other at each level where a
         # reference allows it
-        tries = [(slack, r) for slack in (1, 3) for r in order]
-        for slack, (name, rx, ry, chain, nxt, leaf, loads) in tries:
+        # A reference with a free place for the flop close by comes first:
+        # the leaf's new wire is then short (run T9: leaves that gained up
+        # to 40 um came back 30 to 120 um longer, and one reached 159.7 ps
+        # of clock slew at tt).
+        tries = [(near, slack, r) for near in (FLOP_NEAR, FLOP_REACH) for slack in (1, 3) for r in order]
+        for near, slack, (name, rx, ry, chain, nxt, leaf, loads) in tries:
             if flop is not None:
                 break
+            if near == FLOP_NEAR and abs(rx - cx) + abs(ry - cy) > NEAR_FIRST:
+                continue
             if name in used_references or name in used_successors or nxt in used_references:
                 continue
             # no two joint nets share a load cell
@@ -481,7 +491,7 @@ def main():
                 continue
             if chain_adds[chain] > lowest + slack:
                 continue
-            spot = place_near(rx, ry, flop_sites, FLOP_REACH)
+            spot = place_near(rx, ry, flop_sites, near)
             if spot is None:
                 continue
             distance, row_y, first = spot

@@ -242,6 +242,14 @@ def main():
         case.connect("u_b/gated_clk", register, "CLK")
     write("bad_flop_gated.def", case)
 
+    # a chain joint that inverts: one inverter in place of the hold buffer
+    case = copy.deepcopy(base)
+    _, x, y, orient = case.components["hold_1"]
+    case.components["hold_1"] = (KIT + "inv_1", x, y, orient)
+    case.disconnect("hold_1", "X")
+    case.connect("net_hold_1", "hold_1", "Y")
+    write("bad_flop_inverted.def", case)
+
     # a spare flop's scan enable on another net than its reference's
     case = copy.deepcopy(base)
     case.disconnect("spare_c1_flop_0", "SCE")
