@@ -44,19 +44,18 @@ channel clusters, P the inverter pairs removed.
      - Cells removed
      - Nets rerouted (bound)
    * - xmux_quad
-     - 14, 14, 10, 0, 0
-     - 154 + 10 + 14 + 11 = 189, bound 190
+     - 14, 14, 13, 0, 0
+     - 154 + 13 + 14 + 11 = 192
      - 0
-     - 62 + 42 + 28 + 10 = 142
+     - 68 + 42 + 28 + 10 = 148
    * - pickerel_xmux
-     - 95, 95, 85, 30, 2
-     - 1,045 + 85 + 95 + 75 = 1,300
+     - 95, 95, 84, 30, 2
+     - 1,045 + 84 + 95 + 75 = 1,299, bound 1,300
      - 4
-     - 455 + 317 + 190 + 30 = 992, bound 990
+     - 453 + 317 + 190 + 30 = 990
 
-The top's nets bound was set at 990 from a first count of 316 start nets
-that gain a pin; the count above is 317. The frozen check counted 104 nets
-at the quad and NETS_TOP at the top (below), well inside both.
+The frozen check counted 167 cells added and 105 nets rerouted at the quad
+(run Q8) and TOP_COUNTS at the top (run T10).
 
 Runs that decided the stages
 ----------------------------
@@ -135,18 +134,29 @@ Runs that decided the stages
        spare checks pass with the reach stated by unit; top setup +0.072 ns
        at ss before sign-off, hold +0.477 / +0.137 ns at ss / ff
 
+   * - Q8, T10
+     - a flop's reference first sought among those with a free place within
+       15 um, within 200 um of the cluster's centre; else as before
+     - both route in one attempt (top: 702 nets, 453 new); T9's sign-off
+       had failed the clock slew limit at tt (159.68 ps at
+       ``u_alloc2/limit0[2]``, on ``clock_leaf466_clock``, which its spare's
+       route took from 55.8 to 175.7 um); T10's clocks pass (135.4 ps).
+       Top setup +0.074 ns at ss before sign-off, hold +0.465 / +0.086 ns
+       at ss / ff
+
 Q6 and Q7 differ from Q5 only in the route's output covers, which the quad
 does not use (it has no channel cluster): Q7's final DEF is Q5's byte for
 byte.
 
-What the final plan gives
--------------------------
+What the final plan gives (Q8, T10)
+-----------------------------------
 
 Clock leaves before the first route (``2_spares.clocks``; start parasitics
-with each leaf loaded by its spare's clock pin and wire): at the top, 76
+with each leaf loaded by its spare's clock pin and wire): at the top, 78
 leaves take a spare flop, arrival at their sinks rises by at most 35.2 ps
-at ss and clock slew is at most 77.2 ps at tt; in the quad, 12 leaves,
-13.4 ps and 82.8 ps.
+at ss and clock slew is at most 76.6 ps at tt; in the quad, 12 leaves,
+13.4 ps and 81.9 ps. The estimate holds the routes to the start's shape;
+run T9 showed that a route can do worse.
 
 Reach (``make spare_checks``): the quad meets 150 um in every unit (largest
 147.2 um). At the top, 61 of 75 unit areas meet 200 um. The 14 that do not
@@ -172,21 +182,36 @@ cells without hierarchy):
    * - top (cells without hierarchy)
      - 419.0
 
+A fix in these units would spend the slack of their paths. The worst setup
+slack at ss of any output pin of each unit's cells (``scripts/unit_slack.tcl``
+on T10's final database with the flow's ss parasitics; that session read
+the 1.1 quad's timing views, which the top's units do not cross): u_seq0
++0.147, u_seq1 +0.163, u_seq2 +0.150, u_seq3 +0.163, u_config +0.074,
+u_alloc1 +0.321, u_alloc3 +0.284 ns; the bank units u_bank0, 1, 4 to 7
++2.24 to +2.88 ns. A fix on a sequencer's or the configuration unit's late
+paths through a spare 250 um away would need those paths' margin back
+first; the banks' input registers have time for the wire.
+
 Spare flops stand beside their references, which are scarce where the
 clusters are (most registers of the SRAM area sit on clock-gate leaves or
-on paths under 0.8 ns): at the top the median distance from a flop's
-reference to its cluster's centre is 426 um (largest 1,952 um), in the quad
-162 um (472 um). Measured from the registers instead, half of the top's
-12,326 registers have a spare flop within 87 um and all within 866 um; in
-the quad, 89 and 346 um.
+on paths under 0.8 ns): at the top a flop stands a median 14.1 um from its
+reference (largest 39.9 um), and the median distance from the reference to
+its cluster's centre is 387 um (largest 2,736 um); in the quad, 23.6 um
+(39.1 um) and 189 um (368 um). Measured from the registers instead, half
+of the top's 12,326 registers have a spare flop within 90 um and all
+within 866 um; in the quad, 101 and 340 um. 84 of the top's 95 flops and
+13 of the quad's 14 have a tie cell of their own. Chain segments: top
+1,539-1,546 to 1,550-1,558 flops, quad 620-621 to 620-625.
 
 Length bounds: the route gives every changed net a bound of 15% or 30 um
-over its start length, but the router does not hold all of them. In T9, 48
-of the 275 start nets that were routed again end over it: 22 of 76 clock
-leaves (at most 89.9 um over), 15 of 74 scan-enable nets (198.1 um), 6 of
-95 chain joints (74.1 um) and 5 of 30 released nets (100.1 um). The
-sign-off's clock and timing checks and the project's flat checks below
-judge what this costs.
+over its start length, but the router does not hold all of them. In T10,
+43 of the 277 start nets with the same role end over it: 19 of 78 clock
+leaves (at most 36.4 um over), 14 of 74 scan-enable nets (169.1 um), 6 of
+95 chain joints (52.6 um) and 4 of 30 released nets (115.4 um); in Q8, 6
+of 37 (3 leaves, 10.3 um; 2 joints, 12.0 um; 1 scan-enable net, 4.0 um).
+(The two input nets of the removed inverter pairs gain loads 67 um away
+and have no start length to keep.) The sign-off's clock and timing checks
+and the project's flat checks below judge what this costs.
 
 Sign-off
 --------

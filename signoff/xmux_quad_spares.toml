@@ -18,11 +18,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 190
+max = 192
 
 [[goal]]
 figure = "nets_rerouted"
-max = 142
+max = 148
 
 [files]
 synth = "build/xmux_quad/1_synth.v"
