@@ -259,6 +259,10 @@ functional mode, in ns:
      - 0.759
      - ``u_config/delay[12]$_DFF_PP0_/CLK``, rising, 3.523/3.894, 3.708
      - ``scan_lockup_7_1/GATE_N``, falling, 2.802/3.096, 2.949
+   * - 1.3
+     - 0.748
+     - ``spare_c4_flop_0/CLK``, rising, 3.534/3.906, 3.720
+     - ``scan_lockup_7_1/GATE_N``, falling, 2.823/3.120, 2.972
 
 ``scan_lockup_7_1`` ends scan chain 7. It captures from
 ``u_seq5/u_valid/g_group[43].flags[1]`` and drives only ``scan_out[7]``,
@@ -301,7 +305,16 @@ edges is 0.507 ns in release 1.1 and 0.549 ns in release 1.2, from
 ``u_alloc0/retire_flags[0]`` to ``u_seq0/u_valid/g_group[60].flags[12]``
 (0.522 ns early and 0.577 ns late).
 
-The figures of release 1.3 are added from its sign-off runs.
+In release 1.3 (run T10, ``build/signoff/pickerel_xmux_spares``) the
+latest sink is the spare flop of cluster 4, which stands on a leaf of rib
+B0 with its reference; its D is tied and its Q feeds only the next flop's
+scan input, so in the functional mode no path joins it to any sink. The
+lockup latch stands 0.023 ns later than in release 1.2, the latest sink
+0.012 ns later, and the figure is 0.011 ns lower. Between sinks that a
+path may join the widest skew is 0.550 ns, the same pair as in release
+1.2. The quad's figure is 0.509 ns in release 1.3 (0.509 in release 1.1), set
+again by a lockup latch's falling edge (``scan_lockup_7_1``); its widest
+skew between sinks that a path may join is 0.231 ns.
 
 IR drop across the levels
 -------------------------

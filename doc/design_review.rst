@@ -283,8 +283,8 @@ the sector enables run record and the ECO scripts). The findings and their
 fixes stand in that section and in the specification's section "Spare
 cells (release 1.3)". Each is covered by an item of the project's spare
 check (``scripts/spare_check.py``, run by ``make spare_checks``), a run of
-the spares ECO (the quad's runs Q1, Q2, ... and the top's runs T1, T2, ...
-in ``runs/2026-12-27-spares-eco.rst``), a check of the sign-off
+the spares ECO (the quad's runs Q1 to Q8 and the top's runs T1 to T10 in
+the run record "Spare cells (release 1.3)"), a check of the sign-off
 configurations ``signoff/xmux_quad_spares.toml`` and
 ``signoff/pickerel_xmux_spares.toml``, or the project's checks on the 1.3
 layouts (``make checks_spares``).
@@ -315,11 +315,13 @@ layouts (``make checks_spares``).
        its start). At the top 18 channel clusters release 30 nets, which
        are counted in the bound. The quad releases none.
      - ``flow/spares/sites.py``; ``make spare_checks`` items ``access``
-       and ``li1``, on runs Q7 and T9: pass; runs T4, T5 and T9 (T9
-       routes in one attempt). The released nets' length bound is missed
-       by 5 of 30 in T9 (specification, "Length bounds"). The frozen
-       check's ``nets_rerouted`` goal in both sign-off configurations
-       (142 and 990): sign-off: TBD.
+       and ``li1``, on runs Q8 and T10: pass; runs T4, T5, T9 and T10
+       (each routes in one attempt); the held-wiring check of ``make
+       checks_spares`` on Q8 and T10: pass. The released nets' length
+       bound is missed by 4 of 30 in T10 (specification, "Length
+       bounds"). The frozen check's ``nets_rerouted`` goal in both
+       sign-off configurations (148 and 990): pass, 105 and 736 (sign-off
+       1.6d, 2026-12-27).
    * - SP-2
      - A tie from ``spare_c<k>_tie/HI`` to a NAND input can be drawn in
        li1, as release 1.2's held li1 signal shapes over fill show (runs
@@ -331,8 +333,8 @@ layouts (``make checks_spares``).
        shows that no ``spare_*`` net has an li1 wire and that no other
        net's li1 touches a spare. Release 1.4 keeps ``layers = ["li1",
        "via4", "met5"]`` in its frozen table.
-     - ``make spare_checks`` items ``li1`` and ``ties``, on runs Q7 and
-       T9: pass.
+     - ``make spare_checks`` items ``li1`` and ``ties``, on runs Q8 and
+       T10: pass.
    * - SP-3
      - The 200 um reach cannot be met for the sequencers. A ``u_seq4`` cell
        at (2,345, 607) um in read channel A of bank column 1 is about
@@ -346,10 +348,11 @@ layouts (``make checks_spares``).
        counted. Where a unit's reach is not met, the specification states
        its reach (table "Reach by unit", 14 unit areas of the top, held by
        ``eco/spares/reach.txt``) and the slack of the paths that a fix
-       would use (TBD).
-     - ``make spare_checks`` item ``reach``, on runs Q7 and T9: pass with
+       would use (+0.074 to +0.163 ns in the sequencers and the
+       configuration unit, record "Spare cells (release 1.3)").
+     - ``make spare_checks`` item ``reach``, on runs Q8 and T10: pass with
        the stated reach (quad 147.2 of 150 um; top 61 of 75 unit areas
-       within 200 um); runs Q1, Q2, T4, T5 and T9.
+       within 200 um); runs Q1, Q2, T4 and T5 to T9.
    * - SP-4
      - The nearest leaf net is often a valid row's clock gate output,
        which pulses only on a write, so a spare flip-flop there is not a
@@ -365,13 +368,16 @@ layouts (``make checks_spares``).
        Leaf and chain nets are routed with bounds of 15% or 30 um over
        their start length. Clock arrival and slew are checked before the
        first route.
-     - ``make spare_checks`` item ``flops``, on runs Q7 and T9: pass
-       (farthest 39.98 and 39.92 um). The clock check before the first
-       route: top 76 leaves, +35.2 ps at ss, 77.2 ps at tt; quad 12
-       leaves, 13.4 ps and 82.8 ps. The length bound is missed by 22 of
-       76 leaves and 6 of 95 chain joints in T9 (specification, "Length
-       bounds"). ``make checks_spares`` (clock tree and flat timing): TBD;
-       the clocks check of both sign-off configurations: sign-off: TBD.
+     - ``make spare_checks`` item ``flops``, on runs Q8 and T10: pass
+       (farthest 39.12 and 39.92 um). The clock check before the first
+       route: top 78 leaves, +35.2 ps at ss, 76.6 ps at tt; quad 12
+       leaves, 13.4 ps and 81.9 ps. T9's sign-off clocks check failed
+       (159.68 ps at tt on a rerouted leaf), and T10 takes references
+       with a place within 15 um first. The length bound is missed by 19
+       of 78 leaves and 6 of 95 chain joints in T10 (specification,
+       "Length bounds"). ``make checks_spares`` (clock tree: 0.636 ns at
+       ss; flat timing): pass; the clocks check of both sign-off
+       configurations: pass (135.4 and 118.6 ps at tt).
    * - SP-5
      - A spare flip-flop's SCE left on a held net is unwired, and routing
        and LVS fail. SCE tied low loads D = 0 in every shift cycle, and the
@@ -388,10 +394,11 @@ layouts (``make checks_spares``).
        reference's joint, scan-enable and leaf nets and the spare's Q net
        are changed nets. One repair round limited to the ECO's nets is
        allowed for in the bounds.
-     - ``make spare_checks`` items ``flops`` and ``nets``, on runs Q7 and
-       T9: pass; T9 hold before sign-off +0.137 ns at ff. ``make
-       checks_spares`` (scan chains and scan shift): TBD; routing, LVS and
-       hold in shift at ff in both sign-off configurations: sign-off: TBD.
+     - ``make spare_checks`` items ``flops`` and ``nets``, on runs Q8 and
+       T10: pass. ``make checks_spares`` (scan chains, 0.55% apart, and
+       scan shift of all eight chains): pass; routing, LVS and hold in
+       shift at ff in both sign-off configurations: pass (top +0.086 ns,
+       at a spare's chain joint; quad +0.098 ns).
    * - SP-n1
      - Utilization is tight. 1% of the top's laid-out cell count (132,315
        with taps) is about 15,200 um2, which takes 54.82% to 54.99%.
@@ -400,12 +407,12 @@ layouts (``make checks_spares``).
        cells (1%: top 464, quad 132, in clusters of 14 and a tie cell,
        6,456 to 7,207 um2, 54.89% to 54.90%). It then grew to follow the
        reach: 95 clusters at the top and 14 in the quad, each of ten
-       spares and a tie cell, with 85 and 12 tie cells of flip-flops,
-       12,796.0 um2 in all against the 15,895 um2 that 55.0% leaves.
-       Utilization: TBD.
-     - ``make checks_spares`` (utilization): TBD; the frozen check's
-       ``cells_added`` goal in both sign-off configurations (190 and
-       1,300): sign-off: TBD.
+       spares and a tie cell, with 84 and 13 tie cells of flip-flops,
+       12,803.6 um2 in all against the 15,895 um2 that 55.0% leaves.
+       Utilization: 54.97%.
+     - ``make checks_spares`` (utilization): pass, 54.97%; the frozen
+       check's ``cells_added`` goal in both sign-off configurations (192
+       and 1,300): pass, 167 and 1,129.
    * - SP-n2
      - met5 and via4 are said to stay, but nothing checks it. A
        ``[frozen]`` table without a ``layers`` entry passes a changed
@@ -414,7 +421,7 @@ layouts (``make checks_spares``).
      - ``layers = ["via4", "met5"]`` in both frozen tables.
      - the frozen check of ``signoff/xmux_quad_spares.toml`` and
        ``signoff/pickerel_xmux_spares.toml``, whose frozen tables hold
-       ``layers = ["via4", "met5"]``: sign-off: TBD.
+       ``layers = ["via4", "met5"]``: pass at both levels.
    * - SP-n3
      - The sign-off command's own core_clk skew figure is already 0.759 ns
        in release 1.2, above 0.70 ns, with no account of what it counts.
@@ -425,4 +432,6 @@ layouts (``make checks_spares``).
      - the checks manual's section "The sign-off command's core_clk skew
        figure" (``scripts/command_skew.sh`` reproduces 0.699323 ns in
        release 1.1 and 0.759259 ns in 1.2); ``make checks_spares`` (clock
-       tree): TBD; the command's figure on the 1.3 layouts: sign-off: TBD.
+       tree): pass, 0.636 ns; the command's figure on the 1.3 layouts:
+       0.748 ns at the top, set by a spare flip-flop against a lockup
+       latch's falling edge, 0.509 ns in the quad.

@@ -552,9 +552,12 @@ are on no net.
      - RESET_B
 
 The clusters stand on the routed layout's free sites and are spread over
-the units by their logic cells. The specification's reach from any logic
-cell to the nearest cluster's centre is 200 um at the top and 150 um in
-the quad, and the spare map names the units within reach of each cluster.
+the units by their logic cells: 95 at the top, 14 in the quad. The reach
+from any logic cell to the nearest cluster's centre is 150 um in the quad
+and 200 um at the top, but for 14 unit areas whose reach the specification
+states (201 to 264 um at the SRAM read channels' middles, 419 um in the
+strip south of the quads). The spare map names the units within reach of
+each cluster.
 The quad's spares are part of the quad, so each of ``u_quad0`` to
 ``u_quad2`` holds them.
 
@@ -646,7 +649,8 @@ Figures that moved
 ~~~~~~~~~~~~~~~~~~
 
 The 1.2 figures come from E34's sign-off run and ``make checks_eco`` on it;
-the 1.3 figures come from the sign-off runs of the spared layouts and
+the 1.3 figures come from the sign-off runs of the spared layouts (runs
+Q8 and T10 of the record "Spare cells (release 1.3)") and
 ``make checks_spares`` on them.
 
 .. list-table::
@@ -657,43 +661,43 @@ the 1.3 figures come from the sign-off runs of the spared layouts and
      - 1.3
    * - Spare cells, top: clusters / spares / tie cells
      - -
-     - TBD
+     - 95 / 950 / 179
    * - Spare cells, quad: clusters / spares / tie cells
      - -
-     - TBD
+     - 14 / 140 / 27
    * - Utilization (project's check)
      - 54.82%
-     - TBD
+     - 54.97%
    * - Setup slack, func, ss / tt / ff
      - +0.055 / +2.555 / +2.958 ns
-     - TBD
+     - +0.079 / +2.550 / +2.958 ns
    * - Setup slack, shift, ss / tt / ff
      - +4.216 / +6.374 / +7.248 ns
-     - TBD
+     - +4.220 / +6.376 / +7.249 ns
    * - Hold slack, func, ss / tt / ff
      - +0.474 / +0.237 / +0.138 ns
-     - TBD
+     - +0.464 / +0.153 / +0.086 ns
    * - Hold slack, shift, ss / tt / ff
      - +0.562 / +0.257 / +0.138 ns
-     - TBD
+     - +0.464 / +0.153 / +0.086 ns
    * - core_clk insertion and skew, ss (project's check)
      - 3.908 / 0.636 ns
-     - TBD
+     - 3.909 / 0.636 ns
    * - core_clk insertion and skew, ff (project's check)
      - 1.426 / 0.258 ns
-     - TBD
+     - 1.427 / 0.259 ns
    * - Capture skew, worst lane, ss / ff
      - 0.142 / 0.050 ns
-     - TBD
+     - 0.142 / 0.050 ns
    * - Clock slew, tt (sign-off command)
      - 135.0 ps
-     - TBD
+     - 135.4 ps
    * - Power at tt (sign-off command) / the spares' leakage
      - 313.24 mW / -
-     - TBD
+     - 314.21 mW / 5.38 nW (top), 0.78 nW (each quad)
    * - IR drop (sign-off command)
      - 1.151%
-     - TBD
+     - 1.153%
    * - Scan chain length at the top (flops)
      - 3,399 to 3,406
-     - TBD
+     - 3,411 to 3,430

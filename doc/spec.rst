@@ -181,7 +181,7 @@ the final layout of release 1.2 (run E34). Function does not change. The
 quad's pins, outline and pin order stay, so the top's wiring to the quads
 stays as well. The top holds 95 clusters and the quad 14, each of ten
 spare cells and a tie cell. Measured figures come from the final layouts
-of runs Q7 (quad) and T9 (top) in the run record "Spare cells (release
+of runs Q8 (quad) and T10 (top) in the run record "Spare cells (release
 1.3)".
 
 Masks
@@ -236,13 +236,13 @@ synthesized cells (the README's size row).
      - 95
      - 950
      - 2.05%
-     - 180 (95 of clusters, 85 of flip-flops)
+     - 179 (95 of clusters, 84 of flip-flops)
    * - quad (placed three times)
      - 13,230
      - 14
      - 140
      - 1.06%
-     - 26 (14 of clusters, 12 of flip-flops)
+     - 27 (14 of clusters, 13 of flip-flops)
 
 Cell sizes are taken from the kit's cell LEF. Every cell is one row high
 (2.72 um).
@@ -300,19 +300,19 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      - In the block (um2)
    * - top
      - 95 x 90.086 = 8,558.2
-     - 85 x 3.754 = 319.1
-     - 8,877.3
-     - 8,877.3
+     - 84 x 3.754 = 315.3
+     - 8,873.5
+     - 8,873.5
    * - quad
      - 14 x 90.086 = 1,261.2
-     - 12 x 3.754 = 45.0
-     - 1,306.3
-     - 3,918.8 (three quads)
+     - 13 x 3.754 = 48.8
+     - 1,310.0
+     - 3,930.1 (three quads)
    * - Total
      -
      -
      -
-     - 12,796.0
+     - 12,803.6
 
 Utilization is counted as the project's utilization check counts it: the
 area of every standard cell of the top and, three times, of the quad, with
@@ -322,9 +322,9 @@ check reads 839,473 um2 of top cells, 223,247 um2 of quad cells three times,
 3,414,462 um2 of SRAMs and a core of 8,981,039 um2, which gives 54.82%.
 Spare cells take the place of fill, so their whole area is added. The
 limit of 55.0% leaves 15,895 um2 over release 1.2. The spares take
-12,796.0 um2 of it, and the two inverter pairs that the top's ECO removes
+12,803.6 um2 of it, and the two inverter pairs that the top's ECO removes
 (see Inverter pairs of release 1.2) give back 25.0 um2. Utilization of
-release 1.3: TBD (``make checks_spares``).
+release 1.3 is 54.97% (``make checks_spares`` on runs Q8 and T10).
 
 The count was first derived before the first layout run, from the plan's
 1% of each level's synthesized cells: 464 spare cells at the top and 132
@@ -400,7 +400,7 @@ inverter, NAND, NOR and ``nor2b``, and these second cells are dropped. The
 reach is set by the number of clusters and not by their size, so more
 clusters of fewer cells give it. Clusters of 14 in the same numbers would
 take 15,195.8 um2 of the 15,895 um2 that the utilization limit leaves,
-where clusters of ten take 12,796.0 um2.
+where clusters of ten take 12,803.6 um2.
 
 Names
 ~~~~~
@@ -418,7 +418,7 @@ flip-flops), often far from its cluster. One that stands more than 50 um
 cell of its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1``
 and ``spare_c<k>_hi_1``, so that no tie net runs across the die. In run T1
 tie nets ran 700 um to flip-flops in the east strip and shorted there.
-85 of the top's 95 spare flip-flops and 12 of the quad's 14 have one.
+84 of the top's 95 spare flip-flops and 13 of the quad's 14 have one.
 
 The frozen check and the hand-off select spares by ``spare_*``. The quad's
 spares carry these names in the quad's own layout.
@@ -556,9 +556,13 @@ channels, at the channels' middles, and in the strip south of the quads
 to (column Stated). Every other unit is held to the plan's target. The
 layout flow plans the clusters with the plan's targets alone. The setup
 slack at ss of the paths that a fix in these units would use is given in
-the run record "Spare cells (release 1.3)": TBD. Measured is the spare
-check's figure (``make spare_checks``) on the final layouts of runs Q7 and
-T9. The 30 reset stages and ``u_core_reset`` share one row, with the
+the run record "Spare cells (release 1.3)": the worst setup slack at ss
+of any output of the units' cells is +0.147, +0.163, +0.150 and
++0.163 ns in ``u_seq0`` to ``u_seq3``, +0.074 ns in ``u_config``,
++0.321 and +0.284 ns in ``u_alloc1`` and ``u_alloc3``, and +2.24 to
++2.88 ns in the banks. Measured is the spare
+check's figure (``make spare_checks``) on the final layouts of runs Q8 and
+T10. The 30 reset stages and ``u_core_reset`` share one row, with the
 largest of their figures.
 
 .. list-table:: Reach by unit
@@ -577,385 +581,385 @@ largest of their figures.
      - 200 um
      - 200 um
      - 184.6 um
-     - T9
+     - T10
    * - top
      - ``u_alloc1``
      - 3,057
      - 200 um
      - 250 um
      - 249.1 um
-     - T9
+     - T10
    * - top
      - ``u_alloc2``
      - 2,932
      - 200 um
      - 200 um
      - 169.3 um
-     - T9
+     - T10
    * - top
      - ``u_alloc3``
      - 2,825
      - 200 um
      - 210 um
      - 206.3 um
-     - T9
+     - T10
    * - top
      - ``u_alloc4``
      - 2,925
      - 200 um
      - 200 um
      - 188.6 um
-     - T9
+     - T10
    * - top
      - ``u_alloc5``
      - 2,941
      - 200 um
      - 200 um
      - 185.2 um
-     - T9
+     - T10
    * - top
      - ``u_arbiter``
      - 650
      - 200 um
      - 200 um
      - 188.3 um
-     - T9
+     - T10
    * - top
      - ``u_bank0``
      - 60
      - 200 um
      - 270 um
      - 264.0 um
-     - T9
+     - T10
    * - top
      - ``u_bank1``
      - 51
      - 200 um
      - 260 um
      - 255.8 um
-     - T9
+     - T10
    * - top
      - ``u_bank2``
      - 49
      - 200 um
      - 200 um
      - 177.7 um
-     - T9
+     - T10
    * - top
      - ``u_bank3``
      - 51
      - 200 um
      - 200 um
      - 186.6 um
-     - T9
+     - T10
    * - top
      - ``u_bank4``
      - 36
      - 200 um
      - 210 um
      - 209.1 um
-     - T9
+     - T10
    * - top
      - ``u_bank5``
      - 47
      - 200 um
      - 210 um
      - 205.9 um
-     - T9
+     - T10
    * - top
      - ``u_bank6``
      - 60
      - 200 um
      - 210 um
      - 201.0 um
-     - T9
+     - T10
    * - top
      - ``u_bank7``
      - 46
      - 200 um
      - 220 um
      - 210.6 um
-     - T9
+     - T10
    * - top
      - ``u_bank8``
      - 50
      - 200 um
      - 200 um
      - 172.2 um
-     - T9
+     - T10
    * - top
      - ``u_bank9``
      - 51
      - 200 um
      - 200 um
      - 183.3 um
-     - T9
+     - T10
    * - top
      - ``u_bank10``
      - 49
      - 200 um
      - 200 um
      - 155.0 um
-     - T9
+     - T10
    * - top
      - ``u_bank11``
      - 55
      - 200 um
      - 200 um
      - 173.2 um
-     - T9
+     - T10
    * - top
      - ``u_config``
      - 3,048
      - 200 um
      - 250 um
      - 243.2 um
-     - T9
+     - T10
    * - top
      - ``u_grid``
      - 784
      - 200 um
      - 200 um
      - 167.5 um
-     - T9
+     - T10
    * - top
      - ``u_head0``
      - 393
      - 200 um
      - 200 um
      - 169.7 um
-     - T9
+     - T10
    * - top
      - ``u_head1``
      - 401
      - 200 um
      - 200 um
      - 178.2 um
-     - T9
+     - T10
    * - top
      - ``u_head2``
      - 389
      - 200 um
      - 200 um
      - 172.1 um
-     - T9
+     - T10
    * - top
      - ``u_head3``
      - 385
      - 200 um
      - 200 um
      - 171.8 um
-     - T9
+     - T10
    * - top
      - ``u_head4``
      - 386
      - 200 um
      - 200 um
      - 135.2 um
-     - T9
+     - T10
    * - top
      - ``u_head5``
      - 394
      - 200 um
      - 200 um
      - 145.2 um
-     - T9
+     - T10
    * - top
      - ``u_head6``
      - 391
      - 200 um
      - 200 um
      - 136.8 um
-     - T9
+     - T10
    * - top
      - ``u_head7``
      - 384
      - 200 um
      - 200 um
      - 162.9 um
-     - T9
+     - T10
    * - top
      - ``u_head8``
      - 393
      - 200 um
      - 200 um
      - 175.0 um
-     - T9
+     - T10
    * - top
      - ``u_head9``
      - 407
      - 200 um
      - 200 um
      - 176.6 um
-     - T9
+     - T10
    * - top
      - ``u_head10``
      - 396
      - 200 um
      - 200 um
      - 179.3 um
-     - T9
+     - T10
    * - top
      - ``u_head11``
      - 396
      - 200 um
      - 200 um
      - 177.2 um
-     - T9
+     - T10
    * - top
      - ``u_ro_stage1``
      - 73
      - 200 um
      - 200 um
      - 185.2 um
-     - T9
+     - T10
    * - top
      - ``u_ro_stage2``
      - 73
      - 200 um
      - 200 um
      - 168.9 um
-     - T9
+     - T10
    * - top
      - ``u_ro_stage3``
      - 73
      - 200 um
      - 200 um
      - 173.0 um
-     - T9
+     - T10
    * - top
      - ``u_seq0``
      - 3,821
      - 200 um
      - 250 um
      - 244.3 um
-     - T9
+     - T10
    * - top
      - ``u_seq1``
      - 3,802
      - 200 um
      - 260 um
      - 254.5 um
-     - T9
+     - T10
    * - top
      - ``u_seq2``
      - 3,982
      - 200 um
      - 260 um
      - 254.6 um
-     - T9
+     - T10
    * - top
      - ``u_seq3``
      - 3,616
      - 200 um
      - 210 um
      - 204.0 um
-     - T9
+     - T10
    * - top
      - ``u_seq4``
      - 3,661
      - 200 um
      - 200 um
      - 194.9 um
-     - T9
+     - T10
    * - top
      - ``u_seq5``
      - 4,528
      - 200 um
      - 200 um
      - 198.7 um
-     - T9
+     - T10
    * - top
      - ``u_xbar``
      - 2,634
      - 200 um
      - 200 um
      - 182.9 um
-     - T9
+     - T10
    * - top
      - ``u_<unit>_reset`` (30 stages) and ``u_core_reset``
      - 33
      - 200 um
      - 200 um
      - 161.4 um
-     - T9
+     - T10
    * - top
      - ``top`` (cells outside a unit)
      - 20,835
      - 200 um
      - 420 um
      - 419.0 um
-     - T9
+     - T10
    * - quad
      - ``g_lane[0]``
      - 1,055
      - 150 um
      - 150 um
      - 136.3 um
-     - Q7
+     - Q8
    * - quad
      - ``g_lane[1]``
      - 1,055
      - 150 um
      - 150 um
      - 138.9 um
-     - Q7
+     - Q8
    * - quad
      - ``g_lane[2]``
      - 1,055
      - 150 um
      - 150 um
      - 147.2 um
-     - Q7
+     - Q8
    * - quad
      - ``g_lane[3]``
      - 1,055
      - 150 um
      - 150 um
      - 145.6 um
-     - Q7
+     - Q8
    * - quad
      - ``u_counters``
      - 272
      - 150 um
      - 150 um
      - 137.1 um
-     - Q7
+     - Q8
    * - quad
      - ``u_lower_shadow``
      - 225
      - 150 um
      - 150 um
      - 108.1 um
-     - Q7
+     - Q8
    * - quad
      - ``u_upper_shadow``
      - 225
      - 150 um
      - 150 um
      - 118.3 um
-     - Q7
+     - Q8
    * - quad
      - ``u_fwd_reset``
      - 2
      - 150 um
      - 150 um
      - 31.3 um
-     - Q7
+     - Q8
    * - quad
      - ``u_read_reset``
      - 2
      - 150 um
      - 150 um
      - 32.5 um
-     - Q7
+     - Q8
    * - quad
      - ``top`` (cells outside a unit)
      - 9,400
      - 150 um
      - 150 um
      - 147.2 um
-     - Q7
+     - Q8
 
 The quad's target holds in each of its three places at the top, since the
 quad's spares serve the quad alone.
@@ -985,8 +989,12 @@ chosen as follows.
    loads, and no two joint nets that take a spare share a load (run T3:
    two joint nets of six and four loads met at one cell's pins).
 6. A reference takes one spare, and the spare stands within 40 um of it
-   (Manhattan, between cell origins). The farthest stands 39.92 um from
-   its reference at the top and 39.98 um in the quad.
+   (Manhattan, between cell origins). References with a free place within
+   15 um, among those within 200 um of the cluster's centre, come first
+   (run T9: leaves whose spares stood up to 40 um away came back 30 to
+   120 um longer, and one reached 159.7 ps of clock slew at tt). A spare
+   stands a median 14.1 um from its reference at the top (farthest
+   39.92 um) and 23.6 um in the quad (39.12 um).
 
 The spare takes the reference's leaf net on CLK, its scan-enable net on
 SCE, and the next place in its chain. The reference's Q drives the spare's
@@ -995,24 +1003,27 @@ reference's former successor. No clock cell and no lockup latch is added.
 The spares are spread so that, at each level, the chains' additions stay
 within two of each other where references allow. The top's chain
 segments held 1,539 to 1,546 flip-flops and now hold 1,550 to 1,558. The
-quad's held 620 or 621 and now hold 620 to 625. The balance of the whole
-chains within 1% is judged by ``make checks_spares``.
+quad's held 620 or 621 and now hold 620 to 625. The whole chains hold
+3,411 to 3,430 flip-flops, 0.55% apart (``make checks_spares``).
 
 References are scarce where the clusters are, since most registers of the
 SRAM area sit on clock gates' leaves or on paths under 0.8 ns. The median
 distance from a spare flip-flop's reference to its cluster's centre is
-426 um at the top (largest 1,952 um) and 162 um in the quad (largest
-472 um). Measured from the registers instead, half of the top's 12,326
-registers have a spare flip-flop within 87 um and all within 866 um. In
-the quad the figures are 89 um and 346 um.
+387 um at the top (largest 2,736 um) and 189 um in the quad (largest
+368 um). Measured from the registers instead, half of the top's 12,326
+registers have a spare flip-flop within 90 um and all within 866 um. In
+the quad the figures are 101 um and 340 um.
 
 The leaves that gain a spare's clock pin are checked before the first
 route, on the start's parasitics with each leaf loaded by its spare's
-clock pin and wire. At the top 76 leaves take a spare flip-flop, the
+clock pin and wire. At the top 78 leaves take a spare flip-flop, the
 arrival at their sinks rises by at most 35.2 ps at ss, and clock slew is
-at most 77.2 ps at tt against 150 ps. In the quad 12 leaves take one, with
-13.4 ps and 82.8 ps. The flat ``core_clk`` skew (0.636 ns of 0.70 ns in
-release 1.2) is judged by ``make checks_spares`` on the 1.3 layouts.
+at most 76.6 ps at tt against 150 ps. In the quad 12 leaves take one, with
+13.4 ps and 81.9 ps. The estimate holds each route to its start's shape,
+which a route need not keep (run T9). On the 1.3 layouts the flat
+``core_clk`` insertion and skew are 3.909 ns and 0.636 ns at ss
+(0.636 ns in release 1.2), and the sign-off clock slew at tt is 135.4 ps
+at the top and 118.6 ps in the quad.
 
 Length bounds
 ~~~~~~~~~~~~~
@@ -1020,8 +1031,9 @@ Length bounds
 The plan holds each rerouted leaf and chain net to 15% or 30 um over its
 start length, whichever is larger, and the released nets likewise. The
 routes give every changed net that bound, but the router does not hold
-all of them, so the plan's rule is missed. In run T9, 48 of the 275 start
-nets that were routed again end over their bound.
+all of them, so the plan's rule is missed. In run T10, 43 of the 277
+start nets that were routed again in the same role end over their bound;
+in run Q8, 6 of 37.
 
 .. list-table::
    :header-rows: 1
@@ -1030,17 +1042,17 @@ nets that were routed again end over their bound.
      - Over the bound
      - Largest excess
    * - Clock leaves
-     - 22 of 76
-     - 89.9 um
+     - 19 of 78
+     - 36.4 um
    * - Scan-enable nets
-     - 15 of 74
-     - 198.1 um
+     - 14 of 74
+     - 169.1 um
    * - Chain joints
      - 6 of 95
-     - 74.1 um
+     - 52.6 um
    * - Released nets
-     - 5 of 30
-     - 100.1 um
+     - 4 of 30
+     - 115.4 um
 
 What this costs is judged by the sign-off's clock and timing checks and by
 the project's flat checks (``make checks_spares``).
@@ -1089,4 +1101,6 @@ leakage only. The spare flip-flops' clock pins toggle with their leaves,
 and in shift their Q follows the chain. At tt the quad's 166 spare and tie
 cells leak 0.772 nW, and its 14 spare flip-flops draw 81.0 uW of internal
 and switching power at the default activity, since their clock pins
-toggle. The top's figures: TBD.
+toggle. The top's 1,129 spare and tie cells leak 5.380 nW, and its 95
+spare flip-flops draw 484.0 uW (``make spare_power``, runs Q8 and T10;
+the quad's figures there are 0.778 nW and 80.0 uW for 167 cells).

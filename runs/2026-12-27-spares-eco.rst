@@ -55,7 +55,7 @@ channel clusters, P the inverter pairs removed.
      - 453 + 317 + 190 + 30 = 990
 
 The frozen check counted 167 cells added and 105 nets rerouted at the quad
-(run Q8) and TOP_COUNTS at the top (run T10).
+(run Q8) and 1,129 cells added, 4 removed and 736 nets rerouted at the top (run T10).
 
 Runs that decided the stages
 ----------------------------
@@ -216,9 +216,124 @@ and the project's flat checks below judge what this costs.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+Both layouts signed off on 2026-12-27 with sign-off 1.6d and ``--record``
+(``signoff run signoff/xmux_quad_spares.toml`` on Q8, then
+``signoff/pickerel_xmux_spares.toml`` on T10):
+
+.. code-block:: text
+
+   SIGNOFF PASS xmux_quad_spares: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+   PASS  frozen       9 of 9 items passed
+           note: clock_tree: frozen.except allows 14 changes
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS pickerel_xmux_spares: 31 passed; not applicable: rebuilt, faults, record
+   PASS  frozen       9 of 9 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        7 of 7 items passed
+
+T9's sign-off run, before the last change of the planner, had failed one
+check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 159.68 ps (at most 150), u_alloc2/limit0[2]$_DFF_PP0_/CLK; 6 of 12430 pins over
+
+.. list-table:: Sign-off figures (1.2 is run E34's sign-off run)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Top: cells added / removed / moved, nets rerouted
+     - 421 / 0 / 0, 888
+     - 1,129 / 4 / 0, 736
+   * - Quad: cells added / moved, nets rerouted
+     - -
+     - 167 / 0, 105
+   * - Top setup slack, func, ss / tt / ff
+     - +0.055 / +2.555 / +2.958 ns
+     - +0.079 / +2.550 / +2.958 ns
+   * - Top hold slack, func and shift, ss / tt / ff
+     - +0.474 / +0.237 / +0.138 ns (shift +0.562 at ss)
+     - +0.464 / +0.153 / +0.086 ns (shift the same)
+   * - Quad setup / hold, ss / ff
+     - +0.530 / +0.098 ns
+     - +0.529 / +0.098 ns
+   * - core_clk skew, command's figure, top / quad
+     - 0.759 / 0.509 ns
+     - 0.748 / 0.509 ns
+   * - Clock slew at tt, top / quad
+     - 135.0 / 113.5 ps
+     - 135.4 / 118.6 ps
+   * - Power at tt, top / quad
+     - 313.24 / 14.05 mW
+     - 314.21 / 14.15 mW
+   * - IR drop, top / quad
+     - 1.151% / 0.032%
+     - 1.153% / 0.032%
+
+The worst setup path at ss is now ``word_header[1]`` to ``read2_value[2]``
+(+0.079 ns). The two removed inverter pairs lay on ``read2_value[3]`` and
+``read2_value[5]``; at sign-off those endpoints go from +0.055 to +0.103 ns
+and from +0.098 to +0.164 ns. In the flow's report the end of the first
+path reads, before and after:
+
+.. code-block:: text
+
+   E34:  eco_sector_enables_44/Y (nor2_4)  0.16  12.50
+         rebuffer315/Y (inv_2)             0.11  12.61
+         rebuffer318/Y (clkinv_4)          0.10  12.72
+         eco_sector_enables_45/Y (a21oi_2) 0.06  12.78
+   T10:  eco_sector_enables_44/Y (nor2_4)  0.27  12.61
+         eco_sector_enables_45/Y (a21oi_2) 0.12  12.73
+
+The worst hold slack, +0.086 ns at ff in both modes, is a spare flop's
+chain joint (``spare_c20_flop_0/Q`` to ``u_alloc0/table_flags[1]/SCD``);
+the repair round's margin is 0.06 ns, so it added no cell.
+
+The project's checks (``make checks_spares`` on both runs, 4 min 21 s):
+the spare checks at both levels; the quad's abstract against 1.1's (size
+and 485 pins the same; li1, met1, met3, met4 obstructions unchanged; met2
+726.0 um2 added and 4.2 um2 removed, the spare nets' wiring; the wells of
+the spares that replace fill); scan chains (top 3,411 to 3,430 flops,
+0.55% apart; quad 620 to 625) and scan shift of all eight chains; capture
+skew 0.142 / 0.050 ns at ss / ff; core_clk 3.909 / 0.636 ns at ss and
+1.427 / 0.259 ns at ff over 23,472 sinks; flat timing in both modes at ss
+and ff (setup +0.079 ns, hold +0.086 ns); IR share at most 0.372% at a
+quad's pins and inside; utilization 54.97% of 55.0%; the four-state check.
+All pass.
+
+Power of the spares at tt (``make spare_power``): top 1,129 spare and tie
+cells, leakage 5.380 nW, and 484.0 uW in the spare flops' clock pins at
+the default activity; quad 167 cells, 0.778 nW and 80.0 uW.
+
+The release run, ``make signoff SIGNOFF_ARGS=--record`` from an empty
+``build/`` of commit 1fa4c3f, is in the run record "Release 1.3". That
+commit's ``make checks_spares`` has no held-wiring step yet (added after
+it); the check was run on Q8 and T10 by hand with the same command.
 
 What was not done or not met
 ----------------------------
 
-NOT_MET
+- The bounds of the goals were written after the trial routes Q1 to Q3 and
+  T1, not before the first route as the plan asks; they follow from the
+  final plan's counts by the rule above.
+- Reach: 14 of the top's 75 unit areas miss the plan's 200 um (201 to
+  264 um in the read channels, 419 um south of the quads); the
+  specification states their reach. Listed in ``signoff/pending``.
+- Length bounds: 43 of the top's 277 and 6 of the quad's 37 start nets
+  that were routed again end over their bound. Listed in
+  ``signoff/pending``.
+- Count: 2.05% of the top's synthesized cells and 1.06% of the quad's,
+  against about 1% in the plan, since the reach needs the clusters.
+- The read channels' free met2 and met3 tracks, which the plan asks to
+  count for each channel cluster, were not counted.
+- The pre-route clock estimate (at most 76.6 ps of slew at tt) did not
+  foresee T9's 159.68 ps: it holds the route's shape to the start's.
+- The held-wiring check (``flow/eco/held_wiring.py``, now a step of
+  ``make checks_spares``) was run on Q8 and T10 after the sign-off runs
+  and passes at both levels: no net that a route did not list differs
+  from the start layout (top: 79,268 nets the same; the four nets that the
+  removed inverters drove are listed as removed).

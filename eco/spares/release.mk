@@ -11,7 +11,17 @@ SPARES_SRAM_LEF := build/pickerel_xmux/macros/sky130_sram_2kbyte_1rw1r_32x512_8.
 SPARES_TOP_LEFS := $(SPARES_SRAM_LEF) build/xmux_quad_spares/views/xmux_quad.lef
 SPARES_LAYOUT_LEFS := $(SPARES_SRAM_LEF) build/pickerel_xmux_spares/macros/xmux_quad.lef
 
-.PHONY: spare_checks checks_spares signoff_spares handoff_spares handoff_1.2
+.PHONY: spare_checks checks_spares signoff_spares handoff_spares handoff_1.2 spare_power
+
+# power of each level's spare cells at tt, on its own
+spare_power:
+	@mkdir -p $(SPARES_CHECKS)
+	$(MAKE) --no-print-directory spare_power_level LEVEL=xmux_quad
+	$(MAKE) --no-print-directory spare_power_level LEVEL=pickerel_xmux
+spare_power_level:
+	CORNERS=tt_025C_1v80 SPARE_DB=build/$(LEVEL)_spares/6_final.odb SPARE_OUT=$(SPARES_CHECKS)/$(LEVEL).spare_power.txt \
+	    $(SPARES_VIEWS_ENV) $(PNR) scripts/spare_power.tcl > $(SPARES_CHECKS)/$(LEVEL).spare_power.log 2>&1
+	@cat $(SPARES_CHECKS)/$(LEVEL).spare_power.txt
 
 # spare check of a level's final layout, with its map and log
 # $(1) level, $(2) macro LEFs
@@ -35,6 +45,15 @@ SPARES_QUAD_ENV := QUAD_SIGNOFF=$(SPARES_QUAD_SIGNOFF) QUAD_NETLIST=$(SPARES_QUA
 	QUAD_CONFIG=$(SPARES_QUAD_CONFIG) CHECK_OUT=$(SPARES_CHECKS) CHAINS_FOLDER=$(SPARES_CHECKS)/scan_chains \
 	SHIFT_FOLDER=$(SPARES_CHECKS)/scan_shift
 
+# Held wiring: no net that a route of the spares did not list differs from
+# the start layout; the nets that the removed inverters drove are listed
+# as removed. $(1) level, $(2) its start's build folder
+SPARES_HELD = { cat build/$(1)_spares/*.nets; if [ -e build/$(1)_spares/2_0_unpair.removed ]; then \
+	python3 flow/spares/removed_nets.py $(2)/6_final.def build/$(1)_spares/2_0_unpair.removed; fi; } \
+	| sort -u > $(SPARES_CHECKS)/$(1).held_nets.txt && \
+	python3 flow/eco/held_wiring.py $(2)/6_final.def build/$(1)_spares/6_final.def $(SPARES_CHECKS)/$(1).held_nets.txt \
+	| tee $(SPARES_CHECKS)/$(1).held_wiring.log | tail -1; [ $${PIPESTATUS[0]} = 0 ]
+
 # The top's abstract of the quad keeps its size, pins and obstructions but
 # for the spare nets' met2 wiring and the wells of the spares that replace
 # fill (release 1.3's record).
@@ -57,6 +76,8 @@ CHECKS_ECO = $(MAKE) --no-print-directory checks_eco
 checks_spares:
 	@mkdir -p $(SPARES_CHECKS)/scan_chains; rm -f $(SPARES_CHECKS)/checks_spares.failed $(SPARES_CHECKS)/scan_chains/xmux_quad.txt
 	@$(MAKE) --no-print-directory spare_checks || touch $(SPARES_CHECKS)/checks_spares.failed
+	@$(call SPARES_HELD,xmux_quad,build/xmux_quad) || touch $(SPARES_CHECKS)/checks_spares.failed
+	@$(call SPARES_HELD,pickerel_xmux,build/pickerel_xmux_sector_enables) || touch $(SPARES_CHECKS)/checks_spares.failed
 	@python3 scripts/abstract_diff.py build/xmux_quad/views/xmux_quad.lef build/xmux_quad_spares/views/xmux_quad.lef \
 	    --may-change $(SPARES_ABSTRACT_LAYERS) > $(SPARES_CHECKS)/quad_abstract.log 2>&1 || touch $(SPARES_CHECKS)/checks_spares.failed; \
 	    cat $(SPARES_CHECKS)/quad_abstract.log

@@ -15,6 +15,126 @@ staging), hardened once and placed three times. The die is 3,820 x 2,388 um.
 
 ![Top-level layout, routed](doc/images/pickerel_xmux.png)
 
+## Release 1.3: spare cells
+
+Release 1.3 adds spare cells to both levels, as ECOs on their routed,
+signed-off layouts (the plan's "Change 2"), so that a later logic fix of a
+few tens of gates can be made in the metal layers alone (mcon to met4; the
+base layers through li1, and met5 and via4, stay). The function is that of
+1.2. The quad's spares are an ECO on its 1.1 layout, the top's on 1.2's
+(run E34), with the spared quad's views. Release 1.3 is commit 1fa4c3f; its
+layouts are runs Q8 and T10 of the run record "Spare cells (release 1.3)"
+(in `runs/`).
+The figures below are those of the sign-off runs of Q8 and T10 in the
+project's build; the release run from an empty `build/` of 1fa4c3f is
+recorded in the run record "Release 1.3". What is open or weak is listed
+at the end of this section.
+
+Closed:
+
+- Spares (`flow/spares/`, `eco/spares/`): clusters of ten spare cells, one
+  of each kind (mux2, xor2, buf_4, nor2b, a21oi, o21ai, nand2, nor2, inv_2
+  and a scan flop with reset), and a tie cell; inputs tied low, or high
+  where a low would make the output constant; outputs open. The quad has
+  14 clusters (140 spares, three times in the top), the top 95 (950
+  spares). Clusters stand only on free fill with no held li1 or met1 over
+  them; in the SRAM read channels, where no such site is left, each bank
+  column gets two clusters on the row windows whose few covering nets may
+  be released (no clock net, none of a path under 0.8 ns of setup slack at
+  ss): 30 nets, routed again. Each spare flop follows a free-running
+  reference register with slack (leaf, scan enable, chain place), within
+  40 um of it; a flop away from its cluster has a tie cell of its own.
+  Only the changed nets are routed, every other net held, met1 the lowest
+  layer. The specification's section "Spare cells (release 1.3)" states
+  the count, mix, names, ties, sites, reach and what a metal-only change
+  may touch.
+- The top's ECO first takes out two repair inverter pairs of release 1.2
+  that no longer gain (paths under 0.15 ns, driver and loads within
+  100 um): `word_header[1]` to `read2_value[3]` goes from +0.055 to
+  +0.103 ns at ss, `read2_value[5]` from +0.098 to +0.164 ns (sign-off).
+- Sign-off: **SIGNOFF PASS** for `xmux_quad_spares` (29 checks) and
+  `pickerel_xmux_spares` (31 checks), with `[frozen]` on the start
+  layouts (ports, pins, pin order, outline, placement, clock tree with the
+  spare flops excepted and the four inverters under `except`, layers via4
+  and met5) and the goals derived from the plan's counts: quad 167 cells
+  added of at most 192, 105 nets rerouted of 148; top 1,129 of 1,300 added,
+  4 removed, 0 moved, 736 nets of 990.
+- The project's checks (`make checks_spares`): the spare checks (ties,
+  flops, functional nets, li1, met1 access, reach by unit, counts; each
+  with a bad case in `scripts/check_cases.sh`), the quad's abstract against
+  1.1's (size and all 485 pins the same; obstructions of li1, met1, met3
+  and met4 unchanged; met2 726 um2 more, from the spare nets), scan chains
+  and shift at both levels, capture skew, core_clk tree, flat timing with
+  the spared quad three times, IR share, utilization, the four-state
+  check and the held-wiring check (no net that a route did not list
+  differs from the start layout): all pass.
+- The sign-off command's own core_clk skew figure (0.699, 0.759 and
+  0.748 ns in 1.1, 1.2 and 1.3) is explained in the checks manual: it is
+  the spread of the top's own sinks, set in each release by a scan lockup
+  latch's falling edge against a flip-flop's rising edge with no path
+  between them. The widest skew between sinks that a path joins is
+  0.550 ns in 1.3 (0.549 ns in 1.2); the flat check gives 0.636 ns.
+- `make handoff` builds the 1.3 package with the spare maps;
+  `RELEASE=1.2` and `RELEASE=1.1` build theirs.
+
+| Figure | 1.2 (run E34) | 1.3 (runs Q8, T10) |
+|---|---|---|
+| Spares: top clusters / spares / tie cells | - | 95 / 950 / 179 |
+| Spares: quad clusters / spares / tie cells | - | 14 / 140 / 27 |
+| Cells added / removed / moved, top | 421 / 0 / 0 | 1,129 / 4 / 0 |
+| Cells added / moved, quad | - | 167 / 0 |
+| Nets rerouted, top / quad | 888 / - | 736 / 105 |
+| Utilization (project's check) | 54.82% | 54.97% |
+| Setup slack, func, ss / tt / ff | +0.055 / +2.555 / +2.958 ns | +0.079 / +2.550 / +2.958 ns |
+| Setup slack, shift, ss | +4.216 ns | +4.220 ns |
+| Hold slack, func, ss / tt / ff | +0.474 / +0.237 / +0.138 ns | +0.464 / +0.153 / +0.086 ns |
+| Hold slack, shift, ss / tt / ff | +0.562 / +0.257 / +0.138 ns | +0.464 / +0.153 / +0.086 ns |
+| Quad setup / hold (ss / ff) | +0.530 / +0.098 ns | +0.529 / +0.098 ns |
+| core_clk insertion / skew, ss (flat check) | 3.908 / 0.636 ns | 3.909 / 0.636 ns |
+| core_clk insertion / skew, ff (flat check) | 1.426 / 0.258 ns | 1.427 / 0.259 ns |
+| core_clk skew, command's figure | 0.759 ns | 0.748 ns |
+| Capture skew, worst lane, ss / ff | 0.142 / 0.050 ns | 0.142 / 0.050 ns |
+| Clock slew at tt, top / quad | 135.0 / 113.5 ps | 135.4 / 118.6 ps |
+| Power at tt, top (quads included) / quad | 313.24 / 14.05 mW | 314.21 / 14.15 mW |
+| Spares' leakage at tt, top / quad | - | 5.38 / 0.78 nW |
+| Spare flops' clock pins at tt, top / quad | - | 484 / 80 uW |
+| IR drop, top / quad, worst sum at a quad | 1.151% / 0.032% | 1.153% / 0.032%, 0.372% |
+
+The spared layouts, with the spares highlighted:
+
+![Top with spares](doc/images/pickerel_xmux_spares_cells.png)
+![Quad with spares](doc/images/xmux_quad_spares_cells.png)
+
+Open, and weaknesses noted:
+
+- Reach. The quad's clusters reach every logic cell within 150 um. At the
+  top, 61 of 75 unit areas are within 200 um; 14 are not, and the
+  specification states their reach: the sequencers, banks 0, 1, 4 to 7,
+  the configuration unit and allocators 1 and 3 (201 to 264 um, at the
+  read channels' middles), and the cells without hierarchy in the strip
+  south of the quads (419 um). The read channels' fill lies under held
+  met1; four attempts at more channel clusters are in the record (a
+  300 um pitch released a net that then shorted a clock leaf; narrower
+  windows left markers among released nets). The sequencers' and the
+  configuration unit's worst paths have +0.074 to +0.163 ns of setup at
+  ss, so a fix there through a far spare needs margin first.
+- Spare count. The reach needs more clusters than 1% of the synthesized
+  cells gives: 2.05% at the top, 1.06% in the quad; utilization is 54.97%
+  of the 55.0% allowed.
+- Spare flops stand beside references with slack on free-running leaves,
+  which are scarce where many clusters are: a flop's reference is a median
+  387 um from its cluster's centre at the top (largest 2,736 um). Half of
+  the top's registers have a spare flop within 90 um, all within 866 um.
+- Length bounds. The routes give every changed net its start length plus
+  15% or 30 um as a bound, but the router does not hold all of them: 43 of
+  277 start nets at the top end over it (19 of 78 clock leaves, at most
+  36.4 um over; 14 scan-enable nets, up to 169 um), 6 of 37 in the quad.
+  Clock slew, skew and timing pass at sign-off.
+- The plan's count of the read channels' free met2 and met3 tracks for a
+  later fix was not made.
+- The spares' layout stages run in `make signoff`, not in CI; CI runs the
+  spare checks' and the abstract comparison's bad cases.
+
 ## Release 1.2: sector enables
 
 Release 1.2 adds one configuration register, the sector enables (target
@@ -235,9 +355,11 @@ the IR drop.
 
 ## Hand-off
 
-`make handoff` builds the package of release 1.2 for chip integration in
-`build/handoff/`, from the ECO's layout (`make handoff RELEASE=1.1` builds
-the one of release 1.1 in `build/handoff_1.1/`):
+`make handoff` builds the package of release 1.3 for chip integration in
+`build/handoff/`, from the spared layouts, with each level's spare map
+(`make handoff RELEASE=1.2` builds the one of release 1.2 in
+`build/handoff_1.2/`, `RELEASE=1.1` the one of release 1.1 in
+`build/handoff_1.1/`):
 GDS, LEF, Liberty at ss, tt and ff, the netlists of the top and the lane
 quad, SPEF at ss, tt and ff for both, the constraints of both modes in a
 form that plain OpenSTA reads, the lane capture-skew report and a note.
@@ -259,9 +381,11 @@ it starts empty.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test run that CI makes: the sign-off command's function checks (bench, coverage, mutants) at both levels and on the patched copy of release 1.2, both levels through detailed routing, the flow gate, equivalence, the early sign-off run and the floorplan and scan policy on each placed level, and the project's checks on their bad cases. A failing step that `signoff/pending` lists is printed as a listed miss. |
+| `make test` | The test run that CI makes: the sign-off command's function checks (bench, coverage, mutants) at both levels and on the patched copy of release 1.2 (which release 1.3 keeps), both levels through detailed routing, the flow gate, equivalence, the early sign-off run and the floorplan and scan policy on each placed level, and the project's checks on their bad cases, the spare checks and the abstract comparison among them. A failing step that `signoff/pending` lists is printed as a listed miss. |
 | `make flow` | Every level through detailed routing. |
-| `make signoff` | The quad rebuilt to GDS and views and the 1.1 top to GDS, the sign-off command at each level, then the project's own checks; then the ECO of release 1.2 (`make signoff_eco`: its layout and views, its sign-off run and `make checks_eco`). `make handoff` builds the 1.1 top's views where it needs them. |
+| `make signoff` | The quad rebuilt to GDS and views and the 1.1 top to GDS, the sign-off command at each level, then the project's own checks; then the ECO of release 1.2 (`make signoff_eco`: its layout and views, its sign-off run and `make checks_eco`); then the spares of release 1.3 (`make signoff_spares`: the spared quad, its sign-off run, the spared top, its sign-off run and `make checks_spares`). The spares' layout stages run only here, not in CI. `make handoff` builds the views it needs. |
+| `make spares_final LEVEL=...` | The spares ECO of a level to its final layout and GDS (`spares_views`, `spares_image` for its views and pictures); the quad first, since the top reads its views. |
+| `make checks_spares`, `make spare_checks`, `make spare_power` | The project's checks on the 1.3 sign-off runs; the spare checks alone, with the spare maps; the spares' power at tt. |
 | `make eco_final LEVEL=pickerel_xmux` | The ECO of release 1.2 from the 1.1 top's final layout to its final layout and GDS (`make eco_views`, `make eco_equiv`, `make eco_frozen`, `make eco_image` for its views, the flow's equivalence run, the frozen table's check and its pictures). |
 | `make checks` | The project's own checks on the sign-off runs under `build/signoff`: scan chains and shift, capture skew, clock trees and flat timing across the levels, IR drop across the levels, utilization, four-state reset. |
 | `make handoff` | The hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode. |
