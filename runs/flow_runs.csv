@@ -69,3 +69,16 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-26,pickerel_xmux_sector_enables,E33 E31 with repair setup margin 0.2 ns (dropped),6_final,-0.003,-0.003,0.138,,0,769755,59.8,77533
 2026-12-26,pickerel_xmux_sector_enables,E33 E31 with repair setup margin 0.3 ns (dropped),6_final,-0.040,-0.049,0.138,,0,769647,59.8,77516
 2026-12-26,pickerel_xmux_sector_enables,E34 second repair round sizing only (layout of record),6_final,0.051,0.000,0.138,,0,769633,59.8,77515
+2026-12-27,xmux_quad_spares,Q1 11 clusters on free fill (reach 166.7 of 150 um; dropped),6_final,0.250,0.000,0.098,,0,217816,62.0,15893
+2026-12-27,xmux_quad_spares,Q5 14 clusters with edge strips and flop ties (same DEF as Q7),6_final,0.250,0.000,0.098,,0,,,
+2026-12-27,pickerel_xmux_spares,T1 86 clusters with flops tied at their clusters (route failed: tie nets across the die),3_route,,,,,,,,
+2026-12-27,pickerel_xmux_spares,T2 flop ties (route failed: 150 um chain joint in the east strip),3_route,,,,,,,,
+2026-12-27,pickerel_xmux_spares,T3 short chain joints (route failed: two joint nets at one cell),3_route,,,,,,,,
+2026-12-27,pickerel_xmux_spares,T4 joint nets of at most four loads (no channel clusters),6_final,0.076,0.000,0.138,,0,777645,59.9,78534
+2026-12-27,pickerel_xmux_spares,T5 channel clusters releasing 30 nets (6 open outputs without access),6_final,0.072,0.000,0.137,,0,778485,59.9,78641
+2026-12-27,pickerel_xmux_spares,T6 channel pitch 300 um (route failed: released net on a clock leaf),3_route,,,,,,,,
+2026-12-27,pickerel_xmux_spares,T7 narrow windows and whole-pin covers (route failed),3_route,,,,,,,,
+2026-12-27,pickerel_xmux_spares,T8 windows weighed 30 um a net with mcon covers (route failed),3_route,,,,,,,,
+2026-12-27,pickerel_xmux_spares,T9 T5's windows with mcon covers (sign-off clock slew 159.68 ps at tt; dropped),6_final,0.072,0.000,0.137,,0,778485,59.9,78641
+2026-12-27,xmux_quad_spares,Q8 references with a place within 15 um first (layout of record),6_final,0.251,0.000,0.098,,0,218135,62.1,15939
+2026-12-27,pickerel_xmux_spares,T10 references with a place within 15 um first (layout of record),6_final,0.074,0.000,0.086,,0,778482,59.9,78640
