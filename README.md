@@ -296,9 +296,12 @@ commit changes the flow, constraints, configuration, tests or documents.
 
 ## Targets and results
 
-Figures of the release run. Those that rest on the kit's typical-only SRAM
-model are estimates, marked (est.): the banks' read timing, the power and
-the IR drop.
+Figures of the release 1.1 run. Releases 1.2 and 1.3 move some of them,
+and their sections above give the figures that moved (in 1.3: top setup
++0.079 ns and hold +0.086 ns, utilization 54.97%, chains of 3,411 to 3,430
+flops, 0.55% apart); every target stays met. Those that rest on the kit's
+typical-only SRAM model are estimates, marked (est.): the banks' read
+timing, the power and the IR drop.
 
 | Target (specification) | Limit | Measured | Status |
 | --- | --- | --- | --- |
