@@ -701,12 +701,15 @@ at fault and the first of them.
        pins and obstructions count.
    * - ``reach``
      - For each unit, the largest distance from a logic cell's origin to
-       the nearest cluster centre (the mean of its spares' origins), against
+       the nearest cluster centre (the mean of its spare gates' origins; the
+       flop stands by its reference and the tie cells are left out), against
        the unit's line of the reach file or else the level's default. One
        line a unit.
    * - ``counts``
      - Names follow the plan's pattern, each spare is its type's cell, and
-       each cluster has one tie cell. The line gives the clusters and the
+       each cluster has one tie cell, or two where its flop, standing more
+       than 50 um away, has its own (``spare_c<k>_tie_1``, nets
+       ``spare_c<k>_lo_1`` and ``spare_c<k>_hi_1``). The line gives the clusters and the
        spares by type, and one line a cluster follows with its centre and
        the units within reach of it.
 
@@ -722,14 +725,15 @@ breaks the shift or makes SCD a functional path, and one on a clock gate's
 output is not a general flop, so each follows a register of a
 free-running leaf into its chain.
 
-A unit is the first part of a cell's hierarchical name, and cells without
-one form the unit ``top``, the repair buffers among them. Logic cells are
+A unit is the first part of a cell's hierarchical name (at the quad,
+whose netlist is flat, up to the first ``.``), and cells without one form
+the unit ``top``, the repair buffers among them. Logic cells are
 the kit's cells other than fill, decap, tap and diode cells, spares and
 the cells that drive a clock net (the tree's buffers and the clock gates).
 Every mcon via carries a pad of li1, so the li1 item admits exactly those
 whose pad lies on a pin of the net. Where a hold repair puts buffer or
-delay cells into a chain joint, the flops item follows them and counts
-them. The shapes of macros are read only from the LEFs given with
+delay cells or inverter pairs into a chain joint, the flops item follows
+them and counts them, and fails a joint that inverts. The shapes of macros are read only from the LEFs given with
 ``--lef`` (at the top the SRAM's and the quad's), and the first line names
 the masters that have no LEF. The access item looks 1.5 um around each
 spare, and the rows stop 10 um from every macro.
@@ -755,6 +759,17 @@ clusters stand between the registers of two units (``u_a``, ``u_b``) on
 one clock leaf and one scan chain, with a hold buffer in one chain joint.
 ``scripts/check_cases.sh`` passes only where ``good.def`` passes every item
 and writes its map, and each bad case fails its own item.
+
+``make checks_spares`` adds two more checks of the spared layouts. The
+held-wiring check (``flow/eco/held_wiring.py``) fails where a net that no
+route of the spares listed differs in wiring from the start layout; the
+nets that the removed inverter pairs drove are listed as removed
+(``flow/spares/removed_nets.py``). ``scripts/abstract_diff.py`` compares
+the spared quad's abstract with the 1.1 one: the size and every pin must
+be the same, and the obstructions of each layer, merged into regions, may
+change only on met2 and the wells. Its cases in ``tests/cases/abstract/``
+pass obstructions cut another way and fail a moved pin and a grown
+obstruction.
 
 .. list-table::
    :header-rows: 1
