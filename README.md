@@ -76,6 +76,9 @@ Closed:
   0.550 ns in 1.3 (0.549 ns in 1.2); the flat check gives 0.636 ns.
 - `make handoff` builds the 1.3 package with the spare maps;
   `RELEASE=1.2` and `RELEASE=1.1` build theirs.
+- CI: `.ci/run` on a clean checkout of commit 1fa4c3f with an empty HOME:
+  17 passed, 0 failed, one listed miss (the flow's own equivalence run of
+  the 1.1 top, as in 1.1 and 1.2), in 33 minutes.
 
 | Figure | 1.2 (run E34) | 1.3 (runs Q8, T10) |
 |---|---|---|
