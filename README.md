@@ -25,10 +25,18 @@ base layers through li1, and met5 and via4, stay). The function is that of
 (run E34), with the spared quad's views. Release 1.3 is commit 1fa4c3f; its
 layouts are runs Q8 and T10 of the run record "Spare cells (release 1.3)"
 (in `runs/`).
-The figures below are those of the sign-off runs of Q8 and T10 in the
-project's build; the release run from an empty `build/` of 1fa4c3f is
-recorded in the run record "Release 1.3". What is open or weak is listed
-at the end of this section.
+The release run (run record "Release 1.3"): `make signoff
+SIGNOFF_ARGS=--record` from an empty `build/` of 1fa4c3f at 4 threads
+rebuilt the quad, the 1.1 top, the 1.2 ECO and both spared levels in 126
+minutes and gave **SIGNOFF PASS** for all five configurations
+(xmux_quad 27 checks, pickerel_xmux 30, pickerel_xmux_sector_enables 31,
+xmux_quad_spares 29, pickerel_xmux_spares 31), with `make checks`,
+`make checks_eco` and `make checks_spares` passing; every final DEF is that
+of the project's build byte for byte (the spared ones Q8's and T10's), and
+`runs/signoff.csv` did not change. The commits after 1fa4c3f change
+documents, `runs/`, and add the held-wiring step and `make spare_power` to
+the checks of release 1.3. What is open or weak is listed at the end of
+this section.
 
 Closed:
 
