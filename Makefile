@@ -9,6 +9,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/$(LEVEL)/settings.mk
+include bench/bench.mk
 include eco/sector_enables/eco.mk
 include eco/sector_enables/release.mk
 include eco/spares/eco.mk

@@ -62,8 +62,8 @@
  "bench": {
   "top": "pickerel_xmux_tb",
   "files": [
-   "tb/xmux_model.sv",
-   "tb/pickerel_xmux_tb.sv"
+   "build/bench/tb/xmux_model.sv",
+   "build/bench/tb/pickerel_xmux_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -78,12 +78,14 @@
    "+test=reset +seed=7",
    "+test=resync +seed=8",
    "+test=passthru +seed=9",
-   "+test=phases +seed=10"
+   "+test=phases +seed=10",
+   "+test=sectors +seed=11",
+   "+test=sector_sweep +seed=12"
   ],
   "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
- "model": "tb/xmux_model.sv",
+ "model": "build/bench/tb/xmux_model.sv",
  "macros": [
   "sky130_sram_2kbyte_1rw1r_32x512_8",
   "xmux_quad"

@@ -54,8 +54,8 @@
    "rtl/xmux_sequencer.v",
    "rtl/xmux_valid_bits.v",
    "rtl/xmux_xbar.v",
-   "tb/xmux_model.sv",
-   "tb/pickerel_xmux_tb.sv"
+   "build/bench/tb/xmux_model.sv",
+   "build/bench/tb/pickerel_xmux_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -70,13 +70,15 @@
    "+test=reset +seed=7",
    "+test=resync +seed=8",
    "+test=passthru +seed=9",
-   "+test=phases +seed=10"
+   "+test=phases +seed=10",
+   "+test=sectors +seed=11",
+   "+test=sector_sweep +seed=12"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_quad0"
  },
  "spec": "doc/spec.rst",
- "model": "tb/xmux_model.sv",
+ "model": "build/bench/tb/xmux_model.sv",
  "macros": [],
  "platform": "sky130hd",
  "flow": {

@@ -154,6 +154,7 @@ module pickerel_xmux (
     wire [47:0]  delay_next;
     wire [5:0]   sector_clear;
     wire [5:0]   sector_block;
+    wire [5:0]   count_off;
     wire         resync;
     wire         reply_valid;
     wire [31:0]  reply_word;
@@ -943,6 +944,7 @@ module pickerel_xmux (
         .next_rd1           (next_rd1),
         .delay_next         (delay_next[7:0]),
         .sector_clear       (sector_clear[0]),
+        .count_off          (count_off[0]),
         .first_valid        (first_valid[0]),
         .first_word         (first_word[31:0]),
         .first_distance     (first_distance[6:0]),
@@ -973,6 +975,7 @@ module pickerel_xmux (
         .next_rd1           (next_rd1),
         .delay_next         (delay_next[15:8]),
         .sector_clear       (sector_clear[1]),
+        .count_off          (count_off[1]),
         .first_valid        (first_valid[1]),
         .first_word         (first_word[63:32]),
         .first_distance     (first_distance[13:7]),
@@ -1003,6 +1006,7 @@ module pickerel_xmux (
         .next_rd1           (next_rd1),
         .delay_next         (delay_next[23:16]),
         .sector_clear       (sector_clear[2]),
+        .count_off          (count_off[2]),
         .first_valid        (first_valid[2]),
         .first_word         (first_word[95:64]),
         .first_distance     (first_distance[20:14]),
@@ -1033,6 +1037,7 @@ module pickerel_xmux (
         .next_rd1           (next_rd1),
         .delay_next         (delay_next[31:24]),
         .sector_clear       (sector_clear[3]),
+        .count_off          (count_off[3]),
         .first_valid        (first_valid[3]),
         .first_word         (first_word[127:96]),
         .first_distance     (first_distance[27:21]),
@@ -1063,6 +1068,7 @@ module pickerel_xmux (
         .next_rd1           (next_rd1),
         .delay_next         (delay_next[39:32]),
         .sector_clear       (sector_clear[4]),
+        .count_off          (count_off[4]),
         .first_valid        (first_valid[4]),
         .first_word         (first_word[159:128]),
         .first_distance     (first_distance[34:28]),
@@ -1093,6 +1099,7 @@ module pickerel_xmux (
         .next_rd1           (next_rd1),
         .delay_next         (delay_next[47:40]),
         .sector_clear       (sector_clear[5]),
+        .count_off          (count_off[5]),
         .first_valid        (first_valid[5]),
         .first_word         (first_word[191:160]),
         .first_distance     (first_distance[41:35]),
@@ -1408,6 +1415,7 @@ module pickerel_xmux (
         .delay_next         (delay_next),
         .sector_clear       (sector_clear),
         .sector_block       (sector_block),
+        .count_off          (count_off),
         .resync             (resync),
         .reply_valid        (reply_valid),
         .reply_word         (reply_word)

@@ -7,6 +7,7 @@ module xmux_allocator (
     input  wire        next_rd1,
     input  wire [7:0]  delay_next,
     input  wire        sector_clear,
+    input  wire        count_off,
     input  wire        first_valid,
     input  wire [31:0] first_word,
     input  wire [6:0]  first_distance,
@@ -383,7 +384,8 @@ module xmux_allocator (
     // flags of the crossing that the sequencer reads in this cycle
     assign emit_flags = table_read[4*read_distance +: 4];
 
-    // drop counts, summed a cycle after the drops
+    // drop counts, summed a cycle after the drops; none while the sector is
+    // disabled
     reg [3:0] outside_q;
     reg [1:0] full_q;
     reg [1:0] late_q;
@@ -399,8 +401,8 @@ module xmux_allocator (
             outside_q <= outside_count;
             full_q <= {b_full, a_full};
             late_q <= {b_drop & ~b_full, a_drop & ~a_full};
-            full_count <= {3'd0, full_q[0]} + {3'd0, full_q[1]};
-            late_count <= outside_q + {3'd0, late_q[0]} + {3'd0, late_q[1]};
+            full_count <= count_off ? 4'd0 : {3'd0, full_q[0]} + {3'd0, full_q[1]};
+            late_count <= count_off ? 4'd0 : outside_q + {3'd0, late_q[0]} + {3'd0, late_q[1]};
         end
     end
 

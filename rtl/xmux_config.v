@@ -19,6 +19,7 @@ module xmux_config (
     output wire [47:0]  delay_next,
     output reg  [5:0]   sector_clear,
     output reg  [5:0]   sector_block,
+    output reg  [5:0]   count_off,
     output reg          resync,
     output wire         reply_valid,
     output wire [31:0]  reply_word
@@ -28,6 +29,7 @@ module xmux_config (
     localparam [2:0] DELAY    = 3'd1;
     localparam [2:0] ENABLES  = 3'd2;
     localparam [2:0] COUNTER  = 3'd3;
+    localparam [2:0] SECTORS  = 3'd4;
 
     reg          word_valid;
     reg  [12:0]  word_header;
@@ -36,6 +38,7 @@ module xmux_config (
     reg          enables_set;
     reg  [239:0] counters;
     reg  [47:0]  delay;
+    reg  [5:0]   sector_off;
 
     // read pipeline: quad address out, then quad data back
     reg          read2_valid;
@@ -75,6 +78,7 @@ module xmux_config (
     wire [63:0]  delay_padded;
     wire [7:0]   delay_now;
     wire         delay_changed;
+    wire [5:0]   off_next;
     wire [3:0]   top_index;
     wire [255:0] counters_padded;
     wire [15:0]  top_value;
@@ -117,6 +121,7 @@ module xmux_config (
     assign address_ok = ((target == GEOMETRY) && (lane < 4'd12))
                       | ((target == DELAY) && (address < 8'd6))
                       | ((target == ENABLES) && (address == 8'd0))
+                      | ((target == SECTORS) && (address == 8'd0))
                       | (target == COUNTER);
 
     assign error = word_valid & ((operation == 2'b11)
@@ -134,6 +139,11 @@ module xmux_config (
     assign delay_now = delay_padded[8*sector +: 8];
     assign delay_changed = write & (target == DELAY) & (clamped != delay_now);
     assign delay_next = advance ? delay_set : delay;
+
+    // sector enables, stored inverted so that reset enables every sector.
+    // A disabled sector's clear is held; a 1-to-0 change also blocks the
+    // sequencer's read, as a delay write does.
+    assign off_next = (write && (target == SECTORS)) ? ~data[5:0] : sector_off;
 
     // a sector's grants wait from its delay write until the end of the first
     // cycle of the window in which the new delay starts, so that no word is
@@ -163,8 +173,8 @@ module xmux_config (
                     sector_clear[d] <= 1'b0;
                     sector_block[d] <= 1'b0;
                 end else begin
-                    sector_clear[d] <= selected;
-                    sector_block[d] <= selected | (sector_block[d] & ~window_first);
+                    sector_clear[d] <= selected | off_next[d];
+                    sector_block[d] <= selected | (off_next[d] & ~sector_off[d]) | (sector_block[d] & ~window_first);
                     if (selected) begin
                         delay_set[8*d +: 8] <= clamped;
                     end
@@ -172,6 +182,19 @@ module xmux_config (
             end
         end
     endgenerate
+
+    // The allocators leave a disabled sector's drops out of their counts.
+    // A drop reaches an allocator's count registers a cycle after the
+    // allocation, and count_off follows the enables by that cycle.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sector_off <= 6'd0;
+            count_off <= 6'd0;
+        end else begin
+            sector_off <= off_next;
+            count_off <= sector_off;
+        end
+    end
 
     // lane enables, resync, quad ports. The quad ports leave from registers.
     // Reset clears the lane enables like every register, and the first
@@ -277,6 +300,7 @@ module xmux_config (
         case (target)
             DELAY:   local_value = {8'd0, delay_now};
             ENABLES: local_value = {4'd0, lane_en};
+            SECTORS: local_value = {10'd0, ~sector_off};
             default: local_value = counter_defined ? top_value : 16'd0;
         endcase
     end
@@ -295,7 +319,7 @@ module xmux_config (
     always @(posedge clk) begin
         if (read_accept) begin
             read2_header <= {target, address};
-            read2_local <= (target == DELAY) | (target == ENABLES) | ((target == COUNTER) & (address >= 8'd48));
+            read2_local <= (target == DELAY) | (target == ENABLES) | (target == SECTORS) | ((target == COUNTER) & (address >= 8'd48));
             read2_quad <= (target == GEOMETRY) ? lane[3:2] : address[5:4];
             read2_value <= local_value;
         end
