@@ -10,8 +10,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/$(LEVEL)/settings.mk
 include bench/bench.mk
-include eco/sector_enables/eco.mk
-include eco/sector_enables/release.mk
 include eco/spares/eco.mk
 include eco/spares/release.mk
 
@@ -194,19 +192,18 @@ test:
 	@if [ -x tests/run ]; then tests/run; else echo "tests/run is missing"; exit 1; fi
 
 # The partition is signed off first, since the top's levels check reads its
-# run; then the 1.1 top, the ECO of release 1.2 on it, and the spares of
-# release 1.3 on both levels. Every step runs, and the target fails if any
-# failed.
+# run; then the top, the project's checks, and the spares on both levels,
+# the layouts that are handed off. Every step runs, and the target fails
+# if any failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of layout
 SIGNOFF_ARGS ?=
-signoff:
+signoff: bench
 	@status=0; \
 	$(MAKE) --no-print-directory flow_level views LEVEL=xmux_quad || status=1; \
 	signoff run signoff/xmux_quad.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory flow_level finish LEVEL=pickerel_xmux || status=1; \
 	signoff run signoff/pickerel_xmux.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory signoff_eco || status=1; \
 	$(MAKE) --no-print-directory signoff_spares || status=1; \
 	exit $$status
 

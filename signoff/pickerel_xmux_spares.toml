@@ -1,21 +1,20 @@
-# Release 1.3: spare cells in the top, an ECO on release 1.2's routed
-# layout (the sector enables), with the spared quad. The same locked
-# limits and the same patched design; the frozen check compares the layout
-# with release 1.2's final layout.
+# Spare cells in the top, an ECO on the top's routed layout, with the
+# spared quad. The same locked limits and the same design; the frozen check
+# compares the layout with the top's final layout.
 include = ["signoff/pickerel_xmux.limits.toml", "signoff/pickerel_xmux_spares.frozen.toml"]
-design = "eco/sector_enables/design.json"
+design = "design.json"
 patience = 3
 
 # The ECO's own targets on the frozen check's figures, derived in the run
 # record "Spare cells (release 1.3)" from the planned clusters and changed
-# nets.
+# nets; the ECO adds cells and removes none.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 0
 
 [[goal]]
 figure = "cells_added"
@@ -26,7 +25,7 @@ figure = "nets_rerouted"
 max = 990
 
 [files]
-synth = "build/pickerel_xmux_sector_enables/1_synth.v"
+synth = "build/pickerel_xmux/1_synth.v"
 def = "build/pickerel_xmux_spares/6_final.def"
 gds = "build/pickerel_xmux_spares/6_final.gds"
 

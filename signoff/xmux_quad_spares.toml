@@ -1,6 +1,6 @@
-# Release 1.3: spare cells in the quad, an ECO on its routed layout of
-# release 1.1. The same locked limits and design; the layout is the ECO's,
-# and the frozen check compares it with the 1.1 final layout.
+# Spare cells in the quad, an ECO on its routed layout. The same locked
+# limits and design; the layout is the ECO's, and the frozen check compares
+# it with the quad's final layout.
 include = ["signoff/xmux_quad.limits.toml", "signoff/xmux_quad_spares.frozen.toml"]
 design = "designs/xmux_quad.json"
 patience = 2

@@ -1,6 +1,6 @@
-# Release 1.3: spare cells in the base layers of both levels, as ECOs on
-# their routed layouts. The quad starts from its 1.1 final layout, the top
-# from release 1.2's (the sector enables), reading the spared quad's views.
+# Spare cells in the base layers of both levels, as ECOs on their routed
+# layouts: each level starts from its flow's final layout, and the top
+# reads the spared quad's views.
 # make spares_final LEVEL=xmux_quad, then LEVEL=pickerel_xmux.
 
 SB := build/$(LEVEL)_spares
@@ -12,7 +12,7 @@ SPARES_VIEWS_ENV :=
 SPARES_LEVEL_ENV := ECO_PIN_EDGES="2.0 0.5"
 SPARES_VIEWS :=
 else
-SPARES_FROM := build/pickerel_xmux_sector_enables
+SPARES_FROM := build/pickerel_xmux
 SPARES_SITES_LEFS := build/pickerel_xmux/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SPARES_QUAD_LEF := $(SB)/macros/xmux_quad.lef
 SPARES_VIEWS := $(SPARES_QUAD_LEF) $(SPARED_QUAD)/xmux_quad.gds \
@@ -66,25 +66,10 @@ $(SB)/$(1).odb: B := $(SB)
 $(SB)/$(1).odb: $(3) FORCE
 	$$(call run_if_changed,$(1),$$(SPARES_COMMON) $(3) $(2) $$(SPARES_FILES_$(1)),$$(SPARES_ENV) $$(SPARES_ENV_$(1)) $$(PNR) $(2),$$@)
 endef
-# At the top, release 1.2's repair inverter pairs that no longer gain come
-# out first: paths under 0.15 ns of setup slack at ss (those that E34 left
-# between +0.05 and +0.15 ns), pairs whose driver and loads lie within
-# 100 um, so no long wire needs them.
-ifeq ($(LEVEL),xmux_quad)
 SPARES_PLACE_FROM := $(SPARES_FROM)/6_final.odb
-else
-SPARES_PLACE_FROM := $(SB)/2_0_unpair.odb
-SPARES_FILES_2_0_unpair := $(SPARES_FROM)/6_final.odb $(SPARES_SPEF) $(SPARES_FROM)/6_repair.cells $(SPARES_FROM)/6_1_repair.cells
-SPARES_ENV_2_0_unpair = UNPAIR_FROM=$(SPARES_FROM)/6_final.odb UNPAIR_SPEF=$(word 1,$(SPARES_SPEF)) \
-	UNPAIR_CELLS="$(SPARES_FROM)/6_repair.cells $(SPARES_FROM)/6_1_repair.cells" UNPAIR_SLACK=0.15 UNPAIR_SPAN=100
-$(eval $(call spares_stage,2_0_unpair,flow/spares/unpair.tcl,$(SB)/flow.vars))
-endif
 SPARES_FILES_2_spares := $(SPARES_PLACE_FROM) $(SB)/plan/plan.tcl $(SB)/plan/release.txt
 SPARES_ENV_2_spares = SPARES_START=$(SPARES_PLACE_FROM) SPARES_PLAN=$(SB)/plan/plan.tcl SPARES_RELEASE=$(SB)/plan/release.txt
 $(eval $(call spares_stage,2_spares,flow/spares/place.tcl,$(SB)/plan/plan.tcl))
-ifneq ($(LEVEL),xmux_quad)
-$(SB)/2_spares.odb: $(SPARES_PLACE_FROM)
-endif
 
 # clock leaves with a spare flop, before the first route: arrival at ss,
 # slew at tt, on the start's parasitics with the spares' loads
@@ -132,6 +117,15 @@ $(SB)/views/$(TOP).lef: B := $(SB)
 $(SB)/views/$(TOP).lef: $(SB)/6_final.gds FORCE
 	$(call run_if_changed,7_views,$(SPARES_COMMON) $(SB)/6_final.odb $(SB)/6_final.gds flow/common/views.tcl flow/common/view_corner.tcl,\
 	    export BUILD_DIR=$(SB) $(SPARES_VIEWS_ENV); $(MAKE_VIEWS),$@)
+
+# The sign-off configurations' frozen tables are committed; each must be
+# what the place stage gives.
+SPARES_FROZEN := signoff/$(LEVEL)_spares.frozen.toml
+.PHONY: spares_frozen
+spares_frozen: $(SB)/2_spares.odb
+	@python3 flow/spares/frozen_toml.py $(SPARES_FROM)/6_final.def $(SB)/2_spares.cells > $(SB)/frozen.toml
+	@cmp -s $(SB)/frozen.toml $(SPARES_FROZEN) || { echo "spares_frozen: $(SPARES_FROZEN) differs from the place stage's (see $(SB)/frozen.toml)"; exit 1; }
+	@echo "spares_frozen: $(SPARES_FROZEN) is the place stage's"
 
 # pictures of the spared layout (doc/images/LEVEL_spares*.png)
 .PHONY: spares_image

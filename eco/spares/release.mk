@@ -1,4 +1,4 @@
-# release 1.3 checks, sign-off and hand-off of the spared layouts
+# checks, sign-off and hand-off of the spared layouts
 SPARES_CONFIG := signoff/pickerel_xmux_spares.toml
 SPARES_QUAD_CONFIG := signoff/xmux_quad_spares.toml
 SPARES_SIGNOFF := build/signoff/pickerel_xmux_spares
@@ -11,7 +11,7 @@ SPARES_SRAM_LEF := build/pickerel_xmux/macros/sky130_sram_2kbyte_1rw1r_32x512_8.
 SPARES_TOP_LEFS := $(SPARES_SRAM_LEF) build/xmux_quad_spares/views/xmux_quad.lef
 SPARES_LAYOUT_LEFS := $(SPARES_SRAM_LEF) build/pickerel_xmux_spares/macros/xmux_quad.lef
 
-.PHONY: spare_checks checks_spares signoff_spares handoff_spares handoff_1.2 spare_power
+.PHONY: spare_checks checks_spares checks_top signoff_spares handoff_spares spare_power
 
 # power of each level's spare cells at tt, on its own
 spare_power:
@@ -39,8 +39,8 @@ spare_checks:
 	[ $$status = 0 ] && echo "spare_checks: PASS" || echo "spare_checks: FAIL"; \
 	exit $$status
 
-# The quad's checks read its 1.3 sign-off run and write into the checks
-# of 1.3.
+# The quad's checks read its spared sign-off run and write into the
+# spares' checks.
 SPARES_QUAD_ENV := QUAD_SIGNOFF=$(SPARES_QUAD_SIGNOFF) QUAD_NETLIST=$(SPARES_QUAD_SIGNOFF)/layout/final.v \
 	QUAD_CONFIG=$(SPARES_QUAD_CONFIG) CHECK_OUT=$(SPARES_CHECKS) CHAINS_FOLDER=$(SPARES_CHECKS)/scan_chains \
 	SHIFT_FOLDER=$(SPARES_CHECKS)/scan_shift
@@ -56,41 +56,73 @@ SPARES_HELD = { cat build/$(1)_spares/*.nets; if [ -e build/$(1)_spares/2_0_unpa
 
 # The top's abstract of the quad keeps its size, pins and obstructions but
 # for the spare nets' met2 wiring and the wells of the spares that replace
-# fill (release 1.3's record).
+# fill.
 SPARES_ABSTRACT_LAYERS := met2 nwell pwell
+
+# The top's checks on a sign-off run of the top: scan chains and shift,
+# capture skew, the clock tree and flat timing, IR share, utilization over
+# all levels and the four-state check. Every step runs, and the target
+# fails if any failed. The chain trace is removed first, because the scan
+# shift reads a trace from CHAINS_FOLDER without comparing its date with
+# the netlists'. The four-state check reads its bench from scripts/ and
+# writes build/checks/xcheck/ in its working folder, so it runs in the
+# xcheck folder of the checks, where its log is build/checks/xcheck/top.log.
+TOP_CONFIG ?= $(SPARES_CONFIG)
+TOP_CHECK_SIGNOFF ?= $(SPARES_SIGNOFF)
+TOP_CHECK_QUAD_SIGNOFF ?= $(SPARES_QUAD_SIGNOFF)
+TOP_CHECKS ?= $(SPARES_CHECKS)
+checks_top:
+	@status=0; \
+	mkdir -p $(TOP_CHECKS)/scan_chains $(TOP_CHECKS)/xcheck; \
+	export TOP_SIGNOFF=$(TOP_CHECK_SIGNOFF) QUAD_SIGNOFF=$(TOP_CHECK_QUAD_SIGNOFF) CHECK_CONFIG=$(TOP_CONFIG) CHECK_OUT=$(TOP_CHECKS); \
+	export TOP_NETLIST=$(TOP_CHECK_SIGNOFF)/layout/final.v QUAD_NETLIST=$(TOP_CHECK_QUAD_SIGNOFF)/layout/final.v; \
+	export CHAINS_FOLDER=$(TOP_CHECKS)/scan_chains SHIFT_FOLDER=$(TOP_CHECKS)/scan_shift; \
+	rm -f $(TOP_CHECKS)/scan_chains/pickerel_xmux.txt; \
+	CHECK_LEVEL=top openroad -exit scripts/scan_chains.tcl || status=1; \
+	scripts/scan_shift.sh top || status=1; \
+	for check in capture_skew clock_tree flat_timing; do scripts/sta_check.sh $$check top || status=1; done; \
+	tclsh scripts/ir_drop_sum.tcl $(TOP_CHECK_SIGNOFF)/ir $(TOP_CHECK_QUAD_SIGNOFF)/ir 2>&1 | tee $(TOP_CHECKS)/ir_drop_sum.log; \
+	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	$(MAKE) --no-print-directory utilization LEVEL=pickerel_xmux TOP_LAYOUT=$(TOP_CHECK_SIGNOFF)/layout/final.def \
+	    QUAD_DEF=$(TOP_CHECK_QUAD_SIGNOFF)/layout/final.def 2>&1 | tee $(TOP_CHECKS)/utilization.log; \
+	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	ln -sfn $(CURDIR)/scripts $(TOP_CHECKS)/xcheck/scripts; \
+	( cd $(TOP_CHECKS)/xcheck && XCHECK_RTL=$(CURDIR)/rtl $(CURDIR)/tools/xcheck.sh top ) || status=1; \
+	[ $$status = 0 ] && echo "checks_top: PASS" || echo "checks_top: FAIL"; \
+	exit $$status
 
 # Each step is a line of its own, so that make -n runs only the steps that
 # are make; a failed step leaves a mark, and the steps after it still run.
-# checks_eco is one shell line that calls make, which make -n would run
+# checks_top is one shell line that calls make, which make -n would run
 # whole; called through a variable of its own it is only printed.
-CHECKS_ECO = $(MAKE) --no-print-directory checks_eco
+CHECKS_TOP = $(MAKE) --no-print-directory checks_top
 
-# The project's checks on the 1.3 sign-off runs. The quad's chains gained
+# The project's checks on the spared sign-off runs. The quad's chains gained
 # spare flops, so its own chains, shift and capture skew are checked on its
 # spared netlist; its chain trace is removed first, because the scan shift
-# reads a trace without comparing its date with the netlist's. Release
-# 1.2's checks of the top then run on the 1.3 runs: the flat checks read
+# reads a trace without comparing its date with the netlist's. The top's
+# checks then run on the spared runs: the flat checks read
 # the spared quad's netlist three times, with the quad's exceptions from its
-# 1.3 configuration, and utilization reads both spared DEFs with the spared
+# spared configuration, and utilization reads both spared DEFs with the spared
 # quad's abstract. The target fails if any step failed.
 checks_spares:
 	@mkdir -p $(SPARES_CHECKS)/scan_chains; rm -f $(SPARES_CHECKS)/checks_spares.failed $(SPARES_CHECKS)/scan_chains/xmux_quad.txt
 	@$(MAKE) --no-print-directory spare_checks || touch $(SPARES_CHECKS)/checks_spares.failed
+	@$(MAKE) --no-print-directory spares_frozen LEVEL=xmux_quad || touch $(SPARES_CHECKS)/checks_spares.failed
+	@$(MAKE) --no-print-directory spares_frozen LEVEL=pickerel_xmux || touch $(SPARES_CHECKS)/checks_spares.failed
 	@$(call SPARES_HELD,xmux_quad,build/xmux_quad) || touch $(SPARES_CHECKS)/checks_spares.failed
-	@$(call SPARES_HELD,pickerel_xmux,build/pickerel_xmux_sector_enables) || touch $(SPARES_CHECKS)/checks_spares.failed
+	@$(call SPARES_HELD,pickerel_xmux,build/pickerel_xmux) || touch $(SPARES_CHECKS)/checks_spares.failed
 	@python3 scripts/abstract_diff.py build/xmux_quad/views/xmux_quad.lef build/xmux_quad_spares/views/xmux_quad.lef \
 	    --may-change $(SPARES_ABSTRACT_LAYERS) > $(SPARES_CHECKS)/quad_abstract.log 2>&1 || touch $(SPARES_CHECKS)/checks_spares.failed; \
 	    cat $(SPARES_CHECKS)/quad_abstract.log
 	@$(SPARES_QUAD_ENV) CHECK_LEVEL=quad openroad -exit scripts/scan_chains.tcl || touch $(SPARES_CHECKS)/checks_spares.failed
 	@$(SPARES_QUAD_ENV) scripts/scan_shift.sh quad || touch $(SPARES_CHECKS)/checks_spares.failed
 	@$(SPARES_QUAD_ENV) CHECK_CONFIG=$(SPARES_QUAD_CONFIG) scripts/sta_check.sh capture_skew quad || touch $(SPARES_CHECKS)/checks_spares.failed
-	@QUAD_CONFIG=$(SPARES_QUAD_CONFIG) $(CHECKS_ECO) ECO_CONFIG=$(SPARES_CONFIG) \
-	    ECO_SIGNOFF=$(SPARES_SIGNOFF) ECO_QUAD_SIGNOFF=$(SPARES_QUAD_SIGNOFF) ECO_CHECKS=$(SPARES_CHECKS) \
-	    ECO_RTL_COPY=build/pickerel_xmux_sector_enables/rtl MACRO_LEFS="$(SPARES_LAYOUT_LEFS)" \
+	@QUAD_CONFIG=$(SPARES_QUAD_CONFIG) $(CHECKS_TOP) MACRO_LEFS="$(SPARES_LAYOUT_LEFS)" \
 	    || touch $(SPARES_CHECKS)/checks_spares.failed
 	@if [ -e $(SPARES_CHECKS)/checks_spares.failed ]; then echo "checks_spares: FAIL"; exit 1; fi; echo "checks_spares: PASS"
 
-# layouts, sign-off runs and checks of release 1.3, the quad first, since
+# layouts, sign-off runs and checks of the spares, the quad first, since
 # the top reads its views; the target fails if any step failed
 signoff_spares:
 	@mkdir -p $(SPARES_CHECKS); rm -f $(SPARES_CHECKS)/signoff_spares.failed
@@ -101,24 +133,17 @@ signoff_spares:
 	@$(MAKE) --no-print-directory checks_spares || touch $(SPARES_CHECKS)/signoff_spares.failed
 	@if [ -e $(SPARES_CHECKS)/signoff_spares.failed ]; then echo "signoff_spares: FAIL"; exit 1; fi; echo "signoff_spares: PASS"
 
-# Hand-off package: release 1.3 by default, from the spared layouts (into
-# build/handoff/), with the spare maps of spare_checks. RELEASE=1.2 and
-# RELEASE=1.1 build the earlier releases' packages.
-RELEASE ?= 1.3
-export HANDOFF_RELEASE := $(RELEASE)
-ifeq ($(RELEASE),1.3)
+# Hand-off package, from the spared layouts (into build/handoff/), with the
+# spare maps of spare_checks. The spares start from each level's final
+# layout, and the top's read the spared quad's views, so these are built
+# in that order.
 handoff: handoff_spares
-endif
-
-# The top's spares start from the ECO of release 1.2 and its views, and
-# read the spared quad's views, so these are built in that order.
-handoff_spares: handoff_eco_views
+handoff_spares:
+	$(MAKE) --no-print-directory views LEVEL=xmux_quad
+	$(MAKE) --no-print-directory views LEVEL=pickerel_xmux
 	$(MAKE) --no-print-directory spares_final spares_views LEVEL=xmux_quad
 	$(MAKE) --no-print-directory spares_final spares_views LEVEL=pickerel_xmux
 	$(MAKE) --no-print-directory spare_checks
-
-handoff_1.2:
-	$(MAKE) --no-print-directory handoff RELEASE=1.2
 
 # the include leaves the Makefile its own first target
 .DEFAULT_GOAL :=
