@@ -255,7 +255,7 @@ Macro coordinates (lower-left corner of the placed outline, in um):
      - 1,833.66
      - MX
 
-The gaps between the quads (89.76 um and 87.04 um) carry the neighbour
+The gaps between the quads (81.60 um each) carry the neighbour
 candidates (``nbr_*``), which leave each quad's north and south edges. A
 quad's x and the banks' x are multiples of
 0.92 um and the quads' y multiples of 2.72 um, so that their pins lie on the

@@ -428,8 +428,6 @@ Not checked
 2. The Liberty views against the netlist at the chip's own loads, slews and
    clock arrival.
 3. The block inside the chip's power grid, with the chip's own feed points.
-4. The package has no parasitics at tt_025C_1v80, because the views carry
-   the timing corners only.
 
 Release 1.2: sector enables
 ---------------------------

@@ -167,12 +167,23 @@ aligns the lanes as follows.
 3. When every present lane holds a whole word of crossing X + 3, and the
    current crossing window has ended, ``bx_now`` is set to X + 3 and the
    lanes are read on the grid from then on. If this does not happen within
-   32 core cycles of step 2, alignment starts again at step 1.
+   32 core cycles of step 2, alignment starts again at step 1. The cycle in
+   which the grid reads the second beat of the latest present lane's word
+   of X + 3 begins 6.25 to 9.25 core cycles after the rising edge of the
+   quad's forwarded clock on which that beat is at the pins: 2.25 to 3.25
+   cycles through the lane FIFO and its two-flop synchronizer, 2 cycles for
+   the check that the whole word is held, and 2 to 4 cycles to the end of
+   the current window and the read in the next. Every later emission can
+   therefore move by one crossing against the pins at each alignment.
 4. Lanes that are not present are drained and ignored until the next
    alignment.
 
-While alignment runs, queued words are still emitted, and no new word
-enters. Words of the crossings skipped during alignment are lost.
+While alignment runs, queued words are still emitted (see
+`Queues and sector output`_), and no new word enters. No word read from a
+lane is classified or executed. Steps 2 and 3 take crossing numbers from
+frame beats, so the lanes must carry data or idle words then. A
+configuration word there can make the alignment start again. Words of the
+crossings skipped during alignment are lost.
 
 Each crossing window is 3 or 2 core cycles, alternating, so that windows
 average exactly 2.5 cycles. A lane's two beats are read in the last two
@@ -264,15 +275,20 @@ therefore emits at most four words per crossing, as two output beats:
 * beat 1: bank 2S slot 1 in bits 31:0, bank 2S+1 slot 1 in bits 63:32.
 
 An empty half carries zero (an idle word). A beat with both halves empty is
-not emitted (``sec<S>_valid`` stays low). The order of the words of one
-crossing within a sector's beats is free. A receiver must take the words of
-one (sector, crossing) as a set.
+not emitted (``sec<S>_valid`` stays low). A crossing can leave beat 1
+without beat 0. The order of the words of one crossing within a sector's
+beats is free. A receiver must take the words of one (sector, crossing) as
+a set.
 
 Sector S emits effective crossing c in the window in which ``bx_now`` is
-c + delay(S). A word read in window n at minimum delay reaches the output
-register 8 core cycles (beat 0) or 9 core cycles (beat 1) after the cycle in
-which its second beat was read from the lane FIFO, which is the last cycle of
-window n.
+c + delay(S). An alignment can set ``bx_now`` one above or below the value
+that its count would have reached, also with steady lanes. A word queued
+before it keeps its time: where ``bx_now`` was set j crossings above the
+count, the word leaves in the window in which ``bx_now`` is
+c + delay(S) + j. A word read in window n at minimum delay reaches the
+output register 8 core cycles (beat 0) or 9 core cycles (beat 1) after the
+cycle in which its second beat was read from the lane FIFO, which is the
+last cycle of window n.
 
 A word is queued for a sector of its mask unless one of these holds, in which
 case that sector is cleared from the word's mask and a drop is counted for
@@ -299,9 +315,10 @@ arbitration decides, and on which side of the edge it falls is free.
 
 Throughput: each bank takes one word a core cycle. All twelve lanes at full
 rate, with each word for up to three sectors and up to four words per sector
-per crossing, pass without loss. A lane's staging FIFO holds
-``STAGE_DEPTH`` words (8) of a burst above that. A word that finds its
-staging FIFO full is dropped and counted as a staging overflow.
+per crossing, pass without loss. Of a burst above that, a lane holds
+``STAGE_DEPTH`` words (8) in its staging FIFO and up to two more in the head
+registers after it. A word that finds its staging FIFO full is dropped and
+counted as a staging overflow.
 
 Arbitration order: when several lanes' head words compete for one bank in one
 cycle, the outcome (which word is queued first) is free, and so are the slot
@@ -315,7 +332,8 @@ Configuration
 
 A configuration word is one lane word of type 111. It can arrive on any
 present lane. Configuration words of one lane are executed in their order on
-that lane. Between lanes the order is round robin and is otherwise free.
+that lane. Between lanes the order is round robin, with turns of up to two
+words, and is otherwise free.
 
 .. list-table::
    :header-rows: 1
@@ -373,9 +391,9 @@ those of the new one, never a mix. A read of the same entry in that time may
 also return either value.
 
 A write to a sector delay clears every word queued for that sector, even if
-the value is unchanged, and adds one to the delay-change counter if the value
-changed. The new delay applies from the window after the one in which the
-write is executed. Resync starts alignment again.
+the value is unchanged, and adds one to the delay-change counter if the
+stored value changed. The new delay applies from the window after the one
+in which the write is executed. Resync starts alignment again.
 
 An operation of 11, a reserved target, a lane above 11, a sector above 5 or a
 lane-enables address other than 0 is ignored, with no write and no reply,
@@ -410,9 +428,11 @@ cycle in five is free, so replies still leave.
    * - 15:0
      - The value, zero-extended.
 
-Replies leave in the order of their requests. Up to four replies wait in a
-queue. A read that finds four replies waiting or being formed is dropped and
-counted.
+Replies leave in the order of their requests. A reply enters the queue at
+the end of cycle E + 2, where E is the read's execution. It shows on
+``sec0_data`` in the first free cycle from E + 4 on, and counts as waiting
+until the cycle before. Up to four replies wait in a queue. A read that
+finds four replies waiting or being formed is dropped and counted.
 
 Counters
 --------
@@ -432,8 +452,9 @@ around it are included is free.
    * - Address
      - Counter
    * - 4L + 0, L = 0..11
-     - Lane L errors: missing frame marker, empty FIFO at a grid read,
-       reserved word type.
+     - Lane L errors: missing frame marker, second beat with a frame marker,
+       empty FIFO at a grid read, beat dropped at a full lane FIFO, reserved
+       word type.
    * - 4L + 1
      - Lane L filtered: data words of a disabled lane or with a zero mask.
    * - 4L + 2
@@ -523,14 +544,15 @@ While bit S is 0:
    lane's counters as before. A word whose mask holds enabled and disabled
    sectors is queued for the enabled ones only. A word whose mask holds only
    disabled sectors is dropped without a count: the lane counters do not
-   count it as filtered.
+   count it as filtered. It still passes its lane's staging FIFO and is
+   picked.
 5. Read-back replies still leave on sector output 0 while sector 0 is
    disabled, in the next free beat. Once sector 0's last data beat has
    left, every cycle is free.
 6. A write to the sector delay of a disabled sector stores the delay
-   (clamped to 240), adds one to the delay-change counter (60) if the value
-   changes, and clears nothing that is not already empty. The sector stays
-   disabled. The new delay applies when the sector is enabled again.
+   (clamped to 240), adds one to the delay-change counter (60) if the stored
+   value changes, and clears nothing that is not already empty. The sector
+   stays disabled. The new delay applies when the sector is enabled again.
 
 Disable: bit S from 1 to 0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,9 +573,9 @@ write to sector S does, without touching the stored delay:
    cycle E + 4 on, sector S emits no data beat.
 3. A crossing whose beats straddle the write (beat 0 read in the last cycle
    of a window, in cycle E, and beat 1 in the first cycle of the next
-   window, cycle E + 1) leaves with beat 0 only. Beat 1 never leaves
-   without beat 0 of its crossing, and a beat that leaves carries every word
-   of its slot: the write never splits a beat.
+   window, cycle E + 1) leaves with beat 0 only. Its beat 1 never leaves,
+   and a beat that leaves carries every word of its slot: the write never
+   splits a beat.
 4. A word for sector S that the arbiter takes in cycle E or later is neither
    queued nor counted. A word taken in cycle E - 1 or earlier is handled as
    for an enabled sector: it is queued and then cleared by step 1, or

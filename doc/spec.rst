@@ -139,7 +139,9 @@ so the orbit's wrap from 3563 to 0 leaves no gap in the ring. A word's ring
 index is the ring count plus its effective crossing's distance from
 ``bx_now``. Sector S reads crossing c in the window in which ``bx_now`` is
 c + delay(S), in cycles E + 5 (slot 0) and E + 6 (slot 1), E being the last
-cycle of that window.
+cycle of that window. The read follows the ring count, which an alignment
+does not move, so a crossing queued before an alignment keeps its time
+(interface manual, Queues and sector output).
 
 Throughput
 ----------
@@ -147,7 +149,8 @@ Throughput
 Each bank takes one word a cycle, 2.5 a crossing. A sector's two banks take
 5 a crossing against the rated 4. Twelve lanes need 12 pops a crossing
 against 30 bank writes. The staging FIFOs absorb bursts above the rated load
-for ``STAGE_DEPTH`` words a lane.
+for ``STAGE_DEPTH`` words a lane, and the head registers after them up to two
+more.
 
 .. include:: units_quad.rst
 

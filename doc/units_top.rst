@@ -460,8 +460,8 @@ Configuration unit
        data bits 7:0.
    * - write, sector delay
      - Bits 7:0, 241 to 255 stored as 240. The sector's queue is cleared in
-       C2, counter 60 counts one if the value changed, and the new delay
-       applies from the window after the one in which C1 lies. The sector
+       C2, counter 60 counts one if the stored value changed, and the new
+       delay applies from the window after the one in which C1 lies. The sector
        picks no head from C2 to the end of the first cycle of that window.
    * - write, lane enables
      - Address 0 only, bits 11:0. Reset value all ones: reset clears the
