@@ -62,6 +62,34 @@ CHECK_LANES=3 expect_failure capture_skew_top '^4 +ss_100C_1v60 .* FAIL$' script
 expect_failure clock_tree '^core_clk +ss_100C_1v60 .* FAIL$' scripts/sta_check.sh clock_tree top
 expect_failure flat_timing '^top +func +ss_100C_1v60 +hold .* FAIL$' scripts/sta_check.sh flat_timing top
 
+# The hand-off's verdict: the logs of checks that passed pass; with the
+# clock-tree check of the two-level case above, which fails, in place of the
+# top's, the hand-off fails on the check's status, and on its FAIL verdict
+# alone under a zero status.
+if scripts/handoff.sh verdict tests/cases/handoff/logs >"$out/handoff_good.log" 2>&1 \
+    && grep -q '^handoff: the checks in tests/cases/handoff/logs pass$' "$out/handoff_good.log"; then
+    echo "handoff_good: passes as expected"
+else
+    echo "handoff_good: did not pass its good case ($out/handoff_good.log)"
+    status=1
+fi
+rm -rf "$out/handoff_clock_status" "$out/handoff_clock_verdict"
+cp -r tests/cases/handoff/logs "$out/handoff_clock_status"
+CHECK_OUT=$out/handoff_checks scripts/sta_check.sh clock_tree top >"$out/handoff_clock_status/clock_tree_top.log" 2>&1
+echo $? >"$out/handoff_clock_status/clock_tree_top.log.status"
+cp -r "$out/handoff_clock_status" "$out/handoff_clock_verdict"
+echo 0 >"$out/handoff_clock_verdict/clock_tree_top.log.status"
+expect_failure handoff_clock_status '^handoff: the clock-tree top check ended with status 1,' \
+    scripts/handoff.sh verdict "$out/handoff_clock_status"
+expect_failure handoff_clock_verdict "^handoff: the clock-tree top check did not end in 'clock_tree top: PASS'" \
+    scripts/handoff.sh verdict "$out/handoff_clock_verdict"
+for name in handoff_clock_status handoff_clock_verdict; do
+    if grep '^handoff: the .* check' "$out/$name.log" | grep -v -q '^handoff: the clock-tree top check'; then
+        echo "$name: fails on another check than the clock tree ($out/$name.log)"
+        status=1
+    fi
+done
+
 # parasitics that miss nets
 spef=$two/pickerel_xmux.spef
 awk '/^\*D_NET/ && ++nets > 4 { exit } { print }' $spef >"$out/first_nets.spef"

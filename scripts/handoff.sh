@@ -3,6 +3,53 @@ set -u
 
 fail() { echo "handoff: FAIL, $*"; exit 1; }
 
+# A check passes on a zero exit status in LOG.status and, where the check
+# prints one, on its PASS verdict as the last line of LOG. A missing log or
+# status fails.
+passed() {
+    local log=$1 name=$2 verdict=${3:-} status
+    status=$(cat "$log.status" 2>/dev/null || echo missing)
+    if [ "$status" != 0 ]; then
+        echo "handoff: the $name check ended with status $status, see $log"
+        return 1
+    fi
+    if [ -n "$verdict" ] && [ "$(tail -n 1 "$log" 2>/dev/null)" != "$verdict: PASS" ]; then
+        echo "handoff: the $name check did not end in '$verdict: PASS', see $log"
+        return 1
+    fi
+}
+
+# The verdict on the logs of the checks in LOGS: the package read in OpenSTA
+# at each mode and corner, where any warning fails too, the capture skew of
+# both levels and the clock tree of the top.
+checks_pass() {
+    local logs=$1 failed=0 mode corner level log
+    for mode in func shift; do
+        for corner in ss_100C_1v60 ff_n40C_1v95; do
+            log=$logs/check_${mode}_$corner.log
+            passed "$log" "package $mode $corner" || failed=1
+            if grep -q -i -E '^(\[)?(warning|error)' "$log" 2>/dev/null; then
+                grep -i -E '^(\[)?(warning|error)' "$log" | head -5
+                echo "handoff: $log has warnings"
+                failed=1
+            fi
+        done
+    done
+    for level in top quad; do
+        passed "$logs/capture_skew_$level.log" "capture-skew $level" "capture_skew $level" || failed=1
+    done
+    passed "$logs/clock_tree_top.log" "clock-tree top" "clock_tree top" || failed=1
+    return $failed
+}
+
+# scripts/handoff.sh verdict LOGS judges the logs of an earlier run alone.
+if [ "${1:-}" = verdict ]; then
+    [ -d "${2:-}" ] || fail "usage: scripts/handoff.sh verdict LOGS, with LOGS a folder"
+    checks_pass "$2" || fail "see $2"
+    echo "handoff: the checks in $2 pass"
+    exit 0
+fi
+
 # Release 1.2 is the sector enables ECO on the top of 1.1, whose quad it
 # keeps. Release 1.3 adds spare cells to both levels as ECOs, the top's on
 # the layout of 1.2, the quad's on that of 1.1.
@@ -113,22 +160,18 @@ for mode in func shift; do
 done
 # capture-skew and clock checks
 export CHECK_OUT=$work/checks
-CHECK_CONFIG=$config scripts/sta_check.sh capture_skew top > "$work/logs/capture_skew_top.log" 2>&1 &
-CHECK_CONFIG=$quad_config scripts/sta_check.sh capture_skew quad > "$work/logs/capture_skew_quad.log" 2>&1 &
+for level in top quad; do
+    level_config=$config
+    [ $level = quad ] && level_config=$quad_config
+    log=$work/logs/capture_skew_$level.log
+    ( CHECK_CONFIG=$level_config scripts/sta_check.sh capture_skew $level > "$log" 2>&1
+      echo $? > "$log.status" ) &
+done
 wait
 CHECK_CONFIG=$config scripts/sta_check.sh clock_tree top > "$work/logs/clock_tree_top.log" 2>&1
 echo $? > "$work/logs/clock_tree_top.log.status"
 
-failed=0
-for log in "$work"/logs/check_*.log; do
-    [ "$(cat "$log.status" 2>/dev/null)" = 0 ] || { echo "handoff: $log ended with status $(cat "$log.status" 2>/dev/null)"; failed=1; }
-    # any warning fails the package
-    if grep -q -i -E '^(\[)?(warning|error)' "$log"; then
-        grep -i -E '^(\[)?(warning|error)' "$log" | head -5
-        echo "handoff: $log has warnings"
-        failed=1
-    fi
-done
+checks_pass "$work/logs" || fail "see $work/logs"
 {
     echo "# Made by scripts/handoff.sh: scripts/handoff_check.tcl in sta on this package alone, worst slacks in ns"
     grep -h -m 1 '^mode ' "$work/logs/check_func_ss_100C_1v60.log"
@@ -138,11 +181,6 @@ done
         done
     done
 } > "$package/pickerel_xmux.sdc_check.txt"
-for level in top quad; do
-    tail -1 "$work/logs/capture_skew_$level.log" | grep -q "capture_skew $level: PASS" || { echo "handoff: capture skew fails at the $level level"; failed=1; }
-done
-grep -q 'clock_tree top: ' "$work/logs/clock_tree_top.log" || { echo "handoff: the clock check gave no verdict"; failed=1; }
-[ $failed = 0 ] || fail "see $work/logs"
 {
     echo "# Made by scripts/handoff.sh: scripts/sta_check.sh capture_skew top and quad, on the sign-off runs"
     echo "# in $top_signoff and $quad_signoff; spreads in ns"
