@@ -50,30 +50,16 @@ if [ "${1:-}" = verdict ]; then
     exit 0
 fi
 
-# Release 1.2 is the sector enables ECO on the top of 1.1, whose quad it
-# keeps. Release 1.3 adds spare cells to both levels as ECOs, the top's on
-# the layout of 1.2, the quad's on that of 1.1.
-release=${HANDOFF_RELEASE:-1.3}
-quad=xmux_quad
-spare_levels=""
+# The package is that of the spared layouts: spare cells at both levels as
+# ECOs on each level's routed layout, the top's reading the spared quad's
+# views.
+release=${HANDOFF_RELEASE:-1.4}
+top=pickerel_xmux_spares
+quad=xmux_quad_spares
+folder=build/handoff
+spare_levels="pickerel_xmux xmux_quad"
 spare_maps=""
-case $release in
-    1.3)
-        top=pickerel_xmux_spares
-        quad=xmux_quad_spares
-        folder=build/handoff
-        spare_levels="pickerel_xmux xmux_quad"
-        layout_note="Release 1.3: spare cells for later metal-only changes, in clusters of ten spares (one each of mux2, xor2, buf, nor2b, a21oi, o21ai, nand2, nor2, inv and a scan flop) and a tie cell, at both levels. The top's layout is a spares ECO on the layout of release 1.2 (the sector enables), and the quad's views are those of a spares ECO on the quad of release 1.1. Function, pins, outline and pin order are those of release 1.2. pickerel_xmux.spares.tsv and xmux_quad.spares.tsv map the spares: name, cell, x and y in um, orientation, cluster, and the units within reach of the cluster." ;;
-    1.2)
-        top=pickerel_xmux_sector_enables
-        folder=build/handoff_1.2
-        layout_note="Release 1.2: the top's layout is the sector enables ECO on the routed top of release 1.1, and the quad's views are those of release 1.1." ;;
-    1.1)
-        top=pickerel_xmux
-        folder=build/handoff_1.1
-        layout_note="" ;;
-    *) fail "no release $release, only 1.1, 1.2 and 1.3" ;;
-esac
+layout_note="Release $release: the layouts of both levels from the RTL with the sector enables, with spare cells for later metal-only changes in clusters of ten spares (one each of mux2, xor2, buf, nor2b, a21oi, o21ai, nand2, nor2, inv and a scan flop) and a tie cell, at both levels, as ECOs on each level's routed layout. pickerel_xmux.spares.tsv and xmux_quad.spares.tsv map the spares: name, cell, x and y in um, orientation, cluster, and the units within reach of the cluster."
 package=${HANDOFF:-$folder}
 work=${HANDOFF_WORK:-${folder}_work}
 top_views=${TOP_VIEWS:-build/$top/views}
@@ -95,6 +81,8 @@ mkdir -p "$package" "$work/logs" || fail "cannot make $package and $work"
 for corner in ss_100C_1v60 ff_n40C_1v95; do
     for pair in "$top_views/pickerel_xmux $top_signoff" "$quad_views/xmux_quad $quad_signoff"; do
         set -- $pair
+        [ -s "$1.$corner.spef" ] || fail "$1.$corner.spef is missing or empty"
+        [ -s "$2/parasitics/$corner.spef" ] || fail "$2/parasitics/$corner.spef is missing or empty"
         # only date and divider differ
         cmp -s <(sed '/^\*DATE /d;/^\*DIVIDER /d' "$1.$corner.spef") \
             <(sed '/^\*DATE /d;/^\*DIVIDER /d' "$2/parasitics/$corner.spef") ||

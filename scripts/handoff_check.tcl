@@ -13,25 +13,23 @@ set corner [env_or HANDOFF_CORNER ss_100C_1v60]
 set package [env_or HANDOFF build/handoff]
 set kit [env_or PDK_ROOT /opt/pdk]/sky130A/libs.ref
 
-# From release 1.3 on, the package maps each level's spare cells.
+# The package maps each level's spare cells.
 set missing_maps 0
-if {[env_or HANDOFF_RELEASE 1.3] ni {1.1 1.2}} {
-    foreach level {pickerel_xmux xmux_quad} {
-        set map $package/$level.spares.tsv
-        set spares 0
-        if {[file readable $map]} {
-            set stream [open $map]
-            foreach line [split [read $stream] \n] {
-                if {[string trim $line] ne "" && ![string match #* $line]} { incr spares }
-            }
-            close $stream
+foreach level {pickerel_xmux xmux_quad} {
+    set map $package/$level.spares.tsv
+    set spares 0
+    if {[file readable $map]} {
+        set stream [open $map]
+        foreach line [split [read $stream] \n] {
+            if {[string trim $line] ne "" && ![string match #* $line]} { incr spares }
         }
-        if {$spares} {
-            puts "spare map $level.spares.tsv: $spares cells"
-        } else {
-            puts "spare map $level.spares.tsv: missing, or it lists no cell"
-            incr missing_maps
-        }
+        close $stream
+    }
+    if {$spares} {
+        puts "spare map $level.spares.tsv: $spares cells"
+    } else {
+        puts "spare map $level.spares.tsv: missing, or it lists no cell"
+        incr missing_maps
     }
 }
 
