@@ -130,9 +130,10 @@ proc scan_input {inst} {
 
 # The chain element or chain start that drives a net, back through buffers
 # delay cells and the inverter pairs of repair: a register, a latch, a
-# block's pin or an input port.
+# block's pin or an input port. A long chain joint carries many repair
+# buffers (20 in one joint of the top), so the walk stops only at 200.
 proc scan_source {net} {
-    for {set depth 0} {$depth < 20} {incr depth} {
+    for {set depth 0} {$depth < 200} {incr depth} {
         if {$net eq "NULL"} { return NULL }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }

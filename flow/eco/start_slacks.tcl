@@ -16,8 +16,9 @@ set count 0
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF" || $slack > 2.0} continue
+    # the open outputs of antenna load cells have no net
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
+    if {$net eq "" || $net eq "NULL"} continue
     puts $stream "[get_full_name $net] $slack"
     incr count
 }
