@@ -541,7 +541,8 @@ write to sector S does, without touching the stored delay:
 1. Every word queued for sector S up to cycle E is cleared, and the
    sequencer's read of sector S is blocked. The clear and the block are
    asserted in the same cycle, E + 1, as for a delay write, and the block
-   ends, as for a delay write, with the first cycle of the next window. The
+   ends, as for a delay write, with the last cycle of the window in which
+   cycle E + 1 lies. The
    clear is held while the bit stays 0. The delay-change counter does not
    count a disable.
 2. A beat of sector S whose slot is read by the sequencer in cycle E or

@@ -236,8 +236,8 @@ window) becomes outside then.
 Picks
 ~~~~~
 
-A head requests sector S when it is valid, is not a configuration word, has
-S in its mask and S is not blocked by a delay write. A requesting head that
+A head requests sector S when it is valid, is not a configuration word and
+has S in its mask. A requesting head that
 is outside the window drops all its sectors at once, each counted late for
 its sector. The others are pickable.
 
@@ -417,9 +417,10 @@ window (the same crossing, since ``ring`` has stepped). The enable and the
 address are registers. The crossing then lies at distance D + 3 and D + 4.
 In the same cycles the sequencer samples the addressed slot's two flags:
 from the count table for distances up to 33, from the retiring register at
-34, and from its valid rows above. While the sector's picks wait after a
-delay write its flags count as clear, so that no word of the cleared queue
-leaves. A read whose two flags are clear loads nothing. Otherwise the read
+34, and from its valid rows above. From the cycle after a delay write to
+the end of that cycle's window its flags count as clear, so that no word of
+the cleared queue leaves and no read with the old delay emits a word
+queued after the write. A read whose two flags are clear loads nothing. Otherwise the read
 register takes both banks' data in the next cycle, and the output register
 takes the beat in the cycle after, with an empty half as zero. A beat with
 both halves empty is not emitted and ``sec<S>_valid`` stays low. Sector 0
@@ -461,8 +462,10 @@ Configuration unit
    * - write, sector delay
      - Bits 7:0, 241 to 255 stored as 240. The sector's queue is cleared in
        C2, counter 60 counts one if the value changed, and the new delay
-       applies from the window after the one in which C1 lies. The sector
-       picks no head from C2 to the end of the first cycle of that window.
+       applies from the window after the one in which C1 lies. The picks go
+       on, and from C2 the allocation judges every word by the new delay.
+       The sequencer's reads are blocked from C2 to the end of the window
+       in which C2 lies.
    * - write, lane enables
      - Address 0 only, bits 11:0. Reset value all ones: reset clears the
        register like every other, and the first cycle after reset sets it

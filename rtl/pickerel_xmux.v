@@ -152,6 +152,7 @@ module pickerel_xmux (
     wire [47:0]  quad_rdata;
     wire [11:0]  lane_en;
     wire [47:0]  delay_next;
+    wire [47:0]  delay_set;
     wire [5:0]   sector_clear;
     wire [5:0]   sector_block;
     wire [5:0]   count_off;
@@ -896,7 +897,6 @@ module pickerel_xmux (
     xmux_arbiter u_arbiter (
         .clk                (core_clk),
         .rst_n              (arbiter_rst_n),
-        .sector_block       (sector_block),
         .held               (held),
         .entry_valid        (entry_valid),
         .entry_mask         (entry_mask),
@@ -942,7 +942,7 @@ module pickerel_xmux (
         .ring               (ring),
         .next_first3        (next_first3),
         .next_rd1           (next_rd1),
-        .delay_next         (delay_next[7:0]),
+        .delay_set          (delay_set[7:0]),
         .sector_clear       (sector_clear[0]),
         .count_off          (count_off[0]),
         .first_valid        (first_valid[0]),
@@ -973,7 +973,7 @@ module pickerel_xmux (
         .ring               (ring),
         .next_first3        (next_first3),
         .next_rd1           (next_rd1),
-        .delay_next         (delay_next[15:8]),
+        .delay_set          (delay_set[15:8]),
         .sector_clear       (sector_clear[1]),
         .count_off          (count_off[1]),
         .first_valid        (first_valid[1]),
@@ -1004,7 +1004,7 @@ module pickerel_xmux (
         .ring               (ring),
         .next_first3        (next_first3),
         .next_rd1           (next_rd1),
-        .delay_next         (delay_next[23:16]),
+        .delay_set          (delay_set[23:16]),
         .sector_clear       (sector_clear[2]),
         .count_off          (count_off[2]),
         .first_valid        (first_valid[2]),
@@ -1035,7 +1035,7 @@ module pickerel_xmux (
         .ring               (ring),
         .next_first3        (next_first3),
         .next_rd1           (next_rd1),
-        .delay_next         (delay_next[31:24]),
+        .delay_set          (delay_set[31:24]),
         .sector_clear       (sector_clear[3]),
         .count_off          (count_off[3]),
         .first_valid        (first_valid[3]),
@@ -1066,7 +1066,7 @@ module pickerel_xmux (
         .ring               (ring),
         .next_first3        (next_first3),
         .next_rd1           (next_rd1),
-        .delay_next         (delay_next[39:32]),
+        .delay_set          (delay_set[39:32]),
         .sector_clear       (sector_clear[4]),
         .count_off          (count_off[4]),
         .first_valid        (first_valid[4]),
@@ -1097,7 +1097,7 @@ module pickerel_xmux (
         .ring               (ring),
         .next_first3        (next_first3),
         .next_rd1           (next_rd1),
-        .delay_next         (delay_next[47:40]),
+        .delay_set          (delay_set[47:40]),
         .sector_clear       (sector_clear[5]),
         .count_off          (count_off[5]),
         .first_valid        (first_valid[5]),
@@ -1413,6 +1413,7 @@ module pickerel_xmux (
         .cnt_addr           (cnt_addr),
         .lane_en            (lane_en),
         .delay_next         (delay_next),
+        .delay_set          (delay_set),
         .sector_clear       (sector_clear),
         .sector_block       (sector_block),
         .count_off          (count_off),

@@ -5,7 +5,7 @@ module xmux_allocator (
     input  wire [7:0]  ring,
     input  wire        next_first3,
     input  wire        next_rd1,
-    input  wire [7:0]  delay_next,
+    input  wire [7:0]  delay_set,
     input  wire        sector_clear,
     input  wire        count_off,
     input  wire        first_valid,
@@ -54,10 +54,12 @@ module xmux_allocator (
     // last cycle of window c + delay + 2 (slot 0) and of the cycle after it
     // (slot 1). Slot 0 is allowed up to distance delay + 2, or delay + 3 in
     // the first cycle of a 3-cycle window; slot 1 up to delay + 2, or
-    // delay + 3 in any cycle but a window's last.
+    // delay + 3 in any cycle but a window's last. The delay is the stored
+    // one, which the sequencer reads with from the next window on; its
+    // reads before then are blocked.
     wire [5:0] clamped;
 
-    assign clamped = (delay_next >= 8'd33) ? 6'd33 : delay_next[5:0];
+    assign clamped = (delay_set >= 8'd33) ? 6'd33 : delay_set[5:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

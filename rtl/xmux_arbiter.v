@@ -1,7 +1,6 @@
 module xmux_arbiter (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire [5:0]   sector_block,
     input  wire [11:0]  held,
     input  wire [11:0]  entry_valid,
     input  wire [71:0]  entry_mask,
@@ -117,7 +116,7 @@ module xmux_arbiter (
             wire [1:0]  took_next;
 
             for (h = 0; h < 12; h = h + 1) begin : g_request
-                assign request[h] = entry_valid[h] & ~entry_cfg[h] & entry_mask[6*h + s] & ~sector_block[s];
+                assign request[h] = entry_valid[h] & ~entry_cfg[h] & entry_mask[6*h + s];
                 assign pickable[h] = request[h] & ~entry_outside[h];
                 assign outside[h] = request[h] & entry_outside[h];
             end

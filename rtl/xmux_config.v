@@ -17,6 +17,7 @@ module xmux_config (
     output reg  [3:0]   cnt_addr,
     output reg  [11:0]  lane_en,
     output wire [47:0]  delay_next,
+    output reg  [47:0]  delay_set,
     output reg  [5:0]   sector_clear,
     output reg  [5:0]   sector_block,
     output reg  [5:0]   count_off,
@@ -34,7 +35,6 @@ module xmux_config (
     reg          word_valid;
     reg  [12:0]  word_header;
     reg  [11:0]  word_data;
-    reg  [47:0]  delay_set;
     reg          enables_set;
     reg  [239:0] counters;
     reg  [47:0]  delay;
@@ -142,21 +142,20 @@ module xmux_config (
 
     // sector enables, stored inverted so that reset enables every sector.
     // A disabled sector's clear is held; a 1-to-0 change also blocks the
-    // sequencer's read, as a delay write does.
+    // sequencer's reads, as a delay write does.
     assign off_next = (write && (target == SECTORS)) ? ~data[5:0] : sector_off;
 
-    // a sector's grants wait from its delay write until the end of the first
-    // cycle of the window in which the new delay starts, so that no word is
-    // queued against the old delay
-    reg window_first;
-
+    // The sequencer takes a new delay at the next window's start. The
+    // allocator judges every word by the stored delay (delay_set) from the
+    // cycle after the write on, so no word is queued against the old delay.
+    // The block stops the sequencer's reads from the cycle after the write
+    // to the end of the window in which that cycle lies: these reads use
+    // the old delay or flags from before the clear. The picks go on.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delay <= 48'd0;
-            window_first <= 1'b0;
         end else begin
             delay <= delay_next;
-            window_first <= advance;
         end
     end
 
@@ -174,7 +173,7 @@ module xmux_config (
                     sector_block[d] <= 1'b0;
                 end else begin
                     sector_clear[d] <= selected | off_next[d];
-                    sector_block[d] <= selected | (off_next[d] & ~sector_off[d]) | (sector_block[d] & ~window_first);
+                    sector_block[d] <= selected | (off_next[d] & ~sector_off[d]) | (sector_block[d] & ~advance);
                     if (selected) begin
                         delay_set[8*d +: 8] <= clamped;
                     end
