@@ -269,9 +269,10 @@ Crossbar
 
 At the end of every cycle the crossbar copies every presented entry's word,
 since a picked head may leave. In the pick cycle it selects each pick's
-distance for the next cycle (``next_ring`` + 1 - index, with a flag for
-distances 0 to 33) and registers it, so the allocation's table lookup starts
-from a register. In the allocation cycle the registered picks select the
+distance for the next cycle (``next_ring`` + 1 - index) with a flag for a
+crossing inside the window in the pick cycle (distances 1 to 34 after a
+window's last cycle, 0 to 33 otherwise) and registers it, so the
+allocation's table lookup starts from a register. In the allocation cycle the registered picks select the
 two picked words of each sector from the copies: one 12:1 AND-OR
 multiplexer of 32 bits a pick. The configuration word is the copy that the
 registered configuration pick selects.
@@ -279,9 +280,11 @@ registered configuration pick selects.
 Allocation
 ~~~~~~~~~~
 
-Each sector's allocation unit keeps a count table: for each crossing of the
-window, distances 0 to 33, the four slot flags low 0, low 1, high 0 and
-high 1, where low is bank 2S and high bank 2S + 1 (136 flip-flops). The table
+Each sector's allocation unit keeps a count table: for each crossing at
+distances 0 to 34, the four slot flags low 0, low 1, high 0 and high 1, where
+low is bank 2S and high bank 2S + 1 (140 flip-flops). Distance 34 holds a
+word picked 32 crossings behind ``bx_now`` in a window's last cycle and
+allocated after the window advanced. The table
 moves one step older at the end of every window. The crossing that leaves it
 is kept in the retiring register for the valid rows.
 
@@ -360,7 +363,8 @@ otherwise, as is a word that has left the window.
 
 A word that waits is of a newer crossing than the word that took the slot,
 so its emission lies at least one window later. Its distance steps with the
-window like the table's.
+window like the table's, and it keeps the inside flag of its pick. A word
+that would step past distance 34 loses the flag and is dropped as late.
 
 Waiting words. The unit holds at most three words: its waiting words and
 last cycle's picks. A or B is always written or dropped, so at most two words
@@ -395,7 +399,7 @@ the sequencer beside the sector's banks): 256 rows of 4 flip-flops, 1,024 a
 sector. The rows are written once a lap from the retiring register, in the
 second cycle after their crossing left the table, when the slots allocated
 in the last cycle have joined it. The row is ``retire_row``, a register of
-the grid equal to ``ring`` - 33. Rows form groups of four behind one clock
+the grid equal to ``ring`` - 34. Rows form groups of four behind one clock
 gate (64 gates a sector). The first three rows of a group wait in a 12-bit
 buffer and the fourth writes all four. A read of a buffered row takes the
 buffer.
@@ -403,7 +407,7 @@ buffer.
 The rows are not reset and not cleared on emission. A row is used only if
 its crossing was still in the table at the sector's last delay write or
 reset: the sector counts the windows since then (up to 255), and the row of
-the crossing at distance x counts when that number is at least x - 33. This
+the crossing at distance x counts when that number is at least x - 34. This
 test is registered. A crossing is emitted once a lap and its row is written
 again, from the table, before its next emission, so the rows give the same
 outputs as flags cleared on emission, at one write port and no clear logic.
@@ -416,8 +420,8 @@ the last cycle, and at {``ring`` - D - 3, 1} in the first cycle of the next
 window (the same crossing, since ``ring`` has stepped). The enable and the
 address are registers. The crossing then lies at distance D + 3 and D + 4.
 In the same cycles the sequencer samples the addressed slot's two flags:
-from the count table for distances up to 33, from the retiring register at
-34, and from its valid rows above. While the sector's picks wait after a
+from the count table for distances up to 34, from the retiring register at
+35, and from its valid rows above. While the sector's picks wait after a
 delay write its flags count as clear, so that no word of the cleared queue
 leaves. A read whose two flags are clear loads nothing. Otherwise the read
 register takes both banks' data in the next cycle, and the output register

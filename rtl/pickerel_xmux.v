@@ -918,6 +918,7 @@ module pickerel_xmux (
         .entry_word         (entry_word),
         .entry_index        (entry_index),
         .next_ring          (next_ring),
+        .advance            (rd1),
         .first              (first),
         .second             (second),
         .first_q            (first_q),

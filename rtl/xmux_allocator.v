@@ -30,9 +30,10 @@ module xmux_allocator (
 );
 
     // count table: for each crossing from bx_now + 1 (distance 0) to
-    // bx_now - 32 (distance 33), the taken slots {high 1, high 0, low 1,
-    // low 0} of the sector's two banks
-    reg  [135:0] table_flags;
+    // bx_now - 33 (distance 34), the taken slots {high 1, high 0, low 1,
+    // low 0} of the sector's two banks. A word picked 32 behind bx_now in a
+    // window's last cycle is allocated at distance 34, so the table holds it.
+    reg  [139:0] table_flags;
     reg  [5:0]   limit0;
     reg  [5:0]   limit1;
 
@@ -113,10 +114,10 @@ module xmux_allocator (
     reg  [3:0] pending_b;
     reg  [5:0] pending_b_distance;
 
-    // distances above 33 read zero; such a word has no open slot
+    // distances above 34 read zero; no word with the inside flag lies there
     wire [255:0] table_read;
 
-    assign table_read = {120'd0, table_flags};
+    assign table_read = {116'd0, table_flags};
 
     function [3:0] lookup;
         input [255:0] flags;
@@ -272,13 +273,15 @@ module xmux_allocator (
         high_wr_data <= high_takes_x ? x_word : y_word;
     end
 
-    // waiting words, stepped with the window: B when it waits, and U
+    // waiting words, stepped with the window: B when it waits, and U. The
+    // inside flag is the pick's; a word that would step past the table's
+    // last row loses it, and is dropped and counted late.
     function [6:0] stepped;
         input [6:0] distance;
         input       step;
         begin
             stepped[5:0] = distance[5:0] + {5'd0, step};
-            stepped[6] = distance[6] & ~(step & (distance[5:0] == 6'd33));
+            stepped[6] = distance[6] & ~(step & (distance[5:0] == 6'd34));
         end
     endfunction
 
@@ -338,7 +341,7 @@ module xmux_allocator (
     genvar k;
 
     generate
-        for (k = 0; k < 35; k = k + 1) begin : g_table
+        for (k = 0; k < 36; k = k + 1) begin : g_table
             wire       a_here;
             wire       b_here;
             wire [3:0] kept;
@@ -347,17 +350,17 @@ module xmux_allocator (
                 assign kept = advance ? 4'd0 : table_flags[3:0];
                 assign a_here = ~advance & (pending_a_distance == 6'd0);
                 assign b_here = ~advance & (pending_b_distance == 6'd0);
-            end else if (k == 34) begin : g_leaving
-                assign kept = advance ? table_flags[135:132] : retire_flags;
-                assign a_here = advance ? (pending_a_distance == 6'd33) : (pending_a_distance == 6'd34);
-                assign b_here = advance ? (pending_b_distance == 6'd33) : (pending_b_distance == 6'd34);
+            end else if (k == 35) begin : g_leaving
+                assign kept = advance ? table_flags[139:136] : retire_flags;
+                assign a_here = advance ? (pending_a_distance == 6'd34) : (pending_a_distance == 6'd35);
+                assign b_here = advance ? (pending_b_distance == 6'd34) : (pending_b_distance == 6'd35);
             end else begin : g_older
                 assign kept = advance ? table_flags[4*k - 4 +: 4] : table_flags[4*k +: 4];
                 assign a_here = advance ? (pending_a_distance == k - 1) : (pending_a_distance == k);
                 assign b_here = advance ? (pending_b_distance == k - 1) : (pending_b_distance == k);
             end
             assign updated = kept | (a_here ? pending_a : 4'd0) | (b_here ? pending_b : 4'd0);
-            if (k < 34) begin : g_entry
+            if (k < 35) begin : g_entry
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
                         table_flags[4*k +: 4] <= 4'd0;

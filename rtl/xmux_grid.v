@@ -54,7 +54,7 @@ module xmux_grid (
     integer      i;
 
     // window counter: 3 then 2 cycles; retire_row is the ring index of the
-    // crossing that last left the allocation's window, ring - 33
+    // crossing that last left the allocation's window, ring - 34
     assign position_next = rd1 ? 2'd0 : position + 2'd1;
     assign long_next = rd1 ? short_window : ~short_window;
     assign next_rd1 = long_next ? (position_next == 2'd2) : (position_next == 2'd1);
@@ -76,7 +76,7 @@ module xmux_grid (
             rd0 <= next_rd0;
             rd1 <= next_rd1;
             ring <= next_ring;
-            retire_row <= next_ring - 8'd33;
+            retire_row <= next_ring - 8'd34;
         end
     end
 

@@ -59,8 +59,8 @@ module xmux_sequencer (
             rd_en <= next_rd1 | advance;
             rd_addr <= {next_ring - delay_next - (next_rd1 ? 8'd2 : 8'd3), ~next_rd1};
             distance <= distance_next[5:0];
-            from_table <= (distance_next <= 9'd33);
-            from_retire <= (distance_next == 9'd34);
+            from_table <= (distance_next <= 9'd34);
+            from_retire <= (distance_next == 9'd35);
         end
     end
 
@@ -68,7 +68,7 @@ module xmux_sequencer (
 
     // a row counts only if written after the sector's last clear: the
     // crossing at distance x was in the table at the clear if the windows
-    // since then reach x - 33
+    // since then reach x - 34
     assign windows_next = sector_clear ? 8'd0 : ((advance && (windows != 8'd255)) ? windows + 8'd1 : windows);
 
     always @(posedge clk or negedge rst_n) begin
@@ -79,7 +79,7 @@ module xmux_sequencer (
             retiring <= 1'b0;
         end else begin
             windows <= windows_next;
-            fresh <= ({1'b0, windows_next} + 9'd33 >= distance_next);
+            fresh <= ({1'b0, windows_next} + 9'd34 >= distance_next);
             retiring <= advance;
             retire <= retiring;
         end

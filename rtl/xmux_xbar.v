@@ -3,6 +3,7 @@ module xmux_xbar (
     input  wire [383:0] entry_word,
     input  wire [95:0]  entry_index,
     input  wire [7:0]   next_ring,
+    input  wire         advance,
     input  wire [71:0]  first,
     input  wire [71:0]  second,
     input  wire [71:0]  first_q,
@@ -30,14 +31,18 @@ module xmux_xbar (
     end
 
     // distance of each head's crossing in the next cycle, with an inside
-    // flag above its six bits
+    // flag above its six bits. The flag is judged in this cycle, the pick's:
+    // after a window's last cycle the distance is one more than at the pick,
+    // so 1 to 34 is inside then, and 0 to 33 otherwise.
     wire [83:0] distance;
 
     generate
         for (h = 0; h < 12; h = h + 1) begin : g_distance
             wire [7:0] sum;
+            wire       in_window;
             assign sum = next_ring + 8'd1 - entry_index[8*h +: 8];
-            assign distance[7*h +: 7] = {(sum <= 8'd33), sum[5:0]};
+            assign in_window = advance ? ((sum != 8'd0) & (sum <= 8'd34)) : (sum <= 8'd33);
+            assign distance[7*h +: 7] = {in_window, sum[5:0]};
         end
     endgenerate
 
