@@ -73,7 +73,8 @@
    "+test=phases +seed=10",
    "+test=sectors +seed=11",
    "+test=sector_sweep +seed=12",
-   "+test=sector_block +seed=13"
+   "+test=sector_block +seed=13",
+   "+test=behind_edge +seed=14"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_quad0"
