@@ -82,6 +82,13 @@ set pointer_stages [get_pins {g_lane*.u_fifo.u_read_sync.sync_stage1*/D g_lane*.
 set_max_delay 5.0 -ignore_clock_latency -to $pointer_stages
 set_false_path -hold -to $pointer_stages
 
+# The lost-word toggle of each lane FIFO crosses into a two-flop synchronizer.
+# It is one bit that holds each value for two fwd_clk cycles, and half a core
+# cycle bounds it as it bounds the pointers.
+set lost_stages [get_pins {g_lane*.u_fifo.u_lost_sync.sync_stage1*/D}]
+set_max_delay 5.0 -ignore_clock_latency -to $lost_stages
+set_false_path -hold -to $lost_stages
+
 # Lane FIFO entries are read on core_clk two or more core cycles after the
 # write, once the synchronized pointer shows them. One core cycle bounds them.
 set lane_entries [get_pins {g_lane*.u_fifo.g_entry*.data*/CLK}]

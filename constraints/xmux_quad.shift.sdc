@@ -72,6 +72,10 @@ set_output_delay {*}$outside -min 0.0 $to_neighbour
 set pointer_stages [get_pins {g_lane*.u_fifo.u_read_sync.sync_stage1*/D g_lane*.u_fifo.u_write_sync.sync_stage1*/D}]
 set_false_path -hold -to $pointer_stages
 
+# The lost-word toggle crosses the same way, on functional inputs only.
+set lost_stages [get_pins {g_lane*.u_fifo.u_lost_sync.sync_stage1*/D}]
+set_false_path -hold -to $lost_stages
+
 set lane_entries [get_pins {g_lane*.u_fifo.g_entry*.data*/CLK}]
 # Lane FIFO entries reach core_clk flops only on functional inputs, as above.
 set_false_path -hold -from $lane_entries -to [get_clocks core_clk]

@@ -72,7 +72,8 @@
    "+test=passthru +seed=9",
    "+test=phases +seed=10",
    "+test=sectors +seed=11",
-   "+test=sector_sweep +seed=12"
+   "+test=sector_sweep +seed=12",
+   "+test=lane_overflow +seed=15"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_quad0"

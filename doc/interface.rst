@@ -202,8 +202,10 @@ of the quads.
 
 A lane that is more than 5 beats behind the earliest present lane can make
 the FIFOs of the lanes ahead of it overflow. A beat that reaches a full lane
-FIFO is dropped, and the word that it belongs to is lost. The lane counts a
-lane error for it, as for a missing or extra frame marker. This recurs every
+FIFO is dropped, and the word that it belongs to is lost. The lane counts one
+lane error for each word lost this way. A run of dropped beats counts one lane
+error for every two of its beats, and a run of odd length leaves a missing or
+extra frame marker at a read, which counts as such. This recurs every
 few crossings for as long as the alignment lasts. The words of the latest
 lane are not lost. Every word that is emitted is a word that was sent,
 emitted once, with its own data, in its own crossing and to the sectors of

@@ -61,7 +61,8 @@ Clocks
 
 The five clocks are asynchronous to one another in functional mode. The only
 crossings are the twelve lane FIFOs (Gray pointers through two-flop
-synchronizers, with the beats qualified by them), the reset synchronizers,
+synchronizers, with the beats qualified by them, and a lost-word toggle
+through a two-flop synchronizer), the reset synchronizers,
 and the synchronizer that holds a quad's read side in reset while its
 forwarded-clock domain is in reset. ``bx_clk`` has no path to any other
 clock.

@@ -8,7 +8,8 @@ module xmux_lane_fifo (
     input  wire        pop,
     output wire [16:0] head,
     output wire        head_valid,
-    output wire        next_valid
+    output wire        next_valid,
+    output wire        lost
 );
 
     reg  [4:0]  write_count;
@@ -16,6 +17,10 @@ module xmux_lane_fifo (
     wire [4:0]  read_gray_sync;
     wire        full;
     wire [4:0]  write_count_next;
+    reg         drop_odd;
+    reg         lost_toggle;
+    wire        lost_toggle_sync;
+    reg         lost_toggle_seen;
 
     reg  [4:0]  read_count;
     reg  [4:0]  read_gray;
@@ -37,6 +42,20 @@ module xmux_lane_fifo (
         end else if (!full) begin
             write_count <= write_count_next;
             write_gray <= write_count_next ^ {1'b0, write_count_next[4:1]};
+        end
+    end
+
+    // lost words: every second beat of a run of dropped beats toggles lost_toggle, one lane error
+    // for each word that the run takes whole. The odd beat of a run leaves a missing or extra frame
+    // marker, which the reader counts. The toggle changes at most once in two fwd_clk cycles, so
+    // core_clk samples every level.
+    always @(posedge fwd_clk or negedge fwd_rst_n) begin
+        if (!fwd_rst_n) begin
+            drop_odd <= 1'b0;
+            lost_toggle <= 1'b0;
+        end else begin
+            drop_odd <= full && !drop_odd;
+            lost_toggle <= lost_toggle ^ (full && drop_odd);
         end
     end
 
@@ -76,6 +95,24 @@ module xmux_lane_fifo (
         .d     (write_gray),
         .q     (write_gray_sync)
     );
+
+    xmux_sync2 #(.WIDTH(1)) u_lost_sync (
+        .clk   (core_clk),
+        .rst_n (read_rst_n),
+        .d     (lost_toggle),
+        .q     (lost_toggle_sync)
+    );
+
+    // one core_clk pulse for each change of the synchronized toggle
+    always @(posedge core_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            lost_toggle_seen <= 1'b0;
+        end else begin
+            lost_toggle_seen <= lost_toggle_sync;
+        end
+    end
+
+    assign lost = lost_toggle_sync != lost_toggle_seen;
 
     // read side
     assign write_count_sync[4] = write_gray_sync[4];

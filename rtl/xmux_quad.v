@@ -73,6 +73,7 @@ module xmux_quad #(
     wire [124:0] candidates;
     wire [1349:0] histories;
     wire [15:0]  events;
+    wire [3:0]   lane_lost;
     wire [15:0]  counter_value;
     reg  [15:0]  read_data;
 
@@ -169,7 +170,8 @@ module xmux_quad #(
                 .pop        (pop),
                 .head       (head),
                 .head_valid (head_valid),
-                .next_valid (next_valid)
+                .next_valid (next_valid),
+                .lost       (lane_lost[lane])
             );
 
             xmux_lane_reader u_reader (
@@ -280,6 +282,7 @@ module xmux_quad #(
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .events        (events),
+        .lane_lost     (lane_lost),
         .clear         (cfg_cnt_clr),
         .clear_address (cfg_cnt_addr),
         .read_address  (cfg_rd_addr[3:0]),

@@ -3,6 +3,7 @@ module xmux_quad_counters (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire [15:0] events,
+    input  wire [3:0]  lane_lost,
     input  wire        clear,
     input  wire [3:0]  clear_address,
     input  wire [3:0]  read_address,
@@ -10,14 +11,39 @@ module xmux_quad_counters (
 );
 
     reg  [15:0] event_seen;
+    wire [15:0] merged;
     wire [15:0] value [0:15];
+
+    // A word lost at a lane FIFO owes a lane error, which waits while the classify unit's error
+    // event of that lane takes the counter. Each comes at most once in two cycles, so at most two
+    // are owed.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_owed
+            reg  [1:0] owed;
+            wire       pay;
+
+            assign pay = owed != 2'd0 && !events[4*lane];
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    owed <= 2'd0;
+                end else begin
+                    owed <= owed + {1'b0, lane_lost[lane]} - {1'b0, pay};
+                end
+            end
+
+            assign merged[4*lane] = events[4*lane] || owed != 2'd0;
+            assign merged[4*lane+3:4*lane+1] = events[4*lane+3:4*lane+1];
+        end
+    endgenerate
 
     // events are registered first to keep the classify cycle short
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_seen <= 16'd0;
         end else begin
-            event_seen <= events;
+            event_seen <= merged;
         end
     end
 
