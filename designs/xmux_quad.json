@@ -66,15 +66,13 @@
    "+test=overload +seed=3",
    "+test=config +seed=4",
    "+test=dup +seed=5",
-   "+test=late +seed=6",
+   "+test=late +seed=6 +then=behind_edge",
    "+test=reset +seed=7",
-   "+test=resync +seed=8",
+   "+test=resync +seed=8 +then=lane_overflow",
    "+test=passthru +seed=9",
    "+test=phases +seed=10",
-   "+test=sectors +seed=11",
-   "+test=sector_sweep +seed=12",
-   "+test=sector_block +seed=13",
-   "+test=behind_edge +seed=14"
+   "+test=sectors +seed=11 +then=sector_block",
+   "+test=sector_sweep +seed=12"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_quad0"
