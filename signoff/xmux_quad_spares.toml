@@ -174,6 +174,11 @@ from = ["g_lane*.u_fifo.write_gray", "g_lane*.u_fifo.read_gray"]
 reason = "lane FIFO pointers in Gray code, one bit changing per write or read"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_fifo.lost_toggle"]
+reason = "lane FIFO lost-word toggle, one bit that changes at most once in two fwd_clk cycles; core_clk takes each change as one lane error"
+
+[[crossing]]
 scheme = "qualified"
 from = ["g_lane*.u_fifo.g_entry*.data"]
 reason = "lane FIFO entries, read only after the synchronized write pointer has passed them"
