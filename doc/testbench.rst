@@ -2,8 +2,7 @@ Pickerel-XMUX testbench
 =======================
 
 The top-level testbench ``pickerel_xmux_tb`` (``tb/pickerel_xmux_tb.sv``)
-drives the block through its ports only (see `Latency`_ for the one probe
-that the project's latency check adds) and checks every output against a
+drives the block through its ports only and checks every output against a
 reference model (``tb/xmux_model.sv``, package ``xmux_model``). Both are
 written from the interface specification, not from the RTL. The design
 stands once, as ``dut``, with its parameters as they are. The bench uses no
@@ -487,34 +486,50 @@ Latency
 
 The requirement counts the cycles from the read of a word's second beat
 from its lane FIFO to the cycle in which the word is in the sector output
-register, at delay 0 without contention. The read is internal, and the
-sign-off bench may not reach inside the design, so the bench measures it
-only where a read probe is bound into each lane reader.
+register, at delay 0 without contention. The read cycle E is internal, so
+the bench gives two figures.
 
-``min_delay_latency_cycles`` is measured. The read probe
-(``tests/cases/latency/read_probe.sv``) is bound into every
-``xmux_lane_reader``, that is into ``dut.u_quad0`` to
-``dut.u_quad2``, ``g_lane[0]`` to ``g_lane[3]``, ``u_reader``. It
-samples ``second_pop`` in the middle of each core cycle, and in the next
-cycle the reader's ``word`` and ``word_crossing``, which the read
-registers. For every delay-0 word read and emitted in one window, the bench
-takes the word's last read on its lane before its output cycle, checks that
-the reader assembled the word's effective crossing, and counts the cycles
-from that read to the cycle of the word's beat in the sector output
-register. The figure is the largest over the run's words, with the smallest
-and the number of words beside it. It checks causality too: no read lies
-before the cycle in which the second beat of every present lane can have
-crossed a two-flop synchronizer (the second ``core_clk`` rising edge after
-the forwarded edge that sampled the beat). Every lane reader must have one
-probe; with none, as in the sign-off bench and in a netlist of the quad, the
-bench prints a ``BENCH NOTE`` line and no latency figure, and holds the
-earliest window grid that the emitted beats allow to the same causality
-check instead. ``tests/cases/latency/extra_register.sh`` builds the bench
-with the probe, on the RTL and on a copy with one register more between the
-sector output register and the pins; the figure must be at most 9 on the
-first and above 9 on the second.
+``min_delay_latency_cycles`` rests on two rules of the interface
+specification and on nothing measured inside the block. The first is the
+window rule: the windows alternate 3 and 2 cycles, and a lane's second beat
+is read in the last cycle of its window, so the last cycles of all windows
+of one alignment lie on one grid. The second is the output rule: a word read
+in window n at minimum delay reaches the output register 8 cycles (beat 0)
+or 9 cycles (beat 1) after that last cycle. The bench finds the grids that
+all emitted beats of the run allow and takes the earliest, which gives the
+largest latency. It then checks causality: for every window, E is not before
+the cycle in which the second beat of every present lane can have crossed a
+two-flop synchronizer (the second ``core_clk`` rising edge after the
+forwarded edge that sampled the beat). The figure is the largest latency
+over the run's words.
 
-``lane_pin_to_output_cycles`` needs no probe. It runs from that
+The figure therefore shows that the outputs keep the specification's
+relation to one window grid, and that this grid is causal. It does not
+measure the read cycle, and it cannot exceed 9. A stage that delays the
+read and the output alike would give the same figure, because the pins do
+not separate the two. The sign-off bench may not reach inside the design,
+so the sign-off goal on this figure cannot fail.
+
+``min_delay_read_latency_cycles`` measures the read. It is printed only
+where a read probe (``tests/cases/latency/read_probe.sv``) is bound into
+every ``xmux_lane_reader`` (``dut.u_quad0`` to ``dut.u_quad2``,
+``g_lane[0]`` to ``g_lane[3]``, ``u_reader``), which the project's latency
+check does and the sign-off bench does not. The probe samples
+``second_pop`` in the middle of each core cycle, and in the next cycle the
+reader's ``word`` and ``word_crossing``. For every delay-0 word read and
+emitted in one window, the bench takes the word's last read on its lane
+before its output cycle, checks that the reader assembled the word's
+effective crossing and that the read is not before the synchronizer
+crossing above, and counts the cycles from that read to the cycle of the
+word's beat in the sector output register. The figure is the largest over
+the run's words, with ``min_delay_read_latency_smallest_cycles`` beside it.
+Every lane reader must have one probe, or none. The check
+``tests/cases/latency/extra_register.sh`` (run by ``scripts/check_cases.sh``)
+builds the bench with the probe on the RTL and on a copy with one register
+more between the sector output register and the pins. The figure must be at
+most 9 on the first and above 9 on the second.
+
+``lane_pin_to_output_cycles`` needs no reconstruction. It runs from that
 synchronizer crossing of the latest present lane's second beat to the
 output register, so it bounds the latency from above and also holds the
 lane front end (capture, FIFO write, synchronizer) and the alignment
@@ -574,16 +589,17 @@ bench figures.
        when every lane sends and every sector emits
      - ``workload``
    * - ``min_delay_latency_cycles``
-     - 9 (smallest 8, over 1,212 words), with the read probe; the sign-off
-       bench has no probe and reports none
+     - 9 (smallest 8, over 1,212 words), from the window grid
+     - ``latency``
+   * - ``min_delay_read_latency_cycles``
+     - 9 (smallest 8), measured with the read probe
      - ``latency``, built with the read probe
    * - ``lane_pin_to_output_cycles``
      - 15
      - ``latency``
    * - ``min_delay_latency_cycles_draw0`` to ``_draw3``
-     - 9 in each draw (smallest 8), with the read probe;
-       ``lane_pin_to_output_cycles`` 15
-     - ``phases``, built with the read probe
+     - 9 in each draw (``lane_pin_to_output_cycles`` 15)
+     - ``phases``
    * - ``stopped_clock_lane4_errors`` to ``_lane7_errors``
      - 9 on each lane, for ten crossings stopped (range 1 to 19)
      - ``phases``

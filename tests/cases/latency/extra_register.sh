@@ -1,10 +1,10 @@
 #!/bin/sh
-# The latency figure measures the read. The bench's latency run, with a read
-# probe bound into each lane reader (read_probe.sv), must give
-# min_delay_latency_cycles at most 9 on the RTL and more than 9 on a copy of
+# The measured latency. The bench's latency run, with a read probe bound
+# into each lane reader (read_probe.sv), must give
+# min_delay_read_latency_cycles at most 9 on the RTL and more than 9 on a copy of
 # the RTL with one register more between the sector output register and the
 # pins (extra_register.patch). Exits 0 only then. The sign-off bench may not
-# reach inside the design, so this is where the figure is measured.
+# reach inside the design, so this is where the read is measured.
 set -u
 here=tests/cases/latency
 out=${LATENCY_OUT:-build/cases/latency}
@@ -27,12 +27,12 @@ latency() {
         "$2"/*.v build/bench/tb/xmux_model.sv build/bench/tb/pickerel_xmux_tb.sv "$here/read_probe.sv" >"$out/$1.build.log" 2>&1 \
         && make -s -C "$out/$1.obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >>"$out/$1.build.log" 2>&1 \
         && "$out/$1.obj/bench" +verilator+seed+1 +test=latency +seed=2 +period_ns=9.98 >"$out/$1.log" 2>&1
-    sed -n 's/^FIGURE min_delay_latency_cycles \([0-9][0-9]*\)$/\1/p' "$out/$1.log" 2>/dev/null | head -1
+    sed -n 's/^FIGURE min_delay_read_latency_cycles \([0-9][0-9]*\)$/\1/p' "$out/$1.log" 2>/dev/null | head -1
 }
 
 rtl=$(latency rtl rtl)
 bad=$(latency extra_register "$out/extra_register/rtl")
-echo "extra_register: min_delay_latency_cycles ${rtl:-none} on the RTL ($out/rtl.log), ${bad:-none} with the extra register ($out/extra_register.log)"
+echo "extra_register: min_delay_read_latency_cycles ${rtl:-none} on the RTL ($out/rtl.log), ${bad:-none} with the extra register ($out/extra_register.log)"
 if [ -z "$rtl" ] || [ -z "$bad" ]; then
     echo "extra_register: FAIL, a run gave no figure"
     exit 1
