@@ -505,8 +505,29 @@ over the run's words.
 
 The figure therefore shows that the outputs keep the specification's
 relation to one window grid, and that this grid is causal. It does not
-measure the read cycle. A stage that delays the read and the output alike
-would give the same figure, because the pins do not separate the two.
+measure the read cycle, and it cannot exceed 9. A stage that delays the
+read and the output alike would give the same figure, because the pins do
+not separate the two. The sign-off bench may not reach inside the design,
+so the sign-off goal on this figure cannot fail.
+
+``min_delay_read_latency_cycles`` measures the read. It is printed only
+where a read probe (``tests/cases/latency/read_probe.sv``) is bound into
+every ``xmux_lane_reader`` (``dut.u_quad0`` to ``dut.u_quad2``,
+``g_lane[0]`` to ``g_lane[3]``, ``u_reader``), which the project's latency
+check does and the sign-off bench does not. The probe samples
+``second_pop`` in the middle of each core cycle, and in the next cycle the
+reader's ``word`` and ``word_crossing``. For every delay-0 word read and
+emitted in one window, the bench takes the word's last read on its lane
+before its output cycle, checks that the reader assembled the word's
+effective crossing and that the read is not before the synchronizer
+crossing above, and counts the cycles from that read to the cycle of the
+word's beat in the sector output register. The figure is the largest over
+the run's words, with ``min_delay_read_latency_smallest_cycles`` beside it.
+Every lane reader must have one probe, or none. The check
+``tests/cases/latency/extra_register.sh`` (run by ``scripts/check_cases.sh``)
+builds the bench with the probe on the RTL and on a copy with one register
+more between the sector output register and the pins. The figure must be at
+most 9 on the first and above 9 on the second.
 
 ``lane_pin_to_output_cycles`` needs no reconstruction. It runs from that
 synchronizer crossing of the latest present lane's second beat to the
@@ -568,8 +589,11 @@ bench figures.
        when every lane sends and every sector emits
      - ``workload``
    * - ``min_delay_latency_cycles``
-     - 9 (smallest 8, over 1,212 words)
+     - 9 (smallest 8, over 1,212 words), from the window grid
      - ``latency``
+   * - ``min_delay_read_latency_cycles``
+     - 9 (smallest 8), measured with the read probe
+     - ``latency``, built with the read probe
    * - ``lane_pin_to_output_cycles``
      - 15
      - ``latency``
