@@ -60,6 +60,14 @@ report section or a crash is never a pass.
      - the plan's ties, names and scan wiring, no li1 on a spare net, a
        free mcon place on every spare pin, reach per unit
      - each spared level, final layout
+   * - Measured latency
+     - ``tests/cases/latency/extra_register.sh``
+     - ``min_delay_read_latency_cycles`` at most 9 core cycles
+     - top, RTL
+   * - Hand-off verdict
+     - ``handoff.sh``
+     - every check of the package passes (see `Hand-off verdict`_)
+     - the hand-off package
 
 Both corners of the specification are used: ss_100C_1v60 and
 ff_n40C_1v95. Timing runs in sta, one session for each corner (and mode),
@@ -530,6 +538,23 @@ The first unknown value of each is an error, which fails the run. A
 passing run also prints in how many of the checked cycles a valid output
 was high, which shows how far the traffic reached.
 
+Measured latency
+----------------
+
+The specification's latency runs from the read of a word's second beat
+from its lane FIFO to the sector output register, which the pins do not
+show. ``tests/cases/latency/extra_register.sh`` measures it: it makes the
+bench (``make bench``), binds the read probe
+``tests/cases/latency/read_probe.sv`` into every lane reader, and runs the
+bench's ``latency`` test (``+test=latency +seed=2 +period_ns=9.98``) in
+Verilator on the RTL and on a copy of it with
+``tests/cases/latency/extra_register.patch``, one register more between
+the sector output register and the pins. It passes only where both runs
+print ``min_delay_read_latency_cycles``, at most 9 on the RTL and above 9
+on the copy, so the copy is its bad case. ``scripts/check_cases.sh`` runs
+it, with its outputs in ``build/checks/cases/latency``. Pickerel-XMUX
+testbench, section Latency, describes the figure.
+
 Area and power accounts
 -----------------------
 
@@ -760,16 +785,31 @@ one clock leaf and one scan chain, with a hold buffer in one chain joint.
 ``scripts/check_cases.sh`` passes only where ``good.def`` passes every item
 and writes its map, and each bad case fails its own item.
 
-``make checks_spares`` adds two more checks of the spared layouts. The
-held-wiring check (``flow/eco/held_wiring.py``) fails where a net that no
-route of the spares listed differs in wiring from the start layout; the
-nets that the removed inverter pairs drove are listed as removed
-(``flow/spares/removed_nets.py``). ``scripts/abstract_diff.py`` compares
-the spared quad's abstract with the 1.1 one: the size and every pin must
-be the same, and the obstructions of each layer, merged into regions, may
-change only on met2 and the wells. Its cases in ``tests/cases/abstract/``
-pass obstructions cut another way and fail a moved pin and a grown
-obstruction.
+The spares are ECOs on each level's own final layout
+(``eco/spares/eco.mk``). ``make checks_spares`` (``eco/spares/release.mk``)
+runs the spare check of both levels and these checks of the spared
+layouts, every step, and fails if any failed:
+
+* ``make spares_frozen`` at each level compares the committed frozen table
+  of the spares' sign-off configuration
+  (``signoff/LEVEL_spares.frozen.toml``) with the one that
+  ``flow/spares/frozen_toml.py`` writes from the start layout and the
+  place stage's cells, and fails where they differ;
+* the held-wiring check (``flow/eco/held_wiring.py``) fails where a net
+  that no route of the spares listed differs in wiring from the start
+  layout;
+* ``scripts/abstract_diff.py`` compares the spared quad's abstract with the
+  quad's own (``build/xmux_quad/views/xmux_quad.lef``): the size and every
+  pin must be the same, and the obstructions of each layer, merged into
+  regions, may change only on met2 and the wells. Its cases in
+  ``tests/cases/abstract/`` pass obstructions cut another way and fail a
+  moved pin and a grown obstruction;
+* the quad's scan chains, scan shift and capture skew on its spared
+  netlist;
+* ``make checks_top``: the top's checks on the spared sign-off runs of both
+  levels (scan chains and shift, capture skew, clock tree, flat timing, IR
+  drop sum, utilization and the four-state check), with the quad's
+  exceptions from its spared configuration.
 
 .. list-table::
    :header-rows: 1
@@ -813,6 +853,68 @@ obstruction.
    * - ``bad_unreadable``
      - a via that no LEF or DEF defines
      - read
+
+Hand-off verdict
+----------------
+
+``scripts/handoff.sh`` (``make handoff``) builds the one package, that of
+the spared layouts of both levels, and then reads it. Each of its checks
+writes a log and its exit status (``LOG.status``): the package read in
+OpenSTA at each mode and corner (``check_MODE_CORNER.log``), the capture
+skew of both levels and the clock tree of the top. A check passes only on
+a zero status and, where the check prints a verdict, on its PASS verdict
+(``capture_skew top: PASS``, ``capture_skew quad: PASS``,
+``clock_tree top: PASS``) as the last line of its log. A missing log or
+status fails, and so does any warning or error in a package read. The
+hand-off fails if any check fails. ``scripts/handoff.sh verdict LOGS``
+judges the logs in the folder LOGS alone.
+
+The hand-off also fails where a view's SPEF or the sign-off run's
+parasitics of the same corner is missing or empty, or where the two
+differ beyond date and divider.
+
+``scripts/check_cases.sh`` runs the verdict on three cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Logs
+     - Expected
+   * - ``handoff_good``
+     - ``tests/cases/handoff/logs``, every check passed
+     - passes
+   * - ``handoff_clock_status``
+     - the same, with the top's clock-tree log and status from the
+       clock-tree check on the ``two_levels`` case, which fails
+     - fails on the clock-tree check's status, and on no other check
+   * - ``handoff_clock_verdict``
+     - the same log under a status of 0
+     - fails on the clock-tree check's FAIL verdict, and on no other check
+
+The project's test run
+----------------------
+
+``make test`` runs ``tests/run``, as CI runs it. Each step writes its log
+to ``build/ci/STEP.log``. A step that fails fails the run, unless
+``signoff/pending`` lists it as ``ci_STEP`` with a reason, which makes it a
+listed miss. The steps, in order: ``bench`` (``make bench``), the sign-off
+lock of each level, the sign-off command's function checks of each level
+(``--only design,bench,coverage,mutants``), ``top_directed``,
+``quad_bench``, ``flow``, for each level the gate, equivalence, the
+floorplan and scan policy and the early sign-off run on the placed
+layout, then ``gate_case``, ``check_cases`` (``scripts/check_cases.sh``)
+and ``eco_route_case``.
+
+* ``top_directed`` (``tests/top/run.sh``) runs the top's directed tests in
+  Verilator: the schedule test, with the quads replaced by
+  ``tests/top/quad_stand_in.v``, and the head's distance around the
+  orbit's wrap. It takes the top's files from ``design.json``, less the
+  quad's own file, and passes only on each bench's ``BENCH PASS``.
+* ``quad_bench`` (``tests/quad/run_bench.sh``) runs the quad's own bench on
+  the files of ``designs/xmux_quad.json``, one run a seed (seeds 1 to 8
+  unless ``SEEDS`` is set), and passes only when every seed ends in
+  ``BENCH PASS``.
 
 Running the checks
 ------------------
@@ -866,8 +968,9 @@ at the flow's own outputs.
 Bad cases
 ---------
 
-Each check has a small bad case in ``tests/cases/checks/``, and
-``scripts/check_cases.sh`` runs every check on its case. It passes only
+Each check has a small bad case, in ``tests/cases/checks/`` unless the
+table names another place, and ``scripts/check_cases.sh`` runs every check
+on its case. It passes only
 where each check fails on its limit; a check that passes its bad case, or
 stops without its verdict line, fails it. The load cases pass only where
 the flat load stops with the error that names their fault.
@@ -913,3 +1016,11 @@ the flat load stops with the error that names their fault.
    * - ``xcheck``
      - a staging flag that toggles on each pop and has no reset
      - four-state reset (quad)
+   * - ``tests/cases/latency/extra_register.patch``
+     - a copy of the RTL with one register more between the sector output
+       register and the pins
+     - measured latency: ``min_delay_read_latency_cycles`` at most 9 on
+       the RTL and above 9 on the copy, or the case fails
+   * - ``tests/cases/handoff/logs``
+     - the clock-tree check failing, by status and by verdict
+     - hand-off verdict (see `Hand-off verdict`_)

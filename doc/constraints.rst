@@ -214,6 +214,13 @@ that cross. Each exception has its reason in a comment above it.
      - Half a core cycle keeps the bits of a pointer within one cycle of
        either clock.
    * - quad
+     - Lane FIFO lost-word toggle into the first stage of its synchronizer
+       (``u_lost_sync``)
+     - 5.0 ns
+     - One bit that holds each value for two ``fwd_clk`` cycles, so that
+       ``core_clk`` samples every change. Half a core cycle bounds it as it
+       bounds the pointers.
+   * - quad
      - Lane FIFO entries to ``core_clk`` flops
      - 9.98 ns
      - An entry is read only after the synchronized write pointer shows it,
@@ -244,9 +251,9 @@ recovery and removal checks against ``core_clk``.
 
 The scan exceptions apply once the chains are stitched (the SDC tests for a
 load on ``scan_in`` and for ``sky130_fd_sc_hd__dlxtn_1`` cells). In ``shift``
-the lane FIFO pointers and entries lose only their hold check: the clocks are
-timed together there, but no flop takes its functional input, and the two
-clock trees differ in insertion.
+the lane FIFO pointers, the lost-word toggle and the entries lose only their
+hold check: the clocks are timed together there, but no flop takes its
+functional input, and the two clock trees differ in insertion.
 
 Why the scan exceptions are safe
 --------------------------------

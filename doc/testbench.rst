@@ -1,13 +1,40 @@
 Pickerel-XMUX testbench
 =======================
 
-The top-level testbench ``pickerel_xmux_tb`` (``tb/pickerel_xmux_tb.sv``)
+The top-level testbench ``pickerel_xmux_tb`` (``pickerel_xmux_tb.sv``)
 drives the block through its ports only and checks every output against a
-reference model (``tb/xmux_model.sv``, package ``xmux_model``). Both are
+reference model (``xmux_model.sv``, package ``xmux_model``). Both are
 written from the interface specification, not from the RTL. The design
 stands once, as ``dut``, with its parameters as they are. The bench uses no
 DPI and writes no files. The lane-quad partition is tested where it stands,
 as ``dut.u_quad0`` to ``dut.u_quad2``, by the same runs.
+
+The bench is the locked bench in ``tb/`` with the patches
+``bench/10_sector_enables.patch`` to ``bench/60_chained_runs.patch``,
+which ``make bench`` (``bench/bench.mk``) applies in order to copies in
+``build/bench/tb/``. A patch that does not apply stops the build. Both
+designs (``design.json`` and ``designs/xmux_quad.json``) name the two files
+in ``build/bench/tb/``, and ``tb/`` stays as it is locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Adds
+   * - ``10_sector_enables.patch``
+     - The sector enables (see `Sector enables`_): runs ``sectors`` and
+       ``sector_sweep``.
+   * - ``20_latency_read.patch``
+     - The measured latency (see `Latency`_).
+   * - ``30_sector_block.patch``
+     - Test ``sector_block``.
+   * - ``40_behind_edge.patch``
+     - Test ``behind_edge`` and the model's rule for the window's edges.
+   * - ``50_lane_overflow.patch``
+     - Test ``lane_overflow`` and the model's rule for the configuration
+       words of a lane that may lose words.
+   * - ``60_chained_runs.patch``
+     - ``+then``: tests that follow another test in its run.
 
 The bench runs in Verilator (``--binary --timing``) and in the team's
 four-state simulator. A run is chosen by plusargs and ends with the line
@@ -21,6 +48,9 @@ simulated time with ``BENCH FAIL``.
      - Meaning
    * - ``+test=NAME``
      - The run (see `Runs`_). The default is ``workload``.
+   * - ``+then=NAME[,NAME]``
+     - Tests that follow the first one in the same run, in order (see
+       `Chained tests`_).
    * - ``+seed=N``
      - Seed of the stimulus and of the forwarded-clock phases. The default
        is 1.
@@ -31,8 +61,8 @@ simulated time with ``BENCH FAIL``.
      - Prints every output beat and reply, the replies that the model
        expects, and each crossing that the model finds full.
 
-The files are compiled in this order: ``tb/xmux_model.sv``,
-``tb/pickerel_xmux_tb.sv``, the RTL, the SRAM macro's model
+The files are compiled in this order: ``build/bench/tb/xmux_model.sv``,
+``build/bench/tb/pickerel_xmux_tb.sv``, the RTL, the SRAM macro's model
 ``sky130_sram_2kbyte_1rw1r_32x512_8.v`` and, for the clock-gate cell, the
 kit's ``primitives.v`` and ``sky130_fd_sc_hd.v`` with ``FUNCTIONAL`` and
 ``UNIT_DELAY`` defined empty. The time unit is 1 ns and the precision 1 ps.
@@ -123,7 +153,7 @@ by window, from each alignment on. For every window it:
    zero mask, duplicate against the neighbour's candidates of the last nine
    windows and, for the lower neighbour, of the same window;
 4. queues the word for each sector of its mask, unless the crossing lies
-   more than 30 behind or more than two ahead of the read window, is late
+   more than 31 behind or more than two ahead of the read window, is late
    for the sector's delay, or the sector already holds four words of the
    crossing;
 5. executes the window's configuration words.
@@ -132,7 +162,11 @@ The window check of step 4 follows from the specification's rule. The
 window is judged by ``bx_now`` in the arbitration cycle, two or more cycles
 after the read, which is window n + 1 or, if the arbitration falls a cycle
 later, window n + 2. Offsets from -30 to +2 are inside the window either
-way, and offsets of -32 or below and +4 or above are outside.
+way, and offsets of -32 or below and +4 or above are outside. Offsets -31
+and +3 depend on the arbitration cycle. A test whose every word is
+arbitrated in window n + 1 sets the model's ``edges_from`` to a window, and
+from that window on the model judges these offsets by window n + 1: -31
+inside and +3 outside. Only ``behind_edge`` sets it, from its alignment on.
 
 The model predicts, for each sector and effective crossing, the words that
 must be emitted, the counters, and the replies in request order. It allows
@@ -156,7 +190,8 @@ what the specification leaves free:
   are lost, and how many lane errors those lanes count. Each of their words
   that is emitted must still match a word that the model queued for that
   sector and crossing, whole and once. The skewed lane's words are expected
-  as usual.
+  as usual. A configuration word of a lane that may lose words may be lost
+  with them, so its reply is optional.
 
 The bench keeps away from what the specification leaves open in time. The
 lane enables are not used between the window of a write to them and the
@@ -164,8 +199,9 @@ eighth window after it. A geometry entry is used there only with masks that
 are not zero and no overlap bits, for crossings that no other word of those
 sectors shares. A sector gets no words in the window
 of a write to its delay and the three after it, and emits no crossing in the
-windows from one before the write to three after it. No word lies 31 behind or 3 ahead of its
-read window, where the cycle of its arbitration decides. A lane that is out
+windows from one before the write to three after it. Before the model's
+``edges_from`` window, no word lies 31 behind or 3 ahead of its read window,
+where the cycle of its arbitration decides. A lane that is out
 of step sends only idle words. After a resync, lanes send idle words in the
 two windows that may still be read on the grid and in every window after the
 46 that the drain certainly takes. The model reports a stimulus error when a
@@ -276,7 +312,34 @@ order.
 Runs
 ----
 
-The sign-off configuration runs each of these once, with the seed given.
+The sign-off command allows twelve bench runs, and both designs list
+twelve. Three of them chain a second test (see `Chained tests`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run's plusargs
+     - Tests, in order
+   * - ``+test=workload +seed=1`` to ``+test=dup +seed=5``
+     - ``workload``, ``latency``, ``overload``, ``config``, ``dup``, one a
+       run
+   * - ``+test=late +seed=6 +then=behind_edge``
+     - ``late``, then ``behind_edge``
+   * - ``+test=reset +seed=7``
+     - ``reset``
+   * - ``+test=resync +seed=8 +then=lane_overflow``
+     - ``resync``, then ``lane_overflow``
+   * - ``+test=passthru +seed=9``, ``+test=phases +seed=10``
+     - ``passthru``, ``phases``
+   * - ``+test=sectors +seed=11 +then=sector_block``
+     - ``sectors`` (see `Runs of the sector enables`_), then
+       ``sector_block``
+   * - ``+test=sector_sweep +seed=12``
+     - ``sector_sweep``
+
+The tests of the locked bench are below; ``behind_edge`` and
+``lane_overflow`` follow them, and ``sector_block`` follows the runs of the
+sector enables.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +543,62 @@ The sign-off configuration runs each of these once, with the seed given.
        every emitted word one that was sent, whole, once and to its own
        sector, every word of the skewed lane emitted, and on each other
        lane at least one lane error for every word lost.
+   * - ``behind_edge`` (after ``late``, seed 6)
+     - A reset of its own; every sector at delay 45, and partition s of
+       every lane mapped to sector s alone. First 40 windows with one data
+       word on lane 3, of effective crossing n - 31 for read window n
+       (delay field 0 to 3), for the six sectors in turn. Consecutive read
+       windows alternate the length of window n + 1. Then 48 windows in
+       which each sector s gets one word a window on lane 2s at offsets
+       -33, -32, -30, -29, +1, +2, +3 and +4 from the read window, each
+       offset in two consecutive windows, at most four words a sector and
+       crossing. Last, eight cases 5 windows apart: in every sector, two
+       words of crossing n - 31 read in window n on two lanes (of one half,
+       or one of each half), after two words of that crossing took both
+       slots of the sector's high bank, so that the second edge word waits
+       a cycle in the allocation unit. Counters 48 to 59 are read at the
+       end.
+     - Every word against the model, with offset -31 inside and +3 outside
+       (see `Reference model`_): every edge word emitted, single or
+       waiting, and the words outside the window counted. Prints
+       ``behind_edge_single_words_emitted_parity0`` and ``_parity1``, the
+       single edge words of even and odd k emitted, and
+       ``behind_edge_single_words_sent_parity0`` and ``_parity1``, those
+       sent (20 each).
+   * - ``lane_overflow`` (after ``resync``, seed 8)
+     - A reset of its own, with lane l skewed by l mod 4 beats (lane 11 by
+       none), within the deskew range; partition 0 of lane l mapped to
+       sector l mod 6 and every sector's delay written to 10, on lane 11.
+       Then lane 11 gains ten beats and sends a resync, so that the
+       alignment waits for lane 11 and the lane FIFOs of lanes 0 to 10
+       overflow while it holds them. After the alignment every lane sends a
+       data word of delay field 7 in every crossing, lane l up to 43 + 12l
+       crossings after it (lane 11 up to 40). Lanes 0 to 10 read their own
+       lane-error counter 6 crossings before their last word and in its
+       place, and their filtered counter between. Lane 11 then reads all 63
+       counters, and a reset ends the skew.
+     - For each of lanes 0 to 10, the words that it lost after the
+       alignment: data words not emitted and requests without a reply. Each
+       reply of its lane-error counter equals the lost words of earlier
+       windows than the request's, or one more where a word of the next
+       window was lost. Each lane gets at least one such reply, and at
+       least one word is lost. Prints ``overflow_lane0_lost_words`` to
+       ``overflow_lane10_lost_words``, ``overflow_lost_words`` and
+       ``overflow_checked_replies``.
+
+Chained tests
+~~~~~~~~~~~~~
+
+A run's plusargs may add ``+then=NAME[,NAME]``. The named tests follow the
+run's first test in the same run, in order, each from a reset of its own,
+with the run's seed and one model over the whole run. Only
+``sector_block``, ``behind_edge`` and ``lane_overflow`` can follow another
+test, and each can also be a run's first test. Any other name is a bench
+error. The bench prints ``BENCH test NAME follows in the same run`` for
+each. At the end of the run the model compares the whole run, the
+end-of-run checks of the named tests run, and then those of the first
+test. The figures, the summary and the verdict cover every test of the run,
+and the 400 us watchdog holds for the whole run.
 
 Latency
 -------
@@ -487,9 +606,10 @@ Latency
 The requirement counts the cycles from the read of a word's second beat
 from its lane FIFO to the cycle in which the word is in the sector output
 register, at delay 0 without contention. The read cycle E is internal, so
-the bench gives two figures.
+the bench gives two figures, each with its smallest value beside it.
 
-``min_delay_latency_cycles`` rests on two rules of the interface
+``min_delay_latency_cycles`` is the locked bench's figure, and the sign-off
+goal reads it. It rests on two rules of the interface
 specification and on nothing measured inside the block. The first is the
 window rule: the windows alternate 3 and 2 cycles, and a lane's second beat
 is read in the last cycle of its window, so the last cycles of all windows
@@ -501,7 +621,9 @@ largest latency. It then checks causality: for every window, E is not before
 the cycle in which the second beat of every present lane can have crossed a
 two-flop synchronizer (the second ``core_clk`` rising edge after the
 forwarded edge that sampled the beat). The figure is the largest latency
-over the run's words.
+over the run's words that are emitted in their read window, with
+``min_delay_latency_smallest_cycles`` and ``min_delay_latency_words``
+beside it.
 
 The figure therefore shows that the outputs keep the specification's
 relation to one window grid, and that this grid is causal. It does not
@@ -521,13 +643,17 @@ emitted in one window, the bench takes the word's last read on its lane
 before its output cycle, checks that the reader assembled the word's
 effective crossing and that the read is not before the synchronizer
 crossing above, and counts the cycles from that read to the cycle of the
-word's beat in the sector output register. The figure is the largest over
-the run's words, with ``min_delay_read_latency_smallest_cycles`` beside it.
-Every lane reader must have one probe, or none. The check
-``tests/cases/latency/extra_register.sh`` (run by ``scripts/check_cases.sh``)
-builds the bench with the probe on the RTL and on a copy with one register
-more between the sector output register and the pins. The figure must be at
-most 9 on the first and above 9 on the second.
+word's beat in the sector output register. A word without such a read, a
+read of another crossing and a read before that crossing are bench errors.
+The figure is the largest over the same words, with
+``min_delay_read_latency_smallest_cycles`` beside it. Every lane reader
+must have one probe, or none, and a probe elsewhere is a bench error. The
+check ``tests/cases/latency/extra_register.sh`` (run by
+``scripts/check_cases.sh``) builds the bench with the probe on the RTL and
+on a copy with one register more between the sector output register and
+the pins (``extra_register.patch``, in the sequencer), and runs
+``+test=latency +seed=2`` on each. It passes only where both runs print the
+figure, at most 9 on the RTL and above 9 on the copy.
 
 ``lane_pin_to_output_cycles`` needs no reconstruction. It runs from that
 synchronizer crossing of the latest present lane's second beat to the
@@ -803,7 +929,8 @@ The default draw of the top level leaves three survivors:
   word about 32 crossings behind ``bx_now`` at its arbitration. Words up to
   30 behind the read window in the ``late`` run's ring traffic did not
   catch it. Words 31 behind, whose fate the specification leaves to the
-  arbitration cycle, are not used.
+  arbitration cycle, were not used in that bench; ``behind_edge`` now
+  sends them.
 
 The ``--seed 4`` draw caught 25 of 30 and 16 of 20 on the bench at
 revision 804ab96. The lost beat on every lane of the ``config`` run and the
@@ -896,15 +1023,10 @@ reasoning from the RTL, not a test:
   the first cycle of a 3-cycle window, when slot 1 has it too), and a
   crossing's distance only grows, so a slot 0 that is closed stays closed;
 * only a change of the limit, through a write to the sector's delay, could
-  open such a slot 0 again. The write clears the sector's table, and its
-  grants wait until the first cycle of the window in which the new delay
-  starts. Where the write is executed in the last cycle of a window, the
-  grants resume a window before the new delay starts, so a word can take
-  slot 1 against the old delay and a word of a later window find slot 0
-  opened by a delay larger by 2 or more. The specification fixes the
-  cycle of execution only to within 4 cycles, and the bench sends no word
-  to a sector in the window of a write to its delay and the three after
-  it, so no check can see this.
+  open such a slot 0 again. The write clears the sector's table, its
+  pending and its waiting words in the cycle after the write, and from the
+  cycle after that the limits follow the stored delay, so no slot taken
+  against the old delay stays in the table.
 
 The two lane FIFO full-flag survivors (control), one in the write enable of
 an entry and one in the full flag itself, are not caught by the skew cases,
@@ -929,7 +1051,8 @@ below and avoids depending on it where it can.
      - Reading
    * - The arbitration cycle of a word that does not wait
      - Two or three cycles after its read, in window n + 1 or n + 2. Offsets
-       of -31 and +3 from the read window are not used.
+       of -31 and +3 from the read window are used only in
+       ``behind_edge``, where every word is arbitrated in window n + 1.
    * - Lane errors of an empty FIFO
      - At most one a window. A lane that finds its FIFO empty after a
        stopped clock counts at least one.
@@ -942,8 +1065,10 @@ below and avoids depending on it where it can.
        check allows for them.
    * - A lane FIFO that overflows while alignment holds
      - Emptied by the next drain, as the specification's drain of 128
-       cycles implies. Each skew case of the ``phases`` run ends with a
-       reset, and the next alignment finds every lane within the range.
+       cycles implies. Each skew case of the ``phases`` run, and
+       ``lane_overflow``, ends with a reset, and the next alignment finds
+       every lane within the range. The lane counts one lane error for
+       each word lost at the full FIFO (``lane_overflow``).
    * - Read of a geometry entry within 16 cycles of a write to it
      - Not used.
    * - The cycle in which the drain ends, and the time from a lane pin to
@@ -954,20 +1079,16 @@ below and avoids depending on it where it can.
        check only that presence follows the order of the beats' times,
        never where the boundary lies.
 
-Release 1.2: sector enables
----------------------------
+Sector enables
+--------------
 
-Release 1.2 adds the sector enables, target 100 of the configuration, as
-the interface specification states them in its section Sector enables
-(release 1.2). The bench of release 1.1 in ``tb/`` stays as it is. The
-bench of release 1.2 is the patch ``eco/sector_enables/tb.patch``, which
-``make eco_sources`` applies to copies of ``tb/xmux_model.sv`` and
-``tb/pickerel_xmux_tb.sv`` in ``build/pickerel_xmux_sector_enables/tb/``,
-beside the patched RTL. The patch adds the register to the model, two runs
-and the checks below, and removes no check. The ten runs of release 1.1 pass
-unchanged on the patched RTL. The sign-off configuration
-``signoff/pickerel_xmux_sector_enables.toml`` runs all twelve, as listed in
-``eco/sector_enables/design.json``.
+The RTL carries the sector enables, target 100 of the configuration, as
+the interface specification states them in its section Sector enables.
+The locked bench in ``tb/`` has no enables. ``bench/10_sector_enables.patch``
+adds the register to the model, the runs ``sectors`` and
+``sector_sweep`` and the checks below, and removes no check, and
+``bench/30_sector_block.patch`` adds ``sector_block``. Both designs run
+them, with the locked bench's runs (see `Runs`_).
 
 Model of the enables
 ~~~~~~~~~~~~~~~~~~~~
@@ -1006,11 +1127,11 @@ windows, and the words that a disabled sector would have taken in them, and
 revises both when a write changes the sector's bit.
 
 A disable clears the sector as a delay write does, so a delay write of the
-present value to an enabled sector now follows rules 3 and 5 too, except
+present value to an enabled sector follows rules 3 and 5 too, except
 that a word of windows n - 1 to n + 3 may also stay queued, if the arbiter
-takes it after the write. The bench of release 1.1 treats words and
-crossings in those windows as a stimulus error. A delay write that changes
-the value keeps the rules of release 1.1.
+takes it after the write. The locked bench treats words and crossings in
+those windows as a stimulus error. A delay write that changes the value
+keeps the locked bench's rules.
 
 A clear of a counter also ends the range that rule 5 and the lane-error
 rule of a stopped clock give it.
@@ -1047,8 +1168,8 @@ A crossing that holds a word of those windows gets no word from later
 windows. Target 100 is not read and written in one window on two lanes.
 The model reports a stimulus error when a run breaks one of these rules.
 
-Runs of release 1.2
-~~~~~~~~~~~~~~~~~~~
+Runs of the sector enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -1105,9 +1226,32 @@ Runs of release 1.2
        crossing leave whole, one with beat 0 only and one not at all, and
        fix the cycles of at least one disable and delay write. After each
        reset, target 100 reads 6'h3f and every sector emits.
+   * - ``sector_block`` (after ``sectors``, seed 11)
+     - A reset of its own. Partition 0 of every lane mapped to sector 1
+       (X) alone, partition 1 to sector 4 (Z) alone, and partitions 2 to 7
+       to six sector pairs. First 36 cases 17 windows apart, X at a drawn
+       delay of 30 to 129 and every other sector at 0: in window n, a
+       delay write of X's present value, a disable of X (enabled again 6
+       windows later), or a delay write of a drawn value while X is off,
+       with zero to two geometry reads on other lanes; four words for X on
+       four lanes in window n + 1, and a word for Z at delay field 0 on one
+       of those lanes in n + 2. Cases alternate the window phase, and zero
+       to two words for X and Z in window n - 2 vary the rotations. Then
+       320 windows at full rate with sector delays 3, 4, 12, 32, 3 and 20:
+       every lane a word a window at delay field 2, for the pairs, so that
+       every sector takes four words of every crossing, and every 10 to 22
+       windows one sector gets a delay write of its present value, a
+       disable and an enable 5 to 8 windows later, or a disable, a delay
+       write of its present value 5 windows later and an enable 5 windows
+       after that, each in place of a data word. Counters 48 to 62 are
+       read after each part.
+     - Every word and counter against the model. The sectors that a write
+       does not touch are judged strictly: their words leave in their
+       crossings and their counters do not change. The written sector's
+       words fall in the model's either-way band of the write.
 
-Both runs also read all 63 counters at the end of their parts, as the runs
-of release 1.1 do.
+All three also read counters at the end of their parts, as the other runs
+do: ``sectors`` and ``sector_sweep`` all 63, ``sector_block`` 48 to 62.
 
 Ordering outcomes of the enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1132,6 +1276,10 @@ Ordering outcomes of the enables
      - Executed one a cycle in either order, each clearing from the cycle
        after its own.
      - ``sector_sweep``, Disable check, pairs.
+   * - A delay write or a disable of one sector and words of other sectors
+       on the same lanes
+     - The other sectors' words and counts are as without the write.
+     - ``sector_block``, Words and Counters.
    * - A read and a write of target 100
      - The read returns the value in the cycle of its execution.
      - ``sectors``: a read on the same lane one window after a write. On
@@ -1284,8 +1432,8 @@ reads that share their window with a geometry write do not catch it.
 The ``--seed 3`` draw holds no mutant in the patched logic either, and its
 survivors are exactly those of release 1.1 for that draw.
 
-Readings of the specification for release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Readings of the specification for the sector enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

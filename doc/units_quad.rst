@@ -23,7 +23,8 @@ from the FIFOs' read side on.
    * - ``g_lane[i].u_fifo``
      - ``xmux_lane_fifo``
      - both
-     - 16-beat asynchronous FIFO of 17-bit beats.
+     - 16-beat asynchronous FIFO of 17-bit beats, and the lost-word
+       toggle with its synchronizer.
    * - ``g_lane[i].u_reader``
      - ``xmux_lane_reader``
      - ``core_clk``
@@ -53,7 +54,8 @@ from the FIFOs' read side on.
    * - ``u_counters``
      - ``xmux_quad_counters``
      - ``core_clk``
-     - 16 saturating lane counters.
+     - 16 saturating lane counters, and the lane errors owed for lost
+       words.
    * - ``u_fwd_reset``, ``u_read_reset``
      - ``xmux_reset_sync``
      - ``fwd_clk``, ``core_clk``
@@ -86,15 +88,17 @@ synchronizers pass their input straight through.
      - Resets
    * - forwarded-clock domain
      - ``rst_n`` and ``core_rst_n``, synchronized to ``fwd_clk``
-     - Write pointers, read-pointer synchronizers.
+     - Write pointers, read-pointer synchronizers, the odd-drop flag and
+       the lost-word toggle.
    * - read side
      - the forwarded-clock domain's reset, synchronized to ``core_clk``
-     - Read pointers, write-pointer synchronizers, reader state, grid
-       status outputs, word-register flags.
+     - Read pointers, write-pointer and toggle synchronizers, the toggle's
+       last seen value, reader state, grid status outputs, word-register
+       flags.
    * - core
      - ``core_rst_n``
      - Geometry map (to 0), history valid bits, staging pointers and head
-       flags, counters, read-back register.
+       flags, counters and owed counts, read-back register.
 
 Capture flip-flops, FIFO beats, word data and staged words have no reset.
 They are qualified by pointers and valid flags that do.
@@ -145,9 +149,9 @@ Lane FIFO
 
 The lane FIFO holds 16 beats of 17 bits (frame and data). Every captured
 beat is written on the next ``fwd_clk`` edge unless the FIFO is full, in
-which case the beat is dropped. Each entry has its own clock gate, enabled
-when the entry is written. The write and read pointers are 5-bit binary
-counts, each with a registered Gray copy that crosses to the other clock
+which case the beat is dropped and its word is lost. Each entry has its own
+clock gate, enabled when the entry is written. The write and read pointers
+are 5-bit binary counts, each with a registered Gray copy that crosses to the other clock
 through ``xmux_sync2``. The read side sees a beat once the write pointer's
 Gray copy has passed its two stages, and the writer sees a slot freed once
 the read pointer's has.
@@ -163,6 +167,20 @@ the read pointer's has.
      - The synchronized write pointer differs from the read pointer.
    * - ``next_valid``
      - At least two beats are available (used by hold mode).
+   * - ``lost``
+     - One ``core_clk`` cycle for each change of the synchronized lost-word
+       toggle.
+
+Lost words. On ``fwd_clk``, ``drop_odd`` marks the odd beats of a run of
+beats dropped at consecutive edges, and each even beat of the run toggles
+``lost_toggle``, so a run of 2k or 2k + 1 beats toggles it k times. The odd
+beat of a run of odd length leaves a missing or extra frame marker, which
+the reader counts. A lane so counts one lane error for each word lost at
+its FIFO. The toggle changes at most once in two ``fwd_clk`` cycles
+(24.95 ns), so ``core_clk`` samples every value. It crosses to
+``core_clk`` through its own ``xmux_sync2`` (``u_lost_sync``), and ``lost``
+is high for one ``core_clk`` cycle after each change of the synchronized
+toggle.
 
 Depth. The FIFO is also the deskew buffer for the grid, so it must hold
 every beat between its write and the moment the writer sees its slot free.
@@ -395,9 +413,17 @@ Counters and read-back
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Counter ``4i + k`` counts lane i's events of kind k: 0 errors, 1 filtered,
-2 duplicates, 3 staging overflows. A lane has at most one event a window.
-Events are registered at the end of cycle 1, and each counter, which has its
-own clock gate, adds one at the end of cycle 2 and stops at 65535.
+2 duplicates, 3 staging overflows. The reader and the classification give
+a lane at most one event a window. Counter ``4i`` also counts the lane's
+``lost`` pulses. Each lane has a two-bit owed count: a ``lost`` pulse adds
+one, and the count pays one into counter ``4i`` in each cycle in which it
+is not zero and the lane has no error event of its own. The pulses and the
+error events each come at most once in two cycles, so at most two are
+owed, and none is lost when both come in one cycle. Events are registered
+at the end of cycle 1, and each counter, which has its own clock gate,
+adds one at the end of cycle 2 and stops at 65535. A payment from the
+owed count is registered at the end of its cycle and counted at the end
+of the next.
 ``cfg_cnt_clr`` clears counter ``cfg_cnt_addr`` at the next edge. A clear
 and an event on the same counter in the same cycle leave it at zero.
 
@@ -425,8 +451,8 @@ Flip-flops of one quad at ``STAGE_DEPTH`` = 32:
    * - lane FIFO entries (4 x 16 x 17)
      - 1,088
      - 64
-   * - lane FIFO pointers and synchronizers (4 x 40)
-     - 160
+   * - lane FIFO pointers, lost-word toggle and synchronizers (4 x 45)
+     - 180
      - 0
    * - readers and word registers (4 x 67)
      - 268
@@ -440,14 +466,14 @@ Flip-flops of one quad at ``STAGE_DEPTH`` = 32:
    * - staging FIFOs (4 x 1,168)
      - 4,672
      - 128
-   * - counters and events
-     - 272
+   * - counters, events and owed counts
+     - 280
      - 16
    * - reset synchronizers and read-back
      - 20
      - 0
    * - Total
-     - 8,443
+     - 8,471
      - 286
 
 A staging FIFO has 32 x 36 bits of words, one head flag and 15 pointer bits.
