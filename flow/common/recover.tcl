@@ -15,7 +15,12 @@ if {[info exists recover_setup_margin]} {
     set_dont_touch $clock_cells
     report_figures 5_4_recover_before
     global_route -start_incremental
-    repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+    # On the top's run R1 (+0.121 ns after the ECO stage) the recovery
+    # sized nothing at a margin of 0.08 ns, and at 0.05 ns it ended at
+    # +0.009 ns and was taken back whole (RSZ-9930). At 0.13 ns it kept
+    # 29,800 um2 and ended at +0.132 ns, so it aims 0.05 ns above the
+    # margin that the rounds below keep.
+    repair_timing -recover_power 100 -setup_margin [expr {$recover_setup_margin + 0.05}]
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement
