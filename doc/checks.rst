@@ -246,10 +246,14 @@ fails when the widest spread differs from ``clock_skew_ns`` by more than
 0.005 ns, when a session fails, or when the run has no clocks check (the
 case ``command_skew`` of ``check_cases.sh``).
 
-The pair that sets the figure, from the sign-off runs of release 1.1
-(``build/signoff/pickerel_xmux``) and of release 1.2, run E34
-(``build/signoff/pickerel_xmux_sector_enables``), at ss_100C_1v60 in the
-functional mode, in ns:
+The table gives the pair that sets the figure in the sign-off runs of
+release 1.1 (``build/signoff/pickerel_xmux``), of release 1.2, run E34
+(``build/signoff/pickerel_xmux_sector_enables``), and of release 1.3, run
+T10 (``build/signoff/pickerel_xmux_spares``), at ss_100C_1v60 in the
+functional mode, in ns. Releases 1.1, 1.2 and 1.3 are no longer handed off
+and are built at commit ada6cd6, in whose build these folders hold their
+runs (records "Release 1.1", "pickerel_xmux: the sector enables ECO
+(release 1.2)" and "Spare cells (release 1.3)").
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +286,9 @@ release 1.2, from ``u_seq3/u_valid/g_group[25].flags[9]$_DFF_P_/CLK``
 (3.116 ns) to the same latest sinks.
 
 In release 1.2 the latest sink is ``u_config/delay[12]``, a register of
-release 1.1 on the leaf ``clock_leaf527_clock``, which the ECO gave the new
-register ``u_config/sector_off[1]``. Its latency rose by 0.140 ns:
+the top before the ECO, on the leaf ``clock_leaf527_clock``, which the ECO
+gave the new register ``u_config/sector_off[1]``. Its latency rose by
+0.140 ns:
 
 * 0.025 ns on the leaf itself, which has 11 loads for 10 (pin capacitance
   21.4 to 23.8 fF) and was routed again for the new pin (wire 22.7 to
@@ -671,8 +676,8 @@ table with a line cut short (``tests/cases/account_power``).
 Spare cells
 -----------
 
-From release 1.3 both levels carry clusters of spare cells, so that a
-later logic fix can be made in the metal layers alone (mcon to met4).
+Both levels carry clusters of spare cells, so that a later logic fix can
+be made in the metal layers alone (mcon to met4).
 ``scripts/spare_check.py`` (python3) holds a spared level's final layout
 to the plan's rules for them::
 
@@ -774,9 +779,9 @@ The DEF must hold its sections in the standard order, COMPONENTS before
 PINS, SPECIALNETS and NETS. A statement that cannot be read, a missing
 section, a section whose count differs from its head, or an unknown via
 stops the check with ``FAIL read``, and a layout without a spare fails
-every item with ``no spare cell``. On the final layout of run E34
-(release 1.2, without spares) every item fails so, after 6 s and 370 MB
-for its 154 MB DEF.
+every item with ``no spare cell``. On the final layout of run E34 (the
+sector enables ECO's top, without spares, built at commit ada6cd6) every
+item fails so, after 6 s and 370 MB for its 154 MB DEF.
 
 The cases in ``tests/cases/spares/`` are written by ``make_cases.py`` in
 that folder, which places the pins' vias from the kit's cell LEF. Two

@@ -189,16 +189,20 @@ handled by the design as built.
        128-cycle drain, also on resync.
      - ``reset``, ``resync``, ``phases``
 
-Change 1: sector enables (release 1.2)
---------------------------------------
+Change 1: sector enables
+------------------------
 
 The plan's section "Change 1: sector enables, an ECO on release 1.1" was
 reviewed once by reading, on the requirements, the plan and the released
 interface manual and RTL that it changes. The findings and their fixes
-stand in that section. Each is covered here by a bench run of the patched
-bench (runs of ``eco/sector_enables/design.json``), a stage or check of the
-ECO flow, or a figure of its sign-off run (record "pickerel_xmux: the
-sector enables ECO (release 1.2)").
+stand in that section. The RTL in ``rtl/`` now carries the enables, and
+both levels are laid out from it by the flow. Each finding is covered here
+by a run of the bench in ``build/bench/`` (testbench manual, "Sector
+enables"), by a check of the spares ECO, which routes with the same ECO
+scripts, or, where the finding concerns only the enables' own ECO, by a
+stage, check or run of that ECO. That ECO is release 1.2, which is no
+longer handed off and is built at commit ada6cd6 (record "pickerel_xmux:
+the sector enables ECO (release 1.2)").
 
 .. list-table::
    :header-rows: 1
@@ -217,11 +221,13 @@ sector enables ECO (release 1.2)").
        reads 1, not 0. Holding the block instead stalls the lane.
      - high
      - The clear is held, the block is not. A disabled sector's full and
-       late counts are gated at the configuration unit's increments, two
-       cycles after the allocation (registers ``off_count1`` and
-       ``off_count2``), off the grant loop.
-     - ``sectors`` (late and outside words for a disabled sector, counters
-       read back); the mutants of the count gating
+       late counts are gated in each allocator's count registers, a cycle
+       after the allocation, by ``count_off``, the configuration unit's
+       copy of the enables one cycle later, off the grant loop.
+     - ``sectors`` in the bench of ``build/bench/`` (late and outside words
+       for a disabled sector, counters read back); the mutants of the count
+       gating in release 1.2's configuration, which runs at commit ada6cd6
+       (testbench manual, "Mutants and coverage of the enables")
    * - ECO-2
      - An incremental route of the routed top moves neighbours and clock
        wiring, so that the rerouted-net count holds nets the patch never
@@ -233,8 +239,11 @@ sector enables ECO (release 1.2)").
        covers those sites, the held signal nets that the cell meets are
        routed again too (``flow/eco/release_place.py``; clock nets never),
        and they count in ``nets_rerouted``.
-     - ``flow/eco/held_wiring.py`` on the ECO's final layout; the frozen
-       check's ``nets_rerouted`` goal; the clock check on the ECO's layout
+     - The spares ECO routes so: the held-wiring check
+       (``flow/eco/held_wiring.py``) of ``make checks_spares`` on both
+       spared layouts, and the ``nets_rerouted`` goal and the clocks check
+       of both spares configurations, on the spares runs of release 1.4.
+       The same checks on the enables' ECO layout run at commit ada6cd6.
    * - ECO-3
      - Sector 3 at delay 0 holds four words of a crossing, and the enables
        write takes effect in the cycle in which the sequencer reads slot 0:
@@ -244,8 +253,9 @@ sector enables ECO (release 1.2)").
      - A 1-to-0 change asserts the clear and the block in the same cycle,
        as a delay write does. The interface manual states what a crossing
        that straddles the write emits.
-     - ``sector_sweep`` (the write swept over every cycle of a window with
-       four words of the crossing being emitted)
+     - ``sector_sweep`` in the bench of ``build/bench/`` (the write swept
+       over every cycle of a window with four words of the crossing being
+       emitted)
    * - ECO-n1
      - "Cells moved 0" conflicts with rounds that resize and legalise: a
        resized start cell moved by legalisation fails the frozen placement.
@@ -256,38 +266,47 @@ sector enables ECO (release 1.2)").
        although every start cell was dont_touch (run E13): each repair's
        moves of placed cells are put back, and a start cell that repair
        sizes gets its master back.
-     - the frozen check's ``cells_moved`` goal (0)
+     - the frozen check's ``cells_moved`` goal (0) in both spares
+       configurations, whose repair round works so, on the spares runs of
+       release 1.4; in the enables' ECO configuration at commit ada6cd6
    * - ECO-n2
      - A new gate copy for the new registers adds a clock-tree cell, which
        the frozen clock tree fails when only the registers are excepted.
      - medium
      - The new registers hang on existing leaf nets of core_clk: each
        takes the leaf net of the free-running register of the changed
-       units that stands nearest its target.
-     - ``flow/eco/scan.tcl``; the frozen check's ``clock_tree`` item
+       units that stands nearest its target. In release 1.4 the flow lays
+       out the enables' registers with the rest of the RTL and builds the
+       clock tree over them, so no ECO adds them.
+     - ``flow/eco/scan.tcl`` and the frozen check's ``clock_tree`` item of
+       the enables' ECO configuration, at commit ada6cd6
    * - ECO-n3
      - The patch is a few hundred cells, not a handful: the read-back
        value's cone changes with the new target.
      - low
      - The bounds of cells added and nets rerouted are derived from the
        proved cones in the run record before the first routing.
-     - the frozen check's ``cells_added`` and ``nets_rerouted`` goals
+     - the frozen check's ``cells_added`` and ``nets_rerouted`` goals of
+       the enables' ECO configuration, at commit ada6cd6
 
-Change 2: spare cells (release 1.3)
------------------------------------
+Change 2: spare cells
+---------------------
 
 The plan's section "Change 2: spare cells in the base layers (release
 1.3)" was reviewed once by reading, on the requirements, the plan and the
 released project that it changes (this specification, the checks manual,
 the sector enables run record and the ECO scripts). The findings and their
 fixes stand in that section and in the specification's section "Spare
-cells (release 1.3)". Each is covered by an item of the project's spare
-check (``scripts/spare_check.py``, run by ``make spare_checks``), a run of
-the spares ECO (the quad's runs Q1 to Q8 and the top's runs T1 to T10 in
-the run record "Spare cells (release 1.3)"), a check of the sign-off
-configurations ``signoff/xmux_quad_spares.toml`` and
-``signoff/pickerel_xmux_spares.toml``, or the project's checks on the 1.3
-layouts (``make checks_spares``).
+cells". Each is covered by an item of the project's spare check
+(``scripts/spare_check.py``, run by ``make spare_checks``), a run of the
+spares ECO, a check of the sign-off configurations
+``signoff/xmux_quad_spares.toml`` and ``signoff/pickerel_xmux_spares.toml``,
+or the project's checks on the spared layouts (``make checks_spares``).
+These checks run on the spares runs of release 1.4. The results below are
+those of the quad's runs Q1 to Q8 and the top's runs T1 to T10 in the run
+record "Spare cells (release 1.3)", whose spares stand on the layouts of
+releases 1.1 and 1.2. Those releases are no longer handed off and are
+built at commit ada6cd6.
 
 .. list-table::
    :header-rows: 1
@@ -300,22 +319,23 @@ layouts (``make checks_spares``).
      - Covered by
    * - SP-1
      - A spare flip-flop placed on fill under held met1 either shorts the
-       held wire (release 1.2, run E3: 14 met1 shorts of held wires with
-       the met1 inside flip-flops and full adders) or releases the net. Released nets came back
-       up to six times as long (``net47097``, 471 to 2,784 um), and the
-       held-wiring check and a rerouted-net bound derived from the clusters
-       alone fail.
+       held wire (run E3 of the sector enables ECO: 14 met1 shorts of held
+       wires with the met1 inside flip-flops and full adders) or releases
+       the net. Released nets came back up to six times as long
+       (``net47097``, 471 to 2,784 um), and the held-wiring check and a
+       rerouted-net bound derived from the clusters alone fail.
      - high
      - Clusters stand only on free sites with no held li1 or met1 shape
        over any of their cells, a flip-flop's whole width included. The
        read channels hold almost no such site (run T4), so their clusters
        stand on the row windows whose held nets are fewest and may all be
-       released under release 1.2's rules (no clock net, no net of a path
+       released under the ECO flow's rules (no clock net, no net of a path
        under 0.8 ns of setup slack at ss, length at most 15% or 30 um over
        its start). At the top 18 channel clusters release 30 nets, which
        are counted in the bound. The quad releases none.
      - ``flow/spares/sites.py``; ``make spare_checks`` items ``access``
-       and ``li1``, on runs Q8 and T10: pass; runs T4, T5, T9 and T10
+       and ``li1`` on the spares runs of release 1.4; on runs Q8 and T10:
+       pass; runs T4, T5, T9 and T10
        (each routes in one attempt); the held-wiring check of ``make
        checks_spares`` on Q8 and T10: pass. The released nets' length
        bound is missed by 4 of 30 in T10 (specification, "Length
@@ -324,17 +344,18 @@ layouts (``make checks_spares``).
        1.6d, 2026-12-27).
    * - SP-2
      - A tie from ``spare_c<k>_tie/HI`` to a NAND input can be drawn in
-       li1, as release 1.2's held li1 signal shapes over fill show (runs
-       E1, E7, E11). Freeing that input in release 1.4 then needs a new li1
-       mask, so the change is no longer metal-only. The frozen
+       li1, as the held li1 signal shapes over fill of the sector enables
+       ECO show (runs E1, E7, E11). Freeing that input in a later change
+       then needs a new li1 mask, so the change is no longer metal-only. The frozen
        ``base_layers`` item compares only cells and places.
      - high
-     - met1 is the lowest routing layer of every 1.3 net. The spare check
-       shows that no ``spare_*`` net has an li1 wire and that no other
-       net's li1 touches a spare. Release 1.4 keeps ``layers = ["li1",
-       "via4", "met5"]`` in its frozen table.
-     - ``make spare_checks`` items ``li1`` and ``ties``, on runs Q8 and
-       T10: pass.
+     - met1 is the lowest routing layer of every net that the spares ECO
+       routes. The spare check shows that no ``spare_*`` net has an li1
+       wire and that no other net's li1 touches a spare. A later
+       metal-only change keeps ``layers = ["li1", "via4", "met5"]`` in its
+       frozen table (specification, "A metal-only change").
+     - ``make spare_checks`` items ``li1`` and ``ties`` on the spares runs
+       of release 1.4; on runs Q8 and T10: pass.
    * - SP-3
      - The 200 um reach cannot be met for the sequencers. A ``u_seq4`` cell
        at (2,345, 607) um in read channel A of bank column 1 is about
@@ -350,14 +371,15 @@ layouts (``make checks_spares``).
        ``eco/spares/reach.txt``) and the slack of the paths that a fix
        would use (+0.074 to +0.163 ns in the sequencers and the
        configuration unit, record "Spare cells (release 1.3)").
-     - ``make spare_checks`` item ``reach``, on runs Q8 and T10: pass with
-       the stated reach (quad 147.2 of 150 um; top 61 of 75 unit areas
-       within 200 um); runs Q1, Q2, T4 and T5 to T9.
+     - ``make spare_checks`` item ``reach`` on the spares runs of release
+       1.4; on runs Q8 and T10: pass with the stated reach (quad 147.2 of
+       150 um; top 61 of 75 unit areas within 200 um); runs Q1, Q2, T4 and
+       T5 to T9.
    * - SP-4
-     - The nearest leaf net is often a valid row's clock gate output,
-       which pulses only on a write, so a spare flip-flop there is not a
-       general flip-flop. A register 400 um from its leaf had 335.5 ps of
-       clock slew at tt (release 1.2, run E16) against 150 ps. A rerouted
+     - The nearest leaf net is often a valid row's clock gate output, which
+       pulses only on a write, so a spare flip-flop there is not a general
+       flip-flop. A register 400 um from its leaf had 335.5 ps of clock slew
+       at tt (run E16 of the sector enables ECO) against 150 ps. A rerouted
        leaf with a loose length bound moves all its sinks against 0.064 ns
        of skew headroom and 0.005 ns of setup headroom.
      - high
@@ -368,15 +390,15 @@ layouts (``make checks_spares``).
        Leaf and chain nets are routed with bounds of 15% or 30 um over
        their start length. Clock arrival and slew are checked before the
        first route.
-     - ``make spare_checks`` item ``flops``, on runs Q8 and T10: pass
-       (farthest 39.12 and 39.92 um). The clock check before the first
-       route: top 78 leaves, +35.2 ps at ss, 76.6 ps at tt; quad 12
-       leaves, 13.4 ps and 81.9 ps. T9's sign-off clocks check failed
-       (159.68 ps at tt on a rerouted leaf), and T10 takes references
-       with a place within 15 um first. The length bound is missed by 19
-       of 78 leaves and 6 of 95 chain joints in T10 (specification,
-       "Length bounds"). ``make checks_spares`` (clock tree: 0.636 ns at
-       ss; flat timing): pass; the clocks check of both sign-off
+     - ``make spare_checks`` item ``flops`` on the spares runs of release
+       1.4; on runs Q8 and T10: pass (farthest 39.12 and 39.92 um). The
+       clock check before the first route: top 78 leaves, +35.2 ps at ss,
+       76.6 ps at tt; quad 12 leaves, 13.4 ps and 81.9 ps. T9's sign-off
+       clocks check failed (159.68 ps at tt on a rerouted leaf), and T10
+       takes references with a place within 15 um first. The length bound is
+       missed by 19 of 78 leaves and 6 of 95 chain joints in T10
+       (specification, "Length bounds"). ``make checks_spares`` (clock tree:
+       0.636 ns at ss; flat timing): pass; the clocks check of both sign-off
        configurations: pass (135.4 and 118.6 ps at tt).
    * - SP-5
      - A spare flip-flop's SCE left on a held net is unwired, and routing
@@ -394,25 +416,28 @@ layouts (``make checks_spares``).
        reference's joint, scan-enable and leaf nets and the spare's Q net
        are changed nets. One repair round limited to the ECO's nets is
        allowed for in the bounds.
-     - ``make spare_checks`` items ``flops`` and ``nets``, on runs Q8 and
-       T10: pass. ``make checks_spares`` (scan chains, 0.55% apart, and
-       scan shift of all eight chains): pass; routing, LVS and hold in
-       shift at ff in both sign-off configurations: pass (top +0.086 ns,
-       at a spare's chain joint; quad +0.098 ns).
+     - ``make spare_checks`` items ``flops`` and ``nets`` on the spares runs
+       of release 1.4; on runs Q8 and T10: pass. ``make checks_spares``
+       (scan chains, 0.55% apart, and scan shift of all eight chains): pass;
+       routing, LVS and hold in shift at ff in both sign-off configurations:
+       pass (top +0.086 ns, at a spare's chain joint; quad +0.098 ns).
    * - SP-n1
-     - Utilization is tight. 1% of the top's laid-out cell count (132,315
-       with taps) is about 15,200 um2, which takes 54.82% to 54.99%.
+     - Utilization is tight. 1% of the top's laid-out cell count on the
+       layout of run E34 (132,315 with taps) is about 15,200 um2, which
+       takes 54.82% to 54.99%.
      - medium
-     - The count was derived before the first run from the synthesized
-       cells (1%: top 464, quad 132, in clusters of 14 and a tie cell,
-       6,456 to 7,207 um2, 54.89% to 54.90%). It then grew to follow the
-       reach: 95 clusters at the top and 14 in the quad, each of ten
+     - The count was derived before the first run from the synthesized cells
+       (1%: top 464, quad 132, in clusters of 14 and a tie cell, 6,456 to
+       7,207 um2, 54.89% to 54.90%). It then grew to follow the reach (runs
+       Q8 and T10): 95 clusters at the top and 14 in the quad, each of ten
        spares and a tie cell, with 84 and 13 tie cells of flip-flops,
        12,803.6 um2 in all against the 15,895 um2 that 55.0% leaves.
        Utilization: 54.97%.
-     - ``make checks_spares`` (utilization): pass, 54.97%; the frozen
-       check's ``cells_added`` goal in both sign-off configurations (192
-       and 1,300): pass, 167 and 1,129.
+     - ``make checks_spares`` (utilization) and the frozen check's
+       ``cells_added`` goal on the spares runs of release 1.4. On runs Q8
+       and T10: ``make checks_spares`` (utilization): pass, 54.97%; the
+       frozen check's ``cells_added`` goal in both sign-off configurations
+       (192 and 1,300): pass, 167 and 1,129.
    * - SP-n2
      - met5 and via4 are said to stay, but nothing checks it. A
        ``[frozen]`` table without a ``layers`` entry passes a changed
@@ -421,17 +446,91 @@ layouts (``make checks_spares``).
      - ``layers = ["via4", "met5"]`` in both frozen tables.
      - the frozen check of ``signoff/xmux_quad_spares.toml`` and
        ``signoff/pickerel_xmux_spares.toml``, whose frozen tables hold
-       ``layers = ["via4", "met5"]``: pass at both levels.
+       ``layers = ["via4", "met5"]``, on the spares runs of release 1.4;
+       on runs Q8 and T10: pass at both levels.
    * - SP-n3
      - The sign-off command's own core_clk skew figure is already 0.759 ns
-       in release 1.2, above 0.70 ns, with no account of what it counts.
+       on the top of run E34, above 0.70 ns, with no account of what it
+       counts.
      - low
-     - Skew is judged by the project's flat check, run on the 1.3 layouts.
-       The checks manual explains the command's figure and the pair of
-       sinks that sets it.
+     - Skew is judged by the project's flat check, run on the spared layouts
+       (``make checks_spares``). The checks manual explains the command's
+       figure and the pair of sinks that sets it.
      - the checks manual's section "The sign-off command's core_clk skew
-       figure" (``scripts/command_skew.sh`` reproduces 0.699323 ns in
-       release 1.1 and 0.759259 ns in 1.2); ``make checks_spares`` (clock
-       tree): pass, 0.636 ns; the command's figure on the 1.3 layouts:
-       0.748 ns at the top, set by a spare flip-flop against a lockup
-       latch's falling edge, 0.509 ns in the quad.
+       figure" (``scripts/command_skew.sh`` reproduces 0.699323 ns on the
+       sign-off run of release 1.1 and 0.759259 ns on that of run E34, both
+       at commit ada6cd6); ``make checks_spares`` (clock tree) on the spares
+       runs of release 1.4; on runs Q8 and T10: pass, 0.636 ns; the
+       command's figure on runs T10 and Q8: 0.748 ns at the top, set by a
+       spare flip-flop against a lockup latch's falling edge, 0.509 ns in
+       the quad.
+
+Faults mended in release 1.4
+----------------------------
+
+Three faults of the RTL, each shown by a bench test, are mended in
+release 1.4. Releases 1.1, 1.2 and
+1.3 have F-2 and F-3, release 1.1 has F-1 for delay writes, and releases
+1.2 and 1.3 have it for delay writes and disables. Those releases are no
+longer handed off and are built at commit ada6cd6 (records "Release 1.1",
+"Release 1.2" and "Release 1.3"). The tests run in the bench of
+``build/bench/``, each chained after a related run (testbench manual,
+"Runs").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F-1
+     - A delay write to sector X, or a disable of X, is executed while
+       lanes hold words for X and, behind them, words for other sectors.
+       The arbiter's requests are masked by ``sector_block``, which holds
+       every head with a word for X for up to three cycles, so the next
+       words of those lanes, for sectors that the write does not touch,
+       miss their crossings.
+     - high
+     - The arbiter's requests are no longer masked by ``sector_block``.
+       Each allocator judges lateness by the stored delay (``delay_set``),
+       and the sequencer's block lasts from the cycle after the write to
+       the end of that cycle's window, which covers exactly the reads made
+       with the old delay or with flags from before the clear. Mended in
+       release 1.4.
+     - ``sector_block`` (after ``sectors``): the sectors that a write does
+       not touch are judged strictly, their words and counters
+   * - F-2
+     - A word at the window's behind edge, 32 crossings behind ``bx_now``,
+       picked in a window's last cycle, has its inside flag formed from
+       ``bx_now`` of the allocation cycle, one window on, and is dropped
+       as outside. A word that waits a cycle for a bank across the
+       window's advance at distance 33 loses the flag likewise.
+     - high
+     - The crossbar judges the inside flag with ``bx_now`` of the pick
+       cycle (distances 1 to 34 after a window's last cycle, 0 to 33
+       otherwise), and a waiting word keeps its flag unless it would step
+       past distance 34. The allocation table holds distances 0 to 34 and
+       the retiring register 35. The sequencer's reads from the table, the
+       retiring register and the valid rows, its count of windows since a
+       clear, and the grid's ``retire_row`` (``ring`` - 34) follow the
+       new depth. Mended in release 1.4.
+     - ``behind_edge`` (after ``late``): every single and waiting edge
+       word emitted, offset -31 inside and +3 outside the window
+   * - F-3
+     - A lane FIFO that is full drops a beat and keeps no record of it.
+       The reader counts lane errors only from framing faults and empty
+       reads, so a run of an even number of dropped beats (whole words)
+       leaves the lane on the word boundary and the lost words count
+       nothing.
+     - high
+     - The lane FIFO toggles ``lost_toggle`` for every second beat of a
+       run of dropped beats, and the toggle crosses to ``core_clk``
+       through its own ``xmux_sync2``. The quad counters keep a two-bit
+       owed count per lane, which adds each lost word to the lane's error
+       counter, so a lane counts exactly one lane error for each word lost
+       at its FIFO. Mended in release 1.4.
+     - ``lane_overflow`` (after ``resync``): each reply of a lane's error
+       counter equals the words of that lane lost before the request

@@ -594,5 +594,5 @@ trunk").
 
 The drop with the real placement and the workload's power is sign-off's IR
 check on each layout; the figures above are from trial 1. Timing across the
-levels is the project's flat timing check (``doc/checks.rst``). Antennas on
-the quads' pins are judged by sign-off on the merged layout.
+levels is the project's flat timing check (checks manual, "Flat timing").
+Antennas on the quads' pins are judged by sign-off on the merged layout.

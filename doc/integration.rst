@@ -6,18 +6,29 @@ a hard block of 3,820 x 2,388 um for the chip's top level. It holds its own
 clock trees, power grid and scan chains. The ports and their behaviour are
 in the interface manual.
 
+The package is that of release 1.4: both levels laid out by the flow from
+the RTL, which carries the sector enables, with spare cells added as an
+ECO on each level's final layout (see `Spare cells`_).
+
 Unless a figure names another run, the figures below come from the release
 1.1 run: ``make signoff`` from an empty build of commit fda3bf5 (both levels
 SIGNOFF PASS, parasitics extracted on 2026-12-26 at 06:13 UTC for the top
-and 05:54 UTC for the quad), and ``make handoff`` on those runs. ``make handoff``
-writes the same figures into the package's note, so they can be regenerated
-on any later layout.
+and 05:54 UTC for the quad), and ``make handoff`` on those runs. Releases
+1.1, 1.2 and 1.3 are no longer handed off and are built at commit ada6cd6;
+their runs are recorded in "Release 1.1", "Release 1.2", "Release 1.3",
+"pickerel_xmux: the sector enables ECO (release 1.2)" and "Spare cells
+(release 1.3)". ``make handoff`` writes the same figures for the package's
+own layout into the package's note.
 
 Hand-off package
 ----------------
 
-``make handoff`` builds both levels' views (``make views``), empties
-``build/handoff/`` and collects the package there. The files are:
+``make handoff`` builds both levels' final layouts and views (``make
+views``), the spares ECO on each level with its views (``make spares_final
+spares_views``, the quad first, since the top's spares read the spared
+quad's views) and the spare maps (``make spare_checks``). It then empties
+``build/handoff/`` and collects there the one package, that of the spared
+layouts of both levels. The files are:
 
 .. list-table::
    :header-rows: 1
@@ -52,14 +63,15 @@ Hand-off package
      - The package's note: the layout and runs it comes from, and the
        figures of this document for that layout, estimates marked.
    * - ``pickerel_xmux.spares.tsv``, ``xmux_quad.spares.tsv``
-     - From release 1.3 on, the spare map of each level (see
-       `Release 1.3: spare cells`_).
+     - The spare map of each level (see `Spare map`_).
 
 ``make handoff`` fails if a view is missing or empty, if the sign-off runs
-in ``build/signoff/`` are not of the views' layout (their parasitics must be
-the views' own, and the GDS the one that sign-off read), if a spare map is
-missing, lists no spare, did not pass its check or was made from another
-layout than the one that sign-off read, or if any of its checks fails. The scripts are ``scripts/handoff.sh`` (the order of steps),
+of the spared layouts (``build/signoff/pickerel_xmux_spares/`` and
+``build/signoff/xmux_quad_spares/``) are not of the views' layout (their
+parasitics must be the views' own, and the GDS the one that sign-off read),
+if a spare map is missing, lists no spare, did not pass its check or was
+made from another layout than the one that sign-off read, or if any of its
+checks fails. The scripts are ``scripts/handoff.sh`` (the order of steps),
 ``scripts/handoff_sdc.tcl``, ``scripts/handoff_check.tcl`` and
 ``scripts/handoff_note.tcl`` (the note, from ``doc/handoff_note.txt``).
 
@@ -429,66 +441,24 @@ Not checked
    clock arrival.
 3. The block inside the chip's power grid, with the chip's own feed points.
 
-Release 1.2: sector enables
----------------------------
+Sector enables
+--------------
 
-Release 1.2 adds the sector enables (target 100, address 0, data bits 5:0;
-interface manual, "Sector enables (release 1.2)") as an ECO on the routed
-top of release 1.1. The ECO keeps the ports, pins, pin order, outline,
-feed points and power grid of 1.1; every 1.1 cell keeps its place, and the
-clock tree keeps its cells. Its layout (run E34 of the record
-"pickerel_xmux: the sector enables ECO (release 1.2)") signs off, and
-``make handoff RELEASE=1.2`` builds its package into
-``build/handoff_1.2/``; ``make handoff RELEASE=1.1`` builds the package of
-release 1.1 into ``build/handoff_1.1/``.
+The configuration holds the sector enables (target 100, address 0, data
+bits 5:0; interface manual, "Sector enables"), which switch a sector off
+without a rewrite of the geometry entries. The reset value enables every
+sector, so a chip that never writes target 100 sees every sector served as
+its geometry entries say. The register adds no port and changes no port
+budget.
 
-The figures that moved, from the two sign-off runs (1.1: the release 1.1
-run; 1.2: E34's run):
+Spare cells
+-----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 1.1
-     - 1.2
-   * - Setup slack, func, ss
-     - +0.108 ns
-     - +0.055 ns
-   * - Hold slack, func, ss / ff
-     - +0.474 / +0.138 ns
-     - +0.474 / +0.138 ns
-   * - core_clk insertion and skew at ss (project's check)
-     - 3.907 / 0.635 ns
-     - 3.908 / 0.636 ns
-   * - Capture skew, worst lane, ss / ff
-     - 0.142 / 0.050 ns
-     - 0.142 / 0.050 ns
-   * - Power (sign-off command)
-     - 312.93 mW
-     - 313.24 mW
-   * - IR drop (sign-off command)
-     - 1.150%
-     - 1.151%
-   * - Cells added / nets routed again by the ECO
-     - -
-     - 421 / 888
-
-For the chip, the change is one register: a chip that writes nothing to
-target 100 sees the block of release 1.1, since the reset value enables
-every sector. The ECO changes no port's logic and no port budget; the
-timing views of the ECO's layout were not compared arc by arc with those
-of 1.1.
-
-Release 1.3: spare cells
-------------------------
-
-Release 1.3 adds spare cells to both levels, so that a later logic fix of
-a few tens of gates can be made in the metal layers alone. The spares are
-an ECO on each level's routed layout: the quad's on its final layout of
-release 1.1, which release 1.2 keeps, and the top's on the final layout of
-release 1.2 (run E34), with the spared quad's views. The function does not
-change. ``make handoff`` builds the package of release 1.3 into
-``build/handoff/``.
+Both levels carry spare cells, so that a later logic fix of a few tens of
+gates can be made in the metal layers alone. The spares are an ECO on each
+level's final layout of release 1.4: the quad's on the quad's own, and the
+top's on the top's own, with the spared quad's views. The function does
+not change. The package is that of the spared layouts.
 
 Spares
 ~~~~~~
@@ -550,14 +520,17 @@ are on no net.
      - RESET_B
 
 The clusters stand on the routed layout's free sites and are spread over
-the units by their logic cells: 95 at the top, 14 in the quad. The reach
-from any logic cell to the nearest cluster's centre is 150 um in the quad
-and 200 um at the top, but for 14 unit areas whose reach the specification
-states (201 to 264 um at the SRAM read channels' middles, 419 um in the
-strip south of the quads). The spare map names the units within reach of
-each cluster.
-The quad's spares are part of the quad, so each of ``u_quad0`` to
-``u_quad2`` holds them.
+the units by their logic cells. The spare map names the units within
+reach of each cluster. The quad's spares are part of the quad, so each of
+``u_quad0`` to ``u_quad2`` holds them.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+In runs Q8 and T10 of the record "Spare cells (release 1.3)" the top holds
+95 clusters and the quad 14. The reach from any logic cell to the nearest
+cluster's centre is 150 um in the quad and 200 um at the top, but for 14
+unit areas whose reach the specification states (201 to 264 um at the SRAM
+read channels' middles, 419 um in the strip south of the quads).
 
 Every flip-flop is on a scan chain, so the spare flip-flop is a scan
 flip-flop with D tied low and RESET_B tied high, its inactive level. In
@@ -568,7 +541,7 @@ and the next place in its chain: the reference's Q drives the spare's
 SCD, and the spare's Q (net ``spare_c<k>_q``) drives the SCD of the
 reference's former successor. No clock cell and no lockup latch is added,
 but every chain grows by the spare flip-flops on it, so the chip's scan
-patterns must come from the netlists of release 1.3. A spare flip-flop
+patterns must come from the package's netlists. A spare flip-flop
 that stands more than 50 um from its cluster's tie cell has a tie cell of
 its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1`` and
 ``spare_c<k>_hi_1``.
@@ -585,7 +558,7 @@ Masks and later changes
    * - Base layers
      - Everything through li1: wells, diffusion, taps, poly, implants,
        licon1 and li1.
-     - A change of cells, such as release 1.3.
+     - A change of cells, such as the spares ECO.
    * - Metal layers
      - mcon, met1, via, met2, via2, met3, via3 and met4.
      - A metal-only change, or a change of cells.
@@ -606,11 +579,12 @@ What stays
 ~~~~~~~~~~
 
 The spares add no port and change no constraint. The block's pins,
-outline, pin order, power feed points and timing views are otherwise those
-of release 1.2: the views have the same pins and are made from the same
-constraints, and only their figures move (below). The quad's pins, outline
-and pin order do not change either, so the top's wiring to the quads
-stays.
+outline, pin order and power feed points are those of the top's final
+layout without spares, which the frozen check of the spared top's sign-off
+holds (ports, pins, pin order, outline, and the via4 and met5 straps), and
+its timing views have the same pins and are made from the same
+constraints. Only their figures move (below). The quad's pins, outline and
+pin order do not change either, so the top's wiring to the quads stays.
 
 Spare map
 ~~~~~~~~~
@@ -646,17 +620,20 @@ tab-separated:
 Figures that moved
 ~~~~~~~~~~~~~~~~~~
 
-The 1.2 figures come from E34's sign-off run and ``make checks_eco`` on it;
-the 1.3 figures come from the sign-off runs of the spared layouts (runs
-Q8 and T10 of the record "Spare cells (release 1.3)") and
-``make checks_spares`` on them.
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+The figures with spares come from the sign-off runs of the spared layouts
+of runs Q8 and T10 (record "Spare cells (release 1.3)") and ``make
+checks_spares`` on them. The figures without spares are those of their
+start layouts: the top's of run E34, with its sign-off run and ``make
+checks_eco`` at commit ada6cd6.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.2
-     - 1.3
+     - Without spares (run E34)
+     - With spares (runs Q8 and T10)
    * - Spare cells, top: clusters / spares / tie cells
      - -
      - 95 / 950 / 179

@@ -348,7 +348,8 @@ words, and is otherwise free.
      - Operation: 00 write, 01 read, 10 resync, 11 reserved.
    * - 26:24
      - Target: 000 geometry entry, 001 sector delay, 010 lane enables,
-       011 counter. Others are reserved.
+       011 counter, 100 sector enables (see `Sector enables`_). Others are
+       reserved.
    * - 23:16
      - Address.
    * - 15:0
@@ -490,14 +491,12 @@ With ``test_mode`` = 1 and ``scan_en`` = 1 every flip-flop shifts. The eight
 chains run from ``scan_in[k]`` to ``scan_out[k]``. The chains are balanced
 within 1%. Every clock pin is driven at 25 MHz in phase during shift.
 
-Sector enables (release 1.2)
-----------------------------
+Sector enables
+--------------
 
-Release 1.2 adds one configuration register, the sector enables. A sector
+The sector enables are one configuration register, target 100. A sector
 whose receiver is absent or out of service is switched off by it alone,
-without a rewrite of the geometry entries. Everything else in this document
-holds for release 1.2 unchanged. Release 1.1 has no such register: there,
-target 100 is reserved.
+without a rewrite of the geometry entries.
 
 Register
 ~~~~~~~~
@@ -515,9 +514,9 @@ Register
        ignored
      - all 1 (6'b111111)
 
-1. The reset value makes the block after reset behave exactly as release
-   1.1. ``rst_n`` sets every bit to 1, also while sectors are disabled and
-   in the cycle of a write.
+1. The reset value enables every sector, so that after reset every sector
+   is served as its geometry entries and delay say. ``rst_n`` sets every
+   bit to 1, also while sectors are disabled and in the cycle of a write.
 2. A read of target 100 at address 0 returns the enables in bits 5:0 of the
    reply's value, zero-extended, with target 100 and address 0 in the
    reply. It returns the value in the cycle of its execution, as every read

@@ -174,19 +174,24 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 the staging entries, lane FIFO entries, map rows, valid-bit rows and
 counters.
 
-Spare cells (release 1.3)
--------------------------
+Spare cells
+-----------
 
-Release 1.3 adds spare cells to both levels, so that from 1.3 on a logic
-fix of a few tens of gates can be made in the metal layers alone. The
-spares are an ECO on each level's routed layout. The quad's start from its
-final layout of release 1.1, which release 1.2 keeps, and the top's from
-the final layout of release 1.2 (run E34). Function does not change. The
-quad's pins, outline and pin order stay, so the top's wiring to the quads
-stays as well. The top holds 95 clusters and the quad 14, each of ten
-spare cells and a tie cell. Measured figures come from the final layouts
-of runs Q8 (quad) and T10 (top) in the run record "Spare cells (release
-1.3)".
+Both levels carry spare cells, so that a logic fix of a few tens of gates
+can be made in the metal layers alone. The spares are an ECO on each
+level's final layout of release 1.4, the layout that the flow builds from
+the RTL: the quad's on the quad's own, and the top's on the top's own,
+with the spared quad's views. The ECO adds cells and removes none.
+Function does not change. The quad's pins, outline and pin order stay, so
+the top's wiring to the quads stays as well.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+Measured figures come from the final layouts of runs Q8 (quad) and T10
+(top) in the run record "Spare cells (release 1.3)". There the top holds
+95 clusters and the quad 14, each of ten spare cells and a tie cell. Those
+runs placed the spares on the layouts of releases 1.1 (quad) and 1.2 (top,
+run E34), which are no longer handed off and are built at commit ada6cd6.
 
 Masks
 ~~~~~
@@ -200,7 +205,7 @@ Masks
    * - Base layers
      - Everything through li1: wells, diffusion, taps, poly, implants,
        licon1 and li1.
-     - A change of cells, such as release 1.3.
+     - A change of cells, such as the spares ECO.
    * - Metal layers
      - mcon, met1, via, met2, via2, met3, via3 and met4.
      - A metal-only change, or a change of cells.
@@ -225,6 +230,8 @@ below). A cluster holds one spare cell of each of ten kinds and one tie
 cell, and a spare flip-flop that stands away from its cluster has a tie
 cell of its own (see Names). The share is taken of each level's
 synthesized cells (the README's size row).
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +301,8 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      -
      - 90.086
 
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
 .. list-table::
    :header-rows: 1
 
@@ -321,14 +330,18 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
 Utilization is counted as the project's utilization check counts it: the
 area of every standard cell of the top and, three times, of the quad, with
 taps and antenna diodes and without fill, plus the twelve SRAMs, over the
-top's core area. On release 1.2's layout (run E34, ``make checks_eco``) the
-check reads 839,473 um2 of top cells, 223,247 um2 of quad cells three times,
-3,414,462 um2 of SRAMs and a core of 8,981,039 um2, which gives 54.82%.
-Spare cells take the place of fill, so their whole area is added. The
-limit of 55.0% leaves 15,895 um2 over release 1.2. The spares take
-12,803.6 um2 of it, and the two inverter pairs that the top's ECO removes
-(see Inverter pairs of release 1.2) give back 25.0 um2. Utilization of
-release 1.3 is 54.97% (``make checks_spares`` on runs Q8 and T10).
+top's core area. Spare cells take the place of fill, so their whole area
+is added.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+On the start layouts of runs Q8 and T10 (the top's of run E34, checked by
+``make checks_eco`` at commit ada6cd6) the check reads 839,473 um2 of top
+cells, 223,247 um2 of quad cells three times, 3,414,462 um2 of SRAMs and a
+core of 8,981,039 um2, which gives 54.82%. The limit of 55.0% leaves
+15,895 um2 over those layouts. The spares take 12,803.6 um2 of it, and the
+two inverter pairs that run T10 removed from the top give back 25.0 um2.
+Utilization of runs Q8 and T10 is 54.97% (``make checks_spares``).
 
 The count was first derived before the first layout run, from the plan's
 1% of each level's synthesized cells: 464 spare cells at the top and 132
@@ -384,7 +397,8 @@ Mix
      - 1
      - A new register with reset.
 
-The mix follows the cells that release 1.2's patch used. Its 139 cells were
+The mix follows the cells that the sector enables' ECO patch used (record
+"pickerel_xmux: the sector enables ECO (release 1.2)"). Its 139 cells were
 65 ``nor2b_1``, 12 ``o21ai_0``, 12 registers with reset (``dfrtp_1``,
 scan-replaced to ``sdfrtp_1``), 7 ``nor2_1``, 6 each of ``o31ai_1``,
 ``o211ai_1``, ``clkinv_1`` and ``a21oi_1``, 3 each of ``or4_1``, ``or2_0``
@@ -402,9 +416,13 @@ longer nets that a fix draws from a cluster up to its reach away.
 A cluster holds one of each kind. The first plan had two each of the
 inverter, NAND, NOR and ``nor2b``, and these second cells are dropped. The
 reach is set by the number of clusters and not by their size, so more
-clusters of fewer cells give it. Clusters of 14 in the same numbers would
-take 15,195.8 um2 of the 15,895 um2 that the utilization limit leaves,
-where clusters of ten take 12,803.6 um2.
+clusters of fewer cells give it.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+Clusters of 14 in the same numbers would take 15,195.8 um2 of the
+15,895 um2 that the utilization limit leaves, where clusters of ten take
+12,803.6 um2.
 
 Names
 ~~~~~
@@ -422,6 +440,9 @@ flip-flops), often far from its cluster. One that stands more than 50 um
 cell of its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1``
 and ``spare_c<k>_hi_1``, so that no tie net runs across the die. In run T1
 tie nets ran 700 um to flip-flops in the east strip and shorted there.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
 84 of the top's 95 spare flip-flops and 13 of the quad's 14 have one.
 
 The frozen check and the hand-off select spares by ``spare_*``. The quad's
@@ -509,6 +530,8 @@ cell stand within 25 um (Manhattan) of its centre, or within 50 um where
 no nearer site is free. The cover's margin of 25 um allows for that
 spread.
 
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
 The read channels A and B, between SRAM rows, hold almost no such site.
 Their fill lies under held met1 almost everywhere (bank column 0: 0 free
 sites of 58,826 fill sites in channel A, 0 of 56,859 in channel B, run
@@ -524,14 +547,13 @@ and counted in the bound of rerouted nets. At each open spare output of a
 channel cluster one mcon's met1 cover is kept free of the routed nets, so
 that a later change can still reach it (run T9). The plan also asks that
 the channel's free met2 and met3 tracks at each such cluster be counted.
-They are not counted in the 1.3 runs. The quad has no channel cluster and
+The spares ECO does not count them. The quad has no channel cluster and
 releases no net.
 
 Only the changed nets are routed: the tie nets, the spares' Q nets, the
 references' chain joint, leaf and scan-enable nets that gain a pin (see
-Spare flip-flops), the released nets and, at the top, the input nets of
-the removed inverter pairs. Every other net is held as the start layout
-routes it, and met1 is the lowest routing layer.
+Spare flip-flops) and the released nets. Every other net is held as the
+start layout routes it, and met1 is the lowest routing layer.
 
 Reach
 ~~~~~
@@ -548,9 +570,15 @@ the top and up to the first ``.`` in the quad, whose layout netlist is
 flat. Cells without one (the flow's buffers and the level's unnamed gates)
 form the unit ``top``. Logic cells are all standard cells but fill, taps,
 antenna diodes, spares and the clock trees' cells (the buffers, inverters
-and gates that drive a clock pin). The cell counts below are those of the
-start layouts: release 1.2's top (run E34, 74,558 logic cells and 2,957
-clock-tree cells) and release 1.1's quad (14,346 and 1,426).
+and gates that drive a clock pin).
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+The cell counts below are those of the start layouts of runs Q8 and T10:
+the top's of run E34 (74,558 logic cells and 2,957 clock-tree cells) and
+the quad's final layout at commit ada6cd6 (14,346 and 1,426).
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
 
 The quad meets 150 um in every unit (largest 147.2 um). At the top, 61 of
 75 unit areas meet 200 um. The 14 unit areas that miss it lie in the read
@@ -568,6 +596,8 @@ of any output of the units' cells is +0.147, +0.163, +0.150 and
 check's figure (``make spare_checks``) on the final layouts of runs Q8 and
 T10. The 30 reset stages and ``u_core_reset`` share one row, with the
 largest of their figures.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
 
 .. list-table:: Reach by unit
    :header-rows: 1
@@ -996,38 +1026,52 @@ chosen as follows.
    (Manhattan, between cell origins). References with a free place within
    15 um, among those within 200 um of the cluster's centre, come first
    (run T9: leaves whose spares stood up to 40 um away came back 30 to
-   120 um longer, and one reached 159.7 ps of clock slew at tt). A spare
-   stands a median 14.1 um from its reference at the top (farthest
-   39.92 um) and 23.6 um in the quad (39.12 um).
+   120 um longer, and one reached 159.7 ps of clock slew at tt).
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+A spare stands a median 14.1 um from its reference at the top (farthest
+39.92 um) and 23.6 um in the quad (39.12 um).
 
 The spare takes the reference's leaf net on CLK, its scan-enable net on
 SCE, and the next place in its chain. The reference's Q drives the spare's
 SCD, and the spare's Q (``spare_c<k>_q``) drives the SCD of the
 reference's former successor. No clock cell and no lockup latch is added.
 The spares are spread so that, at each level, the chains' additions stay
-within two of each other where references allow. The top's chain
-segments held 1,539 to 1,546 flip-flops and now hold 1,550 to 1,558. The
-quad's held 620 or 621 and now hold 620 to 625. The whole chains hold
-3,411 to 3,430 flip-flops, 0.55% apart (``make checks_spares``).
+within two of each other where references allow.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+The top's chain segments held 1,539 to 1,546 flip-flops and with the
+spares hold 1,550 to 1,558. The quad's held 620 or 621 and with the spares
+hold 620 to 625. The whole chains hold 3,411 to 3,430 flip-flops, 0.55%
+apart (``make checks_spares``).
 
 References are scarce where the clusters are, since most registers of the
-SRAM area sit on clock gates' leaves or on paths under 0.8 ns. The median
-distance from a spare flip-flop's reference to its cluster's centre is
-387 um at the top (largest 2,736 um) and 189 um in the quad (largest
-368 um). Measured from the registers instead, half of the top's 12,326
-registers have a spare flip-flop within 90 um and all within 866 um. In
-the quad the figures are 101 um and 340 um.
+SRAM area sit on clock gates' leaves or on paths under 0.8 ns.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+The median distance from a spare flip-flop's reference to its cluster's
+centre is 387 um at the top (largest 2,736 um) and 189 um in the quad
+(largest 368 um). Measured from the registers instead, half of the top's
+12,326 registers have a spare flip-flop within 90 um and all within
+866 um. In the quad the figures are 101 um and 340 um.
 
 The leaves that gain a spare's clock pin are checked before the first
 route, on the start's parasitics with each leaf loaded by its spare's
-clock pin and wire. At the top 78 leaves take a spare flip-flop, the
-arrival at their sinks rises by at most 35.2 ps at ss, and clock slew is
-at most 76.6 ps at tt against 150 ps. In the quad 12 leaves take one, with
-13.4 ps and 81.9 ps. The estimate holds each route to its start's shape,
-which a route need not keep (run T9). On the 1.3 layouts the flat
-``core_clk`` insertion and skew are 3.909 ns and 0.636 ns at ss
-(0.636 ns in release 1.2), and the sign-off clock slew at tt is 135.4 ps
-at the top and 118.6 ps in the quad.
+clock pin and wire. The estimate holds each route to its start's shape,
+which a route need not keep (run T9).
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+At the top 78 leaves take a spare flip-flop, the arrival at their sinks
+rises by at most 35.2 ps at ss, and clock slew is at most 76.6 ps at tt
+against 150 ps. In the quad 12 leaves take one, with 13.4 ps and 81.9 ps.
+On the spared layouts of runs Q8 and T10 the flat ``core_clk`` insertion
+and skew are 3.909 ns and 0.636 ns at ss (0.636 ns on their start
+layouts), and the sign-off clock slew at tt is 135.4 ps at the top and
+118.6 ps in the quad.
 
 Length bounds
 ~~~~~~~~~~~~~
@@ -1035,9 +1079,15 @@ Length bounds
 The plan holds each rerouted leaf and chain net to 15% or 30 um over its
 start length, whichever is larger, and the released nets likewise. The
 routes give every changed net that bound, but the router does not hold
-all of them, so the plan's rule is missed. In run T10, 43 of the 277
+all of them.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+The plan's rule is missed in runs Q8 and T10. In run T10, 43 of the 277
 start nets that were routed again in the same role end over their bound;
 in run Q8, 6 of 37.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
 
 .. list-table::
    :header-rows: 1
@@ -1061,31 +1111,6 @@ in run Q8, 6 of 37.
 What this costs is judged by the sign-off's clock and timing checks and by
 the project's flat checks (``make checks_spares``).
 
-Inverter pairs of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Before it places the spares, the top's ECO removes release 1.2's repair
-inverter pairs that no longer gain: pairs on paths under 0.15 ns of setup
-slack at ss whose driver and loads lie within 100 um, so that no long wire
-needs them. The pair's driver takes its loads again. Two pairs qualify,
-both in the read-back value.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pair
-     - Cells
-     - Path
-   * - ``rebuffer310``, ``rebuffer312``
-     - ``inv_2``, ``clkinv_4``
-     - ``read2_value[5]``
-   * - ``rebuffer315``, ``rebuffer318``
-     - ``inv_2``, ``clkinv_4``
-     - ``read2_value[3]``
-
-The four cells (25.0 um2) stand under ``except`` in the top's frozen
-table with their reason.
-
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1095,14 +1120,19 @@ mcon to met4. It never adds, removes, moves or resizes a cell and
 never changes li1. Antennas are therefore mended with metal jumpers only,
 since a diode is a cell. Its sign-off configuration keeps ``[frozen]``
 with ``base_layers`` and ``layers = ["li1", "via4", "met5"]`` against
-release 1.3's final layout, and it routes with li1 excluded.
+the spared final layout of release 1.4, the layout that is handed off, and
+it routes with li1 excluded.
 
 Power
 ~~~~~
 
 The spare gates' inputs are tied and do not toggle, so the gates draw
 leakage only. The spare flip-flops' clock pins toggle with their leaves,
-and in shift their Q follows the chain. At tt the quad's 166 spare and tie
+and in shift their Q follows the chain.
+
+.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+
+At tt the quad's 166 spare and tie
 cells leak 0.772 nW, and its 14 spare flip-flops draw 81.0 uW of internal
 and switching power at the default activity, since their clock pins
 toggle. The top's 1,129 spare and tie cells leak 5.380 nW, and its 95

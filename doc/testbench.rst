@@ -1289,12 +1289,15 @@ Ordering outcomes of the enables
      - ``sector_sweep``: 16 resets one core cycle apart from the slot of
        the write.
 
-Figures of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~
+Figures of the enables' runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the bench check of ``signoff run
 signoff/pickerel_xmux_sector_enables.toml --only design,bench`` on the
 patched RTL of ``eco/sector_enables/rtl.patch``, with ``+period_ns=9.98``.
+That configuration is release 1.2's, which is no longer handed off and is
+built at commit ada6cd6 (record "pickerel_xmux: the sector enables ECO
+(release 1.2)").
 
 .. list-table::
    :header-rows: 1
@@ -1319,7 +1322,7 @@ patched RTL of ``eco/sector_enables/rtl.patch``, with ``+period_ns=9.98``.
 
 The twelve runs take 7.0 s together in that check: ``sectors`` 0.17 s for
 16 us simulated, ``sector_sweep`` 0.78 s for 72 us, and the ten runs of
-release 1.1 6.0 s.
+the locked bench 6.0 s.
 
 Bad cases
 ~~~~~~~~~
@@ -1368,7 +1371,7 @@ runs were run with each fault at the seeds above.
      - ``sector_sweep``, Words: after the reset while sectors are off, they
        stay off.
 
-Mutants and coverage of release 1.2
+Mutants and coverage of the enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``signoff run signoff/pickerel_xmux_sector_enables.toml --only
@@ -1389,25 +1392,25 @@ coverage check passed (run E9's sign-off run).
      - Lines
      - Branches
      - Mutants (all, control)
-   * - Release 1.2 top level, default draw
+   * - Top level with the enables' patch, default draw
      - 12 of 12 runs pass
      - 99.7%
      - 99.5%
      - 28 of 30, 19 of 20
-   * - Release 1.2 top level, ``--seed 2``
+   * - Top level with the enables' patch, ``--seed 2``
      - 12 of 12 runs pass
      - 99.7%
      - 99.5%
      - 27 of 30, 15 of 20
-   * - Release 1.2 top level, ``--seed 3``
+   * - Top level with the enables' patch, ``--seed 3``
      - 12 of 12 runs pass
      - 99.7%
      - 99.5%
      - 26 of 30, 18 of 20
 
 Lines 690 of 692 and branches 366 of 368 are covered. The two places left
-are those of release 1.1, and every patched line of the configuration unit
-is covered.
+are those left uncovered in `Mutants`_, and every patched line of the
+configuration unit is covered.
 
 The default draw holds one mutant in the patched logic: ``sector_off[1]``
 stuck at 1 in the block of a change from 1 to 0, so that a disable of
@@ -1416,12 +1419,12 @@ this bench, because at the ports a disable of sector 1 alone then looks like
 one executed a cycle later. The disable check now requires every sector of
 one write to stop at the same cycle. Both runs disable sector 1 together
 with other sectors in four-word traffic, and the mutant fails ``sectors``. The draw's other
-survivors are those of release 1.1 (`Mutants`_): the saturation test of lane
+survivors are those of the same draw without the patch (`Mutants`_): the saturation test of lane
 5's duplicate counter without bit 0, the core reset synchronizer's bypass
 in test mode, and the retiring flag of sector 2 (control).
 
 The ``--seed 2`` draw holds no mutant in the patched logic. Its survivors
-are those of release 1.1 for that draw, except that the arbiter's turn
+are those of that draw without the patch, except that the arbiter's turn
 between the halves is not drawn and one more control survivor is: the
 configuration unit loads the quads' read select and address in every cycle
 instead of on an accepted read. The quads register their read data at the
@@ -1430,7 +1433,7 @@ own values, and nothing else uses them, so no output changes. The sweep's
 reads that share their window with a geometry write do not catch it.
 
 The ``--seed 3`` draw holds no mutant in the patched logic either, and its
-survivors are exactly those of release 1.1 for that draw.
+survivors are exactly those of that draw without the patch.
 
 Readings of the specification for the sector enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
