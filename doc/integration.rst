@@ -524,13 +524,14 @@ the units by their logic cells. The spare map names the units within
 reach of each cluster. The quad's spares are part of the quad, so each of
 ``u_quad0`` to ``u_quad2`` holds them.
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-In runs Q8 and T10 of the record "Spare cells (release 1.3)" the top holds
-95 clusters and the quad 14. The reach from any logic cell to the nearest
-cluster's centre is 150 um in the quad and 200 um at the top, but for 14
-unit areas whose reach the specification states (201 to 264 um at the SRAM
-read channels' middles, 419 um in the strip south of the quads).
+In the release 1.4 spares runs the top holds 98 clusters and the quad 13.
+The reach from any logic cell to the nearest cluster's centre is within
+150 um in the quad and 200 um at the top, but for four unit areas whose
+reach the specification states: the cells without hierarchy, 381.8 um at
+the top (the ports' buffers and the strip south of the quads) and
+167.3 um in the quad (its output buffers at the east edge), and
+``u_bank6`` (214.3 um) and ``u_alloc4`` (203.6 um) beside the SRAM read
+channels.
 
 Every flip-flop is on a scan chain, so the spare flip-flop is a scan
 flip-flop with D tied low and RESET_B tied high, its inactive level. In
@@ -620,59 +621,48 @@ tab-separated:
 Figures that moved
 ~~~~~~~~~~~~~~~~~~
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-The figures with spares come from the sign-off runs of the spared layouts
-of runs Q8 and T10 (record "Spare cells (release 1.3)") and ``make
-checks_spares`` on them. The figures without spares are those of their
-start layouts: the top's of run E34, with its sign-off run and ``make
-checks_eco`` at commit ada6cd6.
+The figures without spares are those of the top's final layout of release
+1.4, and the figures with spares those of its spares ECO, as the flow
+reports them for each final layout (setup at ss, hold at ss and ff). The
+sign-off figures, such as clock slew, power at tt and IR drop, are those
+of the sign-off runs of each layout and are not repeated here.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Without spares (run E34)
-     - With spares (runs Q8 and T10)
+     - Without spares
+     - With spares
    * - Spare cells, top: clusters / spares / tie cells
      - -
-     - 95 / 950 / 179
+     - 98 / 980 / 184
    * - Spare cells, quad: clusters / spares / tie cells
      - -
-     - 14 / 140 / 27
-   * - Utilization (project's check)
-     - 54.82%
-     - 54.97%
-   * - Setup slack, func, ss / tt / ff
-     - +0.055 / +2.555 / +2.958 ns
-     - +0.079 / +2.550 / +2.958 ns
-   * - Setup slack, shift, ss / tt / ff
-     - +4.216 / +6.374 / +7.248 ns
-     - +4.220 / +6.376 / +7.249 ns
-   * - Hold slack, func, ss / tt / ff
-     - +0.474 / +0.237 / +0.138 ns
-     - +0.464 / +0.153 / +0.086 ns
-   * - Hold slack, shift, ss / tt / ff
-     - +0.562 / +0.257 / +0.138 ns
-     - +0.464 / +0.153 / +0.086 ns
-   * - core_clk insertion and skew, ss (project's check)
-     - 3.908 / 0.636 ns
-     - 3.909 / 0.636 ns
-   * - core_clk insertion and skew, ff (project's check)
-     - 1.426 / 0.258 ns
-     - 1.427 / 0.259 ns
-   * - Capture skew, worst lane, ss / ff
-     - 0.142 / 0.050 ns
-     - 0.142 / 0.050 ns
-   * - Clock slew, tt (sign-off command)
-     - 135.0 ps
-     - 135.4 ps
-   * - Power at tt (sign-off command) / the spares' leakage
-     - 313.24 mW / -
-     - 314.21 mW / 5.38 nW (top), 0.78 nW (each quad)
-   * - IR drop (sign-off command)
-     - 1.151%
-     - 1.153%
-   * - Scan chain length at the top (flops)
-     - 3,399 to 3,406
-     - 3,411 to 3,430
+     - 13 / 130 / 22
+   * - Cells of the top's layout
+     - 77,746
+     - 78,924
+   * - Cell area of the top's layout
+     - 787,022 um2
+     - 796,241 um2
+   * - Utilization over all levels (project's check)
+     - 55.02%
+     - 55.16%
+   * - Setup slack, func, ss
+     - +0.106 ns
+     - +0.080 ns
+   * - Setup slack, shift, ss
+     - +6.154 ns
+     - +6.153 ns
+   * - Hold slack, func, ss / ff
+     - +0.474 / +0.141 ns
+     - +0.474 / +0.141 ns
+   * - Hold slack, shift, ss / ff
+     - +0.474 / +0.141 ns
+     - +0.474 / +0.141 ns
+   * - The spares' leakage at tt (``make spare_power``)
+     - -
+     - 5.536 nW (top), 0.711 nW (each quad)
+   * - Scan chain length (flops)
+     - 3,412 to 3,416
+     - 3,427 to 3,439

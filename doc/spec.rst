@@ -185,13 +185,9 @@ with the spared quad's views. The ECO adds cells and removes none.
 Function does not change. The quad's pins, outline and pin order stay, so
 the top's wiring to the quads stays as well.
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-Measured figures come from the final layouts of runs Q8 (quad) and T10
-(top) in the run record "Spare cells (release 1.3)". There the top holds
-95 clusters and the quad 14, each of ten spare cells and a tie cell. Those
-runs placed the spares on the layouts of releases 1.1 (quad) and 1.2 (top,
-run E34), which are no longer handed off and are built at commit ada6cd6.
+Measured figures come from the release 1.4 spares runs, on the final
+layouts of release 1.4. There the top holds 98 clusters and the quad 13,
+each of ten spare cells and a tie cell.
 
 Masks
 ~~~~~
@@ -231,8 +227,6 @@ cell, and a spare flip-flop that stands away from its cluster has a tie
 cell of its own (see Names). The share is taken of each level's
 synthesized cells (the README's size row).
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
 .. list-table::
    :header-rows: 1
 
@@ -244,16 +238,21 @@ synthesized cells (the README's size row).
      - Tie cells
    * - top
      - 46,413
-     - 95
-     - 950
-     - 2.05%
-     - 179 (95 of clusters, 84 of flip-flops)
+     - 98
+     - 980
+     - 2.11%
+     - 184 (98 of clusters, 86 of flip-flops)
    * - quad (placed three times)
      - 13,230
-     - 14
-     - 140
-     - 1.06%
-     - 27 (14 of clusters, 13 of flip-flops)
+     - 13
+     - 130
+     - 0.98%
+     - 22 (13 of clusters, 9 of flip-flops)
+
+The ECO adds 1,164 spare and tie cells at the top and 152 in the quad. The
+top's final layout holds 1,178 cells more than its base layout (77,746 and
+78,924 cells), since the ECO's repair stage adds 14 buffers there. The
+quad's holds 152 more (15,659 and 15,811).
 
 Cell sizes are taken from the kit's cell LEF. Every cell is one row high
 (2.72 um).
@@ -301,8 +300,6 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      -
      - 90.086
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
 .. list-table::
    :header-rows: 1
 
@@ -312,20 +309,20 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      - Level (um2)
      - In the block (um2)
    * - top
-     - 95 x 90.086 = 8,558.2
-     - 84 x 3.754 = 315.3
-     - 8,873.5
-     - 8,873.5
+     - 98 x 90.086 = 8,828.4
+     - 86 x 3.754 = 322.8
+     - 9,151.3
+     - 9,151.3
    * - quad
-     - 14 x 90.086 = 1,261.2
-     - 13 x 3.754 = 48.8
-     - 1,310.0
-     - 3,930.1 (three quads)
+     - 13 x 90.086 = 1,171.1
+     - 9 x 3.754 = 33.8
+     - 1,204.9
+     - 3,614.7 (three quads)
    * - Total
      -
      -
      -
-     - 12,803.6
+     - 12,766.0
 
 Utilization is counted as the project's utilization check counts it: the
 area of every standard cell of the top and, three times, of the quad, with
@@ -333,15 +330,10 @@ taps and antenna diodes and without fill, plus the twelve SRAMs, over the
 top's core area. Spare cells take the place of fill, so their whole area
 is added.
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-On the start layouts of runs Q8 and T10 (the top's of run E34, checked by
-``make checks_eco`` at commit ada6cd6) the check reads 839,473 um2 of top
-cells, 223,247 um2 of quad cells three times, 3,414,462 um2 of SRAMs and a
-core of 8,981,039 um2, which gives 54.82%. The limit of 55.0% leaves
-15,895 um2 over those layouts. The spares take 12,803.6 um2 of it, and the
-two inverter pairs that run T10 removed from the top give back 25.0 um2.
-Utilization of runs Q8 and T10 is 54.97% (``make checks_spares``).
+The check reads 55.02% over all levels on the final layouts of release
+1.4 without the spares and 55.16% with them. The limit of 55.0% is missed
+with the spares and without them (``signoff/pending`` row
+``utilization``).
 
 The count was first derived before the first layout run, from the plan's
 1% of each level's synthesized cells: 464 spare cells at the top and 132
@@ -350,9 +342,9 @@ cluster). That gave 33 clusters at the top and 9 or 10 in the quad,
 6,456 to 7,207 um2 in all, and a utilization of 54.89% to 54.90% against
 the limit of 55.0%. The layout runs showed that so few clusters cannot
 give the plan's reach. The cover of each level's logic cells by the reach
-needed 14 clusters in the quad and, with the clusters of the channels
-between SRAM rows, 95 at the top (runs Q1, Q2, T4 and T5). The count
-therefore followed the reach, and the clusters became smaller (see Mix).
+needs 13 clusters in the quad and, with the 18 clusters of the channels
+between SRAM rows, 98 at the top (the release 1.4 spares runs). The count
+therefore follows the reach, and the clusters became smaller (see Mix).
 
 Mix
 ~~~
@@ -418,11 +410,9 @@ inverter, NAND, NOR and ``nor2b``, and these second cells are dropped. The
 reach is set by the number of clusters and not by their size, so more
 clusters of fewer cells give it.
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-Clusters of 14 in the same numbers would take 15,195.8 um2 of the
-15,895 um2 that the utilization limit leaves, where clusters of ten take
-12,803.6 um2.
+Clusters of 14 in the same numbers would take 15,166.0 um2, where
+clusters of ten take 12,766.0 um2: 2,400.0 um2 more, with the utilization
+limit already missed.
 
 Names
 ~~~~~
@@ -441,9 +431,7 @@ cell of its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1``
 and ``spare_c<k>_hi_1``, so that no tie net runs across the die. In run T1
 tie nets ran 700 um to flip-flops in the east strip and shorted there.
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-84 of the top's 95 spare flip-flops and 13 of the quad's 14 have one.
+86 of the top's 98 spare flip-flops and 9 of the quad's 13 have one.
 
 The frozen check and the hand-off select spares by ``spare_*``. The quad's
 spares carry these names in the quad's own layout.
@@ -530,8 +518,6 @@ cell stand within 25 um (Manhattan) of its centre, or within 50 um where
 no nearer site is free. The cover's margin of 25 um allows for that
 spread.
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
 The read channels A and B, between SRAM rows, hold almost no such site.
 Their fill lies under held met1 almost everywhere (bank column 0: 0 free
 sites of 58,826 fill sites in channel A, 0 of 56,859 in channel B, run
@@ -540,7 +526,7 @@ T4). There, and in channel M, each bank column gets two clusters about
 stands on the single-row window within 120 um of its place whose covering
 held nets are fewest and may all be released, the nearest window among
 equals. A clock net is never released, nor a net of a path with less than
-0.8 ns of setup slack at ss. The top's 18 channel clusters release 30 held
+0.8 ns of setup slack at ss. The top's 18 channel clusters release 23 held
 nets, which are routed again with their start lengths as bounds (15% or
 30 um over, whichever is larger). They are named among the changed nets
 and counted in the bound of rerouted nets. At each open spare output of a
@@ -572,32 +558,24 @@ form the unit ``top``. Logic cells are all standard cells but fill, taps,
 antenna diodes, spares and the clock trees' cells (the buffers, inverters
 and gates that drive a clock pin).
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+The cell counts below are those of the final layouts of the release 1.4
+spares runs, counted from their DEFs as the spare check counts them:
+75,573 logic cells and 2,187 clock-tree cells at the top, and 14,767 and
+892 in the quad.
 
-The cell counts below are those of the start layouts of runs Q8 and T10:
-the top's of run E34 (74,558 logic cells and 2,957 clock-tree cells) and
-the quad's final layout at commit ada6cd6 (14,346 and 1,426).
-
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-The quad meets 150 um in every unit (largest 147.2 um). At the top, 61 of
-75 unit areas meet 200 um. The 14 unit areas that miss it lie in the read
-channels, at the channels' middles, and in the strip south of the quads
-(the unit ``top``), where the fill is under held wiring. For each of them
-``eco/spares/reach.txt`` states the reach that the spare check holds it
-to (column Stated). Every other unit is held to the plan's target. The
-layout flow plans the clusters with the plan's targets alone. The setup
-slack at ss of the paths that a fix in these units would use is given in
-the run record "Spare cells (release 1.3)": the worst setup slack at ss
-of any output of the units' cells is +0.147, +0.163, +0.150 and
-+0.163 ns in ``u_seq0`` to ``u_seq3``, +0.074 ns in ``u_config``,
-+0.321 and +0.284 ns in ``u_alloc1`` and ``u_alloc3``, and +2.24 to
-+2.88 ns in the banks. Measured is the spare
-check's figure (``make spare_checks``) on the final layouts of runs Q8 and
-T10. The 30 reset stages and ``u_core_reset`` share one row, with the
-largest of their figures.
-
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+The quad meets 150 um in every unit but its cells without hierarchy
+(the unit ``top``, 167.3 um), whose farthest cells are the output buffers
+at its east edge. At the top, 72 of 75 unit areas meet 200 um. The three
+that miss it are the cells without hierarchy (381.8 um), among them the
+ports' buffers and the strip south of the quads, and ``u_bank6``
+(214.3 um) and ``u_alloc4`` (203.6 um) beside the read channels, whose fill
+lies under held met1. For each of these four ``eco/spares/reach.txt``
+states the reach that the spare check holds it to (column Stated). Every
+other unit is held to the plan's target. The layout flow plans the
+clusters with the plan's targets alone. Measured is the spare check's
+figure on the final layouts of the release 1.4 spares runs. The 30 reset
+stages and ``u_core_reset`` share one row, with the largest of their
+figures.
 
 .. list-table:: Reach by unit
    :header-rows: 1
@@ -608,392 +586,336 @@ largest of their figures.
      - Target
      - Stated
      - Measured
-     - Run
    * - top
      - ``u_alloc0``
-     - 2,945
+     - 3,223
      - 200 um
      - 200 um
-     - 184.6 um
-     - T10
+     - 190.5 um
    * - top
      - ``u_alloc1``
-     - 3,057
+     - 3,084
      - 200 um
-     - 250 um
-     - 249.1 um
-     - T10
+     - 200 um
+     - 164.0 um
    * - top
      - ``u_alloc2``
-     - 2,932
+     - 3,062
      - 200 um
      - 200 um
-     - 169.3 um
-     - T10
+     - 180.3 um
    * - top
      - ``u_alloc3``
-     - 2,825
+     - 3,126
      - 200 um
-     - 210 um
-     - 206.3 um
-     - T10
+     - 200 um
+     - 182.9 um
    * - top
      - ``u_alloc4``
-     - 2,925
+     - 3,133
      - 200 um
-     - 200 um
-     - 188.6 um
-     - T10
+     - 210 um
+     - 203.6 um
    * - top
      - ``u_alloc5``
-     - 2,941
+     - 3,008
      - 200 um
      - 200 um
-     - 185.2 um
-     - T10
+     - 180.9 um
    * - top
      - ``u_arbiter``
-     - 650
+     - 723
      - 200 um
      - 200 um
      - 188.3 um
-     - T10
    * - top
      - ``u_bank0``
-     - 60
+     - 47
      - 200 um
-     - 270 um
-     - 264.0 um
-     - T10
+     - 200 um
+     - 145.1 um
    * - top
      - ``u_bank1``
-     - 51
+     - 47
      - 200 um
-     - 260 um
-     - 255.8 um
-     - T10
+     - 200 um
+     - 145.1 um
    * - top
      - ``u_bank2``
-     - 49
+     - 43
      - 200 um
      - 200 um
-     - 177.7 um
-     - T10
+     - 183.3 um
    * - top
      - ``u_bank3``
-     - 51
+     - 54
      - 200 um
      - 200 um
-     - 186.6 um
-     - T10
+     - 185.8 um
    * - top
      - ``u_bank4``
-     - 36
+     - 39
      - 200 um
-     - 210 um
-     - 209.1 um
-     - T10
+     - 200 um
+     - 152.7 um
    * - top
      - ``u_bank5``
      - 47
      - 200 um
-     - 210 um
-     - 205.9 um
-     - T10
+     - 200 um
+     - 146.4 um
    * - top
      - ``u_bank6``
-     - 60
-     - 200 um
-     - 210 um
-     - 201.0 um
-     - T10
-   * - top
-     - ``u_bank7``
-     - 46
+     - 53
      - 200 um
      - 220 um
-     - 210.6 um
-     - T10
+     - 214.3 um
+   * - top
+     - ``u_bank7``
+     - 68
+     - 200 um
+     - 200 um
+     - 197.2 um
    * - top
      - ``u_bank8``
-     - 50
+     - 57
      - 200 um
      - 200 um
-     - 172.2 um
-     - T10
+     - 177.9 um
    * - top
      - ``u_bank9``
+     - 42
+     - 200 um
+     - 200 um
+     - 171.6 um
+   * - top
+     - ``u_bank10``
+     - 42
+     - 200 um
+     - 200 um
+     - 172.7 um
+   * - top
+     - ``u_bank11``
      - 51
      - 200 um
      - 200 um
-     - 183.3 um
-     - T10
-   * - top
-     - ``u_bank10``
-     - 49
-     - 200 um
-     - 200 um
-     - 155.0 um
-     - T10
-   * - top
-     - ``u_bank11``
-     - 55
-     - 200 um
-     - 200 um
-     - 173.2 um
-     - T10
+     - 186.9 um
    * - top
      - ``u_config``
-     - 3,048
+     - 3,149
      - 200 um
-     - 250 um
-     - 243.2 um
-     - T10
+     - 200 um
+     - 184.0 um
    * - top
      - ``u_grid``
      - 784
      - 200 um
      - 200 um
-     - 167.5 um
-     - T10
+     - 193.7 um
    * - top
      - ``u_head0``
-     - 393
+     - 419
      - 200 um
      - 200 um
-     - 169.7 um
-     - T10
+     - 167.0 um
    * - top
      - ``u_head1``
-     - 401
+     - 422
      - 200 um
      - 200 um
-     - 178.2 um
-     - T10
+     - 166.3 um
    * - top
      - ``u_head2``
-     - 389
+     - 427
      - 200 um
      - 200 um
-     - 172.1 um
-     - T10
+     - 175.2 um
    * - top
      - ``u_head3``
-     - 385
+     - 423
      - 200 um
      - 200 um
-     - 171.8 um
-     - T10
+     - 172.9 um
    * - top
      - ``u_head4``
-     - 386
+     - 418
      - 200 um
      - 200 um
-     - 135.2 um
-     - T10
+     - 170.6 um
    * - top
      - ``u_head5``
-     - 394
+     - 449
      - 200 um
      - 200 um
-     - 145.2 um
-     - T10
+     - 158.5 um
    * - top
      - ``u_head6``
-     - 391
+     - 429
      - 200 um
      - 200 um
-     - 136.8 um
-     - T10
+     - 183.1 um
    * - top
      - ``u_head7``
-     - 384
+     - 433
      - 200 um
      - 200 um
-     - 162.9 um
-     - T10
+     - 163.3 um
    * - top
      - ``u_head8``
-     - 393
+     - 427
      - 200 um
      - 200 um
-     - 175.0 um
-     - T10
+     - 155.5 um
    * - top
      - ``u_head9``
-     - 407
+     - 424
      - 200 um
      - 200 um
-     - 176.6 um
-     - T10
+     - 162.6 um
    * - top
      - ``u_head10``
-     - 396
+     - 437
      - 200 um
      - 200 um
-     - 179.3 um
-     - T10
+     - 152.3 um
    * - top
      - ``u_head11``
-     - 396
+     - 438
      - 200 um
      - 200 um
-     - 177.2 um
-     - T10
+     - 158.1 um
    * - top
      - ``u_ro_stage1``
      - 73
      - 200 um
      - 200 um
-     - 185.2 um
-     - T10
+     - 78.9 um
    * - top
      - ``u_ro_stage2``
      - 73
      - 200 um
      - 200 um
-     - 168.9 um
-     - T10
+     - 124.1 um
    * - top
      - ``u_ro_stage3``
      - 73
      - 200 um
      - 200 um
-     - 173.0 um
-     - T10
+     - 150.3 um
    * - top
      - ``u_seq0``
-     - 3,821
+     - 4,019
      - 200 um
-     - 250 um
-     - 244.3 um
-     - T10
+     - 200 um
+     - 161.2 um
    * - top
      - ``u_seq1``
-     - 3,802
+     - 3,673
      - 200 um
-     - 260 um
-     - 254.5 um
-     - T10
+     - 200 um
+     - 175.1 um
    * - top
      - ``u_seq2``
-     - 3,982
+     - 3,716
      - 200 um
-     - 260 um
-     - 254.6 um
-     - T10
+     - 200 um
+     - 174.3 um
    * - top
      - ``u_seq3``
-     - 3,616
+     - 3,863
      - 200 um
-     - 210 um
-     - 204.0 um
-     - T10
+     - 200 um
+     - 188.1 um
    * - top
      - ``u_seq4``
-     - 3,661
+     - 3,744
      - 200 um
      - 200 um
-     - 194.9 um
-     - T10
+     - 180.3 um
    * - top
      - ``u_seq5``
-     - 4,528
+     - 4,478
      - 200 um
      - 200 um
-     - 198.7 um
-     - T10
+     - 185.6 um
    * - top
      - ``u_xbar``
-     - 2,634
+     - 3,018
      - 200 um
      - 200 um
-     - 182.9 um
-     - T10
+     - 181.6 um
    * - top
      - ``u_<unit>_reset`` (30 stages) and ``u_core_reset``
-     - 33
+     - 32
      - 200 um
      - 200 um
-     - 161.4 um
-     - T10
+     - 178.4 um
    * - top
      - ``top`` (cells outside a unit)
-     - 20,835
+     - 19,783
      - 200 um
-     - 420 um
-     - 419.0 um
-     - T10
+     - 390 um
+     - 381.8 um
    * - quad
      - ``g_lane[0]``
-     - 1,055
+     - 1,103
      - 150 um
      - 150 um
-     - 136.3 um
-     - Q8
+     - 138.6 um
    * - quad
      - ``g_lane[1]``
-     - 1,055
+     - 1,103
      - 150 um
      - 150 um
-     - 138.9 um
-     - Q8
+     - 129.7 um
    * - quad
      - ``g_lane[2]``
-     - 1,055
+     - 1,103
      - 150 um
      - 150 um
-     - 147.2 um
-     - Q8
+     - 130.3 um
    * - quad
      - ``g_lane[3]``
-     - 1,055
+     - 1,103
      - 150 um
      - 150 um
-     - 145.6 um
-     - Q8
+     - 143.3 um
    * - quad
      - ``u_counters``
-     - 272
+     - 296
      - 150 um
      - 150 um
-     - 137.1 um
-     - Q8
-   * - quad
-     - ``u_lower_shadow``
-     - 225
-     - 150 um
-     - 150 um
-     - 108.1 um
-     - Q8
-   * - quad
-     - ``u_upper_shadow``
-     - 225
-     - 150 um
-     - 150 um
-     - 118.3 um
-     - Q8
+     - 118.2 um
    * - quad
      - ``u_fwd_reset``
      - 2
      - 150 um
      - 150 um
-     - 31.3 um
-     - Q8
+     - 50.2 um
+   * - quad
+     - ``u_lower_shadow``
+     - 226
+     - 150 um
+     - 150 um
+     - 119.0 um
    * - quad
      - ``u_read_reset``
      - 2
      - 150 um
      - 150 um
-     - 32.5 um
-     - Q8
+     - 45.1 um
+   * - quad
+     - ``u_upper_shadow``
+     - 226
+     - 150 um
+     - 150 um
+     - 146.0 um
    * - quad
      - ``top`` (cells outside a unit)
-     - 9,400
+     - 9,603
      - 150 um
-     - 150 um
-     - 147.2 um
-     - Q8
+     - 170 um
+     - 167.3 um
 
 The quad's target holds in each of its three places at the top, since the
 quad's spares serve the quad alone.
@@ -1028,10 +950,9 @@ chosen as follows.
    (run T9: leaves whose spares stood up to 40 um away came back 30 to
    120 um longer, and one reached 159.7 ps of clock slew at tt).
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-A spare stands a median 14.1 um from its reference at the top (farthest
-39.92 um) and 23.6 um in the quad (39.12 um).
+A spare stands a median 14.4 um from its reference at the top (farthest
+39.92 um) and 12.3 um in the quad (farthest 39.92 um), measured on the
+final layouts.
 
 The spare takes the reference's leaf net on CLK, its scan-enable net on
 SCE, and the next place in its chain. The reference's Q drives the spare's
@@ -1040,38 +961,32 @@ reference's former successor. No clock cell and no lockup latch is added.
 The spares are spread so that, at each level, the chains' additions stay
 within two of each other where references allow.
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-The top's chain segments held 1,539 to 1,546 flip-flops and with the
-spares hold 1,550 to 1,558. The quad's held 620 or 621 and with the spares
-hold 620 to 625. The whole chains hold 3,411 to 3,430 flip-flops, 0.55%
-apart (``make checks_spares``).
+The top's chain segments held 1,543 or 1,544 flip-flops and with the
+spares hold 1,554 to 1,558, 11 to 14 spares a chain. The quad's held 623 or
+624 and with the spares hold 624 to 627, 0 to 3 spares a chain. The whole
+chains hold 3,427 to 3,439 flip-flops, 0.35% apart (the release 1.4
+spares runs).
 
 References are scarce where the clusters are, since most registers of the
-SRAM area sit on clock gates' leaves or on paths under 0.8 ns.
-
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+SRAM area sit on clock gates' leaves or on paths under 0.8 ns. The release
+1.4 spares runs find 2,657 candidate references at the top and 160 in the
+quad.
 
 The median distance from a spare flip-flop's reference to its cluster's
-centre is 387 um at the top (largest 2,736 um) and 189 um in the quad
-(largest 368 um). Measured from the registers instead, half of the top's
-12,326 registers have a spare flip-flop within 90 um and all within
-866 um. In the quad the figures are 101 um and 340 um.
+centre is 286 um at the top (largest 2,255 um) and 93 um in the quad
+(largest 267 um). Measured from the registers instead, half of the top's
+12,349 registers have a spare flip-flop within 97 um and all within
+518 um. In the quad's 4,991 registers the figures are 84 um and 312 um.
+These distances are taken on the final layouts, in a straight line from
+cell origins and to the centre as Reach takes it.
 
 The leaves that gain a spare's clock pin are checked before the first
 route, on the start's parasitics with each leaf loaded by its spare's
 clock pin and wire. The estimate holds each route to its start's shape,
 which a route need not keep (run T9).
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-At the top 78 leaves take a spare flip-flop, the arrival at their sinks
-rises by at most 35.2 ps at ss, and clock slew is at most 76.6 ps at tt
-against 150 ps. In the quad 12 leaves take one, with 13.4 ps and 81.9 ps.
-On the spared layouts of runs Q8 and T10 the flat ``core_clk`` insertion
-and skew are 3.909 ns and 0.636 ns at ss (0.636 ns on their start
-layouts), and the sign-off clock slew at tt is 135.4 ps at the top and
-118.6 ps in the quad.
+At the top 79 leaves take a spare flip-flop, and in the quad 11 (the
+final layouts of the release 1.4 spares runs).
 
 Length bounds
 ~~~~~~~~~~~~~
@@ -1081,32 +996,50 @@ start length, whichever is larger, and the released nets likewise. The
 routes give every changed net that bound, but the router does not hold
 all of them.
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-The plan's rule is missed in runs Q8 and T10. In run T10, 43 of the 277
-start nets that were routed again in the same role end over their bound;
-in run Q8, 6 of 37.
-
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
+The plan's rule is missed in the release 1.4 spares runs. At the top, 39
+of the 294 start nets that were routed again end over their bound, 11 of
+them clock leaves; in the quad, 5 of 37. The lengths are those that
+``flow/eco/net_lengths.py`` gives on the start and final layouts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Nets routed again
+   * - Level
+     - Nets routed again
      - Over the bound
      - Largest excess
-   * - Clock leaves
-     - 19 of 78
-     - 36.4 um
-   * - Scan-enable nets
-     - 14 of 74
-     - 169.1 um
-   * - Chain joints
-     - 6 of 95
-     - 52.6 um
-   * - Released nets
-     - 4 of 30
-     - 115.4 um
+   * - top
+     - Clock leaves
+     - 11 of 79
+     - 28.0 um
+   * - top
+     - Scan-enable nets
+     - 10 of 70
+     - 48.4 um
+   * - top
+     - Chain joints
+     - 12 of 98
+     - 344.6 um (``_02552_``, 8.7 um at the start, 383.3 um at the end)
+   * - top
+     - Released nets
+     - 0 of 23
+     -
+   * - top
+     - Other nets, taken up by the ECO's repair stage
+     - 6 of 24
+     - 200.2 um
+   * - quad
+     - Clock leaves
+     - 1 of 11
+     - 8.8 um
+   * - quad
+     - Scan-enable nets
+     - 1 of 13
+     - 3.9 um
+   * - quad
+     - Chain joints
+     - 3 of 13
+     - 15.1 um
 
 What this costs is judged by the sign-off's clock and timing checks and by
 the project's flat checks (``make checks_spares``).
@@ -1130,11 +1063,8 @@ The spare gates' inputs are tied and do not toggle, so the gates draw
 leakage only. The spare flip-flops' clock pins toggle with their leaves,
 and in shift their Q follows the chain.
 
-.. figures of runs Q8 and T10, to be renewed from the release 1.4 spares runs
-
-At tt the quad's 166 spare and tie
-cells leak 0.772 nW, and its 14 spare flip-flops draw 81.0 uW of internal
-and switching power at the default activity, since their clock pins
-toggle. The top's 1,129 spare and tie cells leak 5.380 nW, and its 95
-spare flip-flops draw 484.0 uW (``make spare_power``, runs Q8 and T10;
-the quad's figures there are 0.778 nW and 80.0 uW for 167 cells).
+At tt the quad's 152 spare and tie cells leak 0.711 nW, and its 13 spare
+flip-flops draw 74.2 uW of internal and switching power at the default
+activity, since their clock pins toggle. The top's 1,164 spare and tie
+cells leak 5.536 nW, and its 98 spare flip-flops draw 497.0 uW (``make
+spare_power`` on the release 1.4 spares runs).
