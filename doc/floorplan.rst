@@ -35,7 +35,10 @@ In release 1.0 the planned clock tree's gate copies and leaf buffers left
 55.04% over all levels; the recovery stage after the ECO stage sizes the
 top's cells down where setup slack allows, and release 1.1 reads 54.78%
 on the same outline (run records "pickerel_xmux: area and power recovery"
-and "Release 1.1").
+and "Release 1.1"). Release 1.4's mends and the sector enables in the RTL
+leave 55.02% on the flow's layouts and 55.16% with the spares, over the
+55% (run record "Release 1.4"); the recovery aims 0.05 ns above its margin,
+since at the margin itself it sized nothing on the release's top.
 
 .. list-table::
    :header-rows: 1

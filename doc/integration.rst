@@ -640,11 +640,11 @@ of the sign-off runs of each layout and are not repeated here.
      - -
      - 13 / 130 / 22
    * - Cells of the top's layout
-     - 77,746
-     - 78,924
+     - 77,742
+     - 78,915
    * - Cell area of the top's layout
-     - 787,022 um2
-     - 796,241 um2
+     - 787,006 um2
+     - 796,206 um2
    * - Utilization over all levels (project's check)
      - 55.02%
      - 55.16%

@@ -250,8 +250,8 @@ synthesized cells (the README's size row).
      - 22 (13 of clusters, 9 of flip-flops)
 
 The ECO adds 1,164 spare and tie cells at the top and 152 in the quad. The
-top's final layout holds 1,178 cells more than its base layout (77,746 and
-78,924 cells), since the ECO's repair stage adds 14 buffers there. The
+top's final layout holds 1,173 cells more than its base layout (77,742 and
+78,915 cells), since the ECO's repair stage adds 9 buffers there. The
 quad's holds 152 more (15,659 and 15,811).
 
 Cell sizes are taken from the kit's cell LEF. Every cell is one row high
