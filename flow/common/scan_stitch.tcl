@@ -159,7 +159,10 @@ proc add_lockup {chain_index count from_net clock_net near} {
     return $out
 }
 
-# net driven by a block
+# net driven by a block, back through the placer's buffers and inverters;
+# in run R3 the placer drove scan_out[5] through a bufbuf_16, which this
+# walk did not pass, so chain 5's segment here started at scan_in[5] beside
+# the quads' instead of after them
 proc block_behind {net} {
     while {$net ne "NULL"} {
         set driver ""
@@ -169,7 +172,7 @@ proc block_behind {net} {
         if {$driver eq ""} { return 0 }
         set master [[$driver getInst] getMaster]
         if {[$master isBlock]} { return 1 }
-        if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv)_\d+$} [$master getName]]} { return 0 }
+        if {![regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv)_\d+$} [$master getName]]} { return 0 }
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return 0
