@@ -131,7 +131,8 @@ proc scan_input {inst} {
 # The chain element or chain start that drives a net, back through buffers
 # delay cells and the inverter pairs of repair: a register, a latch, a
 # block's pin or an input port. A long chain joint carries many repair
-# buffers (20 in one joint of the top), so the walk stops only at 200.
+# buffers (20 in one joint of the top), so the walk stops only at 200, and
+# a joint can pass a functional inverter of the kind clkinvlp (run R5).
 proc scan_source {net} {
     for {set depth 0} {$depth < 200} {incr depth} {
         if {$net eq "NULL"} { return NULL }
@@ -150,7 +151,7 @@ proc scan_source {net} {
         set master [$driver getMaster]
         if {[$master isBlock]} { return [list block "[$driver getName]/$pin"] }
         if {[$master isSequential]} { return [list inst $driver] }
-        if {![regexp {__((buf|clkbuf|inv|clkinv|bufbuf|bufinv)_|dlygate|dlymetal|clkdlybuf)} [$master getName]]} { return NULL }
+        if {![regexp {__((buf|clkbuf|inv|clkinv|clkinvlp|bufbuf|bufinv)_|dlygate|dlymetal|clkdlybuf)} [$master getName]]} { return NULL }
         set net [[$driver findITerm A] getNet]
     }
     return NULL
