@@ -3,12 +3,9 @@
 # The plan asks for 200 um at the top and 150 um in the quad. Where it is
 # not met, the design specification's section "Spare cells" states the
 # unit's reach, as here: the cells without hierarchy at each level (the
-# ports' buffers and the strip south of the quads at the top, the output
-# buffers at the quad's east edge), and two units of the top beside the
-# read channels, whose fill lies under held met1.
+# ports' buffers at the top's west edge and in the strip south of the
+# quads, the output buffers at the quad's east edge).
 xmux_quad * 150
 xmux_quad top 170
 pickerel_xmux * 200
-pickerel_xmux top 390
-pickerel_xmux u_alloc4 210
-pickerel_xmux u_bank6 220
+pickerel_xmux top 620
