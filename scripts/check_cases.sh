@@ -190,7 +190,7 @@ expect_failure abstract_obstruction '^FAIL obstructions met3' \
 # the latency figure, measured at the lane readers: one register more between
 # the sector output register and the pins raises it above 9 cycles
 if LATENCY_OUT=$out/latency sh tests/cases/latency/extra_register.sh >"$out/latency_extra_register.log" 2>&1; then
-    echo "latency_extra_register: fails as expected: $(grep -m1 'min_delay_latency_cycles' "$out/latency_extra_register.log")"
+    echo "latency_extra_register: fails as expected: $(grep -m1 'min_delay_read_latency_cycles' "$out/latency_extra_register.log")"
 else
     echo "latency_extra_register: did not fail as expected ($out/latency_extra_register.log)"
     status=1
