@@ -524,14 +524,13 @@ the units by their logic cells. The spare map names the units within
 reach of each cluster. The quad's spares are part of the quad, so each of
 ``u_quad0`` to ``u_quad2`` holds them.
 
-In the release 1.4 spares runs the top holds 98 clusters and the quad 13.
-The reach from any logic cell to the nearest cluster's centre is within
-150 um in the quad and 200 um at the top, but for four unit areas whose
-reach the specification states: the cells without hierarchy, 381.8 um at
-the top (the ports' buffers and the strip south of the quads) and
-167.3 um in the quad (its output buffers at the east edge), and
-``u_bank6`` (214.3 um) and ``u_alloc4`` (203.6 um) beside the SRAM read
-channels.
+In the spares ECO on the layouts of record of release 1.4 (the quad of run
+R1, the top of run R5) the top holds 94 clusters and the quad 13. The reach
+from any logic cell to the nearest cluster's centre is within 150 um in
+the quad and 200 um at the top, but for the cells without hierarchy, whose
+reach the specification states: 618.3 um at the top (the ports' input
+buffers and tie cells near its west edge) and 167.3 um in the quad (its
+output buffers at the east edge).
 
 Every flip-flop is on a scan chain, so the spare flip-flop is a scan
 flip-flop with D tied low and RESET_B tied high, its inactive level. In
@@ -622,9 +621,9 @@ Figures that moved
 ~~~~~~~~~~~~~~~~~~
 
 The figures without spares are those of the top's final layout of release
-1.4, and the figures with spares those of its spares ECO, as the flow
-reports them for each final layout (setup at ss, hold at ss and ff). The
-sign-off figures, such as clock slew, power at tt and IR drop, are those
+1.4 (run R5), and the figures with spares those of its spares ECO, as the
+flow reports them for each final layout (setup at ss, hold at ss and ff).
+The sign-off figures, such as clock slew, power at tt and IR drop, are those
 of the sign-off runs of each layout and are not repeated here.
 
 .. list-table::
@@ -635,34 +634,35 @@ of the sign-off runs of each layout and are not repeated here.
      - With spares
    * - Spare cells, top: clusters / spares / tie cells
      - -
-     - 98 / 980 / 184
+     - 94 / 940 / 173
    * - Spare cells, quad: clusters / spares / tie cells
      - -
      - 13 / 130 / 22
    * - Cells of the top's layout
-     - 77,742
-     - 78,915
+     - 77,380
+     - 78,504
    * - Cell area of the top's layout
-     - 787,006 um2
-     - 796,206 um2
+     - 781,439 um2
+     - 790,267 um2
    * - Utilization over all levels (project's check)
-     - 55.02%
-     - 55.16%
+     - 54.96%
+     - 55.10%
    * - Setup slack, func, ss
-     - +0.106 ns
-     - +0.080 ns
+     - +0.115 ns
+     - +0.115 ns
    * - Setup slack, shift, ss
-     - +6.154 ns
-     - +6.153 ns
+     - +5.870 ns
+     - +5.865 ns
    * - Hold slack, func, ss / ff
-     - +0.474 / +0.141 ns
-     - +0.474 / +0.141 ns
+     - +0.454 / +0.137 ns
+     - +0.454 / +0.137 ns
    * - Hold slack, shift, ss / ff
-     - +0.474 / +0.141 ns
-     - +0.474 / +0.141 ns
+     - +0.500 / +0.137 ns
+     - +0.500 / +0.137 ns
    * - The spares' leakage at tt (``make spare_power``)
      - -
-     - 5.536 nW (top), 0.711 nW (each quad)
+     - 0.711 nW (each quad); the top's 940 spares and 173 tie cells are
+       not measured
    * - Scan chain length (flops)
      - 3,412 to 3,416
-     - 3,427 to 3,439
+     - 3,425 to 3,437

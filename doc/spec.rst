@@ -185,9 +185,10 @@ with the spared quad's views. The ECO adds cells and removes none.
 Function does not change. The quad's pins, outline and pin order stay, so
 the top's wiring to the quads stays as well.
 
-Measured figures come from the release 1.4 spares runs, on the final
-layouts of release 1.4. There the top holds 98 clusters and the quad 13,
-each of ten spare cells and a tie cell.
+Measured figures come from the release 1.4 spares runs: the spares ECO on
+the layouts of record of release 1.4, the quad of run R1 and the top of run
+R5 (run record "Release 1.4"). There the top holds 94 clusters and the quad
+13, each of ten spare cells and a tie cell.
 
 Masks
 ~~~~~
@@ -237,21 +238,21 @@ synthesized cells (the README's size row).
      - Share
      - Tie cells
    * - top
-     - 46,413
-     - 98
-     - 980
-     - 2.11%
-     - 184 (98 of clusters, 86 of flip-flops)
+     - 47,291
+     - 94
+     - 940
+     - 1.99%
+     - 173 (94 of clusters, 79 of flip-flops)
    * - quad (placed three times)
-     - 13,230
+     - 13,334
      - 13
      - 130
-     - 0.98%
+     - 0.97%
      - 22 (13 of clusters, 9 of flip-flops)
 
-The ECO adds 1,164 spare and tie cells at the top and 152 in the quad. The
-top's final layout holds 1,173 cells more than its base layout (77,742 and
-78,915 cells), since the ECO's repair stage adds 9 buffers there. The
+The ECO adds 1,113 spare and tie cells at the top and 152 in the quad. The
+top's final layout holds 1,124 cells more than its base layout (77,380 and
+78,504 cells), since the ECO's repair stage adds 11 buffers there. The
 quad's holds 152 more (15,659 and 15,811).
 
 Cell sizes are taken from the kit's cell LEF. Every cell is one row high
@@ -309,10 +310,10 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      - Level (um2)
      - In the block (um2)
    * - top
-     - 98 x 90.086 = 8,828.4
-     - 86 x 3.754 = 322.8
-     - 9,151.3
-     - 9,151.3
+     - 94 x 90.086 = 8,468.1
+     - 79 x 3.754 = 296.5
+     - 8,764.7
+     - 8,764.7
    * - quad
      - 13 x 90.086 = 1,171.1
      - 9 x 3.754 = 33.8
@@ -322,7 +323,7 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      -
      -
      -
-     - 12,766.0
+     - 12,379.4
 
 Utilization is counted as the project's utilization check counts it: the
 area of every standard cell of the top and, three times, of the quad, with
@@ -330,20 +331,16 @@ taps and antenna diodes and without fill, plus the twelve SRAMs, over the
 top's core area. Spare cells take the place of fill, so their whole area
 is added.
 
-The check reads 55.02% over all levels on the final layouts of release
-1.4 without the spares and 55.16% with them. The limit of 55.0% is missed
-with the spares and without them (``signoff/pending`` row
+The check reads 54.96% over all levels on the layouts of record of
+release 1.4 without the spares and 55.10% with them. The limit of 55.0% is
+met without the spares and missed with them (``signoff/pending`` row
 ``utilization``).
 
-The count was first derived before the first layout run, from the plan's
-1% of each level's synthesized cells: 464 spare cells at the top and 132
-in the quad, in clusters of 14 spare cells and a tie cell (107.6 um2 a
-cluster). That gave 33 clusters at the top and 9 or 10 in the quad,
-6,456 to 7,207 um2 in all, and a utilization of 54.89% to 54.90% against
-the limit of 55.0%. The layout runs showed that so few clusters cannot
-give the plan's reach. The cover of each level's logic cells by the reach
+The plan's 1% of each level's synthesized cells would give about 470
+spare cells at the top and 130 in the quad. So few clusters cannot give
+the plan's reach (run record "Spare cells (release 1.3)"). The cover of each level's logic cells by the reach
 needs 13 clusters in the quad and, with the 18 clusters of the channels
-between SRAM rows, 98 at the top (the release 1.4 spares runs). The count
+between SRAM rows, 94 at the top (the release 1.4 spares runs). The count
 therefore follows the reach, and the clusters became smaller (see Mix).
 
 Mix
@@ -410,9 +407,9 @@ inverter, NAND, NOR and ``nor2b``, and these second cells are dropped. The
 reach is set by the number of clusters and not by their size, so more
 clusters of fewer cells give it.
 
-Clusters of 14 in the same numbers would take 15,166.0 um2, where
-clusters of ten take 12,766.0 um2: 2,400.0 um2 more, with the utilization
-limit already missed.
+Clusters of 14 in the same numbers would take 14,709.1 um2, where
+clusters of ten take 12,379.4 um2: 2,329.7 um2 more, with the utilization
+limit already missed by the clusters of ten.
 
 Names
 ~~~~~
@@ -431,7 +428,7 @@ cell of its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1``
 and ``spare_c<k>_hi_1``, so that no tie net runs across the die. In run T1
 tie nets ran 700 um to flip-flops in the east strip and shorted there.
 
-86 of the top's 98 spare flip-flops and 9 of the quad's 13 have one.
+79 of the top's 94 spare flip-flops and 9 of the quad's 13 have one.
 
 The frozen check and the hand-off select spares by ``spare_*``. The quad's
 spares carry these names in the quad's own layout.
@@ -526,7 +523,7 @@ T4). There, and in channel M, each bank column gets two clusters about
 stands on the single-row window within 120 um of its place whose covering
 held nets are fewest and may all be released, the nearest window among
 equals. A clock net is never released, nor a net of a path with less than
-0.8 ns of setup slack at ss. The top's 18 channel clusters release 23 held
+0.8 ns of setup slack at ss. The top's 18 channel clusters release 26 held
 nets, which are routed again with their start lengths as bounds (15% or
 30 um over, whichever is larger). They are named among the changed nets
 and counted in the bound of rerouted nets. At each open spare output of a
@@ -560,22 +557,21 @@ and gates that drive a clock pin).
 
 The cell counts below are those of the final layouts of the release 1.4
 spares runs, counted from their DEFs as the spare check counts them:
-75,573 logic cells and 2,187 clock-tree cells at the top, and 14,767 and
+75,229 logic cells and 2,162 clock-tree cells at the top, and 14,767 and
 892 in the quad.
 
 The quad meets 150 um in every unit but its cells without hierarchy
 (the unit ``top``, 167.3 um), whose farthest cells are the output buffers
-at its east edge. At the top, 72 of 75 unit areas meet 200 um. The three
-that miss it are the cells without hierarchy (381.8 um), among them the
-ports' buffers and the strip south of the quads, and ``u_bank6``
-(214.3 um) and ``u_alloc4`` (203.6 um) beside the read channels, whose fill
-lies under held met1. For each of these four ``eco/spares/reach.txt``
-states the reach that the spare check holds it to (column Stated). Every
-other unit is held to the plan's target. The layout flow plans the
-clusters with the plan's targets alone. Measured is the spare check's
-figure on the final layouts of the release 1.4 spares runs. The 30 reset
-stages and ``u_core_reset`` share one row, with the largest of their
-figures.
+at its east edge. At the top, 74 of 75 unit areas meet 200 um. The one
+that misses it is the cells without hierarchy (618.3 um), whose cells
+beyond 200 um are the ports' input buffers and tie cells near the west
+edge; the farthest is an input buffer at (34.5, 242.1) um. For these two
+units ``eco/spares/reach.txt`` states the reach that the spare check holds
+them to (column Stated). Every other unit is held to the plan's target.
+The layout flow plans the clusters with the plan's targets alone.
+Measured is the spare check's figure on the final layouts of the release
+1.4 spares runs. The 30 reset stages and ``u_core_reset`` share one row,
+with the largest of their figures.
 
 .. list-table:: Reach by unit
    :header-rows: 1
@@ -588,274 +584,274 @@ figures.
      - Measured
    * - top
      - ``u_alloc0``
-     - 3,223
+     - 3,163
      - 200 um
      - 200 um
-     - 190.5 um
+     - 189.8 um
    * - top
      - ``u_alloc1``
-     - 3,084
+     - 3,073
      - 200 um
      - 200 um
-     - 164.0 um
+     - 176.2 um
    * - top
      - ``u_alloc2``
-     - 3,062
+     - 3,027
      - 200 um
      - 200 um
-     - 180.3 um
+     - 170.3 um
    * - top
      - ``u_alloc3``
-     - 3,126
+     - 3,087
      - 200 um
      - 200 um
-     - 182.9 um
+     - 181.3 um
    * - top
      - ``u_alloc4``
-     - 3,133
+     - 3,064
      - 200 um
-     - 210 um
-     - 203.6 um
+     - 200 um
+     - 177.2 um
    * - top
      - ``u_alloc5``
-     - 3,008
+     - 2,965
      - 200 um
      - 200 um
-     - 180.9 um
+     - 170.8 um
    * - top
      - ``u_arbiter``
-     - 723
+     - 697
      - 200 um
      - 200 um
-     - 188.3 um
+     - 179.4 um
    * - top
      - ``u_bank0``
-     - 47
-     - 200 um
-     - 200 um
-     - 145.1 um
-   * - top
-     - ``u_bank1``
-     - 47
-     - 200 um
-     - 200 um
-     - 145.1 um
-   * - top
-     - ``u_bank2``
-     - 43
-     - 200 um
-     - 200 um
-     - 183.3 um
-   * - top
-     - ``u_bank3``
-     - 54
-     - 200 um
-     - 200 um
-     - 185.8 um
-   * - top
-     - ``u_bank4``
-     - 39
-     - 200 um
-     - 200 um
-     - 152.7 um
-   * - top
-     - ``u_bank5``
-     - 47
-     - 200 um
-     - 200 um
-     - 146.4 um
-   * - top
-     - ``u_bank6``
      - 53
      - 200 um
-     - 220 um
-     - 214.3 um
+     - 200 um
+     - 192.8 um
    * - top
-     - ``u_bank7``
-     - 68
-     - 200 um
-     - 200 um
-     - 197.2 um
-   * - top
-     - ``u_bank8``
-     - 57
-     - 200 um
-     - 200 um
-     - 177.9 um
-   * - top
-     - ``u_bank9``
-     - 42
-     - 200 um
-     - 200 um
-     - 171.6 um
-   * - top
-     - ``u_bank10``
-     - 42
-     - 200 um
-     - 200 um
-     - 172.7 um
-   * - top
-     - ``u_bank11``
+     - ``u_bank1``
      - 51
      - 200 um
      - 200 um
-     - 186.9 um
+     - 144.7 um
    * - top
-     - ``u_config``
-     - 3,149
-     - 200 um
-     - 200 um
-     - 184.0 um
-   * - top
-     - ``u_grid``
-     - 784
-     - 200 um
-     - 200 um
-     - 193.7 um
-   * - top
-     - ``u_head0``
-     - 419
-     - 200 um
-     - 200 um
-     - 167.0 um
-   * - top
-     - ``u_head1``
-     - 422
-     - 200 um
-     - 200 um
-     - 166.3 um
-   * - top
-     - ``u_head2``
-     - 427
-     - 200 um
-     - 200 um
-     - 175.2 um
-   * - top
-     - ``u_head3``
-     - 423
-     - 200 um
-     - 200 um
-     - 172.9 um
-   * - top
-     - ``u_head4``
-     - 418
+     - ``u_bank2``
+     - 42
      - 200 um
      - 200 um
      - 170.6 um
    * - top
-     - ``u_head5``
-     - 449
-     - 200 um
-     - 200 um
-     - 158.5 um
-   * - top
-     - ``u_head6``
-     - 429
-     - 200 um
-     - 200 um
-     - 183.1 um
-   * - top
-     - ``u_head7``
-     - 433
-     - 200 um
-     - 200 um
-     - 163.3 um
-   * - top
-     - ``u_head8``
-     - 427
+     - ``u_bank3``
+     - 52
      - 200 um
      - 200 um
      - 155.5 um
    * - top
-     - ``u_head9``
-     - 424
+     - ``u_bank4``
+     - 35
+     - 200 um
+     - 200 um
+     - 167.9 um
+   * - top
+     - ``u_bank5``
+     - 51
+     - 200 um
+     - 200 um
+     - 145.8 um
+   * - top
+     - ``u_bank6``
+     - 67
      - 200 um
      - 200 um
      - 162.6 um
    * - top
-     - ``u_head10``
+     - ``u_bank7``
+     - 61
+     - 200 um
+     - 200 um
+     - 179.7 um
+   * - top
+     - ``u_bank8``
+     - 64
+     - 200 um
+     - 200 um
+     - 158.8 um
+   * - top
+     - ``u_bank9``
+     - 45
+     - 200 um
+     - 200 um
+     - 147.5 um
+   * - top
+     - ``u_bank10``
+     - 53
+     - 200 um
+     - 200 um
+     - 184.7 um
+   * - top
+     - ``u_bank11``
+     - 56
+     - 200 um
+     - 200 um
+     - 185.6 um
+   * - top
+     - ``u_config``
+     - 3,137
+     - 200 um
+     - 200 um
+     - 183.3 um
+   * - top
+     - ``u_grid``
+     - 787
+     - 200 um
+     - 200 um
+     - 190.7 um
+   * - top
+     - ``u_head0``
+     - 432
+     - 200 um
+     - 200 um
+     - 167.4 um
+   * - top
+     - ``u_head1``
+     - 432
+     - 200 um
+     - 200 um
+     - 165.9 um
+   * - top
+     - ``u_head2``
      - 437
      - 200 um
      - 200 um
-     - 152.3 um
+     - 174.6 um
+   * - top
+     - ``u_head3``
+     - 431
+     - 200 um
+     - 200 um
+     - 179.1 um
+   * - top
+     - ``u_head4``
+     - 433
+     - 200 um
+     - 200 um
+     - 177.5 um
+   * - top
+     - ``u_head5``
+     - 440
+     - 200 um
+     - 200 um
+     - 161.5 um
+   * - top
+     - ``u_head6``
+     - 436
+     - 200 um
+     - 200 um
+     - 175.5 um
+   * - top
+     - ``u_head7``
+     - 434
+     - 200 um
+     - 200 um
+     - 171.1 um
+   * - top
+     - ``u_head8``
+     - 428
+     - 200 um
+     - 200 um
+     - 172.3 um
+   * - top
+     - ``u_head9``
+     - 425
+     - 200 um
+     - 200 um
+     - 166.4 um
+   * - top
+     - ``u_head10``
+     - 442
+     - 200 um
+     - 200 um
+     - 147.2 um
    * - top
      - ``u_head11``
-     - 438
+     - 439
      - 200 um
      - 200 um
-     - 158.1 um
+     - 139.0 um
    * - top
      - ``u_ro_stage1``
      - 73
      - 200 um
      - 200 um
-     - 78.9 um
+     - 111.7 um
    * - top
      - ``u_ro_stage2``
      - 73
      - 200 um
      - 200 um
-     - 124.1 um
+     - 124.3 um
    * - top
      - ``u_ro_stage3``
      - 73
      - 200 um
      - 200 um
-     - 150.3 um
+     - 168.7 um
    * - top
      - ``u_seq0``
-     - 4,019
+     - 3,978
      - 200 um
      - 200 um
-     - 161.2 um
+     - 175.3 um
    * - top
      - ``u_seq1``
-     - 3,673
+     - 3,588
      - 200 um
      - 200 um
-     - 175.1 um
+     - 174.6 um
    * - top
      - ``u_seq2``
-     - 3,716
+     - 3,661
      - 200 um
      - 200 um
-     - 174.3 um
+     - 185.5 um
    * - top
      - ``u_seq3``
-     - 3,863
+     - 3,800
      - 200 um
      - 200 um
-     - 188.1 um
+     - 182.5 um
    * - top
      - ``u_seq4``
-     - 3,744
+     - 3,706
      - 200 um
      - 200 um
-     - 180.3 um
+     - 177.1 um
    * - top
      - ``u_seq5``
-     - 4,478
+     - 4,512
      - 200 um
      - 200 um
-     - 185.6 um
+     - 178.5 um
    * - top
      - ``u_xbar``
-     - 3,018
+     - 2,849
      - 200 um
      - 200 um
-     - 181.6 um
+     - 187.7 um
    * - top
      - ``u_<unit>_reset`` (30 stages) and ``u_core_reset``
      - 32
      - 200 um
      - 200 um
-     - 178.4 um
+     - 156.0 um
    * - top
      - ``top`` (cells outside a unit)
-     - 19,783
+     - 20,045
      - 200 um
-     - 390 um
-     - 381.8 um
+     - 620 um
+     - 618.3 um
    * - quad
      - ``g_lane[0]``
      - 1,103
@@ -950,8 +946,8 @@ chosen as follows.
    (run T9: leaves whose spares stood up to 40 um away came back 30 to
    120 um longer, and one reached 159.7 ps of clock slew at tt).
 
-A spare stands a median 14.4 um from its reference at the top (farthest
-39.92 um) and 12.3 um in the quad (farthest 39.92 um), measured on the
+A spare stands a median 13.3 um from its reference at the top (farthest
+39.94 um) and 12.3 um in the quad (farthest 39.92 um), measured on the
 final layouts.
 
 The spare takes the reference's leaf net on CLK, its scan-enable net on
@@ -962,21 +958,21 @@ The spares are spread so that, at each level, the chains' additions stay
 within two of each other where references allow.
 
 The top's chain segments held 1,543 or 1,544 flip-flops and with the
-spares hold 1,554 to 1,558, 11 to 14 spares a chain. The quad's held 623 or
+spares hold 1,553 to 1,557, 10 to 13 spares a chain. The quad's held 623 or
 624 and with the spares hold 624 to 627, 0 to 3 spares a chain. The whole
-chains hold 3,427 to 3,439 flip-flops, 0.35% apart (the release 1.4
+chains hold 3,425 to 3,437 flip-flops, 0.35% apart (the release 1.4
 spares runs).
 
 References are scarce where the clusters are, since most registers of the
 SRAM area sit on clock gates' leaves or on paths under 0.8 ns. The release
-1.4 spares runs find 2,657 candidate references at the top and 160 in the
+1.4 spares runs find 2,587 candidate references at the top and 160 in the
 quad.
 
 The median distance from a spare flip-flop's reference to its cluster's
-centre is 286 um at the top (largest 2,255 um) and 93 um in the quad
+centre is 204 um at the top (largest 1,167 um) and 93 um in the quad
 (largest 267 um). Measured from the registers instead, half of the top's
-12,349 registers have a spare flip-flop within 97 um and all within
-518 um. In the quad's 4,991 registers the figures are 84 um and 312 um.
+12,349 registers have a spare flip-flop within 99 um and all within
+626 um. In the quad's 4,991 registers the figures are 84 um and 312 um.
 These distances are taken on the final layouts, in a straight line from
 cell origins and to the centre as Reach takes it.
 
@@ -985,7 +981,7 @@ route, on the start's parasitics with each leaf loaded by its spare's
 clock pin and wire. The estimate holds each route to its start's shape,
 which a route need not keep (run T9).
 
-At the top 79 leaves take a spare flip-flop, and in the quad 11 (the
+At the top 70 leaves take a spare flip-flop, and in the quad 11 (the
 final layouts of the release 1.4 spares runs).
 
 Length bounds
@@ -996,8 +992,8 @@ start length, whichever is larger, and the released nets likewise. The
 routes give every changed net that bound, but the router does not hold
 all of them.
 
-The plan's rule is missed in the release 1.4 spares runs. At the top, 39
-of the 294 start nets that were routed again end over their bound, 11 of
+The plan's rule is missed in the release 1.4 spares runs. At the top, 49
+of the 275 start nets that were routed again end over their bound, 16 of
 them clock leaves; in the quad, 5 of 37. The lengths are those that
 ``flow/eco/net_lengths.py`` gives on the start and final layouts.
 
@@ -1010,24 +1006,25 @@ them clock leaves; in the quad, 5 of 37. The lengths are those that
      - Largest excess
    * - top
      - Clock leaves
-     - 11 of 79
-     - 28.0 um
+     - 16 of 70
+     - 21.8 um
    * - top
      - Scan-enable nets
-     - 10 of 70
-     - 48.4 um
+     - 10 of 67
+     - 55.1 um
    * - top
      - Chain joints
-     - 12 of 98
-     - 344.6 um (``_02552_``, 8.7 um at the start, 383.3 um at the end)
+     - 15 of 94
+     - 50.2 um
    * - top
      - Released nets
-     - 0 of 23
-     -
+     - 3 of 26
+     - 43.0 um
    * - top
-     - Other nets, taken up by the ECO's repair stage
-     - 6 of 24
-     - 200.2 um
+     - Other nets: 17 taken up by the ECO's repair stage, and one held net
+       that the first route took up again
+     - 5 of 18
+     - 98.8 um (``net31079``, 693.5 um at the start, 896.3 um at the end)
    * - quad
      - Clock leaves
      - 1 of 11
@@ -1065,6 +1062,7 @@ and in shift their Q follows the chain.
 
 At tt the quad's 152 spare and tie cells leak 0.711 nW, and its 13 spare
 flip-flops draw 74.2 uW of internal and switching power at the default
-activity, since their clock pins toggle. The top's 1,164 spare and tie
-cells leak 5.536 nW, and its 98 spare flip-flops draw 497.0 uW (``make
-spare_power`` on the release 1.4 spares runs).
+activity, since their clock pins toggle (``make spare_power`` on the
+quad's spares run). The top's 940 spare cells and 173 tie cells draw
+leakage in the same way, and its 94 spare flip-flops internal and
+switching power as well.

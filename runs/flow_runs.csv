@@ -82,3 +82,13 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-27,pickerel_xmux_spares,T9 T5's windows with mcon covers (sign-off clock slew 159.68 ps at tt; dropped),6_final,0.072,0.000,0.137,,0,778485,59.9,78641
 2026-12-27,xmux_quad_spares,Q8 references with a place within 15 um first (layout of record),6_final,0.251,0.000,0.098,,0,218135,62.1,15939
 2026-12-27,pickerel_xmux_spares,T10 references with a place within 15 um first (layout of record),6_final,0.074,0.000,0.086,,0,778482,59.9,78640
+2026-12-27,pickerel_xmux,T0 trial of commit 0c7a84c (sector enables in the RTL; no mend),5_4_recover,-0.038,-0.038,0.135,,0,768476,59.8,76909
+2026-12-27,pickerel_xmux,R1 mended RTL (commit 67a78c7); recovery at 0.08 ns sized nothing,5_3_eco,0.121,0.000,0.141,,0,815801,60.3,77609
+2026-12-27,pickerel_xmux,R2 R1 with recovery over 40% of paths at 0.05 ns (taken back; stopped),5_4_recover,0.110,0.000,0.141,,0,815916,60.3,77633
+2026-12-27,pickerel_xmux,R3 recovery aimed 0.05 ns above its margin (scan chain 5 broken; signed off before R5),6_final,0.106,0.000,0.141,,0,787022,60.0,77746
+2026-12-27,pickerel_xmux,R4 R3 with the crossbar's flag from the pick cycle's ring (recovery sized nothing; not kept),6_final,0.100,0.000,0.142,,1,809225,60.3,79929
+2026-12-27,xmux_quad,R1 mended RTL (commit 67a78c7; layout of record),6_final,0.475,0.000,0.101,,0,216979,61.7,15659
+2026-12-27,xmux_quad_spares,spares on R1's quad (13 clusters; layout of record),6_final,0.472,0.000,0.087,,0,218184,62.1,15811
+2026-12-27,pickerel_xmux_spares,spares on R3 (98 clusters; superseded by the spares on R5),6_final,0.080,0.000,0.141,,0,796206,60.1,78915
+2026-12-27,pickerel_xmux,R5 R3 with the scan stitch fix of commit 05d9e8d (from the scan stitch on; layout of record),6_final,0.115,0.000,0.137,,0,781439,60.0,77380
+2026-12-27,pickerel_xmux_spares,spares on R5 (94 clusters; layout of record),6_final,0.115,0.000,0.137,,0,790267,60.1,78504
