@@ -3,8 +3,8 @@
 # The plan asks for 200 um at the top and 150 um in the quad. Where it is
 # not met, the design specification's section "Spare cells" states the
 # unit's reach, as here: the cells without hierarchy at each level (the
-# ports' buffers at the top's west edge and in the strip south of the
-# quads, the output buffers at the quad's east edge).
+# input buffers and tie cells at the top's west edge, the output buffers at
+# the quad's east edge).
 xmux_quad * 150
 xmux_quad top 170
 pickerel_xmux * 200
