@@ -1,4 +1,8 @@
 name,figure,value
+pickerel_xmux,bench_behind_edge_single_words_emitted_parity0,20
+pickerel_xmux,bench_behind_edge_single_words_emitted_parity1,20
+pickerel_xmux,bench_behind_edge_single_words_sent_parity0,20
+pickerel_xmux,bench_behind_edge_single_words_sent_parity1,20
 pickerel_xmux,bench_checked_replies,63
 pickerel_xmux,bench_checked_words,5538
 pickerel_xmux,bench_cycles,1532
@@ -23,6 +27,19 @@ pickerel_xmux,bench_min_delay_latency_words_draw0,341
 pickerel_xmux,bench_min_delay_latency_words_draw1,341
 pickerel_xmux,bench_min_delay_latency_words_draw2,341
 pickerel_xmux,bench_min_delay_latency_words_draw3,372
+pickerel_xmux,bench_overflow_checked_replies,21
+pickerel_xmux,bench_overflow_lane0_lost_words,6
+pickerel_xmux,bench_overflow_lane10_lost_words,1
+pickerel_xmux,bench_overflow_lane1_lost_words,13
+pickerel_xmux,bench_overflow_lane2_lost_words,8
+pickerel_xmux,bench_overflow_lane3_lost_words,16
+pickerel_xmux,bench_overflow_lane4_lost_words,2
+pickerel_xmux,bench_overflow_lane5_lost_words,13
+pickerel_xmux,bench_overflow_lane6_lost_words,1
+pickerel_xmux,bench_overflow_lane7_lost_words,15
+pickerel_xmux,bench_overflow_lane8_lost_words,2
+pickerel_xmux,bench_overflow_lane9_lost_words,18
+pickerel_xmux,bench_overflow_lost_words,95
 pickerel_xmux,bench_overload_burst_emitted,287
 pickerel_xmux,bench_overload_burst_sector_drops,0
 pickerel_xmux,bench_overload_burst_staging_overflows,0
@@ -36,6 +53,19 @@ pickerel_xmux,bench_reply_queue_answered,12
 pickerel_xmux,bench_reply_queue_drops,8
 pickerel_xmux,bench_restart_ladder_absent,28
 pickerel_xmux,bench_restart_ladder_present,44
+pickerel_xmux,bench_sector_sweep_disable_crossings_beat0_only,13
+pickerel_xmux,bench_sector_sweep_disable_crossings_none,284
+pickerel_xmux,bench_sector_sweep_disable_crossings_whole,93
+pickerel_xmux,bench_sector_sweep_disable_delay_write_pairs,6
+pickerel_xmux,bench_sector_sweep_disable_first_missing_beat_at_10,5
+pickerel_xmux,bench_sector_sweep_disable_first_missing_beat_at_11,5
+pickerel_xmux,bench_sector_sweep_disable_first_missing_beat_at_8,29
+pickerel_xmux,bench_sector_sweep_disable_first_missing_beat_at_9,11
+pickerel_xmux,bench_sectors_disable_crossings_beat0_only,0
+pickerel_xmux,bench_sectors_disable_crossings_none,67
+pickerel_xmux,bench_sectors_disable_crossings_whole,26
+pickerel_xmux,bench_sectors_disable_delay_write_pairs,0
+pickerel_xmux,bench_sectors_disable_first_missing_beat_at_8,15
 pickerel_xmux,bench_skew2_lane6_8beats_lost_words,73
 pickerel_xmux,bench_skew3_lane1_8beats_lost_words,117
 pickerel_xmux,bench_skew4_lane9_8beats_lost_words,110
@@ -49,19 +79,19 @@ pickerel_xmux,bench_workload_data_words,3462
 pickerel_xmux,bench_workload_duplicate_copies,138
 pickerel_xmux,bench_workload_end_ns,12225
 pickerel_xmux,bench_workload_start_ns,5239
-pickerel_xmux,cell_area_um2,767611
+pickerel_xmux,cell_area_um2,788442
 pickerel_xmux,core_area_um2,8.98104e+06
 pickerel_xmux,die_area_um2,9.12216e+06
-pickerel_xmux,excepted_endpoints,652
+pickerel_xmux,excepted_endpoints,642
 pickerel_xmux,exceptions,19
-pickerel_xmux,hold_slack_ns,0.13777
+pickerel_xmux,hold_slack_ns,0.140942
 pickerel_xmux,max_delays_ns,49.98
 pickerel_xmux,period_ns,9.98
-pickerel_xmux,power_mw,312.929
-pickerel_xmux,setup_slack_ns,0.108083
-pickerel_xmux,synth_cells,46413
-pickerel_xmux,timed_endpoints,56849
-pickerel_xmux,wire_length_um,7.14755e+06
+pickerel_xmux,power_mw,319.959
+pickerel_xmux,setup_slack_ns,0.107263
+pickerel_xmux,synth_cells,47291
+pickerel_xmux,timed_endpoints,56994
+pickerel_xmux,wire_length_um,7.72281e+06
 pickerel_xmux_sector_enables,bench_checked_replies,63
 pickerel_xmux_sector_enables,bench_checked_words,5538
 pickerel_xmux_sector_enables,bench_cycles,1532
@@ -138,6 +168,10 @@ pickerel_xmux_sector_enables,setup_slack_ns,0.054792
 pickerel_xmux_sector_enables,synth_cells,46416
 pickerel_xmux_sector_enables,timed_endpoints,56909
 pickerel_xmux_sector_enables,wire_length_um,7.19737e+06
+pickerel_xmux_spares,bench_behind_edge_single_words_emitted_parity0,20
+pickerel_xmux_spares,bench_behind_edge_single_words_emitted_parity1,20
+pickerel_xmux_spares,bench_behind_edge_single_words_sent_parity0,20
+pickerel_xmux_spares,bench_behind_edge_single_words_sent_parity1,20
 pickerel_xmux_spares,bench_checked_replies,63
 pickerel_xmux_spares,bench_checked_words,5538
 pickerel_xmux_spares,bench_cycles,1532
@@ -162,6 +196,19 @@ pickerel_xmux_spares,bench_min_delay_latency_words_draw0,341
 pickerel_xmux_spares,bench_min_delay_latency_words_draw1,341
 pickerel_xmux_spares,bench_min_delay_latency_words_draw2,341
 pickerel_xmux_spares,bench_min_delay_latency_words_draw3,372
+pickerel_xmux_spares,bench_overflow_checked_replies,21
+pickerel_xmux_spares,bench_overflow_lane0_lost_words,6
+pickerel_xmux_spares,bench_overflow_lane10_lost_words,1
+pickerel_xmux_spares,bench_overflow_lane1_lost_words,13
+pickerel_xmux_spares,bench_overflow_lane2_lost_words,8
+pickerel_xmux_spares,bench_overflow_lane3_lost_words,16
+pickerel_xmux_spares,bench_overflow_lane4_lost_words,2
+pickerel_xmux_spares,bench_overflow_lane5_lost_words,13
+pickerel_xmux_spares,bench_overflow_lane6_lost_words,1
+pickerel_xmux_spares,bench_overflow_lane7_lost_words,15
+pickerel_xmux_spares,bench_overflow_lane8_lost_words,2
+pickerel_xmux_spares,bench_overflow_lane9_lost_words,18
+pickerel_xmux_spares,bench_overflow_lost_words,95
 pickerel_xmux_spares,bench_overload_burst_emitted,287
 pickerel_xmux_spares,bench_overload_burst_sector_drops,0
 pickerel_xmux_spares,bench_overload_burst_staging_overflows,0
@@ -184,10 +231,10 @@ pickerel_xmux_spares,bench_sector_sweep_disable_first_missing_beat_at_11,5
 pickerel_xmux_spares,bench_sector_sweep_disable_first_missing_beat_at_8,29
 pickerel_xmux_spares,bench_sector_sweep_disable_first_missing_beat_at_9,11
 pickerel_xmux_spares,bench_sectors_disable_crossings_beat0_only,0
-pickerel_xmux_spares,bench_sectors_disable_crossings_none,34
-pickerel_xmux_spares,bench_sectors_disable_crossings_whole,8
+pickerel_xmux_spares,bench_sectors_disable_crossings_none,67
+pickerel_xmux_spares,bench_sectors_disable_crossings_whole,26
 pickerel_xmux_spares,bench_sectors_disable_delay_write_pairs,0
-pickerel_xmux_spares,bench_sectors_disable_first_missing_beat_at_8,3
+pickerel_xmux_spares,bench_sectors_disable_first_missing_beat_at_8,15
 pickerel_xmux_spares,bench_skew2_lane6_8beats_lost_words,73
 pickerel_xmux_spares,bench_skew3_lane1_8beats_lost_words,117
 pickerel_xmux_spares,bench_skew4_lane9_8beats_lost_words,110
@@ -201,19 +248,23 @@ pickerel_xmux_spares,bench_workload_data_words,3462
 pickerel_xmux_spares,bench_workload_duplicate_copies,138
 pickerel_xmux_spares,bench_workload_end_ns,12225
 pickerel_xmux_spares,bench_workload_start_ns,5239
-pickerel_xmux_spares,cell_area_um2,779976
+pickerel_xmux_spares,cell_area_um2,791966
 pickerel_xmux_spares,core_area_um2,8.98104e+06
 pickerel_xmux_spares,die_area_um2,9.12216e+06
-pickerel_xmux_spares,excepted_endpoints,652
+pickerel_xmux_spares,excepted_endpoints,645
 pickerel_xmux_spares,exceptions,19
-pickerel_xmux_spares,hold_slack_ns,0.086343
+pickerel_xmux_spares,hold_slack_ns,0.137181
 pickerel_xmux_spares,max_delays_ns,49.98
 pickerel_xmux_spares,period_ns,9.98
-pickerel_xmux_spares,power_mw,314.207
-pickerel_xmux_spares,setup_slack_ns,0.078584
-pickerel_xmux_spares,synth_cells,46416
-pickerel_xmux_spares,timed_endpoints,57099
-pickerel_xmux_spares,wire_length_um,7.21219e+06
+pickerel_xmux_spares,power_mw,319.066
+pickerel_xmux_spares,setup_slack_ns,0.11715
+pickerel_xmux_spares,synth_cells,47291
+pickerel_xmux_spares,timed_endpoints,57163
+pickerel_xmux_spares,wire_length_um,7.74741e+06
+xmux_quad,bench_behind_edge_single_words_emitted_parity0,20
+xmux_quad,bench_behind_edge_single_words_emitted_parity1,20
+xmux_quad,bench_behind_edge_single_words_sent_parity0,20
+xmux_quad,bench_behind_edge_single_words_sent_parity1,20
 xmux_quad,bench_checked_replies,63
 xmux_quad,bench_checked_words,5538
 xmux_quad,bench_cycles,1532
@@ -238,6 +289,19 @@ xmux_quad,bench_min_delay_latency_words_draw0,341
 xmux_quad,bench_min_delay_latency_words_draw1,341
 xmux_quad,bench_min_delay_latency_words_draw2,341
 xmux_quad,bench_min_delay_latency_words_draw3,372
+xmux_quad,bench_overflow_checked_replies,21
+xmux_quad,bench_overflow_lane0_lost_words,6
+xmux_quad,bench_overflow_lane10_lost_words,1
+xmux_quad,bench_overflow_lane1_lost_words,13
+xmux_quad,bench_overflow_lane2_lost_words,8
+xmux_quad,bench_overflow_lane3_lost_words,16
+xmux_quad,bench_overflow_lane4_lost_words,2
+xmux_quad,bench_overflow_lane5_lost_words,13
+xmux_quad,bench_overflow_lane6_lost_words,1
+xmux_quad,bench_overflow_lane7_lost_words,15
+xmux_quad,bench_overflow_lane8_lost_words,2
+xmux_quad,bench_overflow_lane9_lost_words,18
+xmux_quad,bench_overflow_lost_words,95
 xmux_quad,bench_overload_burst_emitted,287
 xmux_quad,bench_overload_burst_sector_drops,0
 xmux_quad,bench_overload_burst_staging_overflows,0
@@ -251,6 +315,19 @@ xmux_quad,bench_reply_queue_answered,12
 xmux_quad,bench_reply_queue_drops,8
 xmux_quad,bench_restart_ladder_absent,28
 xmux_quad,bench_restart_ladder_present,44
+xmux_quad,bench_sector_sweep_disable_crossings_beat0_only,13
+xmux_quad,bench_sector_sweep_disable_crossings_none,284
+xmux_quad,bench_sector_sweep_disable_crossings_whole,93
+xmux_quad,bench_sector_sweep_disable_delay_write_pairs,6
+xmux_quad,bench_sector_sweep_disable_first_missing_beat_at_10,5
+xmux_quad,bench_sector_sweep_disable_first_missing_beat_at_11,5
+xmux_quad,bench_sector_sweep_disable_first_missing_beat_at_8,29
+xmux_quad,bench_sector_sweep_disable_first_missing_beat_at_9,11
+xmux_quad,bench_sectors_disable_crossings_beat0_only,0
+xmux_quad,bench_sectors_disable_crossings_none,67
+xmux_quad,bench_sectors_disable_crossings_whole,26
+xmux_quad,bench_sectors_disable_delay_write_pairs,0
+xmux_quad,bench_sectors_disable_first_missing_beat_at_8,15
 xmux_quad,bench_skew2_lane6_8beats_lost_words,73
 xmux_quad,bench_skew3_lane1_8beats_lost_words,117
 xmux_quad,bench_skew4_lane9_8beats_lost_words,110
@@ -264,19 +341,23 @@ xmux_quad,bench_workload_data_words,3462
 xmux_quad,bench_workload_duplicate_copies,138
 xmux_quad,bench_workload_end_ns,12225
 xmux_quad,bench_workload_start_ns,5239
-xmux_quad,cell_area_um2,217298
+xmux_quad,cell_area_um2,217452
 xmux_quad,core_area_um2,361810
 xmux_quad,die_area_um2,373318
-xmux_quad,excepted_endpoints,1520
-xmux_quad,exceptions,26
-xmux_quad,hold_slack_ns,0.098095
+xmux_quad,excepted_endpoints,1532
+xmux_quad,exceptions,29
+xmux_quad,hold_slack_ns,0.100797
 xmux_quad,max_delays_ns,54.98
 xmux_quad,period_ns,9.98
-xmux_quad,power_mw,14.0453
-xmux_quad,setup_slack_ns,0.530405
-xmux_quad,synth_cells,13230
-xmux_quad,timed_endpoints,22008
-xmux_quad,wire_length_um,676219
+xmux_quad,power_mw,14.0054
+xmux_quad,setup_slack_ns,0.522997
+xmux_quad,synth_cells,13334
+xmux_quad,timed_endpoints,22148
+xmux_quad,wire_length_um,630830
+xmux_quad_spares,bench_behind_edge_single_words_emitted_parity0,20
+xmux_quad_spares,bench_behind_edge_single_words_emitted_parity1,20
+xmux_quad_spares,bench_behind_edge_single_words_sent_parity0,20
+xmux_quad_spares,bench_behind_edge_single_words_sent_parity1,20
 xmux_quad_spares,bench_checked_replies,63
 xmux_quad_spares,bench_checked_words,5538
 xmux_quad_spares,bench_cycles,1532
@@ -301,6 +382,19 @@ xmux_quad_spares,bench_min_delay_latency_words_draw0,341
 xmux_quad_spares,bench_min_delay_latency_words_draw1,341
 xmux_quad_spares,bench_min_delay_latency_words_draw2,341
 xmux_quad_spares,bench_min_delay_latency_words_draw3,372
+xmux_quad_spares,bench_overflow_checked_replies,21
+xmux_quad_spares,bench_overflow_lane0_lost_words,6
+xmux_quad_spares,bench_overflow_lane10_lost_words,1
+xmux_quad_spares,bench_overflow_lane1_lost_words,13
+xmux_quad_spares,bench_overflow_lane2_lost_words,8
+xmux_quad_spares,bench_overflow_lane3_lost_words,16
+xmux_quad_spares,bench_overflow_lane4_lost_words,2
+xmux_quad_spares,bench_overflow_lane5_lost_words,13
+xmux_quad_spares,bench_overflow_lane6_lost_words,1
+xmux_quad_spares,bench_overflow_lane7_lost_words,15
+xmux_quad_spares,bench_overflow_lane8_lost_words,2
+xmux_quad_spares,bench_overflow_lane9_lost_words,18
+xmux_quad_spares,bench_overflow_lost_words,95
 xmux_quad_spares,bench_overload_burst_emitted,287
 xmux_quad_spares,bench_overload_burst_sector_drops,0
 xmux_quad_spares,bench_overload_burst_staging_overflows,0
@@ -314,6 +408,19 @@ xmux_quad_spares,bench_reply_queue_answered,12
 xmux_quad_spares,bench_reply_queue_drops,8
 xmux_quad_spares,bench_restart_ladder_absent,28
 xmux_quad_spares,bench_restart_ladder_present,44
+xmux_quad_spares,bench_sector_sweep_disable_crossings_beat0_only,13
+xmux_quad_spares,bench_sector_sweep_disable_crossings_none,284
+xmux_quad_spares,bench_sector_sweep_disable_crossings_whole,93
+xmux_quad_spares,bench_sector_sweep_disable_delay_write_pairs,6
+xmux_quad_spares,bench_sector_sweep_disable_first_missing_beat_at_10,5
+xmux_quad_spares,bench_sector_sweep_disable_first_missing_beat_at_11,5
+xmux_quad_spares,bench_sector_sweep_disable_first_missing_beat_at_8,29
+xmux_quad_spares,bench_sector_sweep_disable_first_missing_beat_at_9,11
+xmux_quad_spares,bench_sectors_disable_crossings_beat0_only,0
+xmux_quad_spares,bench_sectors_disable_crossings_none,67
+xmux_quad_spares,bench_sectors_disable_crossings_whole,26
+xmux_quad_spares,bench_sectors_disable_delay_write_pairs,0
+xmux_quad_spares,bench_sectors_disable_first_missing_beat_at_8,15
 xmux_quad_spares,bench_skew2_lane6_8beats_lost_words,73
 xmux_quad_spares,bench_skew3_lane1_8beats_lost_words,117
 xmux_quad_spares,bench_skew4_lane9_8beats_lost_words,110
@@ -327,16 +434,16 @@ xmux_quad_spares,bench_workload_data_words,3462
 xmux_quad_spares,bench_workload_duplicate_copies,138
 xmux_quad_spares,bench_workload_end_ns,12225
 xmux_quad_spares,bench_workload_start_ns,5239
-xmux_quad_spares,cell_area_um2,218608
+xmux_quad_spares,cell_area_um2,218657
 xmux_quad_spares,core_area_um2,361810
 xmux_quad_spares,die_area_um2,373318
-xmux_quad_spares,excepted_endpoints,1520
-xmux_quad_spares,exceptions,26
-xmux_quad_spares,hold_slack_ns,0.098097
+xmux_quad_spares,excepted_endpoints,1532
+xmux_quad_spares,exceptions,29
+xmux_quad_spares,hold_slack_ns,0.086507
 xmux_quad_spares,max_delays_ns,54.98
 xmux_quad_spares,period_ns,9.98
-xmux_quad_spares,power_mw,14.1481
-xmux_quad_spares,setup_slack_ns,0.529463
-xmux_quad_spares,synth_cells,13230
-xmux_quad_spares,timed_endpoints,22036
-xmux_quad_spares,wire_length_um,678642
+xmux_quad_spares,power_mw,14.0985
+xmux_quad_spares,setup_slack_ns,0.522961
+xmux_quad_spares,synth_cells,13334
+xmux_quad_spares,timed_endpoints,22174
+xmux_quad_spares,wire_length_um,633053
