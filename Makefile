@@ -4,7 +4,7 @@ B := build/$(LEVEL)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route eco recover finish views gds image flow flow_level equiv test signoff checks handoff \
+.PHONY: FORCE synth floorplan place cts route eco recover clock_slew finish views gds image flow flow_level equiv test signoff checks handoff \
 	gate gate-case policy utilization
 
 include tools/tools.mk
@@ -90,7 +90,8 @@ STAGE_FILES_floorplan := flow/common/pins.tcl flow/$(LEVEL)/pins.tcl
 STAGE_FILES_global_place := flow/common/place.tcl
 STAGE_FILES_place_repair := flow/common/place.tcl
 STAGE_FILES_cts := flow/common/clock_sinks.tcl flow/common/clock_tree.tcl
-STAGE_FILES_finish := flow/common/place.tcl flow/common/pins.tcl
+STAGE_FILES_finish := flow/common/place.tcl flow/common/pins.tcl flow/common/held_ports.tcl
+STAGE_FILES_recover := flow/common/held_ports.tcl
 define pnr_stage
 $(B)/$(1).odb: $(3) FORCE
 	$$(call run_if_changed,$(1),$$(COMMON_INPUTS) $(3) flow/common/$(2).tcl $$(wildcard flow/$$(LEVEL)/$(2).tcl) $$(STAGE_FILES_$(2)) $$(STAGE_INPUTS_$(2)),$$(PNR) flow/common/$(2).tcl,$$@)
@@ -107,7 +108,8 @@ $(eval $(call pnr_stage,5_1_global_route,global_route,$(B)/4_cts.odb))
 $(eval $(call pnr_stage,5_2_detail_route,detail_route,$(B)/5_1_global_route.odb))
 $(eval $(call pnr_stage,5_3_eco,eco,$(B)/5_2_detail_route.odb))
 $(eval $(call pnr_stage,5_4_recover,recover,$(B)/5_3_eco.odb))
-$(eval $(call pnr_stage,6_final,finish,$(B)/5_4_recover.odb))
+$(eval $(call pnr_stage,5_5_clock_slew,clock_slew,$(B)/5_4_recover.odb))
+$(eval $(call pnr_stage,6_final,finish,$(B)/5_5_clock_slew.odb))
 
 # GDS
 KLAYOUT ?= klayout
@@ -132,6 +134,7 @@ cts: $(B)/4_cts.odb
 route: $(B)/5_2_detail_route.odb
 eco: $(B)/5_3_eco.odb
 recover: $(B)/5_4_recover.odb
+clock_slew: $(B)/5_5_clock_slew.odb
 finish: $(B)/6_final.odb $(B)/6_final.gds
 gds: $(B)/6_final.gds
 views: $(B)/views/$(TOP).lef $(B)/6_final.gds
@@ -149,7 +152,7 @@ FLOW_TARGETS ?= route
 flow_level: $(FLOW_TARGETS) $(B)/3_4_detail_place.def
 
 # equivalence check
-equiv: $(B)/5_4_recover.odb
+equiv: $(B)/5_5_clock_slew.odb
 	@rm -rf $(B)/equiv && mkdir -p $(B)/equiv/ref $(B)/equiv/net $(B)/equiv/stages
 	$(PNR) flow/common/write_netlist.tcl > $(B)/logs/equiv_netlist.log 2>&1
 	$(SYNTH_REFERENCE) --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) $(foreach m,$(BLACKBOXES),--blackbox $(m)) \
@@ -161,7 +164,7 @@ equiv: $(B)/5_4_recover.odb
 	    status=$$?; tail -3 ../logs/equiv.log; exit $$status
 
 # gate on the routed layout
-gate: $(B)/5_4_recover.odb
+gate: $(B)/5_5_clock_slew.odb
 	@mkdir -p $(B)/logs
 	@$(PNR) flow/common/gate.tcl 2>&1 | tee $(B)/logs/gate.log | grep -E '^(gate|FAIL|pending|Error)'; \
 	    exit $${PIPESTATUS[0]}
@@ -169,9 +172,9 @@ gate: $(B)/5_4_recover.odb
 # The gate's bad case drops one net's wires and passes only when the gate
 # fails on that net.
 GATE_CASE := $(B)/gate_case
-gate-case: $(B)/5_4_recover.odb
+gate-case: $(B)/5_5_clock_slew.odb
 	@mkdir -p $(GATE_CASE)
-	@net=$$(tclsh tests/cases/flow_gate/unroute_net.tcl $(B)/5_4_recover.def $(GATE_CASE)/unrouted.def) || exit 1; \
+	@net=$$(tclsh tests/cases/flow_gate/unroute_net.tcl $(B)/5_5_clock_slew.def $(GATE_CASE)/unrouted.def) || exit 1; \
 	if GATE_LAYOUT=$(GATE_CASE)/unrouted.def BUILD_DIR=$(GATE_CASE) $(PNR) flow/common/gate.tcl > $(GATE_CASE)/gate.log 2>&1; then \
 	    echo "gate-case: FAIL, the gate passed a layout without the wires of net $$net"; exit 1; \
 	elif grep -qxF "FAIL unrouted/$$net: has no wires" $(GATE_CASE)/gate.log; then \
@@ -229,7 +232,7 @@ utilization:
 .PHONY: account power_account
 ACCOUNT_DIR ?= build/account
 ACCOUNT_STAGES := 1_synth 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_global_place 3_2_scan_stitch \
-	3_3_place_repair 3_4_detail_place 4_cts 5_1_global_route 5_2_detail_route 5_3_eco 5_4_recover 6_final
+	3_3_place_repair 3_4_detail_place 4_cts 5_1_global_route 5_2_detail_route 5_3_eco 5_4_recover 5_5_clock_slew 6_final
 account:
 	@mkdir -p $(ACCOUNT_DIR)/$(LEVEL)
 	@for step in $(ACCOUNT_STAGES) rebuffered_nets rebuffered_slack table; do \

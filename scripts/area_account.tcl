@@ -39,7 +39,7 @@ proc origin {name master stage} {
     if {[regexp {^rebuffer\d+$} $leaf]} {
         switch $stage {
             3_1_global_place - 3_3_place_repair { return placement_rebuffer }
-            4_cts - 5_1_global_route - 5_3_eco - 5_4_recover { return setup_rebuffer }
+            4_cts - 5_1_global_route - 5_3_eco - 5_4_recover - 5_5_clock_slew { return setup_rebuffer }
         }
     }
     if {[regexp {^remap\d+$} $leaf]} { return setup_restructure }
@@ -55,7 +55,7 @@ proc sizing_class {class master stage} {
     switch $stage {
         2_2_scan_swap { if {[string match *__sdf* $master]} { return scan_swap } }
         3_1_global_place - 3_3_place_repair { return design_sizing }
-        4_cts - 5_1_global_route - 5_3_eco { return setup_sizing }
+        4_cts - 5_1_global_route - 5_3_eco - 5_5_clock_slew { return setup_sizing }
         5_4_recover { return recovery_sizing }
     }
     return unclassified

@@ -106,6 +106,7 @@ SPARES_ENV_5_antenna := ECO_FROM=4_1_route ECO_TO=5_antenna
 $(eval $(call spares_stage,5_antenna,flow/eco/antenna.tcl,$(SB)/4_1_route.odb))
 $(eval $(call spares_route,5_1_route,5_antenna))
 SPARES_ENV_6_final := ECO_FROM=5_1_route
+SPARES_FILES_6_final := flow/common/held_ports.tcl
 $(eval $(call spares_stage,6_final,flow/eco/final.tcl,$(SB)/5_1_route.odb))
 
 # GDS and views, with the 1.1 flow's scripts

@@ -1,6 +1,7 @@
 source flow/common/load.tcl
+source flow/common/held_ports.tcl
 set tree_built 1
-load_stage 5_4_recover
+load_stage 5_5_clock_slew
 
 # Dead branches: a buffer or inverter whose output drives nothing comes out,
 # back to a driver with other loads, and the net that led to it is routed
@@ -83,7 +84,6 @@ extract_corners 6_final
 report_figures 6_final [list drc [drc_count $reports/6_final.drc.rpt] wiring_faults $open_faults antennas $antennas]
 report_clock_latency > $reports/6_final.latency.rpt
 report_clock_skew > $reports/6_final.skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.electrical.rpt
 
 # hand-off files
 write_def $build/6_final.def
@@ -91,3 +91,7 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final.supplies.v
 write_sdc $build/6_final.sdc
 save_stage 6_final
+
+# The electrical report judges the held ports' trees as sign-off does.
+free_held_ports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.electrical.rpt

@@ -2,7 +2,7 @@ source flow/common/load.tcl
 set tree_built 1
 
 # last routed layout or GATE_LAYOUT
-set layout $build/5_4_recover.odb
+set layout $build/5_5_clock_slew.odb
 if {[info exists ::env(GATE_LAYOUT)] && $::env(GATE_LAYOUT) ne ""} { set layout $::env(GATE_LAYOUT) }
 if {![file readable $layout]} { error "gate: cannot read $layout" }
 if {[file extension $layout] eq ".def"} {

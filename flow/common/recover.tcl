@@ -1,17 +1,22 @@
 source flow/common/load.tcl
+source flow/common/held_ports.tcl
 set tree_built 1
 load_stage 5_3_eco
 file delete $reports/5_4_recover_drc.rpt
 
 # Slack beyond the recovery margin goes back as area and power: cells on
 # such paths are sized down, on the extracted parasitics of the ECO stage.
-# The clock tree keeps its cells, since its delays are planned.
+# The clock tree keeps its cells, since its delays are planned. The held
+# ports' trees keep theirs too: under case analysis they have no slack or
+# slew, and on the top's run R5 the recovery took 178 of their 1,074 cells
+# down (an inv_4 to an inv_1 on the scan enable) and left 172 pins over the
+# slew limit at ss, which only sign-off saw.
 if {[info exists recover_setup_margin]} {
     foreach corner $corners {
         read_spef -corner $corner $build/5_3_eco.$corner.spef
         if {[info exists shift_scenes]} { read_spef -corner shift_$corner $build/5_3_eco.$corner.spef }
     }
-    set clock_cells [clock_tree_cells]
+    set clock_cells [concat [clock_tree_cells] [held_port_cells]]
     set_dont_touch $clock_cells
     report_figures 5_4_recover_before
     global_route -start_incremental

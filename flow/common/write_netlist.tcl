@@ -1,5 +1,5 @@
 source flow/common/load.tcl
-read_db $build/5_4_recover.odb
+read_db $build/5_5_clock_slew.odb
 
 # The scan outputs are removed, since the RTL ties them low and the chains
 # now drive them.

@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/eco/eco_lib.tcl
+source flow/common/held_ports.tcl
 set tree_built 1
 
 read_db $::env(ECO_OUT)/$::env(ECO_FROM).odb
@@ -32,7 +33,6 @@ extract_corners 6_final
 report_figures 6_final [list drc [drc_count $reports/6_final.drc.rpt] wiring_faults $open_faults antennas $antennas]
 report_clock_latency > $reports/6_final.latency.rpt
 report_clock_skew > $reports/6_final.skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.electrical.rpt
 
 # hand-off files, as the 1.1 flow writes them
 write_def $build/6_final.def
@@ -40,3 +40,7 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final.supplies.v
 write_sdc $build/6_final.sdc
 save_stage 6_final
+
+# The electrical report judges the held ports' trees as sign-off does.
+free_held_ports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.electrical.rpt

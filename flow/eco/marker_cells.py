@@ -7,12 +7,23 @@
 # attempt routes them too, since the held wiring left the router no legal
 # way to the routed net's pin. Clock nets are never released.
 #
+# A marker between routed nets alone, with no new cell near it, releases
+# the held nets of the start cells under it: on run R6's spared top a short
+# of clock_leaf406_clock and spare_c0_q over the clock pin of a start flop
+# stood through four seeds of the router, whose held nets left it no other
+# way past that pin. Only the cells under the marker count, since a
+# release of every held net within the reach above (35 nets) left the
+# next route 73 markers among them.
+#
 # usage: marker_cells.py ECO.def DRC_REPORT CHANGED_NETS.txt ADDED_CELLS RELEASE > names.txt
 
 import re
 import sys
 
 NEAR = 3000
+# the widest start cells near markers (sdfxtp_1, 9.2 um) and the row height
+UNDER_WIDTH = 10000
+ROW = 2720
 
 
 def main():
@@ -34,7 +45,9 @@ def main():
     design = open(def_path).read()
     places = {}
     components = design[design.index("\nCOMPONENTS"):design.index("END COMPONENTS")]
+    every = {}
     for m in re.finditer(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \)", components):
+        every[m.group(1).replace("\\", "")] = (int(m.group(2)), int(m.group(3)))
         if m.group(1).replace("\\", "") in added:
             places[m.group(1).replace("\\", "")] = (int(m.group(2)), int(m.group(3)))
     pins = {}
@@ -63,6 +76,21 @@ def main():
                 x, y = places[inst]
                 if box[0] - NEAR - 20000 <= x <= box[2] + NEAR and box[1] - NEAR - 2720 <= y <= box[3] + NEAR:
                     names.add(inst)
+    if not names and not release:
+        near = set()
+        for box, marker_nets, insts, held in markers:
+            # a cell's origin at most UNDER_WIDTH left of the marker, in its row
+            for inst, (x, y) in every.items():
+                if box[0] - UNDER_WIDTH <= x <= box[2] and box[1] - ROW <= y <= box[3]:
+                    near.add(inst)
+        for name, insts in pins.items():
+            if name in routed or "clock" in name or "clk" in name:
+                continue
+            if any(inst.replace("\\", "") in near for inst in insts):
+                release.add(name)
+        with open(release_path, "w") as stream:
+            for name in sorted(release):
+                stream.write(name + "\n")
     for name in sorted(names):
         print(name)
 

@@ -21,8 +21,8 @@ foreach port [get_ports {lane*_data* lane*_frame}] {
 puts [format "capture flops: farthest %.1f um from its pin" $farthest]
 if {[llength $far]} { error "capture flops over 50 um from their pins: $far" }
 
-# Fill changes no wire, so the clock sinks are timed on the recovery stage's
-# parasitics.
+# Fill changes no wire, so the clock sinks are timed on the clock slew
+# stage's parasitics.
 source flow/common/clock_sinks.tcl
-foreach corner $corners { read_spef -corner $corner $build/5_4_recover.$corner.spef }
+foreach corner $corners { read_spef -corner $corner $build/5_5_clock_slew.$corner.spef }
 report_clock_sinks 6_final
