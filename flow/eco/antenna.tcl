@@ -4,7 +4,9 @@ source flow/eco/eco_lib.tcl
 read_db $::env(ECO_OUT)/$::env(ECO_FROM).odb
 set block [ord::get_db_block]
 set stage $::env(ECO_TO)
-file delete $::env(ECO_OUT)/$stage.unchanged $::env(ECO_OUT)/$stage.release
+# outputs of an earlier run of this stage go, since the later stages read
+# every list of new cells that the folder holds
+file delete $::env(ECO_OUT)/$stage.unchanged $::env(ECO_OUT)/$stage.release $::env(ECO_OUT)/$stage.cells
 
 # Diodes go on the nets that break the rule, with no margin, since a margin
 # also takes held 1.1 nets near the limit; diodes only, since a bridge

@@ -8,7 +8,9 @@ set_wire_values
 read_constraints
 set block [ord::get_db_block]
 set stage $::env(ECO_TO)
-file delete $::env(ECO_OUT)/$stage.unchanged
+# outputs of an earlier run of this stage go, since the later stages read
+# every list of new cells that the folder holds
+file delete $::env(ECO_OUT)/$stage.unchanged $::env(ECO_OUT)/$stage.cells $::env(ECO_OUT)/$stage.release
 
 # timing of the routed ECO on its extraction
 extract_corners ${stage}_before

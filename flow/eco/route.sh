@@ -10,6 +10,8 @@ from=$1
 to=$2
 work=$ECO_OUT/route_$to
 rm -rf "$work"
+# lists of an earlier run go: the held-wiring check reads every route's nets
+rm -f "$ECO_OUT/$to.nets" "$ECO_OUT/$to.detours"
 mkdir -p "$work"
 : > "$work/avoided.txt"
 # held nets that the placement of the stage before put new cells on
