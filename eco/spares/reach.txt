@@ -8,4 +8,4 @@
 xmux_quad * 150
 xmux_quad top 170
 pickerel_xmux * 200
-pickerel_xmux top 620
+pickerel_xmux top 625
