@@ -605,7 +605,7 @@ them:
      - ``rebufferN`` added in ``3_1_global_place`` and ``3_3_place_repair``,
        whose timing-driven placement keeps the buffers of its own repair;
        ``rebufferN`` added in ``4_cts``, ``5_1_global_route``,
-       ``5_3_eco`` and ``5_4_recover`` by setup repair
+       ``5_3_eco``, ``5_4_recover`` and ``5_5_clock_slew`` by setup repair
    * - ``setup_restructure``
      - ``remapN``, logic that setup repair rebuilt
    * - ``hold_buffers``
@@ -620,7 +620,7 @@ them:
 A later change of master counts as sizing of the stage that made it: the
 scan twins in ``2_2_scan_swap``, ``design_sizing`` in ``3_1_global_place``
 and ``3_3_place_repair``, and ``setup_sizing`` in ``4_cts``,
-``5_1_global_route`` and ``5_3_eco``, and ``recovery_sizing`` in
+``5_1_global_route``, ``5_3_eco`` and ``5_5_clock_slew``, and ``recovery_sizing`` in
 ``5_4_recover`` (cells sized down for area and power, and those that its ECO
 rounds size up again). Design and hold repair run in these stages too,
 and the cells that they resize fall into ``setup_sizing`` or

@@ -36,9 +36,9 @@ In release 1.0 the planned clock tree's gate copies and leaf buffers left
 top's cells down where setup slack allows, and release 1.1 reads 54.78%
 on the same outline (run records "pickerel_xmux: area and power recovery"
 and "Release 1.1"). Release 1.4's mends and the sector enables in the RTL
-leave 55.02% on the flow's layouts and 55.16% with the spares, over the
-55% (run record "Release 1.4"); the recovery aims 0.05 ns above its margin,
-since at the margin itself it sized nothing on the release's top.
+leave 54.97% on the flow's layouts and 55.10% with the spares, over the
+55% (run record "Release 1.4", run R6); the recovery aims 0.05 ns above its
+margin, since at the margin itself it sized nothing on the release's top.
 
 .. list-table::
    :header-rows: 1
@@ -544,6 +544,15 @@ settings ``clock_*`` and ``quad_*``):
    (``clock_top_allowance``), gets ``clkbuf_2`` delays at its root until the
    two are within 0.06 ns. The trunk, the quads' branch and every delay are
    dont_touch.
+8. Routed slew. The placement estimate reads some routed leaves short, and
+   the other stages do not load tt, where sign-off limits clock slew to
+   150 ps. After the recovery stage, stage ``5_5_clock_slew``
+   (``flow/common/clock_slew.tcl``, both levels) extracts the routed
+   layout at tt and gives each clock gate whose registers read more than
+   0.140 ns there a copy for the far half of them, then routes the touched
+   nets again. The 10 ps under the limit are kept for the spare flip-flops
+   that the spares ECO hangs on clock leaves. On release 1.4's top it
+   split 2 gates (153.3 ps and 143.1 ps before); the quad had none over.
 
 ``bx_clk``, ``fwd_clk0``, ``fwd_clk1`` and ``fwd_clk2`` take the tree
 builder's trees.

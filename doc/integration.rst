@@ -525,10 +525,10 @@ reach of each cluster. The quad's spares are part of the quad, so each of
 ``u_quad0`` to ``u_quad2`` holds them.
 
 In the spares ECO on the layouts of record of release 1.4 (the quad of run
-R1, the top of run R5) the top holds 94 clusters and the quad 13. The reach
+R1, the top of run R6) the top holds 91 clusters and the quad 13. The reach
 from any logic cell to the nearest cluster's centre is within 150 um in
 the quad and 200 um at the top, but for the cells without hierarchy, whose
-reach the specification states: 618.3 um at the top (the ports' input
+reach the specification states: 622.5 um at the top (the ports' input
 buffers and tie cells near its west edge) and 167.3 um in the quad (its
 output buffers at the east edge).
 
@@ -621,7 +621,7 @@ Figures that moved
 ~~~~~~~~~~~~~~~~~~
 
 The figures without spares are those of the top's final layout of release
-1.4 (run R5), and the figures with spares those of its spares ECO, as the
+1.4 (run R6), and the figures with spares those of its spares ECO, as the
 flow reports them for each final layout (setup at ss, hold at ss and ff).
 The sign-off figures, such as clock slew, power at tt and IR drop, are those
 of the sign-off runs of each layout and are not repeated here.
@@ -634,35 +634,36 @@ of the sign-off runs of each layout and are not repeated here.
      - With spares
    * - Spare cells, top: clusters / spares / tie cells
      - -
-     - 94 / 940 / 173
+     - 91 / 910 / 165
    * - Spare cells, quad: clusters / spares / tie cells
      - -
      - 13 / 130 / 22
    * - Cells of the top's layout
-     - 77,380
-     - 78,504
+     - 77,382
+     - 78,457
    * - Cell area of the top's layout
-     - 781,439 um2
-     - 790,267 um2
+     - 782,019 um2
+     - 790,494 um2
    * - Utilization over all levels (project's check)
-     - 54.96%
+     - 54.97%
      - 55.10%
    * - Setup slack, func, ss
-     - +0.115 ns
-     - +0.115 ns
+     - +0.081 ns
+     - +0.079 ns
    * - Setup slack, shift, ss
      - +5.870 ns
-     - +5.865 ns
+     - +5.866 ns
    * - Hold slack, func, ss / ff
-     - +0.454 / +0.137 ns
-     - +0.454 / +0.137 ns
+     - +0.453 / +0.137 ns
+     - +0.452 / +0.073 ns
    * - Hold slack, shift, ss / ff
-     - +0.500 / +0.137 ns
-     - +0.500 / +0.137 ns
-   * - The spares' leakage at tt (``make spare_power``)
+     - +0.498 / +0.137 ns
+     - +0.452 / +0.073 ns
+   * - The spares' power at tt (``make spare_power``)
      - -
-     - 0.711 nW (each quad); the top's 940 spares and 173 tie cells are
-       not measured
+     - leakage 0.711 nW in each quad (152 cells) and 5.124 nW at the top
+       (1,075 cells); the spare flops' clock pins draw 74.2 uW in each
+       quad and 467.6 uW at the top
    * - Scan chain length (flops)
      - 3,412 to 3,416
      - 3,425 to 3,437

@@ -187,7 +187,7 @@ the top's wiring to the quads stays as well.
 
 Measured figures come from the release 1.4 spares runs: the spares ECO on
 the layouts of record of release 1.4, the quad of run R1 and the top of run
-R5 (run record "Release 1.4"). There the top holds 94 clusters and the quad
+R6 (run record "Release 1.4"). There the top holds 91 clusters and the quad
 13, each of ten spare cells and a tie cell.
 
 Masks
@@ -239,10 +239,10 @@ synthesized cells (the README's size row).
      - Tie cells
    * - top
      - 47,291
-     - 94
-     - 940
-     - 1.99%
-     - 173 (94 of clusters, 79 of flip-flops)
+     - 91
+     - 910
+     - 1.92%
+     - 165 (91 of clusters, 74 of flip-flops)
    * - quad (placed three times)
      - 13,334
      - 13
@@ -250,10 +250,10 @@ synthesized cells (the README's size row).
      - 0.97%
      - 22 (13 of clusters, 9 of flip-flops)
 
-The ECO adds 1,113 spare and tie cells at the top and 152 in the quad. The
-top's final layout holds 1,124 cells more than its base layout (77,380 and
-78,504 cells), since the ECO's repair stage adds 11 buffers there. The
-quad's holds 152 more (15,659 and 15,811).
+The ECO adds 1,075 spare and tie cells at the top and 152 in the quad. The
+top's final layout holds 1,075 cells more than its base layout (77,382 and
+78,457 cells), since the ECO's repair stage finds no miss there and adds no
+cell. The quad's holds 152 more (15,659 and 15,811).
 
 Cell sizes are taken from the kit's cell LEF. Every cell is one row high
 (2.72 um).
@@ -310,10 +310,10 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      - Level (um2)
      - In the block (um2)
    * - top
-     - 94 x 90.086 = 8,468.1
-     - 79 x 3.754 = 296.5
-     - 8,764.7
-     - 8,764.7
+     - 91 x 90.086 = 8,197.8
+     - 74 x 3.754 = 277.8
+     - 8,475.6
+     - 8,475.6
    * - quad
      - 13 x 90.086 = 1,171.1
      - 9 x 3.754 = 33.8
@@ -323,7 +323,7 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      -
      -
      -
-     - 12,379.4
+     - 12,090.3
 
 Utilization is counted as the project's utilization check counts it: the
 area of every standard cell of the top and, three times, of the quad, with
@@ -331,7 +331,7 @@ taps and antenna diodes and without fill, plus the twelve SRAMs, over the
 top's core area. Spare cells take the place of fill, so their whole area
 is added.
 
-The check reads 54.96% over all levels on the layouts of record of
+The check reads 54.97% over all levels on the layouts of record of
 release 1.4 without the spares and 55.10% with them. The limit of 55.0% is
 met without the spares and missed with them (``signoff/pending`` row
 ``utilization``).
@@ -340,7 +340,7 @@ The plan's 1% of each level's synthesized cells would give about 470
 spare cells at the top and 130 in the quad. So few clusters cannot give
 the plan's reach (run record "Spare cells (release 1.3)"). The cover of each level's logic cells by the reach
 needs 13 clusters in the quad and, with the 18 clusters of the channels
-between SRAM rows, 94 at the top (the release 1.4 spares runs). The count
+between SRAM rows, 91 at the top (the release 1.4 spares runs). The count
 therefore follows the reach, and the clusters became smaller (see Mix).
 
 Mix
@@ -407,8 +407,8 @@ inverter, NAND, NOR and ``nor2b``, and these second cells are dropped. The
 reach is set by the number of clusters and not by their size, so more
 clusters of fewer cells give it.
 
-Clusters of 14 in the same numbers would take 14,709.1 um2, where
-clusters of ten take 12,379.4 um2: 2,329.7 um2 more, with the utilization
+Clusters of 14 in the same numbers would take 14,367.7 um2, where
+clusters of ten take 12,090.3 um2: 2,277.3 um2 more, with the utilization
 limit already missed by the clusters of ten.
 
 Names
@@ -428,7 +428,7 @@ cell of its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1``
 and ``spare_c<k>_hi_1``, so that no tie net runs across the die. In run T1
 tie nets ran 700 um to flip-flops in the east strip and shorted there.
 
-79 of the top's 94 spare flip-flops and 9 of the quad's 13 have one.
+74 of the top's 91 spare flip-flops and 9 of the quad's 13 have one.
 
 The frozen check and the hand-off select spares by ``spare_*``. The quad's
 spares carry these names in the quad's own layout.
@@ -523,7 +523,7 @@ T4). There, and in channel M, each bank column gets two clusters about
 stands on the single-row window within 120 um of its place whose covering
 held nets are fewest and may all be released, the nearest window among
 equals. A clock net is never released, nor a net of a path with less than
-0.8 ns of setup slack at ss. The top's 18 channel clusters release 26 held
+0.8 ns of setup slack at ss. The top's 18 channel clusters release 25 held
 nets, which are routed again with their start lengths as bounds (15% or
 30 um over, whichever is larger). They are named among the changed nets
 and counted in the bound of rerouted nets. At each open spare output of a
@@ -557,15 +557,16 @@ and gates that drive a clock pin).
 
 The cell counts below are those of the final layouts of the release 1.4
 spares runs, counted from their DEFs as the spare check counts them:
-75,229 logic cells and 2,162 clock-tree cells at the top, and 14,767 and
+75,218 logic cells and 2,164 clock-tree cells at the top, and 14,767 and
 892 in the quad.
 
 The quad meets 150 um in every unit but its cells without hierarchy
 (the unit ``top``, 167.3 um), whose farthest cells are the output buffers
 at its east edge. At the top, 74 of 75 unit areas meet 200 um. The one
-that misses it is the cells without hierarchy (618.3 um), whose cells
+that misses it is the cells without hierarchy (622.5 um), whose cells
 beyond 200 um are the ports' input buffers and tie cells near the west
-edge; the farthest is an input buffer at (34.5, 242.1) um. For these two
+edge and the output buffer of ``scan_out[0]`` on the south edge (205.1 um);
+the farthest is an input buffer at (34.5, 2148.8) um. For these two
 units ``eco/spares/reach.txt`` states the reach that the spare check holds
 them to (column Stated). Every other unit is held to the plan's target.
 The layout flow plans the clusters with the plan's targets alone.
@@ -587,7 +588,7 @@ with the largest of their figures.
      - 3,163
      - 200 um
      - 200 um
-     - 189.8 um
+     - 188.7 um
    * - top
      - ``u_alloc1``
      - 3,073
@@ -599,13 +600,13 @@ with the largest of their figures.
      - 3,027
      - 200 um
      - 200 um
-     - 170.3 um
+     - 174.8 um
    * - top
      - ``u_alloc3``
      - 3,087
      - 200 um
      - 200 um
-     - 181.3 um
+     - 180.2 um
    * - top
      - ``u_alloc4``
      - 3,064
@@ -617,19 +618,19 @@ with the largest of their figures.
      - 2,965
      - 200 um
      - 200 um
-     - 170.8 um
+     - 170.9 um
    * - top
      - ``u_arbiter``
      - 697
      - 200 um
      - 200 um
-     - 179.4 um
+     - 180.1 um
    * - top
      - ``u_bank0``
      - 53
      - 200 um
      - 200 um
-     - 192.8 um
+     - 167.9 um
    * - top
      - ``u_bank1``
      - 51
@@ -641,25 +642,25 @@ with the largest of their figures.
      - 42
      - 200 um
      - 200 um
-     - 170.6 um
+     - 186.7 um
    * - top
      - ``u_bank3``
      - 52
      - 200 um
      - 200 um
-     - 155.5 um
+     - 191.2 um
    * - top
      - ``u_bank4``
      - 35
      - 200 um
      - 200 um
-     - 167.9 um
+     - 173.5 um
    * - top
      - ``u_bank5``
      - 51
      - 200 um
      - 200 um
-     - 145.8 um
+     - 169.3 um
    * - top
      - ``u_bank6``
      - 67
@@ -671,7 +672,7 @@ with the largest of their figures.
      - 61
      - 200 um
      - 200 um
-     - 179.7 um
+     - 151.7 um
    * - top
      - ``u_bank8``
      - 64
@@ -683,7 +684,7 @@ with the largest of their figures.
      - 45
      - 200 um
      - 200 um
-     - 147.5 um
+     - 143.7 um
    * - top
      - ``u_bank10``
      - 53
@@ -701,13 +702,13 @@ with the largest of their figures.
      - 3,137
      - 200 um
      - 200 um
-     - 183.3 um
+     - 182.8 um
    * - top
      - ``u_grid``
      - 787
      - 200 um
      - 200 um
-     - 190.7 um
+     - 192.9 um
    * - top
      - ``u_head0``
      - 432
@@ -749,7 +750,7 @@ with the largest of their figures.
      - 436
      - 200 um
      - 200 um
-     - 175.5 um
+     - 183.5 um
    * - top
      - ``u_head7``
      - 434
@@ -773,19 +774,19 @@ with the largest of their figures.
      - 442
      - 200 um
      - 200 um
-     - 147.2 um
+     - 160.7 um
    * - top
      - ``u_head11``
      - 439
      - 200 um
      - 200 um
-     - 139.0 um
+     - 144.2 um
    * - top
      - ``u_ro_stage1``
      - 73
      - 200 um
      - 200 um
-     - 111.7 um
+     - 98.7 um
    * - top
      - ``u_ro_stage2``
      - 73
@@ -803,13 +804,13 @@ with the largest of their figures.
      - 3,978
      - 200 um
      - 200 um
-     - 175.3 um
+     - 176.1 um
    * - top
      - ``u_seq1``
      - 3,588
      - 200 um
      - 200 um
-     - 174.6 um
+     - 179.7 um
    * - top
      - ``u_seq2``
      - 3,661
@@ -827,19 +828,19 @@ with the largest of their figures.
      - 3,706
      - 200 um
      - 200 um
-     - 177.1 um
+     - 181.0 um
    * - top
      - ``u_seq5``
      - 4,512
      - 200 um
      - 200 um
-     - 178.5 um
+     - 194.3 um
    * - top
      - ``u_xbar``
      - 2,849
      - 200 um
      - 200 um
-     - 187.7 um
+     - 188.5 um
    * - top
      - ``u_<unit>_reset`` (30 stages) and ``u_core_reset``
      - 32
@@ -848,10 +849,10 @@ with the largest of their figures.
      - 156.0 um
    * - top
      - ``top`` (cells outside a unit)
-     - 20,045
+     - 20,034
      - 200 um
-     - 620 um
-     - 618.3 um
+     - 625 um
+     - 622.5 um
    * - quad
      - ``g_lane[0]``
      - 1,103
@@ -946,8 +947,8 @@ chosen as follows.
    (run T9: leaves whose spares stood up to 40 um away came back 30 to
    120 um longer, and one reached 159.7 ps of clock slew at tt).
 
-A spare stands a median 13.3 um from its reference at the top (farthest
-39.94 um) and 12.3 um in the quad (farthest 39.92 um), measured on the
+A spare stands a median 13.2 um from its reference at the top (farthest
+39.46 um) and 12.3 um in the quad (farthest 39.92 um), measured on the
 final layouts.
 
 The spare takes the reference's leaf net on CLK, its scan-enable net on
@@ -965,13 +966,13 @@ spares runs).
 
 References are scarce where the clusters are, since most registers of the
 SRAM area sit on clock gates' leaves or on paths under 0.8 ns. The release
-1.4 spares runs find 2,587 candidate references at the top and 160 in the
+1.4 spares runs find 2,601 candidate references at the top and 160 in the
 quad.
 
 The median distance from a spare flip-flop's reference to its cluster's
-centre is 204 um at the top (largest 1,167 um) and 93 um in the quad
+centre is 217 um at the top (largest 1,836 um) and 93 um in the quad
 (largest 267 um). Measured from the registers instead, half of the top's
-12,349 registers have a spare flip-flop within 99 um and all within
+12,349 registers have a spare flip-flop within 97 um and all within
 626 um. In the quad's 4,991 registers the figures are 84 um and 312 um.
 These distances are taken on the final layouts, in a straight line from
 cell origins and to the centre as Reach takes it.
@@ -981,7 +982,7 @@ route, on the start's parasitics with each leaf loaded by its spare's
 clock pin and wire. The estimate holds each route to its start's shape,
 which a route need not keep (run T9).
 
-At the top 70 leaves take a spare flip-flop, and in the quad 11 (the
+At the top 74 leaves take a spare flip-flop, and in the quad 11 (the
 final layouts of the release 1.4 spares runs).
 
 Length bounds
@@ -992,10 +993,12 @@ start length, whichever is larger, and the released nets likewise. The
 routes give every changed net that bound, but the router does not hold
 all of them.
 
-The plan's rule is missed in the release 1.4 spares runs. At the top, 49
-of the 275 start nets that were routed again end over their bound, 16 of
-them clock leaves; in the quad, 5 of 37. The lengths are those that
-``flow/eco/net_lengths.py`` gives on the start and final layouts.
+The plan's rule is missed in the release 1.4 spares runs. At the top, 46
+of the 275 start nets that were routed again end over their bound, 14 of
+them clock leaves; in the quad, 5 of 37. No other start net of the top is
+routed again, since the ECO's repair stage finds no miss there. The lengths
+are those that ``flow/eco/net_lengths.py`` gives on the start and final
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1006,25 +1009,21 @@ them clock leaves; in the quad, 5 of 37. The lengths are those that
      - Largest excess
    * - top
      - Clock leaves
-     - 16 of 70
-     - 21.8 um
+     - 14 of 74
+     - 21.0 um
    * - top
      - Scan-enable nets
-     - 10 of 67
-     - 55.1 um
+     - 11 of 66
+     - 73.9 um (``net39751``, 184.1 um at the start, 288.0 um at the end)
    * - top
      - Chain joints
-     - 15 of 94
-     - 50.2 um
+     - 11 of 91
+     - 21.1 um
    * - top
-     - Released nets
-     - 3 of 26
-     - 43.0 um
-   * - top
-     - Other nets: 17 taken up by the ECO's repair stage, and one held net
-       that the first route took up again
-     - 5 of 18
-     - 98.8 um (``net31079``, 693.5 um at the start, 896.3 um at the end)
+     - Released nets: 25 over the channel clusters, and 19 held nets that
+       the route took up again
+     - 10 of 44
+     - 40.8 um
    * - quad
      - Clock leaves
      - 1 of 11
@@ -1063,6 +1062,6 @@ and in shift their Q follows the chain.
 At tt the quad's 152 spare and tie cells leak 0.711 nW, and its 13 spare
 flip-flops draw 74.2 uW of internal and switching power at the default
 activity, since their clock pins toggle (``make spare_power`` on the
-quad's spares run). The top's 940 spare cells and 173 tie cells draw
-leakage in the same way, and its 94 spare flip-flops internal and
+quad's spares run). The top's 910 spare cells and 165 tie cells draw
+leakage in the same way, and its 91 spare flip-flops internal and
 switching power as well.

@@ -124,6 +124,18 @@ Layout runs
      - +0.100 ns
      - 12,200 um2 less at placement (743,068), but the recovery sized
        nothing; not kept
+   * - R5
+     - R3 with the scan stitch fix of commit 05d9e8d, from the stitch on
+     - 781,439
+     - +0.115 ns
+     - every scan chain runs; its spared top failed sign-off on slew
+       (section "Run R6")
+   * - R6
+     - R5 from the recovery stage on, flow of commit ad4dd0b
+     - 782,019
+     - +0.081 ns
+     - layout of record: the recovery keeps the held ports' trees, and
+       stage ``5_5_clock_slew`` split 2 clock gates
 
 Probes of the recovery on R1's ECO database (``repair_timing
 -recover_power P -setup_margin M`` alone):
@@ -168,15 +180,24 @@ Spares
 The quad's spares are on the quad of R1: 13 clusters (130 spares, 22 tie
 cells); setup +0.472 ns, hold +0.087 ns at ff. The top's were first laid
 on R3 (98 clusters, 980 spares, 184 tie cells, 18 of the clusters in the
-SRAM channels over 23 released nets; setup +0.080 ns) and then on R5, the
-layout of record: 94 clusters (940 spares, 173 tie cells, 18 channel
-clusters over 26 released nets), 1,124 cells added, setup +0.115 ns at ss,
-hold +0.137 ns at ff, no router violation. The spares ECO on a new layout
-needed three fixes of its chain walk and start slacks (commits 6df6d0f and
-92b2284). The spare checks pass with the reach that
-``eco/spares/reach.txt`` states. Utilization over all levels (the
-project's check): 54.96% on R5 and the quad of R1, 55.10% with their
-spares, over the specification's 55%; on R3 it was 55.02% and 55.16%.
+SRAM channels over 23 released nets; setup +0.080 ns), then on R5 (94
+clusters, 940 spares, 173 tie cells, 1,124 cells added, setup +0.115 ns at
+ss, hold +0.137 ns at ff) and then on R6, the layout of record: 91
+clusters (910 spares, 165 tie cells, 18 channel clusters over 25 released
+nets), 1,075 cells added, 696 nets routed, setup +0.079 ns at ss, hold
++0.073 ns at ff, no router violation, no electrical violator with the held
+ports free. Its repair stage found no miss and added no cell. The spares
+ECO on a new layout needed three fixes of its chain walk and start slacks
+(commits 6df6d0f and 92b2284) and, on R6, the route's release of the held
+nets under a marker (section "Run R6"). The spare checks pass with the
+reach that ``eco/spares/reach.txt`` states; on R6 the cells without
+hierarchy at the top reach 622.5 um (stated 625 um; R5: 618.3 um). The
+spares' power at tt (``make spare_power``): leakage 5.124 nW and 467.6 uW
+of clock power at the spare flops' clock pins over the top's 1,075 cells,
+0.711 nW and 74.2 uW in each quad. Utilization over all levels (the
+project's check): 54.97% on R6 and the quad of R1, 55.10% with their
+spares, over the specification's 55%; on R5 it was 54.96% and 55.10%, on
+R3 55.02% and 55.16%.
 
 Scan chain 5
 ------------
@@ -232,45 +253,173 @@ with 3,416 flops (624 in each quad and 1,544 in the top), 4 lockup
 latches. Utilization over all levels on the flow's layouts is 54.96%
 (scan policy's figure).
 
+Run R6
+------
+
+The sign-off run of R5's spared top failed two checks (section
+"Sign-off", the runs on R5). The same two checks on R5 without spares
+(``signoff run signoff/pickerel_xmux.toml --only clocks,electrical``) fail
+alike: 170 pins over 1.5 ns at ss (worst ``rebuffer53118/A`` 2.687 ns) and
+153.32 ps of clock slew at tt on the same 8 pins. Both are the flow's, not
+the spares ECO's.
+
+Data slew. ``net22679`` is a net of the scan enable's tree: an ``inv_1``
+(``u_seq5/u_valid/g_group[9].u_gate/rebuffer22679``) at (955.0, 1147.8) um
+drives four loads 600 um away. After the ECO stage it was an ``inv_4``; the
+recovery stage sized it down. The recovery resized 178 of the 1,074 buffers
+and inverters of the held ports' trees (``test_mode``, ``scan_en``,
+``rst_n``), since under case analysis those nets have no slack and no
+slew, and the flow's electrical report, written with case analysis on, named
+none of the 170 pins. The quad's recovery sizes nothing (it has no
+recovery margin) and resized none. Mend (commit ad4dd0b): the recovery
+holds the held ports' trees dont_touch, as it holds the clock tree; the
+final stages write their electrical report with the held ports free. On
+R5's final layout that report then lists 178 violators (with case analysis:
+none), so it fails on the fault that sign-off found.
+
+Clock slew. The 8 pins are the registers of one gate
+(``u_seq0/u_valid/g_group[36].u_gate``, ``sdlclkp_4``), with 158 um of
+routed wire. The tree stage splits a gate whose registers the placement
+estimate gives more than 0.22 ns at ss; this gate read 0.217 ns there, and
+0.265 ns at ss and 153.3 ps at tt once routed. Of the top's 1,024 gates it
+is the only one over 150 ps at tt; the next reads 143.1 ps. No stage of the
+flow loads tt. Mend (commit ad4dd0b): stage ``5_5_clock_slew`` after the
+recovery extracts the routed layout at ss, ff and tt, reads every
+register's and latch's clock slew at tt, and gives each clock gate over
+0.140 ns a copy for the far half of its registers; the copies are
+legalised with every other cell locked, the touched nets are routed again,
+and the ECO rounds follow. Its reading of the failing pin on R5, 153.3 ps,
+is sign-off's 153.32 ps. The quad has no register over 0.140 ns (its worst
+108.5 ps at sign-off) and the stage leaves it as it is: the quad's final
+database, DEF, views and Liberty are byte for byte those that its sign-off
+runs read; only its GDS files were written again, with new timestamps in
+their headers and otherwise the same records, and the ones that sign-off
+read were put back.
+
+Run R6 is R5 from the recovery stage on with both mends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R5
+     - R6
+   * - 5_4_recover, area / setup at ss
+     - 781,439 um2 / +0.115 ns
+     - 781,974 um2 / +0.081 ns
+   * - 5_5_clock_slew
+     - -
+     - 2 gates split (153.3 and 143.1 ps at tt before, none over 0.140 ns
+       after), 782,019 um2, +0.081 ns, no router violation
+   * - 6_final: cells, hold at ss / ff
+     - 77,380, +0.454 / +0.137 ns
+     - 77,382, +0.453 / +0.137 ns; electrical report with the held ports
+       free: no violator
+
+The recovery keeps 535 um2 more than on R5 and ends 0.034 ns lower, above
+its margin of 0.08 ns, so no ECO round follows it.
+
+The spares ECO on R6 first stopped in its route: a short between
+``clock_leaf406_clock`` and ``spare_c0_q`` over the clock pin of a start
+flop (``u_alloc4/high_wr_addr[7]``) stood through four seeds of the router,
+and no new cell stood near it. The route now releases the held nets of the
+start cells under such a marker (commit ad4dd0b). A first form released
+every held net within the reach of a new cell (35 nets); the next route
+left 73 markers among them and the release grew to 254 nets, so it was
+stopped. With the cells under the marker alone (7 nets) the route ended in
+attempt 4. A run that was stopped left its stages' lists of new cells and
+routed nets in the folder, which the next run's route and the held-wiring
+check read; the ECO's stages now delete their own lists first, and the
+spared top was laid again from an empty folder, with the same DEF.
+
 Sign-off
 --------
 
-The sign-off runs, one at a time, with ``--record`` (reports in
-``runs/signoff/``)::
+The sign-off runs of the layouts of record, one at a time, with
+``--record`` (reports in ``runs/signoff/``)::
 
     SIGNOFF PASS xmux_quad: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
     SIGNOFF PASS xmux_quad_spares: 29 passed; not applicable: macros, rebuilt, levels, faults, record
     SIGNOFF PASS pickerel_xmux: 30 passed; not applicable: frozen, rebuilt, faults, record
-    SIGNOFF FAIL pickerel_xmux_spares (not signed off): 29 passed; failed: clocks, electrical; not applicable: rebuilt, faults, record
+    SIGNOFF PASS pickerel_xmux_spares: 31 passed; not applicable: rebuilt, faults, record
 
-The last is the spared top of R5 (flow of commit 92b2284)::
+The quad's two runs are on the quad of R1 and its spares. R6 did not
+change them: the quad's final database, DEF, views, Liberty and SPEF
+(apart from its date line) are those that these runs read, as the hashes
+in each run's report show; the quad's GDS files, written again with new
+header timestamps and otherwise the same records, were put back to the
+bytes that the runs read. The top's runs are on R6 (flow of commit
+ad4dd0b) and its spares (flow of commit cdc7125). Their figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pickerel_xmux`` (R6)
+     - ``pickerel_xmux_spares``
+   * - Setup / hold slack, worst corner
+     - +0.083 / +0.137 ns
+     - +0.082 / +0.073 ns
+   * - Clock slew at registers, tt
+     - 139.74 ps
+     - 143.39 ps
+   * - Worst data slew at ss (SDC limit 0.75 ns)
+     - 0.713 ns
+     - 0.713 ns
+   * - IR drop, VDD / VSS (est.)
+     - 1.110% / 1.164%
+     - 1.112% / 1.166%
+   * - Power at tt (est.)
+     - 318.15 mW
+     - 319.06 mW
+   * - Mutants, all / control
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+   * - Goals
+     - lost words 0, latency 9 of 9, die area 9.1222 of 9.13 mm2
+     - the same, and cells moved 0, removed 0, added 1,075 of 1,300, nets
+       rerouted 696 of 990
+
+The first whole run of the spared top on R6 was stopped after its
+electrical check: the rows of R5's two failures still stood in
+``signoff/pending``, and the sign-off command fails a pending row under
+which nothing fails. The rows were removed and the run made again whole.
+
+Earlier runs. On R3 the top passed (30 checks) with scan chain 5 broken,
+since the sign-off command traces no chain; its first run on R3 failed its
+structure check on the net ``scan_out[5]`` (section "Scan chain 5") and was
+stopped. The spared top of R5 failed two checks::
 
     fail slew/func/tt_025C_1v80: 153.32 ps (at most 150), u_seq0/u_valid/g_group[36].flags[7]$_DFF_P_/CLK; 8 of 12452 pins over
     fail slew/func/ss_100C_1v60: 172 pins over; worst rebuffer53118/A 2.687 ns (at most 1.5), u_seq5/u_valid/g_group[9].u_gate/rebuffer22588/A 2.687 ns (at most 1.5)
 
-The worst data slew is on ``net22679`` (``u_seq5``'s valid rows), which the
-spares ECO lists in none of its routes; the flow's own electrical report of
-R5 names no violation. The cause was not found: R5 without spares has no
-sign-off run to tell whether the slews are R5's or the ECO's. Its other
-figures: setup +0.117 ns, hold +0.137 ns, power 319.07 mW, goals cells
-added 1,124 of 1,300 and nets rerouted 726 of 990, mutants 29 of 30.
+and R5 without spares fails the same two (``--only clocks,electrical``);
+section "Run R6" gives the causes.
 
-The quad's runs are on the quad of R1 and its spares, which R5 keeps. The
-top's run is on R3 with its final stage's dead-branch removal: it passes,
-with chain 5 broken, since the sign-off command traces no chain; its first
-run on R3 failed its structure check on the net ``scan_out[5]`` (above)
-and was stopped. R5 without spares has no run of its own. A run on R3's
-spared top was started and stopped when R5 was laid out.
+``make checks`` on the runs of the quad and of R6: scan chains PASS at
+both levels (the top's 3,412 to 3,416 flops, 0.12% apart, every chain
+from ``scan_in`` to ``scan_out``), scan shift PASS (8 chains at each
+level); capture skew PASS (top 0.143 / 0.043 ns at ss / ff, quad 0.122 /
+0.038 ns); clock trees PASS (core_clk 4.487 / 0.652 ns insertion / skew at
+ss, 1.630 / 0.235 ns at ff); flat timing PASS (+0.083 ns setup and
++0.455 ns hold at ss, +0.108 ns hold at ff); IR share PASS (0.362% at
+most); utilization PASS (54.97%); four-state PASS.
 
-``make checks`` on the runs of the quad and of R3: scan chains of the quad
-PASS, of the top FAIL (chain 5), so the top's scan shift cannot run;
-capture skew PASS (top 0.143 / 0.043 ns at ss / ff, quad 0.122 /
-0.038 ns); clock trees PASS (core_clk 4.183 / 0.636 ns at ss); flat timing
-PASS (+0.107 ns setup, +0.474 ns hold at ss); IR share PASS (0.364% at
-most); utilization FAIL (55.02%); four-state PASS.
+``make checks_spares`` on the spared runs: spare checks PASS (91 and 13
+clusters, reach as ``eco/spares/reach.txt`` states), frozen tables PASS,
+held wiring PASS at both levels (no net at fault), the quad's abstract
+PASS, scan chains PASS (624 to 627 flops in the quad, 0.48% apart; 3,425
+to 3,438 at the top, 0.38%) and scan shift PASS, capture skew PASS (top
+0.143 / 0.043 ns at ss / ff), clock trees PASS (core_clk 4.499 / 0.663 ns
+at ss, 1.632 / 0.237 ns at ff), flat timing PASS (+0.082 ns setup,
++0.453 / +0.073 ns hold at ss / ff), IR share PASS (0.363% at most),
+four-state PASS; utilization FAIL (55.10%), so the target fails. core_clk's
+insertion at ss stands 1 ps under the specification's 4.5 ns with the
+spares and 13 ps without; on R3 it was 4.183 ns, and the cause of the rise
+was not looked into.
 
-``make checks_spares`` and ``make handoff`` were not run on R5's spares,
-since their sign-off run fails.
+``make handoff``: PASS (package from the spared layouts, with the spare
+maps; every package read and check passes).
 
 CI
 --

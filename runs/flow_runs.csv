@@ -90,5 +90,8 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-27,xmux_quad,R1 mended RTL (commit 67a78c7; layout of record),6_final,0.475,0.000,0.101,,0,216979,61.7,15659
 2026-12-27,xmux_quad_spares,spares on R1's quad (13 clusters; layout of record),6_final,0.472,0.000,0.087,,0,218184,62.1,15811
 2026-12-27,pickerel_xmux_spares,spares on R3 (98 clusters; superseded by the spares on R5),6_final,0.080,0.000,0.141,,0,796206,60.1,78915
-2026-12-27,pickerel_xmux,R5 R3 with the scan stitch fix of commit 05d9e8d (from the scan stitch on; layout of record),6_final,0.115,0.000,0.137,,0,781439,60.0,77380
-2026-12-27,pickerel_xmux_spares,spares on R5 (94 clusters; layout of record),6_final,0.115,0.000,0.137,,0,790267,60.1,78504
+2026-12-27,pickerel_xmux,R5 R3 with the scan stitch fix of commit 05d9e8d (from the scan stitch on; superseded by R6),6_final,0.115,0.000,0.137,,0,781439,60.0,77380
+2026-12-27,pickerel_xmux_spares,spares on R5 (94 clusters; superseded by the spares on R6),6_final,0.115,0.000,0.137,,0,790267,60.1,78504
+2026-12-27,pickerel_xmux,R6 R5 from the recovery stage on: held ports' trees kept by the recovery; clock slew stage (2 gates split),5_4_recover,0.081,0.000,0.137,,0,781974,60.0,77380
+2026-12-27,pickerel_xmux,R6 (layout of record),6_final,0.081,0.000,0.137,,0,782019,60.0,77382
+2026-12-27,pickerel_xmux_spares,spares on R6 (91 clusters; layout of record),6_final,0.079,0.000,0.073,,0,790494,60.1,78457

@@ -79,19 +79,19 @@ pickerel_xmux,bench_workload_data_words,3462
 pickerel_xmux,bench_workload_duplicate_copies,138
 pickerel_xmux,bench_workload_end_ns,12225
 pickerel_xmux,bench_workload_start_ns,5239
-pickerel_xmux,cell_area_um2,788442
+pickerel_xmux,cell_area_um2,783718
 pickerel_xmux,core_area_um2,8.98104e+06
 pickerel_xmux,die_area_um2,9.12216e+06
-pickerel_xmux,excepted_endpoints,642
+pickerel_xmux,excepted_endpoints,645
 pickerel_xmux,exceptions,19
-pickerel_xmux,hold_slack_ns,0.140942
+pickerel_xmux,hold_slack_ns,0.137222
 pickerel_xmux,max_delays_ns,49.98
 pickerel_xmux,period_ns,9.98
-pickerel_xmux,power_mw,319.959
-pickerel_xmux,setup_slack_ns,0.107263
+pickerel_xmux,power_mw,318.147
+pickerel_xmux,setup_slack_ns,0.083329
 pickerel_xmux,synth_cells,47291
-pickerel_xmux,timed_endpoints,56994
-pickerel_xmux,wire_length_um,7.72281e+06
+pickerel_xmux,timed_endpoints,56979
+pickerel_xmux,wire_length_um,7.73085e+06
 pickerel_xmux_sector_enables,bench_checked_replies,63
 pickerel_xmux_sector_enables,bench_checked_words,5538
 pickerel_xmux_sector_enables,bench_cycles,1532
@@ -248,19 +248,19 @@ pickerel_xmux_spares,bench_workload_data_words,3462
 pickerel_xmux_spares,bench_workload_duplicate_copies,138
 pickerel_xmux_spares,bench_workload_end_ns,12225
 pickerel_xmux_spares,bench_workload_start_ns,5239
-pickerel_xmux_spares,cell_area_um2,791966
+pickerel_xmux_spares,cell_area_um2,792194
 pickerel_xmux_spares,core_area_um2,8.98104e+06
 pickerel_xmux_spares,die_area_um2,9.12216e+06
 pickerel_xmux_spares,excepted_endpoints,645
 pickerel_xmux_spares,exceptions,19
-pickerel_xmux_spares,hold_slack_ns,0.137181
+pickerel_xmux_spares,hold_slack_ns,0.073088
 pickerel_xmux_spares,max_delays_ns,49.98
 pickerel_xmux_spares,period_ns,9.98
-pickerel_xmux_spares,power_mw,319.066
-pickerel_xmux_spares,setup_slack_ns,0.11715
+pickerel_xmux_spares,power_mw,319.058
+pickerel_xmux_spares,setup_slack_ns,0.081544
 pickerel_xmux_spares,synth_cells,47291
-pickerel_xmux_spares,timed_endpoints,57163
-pickerel_xmux_spares,wire_length_um,7.74741e+06
+pickerel_xmux_spares,timed_endpoints,57161
+pickerel_xmux_spares,wire_length_um,7.74591e+06
 xmux_quad,bench_behind_edge_single_words_emitted_parity0,20
 xmux_quad,bench_behind_edge_single_words_emitted_parity1,20
 xmux_quad,bench_behind_edge_single_words_sent_parity0,20

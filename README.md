@@ -21,8 +21,8 @@ Release 1.4 lays out both levels again with the flow, from RTL that
 carries the sector enables (the configuration register of release 1.2,
 now in `rtl/`) and three mends of faults at the ports, and adds the spare
 cells of release 1.3 as ECOs on the new layouts. Its flow is that of
-commit 92b2284 (the top of R5 from commit 05d9e8d's scan stitch on), and its runs are in the run record "Release 1.4"
-(`runs/`). Releases 1.1 to
+commit cdc7125 (the top of run R6: R5 from the recovery stage on), and its
+runs are in the run record "Release 1.4" (`runs/`). Releases 1.1 to
 1.3 are no longer handed off (see "Earlier releases" below).
 
 Mends, each shown by a bench test that fails on the RTL before it and
@@ -79,24 +79,33 @@ bench runs, so the three new tests follow related runs in the same run
 then `sector_block`.
 
 State of the release. The layouts of record are the quad of run R1 and the
-top of run R5, each with its spares (run record "Release 1.4"). R5 is the
-top of run R3 laid out again from the scan stitch on, with the stitch fix
-of commit 05d9e8d. R3's top carried a broken scan chain: the placer drove
-`scan_out[5]` through a `bufbuf_16`, the stitch's walk back to quad 2 did
-not pass that cell, and the top's segment of chain 5 was stitched from
-`scan_in[5]` beside the quads' instead of after quad 2, so the quads'
-1,872 flops of chain 5 reached no scan output. The sign-off command's
-checks do not trace chains; the project's scan policy in CI
-(`policy_pickerel_xmux`) and `make checks` failed on it. On R5 every chain
-runs from `scan_in` to `scan_out` (scan policy on the placed and the final
-top: PASS). The top of R5 without spares has no sign-off run of its own.
-The sign-off run of R5's spared top **fails** two checks: clock slew at tt,
-153.32 ps against 150 ps on 8 clock pins of `u_seq0`'s valid rows, and
-data slew at ss, 172 pins over 1.5 ns, worst 2.687 ns on `net22679` in
-`u_seq5`'s valid rows, a net of the flow's layout that the spares ECO
-does not route. Its cause was not found in this session. Release 1.4 is
-therefore **not signed off and not handed off**; `make handoff` was not
-run for it.
+top of run R6, each with its spares (run record "Release 1.4"). R6 is the
+top of run R5 laid out again from the recovery stage on, and R5 is run R3
+laid out again from the scan stitch on:
+
+1. R3's top carried a broken scan chain: the placer drove `scan_out[5]`
+   through a `bufbuf_16`, the stitch's walk back to quad 2 did not pass
+   that cell, and the quads' 1,872 flops of chain 5 reached no scan
+   output. The sign-off command's checks do not trace chains; the
+   project's scan policy in CI and `make checks` failed on it. The stitch
+   fix of commit 05d9e8d mends it in R5.
+2. The sign-off run of R5's spared top failed on slew, and the same two
+   checks fail on R5 without spares. Data slew at ss (170 pins over 1.5 ns,
+   worst 2.687 ns): the recovery stage had sized 178 cells of the scan
+   enable's and the resets' trees down, since under case analysis they
+   have no slack or slew. Clock slew at tt (153.32 ps against 150 ps on 8
+   pins): one clock gate's routed leaf, which the placement estimate read
+   short. In R6 the recovery keeps the held ports' trees, the final
+   electrical report judges them as sign-off does, and a new stage
+   (`5_5_clock_slew`) splits each clock gate whose registers read more
+   than 0.140 ns at tt on the routed layout (2 gates on R6).
+
+Release 1.4 is signed off at both levels, with and without spares (table
+below), and `make handoff` builds its package from the spared layouts.
+The spared top of R6 passes every sign-off check (31 passed); its clock
+slew at tt is 143.39 ps and its worst data slew at ss 0.713 ns. One
+target of the specification stays open: utilization with the spares
+(55.10% against 55%, "Open items and weaknesses").
 
 Sign-off runs (`signoff run ... --record`, reports in `runs/signoff/`):
 
@@ -104,15 +113,21 @@ Sign-off runs (`signoff run ... --record`, reports in `runs/signoff/`):
 | --- | --- | --- | --- | --- | --- | --- |
 | `xmux_quad` | R1 | PASS, 27 checks | +0.523 / +0.101 | 14.01 | 90% (27 of 30) | - |
 | `xmux_quad_spares` | R1 with spares | PASS, 29 checks | +0.523 / +0.087 | 14.10 | 90% (27 of 30) | cells moved 0, removed 0, added 152 of 192, nets rerouted 94 of 148 |
-| `pickerel_xmux` | R3 (chain 5 broken) | PASS, 30 checks | +0.107 / +0.141 | 319.96 | 96.7% (29 of 30) | lost words 0, latency 9 of 9, die area 9.1222 of 9.13 mm2 |
-| `pickerel_xmux_spares` | R5 with spares | FAIL, 29 passed; clocks and electrical fail | +0.117 / +0.137 | 319.07 | 96.7% (29 of 30) | cells moved 0, removed 0, added 1,124 of 1,300, nets rerouted 726 of 990; lost words 0, latency 9 of 9 |
+| `pickerel_xmux` | R6 | PASS, 30 checks | +0.083 / +0.137 | 318.15 | 96.7% (29 of 30) | lost words 0, latency 9 of 9, die area 9.1222 of 9.13 mm2 |
+| `pickerel_xmux_spares` | R6 with spares | PASS, 31 checks | +0.082 / +0.073 | 319.06 | 96.7% (29 of 30) | cells moved 0, removed 0, added 1,075 of 1,300, nets rerouted 696 of 990; lost words 0, latency 9 of 9 |
 
-The project's checks: `make checks` on the runs of the quad and of R3
-passes but for the top's scan chains (chain 5) and scan shift, which then
-cannot run, and utilization (55.02%); `make checks_spares` was not run on
-R5's spares, whose sign-off run fails. On R5 the scan policy passes on the
-placed and the final top, with utilization 54.96%; with the spares the
-project's utilization check reads 55.10%.
+The quad's two runs are those of the record's earlier sign-off (the quad's
+layouts did not change: its database, DEF, views and Liberty are byte for
+byte those that the runs read). The project's checks: `make checks` on the
+runs of the quad and of R6 passes every check (scan chains and shift of
+both levels, capture skew, clock trees, flat timing, IR share,
+utilization 54.97%, four-state). `make checks_spares` on the spared runs
+passes every check but utilization (55.10%, an open item): the spare
+checks, the frozen tables, the held wiring, the quad's abstract, scan
+chains (3,425 to 3,438 flops at the top, 624 to 627 in the quad) and
+shift, capture skew, clock trees (core_clk 4.499 ns insertion at ss, 1 ps
+under the limit), flat timing, IR share and four-state. `make handoff`
+passes and builds the package from the spared layouts.
 
 What is open or weak is listed under "Open items and weaknesses".
 
@@ -145,34 +160,35 @@ Those that rest on the kit's typical-only SRAM model are estimates, marked
 | Throughput, all lanes at full rate | 0 words lost | 0 (`bench_fullrate_lost_words`, 5,538 words checked) | met |
 | Latency, lane FIFO read to sector output register, minimum delay | at most 9 core cycles | 9 (beat 1), 8 (beat 0), measured by the project's latency check (`min_delay_read_latency_cycles`); the sign-off goal reads the reconstruction, 9 | met |
 | Size | about 85,000 cells, `STAGE_DEPTH` 8 to 36 | 87,293 synthesized cells over all levels (top 47,291, quad 13,334 x 3) at `STAGE_DEPTH` = 8 | met |
-| Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.523 ns; top +0.107 ns (est.); flat +0.107 ns | met |
-| Hold, ss and ff | slack at least 0 | quad +0.101 ns; top +0.141 ns; flat +0.474 ns at ss | met |
-| core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 4.183 ns, 0.636 ns at ss; 1.530 ns, 0.242 ns at ff (flat clock check) | met |
+| Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.523 ns; top +0.083 ns (est.); flat +0.083 ns; spared top +0.082 ns | met |
+| Hold, ss and ff | slack at least 0 | quad +0.101 ns; top +0.137 ns; flat +0.455 ns at ss, +0.108 ns at ff; spared top +0.073 ns at ff | met |
+| core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 4.487 ns, 0.652 ns at ss; 1.630 ns, 0.235 ns at ff; spared top 4.499 ns, 0.663 ns at ss (flat clock check) | met, 1 ps under the insertion limit at ss with the spares |
 | Forwarded clocks, insertion from pin and skew in a quad | 3.5 ns, 0.5 ns | 1.858 ns, 0.241 ns at ss (flat clock check) | met |
-| bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.899 ns, 0.048 ns at ss (flat clock check) | met |
-| Clock slew at registers, tt | 150 ps | R3's top 143.37 ps, quad 108.52 ps, spared quad 132.41 ps; R5's spared top 153.32 ps on 8 pins (sign-off clock check) | missed on R5's spared top |
+| bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.572 ns, 0.118 ns at ss (flat clock check) | met |
+| Clock slew at registers, tt | 150 ps | top 139.74 ps, quad 108.52 ps, spared quad 132.41 ps, 143.39 ps (sign-off clock check) | met |
 | Per-lane capture skew, both corners | at most 0.8 ns | top: worst 0.143 ns at ss, 0.043 ns at ff; quad: 0.122 ns at ss, 0.038 ns at ff | met |
-| Utilization on a 1.6 : 1 outline | 55% | 55.02% over all levels on the flow's layouts, 55.16% with the spares (project's check) | missed |
+| Utilization on a 1.6 : 1 outline | 55% | 54.97% over all levels on the flow's layouts, 55.10% with the spares (project's check) | missed with the spares |
 | Die area (specification, at RTL freeze) | at most 9.13 mm2 | 9.122 mm2, 3,820 x 2,388 um (1.600 : 1) | met |
 | Signals on met1 to met4, met5 power only | met4 | sign-off routing layer check passes at both levels | met |
-| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.167% (est.), quad 0.026%; at a quad's pins plus inside it at most 0.364% | met |
+| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.164% (est.), quad 0.026%; at a quad's pins plus inside it at most 0.362% | met |
 | DRC, LVS | clean | both levels clean (KLayout deck, Magic and Netgen) | met |
 | Router violations and antennas | none | none at either level at sign-off; the flow's own antenna check names one tied quad input (open items) | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | clean on the quad and R3's top; R5's spared top: 172 pins over the 1.5 ns slew limit at ss (worst 2.687 ns) | missed on R5's spared top |
-| Scan chains, lockup latches, shift | 8 chains within 1%, a lockup latch at each change of clock | quad 623 to 624 flops, every chain shifts; top of run R3: chain 5 broken (the quads' segment reaches no scan output), so the top's chain trace and shift fail; R5 (stitch fix of commit 05d9e8d): every chain runs from `scan_in` to `scan_out` (scan policy), chain trace and shift not run | met on R5 by the policy only |
+| Slew, capacitance, fanout | Liberty's and the SDC's | clean at both levels, with and without spares (worst data slew at ss: top 0.713 ns, spared top 0.713 ns, against the SDC's 0.75 ns) | met |
+| Scan chains, lockup latches, shift | 8 chains within 1%, a lockup latch at each change of clock | quad 623 to 624 flops, top 3,412 to 3,416 (0.12% apart); with spares 624 to 627 and 3,425 to 3,438 (0.38%); every chain shifts | met |
 | Mutants | 85% of the draw, 70% of the control draw | quad 90% (27 of 30), control 100%; top 96.7% (29 of 30), control 95% | met |
 
 Figures from the sign-off runs and `make checks` on the quad of run R1 and
-the top of run R3, unless R5 is named; the spared levels' reports are in
-`runs/signoff/`.
+the top of run R6, unless the spared levels are named; the spared levels'
+figures from their sign-off runs and `make checks_spares`; the reports are
+in `runs/signoff/`.
 
 ## Open items and weaknesses
 
 - Utilization: the specification's 55% is missed with the spares, 55.10%
   over all levels on the spared layouts of record; the flow's layouts
-  alone read 54.96% (project's check, `signoff/pending` row
+  alone read 54.97% (project's check, `signoff/pending` row
   `utilization`). The mends and the sector enables add about 8,000 um2 of
-  synthesized cells at the top, the spares 12,400 um2 over both levels;
+  synthesized cells at the top, the spares 12,100 um2 over both levels;
   release 1.3 stood at 54.97% with its spares. The recovery stage's aim
   (kept) took back 29,800 um2; the crossbar's flag taken from the pick
   cycle's ring (the same function, proved) gave 12,200 um2 less at
@@ -184,22 +200,31 @@ the top of run R3, unless R5 is named; the spared levels' reports are in
   is not visible at the pins. Only the project's latency check measures
   the read (9 and 8 cycles, 10 with one more register).
 - Spares: the plan's reach is missed only by the cells without hierarchy,
-  at the top 618.3 um against 200 um (input buffers and tie cells at the
+  at the top 622.5 um against 200 um (input buffers and tie cells at the
   west edge) and in the quad 167.3 um against 150 um (an output buffer at
   its east edge); the specification states each unit's reach. The plan's
-  length bound (15% or 30 um over the start length) is missed by 49 of 275
-  rerouted start nets at the top (at most 98.8 um over) and 5 of 37 in the
-  quad (15.1 um); timing and clocks pass at sign-off. The reach needs 94
-  clusters at the top, 2.0% of its synthesized cells, against the plan's
+  length bound (15% or 30 um over the start length) is missed by 46 of 275
+  rerouted start nets at the top (at most 73.9 um over) and 5 of 37 in the
+  quad (15.1 um); timing and clocks pass at sign-off. The reach needs 91
+  clusters at the top, 1.9% of its synthesized cells, against the plan's
   1%, and the chains' spare additions spread by three (10 to 13 a chain),
   where the specification asks for two where references allow. The
   channels' free met2 and met3 tracks for a later fix were not counted.
-  The top's spare power was not measured on R5 (`make spare_power` was not
-  run on it).
-- Scan chain 5 of run R3 (above) was found only by the project's scan
-  policy and chain trace; the sign-off run of the top without spares that
-  passed is R3's, and R5's top without spares has no sign-off run of its
-  own.
+  The spare flops' clock pins draw 467.6 uW at the top and 74.2 uW in
+  each quad at tt (`make spare_power`).
+- Scan chains are traced only by the project's scan policy and chain
+  trace: the sign-off command's checks do not trace them, and run R3
+  passed sign-off with chain 5 broken.
+- core_clk's insertion at ss is 4.487 ns on run R6 and 4.499 ns with its
+  spares, against the specification's 4.5 ns (flat clock check): 13 ps
+  and 1 ps of margin. On R3 it was 4.183 ns; R5 and R6 build the tree
+  again on the placement after the scan stitch's fix, and the cause of the
+  0.30 ns rise was not looked into.
+- Clock slew at tt is judged by the flow only in stage `5_5_clock_slew`,
+  after the recovery; it splits clock gates alone, and a leaf buffer's net
+  over the bound is listed but not mended (none on release 1.4's layouts).
+  The top's worst register reads 139.74 ps at sign-off, the stage's bound
+  being 140 ps.
 - The flow's own antenna check names one net, the tie of
   `u_quad2/nbr_hi_in[14]` (the quad's own met3 from its pin gives a
   side-area ratio of 677.9 against 400); the sign-off antenna check passes
