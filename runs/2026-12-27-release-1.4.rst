@@ -424,12 +424,12 @@ maps; every package read and check passes).
 CI
 --
 
-``.ci/run`` on a clean checkout of commit 0de2b1a with an empty HOME, at 4
-threads, beside the layout and sign-off runs: 17 passed, 1 failed
-(``policy_pickerel_xmux``: chain 5, which commit 05d9e8d mends), one listed
-miss (``equiv_pickerel_xmux``), in 6,313 s. Its ``check_cases`` step ran
-the latency case on the mended RTL: ``min_delay_read_latency_cycles 9 on
-the RTL ..., 10 with the extra register``, PASS. The later commits change
-the scan stitch, the spares' chain walk and final stage, the check cases'
-latency line, configurations' frozen tables and open items, documents and
-``runs/``; CI was not run again on them.
+``.ci/run`` on a clean checkout of commit ae318b1 with an empty HOME, at 4
+threads, beside the spared top's sign-off run: 18 passed, 0 failed, one
+listed miss (``equiv_pickerel_xmux``), in 5,929 s. Its ``check_cases`` step
+ran the latency case: ``min_delay_read_latency_cycles 9 on the RTL ..., 10
+with the extra register``, PASS. The later commits change only the README,
+the manuals and ``runs/``.
+
+An earlier run on commit 0de2b1a (before the stitch fix): 17 passed, 1
+failed (``policy_pickerel_xmux``: chain 5), one listed miss, in 6,313 s.

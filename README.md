@@ -127,7 +127,10 @@ checks, the frozen tables, the held wiring, the quad's abstract, scan
 chains (3,425 to 3,438 flops at the top, 624 to 627 in the quad) and
 shift, capture skew, clock trees (core_clk 4.499 ns insertion at ss, 1 ps
 under the limit), flat timing, IR share and four-state. `make handoff`
-passes and builds the package from the spared layouts.
+passes and builds the package from the spared layouts. CI (`.ci/run`, the
+README's `make test`) on a clean checkout of commit ae318b1 with an empty
+HOME: 18 steps passed, none failed, one listed miss (`equiv_pickerel_xmux`),
+in 5,929 s; the later commits change only documents and records.
 
 What is open or weak is listed under "Open items and weaknesses".
 
