@@ -465,11 +465,11 @@ built at commit ada6cd6.
        spare flip-flop against a lockup latch's falling edge, 0.509 ns in
        the quad.
 
-Faults mended in release 1.4
-----------------------------
+Faults mended in releases 1.4 and 1.5
+-------------------------------------
 
-Three faults of the RTL, each shown by a bench test, are mended in
-release 1.4. Releases 1.1, 1.2 and
+Four faults of the RTL, each shown by a bench test, are mended: F-1 to F-3
+in release 1.4, F-4 in release 1.5. Release 1.4 has F-4. Releases 1.1, 1.2 and
 1.3 have F-2 and F-3, release 1.1 has F-1 for delay writes, and releases
 1.2 and 1.3 have it for delay writes and disables. Those releases are no
 longer handed off and are built at commit ada6cd6 (records "Release 1.1",
@@ -526,11 +526,29 @@ longer handed off and are built at commit ada6cd6 (records "Release 1.1",
        leaves the lane on the word boundary and the lost words count
        nothing.
      - high
-     - The lane FIFO toggles ``lost_toggle`` for every second beat of a
-       run of dropped beats, and the toggle crosses to ``core_clk``
+     - The lane FIFO toggles ``lost_toggle`` for each whole word that it
+       drops (F-4), and the toggle crosses to ``core_clk``
        through its own ``xmux_sync2``. The quad counters keep a two-bit
        owed count per lane, which adds each lost word to the lane's error
        counter, so a lane counts exactly one lane error for each word lost
        at its FIFO. Mended in release 1.4.
      - ``lane_overflow`` (after ``resync``): each reply of a lane's error
        counter equals the words of that lane lost before the request
+   * - F-4
+     - A lane FIFO that is full in the middle of a word keeps the word's
+       first beat and drops its second. A run of dropped beats that
+       starts with a second beat then leaves that first beat in the FIFO,
+       and the reader joins it with the next second beat, which carries
+       no frame marker, into one word made of two words' beats. The lane
+       counts one lane error for two words. A slip of one beat on a lane
+       ahead of a lane beyond the deskew range makes such a run.
+     - high
+     - The lane FIFO takes a first beat only with two entries free, so
+       its second beat always finds room, and drops every beat without a
+       frame marker after a dropped beat up to the next first beat that it
+       takes. Words are dropped whole, and each whole word dropped toggles
+       ``lost_toggle`` once. Mended in release 1.5.
+     - ``lane_slip`` (after ``resync``): the lanes ahead of a lane that
+       slipped 8 beats, each with one extra beat, emit no word made of two
+       words, and count one lane error for each word lost and for each
+       framing fault read

@@ -212,11 +212,16 @@ Within the range no word is lost and no lane error is counted, in any phase
 of the quads.
 
 A lane that is more than 5 beats behind the earliest present lane can make
-the FIFOs of the lanes ahead of it overflow. A beat that reaches a full lane
-FIFO is dropped, and the word that it belongs to is lost. The lane counts one
-lane error for each word lost this way. A run of dropped beats counts one lane
-error for every two of its beats, and a run of odd length leaves a missing or
-extra frame marker at a read, which counts as such. This recurs every
+the FIFOs of the lanes ahead of it overflow. A lane FIFO takes a word's
+first beat only when it has room for the whole word, and then always has
+room for its second beat. A first beat that finds one free entry or none is
+dropped, with the second beat that follows it, and the word is lost. A beat
+without a frame marker that finds the FIFO full, or that follows a dropped
+beat, is dropped too. A word is so dropped whole or kept whole, and the lane
+stays on its word boundary. The lane counts one lane error for each word
+lost this way. A dropped beat that belongs to no whole word (a first beat
+followed by another first beat, or an extra beat) counts nothing, since it
+leaves no framing fault at a read. This recurs every
 few crossings for as long as the alignment lasts. The words of the latest
 lane are not lost. Every word that is emitted is a word that was sent,
 emitted once, with its own data, in its own crossing and to the sectors of

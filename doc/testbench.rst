@@ -10,7 +10,7 @@ DPI and writes no files. The lane-quad partition is tested where it stands,
 as ``dut.u_quad0`` to ``dut.u_quad2``, by the same runs.
 
 The bench is the locked bench in ``tb/`` with the patches
-``bench/10_sector_enables.patch`` to ``bench/60_chained_runs.patch``,
+``bench/10_sector_enables.patch`` to ``bench/70_lane_slip.patch``,
 which ``make bench`` (``bench/bench.mk``) applies in order to copies in
 ``build/bench/tb/``. A patch that does not apply stops the build. Both
 designs (``design.json`` and ``designs/xmux_quad.json``) name the two files
@@ -35,6 +35,12 @@ in ``build/bench/tb/``, and ``tb/`` stays as it is locked.
        words of a lane that may lose words.
    * - ``60_chained_runs.patch``
      - ``+then``: tests that follow another test in its run.
+   * - ``70_lane_slip.patch``
+     - Test ``lane_slip``, an extra beat on a lane, and the model's rule for
+       data words through an alignment whose crossing the bench finds.
+   * - ``80_skew_beyond.patch``
+     - The ``phases`` run's skew cases beyond the deskew range require lane
+       errors on the lanes ahead, not lost data words (see ``phases``).
 
 The bench runs in Verilator (``--binary --timing``) and in the team's
 four-state simulator. A run is chosen by plusargs and ends with the line
@@ -204,8 +210,12 @@ windows from one before the write to three after it. Before the model's
 where the cycle of its arbitration decides. A lane that is out
 of step sends only idle words. After a resync, lanes send idle words in the
 two windows that may still be read on the grid and in every window after the
-46 that the drain certainly takes. The model reports a stimulus error when a
-run breaks one of these rules.
+46 that the drain certainly takes, up to the alignment. Where the bench
+finds the alignment's crossing from the words emitted after it
+(``lane_slip``), data words may also come in those later windows: the
+alignment discards them, and any that is emitted matches no word of the
+model. The model reports a stimulus error when a run breaks one of these
+rules.
 
 Checks
 ------
@@ -313,7 +323,7 @@ Runs
 ----
 
 The sign-off command allows twelve bench runs, and both designs list
-twelve. Three of them chain a second test (see `Chained tests`_):
+twelve. Three of them chain further tests (see `Chained tests`_):
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +337,8 @@ twelve. Three of them chain a second test (see `Chained tests`_):
      - ``late``, then ``behind_edge``
    * - ``+test=reset +seed=7``
      - ``reset``
-   * - ``+test=resync +seed=8 +then=lane_overflow``
-     - ``resync``, then ``lane_overflow``
+   * - ``+test=resync +seed=8 +then=lane_overflow,lane_slip``
+     - ``resync``, then ``lane_overflow``, then ``lane_slip``
    * - ``+test=passthru +seed=9``, ``+test=phases +seed=10``
      - ``passthru``, ``phases``
    * - ``+test=sectors +seed=11 +then=sector_block``
@@ -337,9 +347,9 @@ twelve. Three of them chain a second test (see `Chained tests`_):
    * - ``+test=sector_sweep +seed=12``
      - ``sector_sweep``
 
-The tests of the locked bench are below; ``behind_edge`` and
-``lane_overflow`` follow them, and ``sector_block`` follows the runs of the
-sector enables.
+The tests of the locked bench are below; ``behind_edge``,
+``lane_overflow`` and ``lane_slip`` follow them, and ``sector_block``
+follows the runs of the sector enables.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +551,12 @@ sector enables.
        lanes of a quad present together, and both outcomes seen. At the edge
        of the deskew range, every word emitted and no lane error. Beyond it,
        every emitted word one that was sent, whole, once and to its own
-       sector, every word of the skewed lane emitted, and on each other
-       lane at least one lane error for every word lost.
+       sector, every word of the skewed lane emitted, on each other
+       lane at least one lane error for every word lost, and lane errors
+       counted on the lanes ahead. The lane FIFOs drop words whole, so the
+       lanes ahead lose the backlog over their 16 beats while the alignment
+       holds them, which are idle words in these cases, and then stay on
+       their word boundary: a data word may or may not be lost.
    * - ``behind_edge`` (after ``late``, seed 6)
      - A reset of its own; every sector at delay 45, and partition s of
        every lane mapped to sector s alone. First 40 windows with one data
@@ -585,6 +599,33 @@ sector enables.
        least one word is lost. Prints ``overflow_lane0_lost_words`` to
        ``overflow_lane10_lost_words``, ``overflow_lost_words`` and
        ``overflow_checked_replies``.
+   * - ``lane_slip`` (after ``lane_overflow``, seed 8)
+     - A reset of its own, with lane l skewed by 3 - (l mod 4) beats and
+       lane 11 by 3, within the deskew range; partitions 0 to 4 of every lane
+       mapped to sectors 0 to 4, one each, and sectors 0 to 4 at delay 20.
+       Then lane 11 gains eight beats and lane 3 sends a resync, and from 8
+       crossings after the resync every lane sends a data word of delay
+       field 7 in every crossing, partition (c + l) mod 5, with the lane in
+       its strips. The alignment waits for lane 11 while the lane FIFOs of
+       lanes 0 to 10 fill. Each of lanes 0 to 10 sends one extra beat
+       without a frame marker after its word of crossing 59 after the
+       resync. Lane 11 reads the lane-error counters of lanes 0 to 10 in
+       crossings 95 to 105 after the resync, the data go on to crossing
+       117, and a reset ends the skew. The bench finds the alignment's first
+       crossing, X + 3, as the first crossing of lane 11 that a sector
+       emitted after the resync.
+     - The model's compare over the whole run: every emitted word is a word
+       that was sent, whole, in its crossing and to its sector. X + 3 lies
+       after the 46 crossings that the drain takes, and the extra beats
+       follow the word of X + 3 or one of the six after it, so that they
+       are among the 16 beats that each FIFO holds. For each of lanes 0 to
+       10, one reply of its lane-error counter, which equals the lane's
+       words lost in earlier windows than the request's plus the framing
+       faults of the model's reader up to it, or more by words lost in the
+       six windows after it. At least one word is lost. Prints
+       ``slip_extra_after_first_word`` (crossings from X + 3 to the extra
+       beats' word), ``slip_lost_words``, ``slip_framing_faults`` and
+       ``slip_lane_errors``.
 
 Chained tests
 ~~~~~~~~~~~~~
@@ -592,8 +633,8 @@ Chained tests
 A run's plusargs may add ``+then=NAME[,NAME]``. The named tests follow the
 run's first test in the same run, in order, each from a reset of its own,
 with the run's seed and one model over the whole run. Only
-``sector_block``, ``behind_edge`` and ``lane_overflow`` can follow another
-test, and each can also be a run's first test. Any other name is a bench
+``sector_block``, ``behind_edge``, ``lane_overflow`` and ``lane_slip`` can
+follow another test, and each can also be a run's first test. Any other name is a bench
 error. The bench prints ``BENCH test NAME follows in the same run`` for
 each. At the end of the run the model compares the whole run, the
 end-of-run checks of the named tests run, and then those of the first
@@ -695,7 +736,9 @@ Figures
 -------
 
 From the RTL at revision bab5a77 and the bench at revision 0de7c24 (the
-skew figures from the bench that added the skew cases), in the bench check
+skew figures from the RTL and bench of release 1.5, whose lane FIFOs drop
+words whole; the other figures of this table are the same there), in the
+bench check
 of ``signoff run signoff/pickerel_xmux.toml --only
 bench,coverage,mutants``, which runs the sign-off seeds with
 ``+period_ns=9.98``. Another draw of mutants (``--seed N``) gives the same
@@ -746,12 +789,12 @@ bench figures.
      - ``overload``
    * - ``skew2_lane6_8beats_lost_words``, ``skew3_lane1_8beats_lost_words``,
        ``skew4_lane9_8beats_lost_words``
-     - 73, 117 and 110 of the 1,100 words of the other eleven lanes, none of
+     - 0 of the 1,100 words of the other eleven lanes in each case, none of
        the skewed lane's
      - ``phases``
    * - ``skew_beyond_lost_words``, ``skew_beyond_lane_errors``
-     - 300 words lost and 439 lane errors counted on the lanes ahead, over
-       the three cases
+     - 0 data words lost and 33 lane errors counted on the lanes ahead (idle
+       words lost while the alignment holds them), over the three cases
      - ``phases``
 
 In the ``late`` run the six sector late counters read 16,984 to 17,008

@@ -171,16 +171,25 @@ the read pointer's has.
      - One ``core_clk`` cycle for each change of the synchronized lost-word
        toggle.
 
-Lost words. On ``fwd_clk``, ``drop_odd`` marks the odd beats of a run of
-beats dropped at consecutive edges, and each even beat of the run toggles
-``lost_toggle``, so a run of 2k or 2k + 1 beats toggles it k times. The odd
-beat of a run of odd length leaves a missing or extra frame marker, which
-the reader counts. A lane so counts one lane error for each word lost at
-its FIFO. The toggle changes at most once in two ``fwd_clk`` cycles
-(24.95 ns), so ``core_clk`` samples every value. It crosses to
-``core_clk`` through its own ``xmux_sync2`` (``u_lost_sync``), and ``lost``
-is high for one ``core_clk`` cycle after each change of the synchronized
-toggle.
+Write side. The FIFO takes a beat with its frame marker (a word's first
+beat) only while at least two entries are free, so the beat after it always
+finds room and no first beat stays in the FIFO without its own second beat.
+A beat without a frame marker is taken while an entry is free and the beat
+before it was taken. ``last_dropped`` marks a beat that was not taken, so
+every beat without a frame marker after it is dropped up to the next first
+beat that the FIFO takes: a word is dropped whole or kept whole.
+
+Lost words. ``frame_dropped`` marks a first beat that was not taken. When
+the next beat carries no frame marker, the two are a whole word lost, and
+``lost_toggle`` changes. A dropped beat that belongs to no whole word (a
+first beat followed by another first beat, an extra beat) leaves no framing
+fault for the reader and counts nothing. A lane so counts one lane error
+for each whole word lost at its FIFO. The toggle changes at most once in
+two ``fwd_clk`` cycles (24.95 ns), since a change needs a first beat and a
+beat without a frame marker after it, so ``core_clk`` samples every value.
+It crosses to ``core_clk`` through its own ``xmux_sync2``
+(``u_lost_sync``), and ``lost`` is high for one ``core_clk`` cycle after
+each change of the synchronized toggle.
 
 Depth. The FIFO is also the deskew buffer for the grid, so it must hold
 every beat between its write and the moment the writer sees its slot free.

@@ -16,8 +16,13 @@ module xmux_lane_fifo (
     reg  [4:0]  write_gray;
     wire [4:0]  read_gray_sync;
     wire        full;
+    wire        last_free;
+    wire        frame;
+    wire        take;
     wire [4:0]  write_count_next;
-    reg         drop_odd;
+    wire [4:0]  write_gray_next;
+    reg         frame_dropped;
+    reg         last_dropped;
     reg         lost_toggle;
     wire        lost_toggle_sync;
     reg         lost_toggle_seen;
@@ -31,31 +36,41 @@ module xmux_lane_fifo (
 
     wire [16:0] entry [0:15];
 
-    // write side: a beat that finds the fifo full is dropped
+    // Write side. The fifo takes a first beat (frame marker set) only with room for its word, so
+    // the beat after it always finds room and no first beat stays without its own second beat. A
+    // beat that the fifo does not take is dropped, and so is every beat without a frame marker
+    // after it, up to the next first beat that it takes: a word is dropped whole or not at all.
+    assign frame = beat[16];
     assign full = write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]};
+    assign last_free = write_gray_next == {~read_gray_sync[4:3], read_gray_sync[2:0]};
+    assign take = frame ? !(full || last_free) : !(full || last_dropped);
     assign write_count_next = write_count + 5'd1;
+    assign write_gray_next = write_count_next ^ {1'b0, write_count_next[4:1]};
 
     always @(posedge fwd_clk or negedge fwd_rst_n) begin
         if (!fwd_rst_n) begin
             write_count <= 5'd0;
             write_gray <= 5'd0;
-        end else if (!full) begin
+        end else if (take) begin
             write_count <= write_count_next;
-            write_gray <= write_count_next ^ {1'b0, write_count_next[4:1]};
+            write_gray <= write_gray_next;
         end
     end
 
-    // lost words: every second beat of a run of dropped beats toggles lost_toggle, one lane error
-    // for each word that the run takes whole. The odd beat of a run leaves a missing or extra frame
-    // marker, which the reader counts. The toggle changes at most once in two fwd_clk cycles, so
+    // Lost words: a dropped first beat followed by a beat without a frame marker is a whole word
+    // lost, and toggles lost_toggle, one lane error. A dropped beat that belongs to no whole word
+    // (a first beat followed by another first beat, an extra beat) counts nothing, as it leaves no
+    // framing fault for the reader. The toggle changes at most once in two fwd_clk cycles, so
     // core_clk samples every level.
     always @(posedge fwd_clk or negedge fwd_rst_n) begin
         if (!fwd_rst_n) begin
-            drop_odd <= 1'b0;
+            last_dropped <= 1'b0;
+            frame_dropped <= 1'b0;
             lost_toggle <= 1'b0;
         end else begin
-            drop_odd <= full && !drop_odd;
-            lost_toggle <= lost_toggle ^ (full && drop_odd);
+            last_dropped <= !take;
+            frame_dropped <= frame && !take;
+            lost_toggle <= lost_toggle ^ (frame_dropped && !frame);
         end
     end
 
@@ -68,7 +83,7 @@ module xmux_lane_fifo (
 
             xmux_clock_gate u_gate (
                 .clk     (fwd_clk),
-                .enable  (!full && write_count[3:0] == i),
+                .enable  (take && write_count[3:0] == i),
                 .scan_en (scan_en),
                 .gclk    (entry_clk)
             );
