@@ -9,6 +9,8 @@ SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
 
 # place and route
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+# procedures of the layout stages that use laypnr's own commands
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # extraction, one corner a process
 export EXTRACT = openroad -no_splash -threads 2 -exit
