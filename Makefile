@@ -52,7 +52,7 @@ FLOW_VARS := LEVEL TOP RTL_FILES BLACKBOXES KEEP_MODULES GROUP_MODULES MACRO_LEF
 	SYNTH_EFFORT TECH_LEF SC_LEF SC_GDS PLATFORM_DIR KLAYOUT_TECH
 
 # inputs of every stage
-COMMON_INPUTS = $(B)/flow.vars tools/tools.mk flow/common/load.tcl flow/common/extract.tcl \
+COMMON_INPUTS = $(B)/flow.vars tools/tools.mk tools/pnr_hooks.tcl flow/common/load.tcl flow/common/extract.tcl \
 	flow/$(LEVEL)/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_INPUTS)
 
 # A stage runs again only when the sha256 sums of its inputs change, whatever

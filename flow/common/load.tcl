@@ -21,6 +21,9 @@ foreach corner $corners {
 
 source flow/$level/settings.tcl
 
+# procedures that use a tool's own commands (tools/)
+foreach hooks [env_list PNR_HOOKS] { source $hooks }
+
 proc read_kit_lefs {} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)

@@ -4,6 +4,29 @@ set tree_built 1
 load_stage 5_3_eco
 file delete $reports/5_4_recover_drc.rpt
 
+# standard-cell area without taps, fill and macros, in um2
+proc cell_area_um2 {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE"} {
+            set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {$area / ($dbu * $dbu)}
+}
+
+# one try of the recovery at an aim in ns, 1 if it saved area; tools/ may
+# give a form that undoes a try that was taken back
+if {[info commands recovery_try] eq ""} {
+    proc recovery_try {aim area_proc} {
+        set before [$area_proc]
+        repair_timing -recover_power 100 -setup_margin $aim
+        expr {[$area_proc] < $before}
+    }
+}
+
 # Slack beyond the recovery margin goes back as area and power: cells on
 # such paths are sized down, on the extracted parasitics of the ECO stage.
 # The clock tree keeps its cells, since its delays are planned. The held
@@ -20,12 +43,22 @@ if {[info exists recover_setup_margin]} {
     set_dont_touch $clock_cells
     report_figures 5_4_recover_before
     global_route -start_incremental
-    # On the top's run R1 (+0.121 ns after the ECO stage) the recovery
-    # sized nothing at a margin of 0.08 ns, and at 0.05 ns it ended at
-    # +0.009 ns and was taken back whole (RSZ-9930). At 0.13 ns it kept
-    # 29,800 um2 and ended at +0.132 ns, so it aims 0.05 ns above the
-    # margin that the rounds below keep.
-    repair_timing -recover_power 100 -setup_margin [expr {$recover_setup_margin + 0.05}]
+    # The sizer takes a recovery back whole when its worst slack ends under
+    # the aim, and where it ends is not monotonic in the aim. On a top at
+    # +0.132 ns after the ECO stage, aims of 0.13 and 0.10 ns ended at
+    # +0.102 and +0.098 ns and were taken back, while 0.12 and 0.09 ns each
+    # kept 25,200 um2; on the top of 1.4's run R1 (+0.121 ns) 0.05 ns ended
+    # at +0.009 ns. So the aims step down from 0.05 ns above the margin that
+    # the rounds below keep to that margin, and the first that saves area
+    # stays.
+    set recover_start [cell_area_um2]
+    foreach extra {0.05 0.04 0.03 0.02 0.01 0.0} {
+        set aim [expr {$recover_setup_margin + $extra}]
+        set kept [recovery_try $aim cell_area_um2]
+        puts [format "recovery at an aim of %.2f ns: %.0f um2 saved, worst setup slack %.3f ns" \
+            $aim [expr {$recover_start - [cell_area_um2]}] [worst_slack -max -corner $slow_corner]]
+        if {$kept} break
+    }
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement

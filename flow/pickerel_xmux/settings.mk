@@ -9,9 +9,12 @@ SCAN_OUTPUTS := scan_out
 CLOCK_PORTS := core_clk fwd_clk0 fwd_clk1 fwd_clk2 bx_clk
 SCAN_ENABLE := scan_en
 FLOW_TARGETS := route
-# High effort, because medium relaxed core_clk on the arbiter's pick path
-# and left the heads' ring index adders as ripple chains.
-SYNTH_EFFORT := high
+# Not medium, which relaxed core_clk on the arbiter's pick path and left the
+# heads' ring index adders as ripple chains. Max searches longer on the
+# sized cells than high, for a smaller netlist: 2,769 um2 and 435 cells
+# less at synthesis, and 7,532 um2 less at the end of the flow, in the
+# runs of release 1.5 (record "Release 1.5", runs U5 and U6).
+SYNTH_EFFORT := max
 
 # quad views
 QUAD_VIEWS ?= build/xmux_quad/views

@@ -50,7 +50,11 @@ set met5_pitch 100.0
 set macro_grid_halo 2.0
 
 # placement
-set place_density 0.60
+# A denser placement keeps the units' nets shorter: the placer's buffers on
+# long nets are the largest share of the top's cells after the synthesized
+# logic (119,377 um2 on 1.4's run R6). At 0.65 the top ended 6,459 um2
+# smaller than at 0.60 (record "Release 1.5", runs U1 and U3).
+set place_density 0.65
 set region_type INCLUSIVE
 set output_register_margin 4.0
 # length of the soft blockage at the mouth of channel M
@@ -141,9 +145,14 @@ set recover_setup_margin 0.08
 set output_buffer_cell sky130_fd_sc_hd__buf_4
 
 # repair keeps slew and capacitance this many percent under their limits,
-# for the extracted wires to come
-set slew_margin 20
-set cap_margin 20
+# for the extracted wires to come; the ECO rounds judge both on the
+# extracted layout, and the final stage's report with the held ports free,
+# as sign-off does. 20% cost buffers and larger drivers on every long net,
+# against a miss of 2.2% (1.533 ns against 1.5 ns) that sign-off once found
+# without a margin; at 10% the top ended 4,890 um2 smaller (record
+# "Release 1.5", runs U1 and U4).
+set slew_margin 10
+set cap_margin 10
 
 # ports that a mode holds by case analysis
 set held_ports {test_mode scan_en rst_n}

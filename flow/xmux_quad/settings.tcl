@@ -33,6 +33,11 @@ set clock_balance_step 0.25
 # repair, in ns
 set setup_margin 0.1
 set hold_margin 0.1
+# After the ECO stage, the recovery stage sizes cells down on paths whose
+# setup slack at ss exceeds this margin in ns; the chip's utilization
+# counts each quad's cells three times. On release 1.5's quad (run S1,
+# +0.490 ns after the ECO stage) it took back 2,292 um2.
+set recover_setup_margin 0.1
 
 # port buffers and diodes
 set output_buffer_cell sky130_fd_sc_hd__buf_4
