@@ -88,7 +88,7 @@ $(B)/1_synth.v: $(B)/flow.vars $(LEVEL_INPUTS) FORCE
 # layout stages: $(1) stage, $(2) script, $(3) stage before
 STAGE_FILES_floorplan := flow/common/pins.tcl flow/$(LEVEL)/pins.tcl
 STAGE_FILES_global_place := flow/common/place.tcl
-STAGE_FILES_place_repair := flow/common/place.tcl
+STAGE_FILES_place_repair := flow/common/place.tcl flow/common/held_ports.tcl
 STAGE_FILES_cts := flow/common/clock_sinks.tcl flow/common/clock_tree.tcl
 STAGE_FILES_finish := flow/common/place.tcl flow/common/pins.tcl flow/common/held_ports.tcl
 STAGE_FILES_recover := flow/common/held_ports.tcl

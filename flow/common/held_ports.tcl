@@ -42,3 +42,25 @@ proc free_held_ports {} {
     }
     set_mode func
 }
+
+# The buffer at each held port stays from the port buffers' stage on: under
+# case analysis its net has no timing, so the placer's repair sees no use
+# in it. On the quad of run S1 it took out the buffer of rst_n, and
+# sign-off, which asks for a buffer at every switching port, failed that
+# port. Returns how many buffers it holds.
+proc keep_held_port_buffers {} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach port $::held_ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+                set_dont_touch [sta::find_instance [$inst getName]]
+                incr kept
+            }
+        }
+    }
+    return $kept
+}

@@ -22,6 +22,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "ports buffered one by one: $added"
 
+# The held ports' buffers stay (flow/common/held_ports.tcl).
+source flow/common/held_ports.tcl
+puts "held ports' buffers kept: [keep_held_port_buffers]"
+
 # partition input diodes
 if {[info exists port_diode_cell]} {
     source flow/common/place.tcl

@@ -68,6 +68,7 @@ if {[info exists recover_setup_margin]} {
     detailed_route -output_drc $reports/5_4_recover_drc.rpt -droute_end_iter 64
     repair_routed_antennas $reports/5_4_recover_antennas.rpt $reports/5_4_recover_drc.rpt
     unset_dont_touch $clock_cells
+    keep_held_port_buffers
 }
 
 # New routes can take a path below the margin, which the ECO rounds restore.
