@@ -47,12 +47,13 @@ if {[info exists recover_setup_margin]} {
     # the aim, and where it ends is not monotonic in the aim. On a top at
     # +0.132 ns after the ECO stage, aims of 0.13 and 0.10 ns ended at
     # +0.102 and +0.098 ns and were taken back, while 0.12 and 0.09 ns each
-    # kept 25,200 um2; on the top of 1.4's run R1 (+0.121 ns) 0.05 ns ended
-    # at +0.009 ns. So the aims step down from 0.05 ns above the margin that
-    # the rounds below keep to that margin, and the first that saves area
-    # stays.
+    # kept 25,200 um2; on another at +0.099 ns every aim from 0.04 to
+    # 0.17 ns was taken back and 0.19 ns kept 19,827 um2. So the aims step
+    # down from 0.05 ns above the margin that the rounds below keep to that
+    # margin, then up from 0.06 to 0.14 ns above it, and the first that
+    # saves area stays.
     set recover_start [cell_area_um2]
-    foreach extra {0.05 0.04 0.03 0.02 0.01 0.0} {
+    foreach extra {0.05 0.04 0.03 0.02 0.01 0.0 0.06 0.07 0.08 0.09 0.10 0.11 0.12 0.13 0.14} {
         set aim [expr {$recover_setup_margin + $extra}]
         set kept [recovery_try $aim cell_area_um2]
         puts [format "recovery at an aim of %.2f ns: %.0f um2 saved, worst setup slack %.3f ns" \
