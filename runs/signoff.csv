@@ -289,19 +289,19 @@ xmux_quad,bench_min_delay_latency_words_draw0,341
 xmux_quad,bench_min_delay_latency_words_draw1,341
 xmux_quad,bench_min_delay_latency_words_draw2,341
 xmux_quad,bench_min_delay_latency_words_draw3,372
-xmux_quad,bench_overflow_checked_replies,21
-xmux_quad,bench_overflow_lane0_lost_words,6
-xmux_quad,bench_overflow_lane10_lost_words,1
-xmux_quad,bench_overflow_lane1_lost_words,13
-xmux_quad,bench_overflow_lane2_lost_words,8
-xmux_quad,bench_overflow_lane3_lost_words,16
-xmux_quad,bench_overflow_lane4_lost_words,2
-xmux_quad,bench_overflow_lane5_lost_words,13
-xmux_quad,bench_overflow_lane6_lost_words,1
-xmux_quad,bench_overflow_lane7_lost_words,15
-xmux_quad,bench_overflow_lane8_lost_words,2
-xmux_quad,bench_overflow_lane9_lost_words,18
-xmux_quad,bench_overflow_lost_words,95
+xmux_quad,bench_overflow_checked_replies,22
+xmux_quad,bench_overflow_lane0_lost_words,5
+xmux_quad,bench_overflow_lane10_lost_words,5
+xmux_quad,bench_overflow_lane1_lost_words,4
+xmux_quad,bench_overflow_lane2_lost_words,5
+xmux_quad,bench_overflow_lane3_lost_words,4
+xmux_quad,bench_overflow_lane4_lost_words,5
+xmux_quad,bench_overflow_lane5_lost_words,5
+xmux_quad,bench_overflow_lane6_lost_words,5
+xmux_quad,bench_overflow_lane7_lost_words,5
+xmux_quad,bench_overflow_lane8_lost_words,5
+xmux_quad,bench_overflow_lane9_lost_words,4
+xmux_quad,bench_overflow_lost_words,52
 xmux_quad,bench_overload_burst_emitted,287
 xmux_quad,bench_overload_burst_sector_drops,0
 xmux_quad,bench_overload_burst_staging_overflows,0
@@ -328,11 +328,15 @@ xmux_quad,bench_sectors_disable_crossings_none,67
 xmux_quad,bench_sectors_disable_crossings_whole,26
 xmux_quad,bench_sectors_disable_delay_write_pairs,0
 xmux_quad,bench_sectors_disable_first_missing_beat_at_8,15
-xmux_quad,bench_skew2_lane6_8beats_lost_words,73
-xmux_quad,bench_skew3_lane1_8beats_lost_words,117
-xmux_quad,bench_skew4_lane9_8beats_lost_words,110
-xmux_quad,bench_skew_beyond_lane_errors,439
-xmux_quad,bench_skew_beyond_lost_words,300
+xmux_quad,bench_skew2_lane6_8beats_lost_words,0
+xmux_quad,bench_skew3_lane1_8beats_lost_words,0
+xmux_quad,bench_skew4_lane9_8beats_lost_words,0
+xmux_quad,bench_skew_beyond_lane_errors,33
+xmux_quad,bench_skew_beyond_lost_words,0
+xmux_quad,bench_slip_extra_after_first_word,0
+xmux_quad,bench_slip_framing_faults,11
+xmux_quad,bench_slip_lane_errors,40
+xmux_quad,bench_slip_lost_words,29
 xmux_quad,bench_stopped_clock_lane4_errors,9
 xmux_quad,bench_stopped_clock_lane5_errors,9
 xmux_quad,bench_stopped_clock_lane6_errors,9
@@ -341,19 +345,19 @@ xmux_quad,bench_workload_data_words,3462
 xmux_quad,bench_workload_duplicate_copies,138
 xmux_quad,bench_workload_end_ns,12225
 xmux_quad,bench_workload_start_ns,5239
-xmux_quad,cell_area_um2,217452
+xmux_quad,cell_area_um2,217783
 xmux_quad,core_area_um2,361810
 xmux_quad,die_area_um2,373318
-xmux_quad,excepted_endpoints,1532
+xmux_quad,excepted_endpoints,1536
 xmux_quad,exceptions,29
-xmux_quad,hold_slack_ns,0.100797
+xmux_quad,hold_slack_ns,0.122469
 xmux_quad,max_delays_ns,54.98
 xmux_quad,period_ns,9.98
-xmux_quad,power_mw,14.0054
-xmux_quad,setup_slack_ns,0.522997
-xmux_quad,synth_cells,13334
-xmux_quad,timed_endpoints,22148
-xmux_quad,wire_length_um,630830
+xmux_quad,power_mw,14.3795
+xmux_quad,setup_slack_ns,0.193301
+xmux_quad,synth_cells,13391
+xmux_quad,timed_endpoints,22170
+xmux_quad,wire_length_um,683891
 xmux_quad_spares,bench_behind_edge_single_words_emitted_parity0,20
 xmux_quad_spares,bench_behind_edge_single_words_emitted_parity1,20
 xmux_quad_spares,bench_behind_edge_single_words_sent_parity0,20
