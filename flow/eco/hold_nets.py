@@ -43,6 +43,48 @@ def routing_widths(tech_lef):
     return widths
 
 
+# The routing layers of each via of the tech LEF, for paths that go on
+# after a via.
+def via_layers(tech_lef, routing):
+    vias = {}
+    via = None
+    with open(tech_lef) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "VIA" and len(words) >= 2:
+                via = words[1]
+                vias[via] = []
+            elif words[0] == "END" and via and words[1:2] == [via]:
+                via = None
+            elif via and words[0] == "LAYER" and words[1] in routing:
+                vias[via].append(words[1])
+    return vias
+
+
+# A path that goes on after a via becomes two: one that ends at the via, and
+# one from the via's point on its other layer (the final stage's own wiring
+# of a net writes such paths).
+def split_at_vias(path, vias):
+    layer = path[0]
+    words = path[1:]
+    last = None
+    for i, word in enumerate(words):
+        if word == "(":
+            end = words.index(")", i)
+            x = words[i + 1] if words[i + 1] != "*" else last[0]
+            y = words[i + 2] if words[i + 2] != "*" else last[1]
+            last = (x, y)
+        elif word in vias and i + 1 < len(words) and words[i + 1] == "(" and last is not None:
+            others = [other for other in vias[word] if other != layer]
+            if len(others) != 1:
+                raise Unsupported(f"via {word} on layer {layer} has no single other layer")
+            rest = [others[0], "(", last[0], last[1], ")"] + words[i + 1:]
+            return [[layer] + words[:i + 1]] + split_at_vias(rest, vias)
+    return [path]
+
+
 def section(lines, name):
     first = next((i for i, line in enumerate(lines) if line.startswith(name + " ")), None)
     if first is None:
@@ -192,6 +234,7 @@ def main():
     if units is None:
         fail("ECO_DEF_IN has no UNITS line")
     default_widths = {layer: round(width * units) for layer, width in routing_widths(os.environ["TECH_LEF"]).items()}
+    vias = via_layers(os.environ["TECH_LEF"], set(default_widths) | {"li1"})
     rules = nondefault_rules(lines)
     nets_first, nets_last = section(lines, "NETS")
     special_first, special_last = section(lines, "SPECIALNETS")
@@ -229,7 +272,7 @@ def main():
         for group in wiring:
             if group[0] == "NOSHIELD":
                 fail(f"net {name} has NOSHIELD wiring, which cannot be held")
-            for path in split_paths(group):
+            for path in [part for whole in split_paths(group) for part in split_at_vias(whole, vias)]:
                 try:
                     wire, patches = special_path(path, default_widths, rules.get(rule_name, {}), rules)
                 except (Unsupported, IndexError, ValueError) as error:

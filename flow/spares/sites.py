@@ -479,6 +479,9 @@ def main():
         # to 40 um came back 30 to 120 um longer, and one reached 159.7 ps
         # of clock slew at tt).
         tries = [(near, slack, r) for near in (FLOP_NEAR, FLOP_REACH) for slack in (1, 3) for r in order]
+        # Then on any chain: on the top of run U7 no chain within three of
+        # the lowest had a reference left for cluster 68.
+        tries += [(FLOP_REACH, len(references), r) for r in order]
         for near, slack, (name, rx, ry, chain, nxt, leaf, loads) in tries:
             if flop is not None:
                 break
