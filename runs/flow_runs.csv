@@ -95,3 +95,22 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-27,pickerel_xmux,R6 R5 from the recovery stage on: held ports' trees kept by the recovery; clock slew stage (2 gates split),5_4_recover,0.081,0.000,0.137,,0,781974,60.0,77380
 2026-12-27,pickerel_xmux,R6 (layout of record),6_final,0.081,0.000,0.137,,0,782019,60.0,77382
 2026-12-27,pickerel_xmux_spares,spares on R6 (91 clusters; layout of record),6_final,0.079,0.000,0.073,,0,790494,60.1,78457
+2026-12-28,xmux_quad,S1 mended lane FIFO (commit 148effb) with the recovery at 0.1 ns,5_3_eco,0.490,0.000,0.090,,0,217818,62.0,15817
+2026-12-28,xmux_quad,S1 (its sign-off run failed the port buffer of rst_n; superseded by S4),6_final,0.144,0.000,0.130,,0,216878,61.7,16172
+2026-12-28,xmux_quad,S2 S1 with synthesis at high effort (probe; not kept),6_final,0.126,0.000,0.136,,0,216474,61.6,16144
+2026-12-28,xmux_quad,S3 S1 with synthesis at max effort (probe; not kept),6_final,0.145,0.000,0.125,,0,216822,61.7,16109
+2026-12-28,xmux_quad_spares,spares on S1 (12 clusters; superseded),6_final,0.102,0.000,0.125,,0,218004,62.0,16316
+2026-12-28,pickerel_xmux,U1 1.4 settings on S1's views,5_3_eco,0.132,0.000,0.146,,0,806539,60.2,78534
+2026-12-28,pickerel_xmux,U1 recovery tries on its ECO database (0.12 ns kept),5_4_recover,0.124,0.000,0.138,,0,782787,60.0,78885
+2026-12-28,pickerel_xmux,U2 U1 with slack spent for area in placement and repair (stopped after the recovery),5_3_eco,0.074,0.000,0.139,,0,798686,60.2,78630
+2026-12-28,pickerel_xmux,U3 U1 with placement density 0.65,5_3_eco,0.041,0.000,0.135,,0,795485,60.1,78914
+2026-12-28,pickerel_xmux,U3 recovery tries on its ECO database (0.13 ns kept),5_4_recover,0.119,0.000,0.135,,0,776328,59.9,79284
+2026-12-28,pickerel_xmux,U4 U1 with slew and capacitance margins 10%,5_3_eco,0.110,0.000,0.149,,0,798249,60.2,77971
+2026-12-28,pickerel_xmux,U4 recovery tries on its ECO database (0.12 ns kept),5_4_recover,0.086,0.000,0.147,,0,777897,59.9,77999
+2026-12-28,pickerel_xmux,U5 U3 and U4,6_final,0.116,0.000,0.139,,0,776506,59.9,77120
+2026-12-28,pickerel_xmux,U6 U5 with synthesis at max effort (commit 819a92d),5_3_eco,0.106,0.000,0.143,,0,786393,60.0,77287
+2026-12-28,pickerel_xmux,U6 (on S1's views; superseded by U7),6_final,0.110,0.000,0.142,,0,768974,59.8,77433
+2026-12-28,pickerel_xmux_spares,spares on U6 (94 clusters; superseded),6_final,0.077,0.000,0.142,,0,777822,59.9,78565
+2026-12-28,xmux_quad,S4 S1 with the held ports' buffers kept (commit 7dd9075; layout of record),6_final,0.111,0.000,0.123,,0,217307,61.8,16326
+2026-12-28,pickerel_xmux,U7 U6 on S4's views with the held ports' buffers kept,5_3_eco,0.099,0.000,0.143,,1,779281,59.9,75417
+2026-12-28,pickerel_xmux,U7 (commit f8fac28: recovery at 0.19 ns; stg0_valid of u_quad2 drawn in the final stage; layout of record),6_final,0.105,0.000,0.143,,0,759821,59.7,75453

@@ -1,0 +1,328 @@
+Release 1.5
+===========
+
+Release 1.5 mends a fault of the lane FIFO at the ports (F-4 of the design
+review) and lays out both levels again, with the spares as ECOs on the new
+layouts, so that utilization over all levels meets the specification's 55%
+with the spares. Every run below is at 4 threads in the project's build.
+
+Mend
+----
+
+``xmux_lane_fifo.v`` dropped each beat that found the FIFO full. When a
+run of dropped beats began with a word's second beat, the word's first
+beat stayed in the FIFO, and ``xmux_lane_reader.v`` joined it with the
+next second beat, which carries no frame marker, into one word made of
+the beats of two words. The lost-word toggle counted one lane error for
+every two dropped beats, so such a run counted one error for two words.
+
+The FIFO now takes a first beat only while two entries are free, so its
+second beat always finds room. A beat that it does not take is dropped,
+and so is every beat without a frame marker after it, up to the next first
+beat that it takes. Words are dropped whole, and each whole word dropped
+(a dropped first beat followed by a beat without a frame marker) toggles
+``lost_toggle`` once. A dropped beat that belongs to no whole word counts
+nothing, since it leaves no framing fault at a read. The toggle still
+changes at most once in two ``fwd_clk`` cycles.
+
+Test ``lane_slip`` (``bench/70_lane_slip.patch``, after ``lane_overflow``
+in the run ``+test=resync +seed=8``): lanes 0 to 10 within the deskew
+range, lane 11 slips 8 beats, a resync, data words in every crossing, and
+one extra beat without a frame marker on each of lanes 0 to 10 after its
+word of X + 3. The bench was built with the RTL of commit 585a2bf and with
+the mended FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - RTL of 585a2bf
+     - Mended RTL
+   * - ``+test=resync +seed=8 +then=lane_overflow,lane_slip``
+     - BENCH FAIL, 5 model mismatches, 1 bench error (``sector 0 emitted
+       unexpected word 26c7c06d (crossing 860)``)
+     - BENCH PASS, 0 mismatches; 29 words lost, 11 framing faults, 40 lane
+       errors
+   * - ``+test=lane_slip +seed=1``
+     - BENCH FAIL, 6 mismatches, 4 bench errors (``lane 9 lost 6 words and
+       had 1 framing faults before its read in window 1205 and counted 6
+       lane errors``)
+     - BENCH PASS, 28 lost, 11 framing faults, 39 lane errors
+   * - ``+test=lane_slip +seed=2``
+     - BENCH FAIL, 5 mismatches, 1 bench error
+     - BENCH PASS, 29 lost, 40 lane errors
+   * - ``+test=lane_slip +seed=3``
+     - BENCH FAIL, 8 mismatches, 6 bench errors
+     - BENCH PASS, 30 lost, 41 lane errors
+
+In the first draw of seed 1 the unexpected word 3b03c011 has the first
+beat of the lane's word of X + 10 and the second beat of its word of
+X + 11.
+
+The ``phases`` run's skew cases beyond the deskew range required at least
+one data word lost. With words dropped whole, the lanes ahead of the
+skewed lane drop the backlog over their FIFO's 16 beats while the
+alignment holds them; in those cases these are idle words, since the data
+words begin after the alignment, and the lanes then stay on their word
+boundary, so no data word is lost. On the mended RTL the locked check
+ended ``beyond the deskew range 0 words lost and 33 lane errors counted``
+(on 585a2bf: 300 words lost, 439 lane errors). ``bench/80_skew_beyond.patch``
+requires lane errors there instead; every other check of the skew cases
+stays (each emitted word one that was sent, the skewed lane's words all
+emitted, at least one lane error for each word lost).
+
+``signoff run signoff/pickerel_xmux.toml --only bench`` on the RTL of commit
+148effb with both patches: 1 passed (all twelve runs; ``lane_slip``: 29
+words lost, 11 framing faults, 40 lane errors; ``lane_overflow``: 52 words
+lost, 22 replies checked; skew cases beyond the range: 0 data words lost,
+33 lane errors). The sign-off runs of both levels below ran the same bench.
+
+Layout runs
+-----------
+
+Quad. Run S1 is the quad from the mended RTL with the recovery stage at a
+margin of 0.1 ns (the quad had none). S2 and S3 are probes of the
+synthesis effort, not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Area after the ECO stage
+     - Recovery
+     - Final area, setup / hold (ns)
+   * - S1
+     - mended RTL, recovery at 0.1 ns (layout of record)
+     - 217,818 um2, +0.490 ns
+     - 2,292 um2 at an aim of 0.15 ns; hold repair added 355 buffers
+     - 216,878 um2, +0.144 / +0.130
+   * - S2
+     - S1 with synthesis at high effort
+     - 217,255 um2, +0.518 ns
+     - kept
+     - 216,474 um2, +0.126 / +0.136
+   * - S3
+     - S1 with synthesis at max effort
+     - 217,585 um2, +0.436 ns
+     - kept
+     - 216,822 um2, +0.145 / +0.125
+
+R1 of release 1.4 ended at 216,979 um2. S2's 404 um2 did not pay for a new
+top run on its views.
+
+The sign-off run of S1 (``signoff run signoff/xmux_quad.toml``) failed one
+item::
+
+    FAIL  electrical   12 of 13 items passed, 30 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+``rst_n`` drove a ``nand2`` with ``core_rst_n`` directly: the port buffer
+that the placement repair stage puts on each held port was taken out by
+the placer's own repair in ``3_3_place_repair``, since under case analysis
+the net has no timing (on 1.4's R1 the port kept a buffer of the inputs'
+pass, which the repair left). Every other group of that run passed (the
+run was stopped after mutants: 23 groups). Commit 7dd9075 holds the buffer
+at each held port ``dont_touch`` from that stage on, and again after the
+recovery, at both levels. Run S4 is S1 with that fix: 217,307 um2, setup
++0.111 ns, hold +0.123 ns at ff; ``rst_n`` meets ``port_buffer_21475``.
+S4 is the quad of record, and every top run below but U7 read S1's views.
+
+Top. Each run reads the views of S1. Area is that of the stage's cells
+without taps (``area_um2`` of the stage's figures), setup at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change (from the settings of 1.4)
+     - 3_3_place_repair
+     - 4_cts
+     - 5_3_eco
+     - After the recovery
+   * - U1
+     - none
+     - 744,549 / -1.839
+     - 764,402 / +0.043
+     - 806,539 / +0.132
+     - taken back at an aim of 0.13 ns; with the tries below 782,787 /
+       +0.124
+   * - U2
+     - sizing and placement spend slack for area (tool setting)
+     - 743,631 / -2.019
+     - 759,702 / -0.297
+     - 798,686 / +0.074
+     - taken back at every aim from 0.13 to 0.05 ns; stopped
+   * - U3
+     - placement density 0.65
+     - 738,641 / -0.973
+     - 756,106 / +0.141
+     - 795,485 / +0.041 (-2.003 at global route)
+     - 776,328 / +0.119 (20,744 um2 at 0.13 ns)
+   * - U4
+     - slew and capacitance margins 10%
+     - 743,010 / -1.913
+     - 760,655 / +0.280
+     - 798,249 / +0.110
+     - 777,897 / +0.086 (20,540 um2 at 0.12 ns)
+   * - U5
+     - U3 and U4
+     - 737,158 / -1.162
+     - 778,779 / +0.106
+     - 795,472 / +0.066
+     - 776,506 / +0.116 final (21,129 um2 at 0.13 ns)
+   * - U6
+     - U5 and synthesis at max effort
+     - 734,625 / -1.167
+     - 748,425 / +0.072
+     - 786,393 / +0.106
+     - 768,974 / +0.110 final, hold +0.552 / +0.142 ss / ff (18,149 um2
+       at 0.12 ns)
+   * - U7
+     - U6 on S4's views, with the held ports' buffers kept
+     - 732,838 / -0.523
+     - 745,749 / -0.319
+     - 779,281 / +0.099
+     - 759,821 / +0.105 final, hold +0.505 / +0.143 ss / ff (19,827 um2
+       at 0.19 ns); layout of record
+
+The recoveries of U1, U3 and U4 ran on each run's ECO database in a stage
+of their own with the recovery of commit 819a92d; U5 and U6 ran it in the
+flow. On U7 every aim of that recovery (0.08 to 0.13 ns) was taken back;
+probes in trials on U7's ECO database found 0.19 ns alone to keep area
+(19,827 um2, +0.116 ns; 0.14 to 0.17 and 0.21 ns and 0.04 to 0.07 ns taken
+back), and commit d31844d adds aims from 0.06 to 0.14 ns above the margin
+after the downward ones. The first aim that U1, U3, U4, U6 and S4 keep is
+unchanged by it. Release 1.4's top (R6) ended at 782,019 um2.
+
+U7's detailed route left one router marker, which no later stage moved::
+
+    violation type: Metal Spacing
+            srcs: net:_04089_ inst:u_quad2
+            bbox = (575.5400, 1637.6350) - (575.6100, 1637.9300) on Layer met3
+
+The router reached ``u_quad2/stg0_valid`` with a met3 jog from a track
+0.31 um under the pin's centre line, within spacing of the quad's
+obstruction above the pin; at ``u_quad0`` and ``u_quad1`` it runs along the
+pin's centre line. Rerouting the net alone, also with obstructions over
+and under the pin, gave the same jog. The top's final stage now draws that
+net along the pin's centre line to its own met2 track
+(``flow/pickerel_xmux/finish.tcl``, commit f8fac28), and fails on a layout
+whose net ends elsewhere; U7's final stage then reads drc 0, wiring faults
+0, antennas 0.
+
+Recovery. The recovery stage aimed the sizer at 0.05 ns above its margin
+(0.13 ns). On U1 (+0.132 ns after the ECO stage) that aim was taken back
+whole: the sizer ended at +0.102 ns, under its aim. Probes on U1's ECO
+database (``repair_timing -recover_power 100 -setup_margin M``, each in a
+trial that was undone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M (ns)
+     - Result
+   * - 0.25, 0.18, 0.13, 0.10
+     - taken back (ended at +0.139, +0.141, +0.102, +0.098 ns)
+   * - 0.13 at 50% and 30% of paths
+     - taken back (+0.102 ns)
+   * - 0.12
+     - kept: 25,165 um2 less, +0.127 ns
+   * - 0.09
+     - kept: 25,329 um2 less, +0.092 ns
+
+Where the sizer ends is not monotonic in the aim. A second try in the same
+session also ends lower than the same try alone: 0.12 ns after 0.13 ns
+ended at +0.104 ns and was taken back, unless the first try ran in a trial
+that was undone. The stage now tries aims from 0.05 ns above its margin
+down to the margin, each in a trial of its own (``tools/pnr_hooks.tcl``),
+and keeps the first that saves area.
+
+Utilization
+-----------
+
+``make utilization`` (the project's check over all levels, limit 55.0%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Top cells
+     - Quad cells (x 3)
+     - Utilization
+   * - 1.4: R1 and R6
+     - 852,063 um2
+     - 223,401 um2
+     - 54.97%
+   * - 1.4: R1 and R6 with spares
+     - 860,539 um2
+     - 224,605 um2
+     - 55.10%
+   * - S1 and U6
+     - 838,873 um2
+     - 223,304 um2
+     - 54.82%
+   * - S1 and U6 with spares
+     - 847,722 um2
+     - 224,430 um2
+     - 54.95%
+   * - S4 and U7
+     - 829,215 um2
+     - 223,731 um2
+     - 54.72%
+   * - S4 and U7 with spares (handed off)
+     - 838,017 um2
+     - 225,045 um2
+     - 54.87%
+
+Cell areas count taps, ties and antenna diodes; the SRAMs (3,414,462 um2)
+and the top's core (8,981,039 um2) are the same in every row.
+
+Spares
+------
+
+The spares ECO of 1.4 runs on the new layouts, with two fixes (commit
+d603d55): on U7 no chain within three of the lowest had a reference left
+for the flop of cluster 68, and the site plan stopped, so a flop may now
+take a reference on any chain after those tries; and the held-wiring
+converter split no path that goes on after a via, which the top's final
+stage writes for the net of ``u_quad2/stg0_valid``. The quad's spares came
+out as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters, spares, ties
+     - Cells added, nets routed
+     - Setup / hold after the ECO (ns)
+     - Utilization of the level
+   * - quad (S4)
+     - 14, 140, 28
+     - 168, 104
+     - +0.107 / +0.123
+     - 62.2%
+   * - top (U7)
+     - 94, 940, 183
+     - 1,123, 727
+     - +0.105 / +0.108
+     - 59.8%
+
+The spare checks (``make spare_checks``) pass with the reach that
+``eco/spares/reach.txt`` states. The plan's reach is missed at the top by
+the cells without hierarchy (406.8 um of 200) and by five units whose
+farthest cells stand in the SRAM read channels, where the denser placement
+leaves no free site within reach (the site plan: 148 logic cells beyond
+reach of any place with free sites, most in the squares at (1400, 600) and
+(2200, 1600) um): ``u_bank2`` 205.8 um, ``u_bank6`` 204.2 um, ``u_bank7``
+214.8 um, ``u_seq3`` 212.3 um, ``u_seq5`` 202.1 um; in the quad by its
+cells without hierarchy (156.4 um of 150). The chains' spare additions at
+the top are 5 to 16 (chain 1 has few references). The length bound of the
+plan (15% or 30 um over the start length) is missed by 35 of 267 start
+nets at the top (at most 44.2 um over) and 6 of 34 in the quad (9.9 um),
+counted with ``flow/eco/net_lengths.py`` on the start and final DEFs.
+
+Sign-off
+--------
+
+RESULTS_SIGNOFF
