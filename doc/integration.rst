@@ -6,7 +6,7 @@ a hard block of 3,820 x 2,388 um for the chip's top level. It holds its own
 clock trees, power grid and scan chains. The ports and their behaviour are
 in the interface manual.
 
-The package is that of release 1.4: both levels laid out by the flow from
+The package is that of release 1.5: both levels laid out by the flow from
 the RTL, which carries the sector enables, with spare cells added as an
 ECO on each level's final layout (see `Spare cells`_).
 
@@ -456,7 +456,7 @@ Spare cells
 
 Both levels carry spare cells, so that a later logic fix of a few tens of
 gates can be made in the metal layers alone. The spares are an ECO on each
-level's final layout of release 1.4: the quad's on the quad's own, and the
+level's final layout of release 1.5: the quad's on the quad's own, and the
 top's on the top's own, with the spared quad's views. The function does
 not change. The package is that of the spared layouts.
 
@@ -524,13 +524,16 @@ the units by their logic cells. The spare map names the units within
 reach of each cluster. The quad's spares are part of the quad, so each of
 ``u_quad0`` to ``u_quad2`` holds them.
 
-In the spares ECO on the layouts of record of release 1.4 (the quad of run
-R1, the top of run R6) the top holds 91 clusters and the quad 13. The reach
+In the spares ECO on the layouts of record of release 1.5 (the quad of run
+S4, the top of run U7) the top holds 94 clusters and the quad 14. The reach
 from any logic cell to the nearest cluster's centre is within 150 um in
 the quad and 200 um at the top, but for the cells without hierarchy, whose
-reach the specification states: 622.5 um at the top (the ports' input
-buffers and tie cells near its west edge) and 167.3 um in the quad (its
-output buffers at the east edge).
+reach the specification states: 406.8 um at the top (tie cells and a few
+buffers and inverters west of x = 1,000 um) and 156.4 um in the quad (its
+output buffers at the east edge). Five unit areas of the top miss 200 um
+(``u_bank2``, ``u_bank6``, ``u_bank7``, ``u_seq3`` and ``u_seq5``, 202.1 to
+214.8 um), by cells in the SRAM read channels; the specification states
+their reach too.
 
 Every flip-flop is on a scan chain, so the spare flip-flop is a scan
 flip-flop with D tied low and RESET_B tied high, its inactive level. In
@@ -621,7 +624,7 @@ Figures that moved
 ~~~~~~~~~~~~~~~~~~
 
 The figures without spares are those of the top's final layout of release
-1.4 (run R6), and the figures with spares those of its spares ECO, as the
+1.5 (run U7), and the figures with spares those of its spares ECO, as the
 flow reports them for each final layout (setup at ss, hold at ss and ff).
 The sign-off figures, such as clock slew, power at tt and IR drop, are those
 of the sign-off runs of each layout and are not repeated here.
@@ -634,31 +637,31 @@ of the sign-off runs of each layout and are not repeated here.
      - With spares
    * - Spare cells, top: clusters / spares / tie cells
      - -
-     - 91 / 910 / 165
+     - 94 / 940 / 183
    * - Spare cells, quad: clusters / spares / tie cells
      - -
-     - 13 / 130 / 22
+     - 14 / 140 / 28
    * - Cells of the top's layout
-     - 77,382
-     - 78,457
+     - 75,453
+     - 76,576
    * - Cell area of the top's layout
-     - 782,019 um2
-     - 790,494 um2
+     - 759,821 um2
+     - 768,623 um2
    * - Utilization over all levels (project's check)
-     - 54.97%
-     - 55.10%
+     - 54.72%
+     - 54.87%
    * - Setup slack, func, ss
-     - +0.081 ns
-     - +0.079 ns
+     - +0.105 ns
+     - +0.105 ns
    * - Setup slack, shift, ss
-     - +5.870 ns
-     - +5.866 ns
+     - +5.972 ns
+     - +5.979 ns
    * - Hold slack, func, ss / ff
-     - +0.453 / +0.137 ns
-     - +0.452 / +0.073 ns
+     - +0.505 / +0.143 ns
+     - +0.505 / +0.108 ns
    * - Hold slack, shift, ss / ff
-     - +0.498 / +0.137 ns
-     - +0.452 / +0.073 ns
+     - +0.531 / +0.143 ns
+     - +0.530 / +0.108 ns
    * - The spares' power at tt (``make spare_power``)
      - -
      - leakage 0.711 nW in each quad (152 cells) and 5.124 nW at the top

@@ -179,16 +179,16 @@ Spare cells
 
 Both levels carry spare cells, so that a logic fix of a few tens of gates
 can be made in the metal layers alone. The spares are an ECO on each
-level's final layout of release 1.4, the layout that the flow builds from
+level's final layout of release 1.5, the layout that the flow builds from
 the RTL: the quad's on the quad's own, and the top's on the top's own,
 with the spared quad's views. The ECO adds cells and removes none.
 Function does not change. The quad's pins, outline and pin order stay, so
 the top's wiring to the quads stays as well.
 
-Measured figures come from the release 1.4 spares runs: the spares ECO on
-the layouts of record of release 1.4, the quad of run R1 and the top of run
-R6 (run record "Release 1.4"). There the top holds 91 clusters and the quad
-13, each of ten spare cells and a tie cell.
+Measured figures come from the release 1.5 spares runs: the spares ECO on
+the layouts of record of release 1.5, the quad of run S4 and the top of run
+U7 (run record "Release 1.5"). There the top holds 94 clusters and the quad
+14, each of ten spare cells and a tie cell.
 
 Masks
 ~~~~~
@@ -238,22 +238,22 @@ synthesized cells (the README's size row).
      - Share
      - Tie cells
    * - top
-     - 47,291
-     - 91
-     - 910
-     - 1.92%
-     - 165 (91 of clusters, 74 of flip-flops)
+     - 46,994
+     - 94
+     - 940
+     - 2.00%
+     - 183 (94 of clusters, 89 of flip-flops)
    * - quad (placed three times)
-     - 13,334
-     - 13
-     - 130
-     - 0.97%
-     - 22 (13 of clusters, 9 of flip-flops)
+     - 13,391
+     - 14
+     - 140
+     - 1.05%
+     - 28 (14 of clusters, 14 of flip-flops)
 
-The ECO adds 1,075 spare and tie cells at the top and 152 in the quad. The
-top's final layout holds 1,075 cells more than its base layout (77,382 and
-78,457 cells), since the ECO's repair stage finds no miss there and adds no
-cell. The quad's holds 152 more (15,659 and 15,811).
+The ECO adds 1,123 spare and tie cells at the top and 168 in the quad. The
+top's final layout holds 1,123 cells more than its base layout (75,453 and
+76,576 cells), since the ECO's repair stage finds no miss there and adds no
+cell. The quad's holds 168 more (16,326 and 16,494).
 
 Cell sizes are taken from the kit's cell LEF. Every cell is one row high
 (2.72 um).
@@ -310,20 +310,20 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      - Level (um2)
      - In the block (um2)
    * - top
-     - 91 x 90.086 = 8,197.8
-     - 74 x 3.754 = 277.8
-     - 8,475.6
-     - 8,475.6
+     - 94 x 90.086 = 8,468.1
+     - 89 x 3.754 = 334.1
+     - 8,802.2
+     - 8,802.2
    * - quad
-     - 13 x 90.086 = 1,171.1
-     - 9 x 3.754 = 33.8
-     - 1,204.9
-     - 3,614.7 (three quads)
+     - 14 x 90.086 = 1,261.2
+     - 14 x 3.754 = 52.6
+     - 1,313.8
+     - 3,941.3 (three quads)
    * - Total
      -
      -
      -
-     - 12,090.3
+     - 12,743.5
 
 Utilization is counted as the project's utilization check counts it: the
 area of every standard cell of the top and, three times, of the quad, with
@@ -331,16 +331,15 @@ taps and antenna diodes and without fill, plus the twelve SRAMs, over the
 top's core area. Spare cells take the place of fill, so their whole area
 is added.
 
-The check reads 54.97% over all levels on the layouts of record of
-release 1.4 without the spares and 55.10% with them. The limit of 55.0% is
-met without the spares and missed with them (``signoff/pending`` row
-``utilization``).
+The check reads 54.72% over all levels on the layouts of record of
+release 1.5 without the spares and 54.87% with them. The limit of 55.0% is
+met with and without the spares.
 
 The plan's 1% of each level's synthesized cells would give about 470
 spare cells at the top and 130 in the quad. So few clusters cannot give
 the plan's reach (run record "Spare cells (release 1.3)"). The cover of each level's logic cells by the reach
-needs 13 clusters in the quad and, with the 18 clusters of the channels
-between SRAM rows, 91 at the top (the release 1.4 spares runs). The count
+needs 14 clusters in the quad and, with the 18 clusters of the channels
+between SRAM rows, 94 at the top (the release 1.5 spares runs). The count
 therefore follows the reach, and the clusters became smaller (see Mix).
 
 Mix
@@ -407,9 +406,9 @@ inverter, NAND, NOR and ``nor2b``, and these second cells are dropped. The
 reach is set by the number of clusters and not by their size, so more
 clusters of fewer cells give it.
 
-Clusters of 14 in the same numbers would take 14,367.7 um2, where
-clusters of ten take 12,090.3 um2: 2,277.3 um2 more, with the utilization
-limit already missed by the clusters of ten.
+Clusters of 14 in the same numbers would take 15,125.9 um2, where
+clusters of ten take 12,743.5 um2: 2,382.4 um2 more, which would take
+utilization over all levels from 54.87% to 54.89%.
 
 Names
 ~~~~~
@@ -428,7 +427,7 @@ cell of its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1``
 and ``spare_c<k>_hi_1``, so that no tie net runs across the die. In run T1
 tie nets ran 700 um to flip-flops in the east strip and shorted there.
 
-74 of the top's 91 spare flip-flops and 9 of the quad's 13 have one.
+89 of the top's 94 spare flip-flops and 14 of the quad's 14 have one.
 
 The frozen check and the hand-off select spares by ``spare_*``. The quad's
 spares carry these names in the quad's own layout.
@@ -523,7 +522,7 @@ T4). There, and in channel M, each bank column gets two clusters about
 stands on the single-row window within 120 um of its place whose covering
 held nets are fewest and may all be released, the nearest window among
 equals. A clock net is never released, nor a net of a path with less than
-0.8 ns of setup slack at ss. The top's 18 channel clusters release 25 held
+0.8 ns of setup slack at ss. The top's 18 channel clusters release 22 held
 nets, which are routed again with their start lengths as bounds (15% or
 30 um over, whichever is larger). They are named among the changed nets
 and counted in the bound of rerouted nets. At each open spare output of a
@@ -555,23 +554,27 @@ form the unit ``top``. Logic cells are all standard cells but fill, taps,
 antenna diodes, spares and the clock trees' cells (the buffers, inverters
 and gates that drive a clock pin).
 
-The cell counts below are those of the final layouts of the release 1.4
+The cell counts below are those of the final layouts of the release 1.5
 spares runs, counted from their DEFs as the spare check counts them:
-75,218 logic cells and 2,164 clock-tree cells at the top, and 14,767 and
-892 in the quad.
+73,403 logic cells and 2,065 clock-tree cells at the top, and 15,200 and
+1,126 in the quad.
 
 The quad meets 150 um in every unit but its cells without hierarchy
-(the unit ``top``, 167.3 um), whose farthest cells are the output buffers
-at its east edge. At the top, 74 of 75 unit areas meet 200 um. The one
-that misses it is the cells without hierarchy (622.5 um), whose cells
-beyond 200 um are the ports' input buffers and tie cells near the west
-edge and the output buffer of ``scan_out[0]`` on the south edge (205.1 um);
-the farthest is an input buffer at (34.5, 2148.8) um. For these two
+(the unit ``top``, 156.4 um), whose farthest cells are the output buffers
+at its east edge. At the top, 69 of 75 unit areas meet 200 um. The cells
+without hierarchy reach 406.8 um. Their cells beyond 200 um are 50 tie
+cells, 7 buffers and inverters and the origins of the three quads, all
+west of x = 1,000 um; the farthest is a tie cell at (334.4, 40.8) um, by
+the south edge. Five unit areas of the top also miss 200 um, by cells in
+the SRAM read channels, where the placement leaves no free site for a
+cluster within the plan's reach: ``u_bank6``, ``u_bank7``, ``u_seq3`` and
+``u_seq5`` by cells near (1,480, 650) um (202.1 to 214.8 um), and
+``u_bank2`` by cells near (2,356, 1,695) um (205.8 um). For these seven
 units ``eco/spares/reach.txt`` states the reach that the spare check holds
 them to (column Stated). Every other unit is held to the plan's target.
 The layout flow plans the clusters with the plan's targets alone.
 Measured is the spare check's figure on the final layouts of the release
-1.4 spares runs. The 30 reset stages and ``u_core_reset`` share one row,
+1.5 spares runs. The 30 reset stages and ``u_core_reset`` share one row,
 with the largest of their figures.
 
 .. list-table:: Reach by unit
@@ -585,334 +588,334 @@ with the largest of their figures.
      - Measured
    * - top
      - ``u_alloc0``
-     - 3,163
+     - 2,868
      - 200 um
      - 200 um
-     - 188.7 um
+     - 166.9 um
    * - top
      - ``u_alloc1``
-     - 3,073
+     - 2,914
      - 200 um
      - 200 um
-     - 176.2 um
+     - 182.1 um
    * - top
      - ``u_alloc2``
-     - 3,027
+     - 2,894
      - 200 um
      - 200 um
-     - 174.8 um
+     - 164.8 um
    * - top
      - ``u_alloc3``
-     - 3,087
+     - 2,912
      - 200 um
      - 200 um
-     - 180.2 um
+     - 172.4 um
    * - top
      - ``u_alloc4``
-     - 3,064
+     - 2,905
      - 200 um
      - 200 um
-     - 177.2 um
+     - 176.0 um
    * - top
      - ``u_alloc5``
-     - 2,965
+     - 2,975
      - 200 um
      - 200 um
-     - 170.9 um
+     - 161.2 um
    * - top
      - ``u_arbiter``
-     - 697
+     - 638
      - 200 um
      - 200 um
-     - 180.1 um
+     - 165.6 um
    * - top
      - ``u_bank0``
-     - 53
+     - 43
      - 200 um
      - 200 um
-     - 167.9 um
+     - 146.5 um
    * - top
      - ``u_bank1``
-     - 51
+     - 47
      - 200 um
      - 200 um
-     - 144.7 um
+     - 150.9 um
    * - top
      - ``u_bank2``
-     - 42
+     - 52
      - 200 um
-     - 200 um
-     - 186.7 um
+     - 210 um
+     - 205.8 um
    * - top
      - ``u_bank3``
      - 52
      - 200 um
      - 200 um
-     - 191.2 um
+     - 195.9 um
    * - top
      - ``u_bank4``
-     - 35
+     - 49
      - 200 um
      - 200 um
-     - 173.5 um
+     - 180.4 um
    * - top
      - ``u_bank5``
+     - 49
+     - 200 um
+     - 200 um
+     - 180.1 um
+   * - top
+     - ``u_bank6``
+     - 60
+     - 200 um
+     - 210 um
+     - 204.2 um
+   * - top
+     - ``u_bank7``
+     - 51
+     - 200 um
+     - 220 um
+     - 214.8 um
+   * - top
+     - ``u_bank8``
      - 51
      - 200 um
      - 200 um
-     - 169.3 um
-   * - top
-     - ``u_bank6``
-     - 67
-     - 200 um
-     - 200 um
-     - 162.6 um
-   * - top
-     - ``u_bank7``
-     - 61
-     - 200 um
-     - 200 um
-     - 151.7 um
-   * - top
-     - ``u_bank8``
-     - 64
-     - 200 um
-     - 200 um
-     - 158.8 um
+     - 138.1 um
    * - top
      - ``u_bank9``
-     - 45
+     - 47
      - 200 um
      - 200 um
-     - 143.7 um
+     - 130.2 um
    * - top
      - ``u_bank10``
      - 53
      - 200 um
      - 200 um
-     - 184.7 um
+     - 163.4 um
    * - top
      - ``u_bank11``
-     - 56
+     - 59
      - 200 um
      - 200 um
-     - 185.6 um
+     - 156.9 um
    * - top
      - ``u_config``
-     - 3,137
+     - 3,095
      - 200 um
      - 200 um
-     - 182.8 um
+     - 198.2 um
    * - top
      - ``u_grid``
-     - 787
+     - 746
      - 200 um
      - 200 um
-     - 192.9 um
+     - 191.9 um
    * - top
      - ``u_head0``
-     - 432
-     - 200 um
-     - 200 um
-     - 167.4 um
-   * - top
-     - ``u_head1``
-     - 432
-     - 200 um
-     - 200 um
-     - 165.9 um
-   * - top
-     - ``u_head2``
-     - 437
-     - 200 um
-     - 200 um
-     - 174.6 um
-   * - top
-     - ``u_head3``
-     - 431
-     - 200 um
-     - 200 um
-     - 179.1 um
-   * - top
-     - ``u_head4``
      - 433
      - 200 um
      - 200 um
-     - 177.5 um
+     - 163.4 um
    * - top
-     - ``u_head5``
-     - 440
-     - 200 um
-     - 200 um
-     - 161.5 um
-   * - top
-     - ``u_head6``
-     - 436
-     - 200 um
-     - 200 um
-     - 183.5 um
-   * - top
-     - ``u_head7``
-     - 434
-     - 200 um
-     - 200 um
-     - 171.1 um
-   * - top
-     - ``u_head8``
-     - 428
-     - 200 um
-     - 200 um
-     - 172.3 um
-   * - top
-     - ``u_head9``
-     - 425
-     - 200 um
-     - 200 um
-     - 166.4 um
-   * - top
-     - ``u_head10``
-     - 442
-     - 200 um
-     - 200 um
-     - 160.7 um
-   * - top
-     - ``u_head11``
+     - ``u_head1``
      - 439
      - 200 um
      - 200 um
-     - 144.2 um
+     - 163.9 um
+   * - top
+     - ``u_head2``
+     - 438
+     - 200 um
+     - 200 um
+     - 173.0 um
+   * - top
+     - ``u_head3``
+     - 421
+     - 200 um
+     - 200 um
+     - 168.4 um
+   * - top
+     - ``u_head4``
+     - 411
+     - 200 um
+     - 200 um
+     - 172.1 um
+   * - top
+     - ``u_head5``
+     - 400
+     - 200 um
+     - 200 um
+     - 179.2 um
+   * - top
+     - ``u_head6``
+     - 411
+     - 200 um
+     - 200 um
+     - 169.6 um
+   * - top
+     - ``u_head7``
+     - 418
+     - 200 um
+     - 200 um
+     - 168.7 um
+   * - top
+     - ``u_head8``
+     - 422
+     - 200 um
+     - 200 um
+     - 163.0 um
+   * - top
+     - ``u_head9``
+     - 407
+     - 200 um
+     - 200 um
+     - 171.8 um
+   * - top
+     - ``u_head10``
+     - 445
+     - 200 um
+     - 200 um
+     - 178.9 um
+   * - top
+     - ``u_head11``
+     - 433
+     - 200 um
+     - 200 um
+     - 177.6 um
    * - top
      - ``u_ro_stage1``
      - 73
      - 200 um
      - 200 um
-     - 98.7 um
+     - 132.3 um
    * - top
      - ``u_ro_stage2``
      - 73
      - 200 um
      - 200 um
-     - 124.3 um
+     - 130.2 um
    * - top
      - ``u_ro_stage3``
      - 73
      - 200 um
      - 200 um
-     - 168.7 um
+     - 136.0 um
    * - top
      - ``u_seq0``
-     - 3,978
+     - 4,022
      - 200 um
      - 200 um
-     - 176.1 um
+     - 187.8 um
    * - top
      - ``u_seq1``
-     - 3,588
+     - 3,688
      - 200 um
      - 200 um
-     - 179.7 um
+     - 189.8 um
    * - top
      - ``u_seq2``
-     - 3,661
+     - 3,717
      - 200 um
      - 200 um
-     - 185.5 um
+     - 180.3 um
    * - top
      - ``u_seq3``
-     - 3,800
+     - 3,767
      - 200 um
-     - 200 um
-     - 182.5 um
+     - 220 um
+     - 212.3 um
    * - top
      - ``u_seq4``
-     - 3,706
+     - 3,754
      - 200 um
      - 200 um
-     - 181.0 um
+     - 185.9 um
    * - top
      - ``u_seq5``
-     - 4,512
+     - 4,606
      - 200 um
-     - 200 um
-     - 194.3 um
+     - 210 um
+     - 202.1 um
    * - top
      - ``u_xbar``
-     - 2,849
+     - 2,666
      - 200 um
      - 200 um
-     - 188.5 um
+     - 180.6 um
    * - top
      - ``u_<unit>_reset`` (30 stages) and ``u_core_reset``
      - 32
      - 200 um
      - 200 um
-     - 156.0 um
+     - 169.9 um
    * - top
      - ``top`` (cells outside a unit)
-     - 20,034
+     - 19,294
      - 200 um
      - 625 um
-     - 622.5 um
+     - 406.8 um
    * - quad
      - ``g_lane[0]``
-     - 1,103
+     - 1,104
      - 150 um
      - 150 um
-     - 138.6 um
+     - 140.1 um
    * - quad
      - ``g_lane[1]``
-     - 1,103
+     - 1,104
      - 150 um
      - 150 um
-     - 129.7 um
+     - 135.6 um
    * - quad
      - ``g_lane[2]``
-     - 1,103
+     - 1,104
      - 150 um
      - 150 um
-     - 130.3 um
+     - 134.5 um
    * - quad
      - ``g_lane[3]``
-     - 1,103
+     - 1,104
      - 150 um
      - 150 um
-     - 143.3 um
+     - 132.2 um
    * - quad
      - ``u_counters``
      - 296
      - 150 um
      - 150 um
-     - 118.2 um
+     - 127.3 um
    * - quad
      - ``u_fwd_reset``
      - 2
      - 150 um
      - 150 um
-     - 50.2 um
+     - 76.1 um
    * - quad
      - ``u_lower_shadow``
      - 226
      - 150 um
      - 150 um
-     - 119.0 um
+     - 126.4 um
    * - quad
      - ``u_read_reset``
      - 2
      - 150 um
      - 150 um
-     - 45.1 um
+     - 65.2 um
    * - quad
      - ``u_upper_shadow``
      - 226
      - 150 um
      - 150 um
-     - 146.0 um
+     - 121.9 um
    * - quad
      - ``top`` (cells outside a unit)
-     - 9,603
+     - 10,032
      - 150 um
      - 170 um
-     - 167.3 um
+     - 156.4 um
 
 The quad's target holds in each of its three places at the top, since the
 quad's spares serve the quad alone.
@@ -947,8 +950,8 @@ chosen as follows.
    (run T9: leaves whose spares stood up to 40 um away came back 30 to
    120 um longer, and one reached 159.7 ps of clock slew at tt).
 
-A spare stands a median 13.2 um from its reference at the top (farthest
-39.46 um) and 12.3 um in the quad (farthest 39.92 um), measured on the
+A spare stands a median 17.9 um from its reference at the top (farthest
+39.98 um) and 25.7 um in the quad (farthest 40.00 um), measured on the
 final layouts.
 
 The spare takes the reference's leaf net on CLK, its scan-enable net on
@@ -956,24 +959,26 @@ SCE, and the next place in its chain. The reference's Q drives the spare's
 SCD, and the spare's Q (``spare_c<k>_q``) drives the SCD of the
 reference's former successor. No clock cell and no lockup latch is added.
 The spares are spread so that, at each level, the chains' additions stay
-within two of each other where references allow.
+within two of each other where references allow, and within three after
+that; where no chain within three of the lowest has a reference left, a
+flop takes one on any chain (cluster 68 of the top).
 
 The top's chain segments held 1,543 or 1,544 flip-flops and with the
-spares hold 1,553 to 1,557, 10 to 13 spares a chain. The quad's held 623 or
-624 and with the spares hold 624 to 627, 0 to 3 spares a chain. The whole
+spares hold 1,548 to 1,560, 5 to 16 spares a chain. The quad's held 624 or
+625 and with the spares hold 624 to 628, 0 to 4 spares a chain. The whole
 chains hold 3,425 to 3,437 flip-flops, 0.35% apart (the release 1.4
 spares runs).
 
 References are scarce where the clusters are, since most registers of the
 SRAM area sit on clock gates' leaves or on paths under 0.8 ns. The release
-1.4 spares runs find 2,601 candidate references at the top and 160 in the
+1.5 spares runs find 2,808 candidate references at the top and 148 in the
 quad.
 
 The median distance from a spare flip-flop's reference to its cluster's
-centre is 217 um at the top (largest 1,836 um) and 93 um in the quad
-(largest 267 um). Measured from the registers instead, half of the top's
+centre is 394 um at the top (largest 2,312 um) and 158 um in the quad
+(largest 472 um). Measured from the registers instead, half of the top's
 12,349 registers have a spare flip-flop within 97 um and all within
-626 um. In the quad's 4,991 registers the figures are 84 um and 312 um.
+705 um. In the quad's 4,995 registers the figures are 112 um and 365 um.
 These distances are taken on the final layouts, in a straight line from
 cell origins and to the centre as Reach takes it.
 
@@ -982,8 +987,8 @@ route, on the start's parasitics with each leaf loaded by its spare's
 clock pin and wire. The estimate holds each route to its start's shape,
 which a route need not keep (run T9).
 
-At the top 74 leaves take a spare flip-flop, and in the quad 11 (the
-final layouts of the release 1.4 spares runs).
+At the top 74 leaves take a spare flip-flop, and in the quad 9 (the
+final layouts of the release 1.5 spares runs).
 
 Length bounds
 ~~~~~~~~~~~~~
@@ -993,9 +998,9 @@ start length, whichever is larger, and the released nets likewise. The
 routes give every changed net that bound, but the router does not hold
 all of them.
 
-The plan's rule is missed in the release 1.4 spares runs. At the top, 46
-of the 275 start nets that were routed again end over their bound, 14 of
-them clock leaves; in the quad, 5 of 37. No other start net of the top is
+The plan's rule is missed in the release 1.5 spares runs. At the top, 35
+of the 267 start nets that were routed again end over their bound, 14 of
+them clock leaves; in the quad, 6 of 34. No other start net of the top is
 routed again, since the ECO's repair stage finds no miss there. The lengths
 are those that ``flow/eco/net_lengths.py`` gives on the start and final
 layouts.
@@ -1010,32 +1015,32 @@ layouts.
    * - top
      - Clock leaves
      - 14 of 74
-     - 21.0 um
+     - 23.5 um
    * - top
      - Scan-enable nets
      - 11 of 66
-     - 73.9 um (``net39751``, 184.1 um at the start, 288.0 um at the end)
+     - 44.2 um (``net22191``, 121.1 um at the start, 195.3 um at the end)
    * - top
      - Chain joints
-     - 11 of 91
-     - 21.1 um
+     - 9 of 94
+     - 38.7 um
    * - top
-     - Released nets: 25 over the channel clusters, and 19 held nets that
+     - Released nets: 22 over the channel clusters, and 11 held nets that
        the route took up again
-     - 10 of 44
-     - 40.8 um
+     - 1 of 33
+     - 24.3 um
    * - quad
      - Clock leaves
-     - 1 of 11
-     - 8.8 um
+     - 2 of 9
+     - 9.9 um
    * - quad
      - Scan-enable nets
-     - 1 of 13
-     - 3.9 um
+     - 1 of 11
+     - 4.7 um
    * - quad
      - Chain joints
-     - 3 of 13
-     - 15.1 um
+     - 3 of 14
+     - 5.3 um
 
 What this costs is judged by the sign-off's clock and timing checks and by
 the project's flat checks (``make checks_spares``).
@@ -1049,7 +1054,7 @@ mcon to met4. It never adds, removes, moves or resizes a cell and
 never changes li1. Antennas are therefore mended with metal jumpers only,
 since a diode is a cell. Its sign-off configuration keeps ``[frozen]``
 with ``base_layers`` and ``layers = ["li1", "via4", "met5"]`` against
-the spared final layout of release 1.4, the layout that is handed off, and
+the spared final layout of release 1.5, the layout that is handed off, and
 it routes with li1 excluded.
 
 Power
