@@ -664,9 +664,9 @@ of the sign-off runs of each layout and are not repeated here.
      - +0.530 / +0.108 ns
    * - The spares' power at tt (``make spare_power``)
      - -
-     - leakage 0.711 nW in each quad (152 cells) and 5.124 nW at the top
-       (1,075 cells); the spare flops' clock pins draw 74.2 uW in each
-       quad and 467.6 uW at the top
+     - leakage 0.782 nW in each quad (168 cells) and 5.335 nW at the top
+       (1,123 cells); the spare flops' clock pins draw 77.6 uW in each
+       quad and 487.6 uW at the top
    * - Scan chain length (flops)
      - 3,412 to 3,416
      - 3,425 to 3,437

@@ -1064,9 +1064,8 @@ The spare gates' inputs are tied and do not toggle, so the gates draw
 leakage only. The spare flip-flops' clock pins toggle with their leaves,
 and in shift their Q follows the chain.
 
-At tt the quad's 152 spare and tie cells leak 0.711 nW, and its 13 spare
-flip-flops draw 74.2 uW of internal and switching power at the default
+At tt the quad's 168 spare and tie cells leak 0.782 nW, and its 14 spare
+flip-flops draw 77.6 uW of internal and switching power at the default
 activity, since their clock pins toggle (``make spare_power`` on the
-quad's spares run). The top's 910 spare cells and 165 tie cells draw
-leakage in the same way, and its 91 spare flip-flops internal and
-switching power as well.
+quad's spares run). The top's 1,123 spare and tie cells leak 5.335 nW,
+and its 94 spare flip-flops draw 487.6 uW.
