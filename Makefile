@@ -163,8 +163,8 @@ equiv: $(B)/5_5_clock_slew.odb
 	cd $$(realpath $(B)/equiv) && $(EQUIVALENCE) job.yaml > ../logs/equiv.log 2>&1; \
 	    status=$$?; tail -3 ../logs/equiv.log; exit $$status
 
-# gate on the routed layout
-gate: $(B)/5_5_clock_slew.odb
+# gate on the final layout, which the final stage routes last
+gate: $(B)/6_final.odb
 	@mkdir -p $(B)/logs
 	@$(PNR) flow/common/gate.tcl 2>&1 | tee $(B)/logs/gate.log | grep -E '^(gate|FAIL|pending|Error)'; \
 	    exit $${PIPESTATUS[0]}
@@ -172,9 +172,9 @@ gate: $(B)/5_5_clock_slew.odb
 # The gate's bad case drops one net's wires and passes only when the gate
 # fails on that net.
 GATE_CASE := $(B)/gate_case
-gate-case: $(B)/5_5_clock_slew.odb
+gate-case: $(B)/6_final.odb
 	@mkdir -p $(GATE_CASE)
-	@net=$$(tclsh tests/cases/flow_gate/unroute_net.tcl $(B)/5_5_clock_slew.def $(GATE_CASE)/unrouted.def) || exit 1; \
+	@net=$$(tclsh tests/cases/flow_gate/unroute_net.tcl $(B)/6_final.def $(GATE_CASE)/unrouted.def) || exit 1; \
 	if GATE_LAYOUT=$(GATE_CASE)/unrouted.def BUILD_DIR=$(GATE_CASE) $(PNR) flow/common/gate.tcl > $(GATE_CASE)/gate.log 2>&1; then \
 	    echo "gate-case: FAIL, the gate passed a layout without the wires of net $$net"; exit 1; \
 	elif grep -qxF "FAIL unrouted/$$net: has no wires" $(GATE_CASE)/gate.log; then \

@@ -1,8 +1,9 @@
 source flow/common/load.tcl
 set tree_built 1
 
-# last routed layout or GATE_LAYOUT
-set layout $build/5_5_clock_slew.odb
+# final layout or GATE_LAYOUT: the final stage routes too (dead branches,
+# and at the top the wiring of one net, flow/pickerel_xmux/finish.tcl)
+set layout $build/6_final.odb
 if {[info exists ::env(GATE_LAYOUT)] && $::env(GATE_LAYOUT) ne ""} { set layout $::env(GATE_LAYOUT) }
 if {![file readable $layout]} { error "gate: cannot read $layout" }
 if {[file extension $layout] eq ".def"} {
