@@ -27,19 +27,19 @@ pickerel_xmux,bench_min_delay_latency_words_draw0,341
 pickerel_xmux,bench_min_delay_latency_words_draw1,341
 pickerel_xmux,bench_min_delay_latency_words_draw2,341
 pickerel_xmux,bench_min_delay_latency_words_draw3,372
-pickerel_xmux,bench_overflow_checked_replies,21
-pickerel_xmux,bench_overflow_lane0_lost_words,6
-pickerel_xmux,bench_overflow_lane10_lost_words,1
-pickerel_xmux,bench_overflow_lane1_lost_words,13
-pickerel_xmux,bench_overflow_lane2_lost_words,8
-pickerel_xmux,bench_overflow_lane3_lost_words,16
-pickerel_xmux,bench_overflow_lane4_lost_words,2
-pickerel_xmux,bench_overflow_lane5_lost_words,13
-pickerel_xmux,bench_overflow_lane6_lost_words,1
-pickerel_xmux,bench_overflow_lane7_lost_words,15
-pickerel_xmux,bench_overflow_lane8_lost_words,2
-pickerel_xmux,bench_overflow_lane9_lost_words,18
-pickerel_xmux,bench_overflow_lost_words,95
+pickerel_xmux,bench_overflow_checked_replies,22
+pickerel_xmux,bench_overflow_lane0_lost_words,5
+pickerel_xmux,bench_overflow_lane10_lost_words,5
+pickerel_xmux,bench_overflow_lane1_lost_words,4
+pickerel_xmux,bench_overflow_lane2_lost_words,5
+pickerel_xmux,bench_overflow_lane3_lost_words,4
+pickerel_xmux,bench_overflow_lane4_lost_words,5
+pickerel_xmux,bench_overflow_lane5_lost_words,5
+pickerel_xmux,bench_overflow_lane6_lost_words,5
+pickerel_xmux,bench_overflow_lane7_lost_words,5
+pickerel_xmux,bench_overflow_lane8_lost_words,5
+pickerel_xmux,bench_overflow_lane9_lost_words,4
+pickerel_xmux,bench_overflow_lost_words,52
 pickerel_xmux,bench_overload_burst_emitted,287
 pickerel_xmux,bench_overload_burst_sector_drops,0
 pickerel_xmux,bench_overload_burst_staging_overflows,0
@@ -66,11 +66,15 @@ pickerel_xmux,bench_sectors_disable_crossings_none,67
 pickerel_xmux,bench_sectors_disable_crossings_whole,26
 pickerel_xmux,bench_sectors_disable_delay_write_pairs,0
 pickerel_xmux,bench_sectors_disable_first_missing_beat_at_8,15
-pickerel_xmux,bench_skew2_lane6_8beats_lost_words,73
-pickerel_xmux,bench_skew3_lane1_8beats_lost_words,117
-pickerel_xmux,bench_skew4_lane9_8beats_lost_words,110
-pickerel_xmux,bench_skew_beyond_lane_errors,439
-pickerel_xmux,bench_skew_beyond_lost_words,300
+pickerel_xmux,bench_skew2_lane6_8beats_lost_words,0
+pickerel_xmux,bench_skew3_lane1_8beats_lost_words,0
+pickerel_xmux,bench_skew4_lane9_8beats_lost_words,0
+pickerel_xmux,bench_skew_beyond_lane_errors,33
+pickerel_xmux,bench_skew_beyond_lost_words,0
+pickerel_xmux,bench_slip_extra_after_first_word,0
+pickerel_xmux,bench_slip_framing_faults,11
+pickerel_xmux,bench_slip_lane_errors,40
+pickerel_xmux,bench_slip_lost_words,29
 pickerel_xmux,bench_stopped_clock_lane4_errors,9
 pickerel_xmux,bench_stopped_clock_lane5_errors,9
 pickerel_xmux,bench_stopped_clock_lane6_errors,9
@@ -79,19 +83,19 @@ pickerel_xmux,bench_workload_data_words,3462
 pickerel_xmux,bench_workload_duplicate_copies,138
 pickerel_xmux,bench_workload_end_ns,12225
 pickerel_xmux,bench_workload_start_ns,5239
-pickerel_xmux,cell_area_um2,783718
+pickerel_xmux,cell_area_um2,760870
 pickerel_xmux,core_area_um2,8.98104e+06
 pickerel_xmux,die_area_um2,9.12216e+06
-pickerel_xmux,excepted_endpoints,645
+pickerel_xmux,excepted_endpoints,633
 pickerel_xmux,exceptions,19
-pickerel_xmux,hold_slack_ns,0.137222
+pickerel_xmux,hold_slack_ns,0.142955
 pickerel_xmux,max_delays_ns,49.98
 pickerel_xmux,period_ns,9.98
-pickerel_xmux,power_mw,318.147
-pickerel_xmux,setup_slack_ns,0.083329
-pickerel_xmux,synth_cells,47291
-pickerel_xmux,timed_endpoints,56979
-pickerel_xmux,wire_length_um,7.73085e+06
+pickerel_xmux,power_mw,313.446
+pickerel_xmux,setup_slack_ns,0.105262
+pickerel_xmux,synth_cells,46979
+pickerel_xmux,timed_endpoints,57009
+pickerel_xmux,wire_length_um,6.95125e+06
 pickerel_xmux_sector_enables,bench_checked_replies,63
 pickerel_xmux_sector_enables,bench_checked_words,5538
 pickerel_xmux_sector_enables,bench_cycles,1532
