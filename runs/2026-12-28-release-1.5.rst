@@ -325,4 +325,66 @@ counted with ``flow/eco/net_lengths.py`` on the start and final DEFs.
 Sign-off
 --------
 
-RESULTS_SIGNOFF
+``signoff run ... --record`` on the layouts of record (reports in
+``runs/signoff/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Layout
+     - Verdict
+     - Setup / hold (ns)
+     - Clock slew at tt
+     - Power at tt (est.)
+   * - ``xmux_quad``
+     - S4
+     - SIGNOFF PASS, 27 passed
+     - +0.193 / +0.122
+     - 110.03 ps
+     - 14.38 mW
+   * - ``xmux_quad_spares``
+     - S4 with spares
+     - SIGNOFF PASS, 29 passed (cells added 168 of 192, nets rerouted 104
+       of 148)
+     - +0.192 / +0.122
+     - 110.41 ps
+     - 14.47 mW
+   * - ``pickerel_xmux``
+     - U7
+     - SIGNOFF PASS, 30 passed
+     - +0.105 / +0.143
+     - 139.80 ps
+     - 313.45 mW
+   * - ``pickerel_xmux_spares``
+     - U7 with spares
+     - started after the others; not ended when this was written
+     - 
+     - 
+     - 
+
+``make checks`` on the runs of S4 and U7: every check passes but the flat
+clock check of the top at ss::
+
+    core_clk  ss_100C_1v60   23415     4.058   4.50   0.805   0.70  late  FAIL
+              latest u_quad2/g_lane[2].u_reader.word_high[9]$_DFF_P_/CLK; earliest u_config/read3_header[1]$_DFFE_PP_/CLK and latest u_quad2/g_lane[2].u_reader.word_high[9]$_DFF_P_/CLK (late)
+
+(at ff: 1.453 ns, 0.273 ns, pass). The arrivals of all 23,415 core_clk
+sinks at ss (a copy of the check that writes them out) put 69 top
+registers under 3.358 ns, the bound that 0.7 ns under the latest sink
+sets: 39 in ``u_seq3``, 18 in ``u_seq0``, 6 in ``u_config``, 2 in
+``u_seq1`` and one each in three reset stages and ``u_grid``; 475 sinks
+lie under 3.4 ns. On 1.4's R6 the check read 4.487 ns and 0.652 ns. No
+fix was tried: the tree's leaves of those registers would need about
+0.1 ns more delay, or the tree stage's allowance between the top's side
+and the quads' another aim, and either needs a new top layout with its
+sign-off runs. ``make handoff`` fails on this check.
+
+CI. ``.ci/run`` on a clean checkout of commit b24cabb with an empty HOME
+passed every step up to ``gate_pickerel_xmux``, which failed on U7's one
+router marker (``FAIL drc: 1 router DRC violations``; the gate read
+``5_5_clock_slew``, before the final stage's wiring of the net), with
+``equiv_pickerel_xmux`` the listed miss; it was stopped there. Commit
+352f2df has the gate read the final layout (``make gate`` passes at both
+levels, ``gate-case`` still fails the layout without a net's wires); CI on
+a clean checkout of 352f2df was running when this was written.
