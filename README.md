@@ -188,8 +188,8 @@ The reports are in `runs/signoff/`.
   this check, so release 1.5 is not handed off.
 - Clock slew at tt is judged by the flow only in stage `5_5_clock_slew`,
   after the recovery; it splits clock gates alone, and a leaf buffer's net
-  over the bound is listed but not mended (none on release 1.4's layouts).
-  The top's worst register reads 139.74 ps at sign-off, the stage's bound
+  over the bound is listed but not mended. On U7 it split 7 gates. The
+  top's worst register reads 139.80 ps at sign-off, the stage's bound
   being 140 ps.
 - The top's final stage draws one net's wiring itself: the router reached
   `u_quad2/stg0_valid` on run U7 with a jog within met3 spacing of the
