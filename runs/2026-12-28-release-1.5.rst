@@ -358,10 +358,11 @@ Sign-off
      - 313.45 mW
    * - ``pickerel_xmux_spares``
      - U7 with spares
-     - started after the others; not ended when this was written
-     - 
-     - 
-     - 
+     - SIGNOFF PASS, 31 passed (cells added 1,123 of 1,300, nets rerouted
+       727 of 990)
+     - +0.105 / +0.108
+     - 139.72 ps
+     - 314.36 mW
 
 ``make checks`` on the runs of S4 and U7: every check passes but the flat
 clock check of the top at ss::
@@ -386,5 +387,7 @@ router marker (``FAIL drc: 1 router DRC violations``; the gate read
 ``5_5_clock_slew``, before the final stage's wiring of the net), with
 ``equiv_pickerel_xmux`` the listed miss; it was stopped there. Commit
 352f2df has the gate read the final layout (``make gate`` passes at both
-levels, ``gate-case`` still fails the layout without a net's wires); CI on
-a clean checkout of 352f2df was running when this was written.
+levels, ``gate-case`` still fails the layout without a net's wires). CI on
+a clean checkout of 352f2df with an empty HOME: 18 passed, 0 failed, one
+listed miss (``equiv_pickerel_xmux``), about 6,390 s. ``make
+checks_spares`` was not run on the spared layouts.

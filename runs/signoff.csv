@@ -200,19 +200,19 @@ pickerel_xmux_spares,bench_min_delay_latency_words_draw0,341
 pickerel_xmux_spares,bench_min_delay_latency_words_draw1,341
 pickerel_xmux_spares,bench_min_delay_latency_words_draw2,341
 pickerel_xmux_spares,bench_min_delay_latency_words_draw3,372
-pickerel_xmux_spares,bench_overflow_checked_replies,21
-pickerel_xmux_spares,bench_overflow_lane0_lost_words,6
-pickerel_xmux_spares,bench_overflow_lane10_lost_words,1
-pickerel_xmux_spares,bench_overflow_lane1_lost_words,13
-pickerel_xmux_spares,bench_overflow_lane2_lost_words,8
-pickerel_xmux_spares,bench_overflow_lane3_lost_words,16
-pickerel_xmux_spares,bench_overflow_lane4_lost_words,2
-pickerel_xmux_spares,bench_overflow_lane5_lost_words,13
-pickerel_xmux_spares,bench_overflow_lane6_lost_words,1
-pickerel_xmux_spares,bench_overflow_lane7_lost_words,15
-pickerel_xmux_spares,bench_overflow_lane8_lost_words,2
-pickerel_xmux_spares,bench_overflow_lane9_lost_words,18
-pickerel_xmux_spares,bench_overflow_lost_words,95
+pickerel_xmux_spares,bench_overflow_checked_replies,22
+pickerel_xmux_spares,bench_overflow_lane0_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane10_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane1_lost_words,4
+pickerel_xmux_spares,bench_overflow_lane2_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane3_lost_words,4
+pickerel_xmux_spares,bench_overflow_lane4_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane5_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane6_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane7_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane8_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane9_lost_words,4
+pickerel_xmux_spares,bench_overflow_lost_words,52
 pickerel_xmux_spares,bench_overload_burst_emitted,287
 pickerel_xmux_spares,bench_overload_burst_sector_drops,0
 pickerel_xmux_spares,bench_overload_burst_staging_overflows,0
@@ -239,11 +239,15 @@ pickerel_xmux_spares,bench_sectors_disable_crossings_none,67
 pickerel_xmux_spares,bench_sectors_disable_crossings_whole,26
 pickerel_xmux_spares,bench_sectors_disable_delay_write_pairs,0
 pickerel_xmux_spares,bench_sectors_disable_first_missing_beat_at_8,15
-pickerel_xmux_spares,bench_skew2_lane6_8beats_lost_words,73
-pickerel_xmux_spares,bench_skew3_lane1_8beats_lost_words,117
-pickerel_xmux_spares,bench_skew4_lane9_8beats_lost_words,110
-pickerel_xmux_spares,bench_skew_beyond_lane_errors,439
-pickerel_xmux_spares,bench_skew_beyond_lost_words,300
+pickerel_xmux_spares,bench_skew2_lane6_8beats_lost_words,0
+pickerel_xmux_spares,bench_skew3_lane1_8beats_lost_words,0
+pickerel_xmux_spares,bench_skew4_lane9_8beats_lost_words,0
+pickerel_xmux_spares,bench_skew_beyond_lane_errors,33
+pickerel_xmux_spares,bench_skew_beyond_lost_words,0
+pickerel_xmux_spares,bench_slip_extra_after_first_word,0
+pickerel_xmux_spares,bench_slip_framing_faults,11
+pickerel_xmux_spares,bench_slip_lane_errors,40
+pickerel_xmux_spares,bench_slip_lost_words,29
 pickerel_xmux_spares,bench_stopped_clock_lane4_errors,9
 pickerel_xmux_spares,bench_stopped_clock_lane5_errors,9
 pickerel_xmux_spares,bench_stopped_clock_lane6_errors,9
@@ -252,19 +256,19 @@ pickerel_xmux_spares,bench_workload_data_words,3462
 pickerel_xmux_spares,bench_workload_duplicate_copies,138
 pickerel_xmux_spares,bench_workload_end_ns,12225
 pickerel_xmux_spares,bench_workload_start_ns,5239
-pickerel_xmux_spares,cell_area_um2,792194
+pickerel_xmux_spares,cell_area_um2,769672
 pickerel_xmux_spares,core_area_um2,8.98104e+06
 pickerel_xmux_spares,die_area_um2,9.12216e+06
-pickerel_xmux_spares,excepted_endpoints,645
+pickerel_xmux_spares,excepted_endpoints,633
 pickerel_xmux_spares,exceptions,19
-pickerel_xmux_spares,hold_slack_ns,0.073088
+pickerel_xmux_spares,hold_slack_ns,0.107931
 pickerel_xmux_spares,max_delays_ns,49.98
 pickerel_xmux_spares,period_ns,9.98
-pickerel_xmux_spares,power_mw,319.058
-pickerel_xmux_spares,setup_slack_ns,0.081544
-pickerel_xmux_spares,synth_cells,47291
-pickerel_xmux_spares,timed_endpoints,57161
-pickerel_xmux_spares,wire_length_um,7.74591e+06
+pickerel_xmux_spares,power_mw,314.365
+pickerel_xmux_spares,setup_slack_ns,0.105345
+pickerel_xmux_spares,synth_cells,46979
+pickerel_xmux_spares,timed_endpoints,57197
+pickerel_xmux_spares,wire_length_um,6.96433e+06
 xmux_quad,bench_behind_edge_single_words_emitted_parity0,20
 xmux_quad,bench_behind_edge_single_words_emitted_parity1,20
 xmux_quad,bench_behind_edge_single_words_sent_parity0,20

@@ -61,9 +61,8 @@ Layout. Both levels are laid out again from the mended RTL:
 
 State of the release, with the flow and spares ECO of commit 352f2df. The layouts of record are the
 quad of run S4 and the top of run U7, each with its spares (run record
-"Release 1.5"). The sign-off command passes at both levels without spares
-and on the spared quad (table below); the sign-off run of the spared top
-was started on the same layouts and had not ended when this was written.
+"Release 1.5"). The sign-off command passes at both levels, with and
+without spares (table below).
 Utilization over all levels meets the specification: 54.72% on the flow's
 layouts, 54.87% with the spares (`make utilization`). One target of the
 specification is missed, so release 1.5 is not handed off: core_clk skew
@@ -72,8 +71,11 @@ checks`, flat clock check; "Open items and weaknesses"). `make checks`
 passes every other check. `make handoff` requires the clock check's PASS
 and so fails. CI (`.ci/run`) on a clean checkout of commit b24cabb
 failed the top's flow gate on U7's router marker, which only the top's
-final stage mends; commit 352f2df has the gate read the final layout, and
-CI on a clean checkout of 352f2df was running when this was written.
+final stage mends; commit 352f2df has the gate read the final layout. CI
+on a clean checkout of commit 352f2df with an empty HOME: 18 steps passed,
+none failed, one listed miss (`equiv_pickerel_xmux`), in about 6,390 s;
+the later commits change only documents, records and `signoff/pending`.
+`make checks_spares` was not run on the spared layouts.
 
 Sign-off runs (`signoff run ... --record`, reports in `runs/signoff/`):
 
@@ -82,7 +84,7 @@ Sign-off runs (`signoff run ... --record`, reports in `runs/signoff/`):
 | `xmux_quad` | S4 | PASS, 27 checks | +0.193 / +0.122 | 14.38 | 90% (27 of 30) | - |
 | `xmux_quad_spares` | S4 with spares | PASS, 29 checks | +0.192 / +0.122 | 14.47 | 90% (27 of 30) | cells moved 0, removed 0, added 168 of 192, nets rerouted 104 of 148 |
 | `pickerel_xmux` | U7 | PASS, 30 checks | +0.105 / +0.143 | 313.45 | 93.3% (28 of 30) | lost words 0, latency 9 of 9, die area 9.1222 of 9.13 mm2 |
-| `pickerel_xmux_spares` | U7 with spares | running | - | - | - | - |
+| `pickerel_xmux_spares` | U7 with spares | PASS, 31 checks | +0.105 / +0.108 | 314.36 | 93.3% (28 of 30) | cells moved 0, removed 0, added 1,123 of 1,300, nets rerouted 727 of 990; lost words 0, latency 9 of 9 |
 
 What is open or weak is listed under "Open items and weaknesses".
 
@@ -115,7 +117,7 @@ records are in `runs/` ("Release 1.1", "Release 1.2", "Release 1.3",
 
 Figures of release 1.5's sign-off runs and project checks (run record
 "Release 1.5") on the layouts without spares (quad S4, top U7), unless
-named; the spared top's sign-off run had not ended when this was written.
+named.
 Those that rest on the kit's typical-only SRAM model are estimates, marked
 (est.): the banks' read timing, the power and the IR drop.
 
@@ -125,11 +127,11 @@ Those that rest on the kit's typical-only SRAM model are estimates, marked
 | Latency, lane FIFO read to sector output register, minimum delay | at most 9 core cycles | 9 (beat 1), 8 (beat 0), measured by the project's latency check (`min_delay_read_latency_cycles`); the sign-off goal reads the reconstruction, 9 | met |
 | Size | about 85,000 cells, `STAGE_DEPTH` 8 to 36 | 87,152 synthesized cells over all levels (top 46,979, quad 13,391 x 3) at `STAGE_DEPTH` = 8 | met |
 | Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.193 ns, spared quad +0.192 ns; top +0.105 ns (est.) | met |
-| Hold, ss and ff | slack at least 0 | quad +0.122 ns; top +0.143 ns | met |
+| Hold, ss and ff | slack at least 0 | quad +0.122 ns; top +0.143 ns; spared top +0.108 ns at ff | met |
 | core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 4.058 ns, 0.805 ns at ss; 1.453 ns, 0.273 ns at ff (flat clock check) | skew missed at ss |
 | Forwarded clocks, insertion from pin and skew in a quad | 3.5 ns, 0.5 ns | 1.996 ns, 0.327 ns at ss (flat clock check) | met |
 | bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.294 ns, 0.028 ns at ss (flat clock check) | met |
-| Clock slew at registers, tt | 150 ps | top 139.80 ps, quad 110.03 ps, spared quad 110.41 ps (sign-off clock check) | met |
+| Clock slew at registers, tt | 150 ps | top 139.80 ps, spared top 139.72 ps, quad 110.03 ps, spared quad 110.41 ps (sign-off clock check) | met |
 | Per-lane capture skew, both corners | at most 0.8 ns | every lane within 0.8 ns at both corners, at both levels (`make checks`) | met |
 | Utilization on a 1.6 : 1 outline | 55% | 54.72% over all levels on the flow's layouts, 54.87% with the spares (project's check) | met |
 | Die area (specification, at RTL freeze) | at most 9.13 mm2 | 9.122 mm2, 3,820 x 2,388 um (1.600 : 1) | met |
