@@ -289,17 +289,34 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set arrival(top) [expr {[latest_arrival $top_pins] + $clock_top_allowance}]
   set arrival(quads) [expr {[latest_arrival $quad_clock_pins] + $quad_clock_insertion}]
+  set gap [expr {abs($arrival(top) - $arrival(quads))}]
   puts [format "clock balance: top registers %.3f ns, quad registers %.3f ns" $arrival(top) $arrival(quads)]
-  if {abs($arrival(top) - $arrival(quads)) <= $clock_balance_step / 2} {
+  if {$gap <= $clock_balance_step / 2} {
     break
   }
   set side [expr {$arrival(top) < $arrival(quads) ? "top" : "quads"}]
-  # once a delay has carried one side past the other, the two are as near
-  # as this cell can bring them
+  # Once a delay has carried one side past the other, the nearer of the last
+  # two states stands: a cell that leaves a wider gap than it closed comes
+  # out again. On run U7 one cell of 0.19 ns in front of the quads turned a
+  # gap of 0.07 ns into 0.15 ns the other way, and the quads' latest
+  # registers then set core_clk's skew at ss.
   if {[info exists last_side] && $side ne $last_side} {
+    if {$gap > $last_gap} {
+      set delay $head($last_side)
+      set load [lindex [lmap iterm [[[$delay findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+      set delay_net [[$delay findITerm X] getNet]
+      set head($last_side) [$load getInst]
+      move_load $load $port_net
+      $delay setDoNotTouch 0
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      set tree_cells [lmap inst $tree_cells { expr {$inst eq $delay ? [continue] : $inst} }]
+      puts [format "clock balance: the last delay cell leaves a gap of %.3f ns against %.3f ns without it, and comes out" $gap $last_gap]
+    }
     break
   }
   set last_side $side
+  set last_gap $gap
   lassign [$head($side) getLocation] x y
   set input [add_driver $clock_balance_cell clock_balance[incr delays] [list [point [$head($side) findITerm A]]] $x $y]
   [lindex $input 2] connect $port_net

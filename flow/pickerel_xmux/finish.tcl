@@ -8,14 +8,26 @@
 # u_quad0 and u_quad1 have their stg0_valid nets run along the pin's centre
 # line instead. This step draws that net the same way: met3 from inside the
 # pin along its centre line to the net's own met2 track, and the net's met2,
-# met1 and li1 wiring to its two loads as the router left them. It runs only
-# on that layout: the net's loads must stand where the router reached them,
-# and the step fails otherwise.
+# met1 and li1 wiring to its two loads as the router left them. It applies
+# only where the net's loads stand where the router reached them on U7; on
+# any other layout the step leaves the net as routed and says so, and the
+# final checks of the wiring above judge it.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set quad [$block findInst u_quad2]
 set pin [$quad findITerm stg0_valid]
 set net [$pin getNet]
+
+# The step is needed only while the checks above find a marker on the net:
+# on run U8 the router reached the pin cleanly, and U7's wiring drawn there
+# shorted a neighbour.
+set stream [open $reports/6_final.drc.rpt]
+set drc_text [read $stream]
+close $stream
+if {[string first "net:[$net getName] " "$drc_text "] < 0 && [string first "net:[$net getName]\n" "$drc_text\n"] < 0} {
+    puts "finish: no router marker on the net of u_quad2/stg0_valid ([$net getName]); its wiring stays as routed"
+    return
+}
 
 # the loads' li1 points of the router's wiring
 set ends {{586270 1638630} {586270 1636590}}
@@ -29,7 +41,8 @@ foreach iterm [$net getITerms] {
     }
 }
 if {[llength [$net getITerms]] != 3 || $reached != 2} {
-    error "finish: the net of u_quad2/stg0_valid ([$net getName]) is not that of run U7; its wiring step does not apply"
+    puts "finish: the net of u_quad2/stg0_valid ([$net getName]) is not that of run U7; its wiring step does not apply and the net stays as routed"
+    return
 }
 
 # the pin's shape in the top
