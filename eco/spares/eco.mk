@@ -52,11 +52,20 @@ $(SB)/start.slacks: $(SB)/flow.vars FORCE
 	    $(SPARES_ENV) CORNERS=ss_100C_1v60 ECO_START=$(SPARES_FROM)/6_final.odb ECO_START_SPEF=$(word 1,$(SPARES_SPEF)) \
 	    ECO_SLACKS=$@ $(PNR) flow/eco/start_slacks.tcl,$@)
 
+# clock slew at tt of each register clock net of the start, for the top's
+# settings, which keep the spare flops off leaves over a limit
+$(SB)/start.leaf_slews: B := $(SB)
+$(SB)/start.leaf_slews: $(SB)/flow.vars FORCE
+	$(call run_if_changed,1_leaf_slews,$(SPARES_COMMON) $(SPARES_FROM)/6_final.odb $(SPARES_FROM)/view.tt_025C_1v80.spef flow/spares/leaf_slews.tcl,\
+	    $(SPARES_ENV) SPARES_START=$(SPARES_FROM)/6_final.odb SPARES_SPEF_TT=$(SPARES_FROM)/view.tt_025C_1v80.spef \
+	    SPARES_OUT=$@ $(PNR) flow/spares/leaf_slews.tcl,$@)
+SPARES_SITES_INPUTS := $(if $(filter leaf_slews,$(shell cut -d' ' -f1 eco/spares/$(LEVEL).settings)),$(SB)/start.leaf_slews)
+
 # clusters and their sites
 $(SB)/plan/plan.tcl: B := $(SB)
-$(SB)/plan/plan.tcl: $(SB)/references.txt $(SB)/start.slacks FORCE
+$(SB)/plan/plan.tcl: $(SB)/references.txt $(SB)/start.slacks $(SPARES_SITES_INPUTS) FORCE
 	$(call run_if_changed,1_sites,$(SPARES_FROM)/6_final.def $(SB)/references.txt $(SB)/start.slacks eco/spares/$(LEVEL).settings \
-	    flow/spares/sites.py $(SC_LEF) $(SPARES_SITES_LEFS),\
+	    flow/spares/sites.py $(SC_LEF) $(SPARES_SITES_LEFS) $(SPARES_SITES_INPUTS),\
 	    python3 flow/spares/sites.py $(SPARES_FROM)/6_final.def $(SC_LEF) $(SB)/references.txt eco/spares/$(LEVEL).settings \
 	    $(SB)/start.slacks $(SB)/plan,$@)
 

@@ -405,6 +405,17 @@ def main():
     # references: free-running core_clk leaves, slack as planned, one
     # spare a reference, chains kept level
     places = {name.replace("\\", ""): (x, y) for name, master, x, y, w, h in layout.cells}
+    # A leaf's clock slew at tt in the start, where the settings give a
+    # limit: the spare's pin and the leaf's new wire add up to 56 ps once
+    # routed (run U8), so a leaf over the limit takes no spare.
+    leaf_slews = {}
+    slew_limit = float(settings.get("leaf_slew_limit_ps", "inf"))
+    if "leaf_slews" in settings:
+        for line in open(settings["leaf_slews"].strip()):
+            if line.strip() and not line.startswith("#"):
+                net, slew = line.split()
+                leaf_slews[net.replace("\\", "")] = float(slew)
+    slow_leaves = 0
     references = []
     for line in open(refs_path):
         f = line.split()
@@ -429,8 +440,14 @@ def main():
         # and no router seed parted them)
         if len(loads) > 4:
             continue
+        leaf_net = leaf.strip("{}").replace("\\", "")
+        if leaf_slews and leaf_net not in leaf_slews:
+            sys.exit("sites: no clock slew for leaf %s in %s" % (leaf_net, settings["leaf_slews"].strip()))
+        if leaf_slews.get(leaf_net, 0.0) > slew_limit:
+            slow_leaves += 1
+            continue
         references.append((name, int(x), int(y), int(chain), nxt.strip("{}"), leaf.strip("{}"), loads))
-    print("sites: %d reference candidates" % len(references))
+    print("sites: %d reference candidates, %d more on leaves over %g ps at tt" % (len(references), slow_leaves, slew_limit))
     used_references = set()
     used_successors = set()
     used_loads = set()
