@@ -36,8 +36,8 @@ In release 1.0 the planned clock tree's gate copies and leaf buffers left
 top's cells down where setup slack allows, and release 1.1 reads 54.78%
 on the same outline (run records "pickerel_xmux: area and power recovery"
 and "Release 1.1"). The mends and the sector enables in release 1.5's RTL
-leave 54.72% on the flow's layouts and 54.87% with the spares, within the
-55% (run record "Release 1.5", run U7). The recovery tries aims from
+leave 54.75% on the flow's layouts and 54.90% with the spares, within the
+55% (run record "Release 1.5", run U8). The recovery tries aims from
 0.05 ns above its margin down to the margin and then up to 0.14 ns above
 it, and keeps the first that saves area, since the sizer takes a recovery
 back whole when it ends under its aim.

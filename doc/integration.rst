@@ -525,15 +525,15 @@ reach of each cluster. The quad's spares are part of the quad, so each of
 ``u_quad0`` to ``u_quad2`` holds them.
 
 In the spares ECO on the layouts of record of release 1.5 (the quad of run
-S4, the top of run U7) the top holds 94 clusters and the quad 14. The reach
+S4, the top of run U8) the top holds 97 clusters and the quad 14. The reach
 from any logic cell to the nearest cluster's centre is within 150 um in
 the quad and 200 um at the top, but for the cells without hierarchy, whose
-reach the specification states: 406.8 um at the top (tie cells and a few
-buffers and inverters west of x = 1,000 um) and 156.4 um in the quad (its
-output buffers at the east edge). Five unit areas of the top miss 200 um
-(``u_bank2``, ``u_bank6``, ``u_bank7``, ``u_seq3`` and ``u_seq5``, 202.1 to
-214.8 um), by cells in the SRAM read channels; the specification states
-their reach too.
+reach the specification states: 374.7 um at the top (tie cells by the
+west edge, the origin of ``u_quad2`` and a few buffers and an inverter in
+an SRAM read channel) and 156.4 um in the quad (its output buffers at the
+east edge). One unit area of the top misses 200 um (``u_bank9``,
+209.5 um), by cells in an SRAM read channel; the specification states its
+reach too.
 
 Every flip-flop is on a scan chain, so the spare flip-flop is a scan
 flip-flop with D tied low and RESET_B tied high, its inactive level. In
@@ -624,7 +624,7 @@ Figures that moved
 ~~~~~~~~~~~~~~~~~~
 
 The figures without spares are those of the top's final layout of release
-1.5 (run U7), and the figures with spares those of its spares ECO, as the
+1.5 (run U8), and the figures with spares those of its spares ECO, as the
 flow reports them for each final layout (setup at ss, hold at ss and ff).
 The sign-off figures, such as clock slew, power at tt and IR drop, are those
 of the sign-off runs of each layout and are not repeated here.
@@ -637,36 +637,36 @@ of the sign-off runs of each layout and are not repeated here.
      - With spares
    * - Spare cells, top: clusters / spares / tie cells
      - -
-     - 94 / 940 / 183
+     - 97 / 970 / 190
    * - Spare cells, quad: clusters / spares / tie cells
      - -
      - 14 / 140 / 28
    * - Cells of the top's layout
-     - 75,453
-     - 76,576
+     - 76,655
+     - 77,820
    * - Cell area of the top's layout
-     - 759,821 um2
-     - 768,623 um2
+     - 762,382 um2
+     - 771,492 um2
    * - Utilization over all levels (project's check)
-     - 54.72%
-     - 54.87%
+     - 54.75%
+     - 54.90%
    * - Setup slack, func, ss
-     - +0.105 ns
-     - +0.105 ns
+     - +0.103 ns
+     - +0.101 ns
    * - Setup slack, shift, ss
-     - +5.972 ns
-     - +5.979 ns
+     - +6.061 ns
+     - +6.065 ns
    * - Hold slack, func, ss / ff
-     - +0.505 / +0.143 ns
-     - +0.505 / +0.108 ns
+     - +0.487 / +0.133 ns
+     - +0.487 / +0.133 ns
    * - Hold slack, shift, ss / ff
-     - +0.531 / +0.143 ns
-     - +0.530 / +0.108 ns
+     - +0.562 / +0.142 ns
+     - +0.563 / +0.142 ns
    * - The spares' power at tt (``make spare_power``)
      - -
-     - leakage 0.782 nW in each quad (168 cells) and 5.335 nW at the top
-       (1,123 cells); the spare flops' clock pins draw 77.6 uW in each
-       quad and 487.6 uW at the top
+     - leakage 0.782 nW in each quad (168 cells) and 5.501 nW at the top
+       (1,160 cells); the spare flops' clock pins draw 77.6 uW in each
+       quad and 506.7 uW at the top
    * - Scan chain length (flops)
      - 3,412 to 3,416
      - 3,425 to 3,437

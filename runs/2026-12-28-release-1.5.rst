@@ -391,3 +391,137 @@ levels, ``gate-case`` still fails the layout without a net's wires). CI on
 a clean checkout of 352f2df with an empty HOME: 18 passed, 0 failed, one
 listed miss (``equiv_pickerel_xmux``), about 6,390 s. ``make
 checks_spares`` was not run on the spared layouts.
+
+Run U8: core_clk skew
+---------------------
+
+Cause. The top's tree stage balances its own side of core_clk against the
+quads' side by delay cells at the root of the earlier side
+(``flow/pickerel_xmux/cts.tcl``), and stopped once a cell had carried one
+side past the other. On U7 (``logs/4_cts.log``)::
+
+    clock balance: top registers 3.888 ns, quad registers 3.819 ns
+    clock balance: top registers 3.860 ns, quad registers 4.011 ns
+
+A gap of 0.068 ns, just over half the cell's step of 0.12 ns, took a
+delay cell in front of the quads' branch; the cell added 0.19 ns (it drives
+the branch's three leaf buffers over about 800 um), and the quads ended
+0.151 ns later than the top's side. The latest sinks of core_clk are the
+quads' own registers, so this cell set the flat clock check's skew at ss
+(0.805 ns, limit 0.7 ns): the quads' sinks ran from 3.517 to 4.058 ns, the
+top's from 3.253 to 3.814 ns.
+
+Fix (commit 9e3ef8b). Once a delay carries one side past the other, the
+stage keeps the nearer of the last two states: a cell that leaves a wider
+gap than the one it closed comes out again. The top's final stage now
+draws the net of ``u_quad2/stg0_valid`` only while the checks before it
+find a router marker on that net.
+
+Run U8 is U7 from the tree stage on, with the fix (quad S4 unchanged).
+The tree stage read the same two states as U7 and took the cell out::
+
+    clock balance: the last delay cell leaves a gap of 0.151 ns against 0.068 ns without it, and comes out
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Area (um2)
+     - Setup at ss (ns)
+     - Hold at ss / ff (ns)
+   * - 4_cts
+     - 748,238
+     - +0.072
+     - +0.304 / +0.101
+   * - 5_3_eco (2 rounds)
+     - 780,586
+     - +0.104
+     - +0.514 / +0.143
+   * - 5_4_recover (aims 0.13 and 0.12 ns taken back; 0.11 ns kept
+       18,924 um2)
+     - 762,157
+     - +0.103
+     - +0.487 / +0.133
+   * - 5_5_clock_slew (10 gates split, none over 0.140 ns at tt after)
+     - 762,382
+     - +0.103
+     - +0.487 / +0.133
+   * - 6_final
+     - 762,382
+     - +0.103
+     - +0.487 / +0.133
+
+U8's detailed route reached ``u_quad2/stg0_valid`` without a marker. The
+final stage's first build of U8 still drew U7's wiring of that net, since
+the net's loads stood where they stood on U7, and that wiring shorted a
+neighbouring net on met1 (``6_final.drc.rpt``: one Short, nets ``_04089_``
+and ``net28266``); with the step bound to a marker on the net, the final
+stage leaves the net as routed and reads drc 0, wiring faults 0, antennas
+0.
+
+The flat clock check (``scripts/sta_check.sh clock_tree top``) on U8's
+own netlist and extraction, before sign-off, read core_clk 3.877 ns
+insertion and 0.607 ns skew at ss, and 1.389 ns and 0.197 ns at ff.
+
+Spares of U8 (``make spares_final spares_views LEVEL=pickerel_xmux``): 97
+clusters of 10 spares, 1,159 cells added, setup +0.103 ns, hold
++0.487 / +0.116 ns at ss / ff, drc 0, level utilization 59.9%.
+
+Utilization (``make utilization`` on the flow's DEFs): 54.75% on S4 and
+U8 (top cells 831,852 um2, quad cells 223,731 um2 x 3), 54.90% with
+the spares (840,935 um2 and 225,045 um2 x 3).
+
+Sign-off of U8. ``signoff run signoff/pickerel_xmux.toml --record`` on U8
+with the quad of S4: SIGNOFF PASS, 30 passed; setup +0.105 ns, hold
++0.133 ns, clock slew 139.06 ps at tt, power 313.74 mW at tt (est.), IR
+1.161% (est.), mutants as on U7. ``make checks`` on the runs of S4 and U8:
+PASS, with the flat clock check at ss::
+
+    core_clk  ss_100C_1v60   23415     3.877   4.50   0.607   0.70  late  pass
+
+The first sign-off run of the spared U8 stopped at its frozen check: the
+committed frozen table listed U7's 94 spare flops, and U8's spares have 97
+(commit 7481ced writes it again from U8's place stage). The second run
+ended SIGNOFF FAIL, 30 passed, failed ``clocks``::
+
+    fail slew/func/tt_025C_1v80: 164.31 ps (at most 150), u_xbar/word_copy[207]$_DFF_P_/CLK; 7 of 12455 pins over
+
+The seven pins are the registers of ``clock_leaf218_clock``, whose spare
+flop (cluster 49) the ECO had added. The flow's own extraction at tt reads
+the same: the leaf's register pins at 108.7 ps in U8 and 164.3 ps in the
+spared U8, with the leaf buffer's input at 162.5 ps, and the leaf's wire
+routed again from 123.9 um to 149.7 um. Over the 75 leaves that took a
+spare the rise was 28 to 56 ps for the twelve largest; leaves without a
+spare moved by at most 2.5 ps. The ECO's clock stage had estimated the
+leaf at 71.9 ps at tt, on lumped loads without the routed wire's
+resistance.
+
+Fix. A new stage of the spares ECO (``flow/spares/leaf_slews.tcl``) reads
+the clock slew at tt of every register clock net of the start layout, with
+propagated clocks on the flow's typical extraction (clock_leaf218 at
+108.7 ps, as sign-off reads it), and the top's settings keep the spare
+flops off leaves over 85 ps: 150 ps less the 56 ps rise seen, with about
+10 ps to spare. The site plan then has 2,310 reference candidates, and
+471 more on slower leaves are left out. The quad's settings set no limit,
+and its plan and layout came out byte for byte as before.
+
+Spares of U8 with the limit (commit 919bc73): 97 clusters at the same
+sites, 970 spares and 190 tie cells (1,160 cells added; the repair stage
+added 5 hold buffers), setup +0.101 ns, hold +0.487 / +0.133 ns at ss /
+ff, drc 0. Chain additions 5 to 20. The spare check passes with
+``u_bank9`` stated at 210 um (209.5 um) and the cells without hierarchy at
+374.7 um (stated 625 um); every other unit of the top is within 200 um.
+The length bound is missed by 34 of 410 rerouted start nets (at most
+70.6 um over: ``u_seq2/_1011_``, 68.7 um, came back 169.3 um).
+Utilization with the spares 54.90% (top cells 840,962 um2). The flow's
+own extraction at tt reads the largest register clock slew at 141.3 ps
+(``clock_gate_copy328_gated``, 138.0 ps on U8, no spare on it); the
+largest rise on a leaf with a spare is 31.7 ps.
+
+CI. The CI run of the landing of bb684da failed ten steps with "No space
+left on device". This machine's disk then had 3.2 GB free, and 116 GB of
+it were old worktrees and builds under ``/var/cache/pickerel``, which were
+removed (98 GB free after). ``.ci/run`` on a
+clean checkout of commit 9e3ef8b with an empty HOME: 18 passed, 0 failed,
+one listed miss (``equiv_pickerel_xmux``), about 6,950 s, while the top's
+sign-off run and the spares ECO ran beside it.

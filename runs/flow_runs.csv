@@ -114,3 +114,5 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-28,xmux_quad,S4 S1 with the held ports' buffers kept (commit 7dd9075; layout of record),6_final,0.111,0.000,0.123,,0,217307,61.8,16326
 2026-12-28,pickerel_xmux,U7 U6 on S4's views with the held ports' buffers kept,5_3_eco,0.099,0.000,0.143,,1,779281,59.9,75417
 2026-12-28,pickerel_xmux,U7 (commit f8fac28: recovery at 0.19 ns; stg0_valid of u_quad2 drawn in the final stage; layout of record),6_final,0.105,0.000,0.143,,0,759821,59.7,75453
+2026-12-28,pickerel_xmux,U8 U7 from the tree stage on with the quads' balance cell taken out (commit 9e3ef8b),5_3_eco,0.104,0.000,0.143,,0,780586,60.0,76572
+2026-12-28,pickerel_xmux,U8 (commit 9e3ef8b: recovery at 0.11 ns; stg0_valid of u_quad2 as routed; layout of record),6_final,0.103,0.000,0.133,,0,762382,59.8,76655

@@ -4,15 +4,11 @@
 # not met, the design specification's section "Spare cells" states the
 # unit's reach, as here: the cells without hierarchy at each level (the
 # input buffers and tie cells at the top's west edge, the output buffers at
-# the quad's east edge), and at the top five units whose farthest cells
-# stand in the SRAM read channels, where the placement leaves no free site
-# for a cluster within the plan's reach.
+# the quad's east edge), and at the top a unit whose farthest cells stand
+# in an SRAM read channel, where the placement leaves no free site for a
+# cluster within the plan's reach.
 xmux_quad * 150
 xmux_quad top 170
 pickerel_xmux * 200
 pickerel_xmux top 625
-pickerel_xmux u_bank2 210
-pickerel_xmux u_bank6 210
-pickerel_xmux u_bank7 220
-pickerel_xmux u_seq3 220
-pickerel_xmux u_seq5 210
+pickerel_xmux u_bank9 210
