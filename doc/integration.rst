@@ -668,5 +668,5 @@ of the sign-off runs of each layout and are not repeated here.
        (1,160 cells); the spare flops' clock pins draw 77.6 uW in each
        quad and 506.7 uW at the top
    * - Scan chain length (flops)
-     - 3,412 to 3,416
-     - 3,425 to 3,437
+     - 3,415 to 3,419
+     - 3,423 to 3,448

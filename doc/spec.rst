@@ -187,7 +187,7 @@ the top's wiring to the quads stays as well.
 
 Measured figures come from the release 1.5 spares runs: the spares ECO on
 the layouts of record of release 1.5, the quad of run S4 and the top of run
-U7 (run record "Release 1.5"). There the top holds 94 clusters and the quad
+U8 (run record "Release 1.5"). There the top holds 97 clusters and the quad
 14, each of ten spare cells and a tie cell.
 
 Masks
@@ -239,10 +239,10 @@ synthesized cells (the README's size row).
      - Tie cells
    * - top
      - 46,994
-     - 94
-     - 940
-     - 2.00%
-     - 183 (94 of clusters, 89 of flip-flops)
+     - 97
+     - 970
+     - 2.06%
+     - 190 (97 of clusters, 93 of flip-flops)
    * - quad (placed three times)
      - 13,391
      - 14
@@ -250,10 +250,11 @@ synthesized cells (the README's size row).
      - 1.05%
      - 28 (14 of clusters, 14 of flip-flops)
 
-The ECO adds 1,123 spare and tie cells at the top and 168 in the quad. The
-top's final layout holds 1,123 cells more than its base layout (75,453 and
-76,576 cells), since the ECO's repair stage finds no miss there and adds no
-cell. The quad's holds 168 more (16,326 and 16,494).
+The ECO adds 1,160 spare and tie cells at the top and 168 in the quad. The
+top's final layout holds 1,165 cells more than its base layout (76,655 and
+77,820 cells): the ECO's repair stage added 5 buffers for hold at ff on
+the nets that the ECO changed. The quad's holds 168 more (16,326 and
+16,494), since its repair stage finds no miss there and adds no cell.
 
 Cell sizes are taken from the kit's cell LEF. Every cell is one row high
 (2.72 um).
@@ -331,8 +332,8 @@ taps and antenna diodes and without fill, plus the twelve SRAMs, over the
 top's core area. Spare cells take the place of fill, so their whole area
 is added.
 
-The check reads 54.72% over all levels on the layouts of record of
-release 1.5 without the spares and 54.87% with them. The limit of 55.0% is
+The check reads 54.75% over all levels on the layouts of record of
+release 1.5 without the spares and 54.90% with them. The limit of 55.0% is
 met with and without the spares.
 
 The plan's 1% of each level's synthesized cells would give about 470
@@ -406,9 +407,10 @@ inverter, NAND, NOR and ``nor2b``, and these second cells are dropped. The
 reach is set by the number of clusters and not by their size, so more
 clusters of fewer cells give it.
 
-Clusters of 14 in the same numbers would take 15,125.9 um2, where
-clusters of ten take 12,743.5 um2: 2,382.4 um2 more, which would take
-utilization over all levels from 54.87% to 54.89%.
+On the top of run U7 (94 clusters), clusters of 14 in the same numbers
+would have taken 15,125.9 um2, where clusters of ten took 12,743.5 um2:
+2,382.4 um2 more, which would have taken utilization over all levels from
+54.87% to 54.89%.
 
 Names
 ~~~~~
@@ -555,27 +557,28 @@ antenna diodes, spares and the clock trees' cells (the buffers, inverters
 and gates that drive a clock pin).
 
 The cell counts below are those of the final layouts of the release 1.5
-spares runs, counted from their DEFs as the spare check counts them:
-73,403 logic cells and 2,065 clock-tree cells at the top, and 15,200 and
-1,126 in the quad.
+spares runs (the quad of run S4, the top of run U8), counted from their
+DEFs as the spare check counts them: 74,608 logic cells and 2,068
+clock-tree cells at the top, and 15,200 and 1,126 in the quad.
 
 The quad meets 150 um in every unit but its cells without hierarchy
 (the unit ``top``, 156.4 um), whose farthest cells are the output buffers
-at its east edge. At the top, 69 of 75 unit areas meet 200 um. The cells
-without hierarchy reach 406.8 um. Their cells beyond 200 um are 50 tie
-cells, 7 buffers and inverters and the origins of the three quads, all
-west of x = 1,000 um; the farthest is a tie cell at (334.4, 40.8) um, by
-the south edge. Five unit areas of the top also miss 200 um, by cells in
-the SRAM read channels, where the placement leaves no free site for a
-cluster within the plan's reach: ``u_bank6``, ``u_bank7``, ``u_seq3`` and
-``u_seq5`` by cells near (1,480, 650) um (202.1 to 214.8 um), and
-``u_bank2`` by cells near (2,356, 1,695) um (205.8 um). For these seven
-units ``eco/spares/reach.txt`` states the reach that the spare check holds
-them to (column Stated). Every other unit is held to the plan's target.
+at its east edge. At the top, 73 of 75 unit areas meet 200 um. The cells
+without hierarchy reach 374.7 um. Their cells beyond 200 um are 50 tie
+cells between x = 264 and 354 um, by the west edge, the origin of
+``u_quad2``, and 7 buffers and inverters in the SRAM read channel near
+(2,350, 655) um (200.6 to 212.0 um); the farthest is a tie cell at
+(291.2, 2,341.9) um, by the north edge. One unit area of the top also
+misses 200 um by cells in that channel, where the placement leaves no free
+site for a cluster within the plan's reach: ``u_bank9`` (209.5 um, a
+buffer at (2,346.0, 666.4) um). For these three units
+``eco/spares/reach.txt`` states the reach that the spare check holds them
+to (column Stated). Every other unit is held to the plan's target.
 The layout flow plans the clusters with the plan's targets alone.
 Measured is the spare check's figure on the final layouts of the release
 1.5 spares runs. The 30 reset stages and ``u_core_reset`` share one row,
-with the largest of their figures.
+with the largest of their figures. The table is the output of
+``scripts/reach_table.py`` on those layouts.
 
 .. list-table:: Reach by unit
    :header-rows: 1
@@ -588,274 +591,274 @@ with the largest of their figures.
      - Measured
    * - top
      - ``u_alloc0``
-     - 2,868
+     - 2,910
      - 200 um
      - 200 um
-     - 166.9 um
+     - 171.0 um
    * - top
      - ``u_alloc1``
-     - 2,914
+     - 2,938
      - 200 um
      - 200 um
-     - 182.1 um
+     - 186.9 um
    * - top
      - ``u_alloc2``
-     - 2,894
+     - 2,934
      - 200 um
      - 200 um
-     - 164.8 um
+     - 175.2 um
    * - top
      - ``u_alloc3``
-     - 2,912
+     - 2,933
      - 200 um
      - 200 um
-     - 172.4 um
+     - 175.9 um
    * - top
      - ``u_alloc4``
-     - 2,905
+     - 2,940
      - 200 um
      - 200 um
-     - 176.0 um
+     - 176.9 um
    * - top
      - ``u_alloc5``
-     - 2,975
+     - 2,989
      - 200 um
      - 200 um
-     - 161.2 um
+     - 170.2 um
    * - top
      - ``u_arbiter``
-     - 638
+     - 642
      - 200 um
      - 200 um
-     - 165.6 um
+     - 170.6 um
    * - top
      - ``u_bank0``
-     - 43
+     - 44
      - 200 um
      - 200 um
-     - 146.5 um
+     - 158.2 um
    * - top
      - ``u_bank1``
      - 47
      - 200 um
      - 200 um
-     - 150.9 um
+     - 159.9 um
    * - top
      - ``u_bank2``
-     - 52
+     - 55
      - 200 um
-     - 210 um
-     - 205.8 um
+     - 200 um
+     - 190.3 um
    * - top
      - ``u_bank3``
-     - 52
+     - 56
      - 200 um
      - 200 um
-     - 195.9 um
+     - 190.8 um
    * - top
      - ``u_bank4``
-     - 49
+     - 48
      - 200 um
      - 200 um
-     - 180.4 um
+     - 177.6 um
    * - top
      - ``u_bank5``
-     - 49
+     - 51
      - 200 um
      - 200 um
-     - 180.1 um
+     - 172.9 um
    * - top
      - ``u_bank6``
-     - 60
+     - 59
      - 200 um
-     - 210 um
-     - 204.2 um
+     - 200 um
+     - 147.6 um
    * - top
      - ``u_bank7``
-     - 51
+     - 57
      - 200 um
-     - 220 um
-     - 214.8 um
+     - 200 um
+     - 160.9 um
    * - top
      - ``u_bank8``
-     - 51
+     - 53
      - 200 um
      - 200 um
-     - 138.1 um
+     - 196.4 um
    * - top
      - ``u_bank9``
      - 47
      - 200 um
-     - 200 um
-     - 130.2 um
+     - 210 um
+     - 209.5 um
    * - top
      - ``u_bank10``
      - 53
      - 200 um
      - 200 um
-     - 163.4 um
+     - 168.9 um
    * - top
      - ``u_bank11``
-     - 59
+     - 58
      - 200 um
      - 200 um
-     - 156.9 um
+     - 170.4 um
    * - top
      - ``u_config``
-     - 3,095
+     - 3,167
      - 200 um
      - 200 um
-     - 198.2 um
+     - 194.9 um
    * - top
      - ``u_grid``
-     - 746
+     - 775
      - 200 um
      - 200 um
-     - 191.9 um
+     - 174.7 um
    * - top
      - ``u_head0``
-     - 433
+     - 425
      - 200 um
      - 200 um
-     - 163.4 um
+     - 173.9 um
    * - top
      - ``u_head1``
-     - 439
-     - 200 um
-     - 200 um
-     - 163.9 um
-   * - top
-     - ``u_head2``
-     - 438
-     - 200 um
-     - 200 um
-     - 173.0 um
-   * - top
-     - ``u_head3``
-     - 421
-     - 200 um
-     - 200 um
-     - 168.4 um
-   * - top
-     - ``u_head4``
-     - 411
-     - 200 um
-     - 200 um
-     - 172.1 um
-   * - top
-     - ``u_head5``
-     - 400
-     - 200 um
-     - 200 um
-     - 179.2 um
-   * - top
-     - ``u_head6``
-     - 411
-     - 200 um
-     - 200 um
-     - 169.6 um
-   * - top
-     - ``u_head7``
-     - 418
+     - 436
      - 200 um
      - 200 um
      - 168.7 um
    * - top
-     - ``u_head8``
+     - ``u_head2``
+     - 439
+     - 200 um
+     - 200 um
+     - 176.5 um
+   * - top
+     - ``u_head3``
      - 422
      - 200 um
      - 200 um
-     - 163.0 um
+     - 176.9 um
+   * - top
+     - ``u_head4``
+     - 412
+     - 200 um
+     - 200 um
+     - 161.6 um
+   * - top
+     - ``u_head5``
+     - 404
+     - 200 um
+     - 200 um
+     - 166.6 um
+   * - top
+     - ``u_head6``
+     - 410
+     - 200 um
+     - 200 um
+     - 160.8 um
+   * - top
+     - ``u_head7``
+     - 421
+     - 200 um
+     - 200 um
+     - 177.9 um
+   * - top
+     - ``u_head8``
+     - 413
+     - 200 um
+     - 200 um
+     - 193.1 um
    * - top
      - ``u_head9``
-     - 407
+     - 410
      - 200 um
      - 200 um
-     - 171.8 um
+     - 161.1 um
    * - top
      - ``u_head10``
-     - 445
+     - 427
      - 200 um
      - 200 um
-     - 178.9 um
+     - 177.2 um
    * - top
      - ``u_head11``
-     - 433
+     - 417
      - 200 um
      - 200 um
-     - 177.6 um
+     - 162.6 um
    * - top
      - ``u_ro_stage1``
      - 73
      - 200 um
      - 200 um
-     - 132.3 um
+     - 136.8 um
    * - top
      - ``u_ro_stage2``
      - 73
      - 200 um
      - 200 um
-     - 130.2 um
+     - 111.3 um
    * - top
      - ``u_ro_stage3``
      - 73
      - 200 um
      - 200 um
-     - 136.0 um
+     - 127.1 um
    * - top
      - ``u_seq0``
-     - 4,022
+     - 4,130
      - 200 um
      - 200 um
-     - 187.8 um
+     - 182.3 um
    * - top
      - ``u_seq1``
-     - 3,688
+     - 3,740
      - 200 um
      - 200 um
-     - 189.8 um
+     - 191.3 um
    * - top
      - ``u_seq2``
-     - 3,717
+     - 3,793
      - 200 um
      - 200 um
-     - 180.3 um
+     - 171.9 um
    * - top
      - ``u_seq3``
-     - 3,767
+     - 3,858
      - 200 um
-     - 220 um
-     - 212.3 um
+     - 200 um
+     - 180.4 um
    * - top
      - ``u_seq4``
-     - 3,754
+     - 3,811
      - 200 um
      - 200 um
-     - 185.9 um
+     - 177.6 um
    * - top
      - ``u_seq5``
-     - 4,606
+     - 4,714
      - 200 um
-     - 210 um
-     - 202.1 um
+     - 200 um
+     - 187.2 um
    * - top
      - ``u_xbar``
-     - 2,666
+     - 2,719
      - 200 um
      - 200 um
-     - 180.6 um
+     - 195.4 um
    * - top
      - ``u_<unit>_reset`` (30 stages) and ``u_core_reset``
      - 32
      - 200 um
      - 200 um
-     - 169.9 um
+     - 179.2 um
    * - top
      - ``top`` (cells outside a unit)
-     - 19,294
+     - 19,700
      - 200 um
      - 625 um
-     - 406.8 um
+     - 374.7 um
    * - quad
      - ``g_lane[0]``
      - 1,104
@@ -961,26 +964,28 @@ reference's former successor. No clock cell and no lockup latch is added.
 The spares are spread so that, at each level, the chains' additions stay
 within two of each other where references allow, and within three after
 that; where no chain within three of the lowest has a reference left, a
-flop takes one on any chain (cluster 68 of the top).
+flop takes one on any chain (cluster 68 of the top of run U7).
 
 The top's chain segments held 1,543 or 1,544 flip-flops and with the
-spares hold 1,548 to 1,560, 5 to 16 spares a chain. The quad's held 624 or
-625 and with the spares hold 624 to 628, 0 to 4 spares a chain. The whole
-chains hold 3,425 to 3,437 flip-flops, 0.35% apart (the release 1.4
-spares runs).
+spares hold 1,548 to 1,564, 5 to 20 spares a chain (the spares run on U8).
+The quad's held 624 or 625 and with the spares hold 624 to 628, 0 to 4
+spares a chain. The whole chains hold 3,423 to 3,448 flip-flops, 0.73% apart (the
+spares runs on S4 and U8).
 
 References are scarce where the clusters are, since most registers of the
 SRAM area sit on clock gates' leaves or on paths under 0.8 ns. The release
-1.5 spares runs find 2,808 candidate references at the top and 148 in the
-quad.
+1.5 spares runs find 2,310 candidate references at the top (U8; 471 more
+stand on clock leaves over 85 ps at tt, which take no spare) and 148 in
+the quad.
 
 The median distance from a spare flip-flop's reference to its cluster's
 centre is 394 um at the top (largest 2,312 um) and 158 um in the quad
 (largest 472 um). Measured from the registers instead, half of the top's
 12,349 registers have a spare flip-flop within 97 um and all within
 705 um. In the quad's 4,995 registers the figures are 112 um and 365 um.
-These distances are taken on the final layouts, in a straight line from
-cell origins and to the centre as Reach takes it.
+These distances are taken on the final layouts of the spares runs on U7
+and S4, in a straight line from cell origins and to the centre as Reach
+takes it; they were not measured again on U8.
 
 The leaves that gain a spare's clock pin are checked before the first
 route, on the start's parasitics with each leaf loaded by its spare's
@@ -1067,5 +1072,5 @@ and in shift their Q follows the chain.
 At tt the quad's 168 spare and tie cells leak 0.782 nW, and its 14 spare
 flip-flops draw 77.6 uW of internal and switching power at the default
 activity, since their clock pins toggle (``make spare_power`` on the
-quad's spares run). The top's 1,123 spare and tie cells leak 5.335 nW,
-and its 94 spare flip-flops draw 487.6 uW.
+quad's spares run). The top's 1,160 spare and tie cells leak 5.501 nW,
+and its 97 spare flip-flops draw 506.7 uW.

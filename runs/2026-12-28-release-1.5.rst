@@ -525,3 +525,15 @@ removed (98 GB free after). ``.ci/run`` on a
 clean checkout of commit 9e3ef8b with an empty HOME: 18 passed, 0 failed,
 one listed miss (``equiv_pickerel_xmux``), about 6,950 s, while the top's
 sign-off run and the spares ECO ran beside it.
+
+Sign-off of the spared U8. ``signoff run signoff/pickerel_xmux_spares.toml
+--record``: SIGNOFF PASS, 31 passed; setup +0.104 ns, hold +0.133 ns,
+clock slew 140.72 ps at tt, power 314.72 mW at tt (est.), IR 1.163% (est.);
+goals cells moved 0, removed 0, added 1,165 of 1,300, nets rerouted 883
+of 990. ``make checks_spares``: PASS (spare checks, frozen tables, held
+wiring, the quad's abstract, chains of 3,423 to 3,448 flops, scan shift,
+capture skew, core_clk 3.877 ns insertion and 0.592 ns skew at ss over
+every sink, flat timing, IR sum, utilization 54.90%, four-state).
+``make handoff``: PASS, the package of release 1.5 from the spared
+layouts. The sign-off runs of ``xmux_quad`` and ``xmux_quad_spares`` stand
+from S4 (their inputs unchanged).

@@ -83,19 +83,19 @@ pickerel_xmux,bench_workload_data_words,3462
 pickerel_xmux,bench_workload_duplicate_copies,138
 pickerel_xmux,bench_workload_end_ns,12225
 pickerel_xmux,bench_workload_start_ns,5239
-pickerel_xmux,cell_area_um2,760870
+pickerel_xmux,cell_area_um2,763506
 pickerel_xmux,core_area_um2,8.98104e+06
 pickerel_xmux,die_area_um2,9.12216e+06
-pickerel_xmux,excepted_endpoints,633
+pickerel_xmux,excepted_endpoints,639
 pickerel_xmux,exceptions,19
-pickerel_xmux,hold_slack_ns,0.142955
+pickerel_xmux,hold_slack_ns,0.132688
 pickerel_xmux,max_delays_ns,49.98
 pickerel_xmux,period_ns,9.98
-pickerel_xmux,power_mw,313.446
-pickerel_xmux,setup_slack_ns,0.105262
+pickerel_xmux,power_mw,313.74
+pickerel_xmux,setup_slack_ns,0.105151
 pickerel_xmux,synth_cells,46979
-pickerel_xmux,timed_endpoints,57009
-pickerel_xmux,wire_length_um,6.95125e+06
+pickerel_xmux,timed_endpoints,57018
+pickerel_xmux,wire_length_um,6.95538e+06
 pickerel_xmux_sector_enables,bench_checked_replies,63
 pickerel_xmux_sector_enables,bench_checked_words,5538
 pickerel_xmux_sector_enables,bench_cycles,1532
@@ -256,19 +256,19 @@ pickerel_xmux_spares,bench_workload_data_words,3462
 pickerel_xmux_spares,bench_workload_duplicate_copies,138
 pickerel_xmux_spares,bench_workload_end_ns,12225
 pickerel_xmux_spares,bench_workload_start_ns,5239
-pickerel_xmux_spares,cell_area_um2,769672
+pickerel_xmux_spares,cell_area_um2,772616
 pickerel_xmux_spares,core_area_um2,8.98104e+06
 pickerel_xmux_spares,die_area_um2,9.12216e+06
-pickerel_xmux_spares,excepted_endpoints,633
+pickerel_xmux_spares,excepted_endpoints,639
 pickerel_xmux_spares,exceptions,19
-pickerel_xmux_spares,hold_slack_ns,0.107931
+pickerel_xmux_spares,hold_slack_ns,0.13271
 pickerel_xmux_spares,max_delays_ns,49.98
 pickerel_xmux_spares,period_ns,9.98
-pickerel_xmux_spares,power_mw,314.365
-pickerel_xmux_spares,setup_slack_ns,0.105345
+pickerel_xmux_spares,power_mw,314.719
+pickerel_xmux_spares,setup_slack_ns,0.103663
 pickerel_xmux_spares,synth_cells,46979
-pickerel_xmux_spares,timed_endpoints,57197
-pickerel_xmux_spares,wire_length_um,6.96433e+06
+pickerel_xmux_spares,timed_endpoints,57212
+pickerel_xmux_spares,wire_length_um,6.96876e+06
 xmux_quad,bench_behind_edge_single_words_emitted_parity0,20
 xmux_quad,bench_behind_edge_single_words_emitted_parity1,20
 xmux_quad,bench_behind_edge_single_words_sent_parity0,20

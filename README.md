@@ -20,10 +20,10 @@ staging), hardened once and placed three times. The die is 3,820 x 2,388 um.
 Release 1.5 mends a fault of the lane FIFO at the ports and lays out both
 levels again with the flow, with the spare cells as ECOs on the new
 layouts, so that utilization over all levels meets the specification's 55%
-with the spares. Its flow is that of commit 7dd9075 (the quad of run S4
-and the top of run U7), and its runs are in the run record "Release 1.5"
-(`runs/`). Release 1.5 is not yet handed off (below); the last package
-handed off is that of release 1.4 (see "Earlier releases" below).
+with the spares. Its flow is that of commit 9e3ef8b (the quad of run S4
+and the top of run U8), and its runs are in the run record "Release 1.5"
+(`runs/`). Release 1.5 is signed off at both levels, with and without
+spares, and handed off (`make handoff`).
 
 The mend, shown by a bench test that fails on the RTL before it and passes
 after it (run record "Release 1.5", "Mend"): a lane FIFO that was full in
@@ -54,28 +54,32 @@ Layout. Both levels are laid out again from the mended RTL:
 3. The top places at density 0.65 (0.60), repairs with slew and
    capacitance margins of 10% (20%), and synthesizes at max effort (high).
    Each was tried alone and together (runs U1 to U6): the top's cells
-   without taps end at 759,821 um2 on U7 (1.4's R6: 782,019 um2).
+   without taps end at 762,382 um2 on U8 (1.4's R6: 782,019 um2).
 4. The buffer at each held port stays through the placer's repair: on run
    S1 the placer took out the quad's `rst_n` buffer, and the sign-off
-   run of S1 failed that port; S4 and U7 are laid out with the fix.
+   run of S1 failed that port; S4 and U8 are laid out with the fix.
+5. The top's tree stage balances its side of core_clk against the quads'
+   with delay cells at the earlier side's root, and takes a cell out again
+   when it leaves a wider gap than it closed. On run U7 one cell of
+   0.19 ns put the quads 0.151 ns after the top's side, where the gap had
+   been 0.068 ns, and core_clk's skew over both levels at ss read 0.805 ns
+   against the specification's 0.7 ns; on run U8 (U7 from the tree stage
+   on, with this fix) it reads 0.607 ns.
 
-State of the release, with the flow and spares ECO of commit 352f2df. The layouts of record are the
-quad of run S4 and the top of run U7, each with its spares (run record
-"Release 1.5"). The sign-off command passes at both levels, with and
-without spares (table below).
-Utilization over all levels meets the specification: 54.72% on the flow's
-layouts, 54.87% with the spares (`make utilization`). One target of the
-specification is missed, so release 1.5 is not handed off: core_clk skew
-at ss over every sink of both levels, 0.805 ns against 0.7 ns (`make
-checks`, flat clock check; "Open items and weaknesses"). `make checks`
-passes every other check. `make handoff` requires the clock check's PASS
-and so fails. CI (`.ci/run`) on a clean checkout of commit b24cabb
-failed the top's flow gate on U7's router marker, which only the top's
-final stage mends; commit 352f2df has the gate read the final layout. CI
-on a clean checkout of commit 352f2df with an empty HOME: 18 steps passed,
-none failed, one listed miss (`equiv_pickerel_xmux`), in about 6,390 s;
-the later commits change only documents, records and `signoff/pending`.
-`make checks_spares` was not run on the spared layouts.
+State of the release, with the flow of commit 9e3ef8b and the spares ECO
+of commit 919bc73. The layouts of record are the quad of run S4 and the
+top of run U8, each with its spares (run record "Release 1.5"). The
+sign-off command passes at both levels, with and without spares (table
+below). `make checks` passes on S4 and U8, with core_clk at ss over every
+sink of both levels at 3.877 ns insertion and 0.607 ns skew. Utilization
+over all levels meets the specification: 54.75% on the flow's layouts,
+54.90% with the spares (`make utilization`). `make checks_spares` passes
+on the spared runs (core_clk skew 0.592 ns at ss), and `make handoff`
+passes and builds the package of release 1.5. CI (`.ci/run`) on a clean checkout of commit 9e3ef8b with an
+empty HOME: 18 steps passed, none failed, one listed miss
+(`equiv_pickerel_xmux`), in about 6,950 s; the later commits change the
+spares ECO's stages, which CI does not run, and documents, records and
+`signoff/pending`.
 
 Sign-off runs (`signoff run ... --record`, reports in `runs/signoff/`):
 
@@ -83,8 +87,8 @@ Sign-off runs (`signoff run ... --record`, reports in `runs/signoff/`):
 | --- | --- | --- | --- | --- | --- | --- |
 | `xmux_quad` | S4 | PASS, 27 checks | +0.193 / +0.122 | 14.38 | 90% (27 of 30) | - |
 | `xmux_quad_spares` | S4 with spares | PASS, 29 checks | +0.192 / +0.122 | 14.47 | 90% (27 of 30) | cells moved 0, removed 0, added 168 of 192, nets rerouted 104 of 148 |
-| `pickerel_xmux` | U7 | PASS, 30 checks | +0.105 / +0.143 | 313.45 | 93.3% (28 of 30) | lost words 0, latency 9 of 9, die area 9.1222 of 9.13 mm2 |
-| `pickerel_xmux_spares` | U7 with spares | PASS, 31 checks | +0.105 / +0.108 | 314.36 | 93.3% (28 of 30) | cells moved 0, removed 0, added 1,123 of 1,300, nets rerouted 727 of 990; lost words 0, latency 9 of 9 |
+| `pickerel_xmux` | U8 | PASS, 30 checks | +0.105 / +0.133 | 313.74 | 93.3% (28 of 30) | lost words 0, latency 9 of 9, die area 9.1222 of 9.13 mm2 |
+| `pickerel_xmux_spares` | U8 with spares | PASS, 31 checks | +0.104 / +0.133 | 314.72 | 93.3% (28 of 30) | cells moved 0, removed 0, added 1,165 of 1,300, nets rerouted 883 of 990; lost words 0, latency 9 of 9 |
 
 What is open or weak is listed under "Open items and weaknesses".
 
@@ -94,9 +98,8 @@ Release 1.4 (commit 585a2bf: the sector enables in the RTL, the mends of
 F-1 to F-3, the quad of run R1 and the top of run R6, each with its spares)
 was signed off at both levels with and without spares and handed off. It
 has the lane FIFO fault F-4, and its spared layouts stood at 55.10%
-utilization. Its package is the last that was handed off; commit 585a2bf
-builds it (`make signoff`, `make handoff`), and its record is "Release 1.4"
-in `runs/`.
+utilization. Commit 585a2bf builds its package (`make signoff`, `make
+handoff`), and its record is "Release 1.4" in `runs/`.
 
 Releases 1.1 (commit 9b9ddb1, the recovery of area and power), 1.2
 (commit 86575e3, the sector enables as an ECO on the routed 1.1 top) and
@@ -116,7 +119,7 @@ records are in `runs/` ("Release 1.1", "Release 1.2", "Release 1.3",
 ## Targets and results
 
 Figures of release 1.5's sign-off runs and project checks (run record
-"Release 1.5") on the layouts without spares (quad S4, top U7), unless
+"Release 1.5") on the layouts without spares (quad S4, top U8), unless
 named.
 Those that rest on the kit's typical-only SRAM model are estimates, marked
 (est.): the banks' read timing, the power and the IR drop.
@@ -127,16 +130,16 @@ Those that rest on the kit's typical-only SRAM model are estimates, marked
 | Latency, lane FIFO read to sector output register, minimum delay | at most 9 core cycles | 9 (beat 1), 8 (beat 0), measured by the project's latency check (`min_delay_read_latency_cycles`); the sign-off goal reads the reconstruction, 9 | met |
 | Size | about 85,000 cells, `STAGE_DEPTH` 8 to 36 | 87,152 synthesized cells over all levels (top 46,979, quad 13,391 x 3) at `STAGE_DEPTH` = 8 | met |
 | Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.193 ns, spared quad +0.192 ns; top +0.105 ns (est.) | met |
-| Hold, ss and ff | slack at least 0 | quad +0.122 ns; top +0.143 ns; spared top +0.108 ns at ff | met |
-| core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 4.058 ns, 0.805 ns at ss; 1.453 ns, 0.273 ns at ff (flat clock check) | skew missed at ss |
+| Hold, ss and ff | slack at least 0 | quad +0.122 ns; top +0.133 ns; spared top +0.133 ns | met |
+| core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 3.877 ns, 0.607 ns at ss; 1.389 ns, 0.197 ns at ff (flat clock check) | met |
 | Forwarded clocks, insertion from pin and skew in a quad | 3.5 ns, 0.5 ns | 1.996 ns, 0.327 ns at ss (flat clock check) | met |
-| bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.294 ns, 0.028 ns at ss (flat clock check) | met |
-| Clock slew at registers, tt | 150 ps | top 139.80 ps, spared top 139.72 ps, quad 110.03 ps, spared quad 110.41 ps (sign-off clock check) | met |
+| bx_clk insertion and skew | 4.0 ns, 0.6 ns | 2.327 ns, 0.031 ns at ss (flat clock check) | met |
+| Clock slew at registers, tt | 150 ps | top 139.06 ps, spared top 140.72 ps, quad 110.03 ps, spared quad 110.41 ps (sign-off clock check) | met |
 | Per-lane capture skew, both corners | at most 0.8 ns | every lane within 0.8 ns at both corners, at both levels (`make checks`) | met |
-| Utilization on a 1.6 : 1 outline | 55% | 54.72% over all levels on the flow's layouts, 54.87% with the spares (project's check) | met |
+| Utilization on a 1.6 : 1 outline | 55% | 54.75% over all levels on the flow's layouts, 54.90% with the spares (project's check) | met |
 | Die area (specification, at RTL freeze) | at most 9.13 mm2 | 9.122 mm2, 3,820 x 2,388 um (1.600 : 1) | met |
 | Signals on met1 to met4, met5 power only | met4 | sign-off routing layer check passes at both levels | met |
-| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.160% (est.), quad 0.023%; every quad rail within 3.0% over both levels (`make checks`) | met |
+| Static IR drop per rail | 3% (2.4% top, 0.6% quad) | top 1.161% (est.), quad 0.023%; every quad rail within 3.0% over both levels (`make checks`) | met |
 | DRC, LVS | clean | both levels clean (KLayout deck, Magic and Netgen) | met |
 | Router violations and antennas | none | none at either level at sign-off | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | clean at both levels | met |
@@ -153,56 +156,48 @@ The reports are in `runs/signoff/`.
   is not visible at the pins. Only the project's latency check measures
   the read (9 and 8 cycles, 10 with one more register).
 - Spares: the plan's reach is missed at the top by the cells without
-  hierarchy (406.8 um against 200 um: tie cells and a few buffers west of
-  x = 1,000 um; the spare check also counts the three quads' origins among
-  them) and by five units whose farthest cells stand in the SRAM read
-  channels, where the denser placement of 1.5 leaves no free site for a
-  cluster within reach (`u_bank2`, `u_bank6`, `u_bank7`, `u_seq3`,
-  `u_seq5`: 202.1 to 214.8 um); in the quad by its cells without hierarchy
-  (156.4 um against 150 um, output buffers at its east edge). The
-  specification states each unit's reach, and the spare check holds it.
-  The plan's length bound (15% or 30 um over the start length) is missed
-  by 35 of 267 rerouted start nets at the top (at most 44.2 um over) and 6
-  of 34 in the quad (9.9 um); timing and clocks pass at sign-off. The reach
-  needs 94 clusters at the top, 2.0% of its synthesized cells, against the
-  plan's 1%. The chains' spare additions spread from 5 to 16 at the top
-  and 0 to 4 in the quad, where the specification asks for two where
-  references allow: chain 1 of the top has few references. The channels'
-  free met2 and met3 tracks for a later fix were not counted. The spare
-  flops' clock pins draw 487.6 uW at the top and 77.6 uW in each quad at
-  tt (`make spare_power`).
+  hierarchy (374.7 um against 200 um: 50 tie cells by the west edge, the
+  origin of `u_quad2`, and 7 buffers and inverters in an SRAM read
+  channel) and by `u_bank9` (209.5 um), whose farthest cells stand in
+  that channel, where the placement leaves no free site for a cluster
+  within reach; in the quad by its cells without hierarchy (156.4 um
+  against 150 um, output buffers at its east edge). The specification
+  states each unit's reach, and the spare check holds it. The plan's
+  length bound (15% or 30 um over the start length) is missed by 34 of
+  410 rerouted start nets at the top (at most 70.6 um over) and 6 of 34
+  in the quad (9.9 um); timing and clocks pass at sign-off. The reach
+  needs 97 clusters at the top, 2.06% of its synthesized cells, against
+  the plan's 1%. The chains' spare additions spread from 5 to 20 at the
+  top and 0 to 4 in the quad, where the specification asks for two where
+  references allow. The channels' free met2 and met3 tracks for a later
+  fix were not counted. The spare flops' clock pins draw 506.7 uW at the
+  top and 77.6 uW in each quad at tt (`make spare_power`).
 - Scan chains are traced only by the project's scan policy and chain
   trace: the sign-off command's checks do not trace them, and run R3
   passed sign-off with chain 5 broken.
-- core_clk skew (missed, `signoff/pending` row `clock_skew`): over every
-  sink of both levels at ss the flat clock check reads 4.058 ns insertion
-  (limit 4.5 ns) and 0.805 ns skew (limit 0.7 ns) on S4 and U7; at ff
-  1.453 ns and 0.273 ns. The latest sinks are the quads' own (4.058 ns,
-  `u_quad2` lane readers); the earliest are 69 top registers under
-  3.358 ns, in `u_seq3` (39), `u_seq0` (18), `u_config` (6) and a few
-  others, the earliest 3.253 ns (`u_config/read3_header[1]`). On 1.4's R6
-  the same check read 4.487 ns and 0.652 ns: U7's denser placement gives
-  the top's tree shorter paths, while the quads' insertion stays, and the
-  top's tree stage balances the two sides with a fixed allowance. No fix
-  was tried in this release: raising those leaves by about 0.1 ns (a
-  delay on their drivers, after the recovery) or re-aiming the allowance
-  needs a new top layout and its sign-off runs. `make handoff` fails on
-  this check, so release 1.5 is not handed off.
 - Clock slew at tt is judged by the flow only in stage `5_5_clock_slew`,
   after the recovery; it splits clock gates alone, and a leaf buffer's net
-  over the bound is listed but not mended. On U7 it split 7 gates. The
-  top's worst register reads 139.80 ps at sign-off, the stage's bound
-  being 140 ps.
-- The top's final stage draws one net's wiring itself: the router reached
-  `u_quad2/stg0_valid` on run U7 with a jog within met3 spacing of the
-  quad's obstruction above the pin, and a reroute gave the same jog
-  (`flow/pickerel_xmux/finish.tcl`). The step holds for U7's wiring of that
-  net alone and fails on any other, so a new layout of the top needs it
-  looked at again; why the router's access at that pin differs from the
-  one it takes at the same pin of the other two quads was not found.
+  over the bound is listed but not mended. On U8 it split 10 gates. The
+  top's worst register reads 139.06 ps at sign-off, the stage's bound
+  being 140 ps; with the spares 140.72 ps. The spares ECO keeps its flops
+  off leaves over 85 ps at tt in the start layout, since a routed spare
+  added up to 56 ps to its leaf on U8's first spares run (164.31 ps at
+  sign-off); its own clock stage, on lumped loads, estimates far less
+  than the routed leaves read, and no stage of the ECO reads the routed
+  clock slew at tt before sign-off.
+- The top's final stage draws the wiring of `u_quad2/stg0_valid` itself
+  when the checks before it find a router marker on that net
+  (`flow/pickerel_xmux/finish.tcl`): on run U7 the router reached the pin
+  with a jog within met3 spacing of the quad's obstruction above it, and a
+  reroute gave the same jog. The step draws U7's wiring and applies only
+  where the net's loads stand as on U7; on U8 the router left no marker
+  there and the step did nothing. Why the router's access at that pin
+  differed from the one it takes at the same pin of the other two quads
+  was not found.
 - The recovery's outcome hangs on which aims the sizer keeps, which does
   not follow the aim: on U7 only an aim of 0.19 ns kept area, and every
-  aim from 0.04 to 0.17 ns was taken back (record "Release 1.5"). The
+  aim from 0.04 to 0.17 ns was taken back; on U8 0.13 and 0.12 ns were
+  taken back and 0.11 ns kept 18,924 um2 (record "Release 1.5"). The
   stage's list of aims comes from the runs of releases 1.4 and 1.5; a new
   layout may keep none, and then ends about 20,000 um2 larger.
 - The flow's own equivalence run of the top level (`make equiv`, a step of
@@ -243,7 +238,10 @@ The reports are in `runs/signoff/`.
   counted as a lane error (interface manual, Alignment).
 - The placement estimate sees the top's side of core_clk about 0.45 ns
   earlier than routing does; the flow balances the two sides with that
-  allowance (`clock_top_allowance`).
+  allowance (`clock_top_allowance`) and a delay cell's step of about
+  0.12 ns to 0.19 ns, so the two sides end up to about 0.1 ns apart. On
+  U8 the quads' latest sinks read 3.877 ns at ss and the top's earliest
+  3.270 ns; the skew of 0.607 ns leaves 0.093 ns to the limit.
 
 ## Hand-off
 
@@ -254,8 +252,7 @@ quad, SPEF at ss, tt and ff for both, the constraints of both modes in a
 form that plain OpenSTA reads, the lane capture-skew report and a note.
 OpenSTA reads each SDC on the package with no warning and no unconstrained
 endpoint. The target fails if any of its checks fails or gives no PASS
-verdict (on release 1.5 the flat clock check fails on core_clk skew, so no
-package of 1.5 is handed off), and if the sign-off runs are not of the views' layout. Every
+verdict, and if the sign-off runs are not of the views' layout. Every
 SRAM-dependent figure in the package is marked as an estimate: the banks'
 timing at every corner and the Liberty arcs through them, the power and
 the IR drop. The integration notes
