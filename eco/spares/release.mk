@@ -123,11 +123,14 @@ checks_spares:
 	@if [ -e $(SPARES_CHECKS)/checks_spares.failed ]; then echo "checks_spares: FAIL"; exit 1; fi; echo "checks_spares: PASS"
 
 # layouts, sign-off runs and checks of the spares, the quad first, since
-# the top reads its views; the target fails if any step failed
+# the top reads its views; the top's own views come first too, since the
+# top's spares read its extraction at tt; the target fails if any step
+# failed
 signoff_spares:
 	@mkdir -p $(SPARES_CHECKS); rm -f $(SPARES_CHECKS)/signoff_spares.failed
 	@$(MAKE) --no-print-directory spares_final spares_views LEVEL=xmux_quad || touch $(SPARES_CHECKS)/signoff_spares.failed
 	@signoff run $(SPARES_QUAD_CONFIG) $(SIGNOFF_ARGS) || touch $(SPARES_CHECKS)/signoff_spares.failed
+	@$(MAKE) --no-print-directory views LEVEL=pickerel_xmux || touch $(SPARES_CHECKS)/signoff_spares.failed
 	@$(MAKE) --no-print-directory spares_final spares_views LEVEL=pickerel_xmux || touch $(SPARES_CHECKS)/signoff_spares.failed
 	@signoff run $(SPARES_CONFIG) $(SIGNOFF_ARGS) || touch $(SPARES_CHECKS)/signoff_spares.failed
 	@$(MAKE) --no-print-directory checks_spares || touch $(SPARES_CHECKS)/signoff_spares.failed
