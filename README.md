@@ -129,7 +129,7 @@ Those that rest on the kit's typical-only SRAM model are estimates, marked
 | Throughput, all lanes at full rate | 0 words lost | 0 (`bench_fullrate_lost_words`, 5,538 words checked) | met |
 | Latency, lane FIFO read to sector output register, minimum delay | at most 9 core cycles | 9 (beat 1), 8 (beat 0), measured by the project's latency check (`min_delay_read_latency_cycles`); the sign-off goal reads the reconstruction, 9 | met |
 | Size | about 85,000 cells, `STAGE_DEPTH` 8 to 36 | 87,152 synthesized cells over all levels (top 46,979, quad 13,391 x 3) at `STAGE_DEPTH` = 8 | met |
-| Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.193 ns, spared quad +0.192 ns; top +0.105 ns (est.) | met |
+| Setup, ss 1.60 V 100 C, 5% OCV, both modes | slack at least 0 | quad +0.193 ns, spared quad +0.192 ns; top +0.105 ns, spared top +0.104 ns (est.) | met |
 | Hold, ss and ff | slack at least 0 | quad +0.122 ns; top +0.133 ns; spared top +0.133 ns | met |
 | core_clk insertion and skew, every sink at every level | 4.5 ns, 0.7 ns | 3.877 ns, 0.607 ns at ss; 1.389 ns, 0.197 ns at ff (flat clock check) | met |
 | Forwarded clocks, insertion from pin and skew in a quad | 3.5 ns, 0.5 ns | 1.996 ns, 0.327 ns at ss (flat clock check) | met |
@@ -143,7 +143,7 @@ Those that rest on the kit's typical-only SRAM model are estimates, marked
 | DRC, LVS | clean | both levels clean (KLayout deck, Magic and Netgen) | met |
 | Router violations and antennas | none | none at either level at sign-off | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | clean at both levels | met |
-| Scan chains, lockup latches, shift | 8 chains within 1%, a lockup latch at each change of clock | quad 624 to 625 flops, top 3,415 to 3,419 (0.12% apart); every chain shifts (`make checks`) | met |
+| Scan chains, lockup latches, shift | 8 chains within 1%, a lockup latch at each change of clock | quad 624 to 625 flops, top 3,415 to 3,419 (0.12% apart), with the spares 3,423 to 3,448 (0.73% apart); every chain shifts (`make checks`, `make checks_spares`) | met |
 | Mutants | 85% of the draw, 70% of the control draw | quad 90% (27 of 30), control 100%; top 93.3% (28 of 30), control 95% | met |
 
 The reports are in `runs/signoff/`.
