@@ -537,3 +537,19 @@ every sink, flat timing, IR sum, utilization 54.90%, four-state).
 ``make handoff``: PASS, the package of release 1.5 from the spared
 layouts. The sign-off runs of ``xmux_quad`` and ``xmux_quad_spares`` stand
 from S4 (their inputs unchanged).
+
+Rebuild from an empty build. On 2026-12-28, on a machine whose ``build/``
+was empty, ``make signoff`` from commit b8308b0 (at 4 threads; the top's
+flow ran beside the quad's sign-off run) rebuilt both levels and their
+spares. The flow's final figures equal those of S4 and U8 above (quad
+setup +0.111 ns, hold +0.123 ns at ff, 217,307 um2, 16,326 cells; top
++0.103 ns, +0.133 ns, 762,382 um2, 76,655 cells). Each sign-off run
+passes, and its record check matches ``runs/signoff.csv`` in 99 of 99
+items: ``xmux_quad`` 28 passed, ``pickerel_xmux`` 31, ``xmux_quad_spares``
+30, ``pickerel_xmux_spares`` 32 (each one more than the ``--record`` runs
+above: the record check). ``make checks``: PASS
+(core_clk 3.877 ns insertion and 0.607 ns skew at ss, utilization 54.75%);
+``make checks_spares``: PASS (0.592 ns, 54.90%); ``make handoff``:
+PASS, the package of release 1.5. ``.ci/run`` on a clean checkout of
+commit b8308b0 with an empty HOME, beside the rebuild: 18 passed, 0 failed, one listed miss
+(``equiv_pickerel_xmux``), about 7,590 s.

@@ -75,11 +75,14 @@ sink of both levels at 3.877 ns insertion and 0.607 ns skew. Utilization
 over all levels meets the specification: 54.75% on the flow's layouts,
 54.90% with the spares (`make utilization`). `make checks_spares` passes
 on the spared runs (core_clk skew 0.592 ns at ss), and `make handoff`
-passes and builds the package of release 1.5. CI (`.ci/run`) on a clean checkout of commit 9e3ef8b with an
-empty HOME: 18 steps passed, none failed, one listed miss
-(`equiv_pickerel_xmux`), in about 6,950 s; the later commits change the
-spares ECO's stages, which CI does not run, and documents, records and
-`signoff/pending`.
+passes and builds the package of release 1.5. From an empty `build/`,
+`make signoff` at commit b8308b0 rebuilds both levels and their spares to
+the same figures: every sign-off run passes and its record check matches
+`runs/signoff.csv` in 99 of 99 items, and `make checks`, `make
+checks_spares` and `make handoff` pass (run record "Release 1.5",
+"Rebuild from an empty build"). CI (`.ci/run`) on a clean checkout of
+commit b8308b0 with an empty HOME: 18 steps passed, none failed, one
+listed miss (`equiv_pickerel_xmux`), in about 7,590 s.
 
 Sign-off runs (`signoff run ... --record`, reports in `runs/signoff/`):
 
