@@ -76,7 +76,7 @@
    "+test=dup +seed=5",
    "+test=late +seed=6 +then=behind_edge",
    "+test=reset +seed=7",
-   "+test=resync +seed=8 +then=lane_overflow,lane_slip",
+   "+test=resync +seed=8 +then=lane_overflow,lane_slip,lane_gain",
    "+test=passthru +seed=9",
    "+test=phases +seed=10",
    "+test=sectors +seed=11 +then=sector_block",

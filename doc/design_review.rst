@@ -465,12 +465,12 @@ built at commit ada6cd6.
        spare flip-flop against a lockup latch's falling edge, 0.509 ns in
        the quad.
 
-Faults mended in releases 1.4 and 1.5
--------------------------------------
+Faults mended in releases 1.4 to 1.6
+------------------------------------
 
-Four faults of the RTL, each shown by a bench test, are mended: F-1 to F-3
-in release 1.4, F-4 in release 1.5. Release 1.4 has F-4. Releases 1.1, 1.2 and
-1.3 have F-2 and F-3, release 1.1 has F-1 for delay writes, and releases
+Five faults of the RTL, each shown by a bench test, are mended: F-1 to F-3
+in release 1.4, F-4 in release 1.5, F-5 in release 1.6. Release 1.5 has
+F-5, and release 1.4 has F-4. Releases 1.1, 1.2 and 1.3 have F-2 and F-3, release 1.1 has F-1 for delay writes, and releases
 1.2 and 1.3 have it for delay writes and disables. Those releases are no
 longer handed off and are built at commit ada6cd6 (records "Release 1.1",
 "Release 1.2" and "Release 1.3"). The tests run in the bench of
@@ -543,12 +543,30 @@ longer handed off and are built at commit ada6cd6 (records "Release 1.1",
        counts one lane error for two words. A slip of one beat on a lane
        ahead of a lane beyond the deskew range makes such a run.
      - high
-     - The lane FIFO takes a first beat only with two entries free, so
-       its second beat always finds room, and drops every beat without a
-       frame marker after a dropped beat up to the next first beat that it
-       takes. Words are dropped whole, and each whole word dropped toggles
-       ``lost_toggle`` once. Mended in release 1.5.
+     - The lane FIFO drops every beat without a frame marker after a
+       dropped beat, up to the next first beat that it takes, so no beat
+       is joined to the beats of another word. A word whose first beat is
+       dropped is dropped whole and toggles ``lost_toggle`` once; a first
+       beat whose second beat is dropped is followed by a first beat or
+       by nothing, and the reader counts it. Mended in release 1.5; the
+       FIFO's test for room is that of F-5.
      - ``lane_slip`` (after ``resync``): the lanes ahead of a lane that
        slipped 8 beats, each with one extra beat, emit no word made of two
        words, and count one lane error for each word lost and for each
        framing fault read
+   * - F-5
+     - The lane FIFO of release 1.5 takes a first beat only while two
+       entries are free in its view of the read pointer, which is two or
+       three reads old while the grid reads a word, so it refuses a whole
+       word with three or four entries free. A lane at the edge of the
+       deskew range that gains a beat after the alignment then loses a
+       later word and counts a second lane error.
+     - high
+     - The FIFO takes each beat that finds an entry free as it arrives,
+       as release 1.4 did, so a word's second beat sees the reads that
+       came through while its first beat was written, and keeps F-4's
+       drop of the beats after a dropped beat. Mended in release 1.6.
+     - ``lane_gain`` (after ``resync``): quad 0's lane 2 five beats
+       behind lane 1, lane 1 gains a beat, twelve draws of quad 0's
+       phase; every word emitted in its crossing, one lane error on
+       lane 1 and none on the other lanes

@@ -212,18 +212,32 @@ Within the range no word is lost and no lane error is counted, in any phase
 of the quads.
 
 A lane that is more than 5 beats behind the earliest present lane can make
-the FIFOs of the lanes ahead of it overflow. A lane FIFO takes a word's
-first beat only when it has room for the whole word, and then always has
-room for its second beat. A first beat that finds one free entry or none is
-dropped, with the second beat that follows it, and the word is lost. A beat
-without a frame marker that finds the FIFO full, or that follows a dropped
-beat, is dropped too. A word is so dropped whole or kept whole, and the lane
-stays on its word boundary. The lane counts one lane error for each word
-lost this way. A dropped beat that belongs to no whole word (a first beat
-followed by another first beat, or an extra beat) counts nothing, since it
-leaves no framing fault at a read. This recurs every
-few crossings for as long as the alignment lasts. The words of the latest
-lane are not lost. Every word that is emitted is a word that was sent,
+the FIFOs of the lanes ahead of it overflow. A lane FIFO takes each beat
+that finds an entry free when it arrives. A beat that finds the FIFO full
+is dropped, and so is every beat without a frame marker after a dropped
+beat, up to the next first beat that the FIFO takes, so no beat is joined
+to the beats of another word. A word lost at the FIFO counts one lane
+error:
+
+* A word whose first beat is dropped is dropped whole, and the lane counts
+  the error when the second beat is dropped. The lane is then read one
+  crossing early for each word lost so, until the next alignment. Its
+  later words whose effective crossing is more than one crossing ahead of
+  ``bx_now`` are dropped as outside the window and counted late for their
+  sectors (see `Queues and sector output`_); its lane error counter does
+  not count them.
+* A word whose second beat is dropped leaves its first beat in the FIFO,
+  followed by a first beat or by nothing. The grid reads that first beat
+  in a window of its own, finds a second beat with a frame marker or an
+  empty FIFO after it, and counts the error. The lane stays on its word
+  boundary.
+
+A dropped beat that belongs to no whole word (a first beat followed by
+another first beat, or an extra beat) counts nothing, since it leaves no
+framing fault at a read. Overflow recurs every few crossings while the
+alignment holds the lanes ahead, and after it for as long as a lane's
+backlog fills its FIFO, since a word whose second beat is dropped leaves
+the backlog as it was. The words of the latest lane are not lost. Every word that is emitted is a word that was sent,
 emitted once, with its own data, in its own crossing and to the sectors of
 its geometry entry. No word is emitted with data of another word.
 

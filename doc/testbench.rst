@@ -10,7 +10,7 @@ DPI and writes no files. The lane-quad partition is tested where it stands,
 as ``dut.u_quad0`` to ``dut.u_quad2``, by the same runs.
 
 The bench is the locked bench in ``tb/`` with the patches
-``bench/10_sector_enables.patch`` to ``bench/70_lane_slip.patch``,
+``bench/10_sector_enables.patch`` to ``bench/90_lane_gain.patch``,
 which ``make bench`` (``bench/bench.mk``) applies in order to copies in
 ``build/bench/tb/``. A patch that does not apply stops the build. Both
 designs (``design.json`` and ``designs/xmux_quad.json``) name the two files
@@ -41,6 +41,9 @@ in ``build/bench/tb/``, and ``tb/`` stays as it is locked.
    * - ``80_skew_beyond.patch``
      - The ``phases`` run's skew cases beyond the deskew range require lane
        errors on the lanes ahead, not lost data words (see ``phases``).
+   * - ``90_lane_gain.patch``
+     - Test ``lane_gain``, a gained beat on a lane at the edge of the
+       deskew range.
 
 The bench runs in Verilator (``--binary --timing``) and in the team's
 four-state simulator. A run is chosen by plusargs and ends with the line
@@ -337,8 +340,8 @@ twelve. Three of them chain further tests (see `Chained tests`_):
      - ``late``, then ``behind_edge``
    * - ``+test=reset +seed=7``
      - ``reset``
-   * - ``+test=resync +seed=8 +then=lane_overflow,lane_slip``
-     - ``resync``, then ``lane_overflow``, then ``lane_slip``
+   * - ``+test=resync +seed=8 +then=lane_overflow,lane_slip,lane_gain``
+     - ``resync``, then ``lane_overflow``, ``lane_slip`` and ``lane_gain``
    * - ``+test=passthru +seed=9``, ``+test=phases +seed=10``
      - ``passthru``, ``phases``
    * - ``+test=sectors +seed=11 +then=sector_block``
@@ -626,6 +629,27 @@ follows the runs of the sector enables.
        ``slip_extra_after_first_word`` (crossings from X + 3 to the extra
        beats' word), ``slip_lost_words``, ``slip_framing_faults`` and
        ``slip_lane_errors``.
+   * - ``lane_gain`` (after ``lane_slip``, seed 8)
+     - Twelve draws, each from a reset of its own. In quad 0, lane 1 is the
+       earliest lane, lane 0 three beats behind it, lane 3 four and lane 2
+       five, the edge of the deskew range; lanes 4 to 11 one to four beats
+       behind lane 1, with the clocks of quads 1 and 2 0.1 to 0.9 beat
+       earlier than quad 0's. Quad 0's phase steps from half a period to
+       the end of its period over the draws. Partitions 0 to 14 of every
+       lane map to one to three random sectors, and the sectors' delays
+       are 12 to 31. Every lane sends a data word in each of 37 crossings,
+       with delay fields 0 to 3, at most four words a sector a window and
+       a crossing (the rated load); a word that fits nowhere goes to
+       partition 15, whose mask is zero. Lane 1 gains one beat, an extra
+       beat without a frame marker in front of its word of the thirteenth
+       of those crossings, and is then four beats ahead of lane 2. The
+       lane-error counters of all twelve lanes are read after the traffic.
+     - The model's compare over the whole run: every word emitted in its
+       crossing to its sectors, none lost, and each counter reply exact
+       (one lane error on lane 1, for the framing fault, and none on the
+       other lanes). All twelve draws ran. Prints ``gain_draws`` and, for
+       each draw, the quads' phases and the crossings of the alignment and
+       of the extra beat.
 
 Chained tests
 ~~~~~~~~~~~~~
@@ -633,8 +657,8 @@ Chained tests
 A run's plusargs may add ``+then=NAME[,NAME]``. The named tests follow the
 run's first test in the same run, in order, each from a reset of its own,
 with the run's seed and one model over the whole run. Only
-``sector_block``, ``behind_edge``, ``lane_overflow`` and ``lane_slip`` can
-follow another test, and each can also be a run's first test. Any other name is a bench
+``sector_block``, ``behind_edge``, ``lane_overflow``, ``lane_slip`` and
+``lane_gain`` can follow another test, and each can also be a run's first test. Any other name is a bench
 error. The bench prints ``BENCH test NAME follows in the same run`` for
 each. At the end of the run the model compares the whole run, the
 end-of-run checks of the named tests run, and then those of the first

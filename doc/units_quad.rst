@@ -171,20 +171,24 @@ the read pointer's has.
      - One ``core_clk`` cycle for each change of the synchronized lost-word
        toggle.
 
-Write side. The FIFO takes a beat with its frame marker (a word's first
-beat) only while at least two entries are free, so the beat after it always
-finds room and no first beat stays in the FIFO without its own second beat.
-A beat without a frame marker is taken while an entry is free and the beat
-before it was taken. ``last_dropped`` marks a beat that was not taken, so
-every beat without a frame marker after it is dropped up to the next first
-beat that the FIFO takes: a word is dropped whole or kept whole.
+Write side. The FIFO takes each beat while an entry is free: ``full``
+compares the write pointer with the read pointer after ``u_read_sync``, as
+each beat arrives, so a word's second beat sees the reads that came through
+while its first beat was written. A beat without a frame marker is also
+refused when the beat before it was not taken: ``last_dropped`` marks a beat
+that was not taken, so every beat without a frame marker after it is dropped
+up to the next first beat that the FIFO takes, and no beat is joined to the
+beats of another word. A word whose second beat is dropped leaves its first
+beat in the FIFO, followed by a first beat or by nothing.
 
 Lost words. ``frame_dropped`` marks a first beat that was not taken. When
 the next beat carries no frame marker, the two are a whole word lost, and
-``lost_toggle`` changes. A dropped beat that belongs to no whole word (a
-first beat followed by another first beat, an extra beat) leaves no framing
-fault for the reader and counts nothing. A lane so counts one lane error
-for each whole word lost at its FIFO. The toggle changes at most once in
+``lost_toggle`` changes. A word whose second beat alone is dropped toggles
+nothing: the reader counts it, since the grid reads its first beat and then
+finds a first beat or an empty FIFO. A dropped beat that belongs to no whole
+word (a first beat followed by another first beat, an extra beat) leaves no
+framing fault for the reader and counts nothing. A lane so counts one lane
+error for each word lost at its FIFO. The toggle changes at most once in
 two ``fwd_clk`` cycles (24.95 ns), since a change needs a first beat and a
 beat without a frame marker after it, so ``core_clk`` samples every value.
 It crosses to ``core_clk`` through its own ``xmux_sync2``

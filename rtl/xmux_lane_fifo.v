@@ -16,7 +16,6 @@ module xmux_lane_fifo (
     reg  [4:0]  write_gray;
     wire [4:0]  read_gray_sync;
     wire        full;
-    wire        last_free;
     wire        frame;
     wire        take;
     wire [4:0]  write_count_next;
@@ -36,14 +35,16 @@ module xmux_lane_fifo (
 
     wire [16:0] entry [0:15];
 
-    // Write side. The fifo takes a first beat (frame marker set) only with room for its word, so
-    // the beat after it always finds room and no first beat stays without its own second beat. A
-    // beat that the fifo does not take is dropped, and so is every beat without a frame marker
-    // after it, up to the next first beat that it takes: a word is dropped whole or not at all.
+    // Write side. The fifo takes each beat that finds it not full, judged against the read
+    // pointer through its synchronizer as each beat comes, so a word's second beat sees the reads
+    // that came through while its first beat was written. A beat that it does not take is
+    // dropped, and so is every beat without a frame marker after it, up to the next first beat
+    // that it takes: no beat is joined to the beats of another word. A word whose second beat is
+    // dropped leaves its first beat followed by a first beat or by nothing, which the reader counts
+    // as a lane error in that word's window.
     assign frame = beat[16];
     assign full = write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]};
-    assign last_free = write_gray_next == {~read_gray_sync[4:3], read_gray_sync[2:0]};
-    assign take = frame ? !(full || last_free) : !(full || last_dropped);
+    assign take = frame ? !full : !(full || last_dropped);
     assign write_count_next = write_count + 5'd1;
     assign write_gray_next = write_count_next ^ {1'b0, write_count_next[4:1]};
 
@@ -60,8 +61,9 @@ module xmux_lane_fifo (
     // Lost words: a dropped first beat followed by a beat without a frame marker is a whole word
     // lost, and toggles lost_toggle, one lane error. A dropped beat that belongs to no whole word
     // (a first beat followed by another first beat, an extra beat) counts nothing, as it leaves no
-    // framing fault for the reader. The toggle changes at most once in two fwd_clk cycles, so
-    // core_clk samples every level.
+    // framing fault for the reader; nor does a dropped second beat, whose first beat the reader
+    // counts. The toggle changes at most once in two fwd_clk cycles, so core_clk samples every
+    // level.
     always @(posedge fwd_clk or negedge fwd_rst_n) begin
         if (!fwd_rst_n) begin
             last_dropped <= 1'b0;
