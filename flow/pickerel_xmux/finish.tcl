@@ -12,6 +12,8 @@
 # only where the net's loads stand where the router reached them on U7; on
 # any other layout the step leaves the net as routed and says so, and the
 # final checks of the wiring above judge it.
+source flow/pickerel_xmux/tie_diodes.tcl
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set quad [$block findInst u_quad2]

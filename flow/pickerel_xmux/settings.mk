@@ -45,3 +45,4 @@ LEVEL_INPUTS := $(MACRO_LEFS) $(SRAM_LIB) $(filter $(QUAD_VIEWS)/%,$(MACRO_SLOW_
 STAGE_INPUTS_floorplan := flow/pickerel_xmux/geometry.tcl flow/pickerel_xmux/macros.tcl
 STAGE_INPUTS_global_place := flow/pickerel_xmux/geometry.tcl
 STAGE_INPUTS_cts := flow/pickerel_xmux/geometry.tcl
+STAGE_INPUTS_finish := flow/pickerel_xmux/tie_diodes.tcl
