@@ -237,9 +237,10 @@ another first beat, or an extra beat) counts nothing, since it leaves no
 framing fault at a read. Overflow recurs every few crossings while the
 alignment holds the lanes ahead, and after it for as long as a lane's
 backlog fills its FIFO, since a word whose second beat is dropped leaves
-the backlog as it was. The words of the latest lane are not lost. Every word that is emitted is a word that was sent,
-emitted once, with its own data, in its own crossing and to the sectors of
-its geometry entry. No word is emitted with data of another word.
+the backlog as it was. The words of the latest lane are not lost. Every
+word that is emitted is a word that was sent, emitted once, with its own
+data, in its own crossing and to the sectors of its geometry entry. No
+word is emitted with data of another word.
 
 When the lowest-numbered present lane is more than 3 beats behind another
 present lane, the lane ahead can have passed the frame beat of crossing

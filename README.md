@@ -236,9 +236,11 @@ The reports are in `runs/signoff/`.
   of its crossing, which is argued, not tested.
 - Deskew range: each lane FIFO holds 16 beats, and a present lane may run
   at most 5 beats behind the earliest present lane (3 for the
-  lowest-numbered present lane). Beyond that the lanes ahead lose the
-  words over their FIFO's 16 beats while an alignment holds them, each
-  counted as a lane error (interface manual, Alignment).
+  lowest-numbered present lane). Beyond that the lanes ahead lose words
+  at their FIFO while an alignment holds them and after it, while a lane's
+  backlog fills its FIFO; a lane that lost words whole is read early until
+  the next alignment, and its words more than one crossing ahead of
+  `bx_now` are counted late (interface manual, Alignment).
 - The placement estimate sees the top's side of core_clk about 0.45 ns
   earlier than routing does; the flow balances the two sides with that
   allowance (`clock_top_allowance`) and a delay cell's step of about
