@@ -3,14 +3,14 @@
 #
 # A tie cell's output has no diffusion that the antenna rules count, so a
 # gate inside a partition that a tie cell drives is protected only by what
-# the partition itself draws. On run S5 the quad's wiring of nbr_hi_in[18]
-# carries 126.6 um2 of met3 side area to a gate of about 0.2 um2, with its
-# diode on met4, and u_quad2's input, tied low at the top, read a met3 side
-# ratio of 644 against 400 from the detailed route on. The router's repair
-# puts a diode near the gate, which lies inside the partition, and so
-# leaves the net. A diode beside the tie cell protects the net from met1
-# up: this step frees the fill cell next to the tie cell, places a diode
-# there, and routes the net again.
+# the partition itself draws, and the partition's own wiring of the pin
+# counts towards the top's ratio. The router's repair puts a diode near the
+# gate, which lies inside the partition, and so leaves such a net as it
+# is. A diode beside the tie cell protects the net from met1 up: this step
+# frees the fill cell next to the tie cell, places a diode there, and
+# routes the net again. A net that is not a tie cell's net into a
+# partition, or has no free fill beside its tie cell, is left to the checks
+# after this step, which fail on it.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 
