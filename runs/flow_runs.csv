@@ -116,3 +116,6 @@ date,level,run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 2026-12-28,pickerel_xmux,U7 (commit f8fac28: recovery at 0.19 ns; stg0_valid of u_quad2 drawn in the final stage; layout of record),6_final,0.105,0.000,0.143,,0,759821,59.7,75453
 2026-12-28,pickerel_xmux,U8 U7 from the tree stage on with the quads' balance cell taken out (commit 9e3ef8b),5_3_eco,0.104,0.000,0.143,,0,780586,60.0,76572
 2026-12-28,pickerel_xmux,U8 (commit 9e3ef8b: recovery at 0.11 ns; stg0_valid of u_quad2 as routed; layout of record),6_final,0.103,0.000,0.133,,0,762382,59.8,76655
+2026-12-29,xmux_quad,S5 release 1.6 RTL (lane FIFO judges each beat against full) with the flow of S4 (commit 3a25ca2; layout of record),6_final,0.104,0.000,0.132,,0,216896,61.7,16214
+2026-12-29,pickerel_xmux,U9 the flow of U8 on S5's views (commit 3a25ca2),5_3_eco,0.073,0.000,0.149,,0,787707,60.0,76236
+2026-12-29,pickerel_xmux,U9 (commit 68971ff: recovery at 0.13 ns; antenna diode beside the tie cell of u_quad2/nbr_hi_in[18]; layout of record),6_final,0.115,0.000,0.150,,0,767387,59.8,76329

@@ -7,6 +7,7 @@ pickerel_xmux,bench_checked_replies,63
 pickerel_xmux,bench_checked_words,5538
 pickerel_xmux,bench_cycles,1532
 pickerel_xmux,bench_fullrate_lost_words,0
+pickerel_xmux,bench_gain_draws,12
 pickerel_xmux,bench_lane_pin_to_output_cycles,15
 pickerel_xmux,bench_lane_pin_to_output_cycles_draw0,15
 pickerel_xmux,bench_lane_pin_to_output_cycles_draw1,15
@@ -28,18 +29,18 @@ pickerel_xmux,bench_min_delay_latency_words_draw1,341
 pickerel_xmux,bench_min_delay_latency_words_draw2,341
 pickerel_xmux,bench_min_delay_latency_words_draw3,372
 pickerel_xmux,bench_overflow_checked_replies,22
-pickerel_xmux,bench_overflow_lane0_lost_words,5
-pickerel_xmux,bench_overflow_lane10_lost_words,5
-pickerel_xmux,bench_overflow_lane1_lost_words,4
-pickerel_xmux,bench_overflow_lane2_lost_words,5
-pickerel_xmux,bench_overflow_lane3_lost_words,4
+pickerel_xmux,bench_overflow_lane0_lost_words,15
+pickerel_xmux,bench_overflow_lane10_lost_words,14
+pickerel_xmux,bench_overflow_lane1_lost_words,5
+pickerel_xmux,bench_overflow_lane2_lost_words,15
+pickerel_xmux,bench_overflow_lane3_lost_words,5
 pickerel_xmux,bench_overflow_lane4_lost_words,5
-pickerel_xmux,bench_overflow_lane5_lost_words,5
+pickerel_xmux,bench_overflow_lane5_lost_words,14
 pickerel_xmux,bench_overflow_lane6_lost_words,5
-pickerel_xmux,bench_overflow_lane7_lost_words,5
-pickerel_xmux,bench_overflow_lane8_lost_words,5
-pickerel_xmux,bench_overflow_lane9_lost_words,4
-pickerel_xmux,bench_overflow_lost_words,52
+pickerel_xmux,bench_overflow_lane7_lost_words,13
+pickerel_xmux,bench_overflow_lane8_lost_words,14
+pickerel_xmux,bench_overflow_lane9_lost_words,5
+pickerel_xmux,bench_overflow_lost_words,110
 pickerel_xmux,bench_overload_burst_emitted,287
 pickerel_xmux,bench_overload_burst_sector_drops,0
 pickerel_xmux,bench_overload_burst_staging_overflows,0
@@ -69,12 +70,12 @@ pickerel_xmux,bench_sectors_disable_first_missing_beat_at_8,15
 pickerel_xmux,bench_skew2_lane6_8beats_lost_words,0
 pickerel_xmux,bench_skew3_lane1_8beats_lost_words,0
 pickerel_xmux,bench_skew4_lane9_8beats_lost_words,0
-pickerel_xmux,bench_skew_beyond_lane_errors,33
+pickerel_xmux,bench_skew_beyond_lane_errors,29
 pickerel_xmux,bench_skew_beyond_lost_words,0
 pickerel_xmux,bench_slip_extra_after_first_word,0
 pickerel_xmux,bench_slip_framing_faults,11
-pickerel_xmux,bench_slip_lane_errors,40
-pickerel_xmux,bench_slip_lost_words,29
+pickerel_xmux,bench_slip_lane_errors,84
+pickerel_xmux,bench_slip_lost_words,91
 pickerel_xmux,bench_stopped_clock_lane4_errors,9
 pickerel_xmux,bench_stopped_clock_lane5_errors,9
 pickerel_xmux,bench_stopped_clock_lane6_errors,9
@@ -83,19 +84,19 @@ pickerel_xmux,bench_workload_data_words,3462
 pickerel_xmux,bench_workload_duplicate_copies,138
 pickerel_xmux,bench_workload_end_ns,12225
 pickerel_xmux,bench_workload_start_ns,5239
-pickerel_xmux,cell_area_um2,763506
+pickerel_xmux,cell_area_um2,769044
 pickerel_xmux,core_area_um2,8.98104e+06
 pickerel_xmux,die_area_um2,9.12216e+06
-pickerel_xmux,excepted_endpoints,639
+pickerel_xmux,excepted_endpoints,644
 pickerel_xmux,exceptions,19
-pickerel_xmux,hold_slack_ns,0.132688
+pickerel_xmux,hold_slack_ns,0.149508
 pickerel_xmux,max_delays_ns,49.98
 pickerel_xmux,period_ns,9.98
-pickerel_xmux,power_mw,313.74
-pickerel_xmux,setup_slack_ns,0.105151
-pickerel_xmux,synth_cells,46979
-pickerel_xmux,timed_endpoints,57018
-pickerel_xmux,wire_length_um,6.95538e+06
+pickerel_xmux,power_mw,317.135
+pickerel_xmux,setup_slack_ns,0.116144
+pickerel_xmux,synth_cells,47014
+pickerel_xmux,timed_endpoints,56975
+pickerel_xmux,wire_length_um,7.02605e+06
 pickerel_xmux_sector_enables,bench_checked_replies,63
 pickerel_xmux_sector_enables,bench_checked_words,5538
 pickerel_xmux_sector_enables,bench_cycles,1532
@@ -277,6 +278,7 @@ xmux_quad,bench_checked_replies,63
 xmux_quad,bench_checked_words,5538
 xmux_quad,bench_cycles,1532
 xmux_quad,bench_fullrate_lost_words,0
+xmux_quad,bench_gain_draws,12
 xmux_quad,bench_lane_pin_to_output_cycles,15
 xmux_quad,bench_lane_pin_to_output_cycles_draw0,15
 xmux_quad,bench_lane_pin_to_output_cycles_draw1,15
@@ -298,18 +300,18 @@ xmux_quad,bench_min_delay_latency_words_draw1,341
 xmux_quad,bench_min_delay_latency_words_draw2,341
 xmux_quad,bench_min_delay_latency_words_draw3,372
 xmux_quad,bench_overflow_checked_replies,22
-xmux_quad,bench_overflow_lane0_lost_words,5
-xmux_quad,bench_overflow_lane10_lost_words,5
-xmux_quad,bench_overflow_lane1_lost_words,4
-xmux_quad,bench_overflow_lane2_lost_words,5
-xmux_quad,bench_overflow_lane3_lost_words,4
+xmux_quad,bench_overflow_lane0_lost_words,15
+xmux_quad,bench_overflow_lane10_lost_words,14
+xmux_quad,bench_overflow_lane1_lost_words,5
+xmux_quad,bench_overflow_lane2_lost_words,15
+xmux_quad,bench_overflow_lane3_lost_words,5
 xmux_quad,bench_overflow_lane4_lost_words,5
-xmux_quad,bench_overflow_lane5_lost_words,5
+xmux_quad,bench_overflow_lane5_lost_words,14
 xmux_quad,bench_overflow_lane6_lost_words,5
-xmux_quad,bench_overflow_lane7_lost_words,5
-xmux_quad,bench_overflow_lane8_lost_words,5
-xmux_quad,bench_overflow_lane9_lost_words,4
-xmux_quad,bench_overflow_lost_words,52
+xmux_quad,bench_overflow_lane7_lost_words,13
+xmux_quad,bench_overflow_lane8_lost_words,14
+xmux_quad,bench_overflow_lane9_lost_words,5
+xmux_quad,bench_overflow_lost_words,110
 xmux_quad,bench_overload_burst_emitted,287
 xmux_quad,bench_overload_burst_sector_drops,0
 xmux_quad,bench_overload_burst_staging_overflows,0
@@ -339,12 +341,12 @@ xmux_quad,bench_sectors_disable_first_missing_beat_at_8,15
 xmux_quad,bench_skew2_lane6_8beats_lost_words,0
 xmux_quad,bench_skew3_lane1_8beats_lost_words,0
 xmux_quad,bench_skew4_lane9_8beats_lost_words,0
-xmux_quad,bench_skew_beyond_lane_errors,33
+xmux_quad,bench_skew_beyond_lane_errors,29
 xmux_quad,bench_skew_beyond_lost_words,0
 xmux_quad,bench_slip_extra_after_first_word,0
 xmux_quad,bench_slip_framing_faults,11
-xmux_quad,bench_slip_lane_errors,40
-xmux_quad,bench_slip_lost_words,29
+xmux_quad,bench_slip_lane_errors,84
+xmux_quad,bench_slip_lost_words,91
 xmux_quad,bench_stopped_clock_lane4_errors,9
 xmux_quad,bench_stopped_clock_lane5_errors,9
 xmux_quad,bench_stopped_clock_lane6_errors,9
@@ -353,19 +355,19 @@ xmux_quad,bench_workload_data_words,3462
 xmux_quad,bench_workload_duplicate_copies,138
 xmux_quad,bench_workload_end_ns,12225
 xmux_quad,bench_workload_start_ns,5239
-xmux_quad,cell_area_um2,217783
+xmux_quad,cell_area_um2,217378
 xmux_quad,core_area_um2,361810
 xmux_quad,die_area_um2,373318
-xmux_quad,excepted_endpoints,1536
+xmux_quad,excepted_endpoints,1534
 xmux_quad,exceptions,29
-xmux_quad,hold_slack_ns,0.122469
+xmux_quad,hold_slack_ns,0.132271
 xmux_quad,max_delays_ns,54.98
 xmux_quad,period_ns,9.98
-xmux_quad,power_mw,14.3795
-xmux_quad,setup_slack_ns,0.193301
-xmux_quad,synth_cells,13391
-xmux_quad,timed_endpoints,22170
-xmux_quad,wire_length_um,683891
+xmux_quad,power_mw,14.3955
+xmux_quad,setup_slack_ns,0.105172
+xmux_quad,synth_cells,13367
+xmux_quad,timed_endpoints,22169
+xmux_quad,wire_length_um,669763
 xmux_quad_spares,bench_behind_edge_single_words_emitted_parity0,20
 xmux_quad_spares,bench_behind_edge_single_words_emitted_parity1,20
 xmux_quad_spares,bench_behind_edge_single_words_sent_parity0,20
