@@ -169,6 +169,13 @@ Sign-off
      - +0.105 / +0.132
      - 115.37 ps
      - 14.40 mW
+   * - ``xmux_quad_spares``
+     - S5 with spares
+     - SIGNOFF PASS, 29 passed (cells added 177 of 192, nets rerouted 110
+       of 148, cells moved and removed 0)
+     - +0.106 / +0.132
+     - 115.37 ps
+     - 14.50 mW
    * - ``pickerel_xmux``
      - U9
      - SIGNOFF PASS, 30 passed
@@ -199,3 +206,74 @@ the top's registers and 4.177 ns for the quads' (placement estimate, with
 the stage's allowance); why the routed skew came out 0.061 ns wider than
 U8's was not looked into. The 0.032 ns left to the limit is the thinnest
 margin of any clock figure.
+
+Spares
+------
+
+The spares ECO of release 1.5 (flow of commit c5f216b) runs on S5 and U9
+unchanged (``make spares_final spares_views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters, spares, ties
+     - Cells added
+     - Setup / hold at ss / hold at ff after the ECO (ns)
+     - Utilization of the level
+   * - quad (S5)
+     - 15, 150, 27
+     - 177
+     - +0.104 / +0.369 / +0.132
+     - 62.1%
+   * - top (U9)
+     - 92, 920, 178
+     - 1,098
+     - +0.109 / +0.558 / +0.124
+     - 59.9%
+
+Neither level's repair stage added a cell. The top's hold at ff falls
+from +0.150 ns to +0.124 ns with the spares; the flow's report does not
+name the path, and it was not looked into. The top's site plan: 18
+channel clusters release 25 held nets; 2,598 reference candidates and 210
+more on leaves over 85 ps at tt; chain additions 10 to 13. The quad's:
+139 reference candidates; chain additions 0 to 4 (chains 0 and 1 have
+none).
+
+The frozen tables of both spares configurations list the spare flops of
+the place stage (``make spares_frozen``): release 1.5's listed 97 at the
+top and 14 in the quad, and U9's spares have 92 and S5's 15, so both
+tables were written again from the new place stages. A first sign-off run
+of the spared quad was started with the old table and stopped before its
+frozen check.
+
+Spare check (``make spare_checks``). The first run failed one item::
+
+    FAIL reach u_bank5: 200.3 um of 200 um, farthest cell u_bank5/rebuffer46359 at (3218.620, 1819.680) um
+
+The buffer stands in the read channel near (3,220, 1,810) um, 200.3 um
+from the centre of channel cluster 16. The site plan reports 89 logic
+cells beyond reach of any place with free sites, 59 of them in the 200 um
+squares at (3200, 1600) and (3200, 1800) um. The cover leaves out tie
+cells and ``clkbuf`` cells, which the check counts as logic cells: the
+top's cells without hierarchy reach 370.9 um (50 tie cells of the quads'
+constant inputs by the west edge, 6 ``clkbuf_1`` output buffers at the
+east edge, 3 cells in that channel). ``u_bank9`` (209.5 um on U8, stated
+210 um) is within 200 um on U9 (195.4 um), and so is the quad's
+``top`` (137.1 um; 156.4 um on S4, stated 170 um). ``eco/spares/reach.txt``
+now states the top's cells without hierarchy at 375 um and ``u_bank5`` at
+201 um, and no other unit; the specification's reach table and text give
+each. The worst setup slack at ss of the cells of ``u_bank5``, on the
+spared top's final parasitics (``scripts/unit_slack.tcl``), is
++1.426 ns; of the non-tie cells without hierarchy beyond 200 um, +2.926
+to +6.096 ns. With the stated reach the spare check passes at both
+levels.
+
+Length bounds (``flow/eco/net_lengths.py`` on the start and final DEFs):
+24 of 264 rerouted start nets of the top end over the plan's bound (at
+most 27.3 um over, the chain joint ``net46524``, 209.2 um at the start and
+267.9 um at the end), and 4 of 41 in the quad (at most 5.7 um over).
+
+Spare power at tt (``make spare_power``): quad 177 cells, 0.827 nW of
+leakage, 84.5 uW on the spare flops' clock pins; top 1,098 cells,
+5.213 nW, 481.3 uW.

@@ -376,6 +376,7 @@ xmux_quad_spares,bench_checked_replies,63
 xmux_quad_spares,bench_checked_words,5538
 xmux_quad_spares,bench_cycles,1532
 xmux_quad_spares,bench_fullrate_lost_words,0
+xmux_quad_spares,bench_gain_draws,12
 xmux_quad_spares,bench_lane_pin_to_output_cycles,15
 xmux_quad_spares,bench_lane_pin_to_output_cycles_draw0,15
 xmux_quad_spares,bench_lane_pin_to_output_cycles_draw1,15
@@ -397,18 +398,18 @@ xmux_quad_spares,bench_min_delay_latency_words_draw1,341
 xmux_quad_spares,bench_min_delay_latency_words_draw2,341
 xmux_quad_spares,bench_min_delay_latency_words_draw3,372
 xmux_quad_spares,bench_overflow_checked_replies,22
-xmux_quad_spares,bench_overflow_lane0_lost_words,5
-xmux_quad_spares,bench_overflow_lane10_lost_words,5
-xmux_quad_spares,bench_overflow_lane1_lost_words,4
-xmux_quad_spares,bench_overflow_lane2_lost_words,5
-xmux_quad_spares,bench_overflow_lane3_lost_words,4
+xmux_quad_spares,bench_overflow_lane0_lost_words,15
+xmux_quad_spares,bench_overflow_lane10_lost_words,14
+xmux_quad_spares,bench_overflow_lane1_lost_words,5
+xmux_quad_spares,bench_overflow_lane2_lost_words,15
+xmux_quad_spares,bench_overflow_lane3_lost_words,5
 xmux_quad_spares,bench_overflow_lane4_lost_words,5
-xmux_quad_spares,bench_overflow_lane5_lost_words,5
+xmux_quad_spares,bench_overflow_lane5_lost_words,14
 xmux_quad_spares,bench_overflow_lane6_lost_words,5
-xmux_quad_spares,bench_overflow_lane7_lost_words,5
-xmux_quad_spares,bench_overflow_lane8_lost_words,5
-xmux_quad_spares,bench_overflow_lane9_lost_words,4
-xmux_quad_spares,bench_overflow_lost_words,52
+xmux_quad_spares,bench_overflow_lane7_lost_words,13
+xmux_quad_spares,bench_overflow_lane8_lost_words,14
+xmux_quad_spares,bench_overflow_lane9_lost_words,5
+xmux_quad_spares,bench_overflow_lost_words,110
 xmux_quad_spares,bench_overload_burst_emitted,287
 xmux_quad_spares,bench_overload_burst_sector_drops,0
 xmux_quad_spares,bench_overload_burst_staging_overflows,0
@@ -438,12 +439,12 @@ xmux_quad_spares,bench_sectors_disable_first_missing_beat_at_8,15
 xmux_quad_spares,bench_skew2_lane6_8beats_lost_words,0
 xmux_quad_spares,bench_skew3_lane1_8beats_lost_words,0
 xmux_quad_spares,bench_skew4_lane9_8beats_lost_words,0
-xmux_quad_spares,bench_skew_beyond_lane_errors,33
+xmux_quad_spares,bench_skew_beyond_lane_errors,29
 xmux_quad_spares,bench_skew_beyond_lost_words,0
 xmux_quad_spares,bench_slip_extra_after_first_word,0
 xmux_quad_spares,bench_slip_framing_faults,11
-xmux_quad_spares,bench_slip_lane_errors,40
-xmux_quad_spares,bench_slip_lost_words,29
+xmux_quad_spares,bench_slip_lane_errors,84
+xmux_quad_spares,bench_slip_lost_words,91
 xmux_quad_spares,bench_stopped_clock_lane4_errors,9
 xmux_quad_spares,bench_stopped_clock_lane5_errors,9
 xmux_quad_spares,bench_stopped_clock_lane6_errors,9
@@ -452,16 +453,16 @@ xmux_quad_spares,bench_workload_data_words,3462
 xmux_quad_spares,bench_workload_duplicate_copies,138
 xmux_quad_spares,bench_workload_end_ns,12225
 xmux_quad_spares,bench_workload_start_ns,5239
-xmux_quad_spares,cell_area_um2,219096
+xmux_quad_spares,cell_area_um2,218775
 xmux_quad_spares,core_area_um2,361810
 xmux_quad_spares,die_area_um2,373318
-xmux_quad_spares,excepted_endpoints,1536
+xmux_quad_spares,excepted_endpoints,1534
 xmux_quad_spares,exceptions,29
-xmux_quad_spares,hold_slack_ns,0.122469
+xmux_quad_spares,hold_slack_ns,0.132196
 xmux_quad_spares,max_delays_ns,54.98
 xmux_quad_spares,period_ns,9.98
-xmux_quad_spares,power_mw,14.4692
-xmux_quad_spares,setup_slack_ns,0.19245
-xmux_quad_spares,synth_cells,13391
-xmux_quad_spares,timed_endpoints,22198
-xmux_quad_spares,wire_length_um,686299
+xmux_quad_spares,power_mw,14.4977
+xmux_quad_spares,setup_slack_ns,0.105983
+xmux_quad_spares,synth_cells,13367
+xmux_quad_spares,timed_endpoints,22199
+xmux_quad_spares,wire_length_um,672336
