@@ -182,13 +182,23 @@ Sign-off
      - +0.116 / +0.150
      - 138.82 ps
      - 317.13 mW
+   * - ``pickerel_xmux_spares``
+     - U9 with spares
+     - SIGNOFF PASS, 31 passed (cells added 1,098 of 1,300, nets rerouted
+       712 of 990, cells moved and removed 0)
+     - +0.110 / +0.124
+     - 138.82 ps
+     - 318.08 mW
 
 Mutants: quad 90% (27 of 30; survivors the owed count's reset, the
 second stage of the read reset's synchronizer, bit 4 of a lane FIFO's read
 count stuck at 1 in its fill count), control 100%; top 93.3% (28 of 30;
 survivors ``last_dropped`` never reset, a reset synchronizer's test-mode
-bypass stuck at 0), control 95%. IR drop of the top 1.158% (est.), of
-the quad 0.028%.
+bypass stuck at 0), control 95%; the same with the spares. IR drop of
+the top 1.158% (est.), 1.160% with the spares (est.), of the quad 0.028%
+with and without. The spared top's hold slack, +0.124 ns at ff, is the
+flow's figure for it; the spares took 0.026 ns of the top's hold margin at
+ff (+0.150 ns without them).
 
 ``make checks`` on the sign-off runs of S5 and U9: PASS. Scan chains of
 624 to 625 flops in the quad and 3,415 to 3,419 over both levels, each

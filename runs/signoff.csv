@@ -181,6 +181,7 @@ pickerel_xmux_spares,bench_checked_replies,63
 pickerel_xmux_spares,bench_checked_words,5538
 pickerel_xmux_spares,bench_cycles,1532
 pickerel_xmux_spares,bench_fullrate_lost_words,0
+pickerel_xmux_spares,bench_gain_draws,12
 pickerel_xmux_spares,bench_lane_pin_to_output_cycles,15
 pickerel_xmux_spares,bench_lane_pin_to_output_cycles_draw0,15
 pickerel_xmux_spares,bench_lane_pin_to_output_cycles_draw1,15
@@ -202,18 +203,18 @@ pickerel_xmux_spares,bench_min_delay_latency_words_draw1,341
 pickerel_xmux_spares,bench_min_delay_latency_words_draw2,341
 pickerel_xmux_spares,bench_min_delay_latency_words_draw3,372
 pickerel_xmux_spares,bench_overflow_checked_replies,22
-pickerel_xmux_spares,bench_overflow_lane0_lost_words,5
-pickerel_xmux_spares,bench_overflow_lane10_lost_words,5
-pickerel_xmux_spares,bench_overflow_lane1_lost_words,4
-pickerel_xmux_spares,bench_overflow_lane2_lost_words,5
-pickerel_xmux_spares,bench_overflow_lane3_lost_words,4
+pickerel_xmux_spares,bench_overflow_lane0_lost_words,15
+pickerel_xmux_spares,bench_overflow_lane10_lost_words,14
+pickerel_xmux_spares,bench_overflow_lane1_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane2_lost_words,15
+pickerel_xmux_spares,bench_overflow_lane3_lost_words,5
 pickerel_xmux_spares,bench_overflow_lane4_lost_words,5
-pickerel_xmux_spares,bench_overflow_lane5_lost_words,5
+pickerel_xmux_spares,bench_overflow_lane5_lost_words,14
 pickerel_xmux_spares,bench_overflow_lane6_lost_words,5
-pickerel_xmux_spares,bench_overflow_lane7_lost_words,5
-pickerel_xmux_spares,bench_overflow_lane8_lost_words,5
-pickerel_xmux_spares,bench_overflow_lane9_lost_words,4
-pickerel_xmux_spares,bench_overflow_lost_words,52
+pickerel_xmux_spares,bench_overflow_lane7_lost_words,13
+pickerel_xmux_spares,bench_overflow_lane8_lost_words,14
+pickerel_xmux_spares,bench_overflow_lane9_lost_words,5
+pickerel_xmux_spares,bench_overflow_lost_words,110
 pickerel_xmux_spares,bench_overload_burst_emitted,287
 pickerel_xmux_spares,bench_overload_burst_sector_drops,0
 pickerel_xmux_spares,bench_overload_burst_staging_overflows,0
@@ -243,12 +244,12 @@ pickerel_xmux_spares,bench_sectors_disable_first_missing_beat_at_8,15
 pickerel_xmux_spares,bench_skew2_lane6_8beats_lost_words,0
 pickerel_xmux_spares,bench_skew3_lane1_8beats_lost_words,0
 pickerel_xmux_spares,bench_skew4_lane9_8beats_lost_words,0
-pickerel_xmux_spares,bench_skew_beyond_lane_errors,33
+pickerel_xmux_spares,bench_skew_beyond_lane_errors,29
 pickerel_xmux_spares,bench_skew_beyond_lost_words,0
 pickerel_xmux_spares,bench_slip_extra_after_first_word,0
 pickerel_xmux_spares,bench_slip_framing_faults,11
-pickerel_xmux_spares,bench_slip_lane_errors,40
-pickerel_xmux_spares,bench_slip_lost_words,29
+pickerel_xmux_spares,bench_slip_lane_errors,84
+pickerel_xmux_spares,bench_slip_lost_words,91
 pickerel_xmux_spares,bench_stopped_clock_lane4_errors,9
 pickerel_xmux_spares,bench_stopped_clock_lane5_errors,9
 pickerel_xmux_spares,bench_stopped_clock_lane6_errors,9
@@ -257,19 +258,19 @@ pickerel_xmux_spares,bench_workload_data_words,3462
 pickerel_xmux_spares,bench_workload_duplicate_copies,138
 pickerel_xmux_spares,bench_workload_end_ns,12225
 pickerel_xmux_spares,bench_workload_start_ns,5239
-pickerel_xmux_spares,cell_area_um2,772616
+pickerel_xmux_spares,cell_area_um2,777655
 pickerel_xmux_spares,core_area_um2,8.98104e+06
 pickerel_xmux_spares,die_area_um2,9.12216e+06
-pickerel_xmux_spares,excepted_endpoints,639
+pickerel_xmux_spares,excepted_endpoints,644
 pickerel_xmux_spares,exceptions,19
-pickerel_xmux_spares,hold_slack_ns,0.13271
+pickerel_xmux_spares,hold_slack_ns,0.124052
 pickerel_xmux_spares,max_delays_ns,49.98
 pickerel_xmux_spares,period_ns,9.98
-pickerel_xmux_spares,power_mw,314.719
-pickerel_xmux_spares,setup_slack_ns,0.103663
-pickerel_xmux_spares,synth_cells,46979
-pickerel_xmux_spares,timed_endpoints,57212
-pickerel_xmux_spares,wire_length_um,6.96876e+06
+pickerel_xmux_spares,power_mw,318.076
+pickerel_xmux_spares,setup_slack_ns,0.110115
+pickerel_xmux_spares,synth_cells,47014
+pickerel_xmux_spares,timed_endpoints,57159
+pickerel_xmux_spares,wire_length_um,7.03883e+06
 xmux_quad,bench_behind_edge_single_words_emitted_parity0,20
 xmux_quad,bench_behind_edge_single_words_emitted_parity1,20
 xmux_quad,bench_behind_edge_single_words_sent_parity0,20
