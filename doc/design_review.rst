@@ -242,7 +242,7 @@ the sector enables ECO (release 1.2)").
      - The spares ECO routes so: the held-wiring check
        (``flow/eco/held_wiring.py``) of ``make checks_spares`` on both
        spared layouts, and the ``nets_rerouted`` goal and the clocks check
-       of both spares configurations, on the spares runs of release 1.5.
+       of both spares configurations, on the spares runs of release 1.6.
        The same checks on the enables' ECO layout run at commit ada6cd6.
    * - ECO-3
      - Sector 3 at delay 0 holds four words of a crossing, and the enables
@@ -268,14 +268,14 @@ the sector enables ECO (release 1.2)").
        sizes gets its master back.
      - the frozen check's ``cells_moved`` goal (0) in both spares
        configurations, whose repair round works so, on the spares runs of
-       release 1.5; in the enables' ECO configuration at commit ada6cd6
+       release 1.6; in the enables' ECO configuration at commit ada6cd6
    * - ECO-n2
      - A new gate copy for the new registers adds a clock-tree cell, which
        the frozen clock tree fails when only the registers are excepted.
      - medium
      - The new registers hang on existing leaf nets of core_clk: each
        takes the leaf net of the free-running register of the changed
-       units that stands nearest its target. In release 1.5 the flow lays
+       units that stands nearest its target. In release 1.6 the flow lays
        out the enables' registers with the rest of the RTL and builds the
        clock tree over them, so no ECO adds them.
      - ``flow/eco/scan.tcl`` and the frozen check's ``clock_tree`` item of
@@ -302,7 +302,7 @@ cells". Each is covered by an item of the project's spare check
 spares ECO, a check of the sign-off configurations
 ``signoff/xmux_quad_spares.toml`` and ``signoff/pickerel_xmux_spares.toml``,
 or the project's checks on the spared layouts (``make checks_spares``).
-These checks run on the spares runs of release 1.5. The results below are
+These checks run on the spares runs of release 1.6. The results below are
 those of the quad's runs Q1 to Q8 and the top's runs T1 to T10 in the run
 record "Spare cells (release 1.3)", whose spares stand on the layouts of
 releases 1.1 and 1.2. Those releases are no longer handed off and are
@@ -334,7 +334,7 @@ built at commit ada6cd6.
        its start). At the top 18 channel clusters release 30 nets, which
        are counted in the bound. The quad releases none.
      - ``flow/spares/sites.py``; ``make spare_checks`` items ``access``
-       and ``li1`` on the spares runs of release 1.5; on runs Q8 and T10:
+       and ``li1`` on the spares runs of release 1.6; on runs Q8 and T10:
        pass; runs T4, T5, T9 and T10
        (each routes in one attempt); the held-wiring check of ``make
        checks_spares`` on Q8 and T10: pass. The released nets' length
@@ -355,7 +355,7 @@ built at commit ada6cd6.
        metal-only change keeps ``layers = ["li1", "via4", "met5"]`` in its
        frozen table (specification, "A metal-only change").
      - ``make spare_checks`` items ``li1`` and ``ties`` on the spares runs
-       of release 1.5; on runs Q8 and T10: pass.
+       of release 1.6; on runs Q8 and T10: pass.
    * - SP-3
      - The 200 um reach cannot be met for the sequencers. A ``u_seq4`` cell
        at (2,345, 607) um in read channel A of bank column 1 is about
@@ -367,12 +367,13 @@ built at commit ada6cd6.
        column, about 340 um apart (a pitch of 400 um), on row windows by
        SP-1's rule. The channels' free met2 and met3 tracks are not
        counted. Where a unit's reach is not met, the specification states
-       its reach (table "Reach by unit", 6 unit areas of the top and 1 of the quad, held by
+       its reach (table "Reach by unit", held by
        ``eco/spares/reach.txt``) and the slack of the paths that a fix
-       would use (+0.074 to +0.163 ns in the sequencers and the
-       configuration unit, record "Spare cells (release 1.3)").
+       would use. In release 1.6 two unit areas of the top are stated:
+       the cells without hierarchy and ``u_bank5`` (+1.426 ns); the
+       sequencers and the configuration unit are within 200 um.
      - ``make spare_checks`` item ``reach`` on the spares runs of release
-       1.5; on runs Q8 and T10: pass with the stated reach (quad 147.2 of
+       1.6; on runs Q8 and T10: pass with the stated reach (quad 147.2 of
        150 um; top 61 of 75 unit areas within 200 um); runs Q1, Q2, T4 and
        T5 to T9.
    * - SP-4
@@ -391,7 +392,7 @@ built at commit ada6cd6.
        their start length. Clock arrival and slew are checked before the
        first route.
      - ``make spare_checks`` item ``flops`` on the spares runs of release
-       1.5; on runs Q8 and T10: pass (farthest 39.12 and 39.92 um). The
+       1.6; on runs Q8 and T10: pass (farthest 39.12 and 39.92 um). The
        clock check before the first route: top 78 leaves, +35.2 ps at ss,
        76.6 ps at tt; quad 12 leaves, 13.4 ps and 81.9 ps. T9's sign-off
        clocks check failed (159.68 ps at tt on a rerouted leaf), and T10
@@ -417,7 +418,7 @@ built at commit ada6cd6.
        are changed nets. One repair round limited to the ECO's nets is
        allowed for in the bounds.
      - ``make spare_checks`` items ``flops`` and ``nets`` on the spares runs
-       of release 1.5; on runs Q8 and T10: pass. ``make checks_spares``
+       of release 1.6; on runs Q8 and T10: pass. ``make checks_spares``
        (scan chains, 0.55% apart, and scan shift of all eight chains): pass;
        routing, LVS and hold in shift at ff in both sign-off configurations:
        pass (top +0.086 ns, at a spare's chain joint; quad +0.098 ns).
@@ -434,7 +435,7 @@ built at commit ada6cd6.
        12,803.6 um2 in all against the 15,895 um2 that 55.0% leaves.
        Utilization: 54.97%.
      - ``make checks_spares`` (utilization) and the frozen check's
-       ``cells_added`` goal on the spares runs of release 1.5. On runs Q8
+       ``cells_added`` goal on the spares runs of release 1.6. On runs Q8
        and T10: ``make checks_spares`` (utilization): pass, 54.97%; the
        frozen check's ``cells_added`` goal in both sign-off configurations
        (192 and 1,300): pass, 167 and 1,129.
@@ -446,7 +447,7 @@ built at commit ada6cd6.
      - ``layers = ["via4", "met5"]`` in both frozen tables.
      - the frozen check of ``signoff/xmux_quad_spares.toml`` and
        ``signoff/pickerel_xmux_spares.toml``, whose frozen tables hold
-       ``layers = ["via4", "met5"]``, on the spares runs of release 1.5;
+       ``layers = ["via4", "met5"]``, on the spares runs of release 1.6;
        on runs Q8 and T10: pass at both levels.
    * - SP-n3
      - The sign-off command's own core_clk skew figure is already 0.759 ns
@@ -460,7 +461,7 @@ built at commit ada6cd6.
        figure" (``scripts/command_skew.sh`` reproduces 0.699323 ns on the
        sign-off run of release 1.1 and 0.759259 ns on that of run E34, both
        at commit ada6cd6); ``make checks_spares`` (clock tree) on the spares
-       runs of release 1.5; on runs Q8 and T10: pass, 0.636 ns; the
+       runs of release 1.6; on runs Q8 and T10: pass, 0.636 ns; the
        command's figure on runs T10 and Q8: 0.748 ns at the top, set by a
        spare flip-flop against a lockup latch's falling edge, 0.509 ns in
        the quad.
@@ -558,9 +559,10 @@ longer handed off and are built at commit ada6cd6 (records "Release 1.1",
      - The lane FIFO of release 1.5 takes a first beat only while two
        entries are free in its view of the read pointer, which is two or
        three reads old while the grid reads a word, so it refuses a whole
-       word with three or four entries free. A lane at the edge of the
-       deskew range that gains a beat after the alignment then loses a
-       later word and counts a second lane error.
+       word with three or four entries free. A lane five beats ahead of
+       the latest lane (the edge of the deskew range) that gains a beat
+       after the alignment then loses a later word and counts a second
+       lane error.
      - high
      - The FIFO takes each beat that finds an entry free as it arrives,
        as release 1.4 did, so a word's second beat sees the reads that

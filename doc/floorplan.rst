@@ -35,9 +35,9 @@ In release 1.0 the planned clock tree's gate copies and leaf buffers left
 55.04% over all levels; the recovery stage after the ECO stage sizes the
 top's cells down where setup slack allows, and release 1.1 reads 54.78%
 on the same outline (run records "pickerel_xmux: area and power recovery"
-and "Release 1.1"). The mends and the sector enables in release 1.5's RTL
-leave 54.75% on the flow's layouts and 54.90% with the spares, within the
-55% (run record "Release 1.5", run U8). The recovery tries aims from
+and "Release 1.1"). The mends and the sector enables in release 1.6's RTL
+leave 54.80% on the flow's layouts and 54.94% with the spares, within
+the 55% (run record "Release 1.6", run U9). The recovery tries aims from
 0.05 ns above its margin down to the margin and then up to 0.14 ns above
 it, and keeps the first that saves area, since the sizer takes a recovery
 back whole when it ends under its aim.
@@ -553,8 +553,9 @@ settings ``clock_*`` and ``quad_*``):
    layout at tt and gives each clock gate whose registers read more than
    0.140 ns there a copy for the far half of them, then routes the touched
    nets again. The 10 ps under the limit are kept for the spare flip-flops
-   that the spares ECO hangs on clock leaves. On release 1.5's top it
-   split 7 gates (140.9 to 168.0 ps before); the quad had none over.
+   that the spares ECO hangs on clock leaves. On release 1.6's top (run
+   U9) it split 3 gates (140.6 to 144.5 ps before); the quad had none
+   over.
 
 ``bx_clk``, ``fwd_clk0``, ``fwd_clk1`` and ``fwd_clk2`` take the tree
 builder's trees.

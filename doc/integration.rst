@@ -6,7 +6,7 @@ a hard block of 3,820 x 2,388 um for the chip's top level. It holds its own
 clock trees, power grid and scan chains. The ports and their behaviour are
 in the interface manual.
 
-The package is that of release 1.5: both levels laid out by the flow from
+The package is that of release 1.6: both levels laid out by the flow from
 the RTL, which carries the sector enables, with spare cells added as an
 ECO on each level's final layout (see `Spare cells`_).
 
@@ -456,7 +456,7 @@ Spare cells
 
 Both levels carry spare cells, so that a later logic fix of a few tens of
 gates can be made in the metal layers alone. The spares are an ECO on each
-level's final layout of release 1.5: the quad's on the quad's own, and the
+level's final layout of release 1.6: the quad's on the quad's own, and the
 top's on the top's own, with the spared quad's views. The function does
 not change. The package is that of the spared layouts.
 
@@ -524,16 +524,14 @@ the units by their logic cells. The spare map names the units within
 reach of each cluster. The quad's spares are part of the quad, so each of
 ``u_quad0`` to ``u_quad2`` holds them.
 
-In the spares ECO on the layouts of record of release 1.5 (the quad of run
-S4, the top of run U8) the top holds 97 clusters and the quad 14. The reach
+In the spares ECO on the layouts of record of release 1.6 (the quad of run
+S5, the top of run U9) the top holds 92 clusters and the quad 15. The reach
 from any logic cell to the nearest cluster's centre is within 150 um in
-the quad and 200 um at the top, but for the cells without hierarchy, whose
-reach the specification states: 374.7 um at the top (tie cells by the
-west edge, the origin of ``u_quad2`` and a few buffers and an inverter in
-an SRAM read channel) and 156.4 um in the quad (its output buffers at the
-east edge). One unit area of the top misses 200 um (``u_bank9``,
-209.5 um), by cells in an SRAM read channel; the specification states its
-reach too.
+the quad and 200 um at the top, but for two unit areas of the top, whose
+reach the specification states. The top's cells without hierarchy reach
+370.9 um (tie cells by the west edge that tie the quads' constant inputs,
+buffers at the outputs by the east edge, and three cells in an SRAM read
+channel). ``u_bank5`` reaches 200.3 um, by a buffer in that channel.
 
 Every flip-flop is on a scan chain, so the spare flip-flop is a scan
 flip-flop with D tied low and RESET_B tied high, its inactive level. In
@@ -624,7 +622,7 @@ Figures that moved
 ~~~~~~~~~~~~~~~~~~
 
 The figures without spares are those of the top's final layout of release
-1.5 (run U8), and the figures with spares those of its spares ECO, as the
+1.6 (run U9), and the figures with spares those of its spares ECO, as the
 flow reports them for each final layout (setup at ss, hold at ss and ff).
 The sign-off figures, such as clock slew, power at tt and IR drop, are those
 of the sign-off runs of each layout and are not repeated here.
@@ -637,36 +635,36 @@ of the sign-off runs of each layout and are not repeated here.
      - With spares
    * - Spare cells, top: clusters / spares / tie cells
      - -
-     - 97 / 970 / 190
+     - 92 / 920 / 178
    * - Spare cells, quad: clusters / spares / tie cells
      - -
-     - 14 / 140 / 28
+     - 15 / 150 / 27
    * - Cells of the top's layout
-     - 76,655
-     - 77,820
+     - 76,329
+     - 77,427
    * - Cell area of the top's layout
-     - 762,382 um2
-     - 771,492 um2
+     - 767,387 um2
+     - 775,998 um2
    * - Utilization over all levels (project's check)
-     - 54.75%
-     - 54.90%
+     - 54.80%
+     - 54.94%
    * - Setup slack, func, ss
-     - +0.103 ns
-     - +0.101 ns
+     - +0.115 ns
+     - +0.109 ns
    * - Setup slack, shift, ss
-     - +6.061 ns
-     - +6.065 ns
+     - +5.196 ns
+     - +5.197 ns
    * - Hold slack, func, ss / ff
-     - +0.487 / +0.133 ns
-     - +0.487 / +0.133 ns
+     - +0.558 / +0.150 ns
+     - +0.558 / +0.124 ns
    * - Hold slack, shift, ss / ff
-     - +0.562 / +0.142 ns
-     - +0.563 / +0.142 ns
+     - +0.583 / +0.150 ns
+     - +0.584 / +0.124 ns
    * - The spares' power at tt (``make spare_power``)
      - -
-     - leakage 0.782 nW in each quad (168 cells) and 5.501 nW at the top
-       (1,160 cells); the spare flops' clock pins draw 77.6 uW in each
-       quad and 506.7 uW at the top
+     - leakage 0.827 nW in each quad (177 cells) and 5.213 nW at the top
+       (1,098 cells); the spare flops' clock pins draw 84.5 uW in each
+       quad and 481.3 uW at the top
    * - Scan chain length (flops)
      - 3,415 to 3,419
-     - 3,423 to 3,448
+     - 3,428 to 3,443

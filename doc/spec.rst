@@ -179,16 +179,16 @@ Spare cells
 
 Both levels carry spare cells, so that a logic fix of a few tens of gates
 can be made in the metal layers alone. The spares are an ECO on each
-level's final layout of release 1.5, the layout that the flow builds from
+level's final layout of release 1.6, the layout that the flow builds from
 the RTL: the quad's on the quad's own, and the top's on the top's own,
 with the spared quad's views. The ECO adds cells and removes none.
 Function does not change. The quad's pins, outline and pin order stay, so
 the top's wiring to the quads stays as well.
 
-Measured figures come from the release 1.5 spares runs: the spares ECO on
-the layouts of record of release 1.5, the quad of run S4 and the top of run
-U8 (run record "Release 1.5"). There the top holds 97 clusters and the quad
-14, each of ten spare cells and a tie cell.
+Measured figures come from the release 1.6 spares runs: the spares ECO on
+the layouts of record of release 1.6, the quad of run S5 and the top of run
+U9 (run record "Release 1.6"). There the top holds 92 clusters and the quad
+15, each of ten spare cells and a tie cell.
 
 Masks
 ~~~~~
@@ -226,7 +226,7 @@ Each level gets as many clusters as its reach needs (see Sites and Reach
 below). A cluster holds one spare cell of each of ten kinds and one tie
 cell, and a spare flip-flop that stands away from its cluster has a tie
 cell of its own (see Names). The share is taken of each level's
-synthesized cells (the README's size row).
+synthesized cells in release 1.6, as sign-off counts them (macros left out).
 
 .. list-table::
    :header-rows: 1
@@ -238,23 +238,22 @@ synthesized cells (the README's size row).
      - Share
      - Tie cells
    * - top
-     - 46,994
-     - 97
-     - 970
-     - 2.06%
-     - 190 (97 of clusters, 93 of flip-flops)
+     - 47,014
+     - 92
+     - 920
+     - 1.96%
+     - 178 (92 of clusters, 86 of flip-flops)
    * - quad (placed three times)
-     - 13,391
-     - 14
-     - 140
-     - 1.05%
-     - 28 (14 of clusters, 14 of flip-flops)
+     - 13,367
+     - 15
+     - 150
+     - 1.12%
+     - 27 (15 of clusters, 12 of flip-flops)
 
-The ECO adds 1,160 spare and tie cells at the top and 168 in the quad. The
-top's final layout holds 1,165 cells more than its base layout (76,655 and
-77,820 cells): the ECO's repair stage added 5 buffers for hold at ff on
-the nets that the ECO changed. The quad's holds 168 more (16,326 and
-16,494), since its repair stage finds no miss there and adds no cell.
+The ECO adds 1,098 spare and tie cells at the top and 177 in the quad. The
+top's final layout holds 1,098 cells more than its base layout (76,329 and
+77,427 cells), and the quad's 177 more (16,214 and 16,391). The ECO's
+repair stage finds no miss at either level and adds no cell.
 
 Cell sizes are taken from the kit's cell LEF. Every cell is one row high
 (2.72 um).
@@ -311,20 +310,20 @@ Cell sizes are taken from the kit's cell LEF. Every cell is one row high
      - Level (um2)
      - In the block (um2)
    * - top
-     - 94 x 90.086 = 8,468.1
-     - 89 x 3.754 = 334.1
-     - 8,802.2
-     - 8,802.2
+     - 92 x 90.086 = 8,287.9
+     - 86 x 3.754 = 322.8
+     - 8,610.8
+     - 8,610.8
    * - quad
-     - 14 x 90.086 = 1,261.2
-     - 14 x 3.754 = 52.6
-     - 1,313.8
-     - 3,941.3 (three quads)
+     - 15 x 90.086 = 1,351.3
+     - 12 x 3.754 = 45.0
+     - 1,396.3
+     - 4,189.0 (three quads)
    * - Total
      -
      -
      -
-     - 12,743.5
+     - 12,799.8
 
 Utilization is counted as the project's utilization check counts it: the
 area of every standard cell of the top and, three times, of the quad, with
@@ -332,15 +331,16 @@ taps and antenna diodes and without fill, plus the twelve SRAMs, over the
 top's core area. Spare cells take the place of fill, so their whole area
 is added.
 
-The check reads 54.75% over all levels on the layouts of record of
-release 1.5 without the spares and 54.90% with them. The limit of 55.0% is
-met with and without the spares.
+The check reads 54.80% over all levels on the layouts of record of
+release 1.6 without the spares (quad of run S5, top of run U9), within the
+limit of 55.0%, and 54.94% with the spares (``make checks_spares``: top
+cells 846,000 um2, quad cells 224,723 um2 x 3).
 
 The plan's 1% of each level's synthesized cells would give about 470
 spare cells at the top and 130 in the quad. So few clusters cannot give
 the plan's reach (run record "Spare cells (release 1.3)"). The cover of each level's logic cells by the reach
-needs 14 clusters in the quad and, with the 18 clusters of the channels
-between SRAM rows, 94 at the top (the release 1.5 spares runs). The count
+needs 15 clusters in the quad and, with the 18 clusters of the channels
+between SRAM rows, 92 at the top (the release 1.6 spares runs). The count
 therefore follows the reach, and the clusters became smaller (see Mix).
 
 Mix
@@ -407,10 +407,10 @@ inverter, NAND, NOR and ``nor2b``, and these second cells are dropped. The
 reach is set by the number of clusters and not by their size, so more
 clusters of fewer cells give it.
 
-On the top of run U7 (94 clusters), clusters of 14 in the same numbers
-would have taken 15,125.9 um2, where clusters of ten took 12,743.5 um2:
-2,382.4 um2 more, which would have taken utilization over all levels from
-54.87% to 54.89%.
+On the layouts of the release 1.6 spares runs (92 clusters at the top and
+15 in each of the three quads), clusters of 14 in the same numbers would
+have taken 15,199.7 um2, where clusters of ten took 12,799.8 um2. The
+2,400.0 um2 more would have added 0.03% to utilization over all levels.
 
 Names
 ~~~~~
@@ -429,7 +429,7 @@ cell of its own, ``spare_c<k>_tie_1``, with the nets ``spare_c<k>_lo_1``
 and ``spare_c<k>_hi_1``, so that no tie net runs across the die. In run T1
 tie nets ran 700 um to flip-flops in the east strip and shorted there.
 
-89 of the top's 94 spare flip-flops and 14 of the quad's 14 have one.
+86 of the top's 92 spare flip-flops and 12 of the quad's 15 have one.
 
 The frozen check and the hand-off select spares by ``spare_*``. The quad's
 spares carry these names in the quad's own layout.
@@ -524,8 +524,9 @@ T4). There, and in channel M, each bank column gets two clusters about
 stands on the single-row window within 120 um of its place whose covering
 held nets are fewest and may all be released, the nearest window among
 equals. A clock net is never released, nor a net of a path with less than
-0.8 ns of setup slack at ss. The top's 18 channel clusters release 22 held
-nets, which are routed again with their start lengths as bounds (15% or
+0.8 ns of setup slack at ss. The top's 18 channel clusters release 25 held
+nets (the release 1.6 spares run on U9), which are routed again with their
+start lengths as bounds (15% or
 30 um over, whichever is larger). They are named among the changed nets
 and counted in the bound of rerouted nets. At each open spare output of a
 channel cluster one mcon's met1 cover is kept free of the routed nets, so
@@ -556,27 +557,44 @@ form the unit ``top``. Logic cells are all standard cells but fill, taps,
 antenna diodes, spares and the clock trees' cells (the buffers, inverters
 and gates that drive a clock pin).
 
-The cell counts below are those of the final layouts of the release 1.5
-spares runs (the quad of run S4, the top of run U8), counted from their
-DEFs as the spare check counts them: 74,608 logic cells and 2,068
-clock-tree cells at the top, and 15,200 and 1,126 in the quad.
+The cell counts below are those of the final layouts of the release 1.6
+spares runs (the quad of run S5, the top of run U9), counted from their
+DEFs as the spare check counts them: 74,121 logic cells and 2,224
+clock-tree cells at the top, and 15,200 and 1,015 in the quad.
 
-The quad meets 150 um in every unit but its cells without hierarchy
-(the unit ``top``, 156.4 um), whose farthest cells are the output buffers
-at its east edge. At the top, 73 of 75 unit areas meet 200 um. The cells
-without hierarchy reach 374.7 um. Their cells beyond 200 um are 50 tie
-cells between x = 264 and 354 um, by the west edge, the origin of
-``u_quad2``, and 7 buffers and inverters in the SRAM read channel near
-(2,350, 655) um (200.6 to 212.0 um); the farthest is a tie cell at
-(291.2, 2,341.9) um, by the north edge. One unit area of the top also
-misses 200 um by cells in that channel, where the placement leaves no free
-site for a cluster within the plan's reach: ``u_bank9`` (209.5 um, a
-buffer at (2,346.0, 666.4) um). For these three units
-``eco/spares/reach.txt`` states the reach that the spare check holds them
-to (column Stated). Every other unit is held to the plan's target.
+The quad meets 150 um in every unit, its cells without hierarchy included
+(the unit ``top``, 137.1 um). At the top, 73 of 75 unit areas meet
+200 um, ``u_bank9`` among them (195.4 um). The two others miss it. The
+plan's cover leaves out tie cells and ``clkbuf`` cells, which the spare
+check counts as logic cells, and in an SRAM read channel the placement
+leaves no free site for a cluster within the plan's reach (the plan of the
+top's spares run finds 89 logic cells beyond reach of any place with free
+sites). For these two units ``eco/spares/reach.txt`` states the reach that
+the spare check holds them to (column Stated):
+
+- The cells without hierarchy reach 370.9 um and are held to 375 um.
+  Their cells beyond 200 um are 59: 50 tie cells between x = 264 and
+  353 um by the west edge, which tie the quads' constant inputs (the
+  farthest is ``u_quad2_42995`` at (283.8, 2,341.9) um, 370.9 um away); 6
+  buffers (``clkbuf_1``) at the outputs by the east edge, at x = 3,807 um
+  and y = 1,482 to 1,496 um (200.2 to 202.2 um); and 3 cells in the SRAM
+  read channel near (3,225, 1,810) um, ``rebuffer39358`` (``inv_4``),
+  ``rebuffer46500`` (``inv_2``) and ``load_slew67423`` (``buf_4``), 200.4
+  to 201.7 um.
+- ``u_bank5`` reaches 200.3 um and is held to 201 um. Its farthest cell is
+  the buffer ``u_bank5/rebuffer46359`` at (3,218.6, 1,819.7) um in the
+  same read channel, 200.3 um from the centre of channel cluster 16.
+
+A fix of these cells through a far spare would spend the setup slack of
+their paths. The worst setup slack at ss of the cells' outputs, on the
+final parasitics of the top's spares run (``scripts/unit_slack.tcl``), is
+1.426 ns over all cells of ``u_bank5``, 3.306 to 3.514 ns at the 6 output
+buffers, 2.926 ns at ``rebuffer39358`` and 6.096 ns at ``rebuffer46500``
+and ``load_slew67423``. The tie cells drive constants and lie on no timed
+path. Every other unit is held to the plan's target.
 The layout flow plans the clusters with the plan's targets alone.
 Measured is the spare check's figure on the final layouts of the release
-1.5 spares runs. The 30 reset stages and ``u_core_reset`` share one row,
+1.6 spares runs. The 30 reset stages and ``u_core_reset`` share one row,
 with the largest of their figures. The table is the output of
 ``scripts/reach_table.py`` on those layouts.
 
@@ -591,334 +609,334 @@ with the largest of their figures. The table is the output of
      - Measured
    * - top
      - ``u_alloc0``
-     - 2,910
+     - 2,895
      - 200 um
      - 200 um
-     - 171.0 um
+     - 172.6 um
    * - top
      - ``u_alloc1``
-     - 2,938
+     - 2,871
      - 200 um
      - 200 um
-     - 186.9 um
+     - 187.9 um
    * - top
      - ``u_alloc2``
-     - 2,934
+     - 2,952
+     - 200 um
+     - 200 um
+     - 184.3 um
+   * - top
+     - ``u_alloc3``
+     - 2,912
      - 200 um
      - 200 um
      - 175.2 um
    * - top
-     - ``u_alloc3``
-     - 2,933
-     - 200 um
-     - 200 um
-     - 175.9 um
-   * - top
      - ``u_alloc4``
-     - 2,940
-     - 200 um
-     - 200 um
-     - 176.9 um
-   * - top
-     - ``u_alloc5``
      - 2,989
      - 200 um
      - 200 um
-     - 170.2 um
+     - 182.3 um
+   * - top
+     - ``u_alloc5``
+     - 2,961
+     - 200 um
+     - 200 um
+     - 177.4 um
    * - top
      - ``u_arbiter``
-     - 642
+     - 630
      - 200 um
      - 200 um
-     - 170.6 um
+     - 185.9 um
    * - top
      - ``u_bank0``
-     - 44
+     - 64
      - 200 um
      - 200 um
-     - 158.2 um
+     - 183.9 um
    * - top
      - ``u_bank1``
-     - 47
+     - 51
      - 200 um
      - 200 um
-     - 159.9 um
+     - 157.1 um
    * - top
      - ``u_bank2``
-     - 55
+     - 53
      - 200 um
      - 200 um
-     - 190.3 um
+     - 143.1 um
    * - top
      - ``u_bank3``
      - 56
      - 200 um
      - 200 um
-     - 190.8 um
+     - 151.6 um
    * - top
      - ``u_bank4``
-     - 48
+     - 52
      - 200 um
      - 200 um
-     - 177.6 um
+     - 199.6 um
    * - top
      - ``u_bank5``
-     - 51
+     - 60
      - 200 um
-     - 200 um
-     - 172.9 um
+     - 201 um
+     - 200.3 um
    * - top
      - ``u_bank6``
      - 59
      - 200 um
      - 200 um
-     - 147.6 um
+     - 163.4 um
    * - top
      - ``u_bank7``
-     - 57
+     - 59
      - 200 um
      - 200 um
-     - 160.9 um
+     - 164.4 um
    * - top
      - ``u_bank8``
-     - 53
+     - 52
      - 200 um
      - 200 um
-     - 196.4 um
+     - 187.0 um
    * - top
      - ``u_bank9``
-     - 47
-     - 200 um
-     - 210 um
-     - 209.5 um
-   * - top
-     - ``u_bank10``
      - 53
      - 200 um
      - 200 um
-     - 168.9 um
+     - 195.4 um
+   * - top
+     - ``u_bank10``
+     - 43
+     - 200 um
+     - 200 um
+     - 163.7 um
    * - top
      - ``u_bank11``
-     - 58
+     - 49
      - 200 um
      - 200 um
-     - 170.4 um
+     - 158.7 um
    * - top
      - ``u_config``
-     - 3,167
+     - 3,019
      - 200 um
      - 200 um
-     - 194.9 um
+     - 194.0 um
    * - top
      - ``u_grid``
-     - 775
+     - 755
      - 200 um
      - 200 um
-     - 174.7 um
+     - 169.6 um
    * - top
      - ``u_head0``
-     - 425
-     - 200 um
-     - 200 um
-     - 173.9 um
-   * - top
-     - ``u_head1``
      - 436
      - 200 um
      - 200 um
-     - 168.7 um
+     - 143.3 um
+   * - top
+     - ``u_head1``
+     - 414
+     - 200 um
+     - 200 um
+     - 147.9 um
    * - top
      - ``u_head2``
-     - 439
+     - 410
      - 200 um
      - 200 um
-     - 176.5 um
+     - 148.5 um
    * - top
      - ``u_head3``
-     - 422
+     - 408
      - 200 um
      - 200 um
-     - 176.9 um
+     - 169.7 um
    * - top
      - ``u_head4``
-     - 412
+     - 407
      - 200 um
      - 200 um
-     - 161.6 um
+     - 168.2 um
    * - top
      - ``u_head5``
-     - 404
+     - 401
      - 200 um
      - 200 um
-     - 166.6 um
+     - 161.5 um
    * - top
      - ``u_head6``
-     - 410
+     - 423
      - 200 um
      - 200 um
-     - 160.8 um
+     - 149.8 um
    * - top
      - ``u_head7``
-     - 421
+     - 407
      - 200 um
      - 200 um
-     - 177.9 um
+     - 146.5 um
    * - top
      - ``u_head8``
-     - 413
+     - 425
      - 200 um
      - 200 um
-     - 193.1 um
+     - 143.0 um
    * - top
      - ``u_head9``
-     - 410
+     - 424
      - 200 um
      - 200 um
-     - 161.1 um
+     - 170.2 um
    * - top
      - ``u_head10``
-     - 427
+     - 405
      - 200 um
      - 200 um
-     - 177.2 um
+     - 154.4 um
    * - top
      - ``u_head11``
-     - 417
+     - 419
      - 200 um
      - 200 um
-     - 162.6 um
+     - 140.9 um
    * - top
      - ``u_ro_stage1``
      - 73
      - 200 um
      - 200 um
-     - 136.8 um
+     - 156.9 um
    * - top
      - ``u_ro_stage2``
      - 73
      - 200 um
      - 200 um
-     - 111.3 um
+     - 122.9 um
    * - top
      - ``u_ro_stage3``
      - 73
      - 200 um
      - 200 um
-     - 127.1 um
+     - 160.1 um
    * - top
      - ``u_seq0``
-     - 4,130
+     - 4,012
      - 200 um
      - 200 um
-     - 182.3 um
+     - 181.7 um
    * - top
      - ``u_seq1``
-     - 3,740
-     - 200 um
-     - 200 um
-     - 191.3 um
-   * - top
-     - ``u_seq2``
-     - 3,793
-     - 200 um
-     - 200 um
-     - 171.9 um
-   * - top
-     - ``u_seq3``
-     - 3,858
-     - 200 um
-     - 200 um
-     - 180.4 um
-   * - top
-     - ``u_seq4``
-     - 3,811
-     - 200 um
-     - 200 um
-     - 177.6 um
-   * - top
-     - ``u_seq5``
-     - 4,714
+     - 3,718
      - 200 um
      - 200 um
      - 187.2 um
    * - top
+     - ``u_seq2``
+     - 3,795
+     - 200 um
+     - 200 um
+     - 183.9 um
+   * - top
+     - ``u_seq3``
+     - 3,742
+     - 200 um
+     - 200 um
+     - 165.1 um
+   * - top
+     - ``u_seq4``
+     - 3,703
+     - 200 um
+     - 200 um
+     - 188.3 um
+   * - top
+     - ``u_seq5``
+     - 4,575
+     - 200 um
+     - 200 um
+     - 177.5 um
+   * - top
      - ``u_xbar``
-     - 2,719
+     - 2,706
      - 200 um
      - 200 um
-     - 195.4 um
+     - 179.5 um
    * - top
      - ``u_<unit>_reset`` (30 stages) and ``u_core_reset``
      - 32
      - 200 um
      - 200 um
-     - 179.2 um
+     - 167.9 um
    * - top
      - ``top`` (cells outside a unit)
-     - 19,700
+     - 20,005
      - 200 um
-     - 625 um
-     - 374.7 um
+     - 375 um
+     - 370.9 um
    * - quad
      - ``g_lane[0]``
      - 1,104
      - 150 um
      - 150 um
-     - 140.1 um
+     - 141.8 um
    * - quad
      - ``g_lane[1]``
      - 1,104
      - 150 um
      - 150 um
-     - 135.6 um
+     - 131.5 um
    * - quad
      - ``g_lane[2]``
      - 1,104
      - 150 um
      - 150 um
-     - 134.5 um
+     - 124.6 um
    * - quad
      - ``g_lane[3]``
      - 1,104
      - 150 um
      - 150 um
-     - 132.2 um
+     - 121.3 um
    * - quad
      - ``u_counters``
      - 296
      - 150 um
      - 150 um
-     - 127.3 um
+     - 106.9 um
    * - quad
      - ``u_fwd_reset``
      - 2
      - 150 um
      - 150 um
-     - 76.1 um
+     - 103.6 um
    * - quad
      - ``u_lower_shadow``
      - 226
      - 150 um
      - 150 um
-     - 126.4 um
+     - 123.2 um
    * - quad
      - ``u_read_reset``
      - 2
      - 150 um
      - 150 um
-     - 65.2 um
+     - 94.4 um
    * - quad
      - ``u_upper_shadow``
      - 226
      - 150 um
      - 150 um
-     - 121.9 um
+     - 108.6 um
    * - quad
      - ``top`` (cells outside a unit)
      - 10,032
      - 150 um
-     - 170 um
-     - 156.4 um
+     - 150 um
+     - 137.1 um
 
 The quad's target holds in each of its three places at the top, since the
 quad's spares serve the quad alone.
@@ -953,9 +971,9 @@ chosen as follows.
    (run T9: leaves whose spares stood up to 40 um away came back 30 to
    120 um longer, and one reached 159.7 ps of clock slew at tt).
 
-A spare stands a median 17.9 um from its reference at the top (farthest
-39.98 um) and 25.7 um in the quad (farthest 40.00 um), measured on the
-final layouts.
+A spare stands a median 17.6 um from its reference at the top (farthest
+40.00 um) and 22.0 um in the quad (farthest 38.08 um), measured on the
+final layouts of the release 1.6 spares runs.
 
 The spare takes the reference's leaf net on CLK, its scan-enable net on
 SCE, and the next place in its chain. The reference's Q drives the spare's
@@ -964,36 +982,38 @@ reference's former successor. No clock cell and no lockup latch is added.
 The spares are spread so that, at each level, the chains' additions stay
 within two of each other where references allow, and within three after
 that; where no chain within three of the lowest has a reference left, a
-flop takes one on any chain (cluster 68 of the top of run U7).
+flop takes one on any chain.
 
 The top's chain segments held 1,543 or 1,544 flip-flops and with the
-spares hold 1,548 to 1,564, 5 to 20 spares a chain (the spares run on U8).
-The quad's held 624 or 625 and with the spares hold 624 to 628, 0 to 4
-spares a chain. The whole chains hold 3,423 to 3,448 flip-flops, 0.73% apart (the
-spares runs on S4 and U8).
+spares hold 1,554 to 1,556, 10 to 13 spares a chain (the spares run on
+U9). The quad's held 624 or 625 and with the spares hold 624 to 629, 0 to
+4 spares a chain (the spares run on S5). Chains 0 and 1 have no candidate
+reference in the quad and take no spare there. The whole chains hold
+3,428 to 3,443 flip-flops with the spares, 0.44% apart (``make
+checks_spares`` on the spares runs on S5 and U9; 3,415 to 3,419 without).
 
 References are scarce where the clusters are, since most registers of the
 SRAM area sit on clock gates' leaves or on paths under 0.8 ns. The release
-1.5 spares runs find 2,310 candidate references at the top (U8; 471 more
-stand on clock leaves over 85 ps at tt, which take no spare) and 148 in
-the quad.
+1.6 spares runs find 2,598 candidate references at the top (U9; 210 more
+stand on clock leaves over 85 ps at tt, which take no spare) and 139 in
+the quad (S5), whose spares are given no limit of leaf slew.
 
 The median distance from a spare flip-flop's reference to its cluster's
-centre is 394 um at the top (largest 2,312 um) and 158 um in the quad
-(largest 472 um). Measured from the registers instead, half of the top's
-12,349 registers have a spare flip-flop within 97 um and all within
-705 um. In the quad's 4,995 registers the figures are 112 um and 365 um.
-These distances are taken on the final layouts of the spares runs on U7
-and S4, in a straight line from cell origins and to the centre as Reach
-takes it; they were not measured again on U8.
+centre is 442 um at the top (largest 1,631 um) and 117 um in the quad
+(largest 552 um). Measured from the registers instead, half of the top's
+12,349 registers have a spare flip-flop within 95 um and all within
+597 um. In the quad's 4,995 registers the figures are 82 um and 219 um.
+These distances are taken on the final layouts of the release 1.6 spares
+runs, in a straight line from cell origins and to the centre as Reach
+takes it.
 
 The leaves that gain a spare's clock pin are checked before the first
 route, on the start's parasitics with each leaf loaded by its spare's
 clock pin and wire. The estimate holds each route to its start's shape,
 which a route need not keep (run T9).
 
-At the top 74 leaves take a spare flip-flop, and in the quad 9 (the
-final layouts of the release 1.5 spares runs).
+At the top 80 leaves take a spare flip-flop, and in the quad 14 (the
+final layouts of the release 1.6 spares runs).
 
 Length bounds
 ~~~~~~~~~~~~~
@@ -1003,12 +1023,12 @@ start length, whichever is larger, and the released nets likewise. The
 routes give every changed net that bound, but the router does not hold
 all of them.
 
-The plan's rule is missed in the release 1.5 spares runs. At the top, 35
-of the 267 start nets that were routed again end over their bound, 14 of
-them clock leaves; in the quad, 6 of 34. No other start net of the top is
-routed again, since the ECO's repair stage finds no miss there. The lengths
-are those that ``flow/eco/net_lengths.py`` gives on the start and final
-layouts.
+The plan's rule is missed in the release 1.6 spares runs. At the top, 24
+of the 264 start nets that were routed again end over their bound, 12 of
+them clock leaves; in the quad, 4 of 41. No other start net is routed
+again at either level, since the ECO's repair stage finds no miss there.
+The lengths are those that ``flow/eco/net_lengths.py`` gives on the start
+and final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1019,33 +1039,33 @@ layouts.
      - Largest excess
    * - top
      - Clock leaves
-     - 14 of 74
-     - 23.5 um
+     - 12 of 80
+     - 15.3 um
    * - top
      - Scan-enable nets
-     - 11 of 66
-     - 44.2 um (``net22191``, 121.1 um at the start, 195.3 um at the end)
+     - 4 of 67
+     - 19.7 um
    * - top
      - Chain joints
-     - 9 of 94
-     - 38.7 um
+     - 7 of 92
+     - 27.3 um (``net46524``, 209.2 um at the start, 267.9 um at the end)
    * - top
-     - Released nets: 22 over the channel clusters, and 11 held nets that
-       the route took up again
-     - 1 of 33
-     - 24.3 um
+     - Released nets: the 25 over the channel clusters (the route took up
+       no other held net)
+     - 1 of 25
+     - 4.6 um
    * - quad
      - Clock leaves
-     - 2 of 9
-     - 9.9 um
+     - 1 of 14
+     - 2.8 um
    * - quad
      - Scan-enable nets
-     - 1 of 11
-     - 4.7 um
+     - 2 of 12
+     - 5.7 um
    * - quad
      - Chain joints
-     - 3 of 14
-     - 5.3 um
+     - 1 of 15
+     - 1.4 um
 
 What this costs is judged by the sign-off's clock and timing checks and by
 the project's flat checks (``make checks_spares``).
@@ -1059,7 +1079,7 @@ mcon to met4. It never adds, removes, moves or resizes a cell and
 never changes li1. Antennas are therefore mended with metal jumpers only,
 since a diode is a cell. Its sign-off configuration keeps ``[frozen]``
 with ``base_layers`` and ``layers = ["li1", "via4", "met5"]`` against
-the spared final layout of release 1.5, the layout that is handed off, and
+the spared final layout of release 1.6, the layout that is handed off, and
 it routes with li1 excluded.
 
 Power
@@ -1069,8 +1089,8 @@ The spare gates' inputs are tied and do not toggle, so the gates draw
 leakage only. The spare flip-flops' clock pins toggle with their leaves,
 and in shift their Q follows the chain.
 
-At tt the quad's 168 spare and tie cells leak 0.782 nW, and its 14 spare
-flip-flops draw 77.6 uW of internal and switching power at the default
+At tt the quad's 177 spare and tie cells leak 0.827 nW, and its 15 spare
+flip-flops draw 84.5 uW of internal and switching power at the default
 activity, since their clock pins toggle (``make spare_power`` on the
-quad's spares run). The top's 1,160 spare and tie cells leak 5.501 nW,
-and its 97 spare flip-flops draw 506.7 uW.
+release 1.6 spares runs). The top's 1,098 spare and tie cells leak
+5.213 nW, and its 92 spare flip-flops draw 481.3 uW.

@@ -760,8 +760,9 @@ Figures
 -------
 
 From the RTL at revision bab5a77 and the bench at revision 0de7c24 (the
-skew figures from the RTL and bench of release 1.5, whose lane FIFOs drop
-words whole; the other figures of this table are the same there), in the
+skew figures from the RTL and bench of release 1.6, whose lane FIFOs take
+each beat that finds an entry free and drop words whole or leave a lone
+first beat; the other figures of this table are the same there), in the
 bench check
 of ``signoff run signoff/pickerel_xmux.toml --only
 bench,coverage,mutants``, which runs the sign-off seeds with
@@ -817,7 +818,7 @@ bench figures.
        the skewed lane's
      - ``phases``
    * - ``skew_beyond_lost_words``, ``skew_beyond_lane_errors``
-     - 0 data words lost and 33 lane errors counted on the lanes ahead (idle
+     - 0 data words lost and 29 lane errors counted on the lanes ahead (idle
        words lost while the alignment holds them), over the three cases
      - ``phases``
 

@@ -287,3 +287,25 @@ most 27.3 um over, the chain joint ``net46524``, 209.2 um at the start and
 Spare power at tt (``make spare_power``): quad 177 cells, 0.827 nW of
 leakage, 84.5 uW on the spare flops' clock pins; top 1,098 cells,
 5.213 nW, 481.3 uW.
+
+Checks and hand-off of the spared layouts
+-----------------------------------------
+
+``make checks_spares`` on the sign-off runs of the spared S5 and U9: PASS.
+Spare checks with the stated reach, frozen tables equal to the place
+stages', held wiring (no net at fault at either level), the quad's
+abstract (size, pins and the obstructions of li1, met1, met3 and met4
+unchanged), scan chains of 624
+to 629 flops in the quad and 3,428 to 3,443 over both levels (0.44%
+apart), each shifts; capture skew within 0.8 ns on every lane; flat timing
+of the top at ss +0.110 / +0.556 ns (func), hold at ff +0.124 ns; IR sum
+within 3.0%; utilization 54.94% (top cells 846,000 um2, quad cells
+224,723 um2 x 3); four-state reset. The flat clock check at ss::
+
+    core_clk  ss_100C_1v60   23552     4.160   4.50   0.671   0.70  late  pass
+
+(at ff: 1.523 ns, 0.258 ns).
+
+``make handoff``: PASS, the package of release 1.6 from the spared
+layouts (20 files, with both spare maps).
+

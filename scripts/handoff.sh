@@ -53,13 +53,13 @@ fi
 # The package is that of the spared layouts: spare cells at both levels as
 # ECOs on each level's routed layout, the top's reading the spared quad's
 # views.
-release=${HANDOFF_RELEASE:-1.5}
+release=${HANDOFF_RELEASE:-1.6}
 top=pickerel_xmux_spares
 quad=xmux_quad_spares
 folder=build/handoff
 spare_levels="pickerel_xmux xmux_quad"
 spare_maps=""
-layout_note="Release $release: the layouts of both levels from the RTL with the sector enables and a lane FIFO that drops words whole, with spare cells for later metal-only changes in clusters of ten spares (one each of mux2, xor2, buf, nor2b, a21oi, o21ai, nand2, nor2, inv and a scan flop) and a tie cell, at both levels, as ECOs on each level's routed layout. pickerel_xmux.spares.tsv and xmux_quad.spares.tsv map the spares: name, cell, x and y in um, orientation, cluster, and the units within reach of the cluster."
+layout_note="Release $release: the layouts of both levels from the RTL with the sector enables and a lane FIFO that judges each beat as it arrives and joins no beats of two words, with spare cells for later metal-only changes in clusters of ten spares (one each of mux2, xor2, buf, nor2b, a21oi, o21ai, nand2, nor2, inv and a scan flop) and a tie cell, at both levels, as ECOs on each level's routed layout. pickerel_xmux.spares.tsv and xmux_quad.spares.tsv map the spares: name, cell, x and y in um, orientation, cluster, and the units within reach of the cluster."
 package=${HANDOFF:-$folder}
 work=${HANDOFF_WORK:-${folder}_work}
 top_views=${TOP_VIEWS:-build/$top/views}
