@@ -309,3 +309,13 @@ within 3.0%; utilization 54.94% (top cells 846,000 um2, quad cells
 ``make handoff``: PASS, the package of release 1.6 from the spared
 layouts (20 files, with both spare maps).
 
+
+CI. ``.ci/run`` was not run on the commits of this release. The steps of
+``make test`` that read the new layouts or the files changed here were run
+as ``tests/run`` runs them, on this build (2026-12-30): the lock at both
+levels, the flow gate, the floorplan and scan policy and the early
+sign-off run at both levels, the gate's bad case, the project's checks on
+their bad cases (``scripts/check_cases.sh``, with the measured latency 9
+on the RTL and 10 with one more register) and the ECO route case: each
+passed. The function checks (design, bench, coverage, mutants) passed in
+each sign-off run above.
